@@ -1,0 +1,66 @@
+# Synthesis and equivalence rules
+
+SYNTH := $(BUILD)/synth
+EQUIV := $(BUILD)/equiv
+RTL_FILES := $(shell cat rtl/rtl.f)
+LANE_FILES := $(filter-out rtl/common/sram_2p_256x32.sv rtl/common/clock_mux.sv,\
+	$(filter rtl/common/% rtl/lane/%,$(RTL_FILES)))
+LANE_VIEW := $(BUILD)/trg_lane/views/trg_lane_slow.lib
+PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed
+
+synth: synth-lane synth-top
+
+synth-lane: $(SYNTH)/trg_lane/synth.v
+
+synth-top: $(SYNTH)/lluta_trg/synth.v
+
+# Partition
+$(SYNTH)/trg_lane/synth.v: $(LANE_FILES) constraints/trg_lane.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; gatesyn tools/synth.tcl trg_lane $(@D) constraints/trg_lane.func.sdc "" \
+		$(THREADS) $(LANE_FILES) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# Top, with the partition as a black box, timed by its view once the layout
+# has written one
+$(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) constraints/lluta_trg.func.sdc tools/synth.tcl \
+		$(wildcard $(LANE_VIEW))
+	@mkdir -p $(@D)
+	set -o pipefail; gatesyn tools/synth.tcl lluta_trg $(@D) constraints/lluta_trg.func.sdc trg_lane \
+		$(THREADS) $(RTL_FILES) $(wildcard $(LANE_VIEW)) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# Equivalence of the partition's netlist with its RTL. The checker refuses
+# inputs in its working folder and paths through the build link, so the job
+# runs in the real folder with its inputs in in/.
+EQUIV_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+equiv-lane: $(SYNTH)/trg_lane/synth.v
+	rm -rf $(EQUIV)/trg_lane
+	mkdir -p $(EQUIV)/trg_lane/in
+	cp -r $(SYNTH)/trg_lane/ref.v $(SYNTH)/trg_lane/ref.v.boxes $(SYNTH)/trg_lane/stages \
+		$(SYNTH)/trg_lane/synth.v $(EQUIV)/trg_lane/in/
+	tclsh tools/equiv/job.tcl tools/equiv/synth.yaml trg_lane synth.v "$(EQUIV_LIBS)" \
+		$(THREADS) > $(EQUIV)/trg_lane/job.yaml
+	cd $$(realpath $(EQUIV)/trg_lane) && eqcheck --config job.yaml 2>&1 | tee run.log; \
+		exit $${PIPESTATUS[0]}
+
+# Equivalence of the partition after scan insertion and placement, in
+# functional mode with scan_en held low and the scan outputs left out
+LANE_PLACED_NETLIST ?= $(BUILD)/trg_lane/placed.v
+
+equiv-lane-placed: $(SYNTH)/trg_lane/synth.v $(LANE_PLACED_NETLIST)
+	rm -rf $(EQUIV)/trg_lane_placed
+	mkdir -p $(EQUIV)/trg_lane_placed/in
+	gatesyn ref --top trg_lane --lib $(word 1,$(EQUIV_LIBS)) --lib $(word 2,$(EQUIV_LIBS)) \
+		--remove-port scan_out --ignore-assertions -o $(EQUIV)/trg_lane_placed/in/ref.v $(LANE_FILES)
+	cp -r $(SYNTH)/trg_lane/stages $(EQUIV)/trg_lane_placed/in/
+	tclsh tools/equiv/drop_outputs.tcl $(LANE_PLACED_NETLIST) scan_out \
+		> $(EQUIV)/trg_lane_placed/in/placed.v
+	tclsh tools/equiv/job.tcl tools/equiv/placed.yaml trg_lane placed.v "$(EQUIV_LIBS)" \
+		$(THREADS) > $(EQUIV)/trg_lane_placed/job.yaml
+	cd $$(realpath $(EQUIV)/trg_lane_placed) && eqcheck --config job.yaml 2>&1 | tee run.log; \
+		exit $${PIPESTATUS[0]}

@@ -1,0 +1,41 @@
+# Lane partition, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The top's clock multiplexers pass the tester clock to both clock pins in
+# shift, so scan_clk is defined on both of them. The functional clocks have
+# no source here and are declared so that both modes know the same clocks.
+create_clock -name scan_clk -period 40.0 [get_ports {clk_smp clk_ring}]
+create_clock -name clk_smp -period 7.5
+create_clock -name clk_ring -period 50.0
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Variation on cells and wires
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan shift on
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set clock_ports [get_ports {clk_smp clk_ring}]
+set data_inputs [delete_from_list [all_inputs] [concat $clock_ports [get_ports scan_en]]]
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# Every port on scan_clk
+# Neighbours and the top shift on the same clock, so each side keeps 10 ns
+# of the 40 ns period as the tester does at the top.
+set scan_clock [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clock -max 10.0 $data_inputs
+set_input_delay {*}$scan_clock -min 0.0 $data_inputs
+set_output_delay {*}$scan_clock -max 10.0 [all_outputs]
+set_output_delay {*}$scan_clock -min 0.0 [all_outputs]

@@ -1,0 +1,116 @@
+# Layout flow
+
+# Each stage runs in a session of its own and starts from the database that
+# the stage before it saved. A stage is redone when the checksum of its
+# inputs changes, not their dates: inputs.md5 beside the result is only
+# rewritten when a sum in it changes.
+
+FLOW_THREADS_trg_lane := 4
+FLOW_THREADS_lluta_trg := 8
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) tools/layout.mk
+FLOW_NETLIST_trg_lane := $(BUILD)/synth/trg_lane/synth.v
+FLOW_NETLIST_lluta_trg := $(BUILD)/synth/lluta_trg/synth.v
+FLOW_SDC_trg_lane := constraints/trg_lane.func.sdc
+FLOW_SDC_lluta_trg := constraints/lluta_trg.func.sdc
+
+FLOW_STAGES := 1_floorplan 2_pdn 3_gplace 4_place
+FLOW_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
+FLOW_SCRIPT_2_pdn = flow/$(1)/pdn.tcl
+FLOW_SCRIPT_3_gplace = flow/common/global_place.tcl
+FLOW_SCRIPT_4_place = flow/$(1)/place.tcl
+
+# flow_sum OUT FILES
+flow_sum = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+# flow_env LEVEL STAGE PREVIOUS CORNER
+flow_env = FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+	FLOW_RESULTS=$(ROOT)/$(BUILD)/$(1)/$(2) FLOW_NETLIST=$(ROOT)/$(FLOW_NETLIST_$(1)) \
+	FLOW_SDC=$(ROOT)/$(FLOW_SDC_$(1)) \
+	$(if $(3),FLOW_PREVIOUS=$(ROOT)/$(BUILD)/$(1)/$(3)/$(1).odb) $(if $(4),FLOW_CORNER=$(4))
+
+# flow_session LEVEL STAGE SCRIPT PREVIOUS CORNER
+# Progress lines are shown, and the log's end when the session fails.
+define flow_session
+@mkdir -p $(BUILD)/$(1)/$(2)
+@echo "layout: $(1) $(2) $(5)"
+@log=$(BUILD)/$(1)/$(2)/$(1)$(if $(5),_$(5)).log; \
+	$(call flow_env,$(1),$(2),$(4),$(5)) $(call layout_run,$(3),$$log,$(FLOW_THREADS_$(1))); \
+	status=$$?; grep '^flow:' $$log; \
+	if [ $$status -ne 0 ]; then grep -v '^flow:' $$log | tail -25; exit $$status; fi
+endef
+
+# flow_stage LEVEL STAGE PREVIOUS INPUTS
+define flow_stage
+$(BUILD)/$(1)/$(2)/inputs.md5: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/inputs.md5) $(4)
+	@$$(call flow_sum,$$@,$(if $(3),$(BUILD)/$(1)/$(3)/inputs.md5) $(4))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.md5 | $(if $(3),$(BUILD)/$(1)/$(3)/$(1).odb)
+	@rm -f $$@
+	$$(call flow_session,$(1),$(2),$(call FLOW_SCRIPT_$(2),$(1)),$(3))
+endef
+
+# Stages of each level
+FLOW_INPUTS_trg_lane := $(FLOW_COMMON) flow/trg_lane/setup.tcl $(FLOW_SDC_trg_lane)
+$(eval $(call flow_stage,trg_lane,1_floorplan,,$(FLOW_INPUTS_trg_lane) $(FLOW_NETLIST_trg_lane) flow/trg_lane/floorplan.tcl))
+$(eval $(call flow_stage,trg_lane,2_pdn,1_floorplan,$(FLOW_INPUTS_trg_lane) flow/trg_lane/pdn.tcl))
+$(eval $(call flow_stage,trg_lane,3_gplace,2_pdn,$(FLOW_INPUTS_trg_lane)))
+$(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) flow/trg_lane/place.tcl))
+
+# Partition views for the top, one session a corner
+LANE_VIEWS := $(BUILD)/trg_lane/views
+LANE_CORNERS := slow typ fast
+
+$(LANE_VIEWS)/inputs.md5: FORCE $(BUILD)/trg_lane/4_place/inputs.md5 flow/common/views.tcl
+	@$(call flow_sum,$@,$(BUILD)/trg_lane/4_place/inputs.md5 flow/common/views.tcl)
+
+$(LANE_VIEWS)/trg_lane_%.lib: $(LANE_VIEWS)/inputs.md5 | $(BUILD)/trg_lane/4_place/trg_lane.odb
+	@rm -f $@
+	$(call flow_session,trg_lane,views,flow/common/views.tcl,4_place,$*)
+
+$(LANE_VIEWS)/trg_lane.lef: $(LANE_VIEWS)/trg_lane_slow.lib
+
+# Placed netlist for the equivalence check
+$(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb
+	cp $(BUILD)/trg_lane/4_place/trg_lane.v $@
+
+# Pictures of each placed level, drawn from the DEF
+# flow_picture LEVEL
+define flow_picture
+$(BUILD)/$(1)/placed.md5: FORCE $(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl
+	@$$(call flow_sum,$$@,$(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl)
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.md5 | $(BUILD)/$(1)/4_place/$(1).odb
+	@echo "picture: $$@"
+	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/4_place/$(1).def FLOW_PICTURE=$$@ \
+		$$(call picture_run,flow/common/picture.tcl,$(BUILD)/$(1)/picture.log)
+endef
+$(eval $(call flow_picture,trg_lane))
+
+# Floorplan and scan check of the placed levels
+# check_floorplan LEVEL DEF
+check_floorplan = CHECK_ROOT=$(ROOT) CHECK_LEVEL=$(1) CHECK_DEF=$(2) \
+	$(call picture_run,scripts/check_floorplan.tcl,$(dir $(2))check_floorplan.log); \
+	status=$$?; grep '^check:' $(dir $(2))check_floorplan.log; exit $$status
+
+.PHONY: floorplan-lane pdn-lane gplace-lane place-lane views-lane picture-lane
+.PHONY: check-floorplan check-floorplan-lane ci-place-lane FORCE
+floorplan-lane: $(BUILD)/trg_lane/1_floorplan/trg_lane.odb
+pdn-lane: $(BUILD)/trg_lane/2_pdn/trg_lane.odb
+gplace-lane: $(BUILD)/trg_lane/3_gplace/trg_lane.odb
+place-lane: $(BUILD)/trg_lane/4_place/trg_lane.odb $(BUILD)/trg_lane/placed.v
+views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/trg_lane_$(corner).lib) $(LANE_VIEWS)/trg_lane.lef
+picture-lane: $(BUILD)/trg_lane/placed.png
+
+check-floorplan-lane: $(BUILD)/trg_lane/4_place/trg_lane.odb
+	@$(call check_floorplan,trg_lane,$(BUILD)/trg_lane/4_place/trg_lane.def)
+
+check-floorplan: check-floorplan-lane
+
+# The continuous-integration run of the partition: global placement from
+# the synthesized netlist, which stops on an unconstrained endpoint, a
+# constraint that names nothing, an illegal macro or an open supply.
+ci-place-lane: $(BUILD)/trg_lane/3_gplace/trg_lane.odb
+
+FORCE:

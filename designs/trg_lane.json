@@ -41,9 +41,40 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lluta_trg_tb",
+    "files": [
+      "rtl/top/trg_config_pkg.sv",
+      "rtl/top/clock_controller.sv",
+      "rtl/top/clock_reset.sv",
+      "rtl/top/smp_input.sv",
+      "rtl/top/valid_history.sv",
+      "rtl/top/delay_line.sv",
+      "rtl/top/sample_rotator.sv",
+      "rtl/top/window_fanout.sv",
+      "rtl/top/hysteresis.sv",
+      "rtl/top/edge_qualifier.sv",
+      "rtl/top/trigger_locator.sv",
+      "rtl/top/math_output.sv",
+      "rtl/top/config_word.sv",
+      "rtl/top/config_registers.sv",
+      "rtl/top/config_shadow.sv",
+      "rtl/top/lluta_trg.sv",
+      "model/lluta_model_pkg.sv",
+      "tb/lluta_trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/lluta_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

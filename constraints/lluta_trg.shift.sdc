@@ -1,0 +1,50 @@
+# Top level, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# Case analysis below selects scan_clk at the clock multiplexers, so it
+# clocks every register on a chain, the partitions included. clk_smp and
+# clk_ring still clock the clock controllers' own registers, which run on
+# the free functional clock.
+create_clock -name clk_smp -period 7.5 [get_ports clk_smp]
+create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Variation on cells and wires
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan shift on
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set clock_ports [get_ports {clk_smp clk_ring scan_clk}]
+set data_inputs [delete_from_list [all_inputs] [concat $clock_ports [get_ports {scan_mode scan_en}]]]
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# Every port on scan_clk
+# The tester drives and strobes every pin on scan_clk in shift, the resets
+# included, and keeps 10 ns of the 40 ns period at each side.
+set scan_clock [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_clock -max 10.0 $data_inputs
+set_input_delay {*}$scan_clock -min 0.0 $data_inputs
+set_output_delay {*}$scan_clock -max 10.0 [all_outputs]
+set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
+
+# Capture select into the clock controllers
+# scan_in[7] also reaches a two-stage synchronizer on each free functional
+# clock, whose output the controller ignores while scan_en is high. Cut the
+# first stages in shift with case analysis on their data pins, and let the
+# chain keep the tester's budget on scan_in[7].
+set_case_analysis 0 [get_pins u_clock_reset.*.u_select_sync.stage1*/D]

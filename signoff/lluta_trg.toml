@@ -1,0 +1,100 @@
+include = "signoff/lluta_trg.limits.toml"
+design = "design.json"
+
+# Timing views of the partition. Before the layout has written them, run
+# --early with -D lane_slow= -D lane_typical= -D lane_fast= to leave the
+# partition's paths unjudged.
+[vars]
+lane_slow = "build/trg_lane/views/trg_lane_slow.lib"
+lane_typical = "build/trg_lane/views/trg_lane_typ.lib"
+lane_fast = "build/trg_lane/views/trg_lane_fast.lib"
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+[files]
+synth = "build/synth/lluta_trg/synth.v"
+def = "build/lluta_trg/final.def"
+gds = "build/lluta_trg/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lluta_trg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lluta_trg.shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "trg_lane"
+lef = "build/trg_lane/views/trg_lane.lef"
+gds = "build/trg_lane/views/trg_lane.gds"
+lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "both resets assert at once and are released by two-stage reset synchronizers on their own clocks, rst_smp_n also into ring node 0's in-reset flag on clk_ring"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive in shift, and scan_en holds the synchronized resets inactive"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in[7]"]
+reason = "capture select, set by the tester while scan_en is high and held while the clock controllers sample it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_registers.request"]
+reason = "apply request of the four-phase handshake into clk_smp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_shadow.acknowledge", "u_config_shadow.loaded"]
+reason = "apply acknowledge and shadow-loaded flag back into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.transfer"]
+reason = "the transfer register holds still while the synchronized request is high, and the shadow loads it only then"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after the floorplan"
+
+# Free functional clocks of the clock controllers in shift
+[[timing.clock]]
+name = ["clk_smp"]
+modes = ["shift"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["clk_ring"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]

@@ -14,6 +14,8 @@ rtl/lane/interpolator.sv
 rtl/lane/math_unit.sv
 rtl/lane/threshold_compare.sv
 rtl/lane/trg_lane.sv
+rtl/top/trg_config_pkg.sv
+rtl/top/clock_controller.sv
 rtl/top/clock_reset.sv
 rtl/top/smp_input.sv
 rtl/top/valid_history.sv
@@ -24,6 +26,7 @@ rtl/top/hysteresis.sv
 rtl/top/edge_qualifier.sv
 rtl/top/trigger_locator.sv
 rtl/top/math_output.sv
+rtl/top/config_word.sv
 rtl/top/config_registers.sv
 rtl/top/config_shadow.sv
 rtl/top/lluta_trg.sv

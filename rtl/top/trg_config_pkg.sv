@@ -1,0 +1,24 @@
+// Top configuration fields
+
+package trg_config_pkg;
+
+  typedef struct packed {
+    logic        math_mode;
+    logic        qualifier;
+    logic [1:0]  slope;
+    logic        polarity;
+    logic [7:0]  delay_a;
+    logic [2:0]  rotate_a;
+    logic [7:0]  delay_b;
+    logic [2:0]  rotate_b;
+    logic [7:0]  deskew_a;
+    logic [7:0]  deskew_b;
+    logic [63:0] corr_a;
+    logic [63:0] corr_b;
+    logic [15:0] upper;
+    logic [15:0] lower;
+    logic [15:0] width_min;
+    logic [15:0] width_max;
+  } config_t;
+
+endpackage

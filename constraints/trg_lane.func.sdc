@@ -1,5 +1,7 @@
 # Lane partition, functional mode
 
+# Port delays count from the mean clock arrival once clock_tree_built is 1,
+# so read this file again after the clock tree is built.
 source /opt/signoff/sdc.tcl
 
 # Clocks
@@ -21,6 +23,8 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
+# Set sdc_without_drivers to 1 when writing timing views, which would
+# otherwise count the driving cells into every arc.
 set clock_ports [get_ports {clk_smp clk_ring}]
 set data_inputs [delete_from_list [all_inputs] [concat $clock_ports [get_ports scan_en]]]
 if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {

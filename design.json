@@ -70,13 +70,24 @@
       "model/lluta_model_pkg.sv",
       "tb/lluta_trg_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=impulse",
+      "+test=corrections",
+      "+test=apply",
+      "+test=coef_reset",
+      "+test=resets",
+      "+test=coef_busy",
+      "+test=delays",
+      "+test=pulse",
+      "+test=ring"
     ]
   },
   "spec": "doc/plan.rst",

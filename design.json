@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/lluta_pkg.sv",
     "rtl/common/sram_1p_256x32.sv",
+    "rtl/common/sram_1p_256x48.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
@@ -94,7 +95,7 @@
   "model": "model/lluta_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "trg_lane"
   ],
   "platform": "ihp-sg13g2",

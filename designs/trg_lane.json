@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/lluta_pkg.sv",
     "rtl/common/sram_1p_256x32.sv",
+    "rtl/common/sram_1p_256x48.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
     "rtl/common/reset_synchronizer.sv",
@@ -87,7 +88,7 @@
   "spec": "doc/plan.rst",
   "model": "model/lluta_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

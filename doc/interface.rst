@@ -8,8 +8,11 @@ function behind the ports is described in the plan (``doc/plan.rst``).
 
 Numbers are two's complement where a field is called signed. Bit 0 is the
 least significant bit. ``TAPS`` is the interpolator tap count from the
-package ``lluta_pkg`` (4 in this implementation), and ``LAG`` is
-``TAPS / 2`` rounded down (2 for four and five taps, 3 for six).
+package ``lluta_pkg`` (6 in this implementation, chosen at the first
+synthesis), and ``LAG`` is ``TAPS / 2`` rounded down (2 for four and five
+taps, 3 for six). The ring's data field is ``8 * TAPS`` bits wide, or 32
+bits if that is more, so that one frame carries a whole coefficient entry
+(48 bits here).
 
 Top-level ports
 ---------------
@@ -86,17 +89,17 @@ Top-level ports
      - first trigger of the word: ``[8:6]`` its sample index, ``[5:0]`` the
        crossing's fraction, zero while ``trig_valid`` is low
    * - ``ring_in_valid``, ``ring_in_command[1:0]``, ``ring_in_node[2:0]``,
-       ``ring_in_address[10:0]``, ``ring_in_data[31:0]``,
+       ``ring_in_address[10:0]``, ``ring_in_data[47:0]``,
        ``ring_in_status[1:0]``
      - in
-     - 50
+     - 66
      - ``clk_ring``
      - configuration frame into the ring
    * - ``ring_out_valid``, ``ring_out_command[1:0]``, ``ring_out_node[2:0]``,
-       ``ring_out_address[10:0]``, ``ring_out_data[31:0]``,
+       ``ring_out_address[10:0]``, ``ring_out_data[47:0]``,
        ``ring_out_status[1:0]``
      - out
-     - 50
+     - 66
      - ``clk_ring``
      - the same frame after it has passed every node
    * - ``scan_mode``
@@ -205,12 +208,12 @@ neighbour to neighbour.
      - above-upper and below-lower flags, bit 0 even, bit 1 odd
    * - ``ring_in_*``
      - in
-     - 50
+     - 66
      - west
      - frame from the previous node
    * - ``ring_out_*``
      - out
-     - 50
+     - 66
      - east
      - frame to the next node
    * - ``scan_in``
@@ -256,8 +259,9 @@ after it enters. Frames may follow each other in successive cycles.
      - 11
      - register or bank entry in the node
    * - ``data``
-     - 32
-     - write data, or read data on the way out
+     - 48
+     - write data, or read data on the way out; registers use bits
+       ``[31:0]`` and read back 0 above them
    * - ``status``
      - 2
      - sent as 0; set by the addressed node
@@ -391,7 +395,8 @@ Partition registers (nodes 1 to 4)
    * - 0x400 to 0x7FF
      - ``COEF``
      - write only: bank ``address[9:8]``, entry ``address[7:0]``. Tap ``t``
-       of the entry is ``data[8t+7:8t]``, signed with 6 fraction bits
+       (0 to ``TAPS - 1``) of the entry is ``data[8t+7:8t]``, signed with 6
+       fraction bits
 
 A read of ``COEF`` and any other address give ``ERROR``.
 

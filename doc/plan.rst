@@ -10,6 +10,10 @@ makes eight trigger decisions, reports the first trigger of the word to 1/64
 sample and sends the 16-bit math waveform out. It runs at 133 MHz (7.5 ns) in
 IHP SG13G2.
 
+The interpolators have six taps (``TAPS`` in the package ``lluta_pkg``,
+which allows 4 to 6). Six taps brought the partition's count nearest its
+estimate at the first synthesis (``runs/synthesis_first.rst``).
+
 The design has two levels: the top ``lluta_trg`` and four copies
 (``u_lane0`` to ``u_lane3``, west to east) of the hardened partition
 ``trg_lane``. Ports and registers are listed in ``doc/interface.rst``. The
@@ -85,8 +89,8 @@ Units
      - ring nodes 1 to 4, held coefficient write and its transfer
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only
-through the wrappers ``sram_2p_256x32``, ``sram_1p_256x32``,
-``clock_gate``, ``clock_mux`` and ``synchronizer``. Each SRAM wrapper ties
+through the wrappers ``sram_2p_256x32``, ``sram_1p_256x48`` (or
+``sram_1p_256x32`` with four taps), ``clock_gate``, ``clock_mux`` and ``synchronizer``. Each SRAM wrapper ties
 the macro's BIST inputs off, its bit mask to all ones and ``A_DLY``
 (and ``B_DLY``) high, as the macro's datasheet requires.
 
@@ -322,8 +326,8 @@ is the largest, over every trigger, of the cycles from the input word that
 holds the triggering sample (section Samples and streams, first hit) to the
 cycle in which ``trig_valid`` is high, less the programmed delay
 ``(8 D_A + R_A) / 8``, with the triggering sample taken in channel A. From the formula above it is
-``19 - floor((j - R - LAG) / 8) - R / 8``, at most ``20 + 1/8`` (``j = 0``,
-``R = 7``, ``LAG = 2``), against the specification's limit of 21. No spare
+``19 - floor((j - R - LAG) / 8) - R / 8``, at most ``20 + 1/8`` (``R = 7``
+and ``j`` of 1 or less), against the specification's limit of 21. No spare
 register stage is left: a stage added anywhere must replace one.
 
 Output validity

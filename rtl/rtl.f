@@ -1,5 +1,6 @@
 rtl/common/lluta_pkg.sv
 rtl/common/sram_1p_256x32.sv
+rtl/common/sram_1p_256x48.sv
 rtl/common/sram_2p_256x32.sv
 rtl/common/clock_gate.sv
 rtl/common/clock_mux.sv

@@ -32,7 +32,7 @@ sdc = ["constraints/lluta_trg.shift.sdc"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "trg_lane"

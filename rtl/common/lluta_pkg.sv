@@ -3,7 +3,7 @@
 package lluta_pkg;
 
   // interpolator taps, 4 to 6
-  localparam int TAPS = 4;
+  localparam int TAPS = 6;
   localparam int LAG = TAPS / 2;
   localparam int WINDOW = TAPS + 2;
   localparam int COEF_WIDTH = 8 * TAPS;
@@ -17,7 +17,8 @@ package lluta_pkg;
   localparam int RING_COMMAND_WIDTH = 2;
   localparam int RING_NODE_WIDTH = 3;
   localparam int RING_ADDRESS_WIDTH = 11;
-  localparam int RING_DATA_WIDTH = 32;
+  // wide enough for a whole coefficient entry
+  localparam int RING_DATA_WIDTH = COEF_WIDTH > 32 ? COEF_WIDTH : 32;
   localparam int RING_STATUS_WIDTH = 2;
 
   localparam logic [1:0] COMMAND_READ = 2'd0;

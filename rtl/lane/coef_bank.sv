@@ -34,14 +34,39 @@ module coef_bank
   // select the loader's entry for a write
   assign address = writing ? write_entry : phase;
 
-  sram_1p_256x32 u_sram (
-    .clk        (clk_smp),
-    .enable     (enable),
-    .write      (writing),
-    .address    (address),
-    .write_data (write_data),
-    .read_data  (read_data)
-  );
+  // Four taps fill the 32-bit macro. Five and six take the 48-bit one, and
+  // the bits that five taps leave over are written as 0 and never read.
+  if (COEF_WIDTH <= 32) begin : g_narrow
+    logic [31:0] macro_write_data;
+    logic [31:0] macro_read_data;
+
+    assign macro_write_data = 32'(write_data);
+    assign read_data = macro_read_data[COEF_WIDTH-1:0];
+
+    sram_1p_256x32 u_sram (
+      .clk        (clk_smp),
+      .enable     (enable),
+      .write      (writing),
+      .address    (address),
+      .write_data (macro_write_data),
+      .read_data  (macro_read_data)
+    );
+  end else begin : g_wide
+    logic [47:0] macro_write_data;
+    logic [47:0] macro_read_data;
+
+    assign macro_write_data = 48'(write_data);
+    assign read_data = macro_read_data[COEF_WIDTH-1:0];
+
+    sram_1p_256x48 u_sram (
+      .clk        (clk_smp),
+      .enable     (enable),
+      .write      (writing),
+      .address    (address),
+      .write_data (macro_write_data),
+      .read_data  (macro_read_data)
+    );
+  end
 
   // register the read data beside the macro
   always_ff @(posedge clk_smp) begin

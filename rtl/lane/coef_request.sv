@@ -57,7 +57,7 @@ module coef_request
     end
   end
 
-  assign access_read_data = {28'd0, lane_id, in_reset, pending};
+  assign access_read_data = RING_DATA_WIDTH'({lane_id, in_reset, pending});
 
   // hold the accepted write
   clock_gate u_hold_gate (

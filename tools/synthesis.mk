@@ -36,7 +36,7 @@ $(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) constraints/lluta_trg.func.sdc tools/sy
 # inputs in its working folder and paths through the build link, so the job
 # runs in the real folder with its inputs in in/.
 EQUIV_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
 equiv-lane: $(SYNTH)/trg_lane/synth.v
 	rm -rf $(EQUIV)/trg_lane

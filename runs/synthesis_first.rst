@@ -100,10 +100,12 @@ levels still meet the clock by the estimate (partition +0.01 ns, top
 Six taps need more than the package value. Each bank becomes the 256x48
 macro, 596 um wide instead of 417 um, which leaves about 90 um on each side
 of the bank column in a 780 um partition instead of 180 um. A coefficient
-entry becomes 48 bits, but a ``COEF`` write carries 32 bits of ring data, so
-the specification's coefficient format (tap ``t`` in ``data[8t+7:8t]``)
-holds only four taps. The package, the bank wrapper and the ``COEF`` format
-must change together before six taps can be used.
+entry becomes 48 bits, so the ring's data field was widened to 48 bits
+(``doc/interface.rst``), and one ``COEF`` write still carries one entry.
+With these changes in the RTL, ``make synth-lane`` maps the partition to
+10,493 cells, 1,303 of them flip-flops, with a total area of
+436,029 um2 including the four banks, and meets the clock by the estimate
+with 0.01 ns to spare.
 
 What was not checked
 --------------------

@@ -13,4 +13,9 @@ include $(wildcard tb/*.mk)
 
 .PHONY: help
 help:
-	@echo "targets: bench, synth, place, signoff-early, check, ci"
+	@echo "targets: bench, synth-lane, synth-top, place-lane, check-floorplan, ci"
+
+# Continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan of Lluta-TRG was reviewed against the customer's requirements
+before design work, by working concrete cases through it. A second reading
+of the plan later added cases S1 to S5. Each row gives the failing case, its
+severity, what was changed (or why nothing was), and the testbench run
+(``+test=NAME`` of ``tb/lluta_trg_tb.sv``) or flow run that covers it.
+Section names refer to the specification (``doc/plan.rst``) unless another
+document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The odd position of ``u_lane3`` needed samples of the next word, and
+       ``u_lane0`` samples before position 0. Neither existed at the window
+       stage.
+     - high
+     - Causal taps: position ``p`` uses rotated samples ``p - TAPS`` to
+       ``p``, and ``window_fanout`` keeps the previous rotated word. The
+       fixed lag of ``LAG`` samples is stated (Windows and interpolation).
+     - ``impulse``: impulses at positions 0 and 7 with phases 0, 128 and
+       255 (with carry) in every lane, against the model
+   * - R2
+     - With ``R_A = 3``, rotated position 0 holds sub-ADC 5, but the lane
+       applied the correction of sub-ADC 0.
+     - high
+     - The top forms every bank address from the deskew and the correction
+       of the sub-ADC that the output stands for, and sends it on
+       ``cfg_bank_phase`` (Windows and interpolation).
+     - ``corrections``: eight different corrections per channel with
+       ``R_A = 3`` and ``R_B = 0``
+   * - R3
+     - Nodes that refreshed their own shadows let lanes disagree for up to
+       40 words, the locator used an old threshold, and the carry changed
+       two clocks before the coefficients.
+     - high
+     - One shadow in the top, loaded on one ``clk_smp`` edge by an apply.
+       Lane settings travel on ``cfg_*``. Words around a load are invalid
+       (Output validity). The carry passes the bank read's register stages.
+     - ``apply``: new thresholds, a deskew across a sample boundary and a
+       new ``R`` during traffic; every valid word matches the old or the new
+       setting, never old after new
+   * - R4
+     - With ``R = 1``, sample 7 leaves a clock later than the plan counted,
+       and a port-to-port latency would fail the limit of 21 for ``D`` of 3
+       or more.
+     - medium
+     - The latency figure is counted from the word that holds the
+       triggering sample, less the programmed delay (Outputs).
+     - ``workload`` and ``delays``: ``D`` above 0 with ``R = 1``, printing
+       ``FIGURE trigger_latency_cycles``
+   * - R5
+     - A ``clk_ring`` reset during a coefficient load cleared the held entry
+       while its request was crossing, so zeros were written. An
+       asynchronous reset could change a bank input inside its setup and
+       hold window.
+     - high
+     - Held transfer data has no reset. Bank enables, write enables and the
+       address select are registers reset synchronously. A pending write
+       completes whole or is dropped whole, as ``doc/interface.rst``
+       (Requests that meet) states.
+     - ``coef_reset``: each reset alone during a coefficient load, then the
+       bank entries read back through the interpolated output
+   * - R6
+     - After ``rst_smp_n`` alone, valid words left with default settings
+       because the shadows reloaded late.
+     - high
+     - The shadow has a loaded flag cleared by the reset, an apply is implied
+       when it ends, and outputs are valid only after the load and the
+       blanking (Resets).
+     - ``resets``: ``rst_smp_n`` alone in mid-traffic with a non-default
+       setting and a sample word in the first cycle after the reset
+   * - R7
+     - Root muxes switched by ``scan_en`` passed five or six ``clk_smp``
+       edges and a runt edge in a capture window, so capture varied.
+     - high
+     - A clock controller at each functional root: free clock in function,
+       ``scan_clk`` in shift, exactly one launch and capture pair in one
+       domain once ``scan_en`` has settled (Clocks and test).
+     - scan shift and capture simulation on the netlist (open, see the
+       README)
+   * - R8
+     - A coefficient write 30 ns into ``rst_smp_n`` was reported OK and
+       lost, because the ring side learns of the reset through a
+       synchronizer.
+     - medium
+     - Each node has an in-reset flag set at once by ``rst_smp_n`` and
+       released by two ``clk_ring`` registers. It refuses coefficient writes.
+       A write accepted before the reset completes after it.
+     - ``coef_busy``: coefficient writes during and just after
+       ``rst_smp_n``, each refused or applied
+   * - R9
+     - Two stacked facing pairs of banks (635 um, 715 um with halos) do not
+       fit the north half of a 1,100 um partition.
+     - medium
+     - The bank column stands against the north edge and reaches down to
+       about 400 um from the south edge (``doc/floorplan.rst``).
+     - floorplan check (``make check-floorplan``) and the placed picture
+   * - R10
+     - A row of partitions starting at the northwest corner put
+       ``u_lane0``'s west pins on the die edge.
+     - medium
+     - The row is centred with a 20 um gutter at each end.
+     - floorplan check of the top (open until the top is placed)
+   * - R11
+     - The cell limits of the specification are twice the estimates, so the
+       size check would pass three times the estimate.
+     - high as raised
+     - Not changed, since synthesis settings alone move the count by half.
+       The limit is a ceiling. ``TAPS`` is set at the first synthesis to
+       come nearest the estimates.
+     - ``runs/synthesis_first.rst`` and the size row of the README
+   * - S1
+     - The bank address ignored the interpolator's lag, so a correction for
+       sub-ADC 0 reached the output of sample 6 of the previous word.
+     - high
+     - The correction of sub-ADC ``(p - R_c - LAG) mod 8`` is used
+       (Windows and interpolation). ``LAG`` is 2 for four and five taps and
+       3 for six.
+     - ``corrections`` with unequal corrections
+   * - S2
+     - Output registers at 4.5 ns of insertion seemed to miss the 3.0 ns
+       output budget, and inputs seemed to need 4.1 ns of hold delay.
+     - none
+     - Not changed. The specification's port budgets count from the mean
+       clock arrival at the port registers, so the insertion delay cancels
+       on both sides.
+     - sign-off ``timing`` checks (port budgets and port skew)
+   * - S3
+     - A pulse opened while outputs were blanked after an apply produced a
+       false pulse-width trigger later.
+     - high
+     - An invalid word changes no state, the first valid word after it
+       reports no edge at sample 0, and an invalid word abandons an open
+       pulse (Hysteresis and edges, Trigger decisions).
+     - ``pulse``: thresholds changed under a steady input in pulse mode
+   * - S4
+     - The first word after a gap in ``smp_valid`` was marked valid though
+       its windows reached into the invalid word.
+     - high
+     - A word is valid only if every input word it draws on was valid, up
+       to two words back per channel (Output validity).
+     - ``delays``: gaps in ``smp_valid`` with ``R = 0`` and ``R = 7``
+   * - S5
+     - With the lag counted, the worst trigger leaves one clock later than
+       the plan's worst case, so the spare register stage would break the
+       limit.
+     - medium
+     - The worst case is stated as ``20 + 1/8`` by the figure's definition,
+       and no spare stage is kept (Outputs).
+     - ``workload``: a trigger on sample 7 with ``R = 7``

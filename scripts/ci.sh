@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# check that a sign-off run ended with an accepted verdict
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log.verdict"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return "$status"
+  tail -1 "$log.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# function: lock, design, testbench and mutants at both levels
+step signoff_lane_function signoff_step "$out/signoff_lane_function" \
+  signoff/trg_lane.toml --only lock,design,bench,mutants --out "$out/signoff/trg_lane"
+step signoff_top_function signoff_step "$out/signoff_top_function" \
+  signoff/lluta_trg.toml --only lock,design,bench,mutants --out "$out/signoff/lluta_trg"
+
+# synthesis and placement of the partition
+step synth_lane make synth-lane
+step place_lane make ci-place-lane
+step equiv_lane_placed make equiv-lane-placed
+step check_floorplan make check-floorplan
+
+# constraints and taps before routing at every level
+step early_lane signoff_step "$out/early_lane" \
+  signoff/trg_lane.toml --early build/trg_lane/3_gplace/trg_lane.def --out "$out/early/trg_lane"
+step synth_top make synth-top
+step early_top signoff_step "$out/early_top" \
+  signoff/lluta_trg.toml --early build/synth/lluta_trg/synth.v --out "$out/early/lluta_trg"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

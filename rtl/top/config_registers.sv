@@ -50,6 +50,7 @@ module config_registers
   logic [31:0]               corr_b_high;
   logic [31:0]               threshold;
   logic [31:0]               width;
+  logic [31:0]               write_word;
   logic [31:0]               register_value [REGISTER_COUNT];
   logic [REGISTER_COUNT-1:0] selected;
   logic [REGISTER_COUNT-1:0] register_write;
@@ -93,6 +94,14 @@ module config_registers
     .q   (loaded_seen)
   );
 
+  // registers take the low 32 bits of the frame data
+  assign write_word = access_data[31:0];
+
+  if (RING_DATA_WIDTH > 32) begin : g_wide_data
+    logic [RING_DATA_WIDTH-1:32] unused_data;
+    assign unused_data = access_data[RING_DATA_WIDTH-1:32];
+  end
+
   // decode the access
   always_comb begin
     for (int r = 0; r < REGISTER_COUNT; r++) begin
@@ -101,7 +110,7 @@ module config_registers
   end
 
   assign known_address = |selected || access_address == ADDRESS_STATUS || access_address == ADDRESS_APPLY;
-  assign out_of_range = (selected[REGISTER_DELAY_A] || selected[REGISTER_DELAY_B]) && access_data[7:0] == 8'hff;
+  assign out_of_range = (selected[REGISTER_DELAY_A] || selected[REGISTER_DELAY_B]) && write_word[7:0] == 8'hff;
   assign error = !known_address || (access_write && (access_address == ADDRESS_STATUS || out_of_range));
   assign apply_write = access_write && access_address == ADDRESS_APPLY;
   assign config_write = access_write && |selected;
@@ -135,10 +144,10 @@ module config_registers
 
   // STATUS and APPLY both read the status
   always_comb begin
-    access_read_data = 32'(status);
+    access_read_data = RING_DATA_WIDTH'(status);
     for (int r = 0; r < REGISTER_COUNT; r++) begin
       if (selected[r]) begin
-        access_read_data = register_value[r];
+        access_read_data = RING_DATA_WIDTH'(register_value[r]);
       end
     end
   end
@@ -151,7 +160,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_MODE]),
-    .write_data (access_data[4:0]),
+    .write_data (write_word[4:0]),
     .value      (mode)
   );
 
@@ -160,7 +169,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_DELAY_A]),
-    .write_data (access_data[10:0]),
+    .write_data (write_word[10:0]),
     .value      (delay_a)
   );
 
@@ -169,7 +178,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_DELAY_B]),
-    .write_data (access_data[10:0]),
+    .write_data (write_word[10:0]),
     .value      (delay_b)
   );
 
@@ -178,7 +187,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_DESKEW]),
-    .write_data (access_data[15:0]),
+    .write_data (write_word[15:0]),
     .value      (deskew)
   );
 
@@ -187,7 +196,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_CORR_A_LO]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (corr_a_low)
   );
 
@@ -196,7 +205,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_CORR_A_HI]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (corr_a_high)
   );
 
@@ -205,7 +214,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_CORR_B_LO]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (corr_b_low)
   );
 
@@ -214,7 +223,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_CORR_B_HI]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (corr_b_high)
   );
 
@@ -223,7 +232,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_THRESHOLD]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (threshold)
   );
 
@@ -232,7 +241,7 @@ module config_registers
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_WIDTH]),
-    .write_data (access_data),
+    .write_data (write_word),
     .value      (width)
   );
 

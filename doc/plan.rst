@@ -410,8 +410,11 @@ ends, the implied apply loads the defaults.
 
 No port takes a transfer while the logic behind it is in reset: sample words
 presented during ``rst_smp_n`` are recorded as invalid, and frames presented
-during ``rst_ring_n`` are dropped. A sample word or a frame presented in the
-first cycle after the reset ends is taken.
+during ``rst_ring_n`` are dropped. For the logic behind a port, a reset ends
+when its synchronizer releases it, two edges of the port's clock after the
+pin rises. A sample word or a frame presented in the first cycle after that
+(the third edge after the pin rises) is taken, and one presented earlier is
+treated as presented during the reset.
 
 Clocks and test
 ---------------

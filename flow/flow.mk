@@ -71,6 +71,16 @@ $(LANE_VIEWS)/trg_lane_%.lib: $(LANE_VIEWS)/inputs.md5 | $(BUILD)/trg_lane/4_pla
 
 $(LANE_VIEWS)/trg_lane.lef: $(LANE_VIEWS)/trg_lane_slow.lib
 
+FLOW_INPUTS_lluta_trg := $(FLOW_COMMON) flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg) \
+	$(BUILD)/trg_lane/views/inputs.md5
+$(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_NETLIST_lluta_trg) flow/lluta_trg/floorplan.tcl))
+$(eval $(call flow_stage,lluta_trg,2_pdn,1_floorplan,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/pdn.tcl))
+$(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg)))
+$(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/place.tcl))
+
+# The top's floorplan reads the partition's views
+$(BUILD)/lluta_trg/1_floorplan/lluta_trg.odb: | $(foreach corner,$(LANE_CORNERS),$(BUILD)/trg_lane/views/trg_lane_$(corner).lib)
+
 # Placed netlist for the equivalence check
 $(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb
 	cp $(BUILD)/trg_lane/4_place/trg_lane.v $@
@@ -87,6 +97,7 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.md5 | $(BUILD)/$(1)/4_place/$(1).
 		$$(call picture_run,flow/common/picture.tcl,$(BUILD)/$(1)/picture.log)
 endef
 $(eval $(call flow_picture,trg_lane))
+$(eval $(call flow_picture,lluta_trg))
 
 # Floorplan and scan check of the placed levels
 # check_floorplan LEVEL DEF
@@ -95,16 +106,27 @@ check_floorplan = CHECK_ROOT=$(ROOT) CHECK_LEVEL=$(1) CHECK_DEF=$(2) \
 	status=$$?; grep '^check:' $(dir $(2))check_floorplan.log; exit $$status
 
 .PHONY: floorplan-lane pdn-lane gplace-lane place-lane views-lane picture-lane
-.PHONY: check-floorplan check-floorplan-lane ci-place-lane FORCE
+.PHONY: floorplan-top pdn-top gplace-top place-top picture-top place pictures
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top ci-place-lane FORCE
 floorplan-lane: $(BUILD)/trg_lane/1_floorplan/trg_lane.odb
 pdn-lane: $(BUILD)/trg_lane/2_pdn/trg_lane.odb
 gplace-lane: $(BUILD)/trg_lane/3_gplace/trg_lane.odb
 place-lane: $(BUILD)/trg_lane/4_place/trg_lane.odb $(BUILD)/trg_lane/placed.v
 views-lane: $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/trg_lane_$(corner).lib) $(LANE_VIEWS)/trg_lane.lef
 picture-lane: $(BUILD)/trg_lane/placed.png
+floorplan-top: $(BUILD)/lluta_trg/1_floorplan/lluta_trg.odb
+pdn-top: $(BUILD)/lluta_trg/2_pdn/lluta_trg.odb
+gplace-top: $(BUILD)/lluta_trg/3_gplace/lluta_trg.odb
+place-top: $(BUILD)/lluta_trg/4_place/lluta_trg.odb
+picture-top: $(BUILD)/lluta_trg/placed.png
+place: place-lane place-top
+pictures: picture-lane picture-top
 
 check-floorplan-lane: $(BUILD)/trg_lane/4_place/trg_lane.odb
 	@$(call check_floorplan,trg_lane,$(BUILD)/trg_lane/4_place/trg_lane.def)
+
+check-floorplan-top: $(BUILD)/lluta_trg/4_place/lluta_trg.odb
+	@$(call check_floorplan,lluta_trg,$(BUILD)/lluta_trg/4_place/lluta_trg.def)
 
 check-floorplan: check-floorplan-lane
 

@@ -34,7 +34,7 @@ set targets {
         west {ring_in_* scan_in*}
         east {ring_out_* scan_out*}
         centre clk_smp
-        macros {RM_IHPSG13_1P_256x32_c2_bm_bist 4}
+        macros {RM_IHPSG13_1P_256x48_c2_bm_bist 4}
         pin_channel 80.0
         chains 8
     }
@@ -47,6 +47,7 @@ set targets {
         pin_channel 80.0
         partitions {trg_lane 4}
         chains 8
+        scan_free {u_clock_reset.u_smp_control.* u_clock_reset.u_ring_control.*}
     }
 }
 set target [dict get $targets $level]
@@ -209,15 +210,18 @@ if {$level eq "trg_lane"} {
     set outside {}
     foreach inst $macros {
         set box [$inst getBBox]
-        if {[um [$box xMax]] > $die_width / 2 || [um [$box yMin]] > 60.0} {
-            lappend outside [$inst getName]
+        if {([um [$box xMin]] + [um [$box xMax]]) / 2 > $die_width / 2} {
+            lappend outside "[$inst getName] east of the middle"
+        }
+        if {[$inst getOrient] eq "MX" && [um [$box yMin]] > 30.0} {
+            lappend outside "[$inst getName] off the south edge"
         }
     }
-    verdict delay_lines [expr {![llength $outside]}] "pairs along the south edge in the west half [join $outside {, }]"
+    verdict delay_lines [expr {![llength $outside]}] "pairs standing on the south edge, centred in the west half [join $outside {, }]"
 }
 
 # Keep-outs: no cell inside a macro's halo
-lassign $bank_halo outer pin_side flank
+lassign $macro_halo outer pin_side flank
 set intruders {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -331,7 +335,7 @@ proc clock_roots {iterm} {
             if {![$driver isOutputSignal]} continue
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {df|dl} $master]} continue
+            if {[regexp {_s?df|_dl[lh]} $master]} continue
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && !([string match *gcp* $master] && [[$input getMTerm] getName] ne "CLK")} {
                     lappend nets [$input getNet]
@@ -379,6 +383,29 @@ proc scan_successor {net depth {inverted 0}} {
         }
     }
     return ""
+}
+
+# Tell whether a net reaches a port or a partition's pin
+proc reaches_exit {net depth {inverted 0}} {
+    if {!$inverted && [llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {!$inverted && [[$inst getMaster] isBlock]} {
+            return 1
+        }
+        if {$depth > 0 && [string match *_buf_* $master]
+            && [reaches_exit [[$inst findITerm X] getNet] [expr {$depth - 1}] $inverted]} {
+            return 1
+        }
+        if {$depth > 0 && [string match *_inv_* $master]
+            && [reaches_exit [[$inst findITerm Y] getNet] [expr {$depth - 1}] [expr {!$inverted}]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set scan_cells {}
@@ -440,14 +467,7 @@ for {set k 0} {$k < [dict get $target chains]} {incr k} {
         if {!$tied} {
             lappend problems "chain $k latch reset not tied high"
         }
-        set out [[$latch findITerm Q] getNet]
-        set reaches [llength [$out getBTerms]]
-        foreach iterm [loads_of $out] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                incr reaches
-            }
-        }
-        if {!$reaches} {
+        if {![reaches_exit [[$latch findITerm Q] getNet] 6]} {
             lappend problems "chain $k latch drives no port or partition"
         }
     }
@@ -486,11 +506,26 @@ while {[llength $nets]} {
     }
 }
 set enables 0
+set free_cells {}
+set scan_free [expr {[dict exists $target scan_free] ? [dict get $target scan_free] : {}}]
 foreach inst [$block getInsts] {
-    if {[regexp {sdf|slgcp} [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set free 0
+    foreach pattern $scan_free {
+        if {[string match $pattern $name]} {
+            set free 1
+        }
+    }
+    if {[regexp {sdf|slgcp} $master] && !$free} {
         incr enables
     }
+    if {[regexp {_dfrbp} $master] && !$free} {
+        lappend free_cells $name
+    }
 }
+verdict full_scan [expr {![llength $free_cells]}] \
+    "every flip-flop but those of [expr {[llength $scan_free] ? $scan_free : "none"}] is a scan flip-flop [join [lrange $free_cells 0 4] {, }]"
 verdict scan_enable [expr {$reached == $enables && $widest <= 8}] \
     "$reached of $enables scan and clock-gate enables on the scan_en tree, widest fanout $widest"
 

@@ -255,16 +255,23 @@ proc save_stage {} {
 }
 
 # Utilization of the core by cells and macros, in percent
+# At the top the partitions and the row they stand in are left out, so the
+# figure is that of the strip below them.
 proc utilization {} {
     set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set top [um [$core yMax]]
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getName] in $::block_masters} {
+            set top [expr {min($top, [um [[$inst getBBox] yMin]])}]
+            continue
+        }
         if {[string match *fill* [$master getName]]} continue
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    set core [$block getCoreArea]
-    expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}
+    expr {100.0 * $area / ([um [$core dx]] * ($top - [um [$core yMin]]))}
 }
 
 # Report timing and size after placement
@@ -273,8 +280,8 @@ proc report_placement {} {
     global design
     estimate_parasitics -placement
     report_to timing.rpt {
-        report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout input_pin} -digits 3
-        report_checks -path_delay min -group_path_count 5 -digits 3
+        report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout input_pin} -digits 3
+        report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3
     }
     report_failing_paths -format tsv -bits -max_count 200 -file $::results/reports/failing_paths.tsv
     report_to limits.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -283,16 +290,18 @@ proc report_placement {} {
     set hold [sta::worst_slack -min]
     set cells 0
     set buffers 0
+    set ties 0
     set flops 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} continue
         incr cells
-        if {[string match *buf* $master]} { incr buffers }
+        if {[string match *_buf_* $master] || [string match rebuffer* [$inst getName]]} { incr buffers }
+        if {[string match *_tie* $master]} { incr ties }
         if {[string match *sdf* $master]} { incr flops }
     }
-    set summary [format "wns %.3f tns %.3f hold %.3f utilization %.1f cells %d buffers %d scan_flops %d" \
-        $setup $total $hold [utilization] $cells $buffers $flops]
+    set summary [format "wns %.3f tns %.3f hold %.3f utilization %.1f cells %d buffers %d ties %d scan_flops %d" \
+        $setup $total $hold [utilization] $cells $buffers $ties $flops]
     set file [open $::results/reports/summary.txt w]
     puts $file $summary
     close $file

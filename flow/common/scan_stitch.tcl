@@ -19,7 +19,7 @@ proc clock_ports {iterm} {
             if {![$driver isOutputSignal]} continue
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {[string match *df* $master] || [string match *dl* $master]} continue
+            if {[regexp {_s?df|_dl[lh]} $master]} continue
             foreach input [$inst getITerms] {
                 if {![$input isInputSignal]} continue
                 if {[string match *gcp* $master] && [[$input getMTerm] getName] ne "CLK"} continue
@@ -127,6 +127,28 @@ foreach inst [$block getInsts] {
 }
 progress "[llength $sample_cells] scan flip-flops on clk_smp, [llength $ring_cells] on clk_ring"
 
+# Order cells out and back along a band
+# The lower half runs east and the upper half returns west, so that the
+# chain ends beside where it began.
+proc out_and_back {cells} {
+    set keyed [lmap cell $cells {list [um [lindex [$cell getLocation] 1]] [um [lindex [$cell getLocation] 0]] $cell}]
+    set keyed [lsort -real -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set out [lsort -real -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
+    set back [lsort -real -decreasing -index 1 [lrange $keyed $half end]]
+    lmap item [concat $out $back] {lindex $item 2}
+}
+
+# Order the cells of one chain
+proc chain_order {cells width} {
+    if {$::scan_order eq "return"} {
+        return [out_and_back $cells]
+    }
+    set heights [lmap cell $cells {um [lindex [$cell getLocation] 1]}]
+    set span [expr {[tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights]}]
+    serpentine $cells $width $span
+}
+
 # Cut the clk_smp cells into bands from south to north
 set die [$block getDieArea]
 set width [um [$die dx]]
@@ -138,11 +160,9 @@ set chains {}
 set size [expr {double([llength $by_height]) / $sample_chains}]
 for {set k 0} {$k < $sample_chains} {incr k} {
     set band [lrange $by_height [expr {round($k * $size)}] [expr {round(($k + 1) * $size) - 1}]]
-    set low [um [lindex [[lindex $band 0] getLocation] 1]]
-    set high [um [lindex [[lindex $band end] getLocation] 1]]
-    lappend chains [serpentine $band $width [expr {$high - $low}]]
+    lappend chains [chain_order $band $width]
 }
-lappend chains [serpentine $ring_cells $width [um [$die dy]]]
+lappend chains [chain_order $ring_cells $width]
 
 # Keep a synchronizer's first stage off the end of a chain
 set ordered {}

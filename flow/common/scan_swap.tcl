@@ -11,7 +11,13 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master]} continue
     set name [$inst getName]
-    if {[lsearch -regexp $scan_exclude $name] >= 0} {
+    set excluded 0
+    foreach pattern $scan_exclude {
+        if {[regexp $pattern $name]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} {
         incr kept
         continue
     }

@@ -39,7 +39,7 @@ foreach {index orientation} $bank_stack {
 # Keep cells out of the halos
 # The pin side keeps only a narrow halo, because the pin channel holds the
 # banks' input and read-data registers.
-lassign $bank_halo outer pin_side flank
+lassign $macro_halo outer pin_side flank
 foreach inst [macros_of $bank_master] {
     if {[$inst getOrient] eq "R0"} {
         block_halo $inst [list $flank $pin_side $flank $outer]

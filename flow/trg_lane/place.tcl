@@ -2,6 +2,12 @@
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 
+# Put a buffer on each port
+# A neighbour's output then drives one buffer's pin across the channel
+# instead of a long wire into this partition.
+progress "port buffers"
+buffer_ports
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis in both modes, so it needs -case_ports to
 # get its buffer tree.
@@ -9,8 +15,18 @@ estimate_parasitics -placement
 progress "repair"
 repair_design -case_ports
 
-# Legalize
+# Legalize, then repair what legalizing stretched
+# Cells that global placement left in a halo can move far, so their nets
+# are repaired once more.
 progress "detailed placement"
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Repair setup on estimated wires
+# Clocks are still ideal, so hold is left to the clock tree stage.
+progress "setup repair"
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

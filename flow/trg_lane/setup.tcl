@@ -1,21 +1,21 @@
 # Lane partition settings
 
 set design trg_lane
-set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist}
 set block_masters {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
 
 # Floorplan
 # The outline gives 52% utilization of the core by cells and banks.
 # The core keeps two rows and eleven sites clear of the edges for the pins.
-set die_area {0 0 693.12 926.10}
-set core_area {5.28 7.56 687.84 918.54}
+set die_area {0 0 795.36 1130.22}
+set core_area {5.28 7.56 790.08 1122.66}
 
 # Banks
 # Two facing pairs stacked against the north edge: in each pair the upper
 # bank is unflipped with its pins down and the lower one mirrored with its
 # pins up, across one pin channel.
-set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set bank_pattern {g_bank\\\[(\d)\\\]}
 set bank_stack {0 R0 1 MX 2 R0 3 MX}
 set bank_north_gap 20.0
@@ -23,7 +23,7 @@ set bank_pin_channel 80.0
 set bank_pair_gap 40.0
 
 # Halos around each bank, {outer side, pin side, west and east}
-set bank_halo {20.0 5.0 20.0}
+set macro_halo {20.0 5.0 20.0}
 
 # Pins
 set pin_pitch_south 2.4
@@ -50,7 +50,8 @@ set lockup_master sg13g2_dllrq_1
 set scan_chains 8
 set scan_exclude {}
 set scan_exit_block ""
-set sync_first_stage {_sync\.stage1\$}
+set scan_order across
+set sync_first_stage {(_sync|_reset)\.stage1\$}
 
 # Placement
 set place_density 0.60

@@ -1,0 +1,31 @@
+# Top level placement
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis in both modes, so it needs -case_ports to
+# get its buffer tree.
+estimate_parasitics -placement
+progress "repair"
+repair_design -case_ports
+
+# Legalize, then repair what legalizing stretched
+# Cells that global placement left in a halo can move far, so their nets
+# are repaired once more.
+progress "detailed placement"
+detailed_placement
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Repair setup on estimated wires
+# Clocks are still ideal, so hold is left to the clock tree stage.
+progress "setup repair"
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+check_grid
+report_placement
+save_stage

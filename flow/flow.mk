@@ -128,7 +128,7 @@ check-floorplan-lane: $(BUILD)/trg_lane/4_place/trg_lane.odb
 check-floorplan-top: $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	@$(call check_floorplan,lluta_trg,$(BUILD)/lluta_trg/4_place/lluta_trg.def)
 
-check-floorplan: check-floorplan-lane
+check-floorplan: check-floorplan-lane check-floorplan-top
 
 # The continuous-integration run of the partition: global placement from
 # the synthesized netlist, which stops on an unconstrained endpoint, a

@@ -1,0 +1,414 @@
+Lluta-TRG floorplan, clocking and power
+=======================================
+
+The layout follows the data flow. Windows and settings leave the top's
+south strip, climb into the partitions' south pins, pass the interpolators
+below and beside the coefficient banks, and return as math values and flags
+to the strip, where the trigger logic runs east to the output pins. The
+delay lines stand on the south edge in the west half, next to the sample
+inputs. This document derives the main sizes and margins. The flow in
+``flow/`` builds them and ``scripts/check_floorplan.tcl`` holds the placed
+layout to them.
+
+All sizes are in um. They sit on the cells' grid: x on the 0.48 um site
+pitch, y on the 0.42 um track pitch, and rows are 3.78 um tall.
+
+Partition outline
+-----------------
+
+The outline is sized for 52% utilization of the core by cells and banks,
+from the first synthesis with six taps. The scan flip-flops replace the
+plain ones before the outline is filled, so their extra area counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells from synthesis
+     - 152,630
+   * - scan flip-flops, 1,303 times 14.52 more
+     - 18,913
+   * - four banks ``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x 118.78
+     - 283,400
+   * - total
+     - 454,942
+   * - core for 52%
+     - 874,889
+
+The width and height are not free, because the top's die is twice as wide
+as it is tall and four partitions span its width (section Top level). With a
+partition ``W`` wide and ``H`` tall, 20.16 um channels and gutters and a
+strip ``S`` tall below the row,
+
+    ``4 W + 5 x 20.16 = 2 (H + 20.16 + S)``
+
+The strip keeps the planned 490 um, so ``H = 2 W - 459.9``. The core is the
+outline less 5.28 um at the west and east and 7.56 um (two rows) at the
+south and north, which leaves room for the pins. Solving for the core area
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 795.36 x 1130.22
+   * - core
+     - 784.80 x 1115.10 (295 rows of 1,635 sites)
+   * - core area
+     - 875,130 um2
+   * - utilization at the floorplan
+     - 51.99%
+   * - utilization after placement
+     - 54.1% (port buffers, ties and repair)
+
+If the tap count or the RTL changes the area, derive the outline again the
+same way and set ``die_area`` and ``core_area`` in
+``flow/trg_lane/setup.tcl`` and the origins in ``flow/lluta_trg/setup.tcl``.
+
+Banks
+-----
+
+The banks stand in one column against the north edge, centred, as two
+facing pairs. In each pair the upper bank is unflipped (R0) with its pins on
+its lower edge, and the lower bank is mirrored (MX) with its pins on its
+upper edge. The 80 um channel between them holds the banks' input registers
+and read-data registers. No bank is rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Lower edge (um above the south edge)
+   * - 0, channel A even
+     - R0
+     - 991.20
+   * - 1, channel A odd
+     - MX
+     - 792.12
+   * - 2, channel B even
+     - R0
+     - 632.94
+   * - 3, channel B odd
+     - MX
+     - 433.86
+
+The column is 20 um below the north edge and 675.12 um tall (four banks,
+two 80 um pin channels and a 40 um gap between the pairs), so it reaches
+down to 433.86 um above the south edge. The band below it holds the window
+registers, math units and comparators next to the south pins. The corridors
+beside the column are 99.44 um wide each.
+
+Each bank has a halo that is a hard placement blockage: 20 um on its outer
+edge and at its west and east ends, and 5 um on its pin edge, so that the
+pin channel stays open for its registers.
+
+Partition pins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+     - Layer, pitch
+   * - south
+     - 242
+     - ``win_a``, ``cfg_upper``, ``cfg_bank_phase``, ``lane_valid``,
+       ``lane_hi``, ``lane_lo``, ``clk_ring``, ``rst_ring_n``, ``rst_smp_n``
+       west of the clock, ``clk_smp`` at the centre (397.92), then
+       ``scan_en``, ``lane_id``, ``win_valid``, ``cfg_math_mode``,
+       ``cfg_bank_carry``, ``lane_math``, ``cfg_lower``, ``win_b``
+     - Metal4, 2.4 um
+   * - west
+     - 75
+     - ``ring_in_*``, ``scan_in``, from 30.24 um upwards
+     - Metal3, 2.52 um
+   * - east
+     - 75
+     - ``ring_out_*``, ``scan_out``, each level with its input
+     - Metal3, 2.52 um
+
+Each ring and scan output lies at the same height as the matching input,
+so that the partitions of the row join straight across the channel. Every
+port gets a buffer in the partition, so that a neighbour drives one pin
+capacitance across the channel and not a long wire. Signals route on Metal2
+to Metal5, with Metal1 left to the cells and rails.
+
+Partition power grid
+--------------------
+
+Metal1 rails follow the rows. TopMetal1 straps 2.2 um wide at a 75.6 um
+pitch run north to south over the core and are the partition's supply pins.
+The banks' supply pins run upright on Metal4 (``VDD!`` over the periphery,
+``VDDARRAY!`` over the array and ``VSS!`` over both), so each bank gets its
+own grid of Metal5 straps, 1.8 um wide at a 10 um pitch, across those pins
+and up to TopMetal1.
+
+Top level
+---------
+
+The die is 3,282.24 x 1,641.36 um, twice as wide as it is tall. The four
+partitions stand in a row along the north, all unrotated, with a 20.16 um
+gutter at each end and 20.16 um channels between them (42 tracks of Metal2
+or Metal4), and 20.16 um below the north edge. The channels stay plain:
+the top's cells keep out of the row and of a 10.08 um band below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin
+   * - ``u_lane0``
+     - 20.16, 490.98
+   * - ``u_lane1``
+     - 835.68, 490.98
+   * - ``u_lane2``
+     - 1651.20, 490.98
+   * - ``u_lane3``
+     - 2466.72, 490.98
+
+The strip below the row is 490.98 um tall. It holds the four delay-line
+RAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um) as two facing
+pairs on the south edge, channel A at x = 80.16 and channel B at x = 823.20,
+each with its lower RAM mirrored 20.16 um above the south edge and its upper
+RAM unflipped 80 um above that. Both pairs end at x = 1,526, in the west
+half. The RAMs have the banks' halos. Their pin channels line up with the
+sample inputs on the west edge, so the write-data registers sit where the
+samples arrive. The rotators, the window fan-out and the trigger logic take
+the rest of the strip east of the RAMs. Top signals cross the RAMs on Metal5
+and TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - strip core
+     - 1,581,596
+   * - delay-line RAMs
+     - 385,067
+   * - top's own cells from synthesis, scan included
+     - 255,746
+   * - utilization of the strip at the floorplan
+     - 40.5%
+   * - utilization of the strip after placement
+     - 43.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+   * - west
+     - 129
+     - ``smp_data``, ``smp_valid`` at 0.84 um on Metal3, centred on channel
+       A's pin channel
+   * - east
+     - 147
+     - ``math_*``, ``trig_*`` from 60.06 um at 2.52 um on Metal3
+   * - south, southwest corner
+     - 12
+     - ``clk_smp``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
+       from x = 10.08
+   * - south, east of the RAMs
+     - 70
+     - ``clk_ring``, ``rst_smp_n``, ``rst_ring_n``, ``ring_in_*`` from
+       x = 1,560
+   * - south, east end
+     - 75
+     - ``ring_out_*``, ``scan_out``, ending 20.16 um from the east edge
+
+The top routes signals on Metal2 to TopMetal1.
+
+Top power grid
+--------------
+
+TopMetal2 straps 2.2 um wide at a 75.6 um pitch run west to east over the
+whole die and are the top's supply pins. Over the partitions they join the
+partitions' TopMetal1 pins through vias alone. Over the strip they meet
+TopMetal1 straps at the same pitch, which reach down to the Metal1 rails,
+and the RAMs have the banks' Metal5 grid. A pair of TopMetal1 straps runs up
+each channel and gutter, so that the straps over the partitions and those
+over the strip form one grid.
+
+The static IR-drop limit of 3% of the supply is split evenly, 1.5% in the
+partition and 1.5% in the top, because the two drops add at the
+partition's cells. At 1.2 V that is 18 mV at each level.
+
+Clocks
+------
+
+The clock budget comes from the plan (section Clock tree and schedule) and
+the IHP cells' fanout limit of 8, which binds the tree too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Insertion after the port (ns)
+   * - partition clock pins (centre of each south edge)
+     - 2.5
+   * - partition registers
+     - 4.5 (2.0 after the pin, at most 2.7)
+   * - top registers
+     - 4.5
+   * - any sink
+     - at most 5.1
+   * - skew among sinks without an offset
+     - at most 0.8
+
+The SRAMs' read access is 5.26 to 5.40 ns at the slow corner, 5.5 to 5.7 ns
+with the 5% late derate. From a clock edge that the read-data registers
+share, the read path keeps about 1.1 ns after 225 ps of uncertainty and
+0.4 ns of register setup. The SRAMs' inputs need 0.85 ns (address) to
+1.08 ns (data) of hold at the slow corner, which a register beside them does
+not give with a common clock edge. Two offsets therefore are scheduled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Value
+     - Gain
+   * - each bank's clock, from a short branch ahead of the partition's
+       registers
+     - 1.0 ns early
+     - read slack about 2.1 ns, input hold met without buffers
+   * - each delay-line RAM's clock against the top's registers
+     - 1.0 ns early
+     - the same for the delay lines
+
+The offset inside the partition is the same in all four placements,
+because all four are one netlist and one orientation. Any further offset
+needs a report that shows its path and stays under 1.5 ns.
+
+Placement times with ideal clocks, so the hold figures of the placed levels
+(section Placed results) still show the SRAMs' input hold without these
+offsets.
+
+Scan
+----
+
+The flip-flops become ``sg13g2_sdfrbpq_1`` (``_2`` where synthesis chose the
+stronger cell) right after the floorplan, before the power grid, because the
+swap fails on IHP once the grid is built. The clock controllers' own
+registers at the top run on the free clock and stay plain. After a first
+global placement the flow stitches eight chains by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains 0 to 6 (``clk_smp``)
+     - Chain 7 (``clk_ring``)
+     - Order
+   * - partition
+     - 1,172 flip-flops in seven bands from south to north
+     - 131
+     - each band in columns up and down from west to east, ``scan_in``
+       on the west edge to ``scan_out`` on the east
+   * - top
+     - 2,475 flip-flops in seven bands
+     - 548
+     - each band east along its lower half and back west along its upper
+       half, from ``scan_in`` at the southwest corner to ``u_lane0``
+
+Each chain ends in a lockup latch (``sg13g2_dllrq_1``, open while the last
+flip-flop's clock is low, ``RESET_B`` tied high) where it leaves its level's
+tree: at the partition's ``scan_out`` and at the top before ``u_lane0``. Top
+chain ``k`` then runs through chain ``k`` of ``u_lane0`` to ``u_lane3`` and
+out at ``scan_out[k]``. No chain ends on a synchronizer's first stage.
+Clock gates (``sg13g2_slgcp_1``) have their test enable on ``scan_en``, and
+``scan_en`` gets a buffer tree of fanout 8 at most.
+
+Running the flow
+----------------
+
+Each stage runs in a session of its own, starts from the database that the
+stage before it saved and writes a database, a DEF and a netlist into
+``build/<level>/<stage>/``. A stage is redone when the checksum of its
+inputs changes (``inputs.md5`` beside the result), not their dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make place-lane``, ``make place-top``, ``make place``
+     - floorplan, power grid, global placement with the chains, repair and
+       detailed placement (``1_floorplan`` to ``4_place``)
+   * - ``make views-lane``
+     - ``build/trg_lane/views/``: abstract LEF and a timing model for the
+       slow, typical and fast corners, each from a session with that corner
+       alone and constraints without driving cells
+   * - ``make pictures``
+     - ``build/<level>/placed.png`` from each placed DEF
+   * - ``make ci-place-lane``
+     - the partition through global placement, in under ten seconds after
+       synthesis
+   * - ``make check-floorplan``
+     - the floorplan and scan check of both placed levels
+       (``check-floorplan-lane`` and ``check-floorplan-top`` for one)
+
+The stages stop on a constraint that names nothing, an illegal macro
+(outside the core, off the grid, rotated or overlapping), a supply pin off
+its net or a grid that is not connected, and an endpoint that no
+constraint times. Each of these stops was seen once on a bad input: an SDC
+with one misspelt cell name, a bank turned to R90, the banks'
+``VDDARRAY!`` pins left off ``VDD``, and an SDC without the output delays
+on ``lane_*``.
+
+The floorplan check reads a placed DEF in OpenROAD and holds it to the
+interface's pin edges, ``clk_smp`` at the centre of the partition's south
+edge, the facing pairs and their orientations, the halos, the partition row
+and its channels, the routing and supply layers of the limits, full scan,
+the eight chains with their clocks and lockup latches, and the ``scan_en``
+tree. It fails on a bad input: a scratch copy of the placed partition with
+bank 1 turned to R90 fails ``macro_orientation``, ``facing_pairs``,
+``bank_column`` and ``keep_outs``, and one with ``clk_ring`` moved to the
+north edge fails ``pin_sides``. You can repeat this with::
+
+    CHECK_ROOT=$PWD CHECK_LEVEL=trg_lane CHECK_DEF=build/scratch/bad.def \
+        openroad -no_init -exit scripts/check_floorplan.tcl
+
+Placed results
+--------------
+
+At the slow corner (1.08 V, 125 C) with the functional constraints, 5%
+derate on cells and wires, 225 ps of setup uncertainty and ideal clocks.
+The aim at placement is a worst setup slack of -0.375 ns or better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Utilization
+     - Cells
+     - Scan flip-flops
+   * - ``trg_lane``
+     - +0.824
+     - 0
+     - -0.035
+     - 54.1%
+     - 13,007
+     - 1,303
+   * - ``lluta_trg``
+     - +0.439
+     - 0
+     - -0.556
+     - 43.0% of the strip
+     - 14,313
+     - 3,023
+
+The top times the partitions by their placed timing models, so its figures
+are estimates until the partitions are routed. The runs that led here are
+in ``runs/``.

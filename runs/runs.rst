@@ -1,0 +1,125 @@
+Layout runs
+===========
+
+Each row is one run of the flow up to the stage named, at the slow corner
+with ideal clocks, 5% derate and 225 ps of setup uncertainty. WNS, TNS and
+hold are in ns, utilization is that of the core by cells and macros (of the
+strip at the top). Overflow and DRC count come from routing, which no run
+has reached yet, so they read n/r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Netlist
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+     - Cells
+     - Record
+   * - 1
+     - ``trg_lane``
+     - four taps
+     - 4_place
+     - +0.811
+     - 0
+     - -0.023
+     - n/r
+     - n/r
+     - 53.5%
+     - 8,877
+     -
+   * - 2
+     - ``lluta_trg``
+     - four taps
+     - 4_place
+     - +0.086
+     - 0
+     - -0.566
+     - n/r
+     - n/r
+     -
+     - 14,080
+     -
+   * - 3
+     - ``trg_lane``
+     - six taps
+     - 4_place
+     - -0.531
+     - -4.636
+     - -0.035
+     - n/r
+     - n/r
+     - 53.8%
+     - 12,607
+     - ``place_lane_legalized_slew.rst``
+   * - 4
+     - ``trg_lane``
+     - six taps
+     - 4_place
+     - +0.818
+     - 0
+     - -0.035
+     - n/r
+     - n/r
+     - 53.8%
+     - 12,618
+     - ``place_lane_legalized_slew.rst``
+   * - 5
+     - ``lluta_trg``
+     - six taps
+     - 4_place
+     - +0.335
+     - 0
+     - -0.577
+     - n/r
+     - n/r
+     - 43.1%
+     - 14,739
+     - ``place_top_ports_and_repair.rst``
+   * - 6
+     - ``lluta_trg``
+     - six taps
+     - 4_place
+     - -0.240
+     - -0.662
+     - -0.583
+     - n/r
+     - n/r
+     - 43.1%
+     - 14,648
+     - ``place_top_ports_and_repair.rst``
+   * - 7
+     - ``trg_lane``
+     - six taps
+     - 4_place
+     - +0.824
+     - 0
+     - -0.035
+     - n/r
+     - n/r
+     - 54.1%
+     - 13,007
+     - ``place_top_ports_and_repair.rst``
+   * - 8
+     - ``lluta_trg``
+     - six taps
+     - 4_place
+     - +0.439
+     - 0
+     - -0.556
+     - n/r
+     - n/r
+     - 43.0%
+     - 14,313
+     - ``place_top_ports_and_repair.rst``
+
+Run 2 counted the partitions into the top's utilization, so its figure is
+left out. The hold figures are those of ideal clocks and show the SRAMs'
+input hold of 0.85 to 1.08 ns, which the scheduled clock offsets cover
+(``doc/floorplan.rst``, section Clocks).

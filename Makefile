@@ -10,6 +10,7 @@ THREADS ?= 4
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
+include $(wildcard scripts/*.mk)
 
 .PHONY: help
 help:

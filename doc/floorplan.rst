@@ -402,13 +402,14 @@ The aim at placement is a worst setup slack of -0.375 ns or better.
      - 13,007
      - 1,303
    * - ``lluta_trg``
-     - +0.439
+     - +0.547
      - 0
-     - -0.556
+     - -0.555
      - 43.0% of the strip
-     - 14,313
+     - 14,231
      - 3,023
 
-The top times the partitions by their placed timing models, so its figures
-are estimates until the partitions are routed. The runs that led here are
+The top times the partitions by their placed timing models, which are
+written without the derate because the top derates their arcs again. Its
+figures are estimates until the partitions are routed. The runs that led here are
 in ``runs/``.

@@ -8,7 +8,7 @@
 FLOW_THREADS_trg_lane := 4
 FLOW_THREADS_lluta_trg := 8
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) tools/layout.mk
+FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl tools/layout.mk
 FLOW_NETLIST_trg_lane := $(BUILD)/synth/trg_lane/synth.v
 FLOW_NETLIST_lluta_trg := $(BUILD)/synth/lluta_trg/synth.v
 FLOW_SDC_trg_lane := constraints/trg_lane.func.sdc
@@ -53,9 +53,11 @@ endef
 
 # Stages of each level
 FLOW_INPUTS_trg_lane := $(FLOW_COMMON) flow/trg_lane/setup.tcl $(FLOW_SDC_trg_lane)
-$(eval $(call flow_stage,trg_lane,1_floorplan,,$(FLOW_INPUTS_trg_lane) $(FLOW_NETLIST_trg_lane) flow/trg_lane/floorplan.tcl))
+$(eval $(call flow_stage,trg_lane,1_floorplan,,$(FLOW_INPUTS_trg_lane) $(FLOW_NETLIST_trg_lane) \
+	flow/trg_lane/floorplan.tcl flow/common/scan_swap.tcl))
 $(eval $(call flow_stage,trg_lane,2_pdn,1_floorplan,$(FLOW_INPUTS_trg_lane) flow/trg_lane/pdn.tcl))
-$(eval $(call flow_stage,trg_lane,3_gplace,2_pdn,$(FLOW_INPUTS_trg_lane)))
+$(eval $(call flow_stage,trg_lane,3_gplace,2_pdn,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_3_gplace) \
+	flow/common/scan_stitch.tcl))
 $(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) flow/trg_lane/place.tcl))
 
 # Partition views for the top, one session a corner
@@ -73,9 +75,11 @@ $(LANE_VIEWS)/trg_lane.lef: $(LANE_VIEWS)/trg_lane_slow.lib
 
 FLOW_INPUTS_lluta_trg := $(FLOW_COMMON) flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg) \
 	$(BUILD)/trg_lane/views/inputs.md5
-$(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_NETLIST_lluta_trg) flow/lluta_trg/floorplan.tcl))
+$(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_NETLIST_lluta_trg) \
+	flow/lluta_trg/floorplan.tcl flow/common/scan_swap.tcl))
 $(eval $(call flow_stage,lluta_trg,2_pdn,1_floorplan,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/pdn.tcl))
-$(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg)))
+$(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_3_gplace) \
+	flow/common/scan_stitch.tcl))
 $(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/place.tcl))
 
 # The top's floorplan reads the partition's views

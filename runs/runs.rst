@@ -118,6 +118,22 @@ has reached yet, so they read n/r.
      - 43.0%
      - 14,313
      - ``place_top_ports_and_repair.rst``
+   * - 9
+     - ``lluta_trg``
+     - six taps
+     - 4_place
+     - +0.547
+     - 0
+     - -0.555
+     - n/r
+     - n/r
+     - 43.0%
+     - 14,231
+     -
+
+Run 9 reads partition views written without the 5% derate, which the top
+applies to the views' arcs itself, so that the partitions' own delays are
+no longer derated twice.
 
 Run 2 counted the partitions into the top's utilization, so its figure is
 left out. The hold figures are those of ideal clocks and show the SRAMs'

@@ -7,6 +7,8 @@ set ::sdc_without_drivers 1
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 
 # Write the timing model of this corner
+# The derate is taken off because the top derates the model's arcs again.
+unset_timing_derate
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 progress "timing model $results/${design}_$corner.lib"

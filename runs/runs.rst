@@ -3,9 +3,12 @@ Layout runs
 
 Each row is one run of the flow up to the stage named, at the slow corner
 with ideal clocks, 5% derate and 225 ps of setup uncertainty. WNS, TNS and
-hold are in ns, utilization is that of the core by cells and macros (of the
-strip at the top). Overflow and DRC count come from routing, which no run
-has reached yet, so they read n/r.
+hold are in ns. Area is that of the cells and macros in the core, and of
+the cells and RAMs in the strip at the top, in thousands of um2, and
+utilization is that area over the core (621,798 um2 for the four-tap
+partition, 875,130 um2 for the six-tap one) or the strip (1,581,596 um2).
+Overflow and DRC count come from routing, which no run has reached yet, so
+they read n/r.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,7 @@ has reached yet, so they read n/r.
      - Hold
      - Overflow
      - DRC
+     - Area
      - Utilization
      - Cells
      - Record
@@ -31,6 +35,7 @@ has reached yet, so they read n/r.
      - -0.023
      - n/r
      - n/r
+     - 333
      - 53.5%
      - 8,877
      -
@@ -44,6 +49,7 @@ has reached yet, so they read n/r.
      - n/r
      - n/r
      -
+     -
      - 14,080
      -
    * - 3
@@ -55,6 +61,7 @@ has reached yet, so they read n/r.
      - -0.035
      - n/r
      - n/r
+     - 471
      - 53.8%
      - 12,607
      - ``place_lane_legalized_slew.rst``
@@ -67,6 +74,7 @@ has reached yet, so they read n/r.
      - -0.035
      - n/r
      - n/r
+     - 471
      - 53.8%
      - 12,618
      - ``place_lane_legalized_slew.rst``
@@ -79,6 +87,7 @@ has reached yet, so they read n/r.
      - -0.577
      - n/r
      - n/r
+     - 682
      - 43.1%
      - 14,739
      - ``place_top_ports_and_repair.rst``
@@ -91,6 +100,7 @@ has reached yet, so they read n/r.
      - -0.583
      - n/r
      - n/r
+     - 682
      - 43.1%
      - 14,648
      - ``place_top_ports_and_repair.rst``
@@ -103,6 +113,7 @@ has reached yet, so they read n/r.
      - -0.035
      - n/r
      - n/r
+     - 473
      - 54.1%
      - 13,007
      - ``place_top_ports_and_repair.rst``
@@ -115,6 +126,7 @@ has reached yet, so they read n/r.
      - -0.556
      - n/r
      - n/r
+     - 680
      - 43.0%
      - 14,313
      - ``place_top_ports_and_repair.rst``
@@ -127,6 +139,7 @@ has reached yet, so they read n/r.
      - -0.555
      - n/r
      - n/r
+     - 680
      - 43.0%
      - 14,231
      -

@@ -1,0 +1,798 @@
+// Lluta-TRG test programs
+
+  int plan_widths[4] = '{7, 8, 20, 21};
+
+  // Values worked out by hand from the specification
+  function automatic void model_expect(string what, int seen, int expected);
+    checks++;
+    if (seen != expected)
+      mismatch("model", $sformatf("%s: %0d, worked out %0d", what, seen, expected));
+  endfunction
+
+  function automatic void model_self_check();
+    int samples[TAPS];
+    int phase;
+    int carry;
+    settings_t s;
+    trigger_state_t st;
+    int m[8];
+    bit [7:0] hit;
+    int position;
+    register_file_t r;
+
+    // interpolation and rounding
+    for (int t = 0; t < TAPS; t++) samples[t] = 0;
+    samples[0] = 5;
+    samples[1] = 7;
+    samples[LAG] = -3;
+    model_expect("identity tap", interpolate(identity_coef(), samples), -6);
+    for (int t = 0; t < TAPS; t++) samples[t] = 127;
+    model_expect("saturation high", interpolate({TAPS{8'sd127}}, samples), 511);
+    for (int t = 0; t < TAPS; t++) samples[t] = -128;
+    model_expect("saturation low", interpolate({TAPS{8'sd127}}, samples), -512);
+    for (int t = 0; t < TAPS; t++) samples[t] = 10;
+    if (TAPS == 4) model_expect("half phase", interpolate(lagrange[128], samples), 20);
+    if (TAPS == 6) model_expect("half phase", interpolate(lagrange[128], samples), 19);
+
+    // math values
+    model_expect("difference", math_value(0, 100, -50), 9600);
+    model_expect("difference high", math_value(0, 511, -512), 32767);
+    model_expect("difference low", math_value(0, -512, 511), -32768);
+    model_expect("product", math_value(1, 100, -50), -625);
+    model_expect("product high", math_value(1, -512, -512), 32767);
+    model_expect("product rounding 0", math_value(1, 3, 1), 0);
+    model_expect("product rounding 1", math_value(1, 3, 2), 1);
+
+    // fraction
+    model_expect("fraction", fraction(10, 40), 16);
+    model_expect("fraction num 0", fraction(0, 5), 0);
+    model_expect("fraction num den", fraction(5, 5), 63);
+    model_expect("fraction den 0", fraction(3, 0), 0);
+
+    // bank address with rotation and lag
+    registers_reset(r);
+    r[REG_DELAY_A] = 32'h0000_0300;
+    r[REG_DESKEW] = 32'h0000_0064;
+    r[REG_CORR_A_HI] = 32'h0000_0000;
+    r[REG_CORR_A_LO] = 32'hC800_0000;
+    s = settings_from(r);
+    bank_address(s, 0, (6 + LAG) % 8, phase, carry);
+    model_expect("sub-ADC 3 phase", phase, 44);
+    model_expect("sub-ADC 3 carry", carry, 1);
+    model_expect("threshold upper", s.upper, 256);
+    model_expect("threshold lower", s.lower, -256);
+
+    // edges and the first hit
+    s.slope = 2'b01;
+    s.qualifier = 0;
+    m = '{0, 100, 300, 400, -300, 0, 500, 0};
+    st = '{h: 0, open: 0, count: 0};
+    decide(s, st, 0, m, -10, hit, position);
+    model_expect("rising hits", int'(hit), 'b0100_0100);
+    model_expect("rising position", position, 177);
+    s.slope = 2'b10;
+    st = '{h: 0, open: 0, count: 0};
+    decide(s, st, 0, m, -10, hit, position);
+    model_expect("falling hits", int'(hit), 'b0001_0000);
+    model_expect("falling position", position, 315);
+    s.slope = 2'b01;
+    m = '{300, 0, 0, 0, 0, 0, 0, 0};
+    st = '{h: 0, open: 0, count: 0};
+    decide(s, st, 1, m, 0, hit, position);
+    model_expect("no edge at sample 0 after a gap", int'(hit), 0);
+    model_expect("state after a gap", int'(st.h), 1);
+
+    // pulse widths across words
+    s.qualifier = 1;
+    s.polarity = 0;
+    s.width_min = 3;
+    s.width_max = 5;
+    m = '{300, 0, 0, -300, 300, 0, 0, 0};
+    st = '{h: 0, open: 0, count: 0};
+    decide(s, st, 0, m, 0, hit, position);
+    model_expect("pulse of 3", int'(hit), 'b0000_1000);
+    model_expect("pulse position", position, 246);
+    m = '{0, 0, -300, 0, 0, 0, 0, 0};
+    decide(s, st, 0, m, 0, hit, position);
+    model_expect("pulse of 6", int'(hit), 0);
+  endfunction
+
+  // Helpers
+
+  function automatic coef_t random_coef(int limit = 100);
+    coef_t v = 0;
+    for (int t = 0; t < TAPS; t++) v[8*t +: 8] = 8'(rand_range(-limit, limit));
+    return v;
+  endfunction
+
+  function automatic bit [127:0] level_word(int a, int b);
+    bit [127:0] w = 0;
+    for (int i = 0; i < 8; i++) begin
+      w[8*i +: 8] = 8'(a);
+      w[64 + 8*i +: 8] = 8'(b);
+    end
+    return w;
+  endfunction
+
+  task automatic push_words(bit [127:0] w, int count, bit valid = 1);
+    repeat (count) begin
+      word_queue.push_back(w);
+      word_queue_valid.push_back(valid);
+    end
+  endtask
+
+  // Channel A follows a list of levels sample by sample, channel B stays at 0
+  int segment_level[$];
+  longint segment_length[$];
+
+  task automatic push_segments();
+    bit [127:0] w = 0;
+    int i = 0;
+    while (segment_level.size() > 0) begin
+      int a = segment_level[0];
+      w[8*i +: 8] = 8'(a);
+      w[64 + 8*i +: 8] = 0;
+      segment_length[0]--;
+      if (segment_length[0] == 0) begin
+        void'(segment_level.pop_front());
+        void'(segment_length.pop_front());
+      end
+      i++;
+      if (i == 8) begin
+        word_queue.push_back(w);
+        word_queue_valid.push_back(1);
+        i = 0;
+        if (word_queue.size() > 64) wait_queue(32);
+      end
+    end
+    if (i > 0) begin
+      for (int k = i; k < 8; k++) w[8*k +: 8] = w[8*(i-1) +: 8];
+      word_queue.push_back(w);
+      word_queue_valid.push_back(1);
+    end
+  endtask
+
+  task automatic wait_queue(int level_left = 0);
+    while (word_queue.size() > level_left) smp_cycles(1);
+  endtask
+
+  task automatic segment(int level, longint length);
+    segment_level.push_back(level);
+    segment_length.push_back(length);
+  endtask
+
+  task automatic set_delay(int channel, int d, int r);
+    write_register(REG_DELAY_A + channel, {21'b0, 3'(r), 8'(d)});
+  endtask
+
+  task automatic set_thresholds(int upper, int lower);
+    write_register(REG_THRESHOLD, {16'(lower), 16'(upper)});
+  endtask
+
+  task automatic set_corr(int channel, int corr[8]);
+    write_register(REG_CORR_A_LO + 2 * channel, {8'(corr[3]), 8'(corr[2]), 8'(corr[1]), 8'(corr[0])});
+    write_register(REG_CORR_A_HI + 2 * channel, {8'(corr[7]), 8'(corr[6]), 8'(corr[5]), 8'(corr[4])});
+  endtask
+
+  task automatic set_deskew(int a, int b);
+    write_register(REG_DESKEW, {16'b0, 8'(b), 8'(a)});
+  endtask
+
+  task automatic load_channel_entry(int channel, int entry, coef_t value, bit random = 0);
+    int lane[$];
+    int bank[$];
+    int entries[$];
+    coef_t values[$];
+    for (int parity = 0; parity < 2; parity++)
+      for (int k = 0; k < 4; k++) begin
+        lane.push_back(k);
+        bank.push_back(2 * channel + parity);
+        entries.push_back(entry);
+        values.push_back(random ? random_coef() : value);
+      end
+    load_coefs(lane, bank, entries, values);
+  endtask
+
+  task automatic run_traffic(int count);
+    smp_cycles(count);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    startup();
+    phase("load coefficient table");
+    load_channel_entry(0, 40, lagrange[40]);
+    load_channel_entry(1, 96, lagrange[96]);
+    set_deskew(40, 96);
+    source = SOURCE_SINE;
+    sine_amplitude = '{60.0, 20.0};
+    sine_period = '{43.0, 97.0};
+
+    phase("difference, D 3, R 7, both slopes");
+    configure(32'h0C, 3, 7, 3, 7, 2000, -2000);
+    measure = 1;
+    steady = 1;
+    run_traffic(800);
+    steady = 0;
+    if (steady_cycles > 0)
+      $display("FIGURE decisions_per_clock %0.3f", 8.0 * real'(steady_valid) / real'(steady_cycles));
+
+    phase("product, D 5, R 1");
+    measure = 0;
+    configure(32'h0D, 5, 1, 5, 1, 150, -150);
+    measure = 1;
+    run_traffic(600);
+
+    phase("difference, D 0, R 0 against D 2, R 4");
+    measure = 0;
+    configure(32'h04, 0, 0, 2, 4, 2000, -2000);
+    measure = 1;
+    run_traffic(600);
+    measure = 0;
+    $display("FIGURE trigger_latency_cycles %0.3f", latency_max);
+  endtask
+
+  task automatic test_impulse();
+    int settings[6][2] = '{'{0, 0}, '{128, 0}, '{255, 0}, '{128, 128}, '{255, 129}, '{255, 255}};
+    int entries[4] = '{0, 128, 255, 254};
+    int lane[$];
+    int bank[$];
+    int entry[$];
+    coef_t value[$];
+    startup();
+    phase("load random entries at phases 0, 128, 254, 255");
+    foreach (entries[e])
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++) begin
+          lane.push_back(k);
+          bank.push_back(b);
+          entry.push_back(entries[e]);
+          value.push_back(random_coef(90));
+        end
+    load_coefs(lane, bank, entry, value);
+    for (int i = 0; i < 6; i++) begin
+      int corr[8];
+      int j = (i + 3) % 6;
+      phase($sformatf("phase A %0d+%0d, phase B %0d+%0d", settings[i][0], settings[i][1],
+                      settings[j][0], settings[j][1]));
+      set_deskew(settings[i][0], settings[j][0]);
+      foreach (corr[s]) corr[s] = settings[i][1];
+      set_corr(0, corr);
+      foreach (corr[s]) corr[s] = settings[j][1];
+      set_corr(1, corr);
+      configure(32'h0C, i % 2, (i * 3) % 8, (i + 1) % 3, (i * 5 + 2) % 8, 300, -300);
+      for (int r = 0; r < 2; r++) begin
+        bit [127:0] w = 0;
+        push_words(0, 4);
+        w[7:0] = 8'sd100;
+        w[64 + 8*7 +: 8] = -8'sd70;
+        push_words(w, 1);
+        push_words(0, 3);
+        w = 0;
+        w[8*7 +: 8] = -8'sd90;
+        w[64 +: 8] = 8'sd110;
+        push_words(w, 1);
+        push_words(0, 3);
+        w = 0;
+        w[7:0] = 8'sd127;
+        w[8*7 +: 8] = -8'sd128;
+        w[64 +: 8] = -8'sd128;
+        w[64 + 8*7 +: 8] = 8'sd127;
+        push_words(w, 1);
+        push_words(0, 4);
+      end
+      wait_queue();
+      run_traffic(30);
+    end
+  endtask
+
+  task automatic test_corrections();
+    int corr_a[8] = '{10, 50, 90, 130, 170, 210, 250, 30};
+    int corr_b[8] = '{5, 45, 85, 125, 165, 205, 245, 25};
+    int lane[$];
+    int bank[$];
+    int entry[$];
+    coef_t value[$];
+    settings_t s;
+    register_file_t r = regs;
+    startup();
+    phase("load one random entry per bank at its corrected phase");
+    r[REG_DELAY_A] = 32'h0000_0302;
+    r[REG_DELAY_B] = 32'h0000_0001;
+    r[REG_DESKEW] = 32'h0000_3C14;
+    r[REG_CORR_A_LO] = {8'(corr_a[3]), 8'(corr_a[2]), 8'(corr_a[1]), 8'(corr_a[0])};
+    r[REG_CORR_A_HI] = {8'(corr_a[7]), 8'(corr_a[6]), 8'(corr_a[5]), 8'(corr_a[4])};
+    r[REG_CORR_B_LO] = {8'(corr_b[3]), 8'(corr_b[2]), 8'(corr_b[1]), 8'(corr_b[0])};
+    r[REG_CORR_B_HI] = {8'(corr_b[7]), 8'(corr_b[6]), 8'(corr_b[5]), 8'(corr_b[4])};
+    s = settings_from(r);
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < 2; c++) begin
+        int phase_value;
+        int carry;
+        bank_address(s, c, p, phase_value, carry);
+        lane.push_back(p / 2);
+        bank.push_back(2 * c + p % 2);
+        entry.push_back(phase_value);
+        value.push_back(random_coef(90));
+      end
+    load_coefs(lane, bank, entry, value);
+    set_deskew(20, 60);
+    set_corr(0, corr_a);
+    set_corr(1, corr_b);
+    source = SOURCE_RANDOM;
+    phase("eight corrections per channel, R_A 3, R_B 0, difference");
+    configure(32'h0C, 2, 3, 1, 0, 3000, -3000);
+    run_traffic(300);
+    phase("the same in product");
+    configure(32'h0D, 2, 3, 1, 0, 600, -600);
+    run_traffic(300);
+  endtask
+
+  task automatic test_apply();
+    int corr[8] = '{10, 10, 10, 10, 10, 10, 10, 10};
+    frame_t seen;
+    startup();
+    phase("load entries 0, 4 and 10");
+    load_entry_everywhere(0, identity_coef());
+    load_channel_entry(0, 10, lagrange[10]);
+    load_channel_entry(0, 4, lagrange[4]);
+    load_channel_entry(1, 10, identity_coef());
+    set_corr(0, corr);
+    set_corr(1, corr);
+    source = SOURCE_SINE;
+    sine_amplitude = '{60.0, 20.0};
+    sine_period = '{43.0, 97.0};
+    configure(32'h0C, 1, 0, 1, 0, 2000, -2000);
+    run_traffic(100);
+
+    // each apply goes in during traffic and is checked word by word
+    phase("new thresholds in traffic");
+    set_thresholds(500, -500);
+    apply_settings();
+    run_traffic(60);
+    phase("deskew across a sample boundary");
+    set_deskew(250, 0);
+    apply_settings();
+    run_traffic(60);
+    phase("new R and D");
+    set_delay(0, 6, 5);
+    set_delay(1, 2, 2);
+    apply_settings();
+    run_traffic(60);
+    phase("deskew back and new R at once, applied without waiting");
+    set_deskew(0, 0);
+    set_delay(0, 1, 7);
+    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+    run_traffic(20);
+    wait_settled();
+    run_traffic(60);
+
+    phase("equal thresholds");
+    set_thresholds(0, 0);
+    apply_settings();
+    run_traffic(120);
+    phase("crossed thresholds");
+    set_thresholds(-1000, 1000);
+    apply_settings();
+    run_traffic(120);
+
+    // a pulse that opens while the outputs are blanked
+    phase("pulse opening in the blanking");
+    source = SOURCE_LEVEL;
+    level = '{-50, 0};
+    write_register(REG_WIDTH, 32'hFFFF_0001);
+    write_register(REG_MODE, 32'h0E);
+    set_thresholds(256, -256);
+    set_delay(0, 40, 0);
+    set_delay(1, 40, 0);
+    apply_settings();
+    run_traffic(120);
+    set_thresholds(300, -300);
+    level = '{50, 0};
+    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+    run_traffic(90);
+    level = '{-50, 0};
+    run_traffic(150);
+    level = '{50, 0};
+    run_traffic(30);
+    level = '{-50, 0};
+    run_traffic(100);
+  endtask
+
+  task automatic test_coef_reset();
+    int lane[$];
+    int bank[$];
+    int entry[$];
+    coef_t value[$];
+    int ids[$];
+    frame_t seen;
+    startup();
+    source = SOURCE_RANDOM;
+    phase("load entries 0 and 77 in every bank");
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++) begin
+          lane.push_back(k);
+          bank.push_back(b);
+          entry.push_back(e == 0 ? 0 : 77);
+          value.push_back(random_coef(90));
+        end
+    load_coefs(lane, bank, entry, value);
+    set_deskew(77, 77);
+    configure(32'h0C, 0, 2, 1, 5, 3000, -3000);
+    run_traffic(60);
+
+    for (int offset = 0; offset < 2; offset++) begin
+      phase($sformatf("rst_ring_n during coefficient writes, offset %0d", offset));
+      ids.delete();
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (k << 8) | 77, random_coef(90)));
+      while (send_queue.size() > 0) ring_cycles(1);
+      ring_cycles(1 + 2 * offset);
+      ring_reset_request = 1;
+      ring_cycles(3);
+      ring_reset_request = 0;
+      ring_cycles(2);
+      wait_settled();
+      run_traffic(30);
+      phase("read entries 77 back through the output");
+      set_deskew(77, 77);
+      configure(32'h0C, 0, 2, 1, 5, 3000, -3000);
+      run_traffic(60);
+    end
+
+    for (int offset = 0; offset < 3; offset++) begin
+      phase($sformatf("rst_smp_n during coefficient writes, offset %0d", offset));
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (((k + 1) % 4) << 8) | 77,
+                                random_coef(90)));
+      ring_cycles(3 + offset);
+      smp_reset_request = 1;
+      ring_cycles(3);
+      smp_reset_request = 0;
+      wait_settled();
+      run_traffic(60);
+    end
+
+    phase("entries 0 unchanged");
+    set_deskew(0, 0);
+    apply_settings();
+    run_traffic(60);
+    phase("entries 77 again");
+    set_deskew(77, 77);
+    apply_settings();
+    run_traffic(60);
+  endtask
+
+  task automatic test_resets();
+    frame_t seen;
+    int gap;
+    startup();
+    phase("load entries 0 and 30");
+    load_entry_everywhere(0, identity_coef());
+    load_channel_entry(0, 30, lagrange[30]);
+    set_deskew(30, 0);
+    source = SOURCE_SINE;
+    sine_amplitude = '{60.0, 20.0};
+    sine_period = '{43.0, 97.0};
+    configure(32'h0C, 4, 5, 2, 1, 1000, -1000);
+    run_traffic(100);
+
+    phase("rst_smp_n alone in traffic");
+    smp_reset_request = 1;
+    ring_cycles(2);
+    ring_do(CMD_READ, 0, REG_STATUS, 0, seen);
+    ring_do(CMD_READ, 2, 0, 0, seen);
+    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+    ring_do(CMD_WRITE, 3, 'h400 | 30, random_coef(), seen);
+    phase("a configuration write in reset, loaded by the implied apply");
+    set_thresholds(1500, -1200);
+    smp_reset_request = 0;
+    wait_settled();
+    run_traffic(100);
+    ring_do(CMD_READ, 0, REG_STATUS, 0, seen);
+
+    phase("rst_smp_n again with gaps in smp_valid");
+    valid_gap_every = 13;
+    valid_gap_length = 1;
+    smp_reset_request = 1;
+    smp_cycles(7);
+    smp_reset_request = 0;
+    wait_settled();
+    run_traffic(100);
+    valid_gap_every = 0;
+
+    phase("rst_ring_n alone in traffic, outputs keep running");
+    ring_reset_request = 1;
+    ring_cycles(6);
+    ring_reset_request = 0;
+    // a frame in the first cycle after the reset ends
+    @(posedge clk_ring);
+    if ($value$plusargs("release_gap=%d", gap)) ring_cycles(gap);
+    ring_do(CMD_READ, 0, REG_MODE, 0, seen);
+    ring_do(CMD_READ, 0, REG_THRESHOLD, 0, seen);
+    wait_settled();
+    run_traffic(60);
+    phase("defaults read back through the output");
+    ring_do(CMD_READ, 0, REG_APPLY, 0, seen);
+    configure(32'h0C, 4, 5, 2, 1, 1000, -1000);
+    run_traffic(60);
+  endtask
+
+  task automatic test_coef_busy();
+    int ids[$];
+    frame_t seen;
+    startup();
+    phase("load entries 0 and 50");
+    load_entry_everywhere(0, identity_coef());
+    load_entry_everywhere(50, random_coef(90));
+    source = SOURCE_RANDOM;
+    configure(32'h0C, 0, 0, 0, 0, 3000, -3000);
+    run_traffic(30);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      phase($sformatf("coefficient writes around rst_smp_n, offset %0d", offset));
+      ids.delete();
+      // writes reach their nodes before, during and after the assertion
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (k << 8) | 50, random_coef(90)));
+      ring_cycles(2 + offset % 2);
+      smp_reset_request = 1;
+      ring_cycles(2);
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (((k + 2) % 4) << 8) | 50,
+                                random_coef(90)));
+      ring_cycles(5);
+      smp_reset_request = 0;
+      ring_cycles(offset);
+      // writes just after the reset ends, refused or applied
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (((k + 1) % 4) << 8) | 50,
+                                random_coef(90)));
+      ring_cycles(2);
+      for (int k = 0; k < 4; k++)
+        ids.push_back(ring_post(CMD_WRITE, k + 1, 'h400 | (((k + 3) % 4) << 8) | 50,
+                                random_coef(90)));
+      foreach (ids[i]) ring_wait(ids[i], seen);
+      wait_settled();
+      run_traffic(20);
+    end
+    phase("entries 50 read back through the output");
+    set_deskew(50, 50);
+    apply_settings();
+    run_traffic(80);
+  endtask
+
+  task automatic test_delays();
+    int plan[10][4] = '{'{0, 0, 0, 0}, '{254, 7, 0, 3}, '{0, 1, 254, 0}, '{1, 2, 3, 4},
+                        '{5, 6, 7, 5}, '{2, 3, 0, 6}, '{0, 4, 1, 7}, '{3, 5, 3, 2},
+                        '{0, 7, 0, 7}, '{2, 0, 2, 1}};
+    startup();
+    phase("load identity at 0 and gain at 9");
+    load_entry_everywhere(0, identity_coef());
+    load_entry_everywhere(9, {TAPS{8'sd127}});
+    source = SOURCE_RANDOM;
+    for (int i = 0; i < 10; i++) begin
+      phase($sformatf("D_A %0d R_A %0d, D_B %0d R_B %0d, %s", plan[i][0], plan[i][1],
+                      plan[i][2], plan[i][3], (i % 2) ? "product" : "difference"));
+      configure((i % 2) ? 32'h1D : 32'h1C, plan[i][0], plan[i][1], plan[i][2], plan[i][3],
+                (i % 2) ? 2000 : 8000, (i % 2) ? -2000 : -8000);
+      run_traffic(50);
+    end
+
+    phase("gaps in smp_valid with R 7");
+    valid_gap_every = 9;
+    valid_gap_length = 2;
+    configure(32'h0C, 3, 7, 1, 7, 8000, -8000);
+    run_traffic(120);
+    phase("gaps in smp_valid with R 0");
+    configure(32'h0C, 2, 0, 0, 0, 8000, -8000);
+    run_traffic(120);
+    valid_gap_every = 0;
+
+    phase("saturation in both modes");
+    set_deskew(9, 9);
+    configure(32'h0C, 0, 0, 0, 0, 30000, -30000);
+    run_traffic(80);
+    configure(32'h0D, 1, 3, 0, 6, 30000, -30000);
+    run_traffic(80);
+  endtask
+
+  task automatic test_pulse();
+    startup();
+    phase("load identity at 0");
+    load_entry_everywhere(0, identity_coef());
+    source = SOURCE_LEVEL;
+    level = '{-50, 0};
+
+    phase("edges: rising, falling, both and none");
+    for (int slope = 0; slope < 4; slope++) begin
+      configure(32'(slope << 2), 0, 0, 0, 0);
+      segment(-50, 20);
+      for (int w = 1; w < 12; w++) begin
+        segment(50, w);
+        segment(-50, 13 - w);
+      end
+      segment(0, 5);
+      segment(-50, 20);
+      push_segments();
+      wait_queue();
+      run_traffic(30);
+    end
+
+    phase("a rising edge at output position 0");
+    configure(32'h04, 0, 0, 0, 0);
+    segment(-50, 70);
+    segment(50, 40);
+    segment(-50, 30);
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+
+    phase("pulse widths 7, 8, 20, 21 against 8 to 20");
+    write_register(REG_WIDTH, {16'd20, 16'd8});
+    configure(32'h02, 0, 0, 0, 0);
+    segment(-50, 30);
+    foreach (plan_widths[i]) begin
+      segment(50, plan_widths[i]);
+      segment(-50, 17 + i);
+    end
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+
+    phase("several pulses in one word, negative polarity");
+    write_register(REG_WIDTH, {16'd3, 16'd1});
+    configure(32'h12, 1, 3, 1, 3);
+    segment(50, 30);
+    for (int i = 0; i < 12; i++) begin
+      segment(-50, 1 + i % 3);
+      segment(50, 1 + (i * 7) % 4);
+    end
+    segment(50, 20);
+    push_segments();
+    wait_queue();
+    run_traffic(40);
+
+    phase("equal and crossed thresholds with pulses");
+    write_register(REG_WIDTH, 32'hFFFF_0000);
+    configure(32'h02, 0, 0, 0, 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      segment(-3, 5 + i);
+      segment(0, 3);
+      segment(4, 9 - i);
+    end
+    push_segments();
+    wait_queue();
+    configure(32'h0C, 0, 0, 0, 0, -1000, 1000);
+    for (int i = 0; i < 8; i++) begin
+      segment(-40, 5 + i);
+      segment(3, 4);
+      segment(40, 9 - i);
+      segment(-3, 2);
+    end
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+
+    phase("widths at the end of the 16-bit counter");
+    write_register(REG_WIDTH, 32'hFFFF_FFFF);
+    configure(32'h02, 0, 0, 0, 0);
+    segment(-50, 40);
+    segment(50, 65534);
+    segment(-50, 40);
+    segment(50, 65535);
+    segment(-50, 40);
+    segment(50, 65600);
+    segment(-50, 40);
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+    phase("a saturated width above the maximum");
+    write_register(REG_WIDTH, 32'hFFFE_0000);
+    configure(32'h02, 0, 0, 0, 0);
+    segment(-50, 40);
+    segment(50, 65600);
+    segment(-50, 40);
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+  endtask
+
+  task automatic test_ring();
+    frame_t seen;
+    int ids[$];
+    startup();
+    phase("read every register at its reset value");
+    for (int a = 0; a < 16; a++) ring_do(CMD_READ, 0, a, 32'h1234_5678, seen);
+    for (int k = 1; k < 5; k++) ring_do(CMD_READ, k, 0, 0, seen);
+
+    phase("writes with unused bits, read back in the next cycle");
+    for (int a = 0; a < CONFIG_REGS; a++) begin
+      ids.delete();
+      ids.push_back(ring_post(CMD_WRITE, 0, a, (a == REG_DELAY_A || a == REG_DELAY_B) ?
+                              ring_data_t'(48'hA5A5_FFFF_FEFE) :
+                              ring_data_t'({rand32(), rand32()})));
+      ids.push_back(ring_post(CMD_READ, 0, a, 0));
+      foreach (ids[i]) ring_wait(ids[i], seen);
+    end
+    phase("refusals: D above 254, read-only, unknown, reserved, no node");
+    ring_do(CMD_WRITE, 0, REG_DELAY_A, 32'h0000_00FF, seen);
+    ring_do(CMD_WRITE, 0, REG_DELAY_B, 32'h0000_07FF, seen);
+    ring_do(CMD_WRITE, 0, REG_STATUS, 32'h0000_0007, seen);
+    ring_do(CMD_WRITE, 0, 'h00A, 1, seen);
+    ring_do(CMD_READ, 0, 'h00D, 1, seen);
+    ring_do(CMD_READ, 0, 'h010, 1, seen);
+    ring_do(CMD_WRITE, 0, 'h7FF, 1, seen);
+    ring_do(2'd2, 0, REG_MODE, 1, seen);
+    ring_do(2'd3, 0, REG_MODE, 1, seen);
+    ring_do(2'd2, 2, 'h400, 1, seen);
+    ring_do(CMD_WRITE, 1, 0, 1, seen);
+    ring_do(CMD_READ, 3, 'h400, 1, seen);
+    ring_do(CMD_READ, 4, 'h001, 1, seen);
+    ring_do(CMD_WRITE, 2, 'h3FF, 1, seen);
+    for (int node = 5; node < 8; node++) ring_do(CMD_WRITE, node, 'h400, 32'hCAFE_0000 + node, seen);
+    ids.delete();
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_MODE, 32'h3, STATUS_BUSY));
+    ids.push_back(ring_post(CMD_READ, 1, 0, 32'h55, STATUS_OK));
+    ids.push_back(ring_post(CMD_WRITE, 2, 'h400, 32'h66, STATUS_ERROR));
+    foreach (ids[i]) ring_wait(ids[i], seen);
+    ring_do(CMD_READ, 0, REG_MODE, 0, seen);
+
+    phase("two coefficient writes to one node in successive cycles");
+    for (int k = 1; k < 5; k++) begin
+      ids.delete();
+      ids.push_back(ring_post(CMD_WRITE, k, 'h400 | 5, random_coef()));
+      ids.push_back(ring_post(CMD_WRITE, k, 'h500 | 6, random_coef()));
+      ids.push_back(ring_post(CMD_READ, k, 0, 0));
+      foreach (ids[i]) ring_wait(ids[i], seen);
+      ring_cycles(14);
+      ring_do(CMD_READ, k, 0, 0, seen);
+    end
+
+    phase("apply refusals and reads during an apply");
+    ids.delete();
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_APPLY, 0));
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_APPLY, 0));
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_MODE, 32'h5));
+    ids.push_back(ring_post(CMD_READ, 0, REG_STATUS, 0));
+    ids.push_back(ring_post(CMD_READ, 0, REG_MODE, 0));
+    ids.push_back(ring_post(CMD_READ, 0, REG_APPLY, 0));
+    foreach (ids[i]) ring_wait(ids[i], seen);
+    for (int i = 0; i < 14; i++) ring_do(CMD_READ, 0, REG_STATUS, 0, seen);
+    wait_settled();
+    ring_do(CMD_WRITE, 0, REG_MODE, 32'h4, seen);
+    ring_do(CMD_READ, 0, REG_MODE, 0, seen);
+
+    phase("idle cycles with stray fields");
+    ring_garbage = 1;
+    ring_cycles(12);
+    ring_garbage = 0;
+    ring_cycles(6);
+    for (int a = 0; a < CONFIG_REGS; a++) ring_do(CMD_READ, 0, a, 0, seen);
+
+    phase("back-to-back frames to every node");
+    ids.delete();
+    for (int i = 0; i < 24; i++) ids.push_back(ring_post(CMD_READ, i % 8, (i % 3 == 0) ? 0 : REG_MODE, i));
+    foreach (ids[i]) ring_wait(ids[i], seen);
+    run_traffic(50);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "impulse": test_impulse();
+      "corrections": test_corrections();
+      "apply": test_apply();
+      "coef_reset": test_coef_reset();
+      "resets": test_resets();
+      "coef_busy": test_coef_busy();
+      "delays": test_delays();
+      "pulse": test_pulse();
+      "ring": test_ring();
+      default: begin
+        mismatch("plusargs", $sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask

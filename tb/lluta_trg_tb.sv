@@ -533,24 +533,30 @@ module lluta_trg_tb;
     bit seen_valid = math_valid;
     int m_seen[8];
     bit coef_x = 0;
+    bit math_x;
+    bit trig_x;
 
     if (x < 3) return;
     for (int p = 0; p < 8; p++) m_seen[p] = int'($signed(math_data[16*p +: 16]));
 
     // outputs that follow math_valid
     checks++;
-    if (!math_valid && (trig_hit != 0 || trig_valid || trig_position != 0))
-      mismatch($sformatf("cycle %0d", x), $sformatf(
-               "math_valid low with trig_hit %b trig_valid %b trig_position %0d (all must be 0)",
-               trig_hit, trig_valid, trig_position));
-    if (trig_valid !== (math_valid && (trig_hit != 0)))
-      mismatch($sformatf("cycle %0d", x), $sformatf(
-               "trig_valid %b with math_valid %b trig_hit %b", trig_valid, math_valid, trig_hit));
-    if (!trig_valid && trig_position != 0)
-      mismatch($sformatf("cycle %0d", x), $sformatf(
-               "trig_position %0d while trig_valid is low", trig_position));
-    if ($isunknown({math_valid, trig_valid, trig_hit, trig_position}))
+    math_x = $isunknown(math_data);
+    trig_x = $isunknown({trig_valid, trig_hit, trig_position});
+    if ($isunknown(math_valid) || (!math_valid && trig_x))
       mismatch($sformatf("cycle %0d", x), "unknown value on math_valid or trig_*");
+    if (!trig_x) begin
+      if (!math_valid && (trig_hit != 0 || trig_valid || trig_position != 0))
+        mismatch($sformatf("cycle %0d", x), $sformatf(
+                 "math_valid low with trig_hit %b trig_valid %b trig_position %0d (all must be 0)",
+                 trig_hit, trig_valid, trig_position));
+      if (trig_valid !== (math_valid && (trig_hit != 0)))
+        mismatch($sformatf("cycle %0d", x), $sformatf(
+                 "trig_valid %b with math_valid %b trig_hit %b", trig_valid, math_valid, trig_hit));
+      if (!trig_valid && trig_position != 0)
+        mismatch($sformatf("cycle %0d", x), $sformatf(
+                 "trig_position %0d while trig_valid is low", trig_position));
+    end
 
     // validity
     candidates(n, list);
@@ -579,6 +585,17 @@ module lluta_trg_tb;
       valid_words++;
       if (trig_valid) trigger_words++;
       if (steady) steady_valid++;
+
+      // unknown bank contents in a four-state simulator leave the state unknown
+      if (math_x || (trig_x && states.size() > 1)) begin
+        states.delete();
+        states.push_back('{h: 0, open: 0, count: 0});
+        states.push_back('{h: 1, open: 0, count: 0});
+        last_m7 = m_seen[7];
+        last_valid = 1;
+        if (steady) steady_cycles++;
+        return;
+      end
 
       foreach (list[i]) begin
         int e = list[i];

@@ -88,7 +88,8 @@
       "+test=coef_busy",
       "+test=delays",
       "+test=pulse",
-      "+test=ring"
+      "+test=ring",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

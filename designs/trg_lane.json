@@ -82,7 +82,8 @@
       "+test=coef_busy",
       "+test=delays",
       "+test=pulse",
-      "+test=ring"
+      "+test=ring",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -281,6 +281,15 @@ package lluta_model_pkg;
       return 1;
     endfunction
 
+    function void forget_coefs();
+      for (int k = 0; k < 4; k++)
+        for (int b = 0; b < 4; b++)
+          for (int e = 0; e < 256; e++) begin
+            coef_known[k][b][e] = 0;
+            coef_ambiguous[k][b][e] = 0;
+          end
+    endfunction
+
     function void write_coef(int lane, int bank, int entry, bit [8*TAPS-1:0] value);
       coef[lane][bank][entry] = value;
       coef_known[lane][bank][entry] = 1;

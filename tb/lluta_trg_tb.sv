@@ -283,6 +283,7 @@ module lluta_trg_tb;
   bit word_queue_valid[$];
   longint stream = 0;
 
+  bit paused = 0;
   bit smp_reset_request = 1;
   bit ring_reset_request = 1;
   bit ring_garbage = 0;
@@ -536,7 +537,7 @@ module lluta_trg_tb;
     bit math_x;
     bit trig_x;
 
-    if (x < 3) return;
+    if (x < 3 || paused) return;
     for (int p = 0; p < 8; p++) m_seen[p] = int'($signed(math_data[16*p +: 16]));
 
     // outputs that follow math_valid
@@ -705,7 +706,9 @@ module lluta_trg_tb;
 
   longint smp_release_cycle = -10;
 
-  always @(negedge clk_smp) begin
+  always @(negedge clk_smp) smp_drive();
+
+  task automatic smp_drive();
     bit [127:0] data;
     bit valid;
     byte recorded;
@@ -754,6 +757,7 @@ module lluta_trg_tb;
     end
 
     // next word, captured on the coming edge
+    if (paused) return;
     next_word(data, valid);
     smp_data <= data;
     smp_valid <= valid;
@@ -764,6 +768,14 @@ module lluta_trg_tb;
     word_number[slot] = cycle + 1;
     word_valid[slot] = recorded;
     model.record_word(cycle + 1, data, !smp_in_reset && cycle != smp_release_cycle);
+  endtask
+
+  // Scan outputs are tied low until the flow stitches the chains
+  always @(negedge clk_smp) begin
+    if (cycle >= 3) begin
+      checks++;
+      if (scan_out !== 8'h00) mismatch($sformatf("cycle %0d", cycle), $sformatf("scan_out %h", scan_out));
+    end
   end
 
   // Configuration ring
@@ -1058,7 +1070,7 @@ module lluta_trg_tb;
     automatic longint c = ring_edge_cycle[q % 256];
 
     // node actions at the last edge
-    if (rst_ring_n) begin
+    if (rst_ring_n && !paused) begin
       foreach (flights[i]) begin
         if (!flights[i].processed && !flights[i].lost &&
             flights[i].capture + (flights[i].frame.node > 4 ? 0 : flights[i].frame.node) == q) begin
@@ -1069,7 +1081,7 @@ module lluta_trg_tb;
       end
     end
 
-    ring_check(q);
+    if (!paused) ring_check(q);
 
     // reset requests
     if (ring_reset_request && !ring_in_reset) begin
@@ -1105,7 +1117,8 @@ module lluta_trg_tb;
     end
 
     // next frame, captured on the coming edge
-    if (rst_ring_n && !ring_in_reset && !ring_frame_hold && send_queue.size() > 0) begin
+    if (paused) begin
+    end else if (rst_ring_n && !ring_in_reset && !ring_frame_hold && send_queue.size() > 0) begin
       automatic flight_t f;
       f.frame = send_queue.pop_front();
       f.id = send_id.pop_front();

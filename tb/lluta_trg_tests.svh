@@ -779,6 +779,97 @@
     run_traffic(50);
   endtask
 
+  // Shift on scan_clk, then capture: two pulses in the chosen domain only
+  task automatic scan_capture(int domain);
+    int changes[2] = '{0, 0};
+    logic [145:0] smp_seen;
+    frame_t ring_seen;
+    phase($sformatf("scan shift, then capture in %s", domain ? "clk_ring" : "clk_smp"));
+    scan_en = 1;
+    #(20.0);
+    for (int i = 0; i < 40; i++) begin
+      smp_data = {rand32(), rand32(), rand32(), rand32()};
+      smp_valid = 1;
+      {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
+       ring_in_status} = {1'b1, 2'(CMD_WRITE), 3'd7, 11'(i), DATA_WIDTH'({rand32(), rand32()}), 2'b0};
+      #(20.0) scan_clk = 1;
+      #(20.0) scan_clk = 0;
+    end
+    scan_in[7] = 1'(domain);
+    #(20.0);
+    scan_en = 0;
+    smp_seen = {math_data, math_valid, trig_valid, trig_hit, trig_position};
+    ring_seen = {ring_out_valid, ring_out_command, ring_out_node, ring_out_address, ring_out_data,
+                 ring_out_status};
+    fork
+      repeat (300) begin
+        @(negedge clk_smp);
+        if ({math_data, math_valid, trig_valid, trig_hit, trig_position} !== smp_seen) changes[0]++;
+        smp_seen = {math_data, math_valid, trig_valid, trig_hit, trig_position};
+      end
+      repeat (45) begin
+        @(negedge clk_ring);
+        if ({ring_out_valid, ring_out_command, ring_out_node, ring_out_address, ring_out_data,
+             ring_out_status} !== ring_seen) changes[1]++;
+        ring_seen = {ring_out_valid, ring_out_command, ring_out_node, ring_out_address,
+                     ring_out_data, ring_out_status};
+      end
+    join
+    // shift leaves the datapath's contents open, so only the ring's frames
+    // are sure to differ from stage to stage
+    for (int d = 0; d < 2; d++) begin
+      checks++;
+      if ((d != domain && changes[d] != 0) || (d == 1 && domain == 1 && changes[d] != 2) ||
+          changes[d] > 2)
+        mismatch("scan capture", $sformatf("%s outputs changed %0d times after scan_en fell, capture in %s",
+                 d ? "clk_ring" : "clk_smp", changes[d], domain ? "clk_ring" : "clk_smp"));
+    end
+  endtask
+
+  task automatic test_scan();
+    frame_t seen;
+    startup();
+    phase("load identity at 0");
+    load_entry_everywhere(0, identity_coef());
+    source = SOURCE_RANDOM;
+    configure(32'h0C, 0, 0, 0, 0, 3000, -3000);
+    run_traffic(60);
+
+    // the tester holds scan_clk low while scan_en changes
+    @(posedge clk_smp);
+    paused = 1;
+    scan_clk = 0;
+    scan_mode = 1;
+    scan_capture(0);
+    scan_capture(1);
+    scan_capture(0);
+    #(20.0);
+    scan_en = 1;
+    #(40.0);
+    scan_en = 0;
+    #(40.0);
+    scan_mode = 0;
+
+    phase("back to function: both resets, then traffic");
+    model.forget_coefs();
+    @(posedge clk_smp);
+    smp_reset_request = 1;
+    @(posedge clk_ring);
+    ring_reset_request = 1;
+    ring_cycles(2);
+    paused = 0;
+    ring_cycles(3);
+    ring_reset_request = 0;
+    ring_cycles(3);
+    smp_reset_request = 0;
+    ring_cycles(2);
+    wait_settled();
+    ring_do(CMD_READ, 0, REG_APPLY, 0, seen);
+    load_entry_everywhere(0, identity_coef());
+    configure(32'h0C, 1, 2, 0, 3, 3000, -3000);
+    run_traffic(80);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -791,6 +882,7 @@
       "delays": test_delays();
       "pulse": test_pulse();
       "ring": test_ring();
+      "scan": test_scan();
       default: begin
         mismatch("plusargs", $sformatf("unknown test %s", test_name));
       end

@@ -8,7 +8,7 @@ BUILD := build
 THREADS ?= 4
 
 include $(wildcard tools/*.mk)
-include $(wildcard flow/*.mk)
+include flow/flow.mk $(filter-out flow/flow.mk,$(wildcard flow/*.mk))
 include $(wildcard tb/*.mk)
 include $(wildcard scripts/*.mk)
 

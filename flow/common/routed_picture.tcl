@@ -1,0 +1,22 @@
+# Small picture of a routed level
+
+set flow_root $::env(FLOW_ROOT)
+set level $::env(FLOW_LEVEL)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source $flow_root/flow/$level/setup.tcl
+
+# Read the views and the routed DEF
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+    read_lef $sram_dir/lef/$macro.lef
+}
+foreach block $block_masters {
+    read_lef $flow_root/build/$block/final/views/$block.lef
+}
+read_def $::env(FLOW_DEF)
+
+# Draw the die at a width that suits a document
+puts "picture: $::env(FLOW_PICTURE)"
+save_image -width 500 $::env(FLOW_PICTURE)

@@ -1,0 +1,82 @@
+# Tie trees
+
+# Give each load behind a tie cell its own tie
+# Timing-driven placement can leave buffers and inverters behind a tie
+# cell, and a tie can drive several loads far apart. The timer leaves such
+# constant nets out, but sign-off still holds their slew to the limit. Each
+# load takes a new tie of its value at its own place, and the old tie and
+# its tree go. Trees that reach a port are kept. Returns the count of loads
+# and of cells removed.
+proc split_tie_trees {} {
+    set block [ord::get_db_block]
+    set ties {1 sg13g2_tiehi 0 sg13g2_tielo}
+    set outputs {1 L_HI 0 L_LO}
+
+    # Find the loads behind each tie with their values
+    set loads {}
+    set doomed {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni [dict values $ties]} continue
+        set value [expr {$master eq "sg13g2_tiehi"}]
+        set found {}
+        set tree {}
+        set port 0
+        set stack [list [list [[$inst findITerm [dict get $outputs $value]] getNet] $value]]
+        while {[llength $stack]} {
+            lassign [lindex $stack end] net value
+            set stack [lrange $stack 0 end-1]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} {
+                set port 1
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+                    lappend tree $load
+                    lappend stack [list [[$load findITerm X] getNet] $value]
+                } elseif {[regexp {^sg13g2_inv_} [[$load getMaster] getName]]} {
+                    lappend tree $load
+                    lappend stack [list [[$load findITerm Y] getNet] [expr {!$value}]]
+                } else {
+                    lappend found [list $iterm $value]
+                }
+            }
+        }
+        if {!$port && ([llength $found] > 1 || [llength $tree])} {
+            lappend loads {*}$found
+            lappend doomed $inst {*}$tree
+        }
+    }
+
+    # Remove the trees with their nets
+    foreach inst $doomed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                foreach other [$net getITerms] {
+                    $other disconnect
+                }
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+
+    # Tie each load at its place
+    set count 0
+    foreach item $loads {
+        lassign $item iterm value
+        set load [$iterm getInst]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $ties $value]] tie_split_$count]
+        set net [odb::dbNet_create $block tie_split_$count]
+        [$tie findITerm [dict get $outputs $value]] connect $net
+        $iterm connect $net
+        lassign [$load getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr count
+    }
+    list $count [llength $doomed]
+}

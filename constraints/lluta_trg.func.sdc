@@ -59,6 +59,15 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out_*]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_smp_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_ring_n}]
 
+# The synchronized clk_smp reset also sets each partition's in-reset flag,
+# which two clk_ring registers release inside the partition, so its path
+# from the last synchronizer stage to the partitions' rst_smp_n is a
+# crossing into clk_ring. Bound it like the other crossings, and drop hold
+# because the edges are unrelated.
+set smp_reset [get_cells u_clock_reset.u_smp_reset.stage2*]
+set_max_delay 7.5 -ignore_clock_latency -from $smp_reset -to [get_clocks clk_ring]
+set_false_path -hold -from $smp_reset -to [get_clocks clk_ring]
+
 # Scan ports
 # scan_in[7] selects the capture domain and is held by the tester while the
 # clock controllers sample it. The other bits and scan_out only reach the

@@ -73,17 +73,25 @@ $(LANE_VIEWS)/trg_lane_%.lib: $(LANE_VIEWS)/inputs.md5 | $(BUILD)/trg_lane/4_pla
 
 $(LANE_VIEWS)/trg_lane.lef: $(LANE_VIEWS)/trg_lane_slow.lib
 
+# The top reads the partition's routed views. Their sums stand for them,
+# so that the top never starts a build of the partition: run make final-lane
+# first.
+TOP_LANE_VIEWS := $(addprefix $(BUILD)/trg_lane/final/views/,trg_lane.lef \
+	$(foreach corner,$(LANE_CORNERS),trg_lane_$(corner).lib))
+
+$(BUILD)/lluta_trg/lane_views.md5: FORCE
+	@for view in $(TOP_LANE_VIEWS); do \
+		test -f $$view || { echo "layout: no $$view: make final-lane"; exit 1; }; done
+	@$(call flow_sum,$@,$(TOP_LANE_VIEWS))
+
 FLOW_INPUTS_lluta_trg := $(FLOW_COMMON) flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg) \
-	$(BUILD)/trg_lane/views/inputs.md5
+	$(BUILD)/lluta_trg/lane_views.md5
 $(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_NETLIST_lluta_trg) \
 	flow/lluta_trg/floorplan.tcl flow/common/scan_swap.tcl))
 $(eval $(call flow_stage,lluta_trg,2_pdn,1_floorplan,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/pdn.tcl))
 $(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_3_gplace) \
 	flow/common/scan_stitch.tcl))
 $(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/place.tcl))
-
-# The top's floorplan reads the partition's views
-$(BUILD)/lluta_trg/1_floorplan/lluta_trg.odb: | $(foreach corner,$(LANE_CORNERS),$(BUILD)/trg_lane/views/trg_lane_$(corner).lib)
 
 # Placed netlist for the equivalence check
 $(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb

@@ -1,13 +1,13 @@
 include = "signoff/lluta_trg.limits.toml"
 design = "design.json"
 
-# Timing views of the partition. Before the layout has written them, run
-# --early with -D lane_slow= -D lane_typical= -D lane_fast= to leave the
-# partition's paths unjudged.
+# Timing views of the routed partition. Before the layout has written
+# them, run --early with -D lane_slow= -D lane_typical= -D lane_fast= to
+# leave the partition's paths unjudged.
 [vars]
-lane_slow = "build/trg_lane/views/trg_lane_slow.lib"
-lane_typical = "build/trg_lane/views/trg_lane_typ.lib"
-lane_fast = "build/trg_lane/views/trg_lane_fast.lib"
+lane_slow = "build/trg_lane/final/views/trg_lane_slow.lib"
+lane_typical = "build/trg_lane/final/views/trg_lane_typ.lib"
+lane_fast = "build/trg_lane/final/views/trg_lane_fast.lib"
 
 [timing]
 max_fanout = 8
@@ -36,8 +36,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "trg_lane"
-lef = "build/trg_lane/views/trg_lane.lef"
-gds = "build/trg_lane/views/trg_lane.gds"
+lef = "build/trg_lane/final/views/trg_lane.lef"
+gds = "build/trg_lane/final/views/trg_lane.gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 # Crossings

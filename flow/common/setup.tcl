@@ -30,7 +30,7 @@ foreach macro $macro_masters {
     read_liberty $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
 }
 foreach block $block_masters {
-    read_liberty $flow_root/build/$block/views/${block}_$corner.lib
+    read_liberty $flow_root/build/$block/$block_views/${block}_$corner.lib
 }
 
 # Scan twin of each flip-flop
@@ -54,7 +54,7 @@ if {[info exists ::env(FLOW_PREVIOUS)]} {
         read_lef $sram_dir/lef/$macro.lef
     }
     foreach block $block_masters {
-        read_lef $flow_root/build/$block/views/$block.lef
+        read_lef $flow_root/build/$block/$block_views/$block.lef
     }
     progress "reading $::env(FLOW_NETLIST)"
     read_verilog $::env(FLOW_NETLIST)

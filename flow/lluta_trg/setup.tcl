@@ -3,6 +3,9 @@
 set design lluta_trg
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set block_masters {trg_lane}
+
+# The partitions are read from their routed hand-off views
+set block_views final/views
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
 
 # Floorplan

@@ -1,0 +1,40 @@
+# Timing scenes of the top by mode and corner
+
+# Libraries of one corner, the partitions' from their hand-off views
+proc corner_libraries {corner} {
+    global platform_dir sram_dir flow_root cell_corners sram_corners macro_masters block_masters block_views
+    set files [list $platform_dir/lib/[dict get $cell_corners $corner].lib]
+    foreach macro $macro_masters {
+        lappend files $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
+    }
+    foreach block $block_masters {
+        lappend files $flow_root/build/$block/$block_views/${block}_$corner.lib
+    }
+    return $files
+}
+
+# Read the fast corner beside the slow one
+foreach file [corner_libraries fast] {
+    read_liberty $file
+}
+
+# Read both modes
+# Each file goes through the checked reader of the flow.
+set func_sdc $::env(FLOW_SDC)
+foreach mode {func shift} {
+    set_mode $mode
+    set ::env(FLOW_SDC) [string map [list .func.sdc .$mode.sdc] $func_sdc]
+    read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [get_clocks -quiet -filter is_virtual==false *]
+    }
+}
+set ::env(FLOW_SDC) $func_sdc
+set_mode func
+
+# Time setup at the slow corner and hold at both
+define_scene slow -mode func -liberty [corner_libraries slow]
+define_scene fast -mode func -liberty [corner_libraries fast]
+define_scene shift_slow -mode shift -liberty [corner_libraries slow]
+define_scene shift_fast -mode shift -liberty [corner_libraries fast]
+progress "scenes [join [lmap scene [sta::scenes] { $scene name }] {, }]"

@@ -1,0 +1,87 @@
+# Top level clock tree
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $flow_root/flow/common/clock_schedule.tcl
+source $flow_root/flow/common/backend_report.tcl
+source $flow_root/flow/common/tie_trees.tcl
+
+# Give each tied pin a tie of its own
+lassign [split_tie_trees] tied removed
+global_connect
+detailed_placement
+progress "$tied tied pins on ties of their own, $removed cells of tie trees removed"
+
+# Find the roots behind the clock controllers
+# Each controller at the southwest corner ends in a clock multiplexer,
+# whose output net is the root of its tree.
+set smp_mux [$block findInst u_clock_reset.u_smp_control.u_mux.u_cell]
+set smp_root [output_net $smp_mux]
+set ring_root [output_net [$block findInst u_clock_reset.u_ring_control.u_mux.u_cell]]
+lassign [$smp_mux getLocation] x y
+set root_place [list [um $x] [um $y]]
+progress "clk_smp root [$smp_root getName] at $root_place, clk_ring root [$ring_root getName]"
+
+# Take the delay-line RAMs off clk_smp
+# The tree builder would balance them with the registers. They are hung
+# on an early branch once the registers' tree stands.
+set ram_clocks [detach_macro_clocks [$smp_root getName] {A_CLK B_CLK}]
+progress "[llength $ram_clocks] RAM clock pins detached"
+
+# Build the trees of clk_smp and clk_ring
+# The partitions stay on their trees. The builder counts the insertion
+# that their timing models give, so their clock pins come out early by
+# about the 2 ns that each partition's own tree takes.
+progress "clock tree"
+set clock_options [expr {[info exists ::env(FLOW_TOP_CLOCK_OPTIONS)] ? $::env(FLOW_TOP_CLOCK_OPTIONS) : ""}]
+clock_tree_synthesis -sink_clustering_size 8 {*}$clock_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set registers [register_clock_pins clk_smp]
+set ring_registers [register_clock_pins clk_ring]
+progress [format "clk_smp registers at %.3f ns, clk_ring registers at %.3f ns" \
+    [mean_arrival $registers] [mean_arrival $ring_registers]]
+foreach pin [get_pins u_lane*/clk_smp] {
+    progress [format "%s at %.3f ns" [get_full_name $pin] [mean_arrival [list $pin]]]
+}
+
+# Hang the RAMs on an early branch from the root
+# The RAMs' inputs then meet their hold without buffers, and the read data
+# gains the same time.
+set ram_offset 1.0
+set branch [hang_branch delay_clock $ram_clocks [list [$smp_root getName]] $registers $ram_offset $root_place]
+set ram_pins [lmap iterm $ram_clocks { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+progress [format "RAMs at %.3f ns on a branch of %d cells, %.3f ns ahead" \
+    [mean_arrival $ram_pins] [llength $branch] [expr {[mean_arrival $registers] - [mean_arrival $ram_pins]}]]
+
+# Legalize the new cells
+detailed_placement
+estimate_parasitics -placement
+progress [format "after legalizing: registers at %.3f ns, RAMs %.3f ns ahead" [mean_arrival $registers] \
+    [expr {[mean_arrival $registers] - [mean_arrival $ram_pins]}]]
+report_to clock_tree.rpt {
+    report_cts
+    report_clock_latency
+    report_clock_skew
+}
+
+# Read the constraints again against the tree
+# Port delays count from the registers' mean arrival only once the tree is
+# built.
+set ::clock_tree_built 1
+source $flow_root/flow/common/scenes_top.tcl
+estimate_parasitics -placement
+
+# Repair setup, then hold
+set setup_margin 0.05
+set hold_margin 0.05
+progress "setup repair"
+repair_timing -setup -setup_margin $setup_margin
+progress "hold repair"
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supply_pins
+report_backend_stage
+save_stage

@@ -1,0 +1,8 @@
+# Top level hand-off
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+
+# Save the routed top for sign-off
+global_connect
+check_supply_pins
+save_stage

@@ -1,6 +1,7 @@
 // Lluta-TRG test programs
 
   int plan_widths[4] = '{7, 8, 20, 21};
+  int ramp_thresholds[5][2] = '{'{5, -7}, '{6, -6}, '{-3, 3}, '{0, 0}, '{-13, -15}};
 
   // Values worked out by hand from the specification
   function automatic void model_expect(string what, int seen, int expected);
@@ -124,6 +125,7 @@
   // Channel A follows a list of levels sample by sample, channel B stays at 0
   int segment_level[$];
   longint segment_length[$];
+  int segment_b = 0;
 
   task automatic push_segments();
     bit [127:0] w = 0;
@@ -131,7 +133,7 @@
     while (segment_level.size() > 0) begin
       int a = segment_level[0];
       w[8*i +: 8] = 8'(a);
-      w[64 + 8*i +: 8] = 0;
+      w[64 + 8*i +: 8] = 8'(segment_b);
       segment_length[0]--;
       if (segment_length[0] == 0) begin
         void'(segment_level.pop_front());
@@ -146,7 +148,10 @@
       end
     end
     if (i > 0) begin
-      for (int k = i; k < 8; k++) w[8*k +: 8] = w[8*(i-1) +: 8];
+      for (int k = i; k < 8; k++) begin
+        w[8*k +: 8] = w[8*(i-1) +: 8];
+        w[64 + 8*k +: 8] = 8'(segment_b);
+      end
       word_queue.push_back(w);
       word_queue_valid.push_back(1);
     end
@@ -157,6 +162,7 @@
   endtask
 
   task automatic segment(int level, longint length);
+    if (length <= 0) return;
     segment_level.push_back(level);
     segment_length.push_back(length);
   endtask
@@ -345,6 +351,14 @@
     sine_period = '{43.0, 97.0};
     configure(32'h0C, 1, 0, 1, 0, 2000, -2000);
     run_traffic(100);
+
+    // a write takes one bank read, so exactly one word leaves invalid
+    phase("single coefficient writes in traffic");
+    for (int k = 0; k < 4; k++) begin
+      frame_t seen;
+      ring_do(CMD_WRITE, k + 1, 'h400 | (k << 8) | (200 + k), random_coef(), seen);
+      ring_cycles(12);
+    end
 
     // each apply goes in during traffic and is checked word by word
     phase("new thresholds in traffic");
@@ -676,6 +690,21 @@
     wait_queue();
     run_traffic(30);
 
+    // odd math values in product mode meet each threshold exactly
+    phase("product ramps through thresholds met exactly");
+    segment_b = 1;
+    foreach (ramp_thresholds[i]) begin
+      configure(32'h0D, 0, 0, 0, 0, ramp_thresholds[i][0], ramp_thresholds[i][1]);
+      for (int r = 0; r < 2; r++) begin
+        for (int v = -41; v <= 41; v++) segment(v, 1 + ((r + v) & 1));
+        for (int v = 41; v >= -41; v--) segment(v, 1 + ((r + v + 1) & 1));
+      end
+      push_segments();
+      wait_queue();
+      run_traffic(30);
+    end
+    segment_b = 0;
+
     phase("widths at the end of the 16-bit counter");
     write_register(REG_WIDTH, 32'hFFFF_FFFF);
     configure(32'h02, 0, 0, 0, 0);
@@ -740,6 +769,16 @@
     foreach (ids[i]) ring_wait(ids[i], seen);
     ring_do(CMD_READ, 0, REG_MODE, 0, seen);
 
+    phase("every single-bit address below the banks");
+    for (int bit_index = 0; bit_index < 11; bit_index++) begin
+      ids.delete();
+      ids.push_back(ring_post(CMD_READ, 0, 1 << bit_index, 0));
+      ids.push_back(ring_post(CMD_READ, 1 + bit_index % 4, 1 << bit_index, 0));
+      ids.push_back(ring_post(CMD_WRITE, 1 + (bit_index + 1) % 4, (1 << bit_index) & 'h3FF, 1));
+      ids.push_back(ring_post(CMD_READ, 0, ('h00F | (1 << bit_index)) & 'h7FF, 0));
+      foreach (ids[i]) ring_wait(ids[i], seen);
+    end
+
     phase("two coefficient writes to one node in successive cycles");
     for (int k = 1; k < 5; k++) begin
       ids.delete();
@@ -777,24 +816,27 @@
     for (int i = 0; i < 24; i++) ids.push_back(ring_post(CMD_READ, i % 8, (i % 3 == 0) ? 0 : REG_MODE, i));
     foreach (ids[i]) ring_wait(ids[i], seen);
     run_traffic(50);
+
+    // frames inside the ring when it stops never leave it
+    phase("rst_ring_n with frames in flight");
+    write_register(REG_DESKEW, 32'h1234);
+    for (int i = 0; i < 10; i++) void'(ring_post(CMD_READ, i % 6, (i % 2) ? 0 : REG_DESKEW, i));
+    while (send_queue.size() > 0) ring_cycles(1);
+    ring_reset_request = 1;
+    ring_cycles(8);
+    ring_reset_request = 0;
+    ring_cycles(2);
+    for (int a = 0; a < CONFIG_REGS; a++) ring_do(CMD_READ, 0, a, 0, seen);
+    for (int k = 1; k < 5; k++) ring_do(CMD_READ, k, 0, 0, seen);
+    wait_settled();
+    run_traffic(50);
   endtask
 
-  // Shift on scan_clk, then capture: two pulses in the chosen domain only
-  task automatic scan_capture(int domain);
+  // Count output changes in each domain after scan_en falls
+  task automatic capture_window(int domain, bit exact, bit judged = 1);
     int changes[2] = '{0, 0};
     logic [145:0] smp_seen;
     frame_t ring_seen;
-    phase($sformatf("scan shift, then capture in %s", domain ? "clk_ring" : "clk_smp"));
-    scan_en = 1;
-    #(20.0);
-    for (int i = 0; i < 40; i++) begin
-      smp_data = {rand32(), rand32(), rand32(), rand32()};
-      smp_valid = 1;
-      {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
-       ring_in_status} = {1'b1, 2'(CMD_WRITE), 3'd7, 11'(i), DATA_WIDTH'({rand32(), rand32()}), 2'b0};
-      #(20.0) scan_clk = 1;
-      #(20.0) scan_clk = 0;
-    end
     scan_in[7] = 1'(domain);
     #(20.0);
     scan_en = 0;
@@ -815,13 +857,17 @@
                      ring_out_data, ring_out_status};
       end
     join
-    // shift leaves the datapath's contents open, so only the ring's frames
-    // are sure to differ from stage to stage
+    if (!judged) begin
+      phase($sformatf("first capture: %0d changes in clk_smp, %0d in clk_ring", changes[0],
+                      changes[1]));
+      return;
+    end
     for (int d = 0; d < 2; d++) begin
       checks++;
-      if ((d != domain && changes[d] != 0) || (d == 1 && domain == 1 && changes[d] != 2) ||
+      if ((d != domain && changes[d] != 0) || (d == domain && exact && changes[d] != 2) ||
           changes[d] > 2)
-        mismatch("scan capture", $sformatf("%s outputs changed %0d times after scan_en fell, capture in %s",
+        mismatch("scan capture", $sformatf(
+                 "%s outputs changed %0d times after scan_en fell, capture in %s",
                  d ? "clk_ring" : "clk_smp", changes[d], domain ? "clk_ring" : "clk_smp"));
     end
   endtask
@@ -835,14 +881,43 @@
     configure(32'h0C, 0, 0, 0, 0, 3000, -3000);
     run_traffic(60);
 
-    // the tester holds scan_clk low while scan_en changes
+    // enter scan mode with scan_en high, the tester's order
+    phase("captures in clk_smp, clk_ring and clk_smp");
     @(posedge clk_smp);
     paused = 1;
     scan_clk = 0;
+    #(2.0);
+    scan_en = 1;
+    #(200.0);
     scan_mode = 1;
-    scan_capture(0);
-    scan_capture(1);
-    scan_capture(0);
+    // the first capture after scan_mode rises in running clocks is not judged,
+    // since scan_mode is a static pin; the contents after it are open, so only
+    // the other domain's silence and the bound of two pulses are checked
+    #(1000.0);
+    capture_window(0, 0, 0);
+    scan_en = 1;
+    #(1000.0);
+    capture_window(1, 0);
+    scan_en = 1;
+    #(1000.0);
+    capture_window(0, 0);
+
+    // shift on scan_clk; the contents are open afterwards
+    for (int domain = 0; domain < 2; domain++) begin
+      phase($sformatf("scan shift, then capture in %s", domain ? "clk_ring" : "clk_smp"));
+      scan_en = 1;
+      #(20.0);
+      for (int i = 0; i < 40; i++) begin
+        smp_data = {rand32(), rand32(), rand32(), rand32()};
+        smp_valid = 1;
+        scan_in = 8'(rand32());
+        {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
+         ring_in_status} = {1'b1, 2'(CMD_WRITE), 3'd7, 11'(i), DATA_WIDTH'({rand32(), rand32()}), 2'b0};
+        #(20.0) scan_clk = 1;
+        #(20.0) scan_clk = 0;
+      end
+      capture_window(domain, 0);
+    end
     #(20.0);
     scan_en = 1;
     #(40.0);

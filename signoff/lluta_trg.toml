@@ -18,6 +18,11 @@ synth = "build/synth/lluta_trg/synth.v"
 def = "build/lluta_trg/final.def"
 gds = "build/lluta_trg/final.gds"
 
+# The kit's extra DRC rules run on one core and take over an hour on a die
+# of this size, so the top takes the release set of rules.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"

@@ -11,6 +11,30 @@ global_connect
 detailed_placement
 progress "$tied tied pins on ties of their own, $removed cells of tie trees removed"
 
+# Buffer each input port that meets logic
+# Sign-off asks for a buffer at every port that switches, and the ring's
+# inputs went straight into the decoding of ring node 0. The clocks and the
+# test controls held by case analysis are left out.
+set quiet_ports [concat [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }] {scan_mode scan_en}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $quiet_ports || $net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    lassign [$bterm getFirstPinLocation] ok x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer_$port_buffers \
+        -net_name port_net_$port_buffers -location [list [um $x] [um $y]]
+    incr port_buffers
+}
+detailed_placement
+progress "$port_buffers input ports buffered"
+
 # Find the roots behind the clock controllers
 # Each controller at the southwest corner ends in a clock multiplexer,
 # whose output net is the root of its tree.

@@ -5,8 +5,9 @@
 # cell, and a tie can drive several loads far apart. The timer leaves such
 # constant nets out, but sign-off still holds their slew to the limit. Each
 # load takes a new tie of its value at its own place, and the old tie and
-# its tree go. Trees that reach a port are kept. Returns the count of loads
-# and of cells removed.
+# its tree go. Trees that reach a port are kept. A net never takes its
+# tie's name, because the netlist would then hold a wire and a cell of one
+# name. Returns the count of loads and of cells removed.
 proc split_tie_trees {} {
     set block [ord::get_db_block]
     set ties {1 sg13g2_tiehi 0 sg13g2_tielo}
@@ -70,7 +71,7 @@ proc split_tie_trees {} {
         lassign $item iterm value
         set load [$iterm getInst]
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $ties $value]] tie_split_$count]
-        set net [odb::dbNet_create $block tie_split_$count]
+        set net [odb::dbNet_create $block tie_split_net_$count]
         [$tie findITerm [dict get $outputs $value]] connect $net
         $iterm connect $net
         lassign [$load getLocation] x y

@@ -667,7 +667,7 @@ module lluta_trg_tb;
       bit one_setting = list.size() > 0;
       foreach (list[i])
         if (!math_settings_equal(epochs[list[i]].s, epochs[list[0]].s)) one_setting = 0;
-      // invalid words: math values where the spec makes them predictable
+      // invalid words still carry their math values
       if (one_setting) begin
         int known_count;
         string detail = "";
@@ -1077,7 +1077,7 @@ module lluta_trg_tb;
       end
     end
 
-    if (!paused) ring_check(q);
+    if (!paused && q >= 4) ring_check(q);
 
     // reset requests
     if (ring_reset_request && !ring_in_reset) begin

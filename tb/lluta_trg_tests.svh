@@ -772,8 +772,7 @@
     phase("every single-bit address below the banks");
     for (int bit_index = 0; bit_index < 11; bit_index++) begin
       ids.delete();
-      ids.push_back(ring_post(CMD_READ, 0, 1 << bit_index, 0));
-      ids.push_back(ring_post(CMD_READ, 1 + bit_index % 4, 1 << bit_index, 0));
+      for (int node = 0; node < 5; node++) ids.push_back(ring_post(CMD_READ, node, 1 << bit_index, 0));
       ids.push_back(ring_post(CMD_WRITE, 1 + (bit_index + 1) % 4, (1 << bit_index) & 'h3FF, 1));
       ids.push_back(ring_post(CMD_READ, 0, ('h00F | (1 << bit_index)) & 'h7FF, 0));
       foreach (ids[i]) ring_wait(ids[i], seen);

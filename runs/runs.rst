@@ -143,10 +143,43 @@ they read n/r.
      - 43.0%
      - 14,231
      -
+   * - 10
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.502
+     - 0
+     - +0.043
+     - 3
+     - 0
+     - 486
+     - 55.5%
+     - 13,679
+     - ``route_lane_first.rst``
+   * - 11
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.272
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 489
+     - 55.8%
+     - 14,633
+     - ``route_lane_signoff.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
 no longer derated twice.
+
+Runs 10 and 11 reach the routed and finished partition. Their timing is
+that of the flow on its own extraction, with propagated clocks, over the
+functional and shift modes at the slow and fast corners. Overflow counts
+the gcell edges over their capacity after global routing, and DRC the
+router's markers left after detailed routing. Area and cells there include
+the clock tree, ties and hold cells and leave out fill.
 
 Run 2 counted the partitions into the top's utilization, so its figure is
 left out. The hold figures are those of ideal clocks and show the SRAMs'

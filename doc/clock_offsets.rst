@@ -74,7 +74,11 @@ corner, and the bank inputs would miss hold by about 0.1 ns at both
 corners.
 
 The offset is the same in all four placements of the partition, because
-they are one netlist, one orientation and one layout.
+they are one netlist, one orientation and one layout. In the partition's
+timing models the earliest path through ``clk_smp``
+(``min_clock_tree_path``, 1.01 ns at the slow corner) is that of the banks'
+branch, and the latest (``max_clock_tree_path``, 2.03 ns) that of the
+registers, so you should balance the top's tree on the latter.
 
 Clock trees of ``trg_lane``
 ---------------------------

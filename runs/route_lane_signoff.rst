@@ -99,6 +99,19 @@ Utilization is 3.8 points over the plan's 52%, which the tree (clock
 buffers, delay chains and the banks' branch), the split ties and the
 repairs add to the placed 54.1%.
 
+Stream and stops of the flow
+----------------------------
+
+The GDS is streamed by KLayout from the final DEF with the kit's map, which
+puts each pin on its metal's drawing and pin datatypes (2) and its label on
+datatype 25, and with the layouts of the cells and of the bank macro in
+place of their LEF views. No pin needs a copy on another datatype. The
+stream stops when a master of the DEF has no layout: with the bank's GDS
+left out it failed with ``no layout for RM_IHPSG13_1P_256x48_c2_bm_bist``.
+The routing stage stops on any overflow after global routing: with the
+earlier adjustments (0.65, 0.5 and 0.15) it failed with ``3 gcell edges
+over capacity``.
+
 What went unchecked
 -------------------
 

@@ -103,15 +103,15 @@ sample ``8n + i`` of its channel, and sample ``i`` always comes from
 sub-ADC ``i``.
 
 The output is a stream too. Output word ``n`` holds math samples ``8n`` to
-``8n + 7``. Output sample ``8n + j`` is computed from input samples ending
-at
+``8n + 7``. Output sample ``8n + j`` stands for input sample
 
     ``8 (n - D_c) + j - R_c - LAG``
 
 of each channel ``c``, where ``D_c`` and ``R_c`` are the channel's delay
-settings and ``LAG = TAPS / 2`` rounded down. This is the sample that output
-sample ``8n + j`` stands for. The fractional phase (below) delays it further
-by up to one sample plus 255/256.
+settings and ``LAG = TAPS / 2`` rounded down. The interpolator's newest
+sample is ``LAG`` samples later than that (section Windows and
+interpolation), and the fractional phase delays the result further by up to
+one sample plus 255/256.
 
 Output word ``n`` is on ``math_*`` and ``trig_*`` from 19 clocks after word
 ``n`` was presented at the input until the next word replaces it. In other

@@ -765,13 +765,13 @@ module lluta_trg_tb;
     next_word(data, valid);
     smp_data <= data;
     smp_valid <= valid;
-    if (smp_in_reset) recorded = 0;
-    else if (cycle == smp_release_cycle) recorded = valid ? 2 : 0;
+    // words before the synchronizer's release, two edges after the pin, count as in reset
+    if (smp_in_reset || cycle - smp_release_cycle <= 1) recorded = 0;
     else recorded = valid ? 1 : 0;
     slot = int'((cycle + 1) % HISTORY);
     word_number[slot] = cycle + 1;
     word_valid[slot] = recorded;
-    model.record_word(cycle + 1, data, !smp_in_reset && cycle != smp_release_cycle);
+    model.record_word(cycle + 1, data, !smp_in_reset && cycle - smp_release_cycle > 1);
   endtask
 
   // Configuration ring
@@ -1058,7 +1058,7 @@ module lluta_trg_tb;
     last_out = seen;
   endfunction
 
-  bit ring_frame_hold = 0;
+  int ring_frame_hold = 0;
 
   always @(negedge clk_ring) begin
     automatic longint q = ring_cycle;
@@ -1109,12 +1109,13 @@ module lluta_trg_tb;
       if (e.unload != -2) epochs.push_back(e);
       apply_busy.change($realtime, $realtime + 16.5 * ring_period_ns, 0, 2'b11);
       in_reset.change($realtime, $realtime + 3.5 * ring_period_ns, smp_in_reset, 2'b11);
-      ring_frame_hold = 1;
+      // the reset synchronizer releases the ring two edges after the pin
+      ring_frame_hold = 2;
     end
 
     // next frame, captured on the coming edge
     if (paused) begin
-    end else if (rst_ring_n && !ring_in_reset && !ring_frame_hold && send_queue.size() > 0) begin
+    end else if (rst_ring_n && !ring_in_reset && ring_frame_hold == 0 && send_queue.size() > 0) begin
       automatic flight_t f;
       f.frame = send_queue.pop_front();
       f.id = send_id.pop_front();
@@ -1139,7 +1140,7 @@ module lluta_trg_tb;
       driven[(q + 1) % 256] = idle;
       {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
        ring_in_status} <= idle;
-      ring_frame_hold = 0;
+      if (ring_frame_hold > 0) ring_frame_hold--;
     end
   end
 

@@ -834,7 +834,7 @@
   // Count output changes in each domain after scan_en falls
   task automatic capture_window(int domain, bit exact, bit judged = 1);
     int changes[2] = '{0, 0};
-    logic [145:0] smp_seen;
+    logic [146:0] smp_seen;
     frame_t ring_seen;
     scan_in[7] = 1'(domain);
     #(20.0);

@@ -67,3 +67,11 @@ proc report_backend_stage {{step ""}} {
     close $file
     progress $summary
 }
+
+# Count the markers that detailed routing left
+proc routing_markers {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}

@@ -62,7 +62,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer
+set markers [routing_markers $results/reports/drc.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+progress "$markers routing markers"
 progress "$antennas antenna violations after the ECO"
 check_supply_pins
 save_stage

@@ -19,6 +19,8 @@ global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 # Repair on the global routes
+# The scan_en tree is repaired first with its case analysis lifted, and with
+# a margin for sign-off's own extraction.
 set setup_margin 0.05
 set hold_margin 0.05
 progress "repair on global routes"
@@ -71,7 +73,9 @@ if {$overflow} {
 progress "no overflow after global routing"
 progress "detailed route"
 detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer
+set markers [routing_markers $results/reports/drc.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+progress "$markers routing markers"
 progress "$antennas antenna violations after detailed routing"
 check_supply_pins
 save_stage

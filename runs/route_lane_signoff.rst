@@ -117,7 +117,12 @@ What went unchecked
 
 The bench, coverage, mutants and both netlist simulations did not run, so
 nothing has simulated this layout's netlist. Power and static IR drop need
-the bench's workload for their activity, so the drop against the
-partition's 1.5% share is not known. The flow's own timing and the clock
+the bench's workload for their activity, so sign-off has no drop against
+the partition's 1.5% share. As an estimate only, the finished partition
+was timed at the typical corner with its parasitics, a toggle rate of 0.2
+on every input and the power grid analysed with sources over the top
+layer: 78.9 mW (17% of it in the banks) and a worst drop of 13.7 mV on
+``VDD`` (1.14%) and 13.4 mV on ``VSS`` (1.12%). The real workload may toggle
+more. The flow's own timing and the clock
 report use the flow's extraction, whose figures sit within 65 ps of
 sign-off's.

@@ -115,6 +115,13 @@ over capacity``.
 What went unchecked
 -------------------
 
+Sign-off's equivalence check rests 360 of 4,885 compare points on random
+cycles. The project's own equivalence job of the placed partition, given
+the final netlist instead (``make equiv-lane-placed
+LANE_PLACED_NETLIST=build/trg_lane/final/views/trg_lane.v``), proves it
+equal to the RTL with ``scan_en`` at 0, so the split ties, the clock chains
+and the ECO's cells change no function.
+
 The bench, coverage, mutants and both netlist simulations did not run, so
 nothing has simulated this layout's netlist. Power and static IR drop need
 the bench's workload for their activity, so sign-off has no drop against

@@ -2,7 +2,7 @@ Scheduled clock offsets
 =======================
 
 The clock trees of Lluta-TRG are balanced, with one exception at each
-level: the SRAMs take their clock from a short branch about 1.0 ns ahead of
+level. The SRAMs take their clock from a short branch about 1.0 ns ahead of
 the registers around them. An SRAM read fills most of the 7.5 ns period
 before its data is registered, and its inputs need up to 1.08 ns of hold,
 so an early macro clock gives the read path slack and covers the input hold
@@ -14,8 +14,9 @@ Offsets in ``trg_lane``
 
 The partition's registers on ``clk_smp`` sit about 2.05 ns behind the clock
 pin at the slow corner. A chain of delay cells at the root of the register
-tree sets that arrival, and the banks' branch leaves the chain at the tap
-that keeps the branch shortest. Each offset below is the registers' mean
+tree sets that arrival, and the banks' branch leaves the chain at the
+latest tap that still leaves them the offset, where delay cells of its own
+make up the rest. Each offset below is the registers' mean
 arrival less the bank's own clock arrival, measured on the routed partition
 with its extracted parasitics.
 
@@ -28,8 +29,8 @@ with its extracted parasitics.
      - Slow, 1.08 V, 125 C (ns)
      - Fast, 1.32 V, -40 C (ns)
    * - ``g_bank[0]`` ``A_CLK``
-     - read data to ``g_bank[0].u_coef_bank.coefficients``; address, data
-       and enables from the bank's input registers
+     - read data to ``g_bank[0].u_coef_bank.coefficients``, and address,
+       data and enables from the bank's input registers
      - 1.0
      - 0.972
      - 0.398

@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# Layout targets outside sign-off
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+HOLD_SHARE_LIMIT = 10.0
+UTILIZATION_AIM = 52.0
+CHANNEL_LIMIT = 30.0
+IR_DROP_LIMIT = 3.0
+HOLD_NAME = re.compile(r"^hold\d+$")
+LEVELS = ("trg_lane", "lluta_trg")
+
+
+def say(text):
+    print(f"check-targets: {text}", flush=True)
+
+
+class Verdicts:
+    def __init__(self):
+        self.failed = []
+
+    def judge(self, name, passed, text):
+        say(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failed.append(name)
+
+
+# Sizes and classes of the LEF macros
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as file:
+            text = file.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, flags=re.S | re.M):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"\bCLASS\s+(\w+)(?:\s+(\w+))?", body)
+            masters[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": " ".join(part for part in kind.groups() if part) if kind else "CORE",
+            }
+    return masters
+
+
+# Die, rows and components of a DEF
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, flags=re.M):
+        rows.append((float(x) / units, float(y) / units, float(x) / units + int(count) * float(step) / units))
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, flags=re.S | re.M).group(1)
+    components = []
+    for statement in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if not match:
+            continue
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        location = (float(place.group(1)) / units, float(place.group(2)) / units, place.group(3)) if place else None
+        components.append({"name": match.group(1).replace("\\", ""), "master": match.group(2), "place": location})
+    return die, rows, components
+
+
+# Layout of a level: final DEF, else the latest stage's
+def latest_layout(root, level):
+    final = f"{root}/build/{level}/final.def"
+    if os.path.exists(final):
+        return final
+    stages = sorted(glob.glob(f"{root}/build/{level}/[0-9]*_*/{level}.def"),
+                    key=lambda path: int(re.search(r"/(\d+)_[^/]*/[^/]*$", path).group(1)))
+    return stages[-1] if stages else None
+
+
+def area(masters, component):
+    master = masters[component["master"]]
+    return master["width"] * master["height"]
+
+
+def standard_cell(masters, component):
+    kind = masters[component["master"]]["class"]
+    return kind.startswith("CORE") and "SPACER" not in kind and "fill" not in component["master"]
+
+
+# Names of the cells that hold repair added
+# The flow lists them in reports/hold_cells.txt, and its repair names them
+# hold<n>.
+def hold_cells(root, level, components):
+    listed = set()
+    for path in glob.glob(f"{root}/build/{level}/*/reports/hold_cells*.txt"):
+        with open(path) as file:
+            listed |= {line.split()[0] for line in file if line.strip()}
+    return [c for c in components if c["name"] in listed or HOLD_NAME.match(c["name"])], bool(listed)
+
+
+def check_level(verdicts, root, level, layout, masters):
+    die, rows, components = read_def(layout)
+    unknown = sorted({c["master"] for c in components} - set(masters))
+    if unknown:
+        verdicts.judge(f"{level} layout", False, f"masters without LEF: {' '.join(unknown[:5])}")
+        return None
+    say(f"{level}: {len(components)} components in {os.path.relpath(layout, root)}")
+
+    # Hold cells against cell area
+    cells = [c for c in components if standard_cell(masters, c)]
+    cell_area = sum(area(masters, c) for c in cells)
+    holds, listed = hold_cells(root, level, cells)
+    hold_area = sum(area(masters, c) for c in holds)
+    share = 100.0 * hold_area / cell_area if cell_area else 100.0
+    source = "the flow's list and names" if listed else "names alone, no list written yet"
+    verdicts.judge(f"{level} hold_share", share < HOLD_SHARE_LIMIT,
+                   f"{len(holds)} hold cells, {hold_area:.0f} of {cell_area:.0f} um2 of cells, "
+                   f"{share:.2f}% (limit {HOLD_SHARE_LIMIT:.0f}%, from {source})")
+
+    # Utilization of the partition's core
+    if level == "trg_lane":
+        core_width = max(row[2] for row in rows) - min(row[0] for row in rows)
+        row_height = min(abs(b[1] - a[1]) for a, b in zip(rows, rows[1:]) if b[1] != a[1])
+        core_height = max(row[1] for row in rows) + row_height - min(row[1] for row in rows)
+        blocks = [c for c in components if masters[c["master"]]["class"].startswith("BLOCK")]
+        used = 100.0 * (cell_area + sum(area(masters, c) for c in blocks)) / (core_width * core_height)
+        say(f"figure {level} utilization: {used:.1f}% of the {core_width:.2f} x {core_height:.2f} um core "
+            f"by cells and banks, outline sized for {UTILIZATION_AIM:.0f}%")
+
+    # Channels and end gutters between the partitions
+    if level == "lluta_trg":
+        lanes = sorted((c for c in components if c["master"] == "trg_lane" and c["place"]), key=lambda c: c["place"][0])
+        if len(lanes) != 4:
+            verdicts.judge(f"{level} channels", False, f"{len(lanes)} placed partitions, not 4")
+        else:
+            spans = []
+            for lane in lanes:
+                x, y, orient = lane["place"]
+                master = masters["trg_lane"]
+                width = master["height"] if orient in ("E", "W", "FE", "FW") else master["width"]
+                spans.append((x, x + width, lane["name"]))
+            gaps = [("west gutter", spans[0][0] - die[0])]
+            gaps += [(f"{a[2]} to {b[2]}", b[0] - a[1]) for a, b in zip(spans, spans[1:])]
+            gaps.append(("east gutter", die[2] - spans[-1][1]))
+            widest = max(width for _, width in gaps)
+            listing = ", ".join(f"{name} {width:.2f}" for name, width in gaps)
+            verdicts.judge(f"{level} channels", widest <= CHANNEL_LIMIT and min(w for _, w in gaps) >= 0,
+                           f"{listing} um (limit {CHANNEL_LIMIT:.0f})")
+    return share
+
+
+# Worst static IR drop of a level's sign-off run
+def ir_drop(report, shown):
+    if not os.path.exists(report):
+        return None, f"no report {shown}"
+    with open(report) as file:
+        data = json.load(file)
+    figures = {key: value for key, value in data.get("figures", {}).items() if key.startswith("ir_drop_pct")}
+    figures.update({key: value for key, value in data.get("checks", {}).get("ir", {}).get("figures", {}).items()
+                    if key.startswith("ir_drop_pct")})
+    if not figures:
+        status = "not run" if "ir" in data.get("not_run", []) else data.get("checks", {}).get("ir", {}).get("status", "absent")
+        return None, f"no ir_drop_pct in {shown}, ir check {status}"
+    return max(float(value) for value in figures.values()), f"{shown}, verdict {data.get('verdict', '?')}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    for level in LEVELS:
+        parser.add_argument(f"--{level}-def", default="")
+        parser.add_argument(f"--{level}-report", default="")
+    arguments = parser.parse_args()
+    root = arguments.root
+    verdicts = Verdicts()
+
+    platform = f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lef"
+    sram = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    lefs = [f"{platform}/sg13g2_stdcell.lef", f"{sram}/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
+            f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+    lane_lef = f"{root}/build/trg_lane/views/trg_lane.lef"
+    masters = read_lef(lefs + ([lane_lef] if os.path.exists(lane_lef) else []))
+
+    for level in LEVELS:
+        layout = getattr(arguments, f"{level}_def") or latest_layout(root, level)
+        if not layout or not os.path.exists(layout):
+            verdicts.judge(f"{level} layout", False, f"no layout {layout or 'under build/' + level}")
+            continue
+        check_level(verdicts, root, level, layout, masters)
+
+    # Both levels' drops add at the partition's cells
+    drops = {}
+    for level in LEVELS:
+        report = getattr(arguments, f"{level}_report") or f"{root}/build/signoff/{level}.full/report.json"
+        drops[level], source = ir_drop(report, os.path.relpath(report, root))
+        say(f"{level} ir drop: {'%.2f%%' % drops[level] if drops[level] is not None else 'none'} from {source}")
+    if None in drops.values():
+        verdicts.judge("ir_drop_sum", False, "no report with a drop for " + " and ".join(level for level, drop in drops.items() if drop is None))
+    else:
+        total = sum(drops.values())
+        verdicts.judge("ir_drop_sum", total <= IR_DROP_LIMIT,
+                       f"{drops['trg_lane']:.2f}% + {drops['lluta_trg']:.2f}% = {total:.2f}% (limit {IR_DROP_LIMIT:.0f}%)")
+
+    say("PASS" if not verdicts.failed else f"FAIL {', '.join(verdicts.failed)}")
+    return 0 if not verdicts.failed else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"check-targets: FAIL {type(error).__name__}: {error}")
+        sys.exit(1)

@@ -1,0 +1,66 @@
+# Own checks of what sign-off does not measure
+
+CHECKS := $(BUILD)/checks
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: check-four-state check-scan check-targets check-flat-timing own-checks
+
+own-checks: check-four-state check-scan check-targets check-flat-timing
+
+# Four-state simulation of the top through both resets
+# FOUR_STATE_PATCH names a patch that is applied to a copy of the RTL.
+FOUR_STATE := $(CHECKS)/four_state
+FOUR_STATE_PATCH ?=
+FOUR_STATE_FILES := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tests/four_state/sg13g2_slgcp_1.v tests/four_state/sg13g2_mux2_2.v tests/four_state/four_state_tb.sv
+
+check-four-state:
+	@rm -rf $(FOUR_STATE) && mkdir -p $(FOUR_STATE)
+	$(if $(FOUR_STATE_PATCH),@cp -r rtl $(FOUR_STATE)/rtl && patch -s -d $(FOUR_STATE) -p1 < $(FOUR_STATE_PATCH) \
+	  && echo "check-four-state: RTL patched with $(FOUR_STATE_PATCH)")
+	@sed 's|^|$(if $(FOUR_STATE_PATCH),$(FOUR_STATE)/)|' rtl/rtl.f > $(FOUR_STATE)/files.f
+	@printf '%s\n' $(FOUR_STATE_FILES) >> $(FOUR_STATE)/files.f
+	@echo "check-four-state: simulating the RTL of lluta_trg"
+	@set -o pipefail; $(call four_state_run,$(FOUR_STATE)/files.f,four_state_tb) 2>&1 \
+	  | tee $(FOUR_STATE)/run.log | grep --line-buffered '^four_state:'; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^four_state:' $(FOUR_STATE)/run.log | tail -1)" = "four_state: PASS" ]; then \
+	  echo "check-four-state: PASS"; \
+	else \
+	  grep -i 'error' $(FOUR_STATE)/run.log | head -5; \
+	  echo "check-four-state: FAIL (exit $$status, log $(FOUR_STATE)/run.log)"; exit 1; \
+	fi
+
+# Scan shift through every chain and capture at several clock phases
+SCAN_LANE_NETLIST ?= $(BUILD)/trg_lane/placed.v
+SCAN_TOP_NETLIST ?= $(BUILD)/lluta_trg/4_place/lluta_trg.v
+SCAN_LANE_DEF ?= $(BUILD)/trg_lane/4_place/trg_lane.def
+SCAN_TOP_DEF ?= $(BUILD)/lluta_trg/4_place/lluta_trg.def
+
+check-scan:
+	@python3 scripts/check_scan.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) \
+	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(BUILD)/trg_lane/views/trg_lane.lef \
+	  --out $(CHECKS)/scan --threads $(THREADS)
+
+# Hold cells, utilization, channels and the levels' summed IR drop
+# Each level's latest layout is read unless TARGETS_<LEVEL>_DEF names one.
+TARGETS_LANE_DEF ?=
+TARGETS_TOP_DEF ?=
+TARGETS_LANE_REPORT ?=
+TARGETS_TOP_REPORT ?=
+
+check-targets:
+	@python3 scripts/check_targets.py \
+	  $(if $(TARGETS_LANE_DEF),--trg_lane-def $(TARGETS_LANE_DEF)) \
+	  $(if $(TARGETS_TOP_DEF),--lluta_trg-def $(TARGETS_TOP_DEF)) \
+	  $(if $(TARGETS_LANE_REPORT),--trg_lane-report $(TARGETS_LANE_REPORT)) \
+	  $(if $(TARGETS_TOP_REPORT),--lluta_trg-report $(TARGETS_TOP_REPORT))
+
+# Flat timing of both levels from the sign-off runs' netlists and parasitics
+# FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, FLAT_TOP_SPEF and FLAT_LANE_SPEF
+# replace the sign-off runs' files.
+check-flat-timing:
+	@bash scripts/check_flat_timing.sh

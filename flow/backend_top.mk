@@ -36,7 +36,12 @@ TOP_GDS := $(TOP_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(BUILD)/lluta_trg/final.def: $(TOP_FINISHED)
 	cp $(BUILD)/lluta_trg/7_finish/lluta_trg.def $@
 
-$(BUILD)/lluta_trg/final.gds: $(BUILD)/lluta_trg/final.def flow/common/stream_gds_top.py
+# The partition's GDS counts by its sum, as its other views do.
+$(BUILD)/lluta_trg/lane_gds.md5: FORCE
+	@test -f $(TOP_LANE_FINAL)/trg_lane.gds || { echo "layout: no $(TOP_LANE_FINAL)/trg_lane.gds: make final-lane"; exit 1; }
+	@$(call flow_sum,$@,$(TOP_LANE_FINAL)/trg_lane.gds)
+
+$(BUILD)/lluta_trg/final.gds: $(BUILD)/lluta_trg/final.def flow/common/stream_gds_top.py $(BUILD)/lluta_trg/lane_gds.md5
 	@rm -f $@
 	klayout -zz -r flow/common/stream_gds_top.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
 		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$@ > $(BUILD)/lluta_trg/final_gds.log 2>&1; \
@@ -63,7 +68,7 @@ $(BUILD)/lluta_trg/routed.png: $(BUILD)/lluta_trg/final.def flow/common/routed_p
 	@echo "picture: $@"
 	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=lluta_trg FLOW_DEF=$< FLOW_PICTURE=$@ \
 		$(call picture_run,flow/common/routed_picture.tcl,$(BUILD)/lluta_trg/routed_picture.log)
-	convert $@ -colors 64 PNG8:$@
+	convert $@ -colors 64 -set comment "make picture-routed-top" PNG8:$@
 
 .PHONY: final-top clock-report-top picture-routed-top signoff-top-full signoff-top-timing
 final-top: $(BUILD)/lluta_trg/final.def $(BUILD)/lluta_trg/final.gds

@@ -59,6 +59,13 @@ modes = ["shift"]
 reason = "the tester holds both resets inactive in shift, and scan_en holds the synchronized resets inactive"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_smp_reset.stage2"]
+to = ["u_lane*.rst_smp_n"]
+modes = ["func"]
+reason = "the synchronized clk_smp reset enters each partition's reset synchronizer on clk_ring, which sets the in-reset flag at once and releases it after two clk_ring edges; the partition's own run checks that synchronizer, which this level does not see"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in[7]"]
 reason = "capture select, set by the tester while scan_en is high and held while the clock controllers sample it"
@@ -80,10 +87,16 @@ reason = "the transfer register holds still while the synchronized request is hi
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0, "scan_lockup_*/RESET_B" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched after the floorplan"
+reason = "scan flip-flops are swapped in and the chains stitched after the floorplan, so lockup latches and not the scan inputs drive u_lane0's chain inputs; with the latches held in reset and the scan inputs at 0 both netlists give those pins 0, which the partitions ignore while scan_en is low"
+
+# Lockup latches where each chain leaves the top's tree for u_lane0
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch before it enters u_lane0, open while the clock is low"
 
 # Free functional clocks of the clock controllers in shift
 [[timing.clock]]

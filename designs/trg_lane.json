@@ -45,6 +45,9 @@
   "bench": {
     "top": "lluta_trg_tb",
     "files": [
+      "tb/cells/sg13g2_mux2_2.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
       "rtl/top/trg_config_pkg.sv",
       "rtl/top/clock_controller.sv",
       "rtl/top/clock_reset.sv",
@@ -89,7 +92,8 @@
   "spec": "doc/plan.rst",
   "model": "model/lluta_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

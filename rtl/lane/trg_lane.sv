@@ -92,16 +92,18 @@ module trg_lane
 
   logic unused_scan_in;
 
-  // Register the resets once more, and hold them inactive in shift so that
-  // shifting never resets the chain.
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      smp_reset_q <= 1'b0;
-    end else begin
-      smp_reset_q <= 1'b1;
-    end
-  end
+  // Synchronize the sample side's reset once more at the partition, and
+  // hold both resets inactive in shift so that shifting never resets the
+  // chain.
+  reset_synchronizer u_smp_reset_sync (
+    .clk          (clk_smp),
+    .reset_n      (rst_smp_n),
+    .sync_reset_n (smp_reset_q)
+  );
 
+  // The ring's reset arrives synchronized to clk_ring and is only retimed
+  // here, so that a frame taken by node 0 on the first edge after the
+  // release still finds every partition's node out of reset.
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       ring_reset_q <= 1'b0;

@@ -56,8 +56,11 @@ progress [format "clk_ring registers at %.3f ns behind %d delay cells" [mean_arr
 # Legalize the new cells
 detailed_placement
 estimate_parasitics -placement
-progress [format "after legalizing: registers at %.3f ns, banks %.3f ns ahead" [mean_arrival $registers] \
-    [expr {[mean_arrival $registers] - [mean_arrival $bank_pins]}]]
+set bank_ahead [expr {[mean_arrival $registers] - [mean_arrival $bank_pins]}]
+progress [format "after legalizing: registers at %.3f ns, banks %.3f ns ahead" [mean_arrival $registers] $bank_ahead]
+if {abs($bank_ahead - $bank_offset) > 0.15} {
+    fail [format "banks %.3f ns ahead of the registers, planned %.1f" $bank_ahead $bank_offset]
+}
 report_to clock_tree.rpt {
     report_cts
     report_clock_latency

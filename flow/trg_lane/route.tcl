@@ -7,10 +7,11 @@ source $flow_root/flow/common/scenes.tcl
 
 # Route globally
 # Metal2 and Metal3 keep a share of their tracks for pin access, which
-# shortens detailed routing. The route must end without overflow.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# shortens detailed routing. The shares stay small, because the cells that
+# the repairs add in the corridors beside the banks must still fit.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set congestion $results/reports/congestion.rpt
 file delete -force $congestion

@@ -7,8 +7,10 @@ hold are in ns. Area is that of the cells and macros in the core, and of
 the cells and RAMs in the strip at the top, in thousands of um2, and
 utilization is that area over the core (621,798 um2 for the four-tap
 partition, 875,130 um2 for the six-tap one) or the strip (1,581,596 um2).
-Overflow and DRC count come from routing, which no run has reached yet, so
-they read n/r.
+Overflow and DRC count come from routing and read n/r for runs that did not
+reach it. From the clock tree on, clocks are propagated, hold is the worst
+over the slow and fast corners in both modes, and routed figures come from
+extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +171,58 @@ they read n/r.
      - 55.8%
      - 14,633
      - ``route_lane_signoff.rst``
+   * - 12
+     - ``lluta_trg``
+     - six taps
+     - 4_place
+     - +1.252
+     - 0
+     - -0.640
+     - n/r
+     - n/r
+     - 678
+     - 42.9%
+     - 14,082
+     - ``route_top.rst``
+   * - 13
+     - ``lluta_trg``
+     - six taps
+     - 6_route
+     - +0.760
+     - 0
+     - +0.050
+     - 347
+     - n/r
+     - 726
+     - 45.9%
+     - 19,184
+     - ``route_top.rst``
+   * - 14
+     - ``lluta_trg``
+     - six taps
+     - 6_route
+     - +0.964
+     - 0
+     - +0.075
+     - 0
+     - 2
+     - 723
+     - 45.7%
+     - 18,852
+     - ``route_top.rst``
+   * - 15
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +0.849
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 722
+     - 45.7%
+     - 18,849
+     - ``route_top.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -180,6 +234,10 @@ functional and shift modes at the slow and fast corners. Overflow counts
 the gcell edges over their capacity after global routing, and DRC the
 router's markers left after detailed routing. Area and cells there include
 the clock tree, ties and hold cells and leave out fill.
+
+Runs 12 to 15 read the partition's routed views. Run 13 stopped before
+detailed routing on its overflow, with the figures of its global routes,
+and run 14 ended with two spacing faults on TopMetal1 over the RAMs.
 
 Run 2 counted the partitions into the top's utilization, so its figure is
 left out. The hold figures are those of ideal clocks and show the SRAMs'

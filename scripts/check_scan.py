@@ -20,7 +20,7 @@ SMP_PERIOD = 7.5
 
 # The reset distribution is loaded inactive, so that capture runs out of
 # reset.
-RESET_STAGES = re.compile(r"(u_(smp|ring)_reset\.stage[12]|(smp|ring)_reset_q)\$")
+RESET_STAGES = re.compile(r"(reset(_sync)?\.stage[12]|(smp|ring)_reset_q)\$")
 
 
 def progress(text):

@@ -2,7 +2,6 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set root $::env(CHECK_ROOT)
 
 proc say {text} {
     puts "scan_en: $text"

@@ -162,7 +162,8 @@ def ir_drop(report, shown):
     if not figures:
         status = "not run" if "ir" in data.get("not_run", []) else data.get("checks", {}).get("ir", {}).get("status", "absent")
         return None, f"no ir_drop_pct in {shown}, ir check {status}"
-    return max(float(value) for value in figures.values()), f"{shown}, verdict {data.get('verdict', '?')}"
+    values = [value["value"] if isinstance(value, dict) else value for value in figures.values()]
+    return max(float(value) for value in values), f"{shown}, verdict {data.get('verdict', '?')}"
 
 
 def main():

@@ -60,7 +60,8 @@ check-targets:
 	  $(if $(TARGETS_TOP_REPORT),--lluta_trg-report $(TARGETS_TOP_REPORT))
 
 # Flat timing of both levels from the sign-off runs' netlists and parasitics
-# FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, FLAT_TOP_SPEF and FLAT_LANE_SPEF
-# replace the sign-off runs' files.
+# FLAT_TOP_RUN and FLAT_LANE_RUN name other sign-off runs than
+# build/signoff/<level>.full, and FLAT_TOP_NETLIST, FLAT_LANE_NETLIST,
+# FLAT_TOP_SPEF and FLAT_LANE_SPEF single files.
 check-flat-timing:
 	@bash scripts/check_flat_timing.sh

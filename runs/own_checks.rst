@@ -1,0 +1,344 @@
+Own checks
+==========
+
+The sign-off command leaves four things to the project: a four-state
+simulation after reset, the scan chains, the layout targets it does not
+judge and timing across the hierarchy. Each has a make rule, prints its
+progress as it runs, ends in a line ``check-<name>: PASS`` or
+``check-<name>: FAIL`` and exits non-zero on failure. A missing input, a
+crash or a line it can't read is a failure. Outputs go to
+``build/checks/``. You run one with its rule, or all four with
+``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reads
+     - Result now
+   * - ``make check-four-state``
+     - the RTL (``rtl/rtl.f``), the kit's SRAM models
+     - PASS, no unknown control output in 2,553 ``clk_smp`` and 372
+       ``clk_ring`` cycles
+   * - ``make check-scan``
+     - both placed netlists and DEFs
+     - PASS, every chain flushed, capture equal at 12 phases, ``scan_en``
+       tree 24.7 ns against 60 ns
+   * - ``make check-targets``
+     - each level's latest DEF, both sign-off reports
+     - FAIL, the partition's sign-off report gives no IR drop yet
+   * - ``make check-flat-timing``
+     - both sign-off runs' netlists and parasitics
+     - FAIL by default, since the partition's ``.full`` run has no
+       parasitics. PASS on the latest runs of both levels, worst setup
+       +0.825 ns and hold +0.039 ns
+
+Four-state simulation
+---------------------
+
+The testbench ``tests/four_state/four_state_tb.sv`` runs the top's RTL in
+the simulator in four states, with the kit's SRAM models under
+``-DFUNCTIONAL`` and models of ``sg13g2_slgcp_1`` and ``sg13g2_mux2_2`` of
+its own (``tests/four_state/``). ``clk_smp`` runs at 7.5 ns and ``clk_ring``
+at 50 ns, with ``scan_mode`` and ``scan_en`` low. The run asserts both
+resets, releases them, loads entry 0 of all 16 coefficient banks through the
+ring, runs 600 cycles of valid words (a square wave on channel A that
+triggers every fifth word), then asserts ``rst_smp_n`` alone and
+``rst_ring_n`` alone in mid-traffic, each followed by 600 cycles of traffic.
+
+At every falling edge of its clock the testbench checks that ``math_valid``,
+``trig_valid``, ``trig_hit`` and ``trig_position`` (``clk_smp``),
+``ring_out_valid`` and ``ring_out_status`` (``clk_ring``) and ``scan_out``
+hold neither X nor Z. A domain's outputs are skipped while its own reset is
+asserted and for six cycles after the pin rises, which covers the two
+synchronizer edges, the partition's own reset register and the output
+register. Each traffic phase must also give at least one trigger, so that
+``trig_hit`` and ``trig_position`` are seen with real values.
+
+Entry 0 is loaded before any valid word, because the banks' contents are
+unknown at power-up and every bank reads entry 0 with zero deskew and
+corrections. Without it, valid words would carry unknown math values, which
+is the user's matter and not a reset fault.
+
+It was seen to fail on a patch that holds ``trig_position`` in a register
+without reset, loaded only on a trigger::
+
+    make check-four-state FOUR_STATE_PATCH=tests/cases/four_state_position_held.patch
+
+    four_state: 270.0 ns after both resets: trig_position is xxxxxxxxx
+    four_state: FAIL 706 unknown outputs or faults
+    check-four-state: FAIL (exit 1, log build/checks/four_state/run.log)
+
+The run takes under a second.
+
+Scan
+----
+
+``scripts/check_scan_chains.py`` traces every chain through the netlist from
+``scan_in[k]`` to ``scan_out[k]``, through buffers and inverters, lockup
+latches and, at the top, through ``u_lane0`` to ``u_lane3``. It fails if a
+chain branches, stops or ends at another port, or if a scan flip-flop is on
+no chain. The cell models are generated from the kit's typical Liberty by
+``scripts/check_scan_models.py``, all but the clock gate, whose model is the
+four-state one. The testbench ``tests/scan/scan_tb.sv`` runs in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``trg_lane``
+     - ``lluta_trg`` (top segment + 4 partitions)
+   * - 0, 2, 4, 6
+     - 167
+     - 1,022 (354 + 4 x 167)
+   * - 1, 3, 5
+     - 168
+     - 1,025 (353 + 4 x 168)
+   * - 7 (``clk_ring``)
+     - 131
+     - 1,072 (548 + 4 x 131)
+
+Both levels hold ``scan_en`` (and ``scan_mode`` at the top) at 1 and shift
+at 40 ns from a random start state. Each chain takes a marker that carries
+its number, then 0011 repeated. Every bit must leave ``scan_out[k]``
+exactly one chain length after it entered.
+
+The capture test loads a pseudo-random pattern, with the reset
+synchronizers loaded inactive, drops ``scan_en`` with ``scan_clk`` low and
+``scan_in[7]`` selecting the domain, waits 1.2 us, raises ``scan_en`` and
+unloads. The expected response comes from the same netlist with two ideal
+pulses at the domain's clock port and ``scan_mode`` low during capture. The
+clock controllers then run at six phases of ``clk_smp`` (0 to 6.4 ns) and
+six of ``clk_ring`` (0 to 41.7 ns) against ``scan_clk``. Every run must
+count two pulses at its own root and none at the other, and unload exactly
+the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Bits changed by the reference
+     - Phases equal to it
+   * - ``clk_smp``
+     - 3,290 on chains 0 to 6, 0 on chain 7
+     - 6 of 6, 2 pulses each
+   * - ``clk_ring``
+     - 292 on chain 7, 0 on chains 0 to 6
+     - 6 of 6, 2 pulses each
+
+The ``scan_en`` tree is timed in OpenROAD from the placed DEFs at the slow
+corner on placement estimates, with ``scan_en`` as the only start point.
+The partition's latest sink is added to the top's arrival at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Latest arrival (ns)
+   * - top, scan enables of 3,035 flip-flops and gates
+     - 9.89
+   * - top, 574 resets held off in shift
+     - 19.22
+   * - top, clock multiplexer selects
+     - 8.76
+   * - top, other logic behind the resets
+     - 24.69
+   * - partition pins, then the partition's own tree (3.50)
+     - 23.30
+   * - wait of the controllers, 8 ``clk_smp`` cycles
+     - 60.0
+
+It was seen to fail on a copy of the partition's netlist with one scan
+enable tied low (``g_position[0].u_math_unit.result[12]``, chain 3)::
+
+    sed '48039s/\.SCE(net580)/.SCE(1'"'"'b0)/' build/trg_lane/placed.v > build/checks/bad/placed_sce_low.v
+    make check-scan SCAN_LANE_NETLIST=build/checks/bad/placed_sce_low.v
+
+    check-scan: trg_lane: chain 3 cycle 169: scan_out 0, expected 1
+    check-scan: trg_lane: flush compared 425 bits, 27 mismatches
+    check-scan: lluta_trg: flush compared 725 bits, 60 mismatches
+    check-scan: capture in clk_ring: FAIL the reference response does not come from clk_ring alone
+    check-scan: FAIL
+
+It also failed on a copy of the top's netlist in which the enable of the
+``clk_smp`` controller's clock gate is tied high, so that the gate never
+closes::
+
+    sed '45272s/\.GATE(_00775_)/.GATE(1'"'"'b1)/' build/lluta_trg/4_place/lluta_trg.v > build/checks/bad/lluta_trg_gate_open.v
+    make check-scan SCAN_TOP_NETLIST=build/checks/bad/lluta_trg_gate_open.v
+
+    check-scan: capture in clk_smp at phase 0.0 ns: 160 pulses on clk_smp, 0 on clk_ring, 2759 bits differ
+    check-scan: capture in clk_ring at phase 0.0 ns: 160 pulses on clk_smp, 2 on clk_ring, 3554 bits differ
+    check-scan: FAIL
+
+The line numbers in both commands fit the netlists of this run only. A
+whole run takes about six minutes, five of them for building the top's
+model on 4 threads.
+
+``build/trg_lane/placed.v`` is refreshed only by ``make place-lane``, so it
+can lag the partition's layout. With the latest placement instead
+(``SCAN_LANE_NETLIST=build/trg_lane/4_place/trg_lane.v``, the partition that
+registers its sample reset twice) the check passes as well: chains of 168,
+167 and 131, capture equal at every phase and a ``scan_en`` tree of
+24.84 ns.
+
+Layout targets
+--------------
+
+``scripts/check_targets.py`` reads each level's ``final.def``, or the DEF of
+its latest stage, with the LEFs. Hold cells are those the flow's
+hold repair named ``hold<n>`` or listed in ``reports/hold_cells*.txt``, and
+cell area is that of the standard cells without macros and fill. The
+figures agree with the flow's own summary after its last stage. The layouts
+change from run to run, so the table gives the last reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``trg_lane``
+     - ``lluta_trg``
+   * - hold cells under 10% of cell area
+     - 443 cells, 3,250 of 206,642 um2, 1.57%
+     - 881 cells, 12,541 of 337,282 um2, 3.72%
+   * - partition utilization, outline for 52%
+     - 56.0% of the core by cells and banks
+     -
+   * - channels and end gutters at most 30 um
+     -
+     - 20.16 um each
+   * - static IR drop of both levels within 3%
+     - no report with a drop
+     - 0.14% (VDD), 0.13% (VSS)
+
+Utilization is reported and not judged, because 52% sizes the outline, and
+the floorplan check holds the placed figure to 51 to 55%. The IR drop is
+read from ``build/signoff/<level>.full/report.json`` (``TARGETS_LANE_REPORT``
+and ``TARGETS_TOP_REPORT`` name others). The partition's run there gave no
+drop. Its ``ir`` check first ended in an error, because the netlist that
+sign-off writes named the tie cell ``tie_split_0`` and its net alike, which
+Yosys refuses, and its next run has not finished. Until both levels give
+``ir_drop_pct``, the check fails.
+
+It was seen to fail on layouts and reports under ``build/checks/bad/`` and
+``tests/cases/``: every buffer, inverter and delay cell of the partition
+renamed ``hold<n>``, ``u_lane1`` moved 12 um east, and drops of 1.4% and
+1.7%::
+
+    awk '/^    - [^ ]+ sg13g2_(buf|dlygate|inv)/ { n++; $2 = "hold9" n } { print }' \
+      build/trg_lane/final.def > build/checks/bad/trg_lane_hold_buffers.def
+    sed 's/- u_lane1 trg_lane + FIXED ( 835680 490980 )/- u_lane1 trg_lane + FIXED ( 847680 490980 )/' \
+      build/lluta_trg/final.def > build/checks/bad/lluta_trg_wide_channel.def
+    make check-targets TARGETS_LANE_DEF=build/checks/bad/trg_lane_hold_buffers.def \
+      TARGETS_TOP_DEF=build/checks/bad/lluta_trg_wide_channel.def \
+      TARGETS_LANE_REPORT=tests/cases/ir_drop_partition.json TARGETS_TOP_REPORT=tests/cases/ir_drop_top_high.json
+
+    check-targets: FAIL trg_lane hold_share: 3101 hold cells, 24121 of 205152 um2 of cells, 11.76% (limit 10%, ...)
+    check-targets: FAIL lluta_trg channels: west gutter 20.16, u_lane0 to u_lane1 32.16, u_lane1 to u_lane2 8.16, ...
+    check-targets: FAIL ir_drop_sum: 1.40% + 1.70% = 3.10% (limit 3%)
+
+With drops of 1.4% and 1.2% (``tests/cases/ir_drop_top.json``) it passes.
+
+Flat timing
+-----------
+
+``scripts/check_flat_timing.sh`` runs one sta session for each mode
+(``func``, ``shift``) and corner (slow, fast), four at a time on one thread
+each. A session reads the corner's cell Liberty (the flow's platform copy,
+which sign-off reads too) and SRAM Liberty, the partition's and the top's
+netlists from ``build/signoff/<level>.full/layout/final.v``, links
+``lluta_trg`` flat and reads the top's SPEF and the partition's SPEF once
+for each copy with ``read_spef -path``. It applies the top's constraints of
+the mode on chip variation with propagated clocks, then the partition's path
+exceptions to each copy, so that the crossings inside the partitions keep
+their bounds, and reads the parasitics once more. A loaded driver other than
+a tie cell without parasitics fails the session.
+
+The partition's ``.full`` run has no netlist or parasitics now, so the rule
+fails::
+
+    check-flat-timing: missing build/signoff/trg_lane.full/layout/final.v
+    check-flat-timing: FAIL the routed netlists and extracted parasitics of both levels' sign-off runs are needed
+
+On the latest runs of both levels it passes in about 80 s, with every
+loaded driver annotated::
+
+    FLAT_TOP_RUN=build/signoff/lluta_trg.full2 FLAT_LANE_RUN=build/signoff/trg_lane.timing make check-flat-timing
+
+.. list-table:: Worst slack in ns, flat and in the top's own sign-off run
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flat
+     - Hold, flat
+     - Setup, top alone
+     - Hold, top alone
+   * - ``func``
+     - slow
+     - +0.825
+     - +0.145
+     - +0.825
+     - +0.150
+   * - ``func``
+     - fast
+     - +2.527
+     - +0.039
+     - +2.677
+     - +0.020
+   * - ``shift``
+     - slow
+     - +3.211
+     - +0.187
+     - +3.211
+     - +0.193
+   * - ``shift``
+     - fast
+     - +5.611
+     - +0.052
+     - +5.611
+     - +0.041
+
+The worst setup path lies inside the top (``u_edge_qualifier`` to
+``u_trigger_locator``) and equals the top's own sign-off. At the fast
+corner the worst path runs from the top's lockup latch of chain 5 into the
+first scan flip-flop of ``u_lane0``, a path that ``func`` times as well,
+and is 0.15 ns worse than any inside the top. Hold at the top's ring inputs
+differs by about 20 ps from the top's own run, because the port delays
+count from the mean clock arrival, which in the flat design also counts the
+partitions' registers.
+
+It was seen to fail on a copy of the partition's SPEF without the net of
+one bank's read-data bit, under ``build/checks/bad/``::
+
+    awk 'BEGIN{skip=0} /^\*D_NET \*401 /{skip=1} {if(!skip) print} skip && /^\*END/{skip=0}' \
+      build/signoff/trg_lane.timing/parasitics/slow_1p08V_125C.spef > build/checks/bad/trg_lane_net_dropped.spef
+    FLAT_TOP_RUN=build/signoff/lluta_trg.full2 FLAT_LANE_RUN=build/signoff/trg_lane.timing \
+      FLAT_LANE_SPEF=build/checks/bad/trg_lane_net_dropped.spef make check-flat-timing
+
+    flat: func slow:   no parasitics: u_lane0/g_bank\[2\].u_coef_bank.g_wide.u_sram.u_macro/A_DOUT[6]
+    check-flat-timing:   flat: func slow: FAIL 4 drivers have no parasitics
+    check-flat-timing: FAIL
+
+Two earlier versions of the script read wrong figures. With the kit's own
+cell Liberty (a later revision than the platform's) and the parasitics read
+only before the constraints, hold at the fast corner read -0.093 ns on a
+ring input that the top's own run passes. Without the partition's
+exceptions, ``func`` at the slow corner read -1.188 ns on the held
+coefficient address into the banks, a crossing that the partition bounds.
+The delay-line RAMs' write ports drive nothing from their 128 read-data
+outputs, which have no wires and are passed over.
+
+What is not checked
+-------------------
+
+* The four-state run covers the RTL, not the netlists, and the edge mode
+  only. Bank entries other than 0 are never read.
+* The scan simulation has no delays, so it shows the chains' order and the
+  controllers' pulse count, not hold or the clock switch's glitches. It
+  reads the placed netlists, before the clock tree and routing, and one
+  pattern per domain.
+* The ``scan_en`` tree is timed on placement estimates.
+* Flat timing reads the sign-off runs named ``.full`` by default, while
+  runs under other names (``lluta_trg.full2``, ``trg_lane.timing``) were the
+  latest at this reading.

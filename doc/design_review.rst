@@ -85,9 +85,9 @@ document is named.
      - A clock controller at each functional root: free clock in function,
        ``scan_clk`` in shift, exactly one launch and capture pair in one
        domain once ``scan_en`` has settled (Clocks and test).
-     - ``scan``: shift on ``scan_clk``, then captures in each domain with
-       at most two pulses and none in the other; ``make check-scan`` on the
-       stitched netlists
+     - ``scan``: both clocks stopped in traffic, then captures with exactly
+       two pulses in the selected domain and none in the other, and after a
+       shift at most two; ``make check-scan`` on the stitched netlists
    * - R8
      - A coefficient write 30 ns into ``rst_smp_n`` was reported OK and
        lost, because the ring side learns of the reset through a

@@ -1058,6 +1058,18 @@ module lluta_trg_tb;
     last_out = seen;
   endfunction
 
+  // Check that ring_out_valid falls with rst_ring_n, since the reset
+  // asserts without a clock edge
+  always @(negedge rst_ring_n) begin
+    if (ring_release_time >= 0) begin
+      #(1.0);
+      checks++;
+      if (!rst_ring_n && ring_out_valid !== 1'b0)
+        mismatch("ring reset", $sformatf("ring_out_valid %b 1 ns after rst_ring_n fell",
+                                         ring_out_valid));
+    end
+  end
+
   int ring_frame_hold = 0;
 
   always @(negedge clk_ring) begin

@@ -831,8 +831,18 @@
     run_traffic(50);
   endtask
 
+  function automatic string domain_name(int domain);
+    if (domain == 1) return "clk_ring";
+    return "clk_smp";
+  endfunction
+
+  function automatic frame_t ring_out_frame();
+    return {ring_out_valid, ring_out_command, ring_out_node, ring_out_address, ring_out_data,
+            ring_out_status};
+  endfunction
+
   // Count output changes in each domain after scan_en falls
-  task automatic capture_window(int domain, bit exact, bit judged = 1);
+  task automatic capture_window(int domain, bit exact);
     int changes[2] = '{0, 0};
     logic [146:0] smp_seen;
     frame_t ring_seen;
@@ -840,8 +850,7 @@
     #(20.0);
     scan_en = 0;
     smp_seen = {math_data, math_valid, trig_valid, trig_hit, trig_position};
-    ring_seen = {ring_out_valid, ring_out_command, ring_out_node, ring_out_address, ring_out_data,
-                 ring_out_status};
+    ring_seen = ring_out_frame();
     fork
       repeat (300) begin
         @(negedge clk_smp);
@@ -850,25 +859,76 @@
       end
       repeat (45) begin
         @(negedge clk_ring);
-        if ({ring_out_valid, ring_out_command, ring_out_node, ring_out_address, ring_out_data,
-             ring_out_status} !== ring_seen) changes[1]++;
-        ring_seen = {ring_out_valid, ring_out_command, ring_out_node, ring_out_address,
-                     ring_out_data, ring_out_status};
+        if (ring_out_frame() !== ring_seen) changes[1]++;
+        ring_seen = ring_out_frame();
       end
     join
-    if (!judged) begin
-      phase($sformatf("first capture: %0d changes in clk_smp, %0d in clk_ring", changes[0],
-                      changes[1]));
-      return;
-    end
+    phase($sformatf("capture in %s: %0d changes in clk_smp, %0d in clk_ring", domain_name(domain),
+                    changes[0], changes[1]));
     for (int d = 0; d < 2; d++) begin
+      string expected;
+      expected = "at most 2";
+      if (d != domain) expected = "none";
+      else if (exact) expected = "exactly 2";
       checks++;
       if ((d != domain && changes[d] != 0) || (d == domain && exact && changes[d] != 2) ||
           changes[d] > 2)
         mismatch("scan capture", $sformatf(
-                 "%s outputs changed %0d times after scan_en fell, capture in %s",
-                 d ? "clk_ring" : "clk_smp", changes[d], domain ? "clk_ring" : "clk_smp"));
+                 "%s outputs changed %0d times after scan_en fell, capture in %s, expected %s",
+                 domain_name(d), changes[d], domain_name(domain), expected));
     end
+  endtask
+
+  // Frames to no node, each with its own address, fed by hand while paused
+  frame_t held_frames[$];
+  bit feeding = 0;
+
+  task automatic feed_words();
+    while (feeding) begin
+      @(negedge clk_smp);
+      if (feeding) begin
+        smp_data = {rand32(), rand32(), rand32(), rand32()};
+        smp_valid = 1;
+      end
+    end
+  endtask
+
+  task automatic check_ring_out(frame_t expected, string when);
+    frame_t seen = ring_out_frame();
+    checks++;
+    if (seen !== expected)
+      mismatch("scan capture", $sformatf(
+               "ring_out %s: valid %b node %0d address %h, expected the frame with address %h",
+               when, seen.valid, seen.node, seen.address, expected.address));
+  endtask
+
+  // Stop both clocks between edges with a new word in every pipeline stage
+  // and a new frame in every ring node. scan_en rises just before scan_mode
+  // and no edge falls between them, so no register takes a shift edge and
+  // the contents are the functional ones in RTL and netlist alike.
+  task automatic stop_clocks();
+    while (flights.size() > 0 || send_queue.size() > 0) ring_cycles(1);
+    paused = 1;
+    feeding = 1;
+    fork
+      feed_words();
+    join_none
+    held_frames.delete();
+    for (int i = 0; i < 8; i++) begin
+      frame_t f;
+      f = {1'b1, 2'(CMD_READ), 3'd7, 11'('h100 + i), DATA_WIDTH'({rand32(), rand32()}), 2'b0};
+      @(negedge clk_ring);
+      {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
+       ring_in_status} = f;
+      held_frames.push_back(f);
+    end
+    @(posedge clk_ring);
+    @(negedge clk_smp);
+    feeding = 0;
+    #(0.5);
+    scan_en = 1;
+    #(0.5);
+    scan_mode = 1;
   endtask
 
   task automatic test_scan();
@@ -880,30 +940,27 @@
     configure(32'h0C, 0, 0, 0, 0, 3000, -3000);
     run_traffic(60);
 
-    // enter scan mode with scan_en high, the tester's order
-    phase("captures in clk_smp, clk_ring and clk_smp");
-    @(posedge clk_smp);
-    paused = 1;
-    scan_clk = 0;
-    #(2.0);
-    scan_en = 1;
-    #(200.0);
-    scan_mode = 1;
-    // the first capture after scan_mode rises in running clocks is not judged,
-    // since scan_mode is a static pin; the contents after it are open, so only
-    // the other domain's silence and the bound of two pulses are checked
+    // every pulse moves ring_out one node on and math_* one stage on
+    phase("stop both clocks in traffic, then captures in clk_ring, clk_smp, clk_ring, clk_smp");
+    stop_clocks();
     #(1000.0);
-    capture_window(0, 0, 0);
+    check_ring_out(held_frames[3], "when the clocks stopped");
+    capture_window(1, 1);
+    check_ring_out(held_frames[5], "after two pulses");
     scan_en = 1;
     #(1000.0);
-    capture_window(1, 0);
+    capture_window(0, 1);
     scan_en = 1;
     #(1000.0);
-    capture_window(0, 0);
+    capture_window(1, 1);
+    check_ring_out(held_frames[7], "after four pulses");
+    scan_en = 1;
+    #(1000.0);
+    capture_window(0, 1);
 
     // shift on scan_clk; the contents are open afterwards
     for (int domain = 0; domain < 2; domain++) begin
-      phase($sformatf("scan shift, then capture in %s", domain ? "clk_ring" : "clk_smp"));
+      phase($sformatf("scan shift, then capture in %s", domain_name(domain)));
       scan_en = 1;
       #(20.0);
       for (int i = 0; i < 40; i++) begin

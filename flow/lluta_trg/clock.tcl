@@ -80,8 +80,11 @@ progress [format "RAMs at %.3f ns on a branch of %d cells, %.3f ns ahead" \
 # Legalize the new cells
 detailed_placement
 estimate_parasitics -placement
-progress [format "after legalizing: registers at %.3f ns, RAMs %.3f ns ahead" [mean_arrival $registers] \
-    [expr {[mean_arrival $registers] - [mean_arrival $ram_pins]}]]
+set ram_ahead [expr {[mean_arrival $registers] - [mean_arrival $ram_pins]}]
+progress [format "after legalizing: registers at %.3f ns, RAMs %.3f ns ahead" [mean_arrival $registers] $ram_ahead]
+if {abs($ram_ahead - $ram_offset) > 0.15} {
+    fail [format "RAMs %.3f ns ahead of the registers, planned %.1f" $ram_ahead $ram_offset]
+}
 report_to clock_tree.rpt {
     report_cts
     report_clock_latency

@@ -958,15 +958,17 @@
     #(1000.0);
     capture_window(0, 1);
 
-    // shift on scan_clk; the contents are open afterwards
+    // Shift ones on scan_clk through more flip-flops than the longest chain
+    // holds, so that the reset synchronizers on the chains are left
+    // inactive; the other contents are open afterwards.
     for (int domain = 0; domain < 2; domain++) begin
       phase($sformatf("scan shift, then capture in %s", domain_name(domain)));
       scan_en = 1;
       #(20.0);
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < 1200; i++) begin
         smp_data = {rand32(), rand32(), rand32(), rand32()};
         smp_valid = 1;
-        scan_in = 8'(rand32());
+        scan_in = 8'hff;
         {ring_in_valid, ring_in_command, ring_in_node, ring_in_address, ring_in_data,
          ring_in_status} = {1'b1, 2'(CMD_WRITE), 3'd7, 11'(i), DATA_WIDTH'({rand32(), rand32()}), 2'b0};
         #(20.0) scan_clk = 1;

@@ -132,7 +132,7 @@ Offsets at the top
 
 At the top the tree builder balances the partitions against the top's own
 registers. It reads each partition's insertion from its timing model, so
-each partition's clock pin comes about 2.07 ns ahead of the top's
+each partition's clock pin comes about 2.08 ns ahead of the top's
 registers at the slow corner, and the partition's registers then arrive
 with the top's. The four delay-line RAMs leave ``clk_smp`` before the
 tree and hang on a branch from the root behind the clock controller, with
@@ -153,23 +153,23 @@ parasitics.
      - read data to ``u_delay_a.read_data``; address, write data and
        enables from the registers in the pin channel
      - 1.0
-     - 0.939
-     - 0.420
+     - 1.066
+     - 0.459
    * - ``u_delay_a.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel A
      - 1.0
-     - 0.939
-     - 0.420
+     - 1.066
+     - 0.460
    * - ``u_delay_b.u_low`` ``A_CLK``, ``B_CLK``
      - the same for channel B, into ``u_delay_b.read_data``
      - 1.0
-     - 0.941
-     - 0.421
+     - 1.067
+     - 0.460
    * - ``u_delay_b.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel B
      - 1.0
-     - 0.941
-     - 0.421
+     - 1.067
+     - 0.461
 
 The paths that the offset serves have this slack on the finished top:
 
@@ -180,17 +180,17 @@ The paths that the offset serves have this slack on the finished top:
      - Slow (ns)
      - Fast (ns)
    * - RAM read, setup, worst of the four RAMs
-     - +1.85
-     - +5.36
+     - +1.96
+     - +5.40
    * - RAM inputs, hold, worst of the four RAMs
-     - +0.14
-     - +0.10
+     - +0.21
+     - +0.11
    * - RAM inputs, setup, worst of the four RAMs
-     - +4.55
-     - +6.07
+     - +4.39
+     - +6.01
 
-With ideal clocks the RAM inputs missed hold by 0.640 ns at the placed
-top, which the offset covers. Hold repair added buffers on 6 of the 288
+With ideal clocks the RAM inputs missed hold by 0.580 ns at the placed
+top, which the offset covers. Hold repair added buffers on 3 of the 288
 RAM input pins.
 
 Clock trees of ``lluta_trg``
@@ -207,16 +207,16 @@ Clock trees of ``lluta_trg``
      - Skew, fast (ns)
    * - ``clk_smp``
      - 2,495
-     - 3.438
-     - 0.198
-     - 1.498
-     - 0.075
+     - 3.611
+     - 0.171
+     - 1.562
+     - 0.092
    * - ``clk_ring``
      - 562
-     - 3.548
-     - 0.098
-     - 1.549
-     - 0.075
+     - 4.213
+     - 0.213
+     - 1.798
+     - 0.063
 
 The registers count the top's own, the clock controllers' and each
 partition's, which arrive at the partition's clock pin plus the latest
@@ -234,30 +234,33 @@ of 5.1 ns, and skew is taken among all registers against 0.8 ns.
      - ``clk_ring`` pin, slow (ns)
      - Registers, slow (ns)
    * - ``u_lane0``
-     - 1.077
-     - 3.142
-     - 1.232
-     - 3.298
+     - 1.183
+     - 3.268
+     - 1.710
+     - 3.799
    * - ``u_lane1``
-     - 1.079
-     - 3.145
-     - 1.233
-     - 3.299
+     - 1.291
+     - 3.378
+     - 1.765
+     - 3.862
    * - ``u_lane2``
-     - 1.127
-     - 3.196
-     - 1.233
-     - 3.307
+     - 1.270
+     - 3.356
+     - 1.774
+     - 3.881
    * - ``u_lane3``
-     - 1.131
-     - 3.199
-     - 1.235
-     - 3.301
+     - 1.284
+     - 3.361
+     - 1.734
+     - 3.829
 
 The plan put the partition pins at 2.5 ns and every register at 4.5 ns.
-The builder reaches the same balance about 1.3 ns earlier, which keeps the
-variation on the tree smaller, and every port budget counts from the
-registers' mean arrival, so the earlier arrival costs nothing at the pins.
+The builder reaches the same balance about 1.1 ns earlier on ``clk_smp``,
+which keeps the variation on the tree smaller, and every port budget counts
+from the registers' mean arrival, so the earlier arrival costs nothing at
+the pins. The builder put ``clk_ring`` 0.5 ns later than ``clk_smp``, which
+only scan shift sees, where ``scan_clk`` takes both trees. Hold buffers
+on the paths between them cover it.
 
 Run ``make clock-report-top`` after ``make final-top``. It writes
 ``build/lluta_trg/clock/clock_slow.rpt`` and ``clock_fast.rpt`` with every

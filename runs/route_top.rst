@@ -17,39 +17,42 @@ of both corners and both modes for hold, from extracted wires once routed.
      - Hold cells
      - Hold share
    * - placement, ideal clocks
-     - +1.252
+     - +1.058
      - 0
-     - -0.640
-     - 14,082
+     - -0.580
+     - 14,409
      - 0
      - 0
    * - clock tree, after repair
-     - +1.040
+     - +1.317
      - 0
      - +0.050
-     - 17,406
-     - 607
-     - 2.46%
+     - 17,659
+     - 388
+     - 1.39%
    * - global routes, after repair
-     - +0.822
+     - +0.990
      - 0
-     - +0.052
-     - 18,849
-     - 881
-     - 3.72%
+     - +0.059
+     - 19,591
+     - 1,151
+     - 4.45%
    * - routed, extracted
-     - +0.849
+     - +1.062
      - 0
-     - +0.038
-     - 18,849
-     - 881
-     - 3.72%
+     - +0.046
+     - 19,595
+     - 1,151
+     - 4.45%
 
-The hold share is the hold cells' area over the top's own cell area
-(337,282 um2), fill left out. Most hold cells sit on paths that only scan
+These are the figures of run 16, on the partition's views of its newer
+netlist. Runs 12 to 15 went the same way on the views before it.
+
+The hold share is the hold cells' area (15,299 um2) over the top's own
+cell area (343,901 um2), fill left out. Most hold cells sit on paths that only scan
 shift times: ``u_config_registers.transfer`` into ``u_config_shadow``,
 where the two trees meet under ``scan_clk``, and the sample and ring inputs
-against the tester's 0 ns hold. Six went onto RAM inputs.
+against the tester's 0 ns hold. Three went onto RAM inputs.
 
 Clock tree
 ----------
@@ -60,12 +63,13 @@ RAMs leave the tree and hang on a branch from the root, which
 ``hang_branch`` of the clock schedule builds and delays to 1.0 ns ahead of
 the registers. The flow's log reads::
 
-    flow: lluta_trg 5_cts: clk_smp registers at 3.256 ns, clk_ring registers at 3.443 ns
-    flow: lluta_trg 5_cts: RAMs at 2.305 ns on a branch of 5 cells, 0.960 ns ahead
+    flow: lluta_trg 5_cts: RAMs at 2.376 ns on a branch of 5 cells, 0.986 ns ahead
+    flow: lluta_trg 5_cts: after legalizing: registers at 3.362 ns, RAMs 0.986 ns ahead
 
 Insertion, skew and every offset are in ``doc/clock_offsets.rst``. The
-clock report passes at both corners (skew 0.198 ns, insertion 3.548 ns,
-offsets 0.939 to 0.941 ns at the slow corner).
+clock report passes at both corners (skew 0.171 ns on ``clk_smp`` and
+0.213 ns on ``clk_ring``, insertion 4.213 ns, offsets 1.066 to 1.067 ns at
+the slow corner).
 
 Routing
 -------

@@ -223,6 +223,19 @@ extracted wires.
      - 45.7%
      - 18,849
      - ``route_top.rst``
+   * - 16
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +1.062
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 729
+     - 46.1%
+     - 19,595
+     - ``route_top.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -235,9 +248,10 @@ the gcell edges over their capacity after global routing, and DRC the
 router's markers left after detailed routing. Area and cells there include
 the clock tree, ties and hold cells and leave out fill.
 
-Runs 12 to 15 read the partition's routed views. Run 13 stopped before
-detailed routing on its overflow, with the figures of its global routes,
-and run 14 ended with two spacing faults on TopMetal1 over the RAMs.
+Runs 12 to 16 read the partition's routed views, run 16 those of its newer
+netlist. Run 13 stopped before detailed routing on its overflow, with the
+figures of its global routes, and run 14 ended with two spacing faults on
+TopMetal1 over the RAMs.
 
 Run 2 counted the partitions into the top's utilization, so its figure is
 left out. The hold figures are those of ideal clocks and show the SRAMs'

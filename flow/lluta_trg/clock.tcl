@@ -11,29 +11,49 @@ global_connect
 detailed_placement
 progress "$tied tied pins on ties of their own, $removed cells of tie trees removed"
 
-# Buffer each input port that meets logic
+# Buffer the input ports that meet logic
 # Sign-off asks for a buffer at every port that switches, and the ring's
-# inputs went straight into the decoding of ring node 0. The clocks and the
-# test controls held by case analysis are left out.
-set quiet_ports [concat [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }] {scan_mode scan_en}]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $quiet_ports || $net eq "NULL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^sg13g2_(buf|antenna)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+# inputs went straight into the decoding of ring node 0. Returns the count.
+proc buffer_bare_ports {names prefix} {
+    set count 0
+    foreach name $names {
+        set bterm [$::block findBTerm $name]
+        set net [$bterm getNet]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
         }
+        if {!$bare} continue
+        lassign [$bterm getFirstPinLocation] ok x y
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name ${prefix}_$count \
+            -net_name ${prefix}_net_$count -location [list [um $x] [um $y]]
+        incr count
     }
-    if {!$bare} continue
-    lassign [$bterm getFirstPinLocation] ok x y
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer_$port_buffers \
-        -net_name port_net_$port_buffers -location [list [um $x] [um $y]]
-    incr port_buffers
+    return $count
 }
+
+# Keep the port buffers through the repairs
+# The router's own option for it comes from tools/.
+if {[info exists ::env(FLOW_TOP_OPT_OPTIONS)]} {
+    set_opt_config {*}$::env(FLOW_TOP_OPT_OPTIONS)
+}
+
+# Buffer the data inputs
+# The clocks get theirs once their trees stand, and the test controls held
+# by case analysis never switch.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set data_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && $name ni [concat $clock_ports {scan_mode scan_en}]} {
+        lappend data_ports $name
+    }
+}
+set buffered [buffer_bare_ports $data_ports port_buffer]
 detailed_placement
-progress "$port_buffers input ports buffered"
+progress "$buffered input ports buffered"
 
 # Find the roots behind the clock controllers
 # Each controller at the southwest corner ends in a clock multiplexer,
@@ -59,6 +79,11 @@ progress "clock tree"
 set clock_options [expr {[info exists ::env(FLOW_TOP_CLOCK_OPTIONS)] ? $::env(FLOW_TOP_CLOCK_OPTIONS) : ""}]
 clock_tree_synthesis -sink_clustering_size 8 {*}$clock_options
 set_propagated_clock [all_clocks]
+
+# Buffer each clock port that meets logic
+set buffered [buffer_bare_ports $clock_ports clock_port_buffer]
+detailed_placement
+progress "$buffered clock ports buffered"
 estimate_parasitics -placement
 set registers [register_clock_pins clk_smp]
 set ring_registers [register_clock_pins clk_ring]

@@ -12,7 +12,7 @@ that need it and its measured value. The limit on each offset is 1.5 ns.
 Offsets in ``trg_lane``
 -----------------------
 
-The partition's registers on ``clk_smp`` sit about 2.05 ns behind the clock
+The partition's registers on ``clk_smp`` sit about 2.07 ns behind the clock
 pin at the slow corner. A chain of delay cells at the root of the register
 tree sets that arrival, and the banks' branch leaves the chain at the
 latest tap that still leaves them the offset, where delay cells of its own
@@ -32,23 +32,23 @@ with its extracted parasitics.
      - read data to ``g_bank[0].u_coef_bank.coefficients``, and address,
        data and enables from the bank's input registers
      - 1.0
-     - 0.972
-     - 0.398
+     - 0.998
+     - 0.405
    * - ``g_bank[1]`` ``A_CLK``
      - the same for bank 1
      - 1.0
-     - 0.972
-     - 0.398
+     - 0.998
+     - 0.405
    * - ``g_bank[2]`` ``A_CLK``
      - the same for bank 2
      - 1.0
-     - 0.985
-     - 0.412
+     - 1.005
+     - 0.413
    * - ``g_bank[3]`` ``A_CLK``
      - the same for bank 3
      - 1.0
-     - 0.985
-     - 0.412
+     - 1.004
+     - 0.413
 
 The offset shrinks at the fast corner because the delay cells that make it
 speed up with the rest of the tree. The paths that it serves have this
@@ -61,14 +61,14 @@ slack on the routed partition:
      - Slow (ns)
      - Fast (ns)
    * - bank read, setup, worst of the four banks
-     - +1.70
-     - +5.26
+     - +1.73
+     - +5.25
    * - bank inputs, hold, worst of the four banks
-     - +0.85
-     - +0.31
+     - +0.86
+     - +0.33
    * - bank inputs, setup, worst of the four banks
-     - +5.87
-     - +6.76
+     - +5.94
+     - +6.81
 
 Taking the offset away would leave the read path about 0.7 ns at the slow
 corner, and the bank inputs would miss hold by about 0.1 ns at both
@@ -78,7 +78,7 @@ The offset is the same in all four placements of the partition, because
 they are one netlist, one orientation and one layout. In the partition's
 timing models the earliest path through ``clk_smp``
 (``min_clock_tree_path``, 1.01 ns at the slow corner) is that of the banks'
-branch, and the latest (``max_clock_tree_path``, 2.03 ns) that of the
+branch, and the latest (``max_clock_tree_path``, 2.05 ns) that of the
 registers, so you should balance the top's tree on the latter.
 
 Clock trees of ``trg_lane``
@@ -94,17 +94,17 @@ Clock trees of ``trg_lane``
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``clk_smp``
-     - 1,179
-     - 2.191
-     - 0.070
-     - 0.951
-     - 0.032
+     - 1,180
+     - 2.212
+     - 0.065
+     - 0.966
+     - 0.045
    * - ``clk_ring``
      - 132
-     - 2.174
-     - 0.027
-     - 0.930
-     - 0.012
+     - 2.204
+     - 0.018
+     - 0.950
+     - 0.013
 
 Insertion is the latest arrival at any sink, derate included, against the
 limit of 2.7 ns from the pin. Skew is taken among the registers, which have

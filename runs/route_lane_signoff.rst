@@ -1,7 +1,8 @@
 Routed partition at sign-off
 ============================
 
-Run 11 is the partition as the flow now builds it: ties split per pin, the
+Run 17 is the partition as the flow now builds it, from the netlist that
+followed the bench's and the reset's fixes: ties split per pin, the
 register trees of both clocks about 2.1 ns behind their pins, the banks'
 branch 1.0 ns ahead, routing without overflow, and an ECO on the extracted
 wires for the ``scan_en`` tree and hold. You can repeat it with
@@ -9,32 +10,34 @@ wires for the ``scan_en`` tree and hold. You can repeat it with
 ``signoff run signoff/trg_lane.toml --out build/signoff/trg_lane.full``.
 The run was recorded (``--record``) into ``runs/signoff.csv``.
 
-Every check that reads the layout passes. The verdict is SIGNOFF FAIL
-because the bench does not build and two configuration items fail, none of
-which the layout can mend. They are listed in ``signoff/pending`` with
-their causes, and a run of those checks with the list in place ends OPEN.
+Every check passes but one, ``structure``, whose lockup latches need an
+entry in the locked configuration and stand in ``signoff/pending``. The
+run itself ended FAIL only because seven rows of that list, written for run
+11 while the bench did not build and the reset register fed the banks,
+no longer had anything failing under them. They have been removed, so that
+the same layout now ends OPEN.
 
 Lines of the report::
 
-    PASS  placement    3 of 3 items passed, 12 s
-    PASS  grid         7 of 7 items passed, 26 s
-    PASS  antenna      1 of 1 items passed, 33 s
-    PASS  parasitics   3 of 3 items passed, 48 s
-    PASS  equiv        6 of 6 items passed, 50 s
-    PASS  electrical   19 of 19 items passed, 51 s
-    PASS  slack        42 of 42 items passed, 51 s
-    PASS  clocks       13 of 13 items passed, 93 s
-    PASS  routing      6 of 6 items passed, 218 s
-    PASS  rtl          7 of 7 items passed, 250 s
-    PASS  lvs          10 of 10 items passed, 356 s
-    PASS  drc          3 of 3 items passed, 732 s
-    ERROR bench        0 of 1 items passed, 2 s
-            error run: the bench does not build: %Error-MODMISSING: rtl/common/clock_mux.sv:10:3: Cannot find file containing module: 'sg13g2_mux2_2'
-    FAIL  structure    5 of 6 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  parasitics   3 of 3 items passed, 178 s
+    PASS  electrical   19 of 19 items passed, 182 s
+    PASS  slack        42 of 42 items passed, 183 s
+    PASS  routing      6 of 6 items passed, 247 s
+    PASS  clocks       13 of 13 items passed, 274 s
+    PASS  lvs          10 of 10 items passed, 396 s
+    PASS  drc          3 of 3 items passed, 812 s
+    OPEN  structure    5 of 6 items passed, 13 s
             fail latch: 8 latches not listed under [[allow]] what = "latch": scan_lockup_0, scan_lockup_1, scan_lockup_2, scan_lockup_3, scan_lockup_4 and 3 more
-    FAIL  crossings    6 of 7 items passed, 46 s
-            fail reset/rst_smp_n: rst_smp_n to smp_reset_q: stage 1 of 2 (smp_reset_q) must feed one flip-flop of its own clock and nothing else
-    SIGNOFF FAIL trg_lane (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, structure, crossings, power, ir
+    FAIL  ir           2 of 3 items passed, 394 s
+            fail pending/*: nothing fails under the pending row trg_lane:ir: remove the row
+    SIGNOFF FAIL trg_lane (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, crossings, power, ir; open: structure
+
+Bench, coverage, mutants, gatesim, crossings and power failed in the same
+way, each on its stale row alone.
 
 Figures
 -------
@@ -47,57 +50,67 @@ Figures
      - Sign-off
      - Limit
    * - setup slack, slow (ns)
-     - +0.272
-     - +0.208
+     - +0.245
+     - +0.179
      - 0
    * - hold slack, fast (ns)
-     - +0.067
-     - +0.059
-     - 0
-   * - hold slack, slow (ns)
-     - n/r
-     - +0.245
+     - +0.065
+     - +0.063
      - 0
    * - clock latency, ``clk_smp`` registers (ns)
-     - 2.054
-     - 2.111
+     - 2.068
+     - 2.129
      - 2.7 at any sink
    * - clock skew (ns)
-     - 0.070
-     - 0.094
+     - 0.065
+     - 0.093
      - 0.8
    * - port skew (ns)
      - n/r
-     - 0.049
+     - 0.060
      - 0.5
    * - clock slew at registers, typical (ps)
      - n/r
-     - 51.8
+     - 51.3
      - 150
    * - router markers
      - 0
      - 0
      - 0
    * - placed cells
-     - 14,633
-     - 14,633
+     - 14,662
+     - 14,662
      -
    * - cell area (um2)
-     - 205,152
-     - 205,152
+     - 206,642
+     - 206,642
      -
    * - utilization
-     - 55.8%
-     - 55.8%
+     - 56.0%
+     - 56.0%
      - 52% planned
    * - hold cells
-     - 247, 1,800 um2, 0.88% of cell area
+     - 443, 3,250 um2, 1.57% of cell area
      - n/r
      - under 10%
+   * - power, typical (mW)
+     - n/r
+     - 34.6, 19.9 of it in the banks
+     -
+   * - static drop (mV)
+     - n/r
+     - 1.04 (0.09%)
+     - 1.5%
 
-Utilization is 3.8 points over the plan's 52%, which the tree (clock
+Utilization is 4 points over the plan's 52%, which the tree (clock
 buffers, delay chains and the banks' branch), the split ties and the
-repairs add to the placed 54.1%.
+repairs add to the placed 54.1%. Of the 443 hold cells, 74 come from the
+clock stage, 104 from routing and 265 from the ECO, which pads every end
+under 50 ps of hold slack on the extracted wires.
+
+Run 11, on the netlist before these fixes, had the same layout checks pass
+with +0.208 ns of setup and +0.059 ns of hold at sign-off, 247 hold cells
+and 14,633 cells.
 
 Stream and stops of the flow
 ----------------------------
@@ -109,27 +122,21 @@ place of their LEF views. No pin needs a copy on another datatype. The
 stream stops when a master of the DEF has no layout: with the bank's GDS
 left out it failed with ``no layout for RM_IHPSG13_1P_256x48_c2_bm_bist``.
 The routing stage stops on any overflow after global routing: with the
-earlier adjustments (0.65, 0.5 and 0.15) it failed with ``3 gcell edges
-over capacity``.
+earlier shares (0.65, 0.5 and 0.15) it failed with ``3 gcell edges over
+capacity``, and the newer netlist overflowed one edge west of bank 3 with
+0.5, 0.4 and 0.1, so the shares are now 0.4, 0.3 and 0.05. The clock stage
+stops when the banks' offset misses its plan by more than 0.15 ns, as a
+request for 2.5 ns did (``banks 1.527 ns ahead``).
 
 What went unchecked
 -------------------
 
-Sign-off's equivalence check rests 360 of 4,885 compare points on random
+Sign-off's equivalence check rests part of its compare points on random
 cycles. The project's own equivalence job of the placed partition, given
 the final netlist instead (``make equiv-lane-placed
 LANE_PLACED_NETLIST=build/trg_lane/final/views/trg_lane.v``), proves it
-equal to the RTL with ``scan_en`` at 0, so the split ties, the clock chains
-and the ECO's cells change no function.
-
-The bench, coverage, mutants and both netlist simulations did not run, so
-nothing has simulated this layout's netlist. Power and static IR drop need
-the bench's workload for their activity, so sign-off has no drop against
-the partition's 1.5% share. As an estimate only, the finished partition
-was timed at the typical corner with its parasitics, a toggle rate of 0.2
-on every input and the power grid analysed with sources over the top
-layer: 78.9 mW (17% of it in the banks) and a worst drop of 13.7 mV on
-``VDD`` (1.14%) and 13.4 mV on ``VSS`` (1.12%). The real workload may toggle
-more. The flow's own timing and the clock
-report use the flow's extraction, whose figures sit within 65 ps of
-sign-off's.
+equal to the RTL with ``scan_en`` at 0 in runs 11 and 17, so the split
+ties, the clock chains and the ECO's cells change no function. Scan shift
+through the routed chains is left to the project's own scan checks. The
+flow's own timing and the clock report use the flow's extraction, whose
+figures sit within 70 ps of sign-off's.

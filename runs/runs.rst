@@ -236,12 +236,25 @@ extracted wires.
      - 46.1%
      - 19,595
      - ``route_top.rst``
+   * - 17
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.245
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 490
+     - 56.0%
+     - 14,662
+     - ``route_lane_signoff.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
 no longer derated twice.
 
-Runs 10 and 11 reach the routed and finished partition. Their timing is
+Runs 10, 11 and 17 reach the routed and finished partition. Their timing is
 that of the flow on its own extraction, with propagated clocks, over the
 functional and shift modes at the slow and fast corners. Overflow counts
 the gcell edges over their capacity after global routing, and DRC the

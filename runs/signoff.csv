@@ -1,13 +1,16 @@
 name,figure,value
-trg_lane,cell_area_um2,205152
+trg_lane,bench_decisions_per_clock,8
+trg_lane,bench_trigger_latency_cycles,20.125
+trg_lane,cell_area_um2,206642
 trg_lane,core_area_um2,875130
 trg_lane,die_area_um2,898932
 trg_lane,excepted_endpoints,496
 trg_lane,exceptions,14
-trg_lane,hold_slack_ns,0.05877
+trg_lane,hold_slack_ns,0.062825
 trg_lane,max_delays_ns,7.5
 trg_lane,period_ns,7.5
-trg_lane,setup_slack_ns,0.207664
-trg_lane,synth_cells,10489
-trg_lane,timed_endpoints,5926
-trg_lane,wire_length_um,793040
+trg_lane,power_mw,34.5581
+trg_lane,setup_slack_ns,0.178829
+trg_lane,synth_cells,10474
+trg_lane,timed_endpoints,5932
+trg_lane,wire_length_um,767609

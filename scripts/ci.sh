@@ -48,7 +48,7 @@ step signoff_top_function signoff_step "$out/signoff_top_function" \
 step synth_lane make synth-lane
 step place_lane make ci-place-lane
 step equiv_lane_placed make equiv-lane-placed
-step check_floorplan make check-floorplan
+step check_floorplan make check-floorplan-lane
 
 # constraints and taps before routing at every level
 step early_lane signoff_step "$out/early_lane" \

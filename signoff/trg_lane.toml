@@ -94,3 +94,9 @@ reason = "acknowledge of the coefficient write back into clk_ring"
 scheme = "qualified"
 from = ["u_coef_request.hold_bank", "u_coef_request.hold_entry", "u_coef_request.hold_data"]
 reason = "the held write is stable while the synchronized request is high, and the loader reads it only then"
+
+# Lockup latches at the chain ends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch before scan_out, so that the east neighbour's chain, on its own tree, takes the bit half a cycle later"

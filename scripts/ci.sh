@@ -40,9 +40,9 @@ signoff_step() {
 
 # function: lock, design, testbench and mutants at both levels
 step signoff_lane_function signoff_step "$out/signoff_lane_function" \
-  signoff/trg_lane.toml --only lock,design,bench,mutants --out "$out/signoff/trg_lane"
+  signoff/trg_lane.toml --only lock,design,bench,coverage,mutants --out "$out/signoff/trg_lane"
 step signoff_top_function signoff_step "$out/signoff_top_function" \
-  signoff/lluta_trg.toml --only lock,design,bench,mutants --out "$out/signoff/lluta_trg"
+  signoff/lluta_trg.toml --only lock,design,bench,coverage,mutants --out "$out/signoff/lluta_trg"
 
 # synthesis and placement of the partition
 step synth_lane make synth-lane

@@ -153,23 +153,23 @@ parasitics.
      - read data to ``u_delay_a.read_data``; address, write data and
        enables from the registers in the pin channel
      - 1.0
-     - 1.066
-     - 0.459
+     - 1.054
+     - 0.453
    * - ``u_delay_a.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel A
      - 1.0
-     - 1.066
-     - 0.460
+     - 1.053
+     - 0.453
    * - ``u_delay_b.u_low`` ``A_CLK``, ``B_CLK``
      - the same for channel B, into ``u_delay_b.read_data``
      - 1.0
-     - 1.067
-     - 0.460
+     - 1.054
+     - 0.454
    * - ``u_delay_b.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel B
      - 1.0
-     - 1.067
-     - 0.461
+     - 1.054
+     - 0.454
 
 The paths that the offset serves have this slack on the finished top:
 
@@ -180,14 +180,14 @@ The paths that the offset serves have this slack on the finished top:
      - Slow (ns)
      - Fast (ns)
    * - RAM read, setup, worst of the four RAMs
-     - +1.96
-     - +5.40
+     - +1.93
+     - +5.38
    * - RAM inputs, hold, worst of the four RAMs
      - +0.21
      - +0.11
    * - RAM inputs, setup, worst of the four RAMs
-     - +4.39
-     - +6.01
+     - +4.32
+     - +5.98
 
 With ideal clocks the RAM inputs missed hold by 0.580 ns at the placed
 top, which the offset covers. Hold repair added buffers on 3 of the 288
@@ -207,16 +207,16 @@ Clock trees of ``lluta_trg``
      - Skew, fast (ns)
    * - ``clk_smp``
      - 2,495
-     - 3.611
-     - 0.171
-     - 1.562
-     - 0.092
+     - 3.728
+     - 0.163
+     - 1.613
+     - 0.104
    * - ``clk_ring``
      - 562
-     - 4.213
-     - 0.213
-     - 1.798
-     - 0.063
+     - 4.217
+     - 0.204
+     - 1.799
+     - 0.069
 
 The registers count the top's own, the clock controllers' and each
 partition's, which arrive at the partition's clock pin plus the latest
@@ -234,31 +234,31 @@ of 5.1 ns, and skew is taken among all registers against 0.8 ns.
      - ``clk_ring`` pin, slow (ns)
      - Registers, slow (ns)
    * - ``u_lane0``
-     - 1.183
-     - 3.268
-     - 1.710
-     - 3.799
+     - 1.302
+     - 3.387
+     - 1.723
+     - 3.812
    * - ``u_lane1``
-     - 1.291
-     - 3.378
-     - 1.765
-     - 3.862
+     - 1.412
+     - 3.499
+     - 1.775
+     - 3.872
    * - ``u_lane2``
-     - 1.270
-     - 3.356
-     - 1.774
-     - 3.881
+     - 1.391
+     - 3.478
+     - 1.783
+     - 3.891
    * - ``u_lane3``
-     - 1.284
-     - 3.361
-     - 1.734
-     - 3.829
+     - 1.413
+     - 3.490
+     - 1.741
+     - 3.836
 
 The plan put the partition pins at 2.5 ns and every register at 4.5 ns.
-The builder reaches the same balance about 1.1 ns earlier on ``clk_smp``,
+The builder reaches the same balance about 1.0 ns earlier on ``clk_smp``,
 which keeps the variation on the tree smaller, and every port budget counts
 from the registers' mean arrival, so the earlier arrival costs nothing at
-the pins. The builder put ``clk_ring`` 0.5 ns later than ``clk_smp``, which
+the pins. The builder put ``clk_ring`` 0.4 ns later than ``clk_smp``, which
 only scan shift sees, where ``scan_clk`` takes both trees. Hold buffers
 on the paths between them cover it.
 

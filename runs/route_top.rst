@@ -24,32 +24,32 @@ of both corners and both modes for hold, from extracted wires once routed.
      - 0
      - 0
    * - clock tree, after repair
-     - +1.317
+     - +1.193
      - 0
-     - +0.050
-     - 17,659
-     - 388
-     - 1.39%
+     - +0.052
+     - 17,539
+     - 400
+     - 1.44%
    * - global routes, after repair
-     - +0.990
+     - +0.997
      - 0
-     - +0.059
-     - 19,591
-     - 1,151
-     - 4.45%
+     - +0.054
+     - 19,656
+     - 1,358
+     - 5.34%
    * - routed, extracted
-     - +1.062
+     - +1.143
      - 0
-     - +0.046
-     - 19,595
-     - 1,151
-     - 4.45%
+     - +0.071
+     - 19,659
+     - 1,358
+     - 5.34%
 
 These are the figures of run 16, on the partition's views of its newer
 netlist. Runs 12 to 15 went the same way on the views before it.
 
-The hold share is the hold cells' area (15,299 um2) over the top's own
-cell area (343,901 um2), fill left out. Most hold cells sit on paths that only scan
+The hold share is the hold cells' area (18,463 um2) over the top's own
+cell area (345,738 um2), fill left out. Most hold cells sit on paths that only scan
 shift times: ``u_config_registers.transfer`` into ``u_config_shadow``,
 where the two trees meet under ``scan_clk``, and the sample and ring inputs
 against the tester's 0 ns hold. Three went onto RAM inputs.
@@ -63,12 +63,12 @@ RAMs leave the tree and hang on a branch from the root, which
 ``hang_branch`` of the clock schedule builds and delays to 1.0 ns ahead of
 the registers. The flow's log reads::
 
-    flow: lluta_trg 5_cts: RAMs at 2.376 ns on a branch of 5 cells, 0.986 ns ahead
-    flow: lluta_trg 5_cts: after legalizing: registers at 3.362 ns, RAMs 0.986 ns ahead
+    flow: lluta_trg 5_cts: RAMs at 2.505 ns on a branch of 5 cells, 0.986 ns ahead
+    flow: lluta_trg 5_cts: after legalizing: registers at 3.492 ns, RAMs 0.986 ns ahead
 
 Insertion, skew and every offset are in ``doc/clock_offsets.rst``. The
-clock report passes at both corners (skew 0.171 ns on ``clk_smp`` and
-0.213 ns on ``clk_ring``, insertion 4.213 ns, offsets 1.066 to 1.067 ns at
+clock report passes at both corners (skew 0.163 ns on ``clk_smp`` and
+0.204 ns on ``clk_ring``, insertion 4.217 ns, offsets 1.053 to 1.054 ns at
 the slow corner).
 
 Routing
@@ -134,55 +134,65 @@ the tie split and their nets had the same names::
             error run: yosys exited with 1: ... Cannot add cell `\tie_split_0' because a signal with the same name was already created
 
 The nets are now named ``tie_split_net_N``. The whole run that followed
-(``build/signoff/lluta_trg.full``) passed 19 checks, among them slack,
-electrical, clocks, routing, antenna, grid, IR drop and the constraint
-checks, and ended ``SIGNOFF FAIL``::
+(``build/signoff/lluta_trg.full``) passed 19 checks and failed four on the
+top's own configuration, which now lists the eight lockup latches before
+``u_lane0``, the synchronized ``clk_smp`` reset into each partition's
+``rst_smp_n`` (a reset synchronizer on ``clk_ring`` inside the partition),
+and compares ``u_lane0``'s chain inputs with the lockup latches held in
+reset and the scan inputs at 0. A third run found ``scan_clk`` and one ring
+input, whose buffer a later repair had taken out, meeting logic with no
+buffer. The clock stage now buffers the clock ports once their trees stand,
+and the repairs keep the port buffers.
 
-    PASS  slack        48 of 48 items passed, 937 s
-    PASS  electrical   19 of 19 items passed, 936 s
-    PASS  clocks       13 of 13 items passed, 1033 s
-    PASS  routing      6 of 6 items passed, 450 s
-    FAIL  drc          3 of 4 items passed, 2502 s
+The last whole run (``build/signoff/lluta_trg.full4``, recorded in
+``runs/signoff.csv``) ends ``SIGNOFF OPEN`` with 27 checks passed::
+
+    PASS  slack        48 of 48 items passed, 280 s
+    PASS  electrical   19 of 19 items passed, 279 s
+    PASS  clocks       13 of 13 items passed, 516 s
+    PASS  routing      6 of 6 items passed, 502 s
+    OPEN  drc          3 of 4 items passed
             fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid: ...'
+    OPEN  lvs          11 of 12 items passed, 729 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN lluta_trg (not signed off): 27 passed; open: drc, lvs, levels
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First whole run
+     - Last whole run
    * - setup slack, slow
      - +0.825 ns
+     - +1.149 ns
    * - hold slack, fast
      - +0.020 ns
+     - +0.057 ns
    * - clock skew, port skew
      - 0.215 ns, 0.096 ns
+     - 0.195 ns, 0.085 ns
    * - clock slew at typical
      - 64 ps
+     - 55 ps
    * - static IR drop
+     - 0.14%
      - 0.14%
    * - router violations
      - 0
-
-Four failing checks were the top's own entries, which now stand in
-``signoff/lluta_trg.toml`` and pass in a run of those checks alone
-(``--only structure,crossings,equiv,rtl``):
-
-- structure: the eight lockup latches before ``u_lane0`` are allowed.
-- crossings: the synchronized ``clk_smp`` reset into each partition's
-  ``rst_smp_n``, which a reset synchronizer on ``clk_ring`` takes inside
-  the partition, is listed.
-- equiv and rtl: the lockup latches, not the scan inputs, drive
-  ``u_lane0``'s chain inputs. They are compared with the latches held in
-  reset and the scan inputs at 0.
+     - 0
+   * - DRC markers
+     - 12,288
+     - 12,288
 
 The DRC markers are all Metal1 pin shapes inside the partitions' banks,
 whose kit layout has 513 such shapes off the 5 nm grid. The check takes a
 kit RAM as a black box only where the top itself places it, while the
-partition's own run passes with its banks as black boxes. The bench,
-coverage, mutant and gate-level runs fail on the RTL itself (three tests
-with 4 to 8 mismatches each, and the scan run's capture step). The
-partition's own run has not yet passed on its current GDS, which fails
-``lvs`` inside the partition and ``levels``. Each of these is listed in
+partition's own run passes with its banks as black boxes. ``lvs`` was open
+only inside the partition, whose own run had not yet passed on its current
+GDS. It passed in a run of ``lvs`` and ``levels`` alone once the partition's
+run had (``build/signoff/lluta_trg.lvs``). ``levels`` stays open until the
+partition's whole run says PASS. Both remaining misses are listed in
 ``signoff/pending``.
 
 The kit's antenna deck, made stricter so that it counts no driver that only

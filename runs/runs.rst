@@ -227,14 +227,14 @@ extracted wires.
      - ``lluta_trg``
      - six taps
      - 7_finish
-     - +1.062
+     - +1.143
      - 0
-     - +0.046
+     - +0.071
      - 0
      - 0
-     - 729
-     - 46.1%
-     - 19,595
+     - 731
+     - 46.2%
+     - 19,659
      - ``route_top.rst``
    * - 17
      - ``trg_lane``

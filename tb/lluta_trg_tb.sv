@@ -857,6 +857,7 @@ module lluta_trg_tb;
     r.lo = c + 1;
     r.hi = c + COEF_LAND_MAX;
     if (in_reset.possible(t) != 2'b01) r.hi = c + 100;
+    if (smp_in_reset) r.hi = c + 100000;
     r.candidates = 0;
     r.invalid = 0;
     r.overlapped = f.deferred;
@@ -950,6 +951,9 @@ module lluta_trg_tb;
       out.status = STATUS_OK;
       if (effect == EFFECT_COEF) open_coef_record(f, c, t);
       apply_effect(f);
+      // Hold the write pending when rst_smp_n overtook it before the next
+      // ring edge, because the loader answers only once the sample side runs.
+      if (effect == EFFECT_COEF && smp_in_reset) coef_busy[j] = new(1);
     end else if (set[STATUS_OK] && effect != EFFECT_NONE) begin
       f.deferred = 1;
       if (effect == EFFECT_COEF) open_coef_record(f, c, t);
@@ -1169,6 +1173,18 @@ module lluta_trg_tb;
   task automatic ring_wait(int id, output frame_t seen);
     while (!responses.exists(id)) @(posedge clk_ring);
     seen = responses[id];
+  endtask
+
+  // wait for an edge before a posted frame's node edge
+  task automatic wait_node_edge(int id, int earlier = 0);
+    longint target = -1;
+    while (target < 0) begin
+      foreach (flights[i])
+        if (flights[i].id == id) target = flights[i].capture + flights[i].frame.node - earlier;
+      if (target < 0) @(negedge clk_ring);
+    end
+    while (ring_cycle < target - 1) @(negedge clk_ring);
+    @(posedge clk_ring);
   endtask
 
   task automatic ring_do(bit [1:0] command, int node, int address, ring_data_t data,

@@ -572,6 +572,55 @@
       wait_settled();
       run_traffic(20);
     end
+    phase("writes pending through rst_smp_n");
+    ids.delete();
+    // post node 4 first, so that every node takes its write at one edge
+    for (int k = 4; k >= 1; k--)
+      ids.push_back(ring_post(CMD_WRITE, k, 'h400 | ((k % 4) << 8) | 50, random_coef(90)));
+    wait_node_edge(ids[0]);
+    smp_reset_request = 1;
+    foreach (ids[i]) ring_wait(ids[i], seen);
+    ring_cycles(14);
+    for (int k = 1; k <= 4; k++) begin
+      ring_do(CMD_READ, k, 0, 0, seen);
+      checks++;
+      if (seen.status != STATUS_OK || seen.data[1:0] != 2'b11)
+        mismatch($sformatf("node %0d", k), $sformatf(
+                 "STATUS %b, status %0d, in rst_smp_n with a write pending (expected 11)",
+                 seen.data[1:0], seen.status));
+    end
+    smp_reset_request = 0;
+    wait_settled();
+    run_traffic(20);
+
+    phase("coefficient writes at the in-reset flag's release");
+    smp_reset_request = 1;
+    ring_cycles(4);
+    ids.delete();
+    for (int k = 4; k >= 1; k--)
+      ids.push_back(ring_post(CMD_WRITE, k, 'h400 | (((k + 1) % 4) << 8) | 50, random_coef(90)));
+    ids.push_back(ring_post(CMD_READ, 1, 0, 0));
+    // Release the pin just after the edge two before the writes reach their
+    // nodes. The clk_smp synchronizer is through before the next ring edge,
+    // so the flag falls at the second ring edge, the writes' own edge.
+    wait_node_edge(ids[0], 2);
+    smp_reset_request = 0;
+    for (int i = 0; i < 4; i++) begin
+      ring_wait(ids[i], seen);
+      checks++;
+      if (seen.status != STATUS_BUSY)
+        mismatch($sformatf("node %0d", 4 - i), $sformatf(
+                 "coefficient write on the flag's last edge: status %0d, expected BUSY",
+                 seen.status));
+    end
+    ring_wait(ids[4], seen);
+    checks++;
+    if (seen.status != STATUS_OK || seen.data[1:0] != 2'b00)
+      mismatch("node 1", $sformatf("STATUS %b, status %0d, one edge after the flag fell",
+                                   seen.data[1:0], seen.status));
+    wait_settled();
+    run_traffic(20);
+
     phase("entries 50 read back through the output");
     set_deskew(50, 50);
     apply_settings();

@@ -433,9 +433,11 @@ Requests that meet
        sample side runs again.
    * - ``rst_ring_n`` asserted with a coefficient write pending
      - The held address and data keep their values. If the request had
-       reached the loader's synchronizer, the entry is written whole;
-       otherwise the write is dropped whole. The frame's status was already
-       returned, so read the bank back through the output to tell.
+       reached the loader's synchronizer while the sample side was out of
+       reset, the entry is written whole; otherwise, and always while
+       ``rst_smp_n`` is asserted too, the write is dropped whole. The
+       frame's status was already returned, so read the bank back through
+       the output to tell.
    * - ``rst_ring_n`` asserted during an apply
      - The transfer register has no reset, so the shadow either loads the
        applied values whole or not at all. When the reset ends, an implied

@@ -432,10 +432,10 @@ Requests that meet
        held data survive the reset, and the loader writes the entry once the
        sample side runs again.
    * - ``rst_ring_n`` asserted with a coefficient write pending
-     - The held address and data keep their values. If the request had
-       reached the loader's synchronizer while the sample side was out of
-       reset, the entry is written whole; otherwise, and always while
-       ``rst_smp_n`` is asserted too, the write is dropped whole. The
+     - The held address and data keep their values. If the loader, running
+       out of reset, had seen the request, the entry is written whole. If the
+       ring reset withdraws the request before that, also while
+       ``rst_smp_n`` holds the loader in reset, the write is dropped whole. The
        frame's status was already returned, so read the bank back through
        the output to tell.
    * - ``rst_ring_n`` asserted during an apply

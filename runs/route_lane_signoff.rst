@@ -10,14 +10,20 @@ wires for the ``scan_en`` tree and hold. You can repeat it with
 ``signoff run signoff/trg_lane.toml --out build/signoff/trg_lane.full``.
 The run was recorded (``--record``) into ``runs/signoff.csv``.
 
-Every check passes but one, ``structure``, whose lockup latches need an
-entry in the locked configuration and stand in ``signoff/pending``. The
-run itself ended FAIL only because seven rows of that list, written for run
-11 while the bench did not build and the reset register fed the banks,
-no longer had anything failing under them. They have been removed, so that
-the same layout now ends OPEN.
+Every check passes but one, ``structure``, whose lockup latches needed an
+entry in the configuration and stood in ``signoff/pending``. The run
+itself ended FAIL only because seven rows of that list, written for run 11
+while the bench did not build and the reset register fed the banks, no
+longer had anything failing under them. Once those rows were removed and
+the configuration allowed the lockup latches, a second whole run of the
+same layout ended with a pass::
 
-Lines of the report::
+    PASS  structure    7 of 7 items passed, 16 s
+    SIGNOFF PASS trg_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The lines below are those of the first run.
+
+Lines of the first run's report::
 
     PASS  placement    3 of 3 items passed, 14 s
     PASS  antenna      1 of 1 items passed, 30 s

@@ -3,10 +3,10 @@
 POPPY_DIR := $(BUILD)/bench/poppy
 POPPY_SEED ?= 1
 
-.PHONY: bench-poppy
+.PHONY: bench-sim
 
 # Run every entry of the bench as the Verilator rule does, one Poppy call each
-bench-poppy:
+bench-sim:
 	@mkdir -p $(POPPY_DIR)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \

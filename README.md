@@ -86,7 +86,7 @@ development machine it can be a link to a folder under `/var/cache`.
 | --- | --- |
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` |
 | `make ci` | function sign-off with coverage and mutants at both levels, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
-| `make bench` | the eleven testbench runs in Verilator (`make bench-poppy` in the simulator) |
+| `make bench` | the eleven testbench runs in Verilator (`make bench-sim` in the simulator) |
 | `make synth` | synthesis of both levels |
 | `make final-lane`, `make final-top` | each level from its netlist to GDS and views |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the own checks |

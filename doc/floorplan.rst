@@ -355,6 +355,17 @@ inputs changes (``inputs.md5`` beside the result), not their dates.
    * - ``make check-floorplan``
      - the floorplan and scan check of both placed levels
        (``check-floorplan-lane`` and ``check-floorplan-top`` for one)
+   * - ``make final-lane``, ``make final-top``
+     - clock tree, routing, ECO and finish (``5_cts`` to ``7_finish``), the
+       GDS and, for the partition, its routed views in
+       ``build/trg_lane/final/views/``, which the top reads
+   * - ``make clock-report-lane``, ``make clock-report-top``
+     - insertion, skew and every scheduled offset at the slow and fast
+       corners (``doc/clock_offsets.rst``)
+   * - ``make picture-routed-lane``, ``make picture-routed-top``
+     - small pictures of the routed levels
+   * - ``make signoff-lane-full``, ``make signoff-top-full``
+     - the whole sign-off run of one level, in ``build/signoff/<level>.full``
 
 The stages stop on a constraint that names nothing, an illegal macro
 (outside the core, off the grid, rotated or overlapping), a supply pin off

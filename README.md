@@ -24,8 +24,10 @@ SIGNOFF OPEN: every check passes but `drc`, whose 12,288 markers are all
 Metal1 pin shapes inside the kit's 256x48 SRAMs within the partitions (a
 `tool:` row in `signoff/pending`, since the kit's own macro layout has them
 and the check treats a kit SRAM as a black box only where the top places it
-itself), and `lvs` and `levels`, which wait for the partition's own run to
-pass on its current GDS. The RTL is frozen at commit `dec0c3a`
+itself), and `lvs` and `levels`, which waited for the partition's own run
+to pass on its current GDS. Once it had, a run of those two checks
+(`--only lvs,levels --out build/signoff/lluta_trg.lvs_levels`) passed both,
+so `drc` is the top's one open item. The RTL is frozen at commit `dec0c3a`
 (`runs/rtl_freeze.rst`).
 
 Targets of the specification against measured results. "top run" is

@@ -180,7 +180,8 @@ def main():
     sram = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     lefs = [f"{platform}/sg13g2_stdcell.lef", f"{sram}/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
             f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
-    lane_lef = f"{root}/build/trg_lane/views/trg_lane.lef"
+    # the top is laid out on the partition's routed views
+    lane_lef = f"{root}/build/trg_lane/final/views/trg_lane.lef"
     masters = read_lef(lefs + ([lane_lef] if os.path.exists(lane_lef) else []))
 
     for level in LEVELS:

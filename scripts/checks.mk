@@ -40,9 +40,12 @@ SCAN_TOP_NETLIST ?= $(BUILD)/lluta_trg/4_place/lluta_trg.v
 SCAN_LANE_DEF ?= $(BUILD)/trg_lane/4_place/trg_lane.def
 SCAN_TOP_DEF ?= $(BUILD)/lluta_trg/4_place/lluta_trg.def
 
-check-scan:
+SCAN_LANE_LEF ?= $(BUILD)/trg_lane/final/views/trg_lane.lef
+
+# Build the placed netlists first, so that a clean checkout can run it
+check-scan: $(BUILD)/trg_lane/placed.v $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	@python3 scripts/check_scan.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) \
-	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(BUILD)/trg_lane/views/trg_lane.lef \
+	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(SCAN_LANE_LEF) \
 	  --out $(CHECKS)/scan --threads $(THREADS)
 
 # Hold cells, utilization, channels and the levels' summed IR drop

@@ -9,7 +9,7 @@ lluta_trg,exceptions,21
 lluta_trg,hold_slack_ns,0.057292
 lluta_trg,max_delays_ns,7.5
 lluta_trg,period_ns,7.5
-lluta_trg,power_mw,59.2445
+lluta_trg,power_mw,197.477
 lluta_trg,setup_slack_ns,1.1495
 lluta_trg,synth_cells,9877
 lluta_trg,timed_endpoints,15785

@@ -75,3 +75,19 @@ Figures of this run:
 Flat timing across both levels (``make check-flat-timing``) read +0.970 ns
 of setup slack at the slow corner and +0.074 ns of hold at the fast corner
 in functional mode, and +3.262 ns and +0.042 ns in shift.
+
+Second top run on the same build
+--------------------------------
+
+After the out-of-date pending rows were dropped and the two own checks'
+rules corrected, the release build was brought to the commit that holds
+those changes (none of them touches the RTL, the flow or the constraints)
+and the top's whole run was repeated with ``--record``::
+
+    SIGNOFF PASS lluta_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make check-scan`` and ``make check-targets`` then passed on that build
+(hold cells 2.80% of the top's cell area and 1.57% of the partition's,
+channels and gutters 20.16 um, static drop 0.09% + 0.15% = 0.24%). Its
+figures are the ones in ``runs/signoff.csv``: setup +1.326 ns and hold
++0.030 ns at the top, 197.3 mW with the four partitions.

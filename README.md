@@ -18,46 +18,44 @@ balanced, with each SRAM clocked about 1.0 ns early.
 
 ## Status
 
-Both levels are routed, streamed to GDS and taken through whole sign-off
-runs. **The design is not signed off.** The top's last whole run ends
-SIGNOFF OPEN: every check passes but `drc`, whose 12,288 markers are all
-Metal1 pin shapes inside the kit's 256x48 SRAMs within the partitions (a
-`tool:` row in `signoff/pending`, since the kit's own macro layout has them
-and the check treats a kit SRAM as a black box only where the top places it
-itself), and `lvs` and `levels`, which waited for the partition's own run
-to pass on its current GDS. Once it had, a run of those two checks
-(`--only lvs,levels --out build/signoff/lluta_trg.lvs_levels`) passed both,
-so `drc` is the top's one open item. The RTL is frozen at commit `dec0c3a`
-(`runs/rtl_freeze.rst`).
+Both levels are routed, streamed to GDS and pass their whole sign-off
+runs: the partition ends SIGNOFF PASS with 29 checks, the top SIGNOFF PASS
+with 30 (`runs/release_run.rst`, `runs/route_top.rst`), and
+`signoff/pending` is empty. The own checks pass. A single `make signoff`
+from a clean checkout that passes at every level in one go has not been
+made yet: the release run of commit `8ed88e5` passed the partition and
+failed the top only on pending rows and recorded figures that its own
+results had made out of date, and two own checks read files that a clean
+build does not leave. Those files were corrected and the top passed in a
+second whole run on the same build. Until one uninterrupted run passes,
+the design is not declared signed off. The RTL is frozen at commit
+`dec0c3a` (`runs/rtl_freeze.rst`).
 
-Targets of the specification against measured results. "top run" is
-`signoff run signoff/lluta_trg.toml --out build/signoff/lluta_trg.full4`
-(`runs/route_top.rst`), "partition run" is the partition's whole run
-recorded in `runs/route_lane_signoff.rst`, and `runs/signoff.csv` holds
-both runs' figures.
+Targets of the specification against measured results. "top run" is the
+top's second whole run on the clean release build, and "partition run" the
+partition's whole run within `make signoff` on that build
+(`runs/release_run.rst`); `runs/signoff.csv` holds their figures.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +1.149 ns top, +0.179 ns partition | top run, partition run |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.057 ns top, +0.063 ns partition | top run, partition run |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +1.326 ns top, +0.179 ns partition | top run, partition run |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.030 ns top, +0.063 ns partition | top run, partition run |
 | Sample bus in, outputs, ring | 3.4/0.4 ns, 3.0/0.3 ns, 20/20 ns | met in both modes and corners (`slack`, `sdc`) | top run |
 | Insertion delay | at most 5.1 ns top, 2.7 ns partition | 3.73 ns (`clk_smp`), 4.22 ns (`clk_ring`) top; 2.21 ns partition | `doc/clock_offsets.rst` |
 | Skew without offset | at most 0.8 ns | 0.20 ns top, 0.09 ns partition | top run, partition run |
 | Scheduled offsets | at most 1.5 ns each, listed | RAMs 1.05 ns ahead (top), banks 1.00 ns ahead (partition) | `doc/clock_offsets.rst` |
-| Hold buffers | under 10% of cell area per level | 5.34% top, 1.57% partition | `runs/route_top.rst`, `make check-targets` |
+| Hold buffers | under 10% of cell area per level | 2.80% top, 1.57% partition | `make check-targets` on the release build |
 | Partition utilization | 52% | 52.0% at the floorplan, 56.0% routed | `doc/floorplan.rst`, run 17 |
 | Channels between partitions | at most 30 um | 20.16 um channels and gutters | `make check-targets` |
 | Layers | partition Metal1 to Metal5 with grid on Metal5 and TopMetal1; top to TopMetal1, power on TopMetal2 | as specified (`routing`, `check-floorplan`) | top run, partition run |
-| Static IR drop | 3% in all, 1.5% per level | 0.14% top, 0.09% partition | top run, partition run |
+| Static IR drop | 3% in all, 1.5% per level | 0.15% top, 0.09% partition, 0.24% in all | top run, partition run |
 | Throughput | 8 decisions per clock | 8.000 | `make bench`, run `workload` |
 | Trigger latency | at most 21 cycles | 20.125 | `make bench`, run `workload` |
-| Size | about 69,000 placed cells, 24,000 unique | 78,307 placed (4 x 14,662 + 19,659); synthesis 10,474 partition and 9,877 top | runs 16 and 17, `runs/synthesis_first.rst` |
+| Size | about 69,000 placed cells, 24,000 unique | 78,307 placed (4 x 14,662 + 19,659); synthesis 10,474 partition and 10,009 top | working tree runs 16 and 17, `runs/synthesis_first.rst` |
 | Function sign-off | bench, coverage, mutants | pass at both levels; coverage 100% of lines and branches at the top | CI |
 
-The partition's whole run ends SIGNOFF PASS. Open items are listed in
-`signoff/pending` and in the run records of `runs/`. Not run in this round:
-the kit's extra DRC rules and density checks at the top
-(`[decks] extra_rules = false` in `signoff/lluta_trg.toml`), and the
+Not run in this round: the kit's extra DRC rules and density checks at
+the top (`[decks] extra_rules = false` in `signoff/lluta_trg.toml`), and the
 in-house equivalence check of the top's final netlist, which the lockup
 latches in front of `u_lane0`'s chain inputs keep from a plain comparison
 (sign-off's own `equiv` and `rtl` checks pass on that netlist). The

@@ -79,3 +79,14 @@ min = 8.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 21
+
+# Outline at RTL freeze: four partitions at 52% utilization in a row, die 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 5388000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01

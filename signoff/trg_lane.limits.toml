@@ -31,3 +31,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: 52% utilization of the core at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 899000

@@ -1,6 +1,10 @@
 include = "signoff/lluta_trg.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rules run on one core and take over an hour on a die
+# of 5.4 mm2, so every tool's time-out is tripled.
+patience = 3
+
 # Timing views of the routed partition. Before the layout has written
 # them, run --early with -D lane_slow= -D lane_typical= -D lane_fast= to
 # leave the partition's paths unjudged.
@@ -18,10 +22,6 @@ synth = "build/synth/lluta_trg/synth.v"
 def = "build/lluta_trg/final.def"
 gds = "build/lluta_trg/final.gds"
 
-# The kit's extra DRC rules run on one core and take over an hour on a die
-# of this size, so the top takes the release set of rules.
-[decks]
-extra_rules = false
 
 # Modes
 [[mode]]

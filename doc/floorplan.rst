@@ -292,6 +292,30 @@ Placement times with ideal clocks, so the hold figures of the placed levels
 (section Placed results) still show the SRAMs' input hold without these
 offsets.
 
+Hold buffers
+~~~~~~~~~~~~
+
+The specification caps the hold buffers of each level at 10% of its cell
+area. The share is measured on the routed database of a named run as the
+area of the cells that hold repair inserted (named ``hold<n>``, and listed
+in each stage's ``reports/hold_cells*.txt``) over the area of the level's
+own standard cells that have a signal pin. Fill, decap and tap cells have
+only supply pins and are left out, and so are the SRAMs and, at the top,
+the partitions, whose hold cells count at their own level. Antenna diodes
+and tie cells have a signal pin and count. ``make check-targets`` computes
+exactly this from the final DEF and the LEFs, and the flow's stage summary
+(``hold_share``) gives the same figure.
+
+Hold repair times both modes at both corners, so a hold cell can serve the
+functional mode, scan shift, or both. ``make report-hold-modes`` binds each
+hold cell to the mode with the least hold slack on its worst path, from a
+session for each mode and corner on the sign-off run's database and
+parasitics. Slacks within 0.05 ns of each other bind both modes, and a path
+that one mode does not time binds the other. In shift, ``scan_clk`` takes
+every tree, so paths between ``clk_smp`` and ``clk_ring`` registers and
+between the top's and the partitions' registers are timed as one clock,
+and many top-level cells sit on functional D pins that only shift times.
+
 Scan
 ----
 

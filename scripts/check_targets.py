@@ -39,10 +39,12 @@ def read_lef(paths):
         for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, flags=re.S | re.M):
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"\bCLASS\s+(\w+)(?:\s+(\w+))?", body)
+            uses = re.findall(r"^\s*PIN\s+\S+(?:(?!^\s*END\b).)*?\bUSE\s+(\w+)", body, flags=re.S | re.M)
             masters[name] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": " ".join(part for part in kind.groups() if part) if kind else "CORE",
+                "signal": any(use not in ("POWER", "GROUND") for use in uses),
             }
     return masters
 
@@ -83,9 +85,10 @@ def area(masters, component):
     return master["width"] * master["height"]
 
 
+# Standard cells with a signal pin: fill, decap and tap cells are left out
 def standard_cell(masters, component):
-    kind = masters[component["master"]]["class"]
-    return kind.startswith("CORE") and "SPACER" not in kind and "fill" not in component["master"]
+    master = masters[component["master"]]
+    return master["class"].startswith("CORE") and master["signal"]
 
 
 # Names of the cells that hold repair added
@@ -115,7 +118,7 @@ def check_level(verdicts, root, level, layout, masters):
     share = 100.0 * hold_area / cell_area if cell_area else 100.0
     source = "the flow's list and names" if listed else "names alone, no list written yet"
     verdicts.judge(f"{level} hold_share", share < HOLD_SHARE_LIMIT,
-                   f"{len(holds)} hold cells, {hold_area:.0f} of {cell_area:.0f} um2 of cells, "
+                   f"{len(holds)} hold cells, {hold_area:.0f} of {cell_area:.0f} um2 of cells with signal pins, "
                    f"{share:.2f}% (limit {HOLD_SHARE_LIMIT:.0f}%, from {source})")
 
     # Utilization of the partition's core

@@ -68,3 +68,23 @@ check-targets:
 # FLAT_TOP_SPEF and FLAT_LANE_SPEF single files.
 check-flat-timing:
 	@bash scripts/check_flat_timing.sh
+
+# Hold cells of each level split by the mode whose hold they mend
+# Each level's sign-off run gives the routed database and parasitics, and
+# every mode and corner is timed in a session of its own.
+HOLD_MODES := $(CHECKS)/hold_modes
+
+.PHONY: report-hold-modes
+report-hold-modes:
+	@status=0; for level in trg_lane lluta_trg; do \
+	  mkdir -p $(HOLD_MODES)/$$level; \
+	  run=$(ROOT)/$(BUILD)/signoff/$$level.full; \
+	  for mode in func shift; do for corner in fast slow; do \
+	    HOLD_ROOT=$(ROOT) HOLD_LEVEL=$$level HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_RUN=$$run \
+	    HOLD_OUT=$(HOLD_MODES)/$$level/$$mode.$$corner.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/hold_modes.tcl \
+	      > $(HOLD_MODES)/$$level/$$mode.$$corner.log 2>&1 & \
+	  done; done; wait; \
+	  grep -h '^hold-modes:' $(HOLD_MODES)/$$level/*.log; \
+	  python3 scripts/hold_modes.py --level $$level --folder $(HOLD_MODES)/$$level || status=1; \
+	done; exit $$status

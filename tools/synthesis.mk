@@ -8,7 +8,7 @@ LANE_FILES := $(filter-out rtl/common/sram_2p_256x32.sv rtl/common/clock_mux.sv,
 LANE_VIEW := $(BUILD)/trg_lane/views/trg_lane_slow.lib
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed
+.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed equiv-lane-final
 
 synth: synth-lane synth-top
 
@@ -48,19 +48,39 @@ equiv-lane: $(SYNTH)/trg_lane/synth.v
 	cd $$(realpath $(EQUIV)/trg_lane) && eqcheck --config job.yaml 2>&1 | tee run.log; \
 		exit $${PIPESTATUS[0]}
 
-# Equivalence of the partition after scan insertion and placement, in
-# functional mode with scan_en held low and the scan outputs left out
+# Equivalence of the partition after scan insertion, in functional mode
+# with scan_en held low and the scan outputs left out. Give the placed job
+# another netlist as LANE_PLACED_NETLIST. EQUIV_FAULT=1 turns the first
+# NAND2 of the netlist copy into a NOR2 and names the job folder *_fault,
+# so that the job can be seen to fail.
 LANE_PLACED_NETLIST ?= $(BUILD)/trg_lane/placed.v
+LANE_FINAL_NETLIST ?= $(BUILD)/trg_lane/7_finish/trg_lane.v
+EQUIV_FAULT ?= 0
+equiv_fault = $(if $(filter 1,$(EQUIV_FAULT)),_fault)
+
+# Copy a netlist into a job's in/ folder, broken if EQUIV_FAULT asks
+# $(1) netlist, $(2) copy
+define equiv_netlist
+	$(if $(equiv_fault),tclsh tools/equiv/change_cell.tcl $(1) sg13g2_nand2_1 sg13g2_nor2_1 > $(2),cp $(1) $(2))
+endef
+
+# $(1) job folder, $(2) netlist
+define lane_scan_job
+	rm -rf $(EQUIV)/$(1)
+	mkdir -p $(EQUIV)/$(1)/in
+	gatesyn ref --top trg_lane --lib $(word 1,$(EQUIV_LIBS)) --lib $(word 2,$(EQUIV_LIBS)) \
+		--remove-port scan_out --ignore-assertions -o $(EQUIV)/$(1)/in/ref.v $(LANE_FILES)
+	cp -r $(SYNTH)/trg_lane/stages $(EQUIV)/$(1)/in/
+	tclsh tools/equiv/drop_outputs.tcl $(2) scan_out > $(EQUIV)/$(1)/outputs.v
+	$(call equiv_netlist,$(EQUIV)/$(1)/outputs.v,$(EQUIV)/$(1)/in/placed.v)
+	tclsh tools/equiv/job.tcl tools/equiv/placed.yaml trg_lane placed.v "$(EQUIV_LIBS)" \
+		$(THREADS) > $(EQUIV)/$(1)/job.yaml
+	cd $$(realpath $(EQUIV)/$(1)) && eqcheck --config job.yaml 2>&1 | tee run.log; \
+		exit $${PIPESTATUS[0]}
+endef
 
 equiv-lane-placed: $(SYNTH)/trg_lane/synth.v $(LANE_PLACED_NETLIST)
-	rm -rf $(EQUIV)/trg_lane_placed
-	mkdir -p $(EQUIV)/trg_lane_placed/in
-	gatesyn ref --top trg_lane --lib $(word 1,$(EQUIV_LIBS)) --lib $(word 2,$(EQUIV_LIBS)) \
-		--remove-port scan_out --ignore-assertions -o $(EQUIV)/trg_lane_placed/in/ref.v $(LANE_FILES)
-	cp -r $(SYNTH)/trg_lane/stages $(EQUIV)/trg_lane_placed/in/
-	tclsh tools/equiv/drop_outputs.tcl $(LANE_PLACED_NETLIST) scan_out \
-		> $(EQUIV)/trg_lane_placed/in/placed.v
-	tclsh tools/equiv/job.tcl tools/equiv/placed.yaml trg_lane placed.v "$(EQUIV_LIBS)" \
-		$(THREADS) > $(EQUIV)/trg_lane_placed/job.yaml
-	cd $$(realpath $(EQUIV)/trg_lane_placed) && eqcheck --config job.yaml 2>&1 | tee run.log; \
-		exit $${PIPESTATUS[0]}
+	$(call lane_scan_job,trg_lane_placed$(equiv_fault),$(LANE_PLACED_NETLIST))
+
+equiv-lane-final: $(SYNTH)/trg_lane/synth.v $(LANE_FINAL_NETLIST)
+	$(call lane_scan_job,trg_lane_final$(equiv_fault),$(LANE_FINAL_NETLIST))

@@ -8,7 +8,7 @@ LANE_FILES := $(filter-out rtl/common/sram_2p_256x32.sv rtl/common/clock_mux.sv,
 LANE_VIEW := $(BUILD)/trg_lane/views/trg_lane_slow.lib
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed equiv-lane-final
+.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed equiv-lane-final equiv-top-final
 
 synth: synth-lane synth-top
 
@@ -50,18 +50,19 @@ equiv-lane: $(SYNTH)/trg_lane/synth.v
 
 # Equivalence of the partition after scan insertion, in functional mode
 # with scan_en held low and the scan outputs left out. Give the placed job
-# another netlist as LANE_PLACED_NETLIST. EQUIV_FAULT=1 turns the first
-# NAND2 of the netlist copy into a NOR2 and names the job folder *_fault,
-# so that the job can be seen to fail.
+# another netlist as LANE_PLACED_NETLIST. EQUIV_FAULT=1 turns a NAND2 of
+# the netlist copy into a NOR2, the first one or EQUIV_FAULT_INSTANCE, and
+# names the job folder *_fault, so that the job can be seen to fail.
 LANE_PLACED_NETLIST ?= $(BUILD)/trg_lane/placed.v
 LANE_FINAL_NETLIST ?= $(BUILD)/trg_lane/7_finish/trg_lane.v
 EQUIV_FAULT ?= 0
+EQUIV_FAULT_INSTANCE ?=
 equiv_fault = $(if $(filter 1,$(EQUIV_FAULT)),_fault)
 
 # Copy a netlist into a job's in/ folder, broken if EQUIV_FAULT asks
 # $(1) netlist, $(2) copy
 define equiv_netlist
-	$(if $(equiv_fault),tclsh tools/equiv/change_cell.tcl $(1) sg13g2_nand2_1 sg13g2_nor2_1 > $(2),cp $(1) $(2))
+	$(if $(equiv_fault),tclsh tools/equiv/change_cell.tcl $(1) sg13g2_nand2_1 sg13g2_nor2_1 $(EQUIV_FAULT_INSTANCE) > $(2),cp $(1) $(2))
 endef
 
 # $(1) job folder, $(2) netlist
@@ -84,3 +85,29 @@ equiv-lane-placed: $(SYNTH)/trg_lane/synth.v $(LANE_PLACED_NETLIST)
 
 equiv-lane-final: $(SYNTH)/trg_lane/synth.v $(LANE_FINAL_NETLIST)
 	$(call lane_scan_job,trg_lane_final$(equiv_fault),$(LANE_FINAL_NETLIST))
+
+# Equivalence of the routed top, with the partitions and the delay-line
+# SRAMs compared at their pins. It holds what the sign-off configuration
+# holds: scan_en, scan_mode and scan_in at 0 and every lockup latch in
+# reset. The checker holds only input ports, so the netlist copy ties
+# RESET_B of each scan_lockup_* latch to 0, and the latches then give
+# u_lane0's chain inputs the 0 that scan_in gives them in the RTL.
+TOP_FINAL_NETLIST ?= $(BUILD)/lluta_trg/7_finish/lluta_trg.v
+TOP_EQUIV_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_FINAL_JOB = $(EQUIV)/lluta_trg_final$(equiv_fault)
+
+equiv-top-final: $(SYNTH)/lluta_trg/synth.v $(TOP_FINAL_NETLIST)
+	rm -rf $(TOP_FINAL_JOB)
+	mkdir -p $(TOP_FINAL_JOB)/in
+	gatesyn ref --top lluta_trg --lib $(word 1,$(TOP_EQUIV_LIBS)) --lib $(word 2,$(TOP_EQUIV_LIBS)) \
+		--blackbox trg_lane --remove-port scan_out --ignore-assertions -o $(TOP_FINAL_JOB)/in/ref.v $(RTL_FILES)
+	cp -r $(SYNTH)/lluta_trg/stages $(TOP_FINAL_JOB)/in/
+	tclsh tools/equiv/drop_outputs.tcl $(TOP_FINAL_NETLIST) scan_out > $(TOP_FINAL_JOB)/outputs.v
+	tclsh tools/equiv/hold_pins.tcl $(TOP_FINAL_JOB)/outputs.v 'scan_lockup_*' RESET_B 0 \
+		> $(TOP_FINAL_JOB)/held.v
+	$(call equiv_netlist,$(TOP_FINAL_JOB)/held.v,$(TOP_FINAL_JOB)/in/final.v)
+	tclsh tools/equiv/job.tcl tools/equiv/final_top.yaml lluta_trg final.v "$(TOP_EQUIV_LIBS)" \
+		$(THREADS) > $(TOP_FINAL_JOB)/job.yaml
+	cd $$(realpath $(TOP_FINAL_JOB)) && eqcheck --config job.yaml 2>&1 | tee run.log; \
+		exit $${PIPESTATUS[0]}

@@ -1,18 +1,26 @@
 # Netlist copy with one cell of another function
 #
-# tclsh change_cell.tcl NETLIST FROM TO
-# The first instance of FROM becomes a TO, which must have the same pins.
+# tclsh change_cell.tcl NETLIST FROM TO [INSTANCE]
+# The instance named, or else the first instance of FROM, becomes a TO,
+# which must have the same pins.
 
-lassign $argv netlist from to
+lassign $argv netlist from to instance
 set channel [open $netlist]
 set text [read $channel]
 close $channel
 
-# Swap the cell of the first instance
-if {![regexp -indices "\\n\\s*($from)\\s+(\\S+)\\s*\\(" $text match cell instance]} {
-    error "change_cell: no instance of $from in $netlist"
+# Find the instance
+if {$instance eq ""} {
+    set name {\S+}
+} else {
+    set name [regsub -all {[][\\.+^$(){}|*?]} $instance {\\&}]
 }
-set name [string range $text {*}$instance]
+if {![regexp -indices "\\n\\s*($from)\\s+($name)\\s*\\(" $text match cell found]} {
+    error "change_cell: no instance $instance of $from in $netlist"
+}
+
+# Swap its cell
+set found [string range $text {*}$found]
 set text [string replace $text {*}$cell $to]
-puts stderr "change_cell: $name is now a $to instead of a $from"
+puts stderr "change_cell: $found is now a $to instead of a $from"
 puts -nonewline $text

@@ -103,7 +103,7 @@ Results
      - 21 s
 
 The equivalence checker's own result lines of each run are kept in
-``tools/equiv/final_runs.log``. The run without the held latches shows
+``tools/equiv/final_runs_excerpt.txt``. The run without the held latches shows
 that the tie in the copy is needed, and that the chain inputs of
 ``u_lane0`` are compared. The first fault on the top lies in a 16-bit
 counter that the checker could neither show at a port nor rule out within

@@ -7,9 +7,10 @@ with ``trg_lane`` as a black box. The four partitions and the four
 delay-line SRAMs are compared at their pins. The routed partition
 (``build/trg_lane/7_finish/trg_lane.v``) was proved equal to its own RTL in
 the same way, with its four coefficient SRAMs as boxes, so the two
-proofs together cover the routed design. Both netlists come from the
-release build of commit ``0bdb2cf``, whose RTL, constraints, flow and
-synthesis script are those of this branch. Synthesis was not redone.
+proofs together cover the routed design. Both netlists come from run 18
+(``runs/runs.rst``), the build of commit ``52d37de``, whose RTL,
+constraints, flow and synthesis script are those of the commit that adds
+these jobs. ``make signoff`` runs both jobs again on its own build.
 
 Setup
 -----

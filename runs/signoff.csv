@@ -4,6 +4,7 @@ lluta_trg,bench_trigger_latency_cycles,20.125
 lluta_trg,cell_area_um2,338808
 lluta_trg,core_area_um2,1.55824e+06
 lluta_trg,die_area_um2,5.38734e+06
+lluta_trg,die_aspect,1.99971
 lluta_trg,excepted_endpoints,550
 lluta_trg,exceptions,21
 lluta_trg,hold_slack_ns,0.029677

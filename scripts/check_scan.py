@@ -250,7 +250,7 @@ def main():
 
     # Models and chains from the netlists
     liberty = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-    own_gate = f"{root}/tests/four_state/sg13g2_slgcp_1.v"
+    own_gate = f"{root}/tb/cells/sg13g2_slgcp_1.v"
     if subprocess.run([sys.executable, f"{root}/scripts/check_scan_models.py", liberty, f"{folder}/cells.v",
                        arguments.lane, arguments.top, "--own", "sg13g2_slgcp_1"]).returncode:
         progress("FAIL cell models")

@@ -17,7 +17,7 @@ FOUR_STATE_FILES := \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	tests/four_state/sg13g2_slgcp_1.v tests/four_state/sg13g2_mux2_2.v tests/four_state/four_state_tb.sv
+	tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v tests/four_state/four_state_tb.sv
 
 check-four-state:
 	@rm -rf $(FOUR_STATE) && mkdir -p $(FOUR_STATE)

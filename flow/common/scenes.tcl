@@ -1,14 +1,14 @@
 # Timing scenes by mode and corner
 
-# Libraries of one corner
+# Libraries of one corner, the partitions' from their hand-off views
 proc corner_libraries {corner} {
-    global platform_dir sram_dir flow_root cell_corners sram_corners macro_masters block_masters
+    global platform_dir sram_dir flow_root cell_corners sram_corners macro_masters block_masters block_views
     set files [list $platform_dir/lib/[dict get $cell_corners $corner].lib]
     foreach macro $macro_masters {
         lappend files $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
     }
     foreach block $block_masters {
-        lappend files $flow_root/build/$block/views/${block}_$corner.lib
+        lappend files $flow_root/build/$block/$block_views/${block}_$corner.lib
     }
     return $files
 }

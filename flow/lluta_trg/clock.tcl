@@ -120,7 +120,7 @@ report_to clock_tree.rpt {
 # Port delays count from the registers' mean arrival only once the tree is
 # built.
 set ::clock_tree_built 1
-source $flow_root/flow/common/scenes_top.tcl
+source $flow_root/flow/common/scenes.tcl
 estimate_parasitics -placement
 
 # Repair setup, then hold

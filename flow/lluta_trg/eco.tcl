@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $flow_root/flow/common/backend_report.tcl
 set ::clock_tree_built 1
-source $flow_root/flow/common/scenes_top.tcl
+source $flow_root/flow/common/scenes.tcl
 
 # Time the routed top on its extracted wires
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $flow_root/flow/common/backend_report.tcl
 set ::clock_tree_built 1
-source $flow_root/flow/common/scenes_top.tcl
+source $flow_root/flow/common/scenes.tcl
 
 # Put a diode beside each partition pin that a top wire reaches
 # The partitions' abstracts state only their own side of each pin, so a

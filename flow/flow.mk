@@ -19,6 +19,10 @@ FLOW_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
 FLOW_SCRIPT_2_pdn = flow/$(1)/pdn.tcl
 FLOW_SCRIPT_3_gplace = flow/common/global_place.tcl
 FLOW_SCRIPT_4_place = flow/$(1)/place.tcl
+FLOW_SCRIPT_5_cts = flow/$(1)/clock.tcl
+FLOW_SCRIPT_6_route = flow/common/route.tcl
+FLOW_SCRIPT_6_eco = flow/$(1)/eco.tcl
+FLOW_SCRIPT_7_finish = flow/$(1)/finish.tcl
 
 # flow_sum OUT FILES
 flow_sum = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \

@@ -41,11 +41,14 @@ LANE_GDS := $(LANE_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(BUILD)/trg_lane/final.def: $(LANE_FINISHED)
 	cp $(BUILD)/trg_lane/7_finish/trg_lane.def $@
 
+# stream_gds LEVEL LEFS GDS OPTIONS
+stream_gds = klayout -zz -r flow/common/stream_gds.py -rd design=$(BUILD)/$(1)/final.def -rd lefs="$(2)" -rd gds="$(3)" \
+	-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$(BUILD)/$(1)/final.gds $(4) > $(BUILD)/$(1)/final_gds.log 2>&1; \
+	status=$$?; grep '^gds:' $(BUILD)/$(1)/final_gds.log; exit $$status
+
 $(BUILD)/trg_lane/final.gds: $(BUILD)/trg_lane/final.def flow/common/stream_gds.py
 	@rm -f $@
-	klayout -zz -r flow/common/stream_gds.py -rd design=$< -rd lefs="$(LANE_LEFS)" -rd gds="$(LANE_GDS)" \
-		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$@ > $(BUILD)/trg_lane/final_gds.log 2>&1; \
-		status=$$?; grep '^gds:' $(BUILD)/trg_lane/final_gds.log; exit $$status
+	$(call stream_gds,trg_lane,$(LANE_LEFS),$(LANE_GDS))
 
 $(LANE_FINAL)/trg_lane.gds: $(BUILD)/trg_lane/final.gds
 	cp $< $@

@@ -36,11 +36,10 @@ $(BUILD)/lluta_trg/lane_gds.md5: FORCE
 	@test -f $(TOP_LANE_FINAL)/trg_lane.gds || { echo "layout: no $(TOP_LANE_FINAL)/trg_lane.gds: make final-lane"; exit 1; }
 	@$(call flow_sum,$@,$(TOP_LANE_FINAL)/trg_lane.gds)
 
-$(BUILD)/lluta_trg/final.gds: $(BUILD)/lluta_trg/final.def flow/common/stream_gds_top.py $(BUILD)/lluta_trg/lane_gds.md5
+# The top's own via cells are named apart from those inside the partitions.
+$(BUILD)/lluta_trg/final.gds: $(BUILD)/lluta_trg/final.def flow/common/stream_gds.py $(BUILD)/lluta_trg/lane_gds.md5
 	@rm -f $@
-	klayout -zz -r flow/common/stream_gds_top.py -rd design=$< -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
-		-rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$@ > $(BUILD)/lluta_trg/final_gds.log 2>&1; \
-		status=$$?; grep '^gds:' $(BUILD)/lluta_trg/final_gds.log; exit $$status
+	$(call stream_gds,lluta_trg,$(TOP_LEFS),$(TOP_GDS),-rd via_prefix=lluta_trg_VIA_)
 
 # Clock tree report of the finished top, one session a corner
 # Each partition's registers count at its clock pin's arrival plus the

@@ -9,15 +9,18 @@ lef_files = lefs.split()
 gds_files = gds.split()
 print(f"gds: {design} into {out}")
 
-# Read the cells' layouts first
-libraries = []
-cell_names = set()
+# Read the cells' layouts into one library
+# A partition's GDS holds its own copies of the kit's cells, and the RAMs'
+# GDS files share their inner cells. A cell read once keeps its name, and
+# later copies of it are skipped, so that no cell is renamed in the merge.
+library = pya.Layout()
+options = pya.LoadLayoutOptions()
+options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files:
-    library = pya.Layout()
-    library.read(path)
-    libraries.append(library)
-    cell_names.update(cell.name for cell in library.each_cell())
-    print(f"gds: {library.cells()} cells from {path}")
+    before = library.cells()
+    library.read(path, options)
+    print(f"gds: {library.cells() - before} new cells from {path}")
+cell_names = set(cell.name for cell in library.each_cell())
 
 # Every master that the DEF places must have a layout
 with open(design) as handle:
@@ -36,8 +39,12 @@ config = options.lefdef_config
 config.map_file = map
 config.lef_files = lef_files
 config.read_lef_with_def = False
-config.macro_layouts = libraries
+config.macro_layouts = [library]
 config.macro_resolution_mode = 2
+
+# Name the level's own via cells apart from those inside its partitions
+if "via_prefix" in globals():
+    config.via_cellname_prefix = via_prefix
 layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()

@@ -90,6 +90,7 @@ proc clock_sinks {port} {
                 lappend sinks [list $pin register [[$iterm getMTerm] getName]]
                 continue
             }
+            if {[string match sg13g2_antenna* [$master getName]]} continue
             incr cells
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -53,18 +53,22 @@ $(BUILD)/trg_lane/final.gds: $(BUILD)/trg_lane/final.def flow/common/stream_gds.
 $(LANE_FINAL)/trg_lane.gds: $(BUILD)/trg_lane/final.gds
 	cp $< $@
 
+# clock_report LEVEL CORNER DATABASE PARASITICS MAX_INSERTION MAX_SKEW MAX_OFFSET
+clock_report = mkdir -p $(BUILD)/$(1)/clock; \
+	CLOCK_ROOT=$(ROOT) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_OUT=$(BUILD)/$(1)/clock/clock_$(2).rpt \
+	CLOCK_DB=$(ROOT)/$(3) CLOCK_SDC=$(ROOT)/$(FLOW_SDC_$(1)) CLOCK_SPEF=$(ROOT)/$(4) \
+	CLOCK_MAX_INSERTION=$(5) CLOCK_MAX_SKEW=$(6) CLOCK_MAX_OFFSET=$(7) \
+	$(call layout_run,scripts/clock_report.tcl,$(BUILD)/$(1)/clock/clock_$(2).log,$(FLOW_THREADS_$(1))); \
+	status=$$?; grep '^clock:' $(BUILD)/$(1)/clock/clock_$(2).log; \
+	if [ $$status -ne 0 ]; then rm -f $(BUILD)/$(1)/clock/clock_$(2).rpt; exit $$status; fi
+
 # Clock tree report of the finished partition, one session a corner
 # The limits are the specification's: insertion from the partition's pin,
 # skew among sinks without an offset, and each scheduled offset.
 LANE_CLOCK := $(BUILD)/trg_lane/clock
-$(LANE_CLOCK)/clock_%.rpt: $(LANE_FINISHED) $(LANE_FINAL)/trg_lane.spef scripts/clock_report.tcl
-	@mkdir -p $(LANE_CLOCK)
-	@CLOCK_ROOT=$(ROOT) CLOCK_LEVEL=trg_lane CLOCK_CORNER=$* CLOCK_OUT=$@ CLOCK_DB=$(ROOT)/$(LANE_FINISHED) \
-		CLOCK_SDC=$(ROOT)/$(FLOW_SDC_trg_lane) CLOCK_SPEF=$(ROOT)/$(LANE_FINAL)/trg_lane.spef \
-		CLOCK_MAX_INSERTION=2.7 CLOCK_MAX_SKEW=0.8 CLOCK_MAX_OFFSET=1.5 \
-		$(call layout_run,scripts/clock_report.tcl,$(LANE_CLOCK)/clock_$*.log,$(FLOW_THREADS_trg_lane)); \
-		status=$$?; grep '^clock:' $(LANE_CLOCK)/clock_$*.log; \
-		if [ $$status -ne 0 ]; then rm -f $@; exit $$status; fi
+$(LANE_CLOCK)/clock_%.rpt: $(LANE_FINISHED) $(LANE_FINAL)/trg_lane.spef scripts/clock_report.tcl \
+		flow/trg_lane/setup.tcl $(FLOW_SDC_trg_lane)
+	@$(call clock_report,trg_lane,$*,$(LANE_FINISHED),$(LANE_FINAL)/trg_lane.spef,2.7,0.8,1.5)
 
 # Picture of the routed partition
 # Fewer colours keep the file small enough to commit.

@@ -47,14 +47,8 @@ $(BUILD)/lluta_trg/final.gds: $(BUILD)/lluta_trg/final.def flow/common/stream_gd
 # specification's: insertion from the port to any sink, skew among sinks
 # without an offset, and each scheduled offset.
 TOP_CLOCK := $(BUILD)/lluta_trg/clock
-$(TOP_CLOCK)/clock_%.rpt: $(TOP_FINISHED) scripts/clock_report_top.tcl
-	@mkdir -p $(TOP_CLOCK)
-	@CLOCK_ROOT=$(ROOT) CLOCK_LEVEL=lluta_trg CLOCK_CORNER=$* CLOCK_OUT=$@ CLOCK_DB=$(ROOT)/$(TOP_FINISHED) \
-		CLOCK_SDC=$(ROOT)/$(FLOW_SDC_lluta_trg) CLOCK_SPEF=$(ROOT)/$(BUILD)/lluta_trg/7_finish/lluta_trg.spef \
-		CLOCK_MAX_INSERTION=5.1 CLOCK_MAX_SKEW=0.8 CLOCK_MAX_OFFSET=1.5 \
-		$(call layout_run,scripts/clock_report_top.tcl,$(TOP_CLOCK)/clock_$*.log,$(FLOW_THREADS_lluta_trg)); \
-		status=$$?; grep '^clock:' $(TOP_CLOCK)/clock_$*.log; \
-		if [ $$status -ne 0 ]; then rm -f $@; exit $$status; fi
+$(TOP_CLOCK)/clock_%.rpt: $(TOP_FINISHED) scripts/clock_report.tcl flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg)
+	@$(call clock_report,lluta_trg,$*,$(TOP_FINISHED),$(BUILD)/lluta_trg/7_finish/lluta_trg.spef,5.1,0.8,1.5)
 
 # Picture of the routed top
 # Fewer colours keep the file small enough to commit.

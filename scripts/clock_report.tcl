@@ -15,7 +15,7 @@ proc note {text} {
     puts "clock: $::level $::corner: $text"
 }
 
-# Read the level's settings for its macros and blocks
+# Read the level's settings for its macros, blocks and clock controllers
 set level_settings [open $root/flow/$level/setup.tcl]
 eval [read $level_settings]
 close $level_settings
@@ -27,8 +27,11 @@ read_liberty $platform_dir/lib/[dict get $cell_libraries $corner].lib
 foreach macro $macro_masters {
     read_liberty $sram_dir/lib/${macro}_[dict get $sram_libraries $corner].lib
 }
+set block_libraries {}
 foreach block $block_masters {
-    read_liberty $root/build/$block/views/${block}_$corner.lib
+    set file $root/build/$block/$block_views/${block}_$corner.lib
+    read_liberty $file
+    dict set block_libraries $block $file
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
@@ -44,20 +47,64 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 set block [ord::get_db_block]
 
+# Insertion inside a partition from its timing model
+# Returns {min_table max_table} for a clock pin, each as {slews delays}
+# from the rise tables of min_clock_tree_path and max_clock_tree_path. A
+# partition's earliest sinks are its banks on their early branch, so only
+# the latest path stands for its registers.
+proc block_tree_tables {file pin_name} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set templates {}
+    foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split [string map {" " ""} $index] ,]
+    }
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        return {}
+    }
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set tables {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+        if {![regexp $pattern $body -> template values]} {
+            return {}
+        }
+        lappend tables [list [dict get $templates $template] [split [string map {" " ""} $values] ,]]
+    }
+    return $tables
+}
+
+# Look a table up at a slew, linearly between its points
+proc table_at {table slew} {
+    lassign $table slews delays
+    set last [expr {[llength $slews] - 1}]
+    for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $slews $i]
+    set x1 [lindex $slews [expr {$i + 1}]]
+    set y0 [lindex $delays $i]
+    set y1 [lindex $delays [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
 # Arrival of a clock's rising edge at a pin, early, late and midway
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    if {$early eq "" || $late eq "" || $early > $late} {
         return {}
     }
     list $early $late [expr {($early + $late) / 2.0}]
 }
 
-# Walk a clock from its port to the sinks, with the cells on the way
-# Returns {sinks cells}, each sink as {pin kind}. Macros are sinks with a
-# scheduled offset. The walk passes buffers, inverters and clock gates,
-# and stops at flip-flops and latches.
+# Walk a clock from its port to the sinks
+# Returns {sinks cells widest}, each sink as {pin kind}. The top's clock
+# controllers' own registers, those kept off the scan chains, stand before
+# their clock gates. Banks and RAMs are sinks with a scheduled offset and
+# partitions are blocks. The walk passes buffers, inverters, gates and
+# multiplexers, and stops at flip-flops and latches.
 proc clock_sinks {port} {
     set sinks {}
     set cells 0
@@ -83,11 +130,12 @@ proc clock_sinks {port} {
             }
             if {[$master isBlock]} {
                 set kind [expr {[$master getName] in $::block_masters ? "block" : "offset"}]
-                lappend sinks [list $pin $kind [[$iterm getMTerm] getName]]
+                lappend sinks [list $pin $kind]
                 continue
             }
             if {[regexp {_s?df|_dl[lh]} [$master getName]]} {
-                lappend sinks [list $pin register [[$iterm getMTerm] getName]]
+                set kind [expr {$::scan_exclude ne "" && [regexp $::scan_exclude $name] ? "controller" : "register"}]
+                lappend sinks [list $pin $kind]
                 continue
             }
             if {[string match sg13g2_antenna* [$master getName]]} continue
@@ -104,6 +152,7 @@ proc clock_sinks {port} {
 }
 
 # Measure each clock that has a port
+set register_label [expr {[llength $block_masters] ? "registers with the partitions'" : "registers"}]
 set report [open $out w]
 set table [open [file rootname $out].tsv w]
 puts $table "clock\tsink\tkind\tearly_ns\tlate_ns\tmidway_ns"
@@ -113,7 +162,9 @@ foreach clock {clk_smp clk_ring} {
     if {[$block findBTerm $clock] eq "NULL"} continue
     lassign [clock_sinks $clock] sinks cells widest
     set registers {}
+    set partitions {}
     set offsets {}
+    set controllers {}
     set insertion 0.0
     set missing 0
     foreach sink $sinks {
@@ -124,11 +175,34 @@ foreach clock {clk_smp clk_ring} {
             continue
         }
         lassign $times early late midway
-        puts $table "$clock\t[get_full_name $pin]\t$kind\t[format %.4f $early]\t[format %.4f $late]\t[format %.4f $midway]"
+        set name [get_full_name $pin]
+
+        # A partition's registers come its own tree's insertion later
+        if {$kind eq "block"} {
+            set master [get_property [$pin instance] ref_name]
+            set tables [block_tree_tables [dict get $block_libraries $master] [get_property $pin lib_pin_name]]
+            if {![llength $tables]} {
+                lappend failures "$name: no clock tree path in the timing model"
+                continue
+            }
+            set slew [get_property $pin slew_max_rise]
+            set max_table [lindex $tables 1]
+            set early [expr {$early + [table_at $max_table $slew]}]
+            set late [expr {$late + [table_at $max_table $slew]}]
+            set midway [expr {($early + $late) / 2.0}]
+            lappend partitions [list $name [lindex $times 2] $midway]
+            set kind partition
+        }
+        puts $table "$clock\t$name\t$kind\t[format %.4f $early]\t[format %.4f $late]\t[format %.4f $midway]"
         set insertion [expr {max($insertion, $late)}]
         switch $kind {
             register { lappend registers $midway }
-            offset { lappend offsets [list [get_full_name $pin] $midway] }
+            partition { lappend registers $midway }
+            offset { lappend offsets [list $name $midway] }
+            controller {
+                lappend registers $midway
+                lappend controllers $midway
+            }
         }
     }
     if {![llength $registers]} {
@@ -142,7 +216,8 @@ foreach clock {clk_smp clk_ring} {
     set earliest [tcl::mathfunc::min {*}$registers]
     set latest [tcl::mathfunc::max {*}$registers]
     set skew [expr {$latest - $earliest}]
-    puts $report [format "%-9s %5d registers, %3d tree cells, widest net %d loads" $clock [llength $registers] $cells $widest]
+    puts $report [format "%-9s %5d %s, %3d tree cells, widest net %d loads" \
+        $clock [llength $registers] $register_label $cells $widest]
     puts $report [format "  insertion  %.3f ns (limit %.1f)" $insertion $max_insertion]
     puts $report [format "  registers  %.3f to %.3f ns, mean %.3f ns" $earliest $latest $mean]
     puts $report [format "  skew       %.3f ns (limit %.1f)" $skew $max_skew]
@@ -157,6 +232,13 @@ foreach clock {clk_smp clk_ring} {
         lappend failures [format "%s skew %.3f ns over %.1f" $clock $skew $max_skew]
     }
 
+    # Each partition's pin and registers
+    foreach item [lsort -index 0 $partitions] {
+        lassign $item name pin_midway midway
+        puts $report [format "  partition  %s at %.3f ns, its registers at %.3f ns" $name $pin_midway $midway]
+        note [format "%s partition %s pin %.3f registers %.3f" $clock $name $pin_midway $midway]
+    }
+
     # Each scheduled offset against the registers' mean
     foreach item [lsort -index 0 $offsets] {
         lassign $item name midway
@@ -166,6 +248,12 @@ foreach clock {clk_smp clk_ring} {
         if {$offset <= 0.0 || $offset > $max_offset} {
             lappend failures [format "%s offset %.3f ns at %s outside 0 to %.1f" $clock $offset $name $max_offset]
         }
+    }
+
+    # The controller's own registers run before its clock gate
+    if {[llength $controllers]} {
+        puts $report [format "  controller %d registers ahead of the clock gate, %.3f to %.3f ns" [llength $controllers] \
+            [tcl::mathfunc::min {*}$controllers] [tcl::mathfunc::max {*}$controllers]]
     }
 }
 close $table

@@ -4,8 +4,8 @@
 # Every stage after the tree times both modes at the slow and fast corners,
 # so each reads the shift constraints too.
 LANE_SCENES := flow/common/scenes.tcl flow/common/backend_report.tcl constraints/trg_lane.shift.sdc
-$(eval $(call flow_stage,trg_lane,5_cts,4_place,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) flow/trg_lane/clock.tcl \
-	flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend.mk))
+$(eval $(call flow_stage,trg_lane,5_cts,4_place,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) $(FLOW_SCRIPT_5_cts) \
+	flow/trg_lane/clock.tcl flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend.mk))
 $(eval $(call flow_stage,trg_lane,6_route,5_cts,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) $(FLOW_SCRIPT_6_route) \
 	flow/trg_lane/route.tcl))
 $(eval $(call flow_stage,trg_lane,6_eco,6_route,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) flow/trg_lane/eco.tcl))

@@ -4,8 +4,8 @@
 # Every stage after the tree times both modes at the slow and fast corners
 # with the partitions' routed views.
 TOP_SCENES := flow/common/scenes.tcl flow/common/backend_report.tcl constraints/lluta_trg.shift.sdc
-$(eval $(call flow_stage,lluta_trg,5_cts,4_place,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) flow/lluta_trg/clock.tcl \
-	flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend_top.mk))
+$(eval $(call flow_stage,lluta_trg,5_cts,4_place,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) $(FLOW_SCRIPT_5_cts) \
+	flow/lluta_trg/clock.tcl flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend_top.mk))
 $(eval $(call flow_stage,lluta_trg,6_route,5_cts,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) $(FLOW_SCRIPT_6_route) \
 	flow/lluta_trg/route.tcl tools/backend_top.mk))
 $(eval $(call flow_stage,lluta_trg,6_eco,6_route,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) flow/lluta_trg/eco.tcl))

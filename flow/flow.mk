@@ -18,7 +18,7 @@ FLOW_STAGES := 1_floorplan 2_pdn 3_gplace 4_place
 FLOW_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
 FLOW_SCRIPT_2_pdn = flow/$(1)/pdn.tcl
 FLOW_SCRIPT_3_gplace = flow/common/global_place.tcl
-FLOW_SCRIPT_4_place = flow/$(1)/place.tcl
+FLOW_SCRIPT_4_place = flow/common/place.tcl
 FLOW_SCRIPT_5_cts = flow/common/clock.tcl
 FLOW_SCRIPT_6_route = flow/common/route.tcl
 FLOW_SCRIPT_6_eco = flow/$(1)/eco.tcl
@@ -62,7 +62,7 @@ $(eval $(call flow_stage,trg_lane,1_floorplan,,$(FLOW_INPUTS_trg_lane) $(FLOW_NE
 $(eval $(call flow_stage,trg_lane,2_pdn,1_floorplan,$(FLOW_INPUTS_trg_lane) flow/trg_lane/pdn.tcl))
 $(eval $(call flow_stage,trg_lane,3_gplace,2_pdn,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_3_gplace) \
 	flow/common/scan_stitch.tcl))
-$(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) flow/trg_lane/place.tcl))
+$(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_4_place)))
 
 # Partition views for the top, one session a corner
 LANE_VIEWS := $(BUILD)/trg_lane/views
@@ -95,7 +95,7 @@ $(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_
 $(eval $(call flow_stage,lluta_trg,2_pdn,1_floorplan,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/pdn.tcl))
 $(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_3_gplace) \
 	flow/common/scan_stitch.tcl))
-$(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/place.tcl))
+$(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_4_place)))
 
 # Placed netlist for the equivalence check
 $(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb

@@ -72,3 +72,7 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 
 # Placement
 set place_density 0.60
+
+# Port buffers
+# The clock stage buffers the top's bare input ports instead.
+set port_buffers 0

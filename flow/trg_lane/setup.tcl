@@ -55,3 +55,8 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 
 # Placement
 set place_density 0.60
+
+# Port buffers
+# A buffer on each port lets a neighbour's output drive one buffer's pin
+# across the channel instead of a long wire into the partition.
+set port_buffers 1

@@ -1,6 +1,12 @@
-# Top level placement
+# Placement
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+
+# Put a buffer on each port where the level asks for it
+if {$port_buffers} {
+    progress "port buffers"
+    buffer_ports
+}
 
 # Repair slew, load and fanout
 # scan_en is held by case analysis in both modes, so it needs -case_ports to

@@ -130,6 +130,22 @@ proc block_halo {inst halo} {
     create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$inst getName]
 }
 
+# Keep cells out of the halos of a master's macros
+# The halo is given as {outer side, pin side, west and east}. An unflipped
+# macro has its pins down and a mirrored one up. The rows are cut with the
+# flank and pin side halos.
+proc block_macro_halos {master halo} {
+    lassign $halo outer pin_side flank
+    foreach inst [macros_of $master] {
+        if {[$inst getOrient] eq "R0"} {
+            block_halo $inst [list $flank $pin_side $flank $outer]
+        } else {
+            block_halo $inst [list $flank $outer $flank $pin_side]
+        }
+    }
+    cut_rows -halo_width_x $flank -halo_width_y $pin_side
+}
+
 # Check the macros
 # Every macro must be placed and fixed inside the core, on the manufacturing
 # grid, unrotated and clear of every other macro.

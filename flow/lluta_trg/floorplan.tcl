@@ -37,15 +37,7 @@ foreach {x wrappers} $delay_pairs {
 }
 
 # Keep cells out of the halos
-lassign $macro_halo outer pin_side flank
-foreach inst [macros_of $delay_master] {
-    if {[$inst getOrient] eq "R0"} {
-        block_halo $inst [list $flank $pin_side $flank $outer]
-    } else {
-        block_halo $inst [list $flank $outer $flank $pin_side]
-    }
-}
-cut_rows -halo_width_x $flank -halo_width_y $pin_side
+block_macro_halos $delay_master $macro_halo
 check_macros
 
 # Bring the samples in level with channel A's pin channel

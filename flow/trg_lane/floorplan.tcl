@@ -39,15 +39,7 @@ foreach {index orientation} $bank_stack {
 # Keep cells out of the halos
 # The pin side keeps only a narrow halo, because the pin channel holds the
 # banks' input and read-data registers.
-lassign $macro_halo outer pin_side flank
-foreach inst [macros_of $bank_master] {
-    if {[$inst getOrient] eq "R0"} {
-        block_halo $inst [list $flank $pin_side $flank $outer]
-    } else {
-        block_halo $inst [list $flank $outer $flank $pin_side]
-    }
-}
-cut_rows -halo_width_x $flank -halo_width_y $pin_side
+block_macro_halos $bank_master $macro_halo
 check_macros
 
 # Place the south pins around clk_smp

@@ -21,7 +21,7 @@ FLOW_SCRIPT_3_gplace = flow/common/global_place.tcl
 FLOW_SCRIPT_4_place = flow/common/place.tcl
 FLOW_SCRIPT_5_cts = flow/common/clock.tcl
 FLOW_SCRIPT_6_route = flow/common/route.tcl
-FLOW_SCRIPT_6_eco = flow/$(1)/eco.tcl
+FLOW_SCRIPT_6_eco = flow/common/eco.tcl
 FLOW_SCRIPT_7_finish = flow/$(1)/finish.tcl
 
 # flow_sum OUT FILES

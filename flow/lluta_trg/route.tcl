@@ -61,6 +61,3 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # The route must end without overflow.
 set_global_routing_layer_adjustment Metal2 0.1
 set_global_routing_layer_adjustment Metal3 0.05
-
-# Ports whose case analysis is lifted for repair
-set lifted_ports {}

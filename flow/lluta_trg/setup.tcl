@@ -52,6 +52,11 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal2
 
+# Repairs after routing
+# The ECO repairs the top only where a slack is negative.
+set lifted_ports {}
+set eco_repair negative
+
 # Power grid
 set rail_width 0.44
 set strap_width 2.2

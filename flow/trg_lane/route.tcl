@@ -8,7 +8,3 @@ set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
-# Ports whose case analysis is lifted for repair
-# The timer leaves the scan_en tree out of its slews while case analysis
-# holds it, but sign-off holds it to the slew limit.
-set lifted_ports scan_en

@@ -37,6 +37,13 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set supply_pin_layer TopMetal1
 
+# Repairs after routing
+# The timer leaves the scan_en tree out of its slews while case analysis
+# holds it, but sign-off holds it to the slew limit, so its hold is lifted
+# for repair. The ECO always repairs the partition.
+set lifted_ports scan_en
+set eco_repair always
+
 # Power grid
 set rail_width 0.44
 set strap_width 2.2

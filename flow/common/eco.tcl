@@ -1,15 +1,31 @@
-# Lane partition ECO
+# ECO on the routed database
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $flow_root/flow/common/backend_report.tcl
 set ::clock_tree_built 1
 source $flow_root/flow/common/scenes.tcl
 
-# Time the routed partition on its extracted wires
+# Time the routed level on its extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/before.spef
 read_spef $results/before.spef
 report_backend_stage before
+
+# Keep the top as routed while its timing holds
+# The partition is always repaired with a margin for sign-off's own
+# extraction, because sign-off found a few scan_en pins over the slew limit
+# there. The top is repaired only where a slack is negative.
+set repair [expr {$eco_repair eq "always" || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+if {!$repair} {
+    set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+    if {$antennas} {
+        fail "$antennas antenna violations"
+    }
+    global_connect
+    check_supply_pins
+    save_stage
+    return
+}
 
 # Note where each cell stands
 proc cell_places {} {
@@ -22,15 +38,17 @@ proc cell_places {} {
 }
 
 # Repair on the extracted wires
-# Sign-off still found a few scan_en pins over the slew limit, which the
-# timer leaves out while case analysis holds the net. The hold is lifted for
-# the repair, with a margin for sign-off's own extraction.
+# The timer leaves out nets under case analysis, so the level's lifted
+# ports are repaired first with the hold lifted.
+progress "repair on extracted wires"
 remove_fillers
 set before [cell_places]
 global_route -start_incremental
-lift_case_analysis scan_en
-repair_design -slew_margin 20
-read_modes
+if {[llength $lifted_ports]} {
+    lift_case_analysis $lifted_ports
+    repair_design -slew_margin 20
+    read_modes
+}
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 detailed_placement

@@ -265,6 +265,6 @@ on the paths between them cover it.
 Run ``make clock-report-top`` after ``make final-top``. It writes
 ``build/lluta_trg/clock/clock_slow.rpt`` and ``clock_fast.rpt`` with every
 sink in the ``.tsv`` beside each. The script
-(``scripts/clock_report_top.tcl``) is the partition's report with the
-partitions' registers added. On the placed top, which has no tree yet, it
+(``scripts/clock_report.tcl``, the partition's report) adds the
+partitions' registers wherever the level holds partitions. On the placed top, which has no tree yet, it
 fails with six findings, among them ``clk_smp has a net of 2260 loads``.

@@ -38,8 +38,8 @@ Four-state simulation
 
 The testbench ``tests/four_state/four_state_tb.sv`` runs the top's RTL in
 the simulator in four states, with the kit's SRAM models under
-``-DFUNCTIONAL`` and models of ``sg13g2_slgcp_1`` and ``sg13g2_mux2_2`` of
-its own (``tests/four_state/``). ``clk_smp`` runs at 7.5 ns and ``clk_ring``
+``-DFUNCTIONAL`` and the bench's models of ``sg13g2_slgcp_1`` and
+``sg13g2_mux2_2`` (``tb/cells/``). ``clk_smp`` runs at 7.5 ns and ``clk_ring``
 at 50 ns, with ``scan_mode`` and ``scan_en`` low. The run asserts both
 resets, releases them, loads entry 0 of all 16 coefficient banks through the
 ring, runs 600 cycles of valid words (a square wave on channel A that

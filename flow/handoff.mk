@@ -1,0 +1,111 @@
+# Hand-off views
+
+# Every view comes from the routed database of its level or from a file that
+# the flow wrote beside it. Their sums stand for them, so that the hand-off
+# never starts a build of either level: run make final-lane and make
+# final-top first. The sessions here run on HANDOFF_THREADS threads.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := trg_lane lluta_trg
+
+# Capacitance of each extraction corner against the typical one
+HANDOFF_SCALE_slow := 1.12
+HANDOFF_SCALE_typ := 1.0
+HANDOFF_SCALE_fast := 0.88
+
+# The flow's parasitics, extracted at the typical corner
+HANDOFF_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HANDOFF_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+# Routed files of each level
+HANDOFF_ROUTED_trg_lane := $(addprefix $(BUILD)/trg_lane/,7_finish/trg_lane.odb 7_finish/trg_lane.v final.gds) \
+	$(TOP_LANE_VIEWS) $(HANDOFF_SPEF_trg_lane)
+HANDOFF_ROUTED_lluta_trg := $(addprefix $(BUILD)/lluta_trg/,7_finish/lluta_trg.odb 7_finish/lluta_trg.v final.gds) \
+	$(HANDOFF_SPEF_lluta_trg) $(HANDOFF_ROUTED_trg_lane)
+HANDOFF_MAKE_trg_lane := final-lane
+HANDOFF_MAKE_lluta_trg := final-top
+
+# handoff_session LEVEL SCRIPT LOG CORNER MODE
+define handoff_session
+@mkdir -p $(BUILD)/$(1)/handoff $(HANDOFF)/$(1)
+@echo "handoff: $(1) $(3)"
+@log=$(BUILD)/$(1)/handoff/$(3).log; \
+	FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_STAGE=handoff FLOW_RESULTS=$(ROOT)/$(BUILD)/$(1)/handoff \
+	FLOW_PREVIOUS=$(ROOT)/$(BUILD)/$(1)/7_finish/$(1).odb FLOW_HANDOFF=$(ROOT)/$(HANDOFF)/$(1) \
+	FLOW_SDC=$(ROOT)/constraints/$(1).$(if $(5),$(5),func).sdc $(if $(4),FLOW_CORNER=$(4)) \
+	$(call layout_run,$(2),$$log,$(HANDOFF_THREADS)); \
+	status=$$?; grep '^flow:' $$log; \
+	if [ $$status -ne 0 ]; then grep -v '^flow:' $$log | tail -25; exit $$status; fi
+endef
+
+# Views of one level
+# handoff_level LEVEL
+define handoff_level
+$(BUILD)/$(1)/handoff/routed.md5: FORCE
+	@for file in $(HANDOFF_ROUTED_$(1)); do \
+		test -f $$$$file || { echo "handoff: no $$$$file: make $(HANDOFF_MAKE_$(1))"; exit 1; }; done
+	@$$(call flow_sum,$$@,$(HANDOFF_ROUTED_$(1)))
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/handoff/routed.md5
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/handoff/routed.md5
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/7_finish/$(1).v $$@
+
+$(HANDOFF)/$(1)/$(1).pg.v: $(BUILD)/$(1)/handoff/routed.md5 flow/common/handoff.tcl
+	@rm -f $$@
+	$$(call handoff_session,$(1),flow/common/handoff.tcl,views)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/routed.md5 flow/common/scale_spef.py
+	@mkdir -p $$(dir $$@)
+	python3 flow/common/scale_spef.py $(HANDOFF_SPEF_$(1)) $$@ $$(HANDOFF_SCALE_$$*)
+
+$(HANDOFF)/$(1)/layers.txt: $(HANDOFF)/$(1)/$(1).lef flow/common/free_layers.py
+	python3 flow/common/free_layers.py $$< $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef > $$@
+	@sed 's/^/handoff: /' $$@
+
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1).pg.v layers.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef \
+		$(foreach mode,$(HANDOFF_MODES),$(1)_$(corner).$(mode).sdc)))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Constraints of one mode, resolved at one corner
+# handoff_sdc LEVEL CORNER MODE
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).$(3).sdc: $(HANDOFF)/$(1)/$(1)_$(2).spef constraints/$(1).$(3).sdc \
+		flow/common/handoff_sdc.tcl
+	@rm -f $$@
+	$$(call handoff_session,$(1),flow/common/handoff_sdc.tcl,sdc_$(2)_$(3),$(2),$(3))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+	$(eval $(call handoff_sdc,$(level),$(corner),$(mode))))))
+
+# The partition's abstract and timing models are those that the top was
+# built with and that its sign-off read.
+$(HANDOFF)/trg_lane/trg_lane.lef: $(BUILD)/trg_lane/handoff/routed.md5
+	@mkdir -p $(dir $@)
+	cp $(LANE_FINAL)/trg_lane.lef $@
+
+$(HANDOFF)/trg_lane/trg_lane_%.lib: $(BUILD)/trg_lane/handoff/routed.md5
+	@mkdir -p $(dir $@)
+	cp $(LANE_FINAL)/trg_lane_$*.lib $@
+
+# The top's abstract comes with its netlist of supply pins.
+$(HANDOFF)/lluta_trg/lluta_trg.lef: $(HANDOFF)/lluta_trg/lluta_trg.pg.v
+
+# One timing model of the top for each corner, from that corner's parasitics
+# and the partitions' models of the same corner
+$(HANDOFF)/lluta_trg/lluta_trg_%.lib: $(HANDOFF)/lluta_trg/lluta_trg_%.spef flow/common/handoff_model.tcl
+	@rm -f $@
+	$(call handoff_session,lluta_trg,flow/common/handoff_model.tcl,model_$*,$*)
+
+.PHONY: handoff handoff-lane handoff-top
+handoff-lane: $(HANDOFF_VIEWS_trg_lane)
+handoff-top: $(HANDOFF_VIEWS_lluta_trg)
+handoff: handoff-lane handoff-top
+	@echo "handoff: $(HANDOFF)"

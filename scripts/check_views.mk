@@ -2,7 +2,8 @@
 
 # Each view is read once in a session of its own: the abstract with each
 # timing model, and the netlist with each corner's parasitics and then with
-# each stand-alone SDC. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
+# each stand-alone SDC, whose port slacks are held to those of the project's
+# constraints. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
 # model with one clock-to-output arc made later, which must fail. A session
 # that fails or runs out of time fails the check.
 CHECK_VIEWS := $(BUILD)/checks/views

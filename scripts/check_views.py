@@ -23,6 +23,9 @@ SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast
 # 50 ps of hold uncertainty that the top's constraints carry.
 TOLERANCE_NS = 0.020
 
+# Stand-alone constraints against the project's
+CONSTRAINT_TOLERANCE_NS = 0.002
+
 # Probe conditions, between the models' index points
 PROBE_TRANSITION_NS = 0.15
 PROBE_LOAD_PF = 0.02
@@ -112,7 +115,7 @@ def write_probe(path, level):
     with open(f"constraints/{level}.func.sdc") as handle:
         text = handle.read()
     held = re.findall(r"^set_case_analysis (\d) \[get_ports (\w+)\]", text, re.MULTILINE)
-    cuts = re.findall(r"^set_false_path -hold -(?:from|to) \[get_ports [^\]]+\]$", text, re.MULTILINE)
+    cuts = re.findall(r"^\s*(set_false_path -hold -(?:from|to) \[get_ports [^\]]+\])$", text, re.MULTILINE)
     names = " ".join(port for port, _ in clocks)
     fixed = " ".join([port for port, _ in clocks] + [port for _, port in held])
     lines = [f"create_clock -name {port} -period {period} [get_ports {port}]" for port, period in clocks]
@@ -167,15 +170,13 @@ def prepare(arguments):
         files = views(arguments.handoff, level)
         out = os.path.join(arguments.out, level)
         os.makedirs(out, exist_ok=True)
-        timed = level == "lluta_trg"
-        if timed:
-            write_probe(os.path.join(out, "probe.sdc"), level)
+        write_probe(os.path.join(out, "probe.sdc"), level)
         lefs = [f"{kit}/sg13g2_sram/lef/{SRAMS[level]}.lef"]
         if level == "lluta_trg":
             lefs.append(views(arguments.handoff, "trg_lane")["lef"])
         for corner in CORNERS:
             library = files[f"lib_{corner}"]
-            if arguments.fault and timed and corner == FAULT_CORNER:
+            if arguments.fault and level == "lluta_trg" and corner == FAULT_CORNER:
                 library = os.path.join(out, os.path.basename(library))
                 write_fault(files[f"lib_{corner}"], library)
             folder = os.path.join(out, corner)
@@ -188,17 +189,20 @@ def prepare(arguments):
             abstract = dict(common, CHECK_LEF=files["lef"], CHECK_LIB=library)
             routed = dict(common, CHECK_LEFS=":".join(lefs), CHECK_LIBS=":".join(libraries),
                           CHECK_NETLIST=files["netlist"], CHECK_SPEF=files[f"spef_{corner}"])
-            if timed:
-                ports = model_ports(library, level)
-                write_wrapper(os.path.join(folder, "probe.v"), level, ports)
-                abstract.update(CHECK_PROBE=os.path.join(out, "probe.sdc"), CHECK_WRAPPER=os.path.join(folder, "probe.v"))
-                routed.update(CHECK_PROBE=os.path.join(out, "probe.sdc"))
+            write_wrapper(os.path.join(folder, "probe.v"), level, model_ports(library, level))
+            abstract.update(CHECK_PROBE=os.path.join(out, "probe.sdc"), CHECK_WRAPPER=os.path.join(folder, "probe.v"))
+            routed.update(CHECK_PROBE=os.path.join(out, "probe.sdc"))
+            if level == "trg_lane":
+                routed.update(CHECK_TIMING_SPEF=files["spef_typ"])
             sessions.append((f"{level}_{corner}_abstract", "scripts/check_views_abstract.tcl", abstract))
             sessions.append((f"{level}_{corner}_routed", "scripts/check_views_routed.tcl", routed))
             for mode in MODES:
-                constraints = dict(routed, CHECK_SDC=files[f"sdc_{corner}_{mode}"])
-                constraints.pop("CHECK_PROBE", None)
-                sessions.append((f"{level}_{corner}_{mode}", "scripts/check_views_sdc.tcl", constraints))
+                constraints = dict(common, CHECK_LEFS=routed["CHECK_LEFS"], CHECK_LIBS=routed["CHECK_LIBS"],
+                                   CHECK_NETLIST=files["netlist"], CHECK_SPEF=files[f"spef_{corner}"])
+                sessions.append((f"{level}_{corner}_{mode}", "scripts/check_views_sdc.tcl",
+                                 dict(constraints, CHECK_SDC=files[f"sdc_{corner}_{mode}"])))
+                sessions.append((f"{level}_{corner}_{mode}_project", "scripts/check_views_project.tcl",
+                                 dict(constraints, CHECK_SDC=os.path.abspath(f"constraints/{level}.{mode}.sdc"))))
     with open(os.path.join(arguments.out, "sessions.txt"), "w") as handle:
         for name, script, settings in sessions:
             handle.write(f"{name} {script} {' '.join(f'{key}={value}' for key, value in settings.items())}\n")
@@ -357,6 +361,41 @@ def compare_timing(verdicts, level, out):
                        f"{len(misses)} timed on one side only, largest {gaps[0][1] * 1000 if gaps else 0:+.1f} ps")
 
 
+# Stand-alone constraints against the project's, port by port
+# Inputs must time alike, and outputs never better than with the project's
+# constraints, which give them the credit for a shared clock path.
+def compare_constraints(verdicts, level, out):
+    for corner in CORNERS:
+        for mode in MODES:
+            alone = {row[0]: row for row in read_rows(os.path.join(out, corner, f"{level}_{corner}.{mode}.tsv"), 4)}
+            project = {row[0]: row for row in read_rows(os.path.join(out, corner, f"project.{mode}.tsv"), 4)}
+            if set(alone) != set(project) or not alone:
+                fail(f"{level} {corner} {mode}: the two sessions timed other ports")
+            inputs, outputs, optimistic, pessimism, misses = 0, 0, [], 0.0, []
+            for port, row in sorted(alone.items()):
+                for left, right in zip(row[2:4], project[port][2:4]):
+                    if left == "none" and right == "none":
+                        continue
+                    if "none" in (left, right):
+                        misses.append(port)
+                        continue
+                    gap = float(left) - float(right)
+                    if row[1] == "input":
+                        inputs += 1
+                        if abs(gap) > CONSTRAINT_TOLERANCE_NS:
+                            optimistic.append(f"{port} {gap * 1000:+.1f} ps")
+                    else:
+                        outputs += 1
+                        if gap > CONSTRAINT_TOLERANCE_NS:
+                            optimistic.append(f"{port} {gap * 1000:+.1f} ps")
+                        pessimism = max(pessimism, -gap)
+            for text in optimistic[:3] + misses[:3]:
+                say(f"{level} {corner} {mode}: {text}")
+            verdicts.judge(f"{level}:constraints/{corner}/{mode}", not optimistic and not misses,
+                           f"{inputs} input and {outputs} output slacks, {len(optimistic)} off, {len(misses)} timed once, "
+                           f"outputs up to {pessimism * 1000:.0f} ps pessimistic")
+
+
 def compare(arguments):
     verdicts = Verdicts()
     statuses = read_rows(os.path.join(arguments.out, "sessions.status"), 1)
@@ -371,8 +410,8 @@ def compare(arguments):
         out = os.path.join(arguments.out, level)
         signals = compare_abstract(verdicts, level, files, out)
         compare_routed(verdicts, level, files, out, signals)
-        if level == "lluta_trg":
-            compare_timing(verdicts, level, out)
+        compare_timing(verdicts, level, out)
+        compare_constraints(verdicts, level, out)
     if verdicts.failed:
         say(f"FAIL {len(verdicts.failed)} checks: {', '.join(verdicts.failed)}")
         sys.exit(1)

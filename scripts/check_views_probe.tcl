@@ -38,3 +38,16 @@ proc probe_slack {args} {
     }
     return $slack
 }
+
+# Write the worst late and early slack of each port under any clock
+proc port_slacks {out} {
+    set file [open $out w]
+    foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
+        set direction [get_property [get_ports $port] direction]
+        if {$direction ni {input output}} continue
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set slacks [lmap delay {max min} { probe_slack $side [get_ports $port] -path_delay $delay }]
+        puts $file [join [list $port $direction {*}$slacks] "\t"]
+    }
+    close $file
+}

@@ -4,6 +4,7 @@ set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source $::env(CHECK_ROOT)/scripts/check_views_probe.tcl
 
 proc say {text} {
     puts "views: $::level $::corner [file tail $::sdc]: $text"
@@ -59,8 +60,8 @@ if {[llength $unmatched]} {
 }
 read_spef $::env(CHECK_SPEF)
 
-# Time the level once
-set ports [llength [all_inputs]]
+# Time the level once, and each port
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 say [format "read with every query matched, worst setup slack %.3f ns, hold %.3f ns" $setup $hold]
+port_slacks $::env(CHECK_OUT)/[file rootname [file tail $sdc]].tsv

@@ -1,7 +1,7 @@
 # Read-back of the hand-off views
 
-# Each view is read once in a session of its own: the abstract with each
-# timing model, and the netlist with each corner's parasitics and then with
+# Each view is read once in a session of its own: the GDS, the abstract with
+# each timing model, and the netlist with each corner's parasitics and then with
 # each stand-alone SDC, whose port slacks are held to those of the project's
 # constraints. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
 # model with one clock-to-output arc made later, which must fail. A session
@@ -26,4 +26,11 @@ check-views:
 		if [ $$status -ne 0 ]; then grep -v '^views:' $(CHECK_VIEWS)/$$name.log | tail -5; fi; \
 		printf '%s %s\n' $$name $$status >> $(CHECK_VIEWS)/sessions.status; \
 	done < $(CHECK_VIEWS)/sessions.txt
+	@for level in trg_lane lluta_trg; do \
+		echo "check-views: session $${level}_gds"; \
+		timeout $(CHECK_VIEWS_TIMEOUT) klayout -zz -r scripts/check_views_gds.py -rd gds=$(HANDOFF)/$$level/$$level.gds \
+			-rd out=$(CHECK_VIEWS)/$$level/gds.tsv > $(CHECK_VIEWS)/$${level}_gds.log 2>&1; \
+		status=$$?; grep '^views:' $(CHECK_VIEWS)/$${level}_gds.log; \
+		printf '%s %s\n' $${level}_gds $$status >> $(CHECK_VIEWS)/sessions.status; \
+	done
 	@python3 scripts/check_views.py compare --handoff $(HANDOFF) --out $(CHECK_VIEWS)

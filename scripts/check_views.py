@@ -2,6 +2,7 @@
 # Read-back of the hand-off views
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -260,6 +261,22 @@ def compare_abstract(verdicts, level, files, out):
                    and abs(height - (die[3] - die[1])) < 0.001,
                    f"{kind} of {width:.2f} x {height:.2f} um, routed die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
 
+    # The GDS holds one top cell of the block's name over the die
+    layout = read_rows(os.path.join(out, "gds.tsv"), 2)
+    tops = [row for row in layout if row[0] == "top"]
+    cells = {row[1] for row in layout if row[0] == "cell"}
+    inner = [name for name in LEVELS[:LEVELS.index(level)] if name not in cells]
+    matched = len(tops) == 1 and tops[0][1] == level and all(
+        abs(float(value) - edge) < 0.001 for value, edge in zip(tops[0][2:6], die))
+    sums = []
+    for path in (files["gds"], f"build/{level}/final.gds"):
+        with open(path, "rb") as handle:
+            sums.append(hashlib.md5(handle.read()).hexdigest())
+    verdicts.judge(f"{level}:gds", matched and not inner and sums[0] == sums[1],
+                   f"top cells {', '.join(row[1] for row in tops)}, {len(cells)} cells"
+                   + (f", lacks {', '.join(inner)}" if inner else "")
+                   + f", {'same as' if sums[0] == sums[1] else 'differs from'} build/{level}/final.gds")
+
     # Signal pins on the edges, supply pins on the supply layer
     supply_layer = setting(level, "supply_pin_layer")
     signals, supplies, inside, layers = {}, {}, [], {}
@@ -400,7 +417,7 @@ def compare(arguments):
     verdicts = Verdicts()
     statuses = read_rows(os.path.join(arguments.out, "sessions.status"), 1)
     with open(os.path.join(arguments.out, "sessions.txt")) as handle:
-        expected = [line.split()[0] for line in handle if line.strip()]
+        expected = [line.split()[0] for line in handle if line.strip()] + [f"{level}_gds" for level in LEVELS]
     codes = {row[0].split()[0]: row[0].split()[1] for row in statuses}
     broken = [name for name in expected if codes.get(name) != "0"]
     verdicts.judge("sessions", not broken, f"{len(expected) - len(broken)} of {len(expected)} sessions ended cleanly"

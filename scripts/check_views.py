@@ -117,7 +117,6 @@ def write_probe(path, level):
         text = handle.read()
     held = re.findall(r"^set_case_analysis (\d) \[get_ports (\w+)\]", text, re.MULTILINE)
     cuts = re.findall(r"^\s*(set_false_path -hold -(?:from|to) \[get_ports [^\]]+\])$", text, re.MULTILINE)
-    names = " ".join(port for port, _ in clocks)
     fixed = " ".join([port for port, _ in clocks] + [port for _, port in held])
     lines = [f"create_clock -name {port} -period {period} [get_ports {port}]" for port, period in clocks]
     lines.append("set_clock_groups -asynchronous " + " ".join(f"-group {port}" for port, _ in clocks))
@@ -132,7 +131,6 @@ def write_probe(path, level):
         lines.append(f"set_output_delay 0 -clock {port}{add} [all_outputs]")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return names
 
 
 # Shift every delay of one clock-to-output arc in a copy of a model

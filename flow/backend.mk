@@ -25,7 +25,13 @@ LANE_FINISHED := $(BUILD)/trg_lane/7_finish/trg_lane.odb
 
 $(LANE_FINAL)/trg_lane.spef $(LANE_FINAL)/trg_lane.lef $(LANE_FINAL)/trg_lane.v: $(LANE_FINISHED)
 
-$(LANE_FINAL)/trg_lane_%.lib: $(LANE_FINISHED)
+# Sign-off's slow and fast corners take the kit's nominal extraction with
+# its capacitance times 1.12 and 0.88, so each corner's model reads the
+# flow's extraction scaled alike.
+$(LANE_FINAL)/trg_lane_%.spef: $(LANE_FINISHED) flow/common/scale_spef.py
+	python3 flow/common/scale_spef.py $(LANE_FINAL)/trg_lane.spef $@ $(EXTRACTION_SCALE_$*)
+
+$(LANE_FINAL)/trg_lane_%.lib: $(LANE_FINISHED) $(LANE_FINAL)/trg_lane_%.spef
 	@rm -f $@
 	$(call flow_session,trg_lane,7_finish,flow/trg_lane/finish.tcl,7_finish,$*)
 

@@ -14,6 +14,11 @@ FLOW_NETLIST_lluta_trg := $(BUILD)/synth/lluta_trg/synth.v
 FLOW_SDC_trg_lane := constraints/trg_lane.func.sdc
 FLOW_SDC_lluta_trg := constraints/lluta_trg.func.sdc
 
+# Capacitance of each extraction corner against the nominal one
+EXTRACTION_SCALE_slow := 1.12
+EXTRACTION_SCALE_typ := 1.0
+EXTRACTION_SCALE_fast := 0.88
+
 FLOW_STAGES := 1_floorplan 2_pdn 3_gplace 4_place
 FLOW_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
 FLOW_SCRIPT_2_pdn = flow/$(1)/pdn.tcl

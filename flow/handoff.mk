@@ -10,11 +10,6 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := trg_lane lluta_trg
 
-# Capacitance of each extraction corner against the typical one
-HANDOFF_SCALE_slow := 1.12
-HANDOFF_SCALE_typ := 1.0
-HANDOFF_SCALE_fast := 0.88
-
 # The flow's parasitics, extracted at the typical corner
 HANDOFF_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
 HANDOFF_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
@@ -62,7 +57,7 @@ $(HANDOFF)/$(1)/$(1).pg.v: $(BUILD)/$(1)/handoff/routed.md5 flow/common/handoff.
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/routed.md5 flow/common/scale_spef.py
 	@mkdir -p $$(dir $$@)
-	python3 flow/common/scale_spef.py $(HANDOFF_SPEF_$(1)) $$@ $$(HANDOFF_SCALE_$$*)
+	python3 flow/common/scale_spef.py $(HANDOFF_SPEF_$(1)) $$@ $$(EXTRACTION_SCALE_$$*)
 
 $(HANDOFF)/$(1)/layers.txt: $(HANDOFF)/$(1)/$(1).lef flow/common/free_layers.py
 	python3 flow/common/free_layers.py $$< $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef > $$@

@@ -5,19 +5,15 @@
 # each stand-alone SDC, whose port slacks are held to those of the project's
 # constraints. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
 # model with one clock-to-output arc made later, which must fail. A session
-# that fails or runs out of time fails the check. CHECK_VIEWS_CORNER_RC=1
-# times the partition on each corner's own extraction instead of the typical
-# one that its models were written from.
+# that fails or runs out of time fails the check.
 CHECK_VIEWS := $(BUILD)/checks/views
 CHECK_VIEWS_FAULT ?=
-CHECK_VIEWS_CORNER_RC ?=
 CHECK_VIEWS_TIMEOUT := 600
 
 .PHONY: check-views
 check-views:
 	@rm -rf $(CHECK_VIEWS) && mkdir -p $(CHECK_VIEWS)
-	@python3 scripts/check_views.py prepare --handoff $(HANDOFF) --out $(CHECK_VIEWS) $(if $(CHECK_VIEWS_FAULT),--fault) \
-		$(if $(CHECK_VIEWS_CORNER_RC),--corner-rc)
+	@python3 scripts/check_views.py prepare --handoff $(HANDOFF) --out $(CHECK_VIEWS) $(if $(CHECK_VIEWS_FAULT),--fault)
 	@touch $(CHECK_VIEWS)/sessions.status; \
 	while read -r name script settings; do \
 		echo "check-views: session $$name"; \

@@ -191,8 +191,6 @@ def prepare(arguments):
             write_wrapper(os.path.join(folder, "probe.v"), level, model_ports(library, level))
             abstract.update(CHECK_PROBE=os.path.join(out, "probe.sdc"), CHECK_WRAPPER=os.path.join(folder, "probe.v"))
             routed.update(CHECK_PROBE=os.path.join(out, "probe.sdc"))
-            if level == "trg_lane" and not arguments.corner_rc:
-                routed.update(CHECK_TIMING_SPEF=files["spef_typ"])
             sessions.append((f"{level}_{corner}_abstract", "scripts/check_views_abstract.tcl", abstract))
             sessions.append((f"{level}_{corner}_routed", "scripts/check_views_routed.tcl", routed))
             for mode in MODES:
@@ -439,7 +437,6 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", action="store_true")
-    parser.add_argument("--corner-rc", action="store_true")
     arguments = parser.parse_args()
     (prepare if arguments.step == "prepare" else compare)(arguments)
 

@@ -64,12 +64,6 @@ close $file
 say "[file tail $::env(CHECK_SPEF)] read, $unannotated loaded drivers unannotated, $partial partially, $unloaded without loads"
 
 # Time the routed level under the probe's constraints
-# The partition's models were written from the typical extraction at every
-# corner, so they are held to that one.
-if {[info exists ::env(CHECK_TIMING_SPEF)]} {
-    read_spef $::env(CHECK_TIMING_SPEF)
-    say "timed on [file tail $::env(CHECK_TIMING_SPEF)], from which the models were written"
-}
 if {[info exists ::env(CHECK_PROBE)]} {
     set count [probe_ports [lmap clock [all_clocks] { get_name $clock }] $out/routed_ports.tsv]
     say "$count port and clock pairs timed on the routed netlist"

@@ -10,7 +10,7 @@ set views [file dirname $results]/final/views
 file mkdir $views
 set ::clock_tree_built 1
 
-# Write one corner's timing model from the routed wires
+# Write one corner's timing model from the routed wires at its capacitance
 # Each corner has a session of its own, so that no view takes another
 # corner's clock-to-output. The derate is taken off because the top derates
 # the model's arcs again.
@@ -18,7 +18,7 @@ if {[info exists ::env(FLOW_CORNER)]} {
     read_constraints
     set_propagated_clock [get_clocks -filter is_virtual==false *]
     unset_timing_derate
-    read_spef $views/$design.spef
+    read_spef $views/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
     progress "timing model $views/${design}_$corner.lib"
     exit 0

@@ -6,7 +6,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 .PHONY: check-four-state check-scan check-targets check-flat-timing own-checks
 
 own-checks: check-four-state check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
-	report-hold-modes
+	report-hold-modes report-offset-paths
 
 # Four-state simulation of the top through both resets
 # FOUR_STATE_PATCH names a patch that is applied to a copy of the RTL.
@@ -77,7 +77,7 @@ HOLD_MODES := $(CHECKS)/hold_modes
 
 .PHONY: report-hold-modes
 report-hold-modes:
-	@status=0; for level in trg_lane lluta_trg; do \
+	@rm -rf $(HOLD_MODES); status=0; for level in trg_lane lluta_trg; do \
 	  mkdir -p $(HOLD_MODES)/$$level; \
 	  run=$(ROOT)/$(BUILD)/signoff/$$level.full; \
 	  for mode in func shift; do for corner in fast slow; do \
@@ -89,3 +89,27 @@ report-hold-modes:
 	  grep -h '^hold-modes:' $(HOLD_MODES)/$$level/*.log; \
 	  python3 scripts/hold_modes.py --level $$level --folder $(HOLD_MODES)/$$level || status=1; \
 	done; exit $$status
+
+# Read and input slacks of each SRAM beside its scheduled offset
+# Every SRAM must give all four slacks at both corners.
+OFFSET_PATHS := $(CHECKS)/offset_paths
+OFFSET_RUNS ?= $(ROOT)/$(BUILD)/signoff
+
+.PHONY: report-offset-paths
+report-offset-paths:
+	@rm -rf $(OFFSET_PATHS) && mkdir -p $(OFFSET_PATHS); status=0; \
+	for level in trg_lane lluta_trg; do for corner in slow fast; do \
+	  OFFSET_ROOT=$(ROOT) OFFSET_LEVEL=$$level OFFSET_CORNER=$$corner OFFSET_RUN=$(OFFSET_RUNS)/$$level.full \
+	  OFFSET_OUT=$(OFFSET_PATHS)/$$level.$$corner.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/offset_paths.tcl \
+	    > $(OFFSET_PATHS)/$$level.$$corner.log 2>&1 & \
+	done; done; wait; \
+	echo "offset-paths: level corner sram read_setup read_hold input_setup input_hold"; \
+	for level in trg_lane lluta_trg; do for corner in slow fast; do \
+	  table=$(OFFSET_PATHS)/$$level.$$corner.tsv; \
+	  if [ ! -s $$table ] || [ $$(wc -l < $$table) -ne 4 ] || grep -q -P '\t-(\t|$$)' $$table; then \
+	    echo "offset-paths: FAIL $$level $$corner: no complete table, see $(OFFSET_PATHS)/$$level.$$corner.log"; status=1; \
+	  else \
+	    sed "s/^/offset-paths: $$level $$corner /" $$table; \
+	  fi; \
+	done; done; exit $$status

@@ -89,7 +89,8 @@
       "+test=delays",
       "+test=pulse",
       "+test=ring",
-      "+test=scan"
+      "+test=scan",
+      "+test=reset_assert"
     ]
   },
   "spec": "doc/plan.rst",

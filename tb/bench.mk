@@ -2,7 +2,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/obj/lluta_trg_tb
-BENCH_RUNS ?= workload impulse corrections apply coef_reset resets coef_busy delays pulse ring scan
+BENCH_RUNS ?= workload impulse corrections apply coef_reset resets coef_busy delays pulse ring scan reset_assert
 BENCH_SOURCES := $(shell cat rtl/rtl.f) model/lluta_model_pkg.sv tb/lluta_trg_tb.sv \
   tb/lluta_trg_tests.svh tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v
 

@@ -167,9 +167,15 @@ module lluta_trg_tb;
     debug = $test$plusargs("debug");
   end
 
+  // Hold clk_smp low while a test stops it, keeping the phase for the restart
+  bit smp_clock_held = 0;
+
   initial begin
     #(0.1);
-    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
+    forever begin
+      #(period_ns / 2.0);
+      if (!smp_clock_held || clk_smp) clk_smp = ~clk_smp;
+    end
   end
 
   // Offset the ring clock so that its edges never meet the sample clock's
@@ -710,6 +716,24 @@ module lluta_trg_tb;
 
   longint smp_release_cycle = -10;
 
+  // Expected state once rst_smp_n falls. The output seen after edge
+  // last_edge is the last one that the reset cannot have reached.
+  function automatic void note_smp_reset(longint last_edge);
+    smp_in_reset = 1;
+    unloads.push_back(last_edge);
+    model.forget_words();
+    for (int i = 0; i < HISTORY; i++) word_valid[i] = 0;
+    states.delete();
+    states.push_back('{h: 0, open: 0, count: 0});
+    in_reset.change($realtime, $realtime, 1);
+    loaded.change($realtime, $realtime + 4 * ring_period_ns, 0);
+    // a pending coefficient write completes after the reset
+    foreach (coef_writes[r]) if (coef_writes[r].hi >= cycle) coef_writes[r].hi = cycle + 100000;
+    for (int j = 1; j < 5; j++)
+      if (coef_busy[j].possible($realtime) != 2'b01)
+        coef_busy[j].change($realtime, $realtime, 1);
+  endfunction
+
   always @(negedge clk_smp) smp_drive();
 
   task automatic smp_drive();
@@ -722,20 +746,8 @@ module lluta_trg_tb;
 
     // reset requests
     if (smp_reset_request && !smp_in_reset) begin
-      smp_in_reset = 1;
       rst_smp_n <= 0;
-      unloads.push_back(cycle);
-      model.forget_words();
-      for (int i = 0; i < HISTORY; i++) word_valid[i] = 0;
-      states.delete();
-      states.push_back('{h: 0, open: 0, count: 0});
-      in_reset.change($realtime, $realtime, 1);
-      loaded.change($realtime, $realtime + 4 * ring_period_ns, 0);
-      // a pending coefficient write completes after the reset
-      foreach (coef_writes[r]) if (coef_writes[r].hi >= cycle) coef_writes[r].hi = cycle + 100000;
-      for (int j = 1; j < 5; j++)
-        if (coef_busy[j].possible($realtime) != 2'b01)
-          coef_busy[j].change($realtime, $realtime, 1);
+      note_smp_reset(cycle);
     end else if (!smp_reset_request && smp_in_reset && ring_release_time >= 0) begin
       epoch_t e;
       smp_in_reset = 0;

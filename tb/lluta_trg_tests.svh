@@ -880,6 +880,108 @@
     run_traffic(50);
   endtask
 
+  // Outputs that rst_smp_n clears without a clk_smp edge
+  task automatic check_reset_outputs(string when);
+    checks++;
+    if (math_valid !== 1'b0 || trig_valid !== 1'b0 || trig_hit !== '0 || trig_position !== '0)
+      mismatch("rst_smp_n", $sformatf(
+               "%s: math_valid %b trig_valid %b trig_hit %b trig_position %b, all must be 0",
+               when, math_valid, trig_valid, trig_hit, trig_position));
+  endtask
+
+  // Valid words in flight, so that the reset has something to clear
+  task automatic check_valid_before();
+    checks++;
+    if (math_valid !== 1'b1)
+      mismatch("rst_smp_n", $sformatf("math_valid %b before the reset, expected 1", math_valid));
+  endtask
+
+  // Every node's in-reset flag through the ring
+  task automatic check_in_reset_flags(string when);
+    int ids[$];
+    frame_t seen;
+    for (int node = 0; node < 5; node++)
+      ids.push_back(ring_post(CMD_READ, node, (node == 0) ? REG_STATUS : 0, 0));
+    foreach (ids[node]) begin
+      ring_wait(ids[node], seen);
+      checks++;
+      if (seen.status != STATUS_OK || seen.data[1] !== 1'b1)
+        mismatch($sformatf("node %0d", node), $sformatf(
+                 "%s: STATUS %b, status %0d, the in-reset bit must read 1", when, seen.data[2:0],
+                 seen.status));
+    end
+  endtask
+
+  // Assert rst_smp_n now, between edges. The output seen after last_edge is
+  // the last one that the reset cannot reach.
+  task automatic assert_smp_reset(longint last_edge);
+    smp_reset_request = 1;
+    rst_smp_n = 0;
+    note_smp_reset(last_edge);
+  endtask
+
+  task automatic test_reset_assert();
+    real offsets[2];
+    longint edge_at;
+    string when;
+    startup();
+    phase("load identity at 0");
+    load_entry_everywhere(0, identity_coef());
+    source = SOURCE_RANDOM;
+    configure(32'h0C, 0, 0, 0, 0, 3000, -3000);
+    run_traffic(40);
+
+    // early and late in the cycle by hand, then at the falling edge as in the other runs
+    offsets = '{0.5, period_ns - 1.0};
+    for (int i = 0; i < 3; i++) begin
+      if (i < 2) when = $sformatf("%0.2f ns after a rising edge", offsets[i]);
+      else when = "at a falling edge";
+      phase($sformatf("rst_smp_n falls %s in traffic", when));
+      @(posedge clk_smp);
+      #((i < 2) ? offsets[i] : 0.5);
+      check_valid_before();
+      edge_at = cycle;
+      if (i == 0) assert_smp_reset(cycle - 1);
+      else if (i == 1) assert_smp_reset(cycle);
+      else begin
+        smp_reset_request = 1;
+        @(negedge rst_smp_n);
+      end
+      #(0.5);
+      check_reset_outputs($sformatf("0.5 ns after rst_smp_n fell %s", when));
+      checks++;
+      if (cycle != edge_at)
+        mismatch("rst_smp_n", "a clk_smp edge passed before the outputs were checked");
+      check_in_reset_flags(when);
+      smp_reset_request = 0;
+      wait_settled();
+      run_traffic(40);
+    end
+
+    // Stop clk_smp low after a falling edge. No edge passes until the
+    // in-reset flags have been read through the ring.
+    phase("rst_smp_n falls with clk_smp stopped");
+    @(posedge clk_smp);
+    smp_clock_held = 1;
+    @(negedge clk_smp);
+    edge_at = cycle;
+    #(3.0 * period_ns);
+    check_valid_before();
+    assert_smp_reset(cycle);
+    #(0.5);
+    check_reset_outputs("0.5 ns after rst_smp_n fell, clk_smp stopped");
+    check_in_reset_flags("clk_smp stopped");
+    check_reset_outputs("after the in-reset flags were read, clk_smp stopped");
+    checks++;
+    if (cycle != edge_at) mismatch("rst_smp_n", "clk_smp did not stop");
+    phase("clk_smp runs again in reset, then the reset ends");
+    smp_clock_held = 0;
+    smp_cycles(4);
+    smp_reset_request = 0;
+    wait_settled();
+    run_traffic(40);
+  endtask
+
   function automatic string domain_name(int domain);
     if (domain == 1) return "clk_ring";
     return "clk_smp";
@@ -1065,6 +1167,7 @@
       "pulse": test_pulse();
       "ring": test_ring();
       "scan": test_scan();
+      "reset_assert": test_reset_assert();
       default: begin
         mismatch("plusargs", $sformatf("unknown test %s", test_name));
       end

@@ -149,7 +149,8 @@ neighbour to neighbour.
      - in
      - 1 each
      - south
-     - synchronized resets from the top, registered once more inside
+     - synchronized resets from the top, ``rst_smp_n`` synchronized again
+       inside and ``rst_ring_n`` registered once more
    * - ``scan_en``
      - in
      - 1

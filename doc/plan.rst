@@ -71,7 +71,7 @@ Units
      - registers windows and settings at the south pins
    * - partition
      - ``coef_bank`` (4)
-     - one single-port SRAM each, read every clock
+     - one single-port SRAM each, read every clock out of reset
    * - partition
      - ``coef_loader``
      - writes a held coefficient entry into a bank on ``clk_smp``
@@ -314,8 +314,10 @@ Outputs
 -------
 
 ``math_valid`` is the word's validity. ``math_data`` carries the word's
-math values whether or not it is valid. ``trig_hit`` is the word's decisions
-while ``math_valid`` is high and 0 otherwise. ``trig_valid`` is
+math values whether or not it is valid, except for a word whose bank read a
+coefficient write took or that reached the bank read while the ``clk_smp``
+side was in reset (section Coefficient loading). ``trig_hit`` is the word's
+decisions while ``math_valid`` is high and 0 otherwise. ``trig_valid`` is
 ``math_valid`` and any ``trig_hit``. ``trig_position`` is as above while
 ``trig_valid`` is high and 0 otherwise.
 
@@ -384,14 +386,27 @@ address select come from registers whose reset acts synchronously to
 ``clk_smp``, so that a reset never changes a macro input inside its setup and
 hold window.
 
+Out of reset, a bank's macro is enabled on every ``clk_smp`` edge, for the
+read of the current phase or for the loader's write. While the partition's
+``clk_smp`` side is in reset no word is valid, so the enable and write
+enable are low from the first ``clk_smp`` edge after the partition's reset
+asserts until the first edge after it ends. This saves the read energy,
+which the typical Liberty of the 256x48 macro
+(``RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib``) gives as 37.8 pJ for
+a clock edge with ``A_MEN`` high against 0.3 pJ with it low, about 80 mW for
+the sixteen banks at 133 MHz. A word that reaches the bank read during the
+reset takes the macro's last output, so its math values are not defined.
+
 Resets
 ------
 
 ``rst_smp_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through two-stage synchronizers in ``clock_reset``, on the clock they
-belong to. The synchronized resets go to the partitions, which register them
-once more. While ``scan_en`` is high in test, the synchronized resets are held
-inactive. SRAM contents survive both resets.
+belong to. The synchronized resets go to the partitions. Each partition
+registers ``rst_ring_n`` once more and passes ``rst_smp_n`` through a
+two-stage synchronizer of its own, which also asserts at once. While
+``scan_en`` is high in test, the synchronized resets are held inactive. SRAM
+contents survive both resets.
 
 A reset of ``clk_smp`` alone clears the valid bits of the pipeline, the valid
 history, the shadow's loaded flag, the hysteresis state and the pulse
@@ -402,6 +417,19 @@ registers release. While it is set, the node refuses coefficient writes and
 applies with ``BUSY``, and ``STATUS[1]`` reads 1. When the reset ends the
 implied apply loads the shadow, and the outputs become valid again once the
 blanking has ended and the history holds valid words at the delays.
+
+Assertion needs no clock edge. Once ``rst_smp_n`` falls, ``math_valid``,
+``trig_valid``, ``trig_hit`` and ``trig_position`` are 0 before the next
+``clk_smp`` edge and stay 0 while ``clk_smp`` is stopped. Every node's
+in-reset flag is set at the same moment, so a ``STATUS`` read through the
+ring returns ``STATUS[1]`` as 1 with ``clk_smp`` stopped. Inside each
+partition the reset clears ``lane_valid`` at once as well, and the banks'
+enables at the next edge. You can't see either at the top's ports, because
+the top's own synchronizer has already cleared ``math_valid`` and every
+valid bit behind it, and the partitions' outputs enter the top only at
+``clk_smp`` edges, while the top's valid bits are held in reset. The timing
+of the partition's own reset assertion therefore shows only at
+``lane_valid`` and at the macros' pins inside the partition.
 
 A reset of ``clk_ring`` alone stops the ring (``ring_out_valid`` is low and
 frames that enter are lost), returns the configuration registers to their

@@ -97,7 +97,9 @@ document is named.
        released by two ``clk_ring`` registers. It refuses coefficient writes.
        A write accepted before the reset completes after it.
      - ``coef_busy``: coefficient writes during and just after
-       ``rst_smp_n``, each refused or applied
+       ``rst_smp_n``, each refused or applied; ``reset_assert``: every
+       node's ``STATUS[1]`` read as 1 with ``clk_smp`` stopped after
+       ``rst_smp_n`` fell
    * - R9
      - Two stacked facing pairs of banks (635 um, 715 um with halos) do not
        fit the north half of a 1,100 um partition.

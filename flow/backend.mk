@@ -31,6 +31,8 @@ $(LANE_FINAL)/trg_lane.spef $(LANE_FINAL)/trg_lane.lef $(LANE_FINAL)/trg_lane.v:
 $(LANE_FINAL)/trg_lane_%.spef: $(LANE_FINISHED) flow/common/scale_spef.py
 	python3 flow/common/scale_spef.py $(LANE_FINAL)/trg_lane.spef $@ $(EXTRACTION_SCALE_$*)
 
+.SECONDARY: $(foreach corner,$(LANE_CORNERS),$(LANE_FINAL)/trg_lane_$(corner).spef)
+
 $(LANE_FINAL)/trg_lane_%.lib: $(LANE_FINISHED) $(LANE_FINAL)/trg_lane_%.spef
 	@rm -f $@
 	$(call flow_session,trg_lane,7_finish,flow/trg_lane/finish.tcl,7_finish,$*)

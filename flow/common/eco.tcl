@@ -21,73 +21,59 @@ proc cell_places {} {
     return $places
 }
 
-# Keep the top as routed while its timing holds
-# The partition is always repaired with a margin for sign-off's own
-# extraction, because sign-off found a few scan_en pins over the slew limit
-# there. The top is repaired only where a slack is negative.
-set repair [expr {$eco_repair eq "always" || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
-if {!$repair} {
-    set antennas [check_antennas -report_file $results/reports/antenna.rpt]
-    if {$antennas} {
-        fail "$antennas antenna violations"
-    }
-    global_connect
-    check_supply_pins
-    save_stage
-} else {
-    # Repair on the extracted wires
-    # The timer leaves out nets under case analysis, so the level's lifted
-    # ports are repaired first with the hold lifted.
-    progress "repair on extracted wires"
-    remove_fillers
-    set before [cell_places]
-    global_route -start_incremental
-    if {[llength $lifted_ports]} {
-        lift_case_analysis $lifted_ports
-        repair_design -slew_margin 20
-        read_modes
-    }
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
-    detailed_placement
-
-    # Unroute the nets of every new, moved or resized cell
-    set touched {}
-    dict for {name place} [cell_places] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-            lappend touched $name
-        }
-    }
-    set nets [dict create]
-    foreach name $touched {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    progress "[llength $touched] cells changed, [dict size $nets] nets to route again"
-
-    # Fill the rows again and route the changes
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer
-    set markers [routing_markers $results/reports/drc.rpt]
-    set antennas [check_antennas -report_file $results/reports/antenna.rpt]
-    progress "$markers routing markers"
-    progress "$antennas antenna violations after the ECO"
-    check_supply_pins
-    save_stage
-
-    # Time the result
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $results/after.spef
-    read_spef $results/after.spef
-    report_backend_stage after
+# Repair on the extracted wires
+# The timer leaves out nets under case analysis, so the level's lifted
+# ports are repaired first with the hold lifted. The hold margin covers the
+# difference between the flow's extraction and sign-off's own.
+progress "repair on extracted wires"
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+if {[llength $lifted_ports]} {
+    lift_case_analysis $lifted_ports
+    repair_design -slew_margin 20
+    read_modes
 }
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.05
+detailed_placement
+
+# Unroute the nets of every new, moved or resized cell
+set touched {}
+dict for {name place} [cell_places] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+        lappend touched $name
+    }
+}
+set nets [dict create]
+foreach name $touched {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+progress "[llength $touched] cells changed, [dict size $nets] nets to route again"
+
+# Fill the rows again and route the changes
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer
+set markers [routing_markers $results/reports/drc.rpt]
+set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+progress "$markers routing markers"
+progress "$antennas antenna violations after the ECO"
+check_supply_pins
+save_stage
+
+# Time the result
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/after.spef
+read_spef $results/after.spef
+report_backend_stage after

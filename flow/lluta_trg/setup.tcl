@@ -53,9 +53,11 @@ set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal2
 
 # Repairs after routing
-# The ECO repairs the top only where a slack is negative.
+# Sign-off's own extraction read up to 0.05 ns less hold than the flow's at
+# the top's input ports in shift, so the ECO repairs the top's hold to
+# 0.1 ns on the flow's extracted wires.
 set lifted_ports {}
-set eco_repair negative
+set eco_hold_margin 0.1
 
 # Power grid
 set rail_width 0.44

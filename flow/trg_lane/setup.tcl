@@ -40,9 +40,9 @@ set supply_pin_layer TopMetal1
 # Repairs after routing
 # The timer leaves the scan_en tree out of its slews while case analysis
 # holds it, but sign-off holds it to the slew limit, so its hold is lifted
-# for repair. The ECO always repairs the partition.
+# for repair.
 set lifted_ports scan_en
-set eco_repair always
+set eco_hold_margin 0.05
 
 # Power grid
 set rail_width 0.44

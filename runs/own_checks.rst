@@ -188,9 +188,29 @@ Layout targets
 ``scripts/check_targets.py`` reads each level's ``final.def``, or the DEF of
 its latest stage, with the LEFs. Hold cells are those the flow's
 hold repair named ``hold<n>`` or listed in ``reports/hold_cells*.txt``, and
-cell area is that of the standard cells without macros and fill. The
-figures agree with the flow's own summary after its last stage. The layouts
-change from run to run, so the table gives the last reading.
+cell area is that of the level's own standard cells with a signal pin, as
+``doc/floorplan.rst`` (section Hold buffers) defines the share. A cell
+counts when its LEF class is CORE and one of its pins is neither POWER nor
+GROUND, so fill, decap and tap cells, the SRAMs and the partitions are left
+out. The figures agree with the flow's own summary after its last stage. The
+layouts change from run to run, so the table gives the last reading.
+
+The hold share was once given as 5.34% at the top (18,463 of 345,738 um2 in
+``runs/route_top.rst``) and as 2.80% by this check. Both are right for the
+build they came from: 5.34% is run 16, and 2.80% is the release build of
+``8ed88e5``, whose 9,495 um2 of hold cells over 338,808 um2 the flow's
+summary and sign-off's ``cell_area_um2`` give alike. Neither layout holds a
+decap cell, so the denominator is the same with either definition.
+
+With the stated definition the check was seen to fail on a copy of run 18's
+partition DEF in which every third cell carries a hold cell's name::
+
+    awk 'BEGIN{n=90000} /^COMPONENTS/{c=1} /^END COMPONENTS/{c=0}
+         c && $1=="-" && $3 ~ /^sg13g2_/ && (k++ % 3)==0 {$2="hold" n++} {print}' \
+      build/trg_lane/final.def > build/checks/bad_targets/trg_lane.def
+    python3 scripts/check_targets.py --trg_lane-def build/checks/bad_targets/trg_lane.def
+
+    check-targets: FAIL trg_lane hold_share: 5182 hold cells, 70963 of 206642 um2 of cells with signal pins, 34.34% (limit 10%, ...)
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +362,42 @@ What is not checked
 * Flat timing reads the sign-off runs named ``.full`` by default, while
   runs under other names (``lluta_trg.full2``, ``trg_lane.timing``) were the
   latest at this reading.
+
+Hold cells by mode
+------------------
+
+``make report-hold-modes`` splits each level's hold cells by the mode whose
+hold they mend, as ``doc/floorplan.rst`` (section Hold buffers) describes.
+For each level it runs four OpenROAD sessions (``func`` and ``shift``, slow
+and fast) on the sign-off run's routed database and parasitics, writes each
+hold cell's worst hold path with its slack and the cell's own delay, and
+binds the cell to the mode with the least slack. It fails when a session
+writes no table, when the sessions list different cells, or when a hold cell
+lies on no timed path in any mode. A table whose first row was made
+untimed in all four sessions (under ``build/checks/bad_hold_modes/``) fails
+it::
+
+    hold-modes: trg_lane: untimed             1 cells         7 um2   0.2%
+    hold-modes: FAIL trg_lane: 1 hold cells on no timed path
+
+SRAM paths beside the offsets
+-----------------------------
+
+``make report-offset-paths`` times each SRAM of both levels in the
+functional mode at the slow and fast corners, on the sign-off run's routed
+database and parasitics, and prints the worst setup and hold slack of its
+read paths (through its data outputs) and of its inputs. These are the
+paths beside each scheduled offset in ``doc/clock_offsets.rst``. It fails
+unless every SRAM gives all four slacks at both corners. Pointed at a
+folder without sign-off runs it fails::
+
+    make report-offset-paths OFFSET_RUNS=/var/cache/lluta/none
+    offset-paths: FAIL lluta_trg fast: no complete table, see build/checks/offset_paths/lluta_trg.fast.log
+
+Equivalence of the final netlists
+---------------------------------
+
+``make equiv-lane-final`` and ``make equiv-top-final`` prove the routed
+netlists of both levels equal to their RTL. ``runs/equiv_top.rst`` gives
+the setup, the held pins and the failing runs.
+

@@ -1,20 +1,20 @@
 name,figure,value
 lluta_trg,bench_decisions_per_clock,8
 lluta_trg,bench_trigger_latency_cycles,20.125
-lluta_trg,cell_area_um2,338808
+lluta_trg,cell_area_um2,347158
 lluta_trg,core_area_um2,1.55824e+06
 lluta_trg,die_area_um2,5.38734e+06
 lluta_trg,die_aspect,1.99971
-lluta_trg,excepted_endpoints,550
+lluta_trg,excepted_endpoints,552
 lluta_trg,exceptions,21
-lluta_trg,hold_slack_ns,0.029677
+lluta_trg,hold_slack_ns,0.07974
 lluta_trg,max_delays_ns,7.5
 lluta_trg,period_ns,7.5
 lluta_trg,power_mw,197.289
-lluta_trg,setup_slack_ns,1.32598
+lluta_trg,setup_slack_ns,0.921848
 lluta_trg,synth_cells,10009
 lluta_trg,timed_endpoints,15784
-lluta_trg,wire_length_um,1.9462e+06
+lluta_trg,wire_length_um,1.99682e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
 trg_lane,cell_area_um2,206642

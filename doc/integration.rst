@@ -1,0 +1,366 @@
+Lluta-TRG integration notes
+===========================
+
+Lluta-TRG is delivered as one hard block, ``lluta_trg``, which contains four
+placements of the hardened partition ``trg_lane`` and four delay-line SRAMs
+of its own. You place ``lluta_trg`` in the chip as it is. The partition's
+views come with it, because the block's GDS and LVS netlist refer to the
+partition as a cell of its own. This guide gives what you need to place,
+connect, time and verify the block. The function and the ports' behaviour
+are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+
+Every measured figure here comes from the release run of commit ``8e292a4``
+(run 20, ``runs/release_1_0.rst``).
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Orientation
+   * - ``lluta_trg``
+     - 3,282.24 x 1,641.36
+     - 5,387,299
+     - R0 only
+   * - ``trg_lane``
+     - 795.36 x 1,130.22
+     - 898,932
+     - placed inside ``lluta_trg``, R0
+
+Place the block unrotated (R0), because its pins face the blocks that
+drive and load them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+   * - west
+     - ADC capture block (sample source)
+     - ``smp_data``, ``smp_valid``
+   * - east
+     - acquisition block
+     - ``math_*``, ``trig_*``
+   * - south, southwest corner
+     - chip clock generator and tester
+     - ``clk_smp``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
+   * - south, east of the delay lines
+     - system controller
+     - ``clk_ring``, ``rst_smp_n``, ``rst_ring_n``, ``ring_in_*``
+   * - south, east end
+     - system controller and tester
+     - ``ring_out_*``, ``scan_out``
+
+The clock generator should sit beyond the southwest corner, because
+``clk_smp`` enters there and the block's own tree starts at that pin.
+
+Pins
+----
+
+Every signal pin is on the die edge. Pin shapes are in the LEF and on the
+pin datatype of the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins
+     - First pin
+   * - west
+     - Metal3
+     - 0.84
+     - 129
+     - centred on channel A's RAM pin channel
+   * - east
+     - Metal3
+     - 2.52
+     - 147
+     - 60.06 um from the south edge
+   * - south, southwest group
+     - Metal4
+     - 2.40
+     - 12
+     - x = 10.08
+   * - south, ring and resets
+     - Metal4
+     - 2.40
+     - 70
+     - x = 1,560
+   * - south, east group
+     - Metal4
+     - 2.40
+     - 75
+     - ends 20.16 um from the east edge
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are those of the specification, timed at the slow corner for
+setup and the fast corner for hold, with 225 ps of setup and 50 ps of hold
+uncertainty. Each counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The block's insertion delay therefore
+cancels out of the budgets, and your clock tree must deliver the clock at
+the block's pin early by the block's insertion delay (section Clocks) for
+the budgets to line up with the other blocks' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (max / min, ns)
+     - Output (max / min, ns)
+   * - ``smp_data``, ``smp_valid``
+     - ``clk_smp``
+     - 3.4 / 0.4 after the edge
+     -
+   * - ``math_*``, ``trig_*``
+     - ``clk_smp``
+     -
+     - valid 3.0 before the capturing edge, held 0.3
+   * - ``ring_in_*``
+     - ``clk_ring``
+     - 20.0 / 0.0
+     -
+   * - ``ring_out_*``
+     - ``clk_ring``
+     -
+     - 20.0 / 0.0
+   * - ``rst_smp_n``, ``rst_ring_n``
+     - asynchronous
+     - released within 7.5 ns of the block's pins (synchronized inside)
+     -
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``scan_clk``
+     - shift at 25 MHz, 40 ns period
+     - shift at 25 MHz
+   * - ``scan_mode``
+     - static
+     - held for the whole test
+     -
+
+Inputs are driven by ``sg13g2_buf_4`` (clocks by ``sg13g2_buf_8``) and
+outputs see 20 fF in the block's sign-off. The SDC files of the hand-off
+give every delay as a number against its clock.
+
+Clocks
+------
+
+Each functional clock enters at its pin, passes the block's clock
+controller (a clock gate and a multiplexer with ``scan_clk``) and then a
+balanced tree. The delay-line SRAMs and the coefficient banks are clocked
+about 1.0 ns early by design, which ``doc/clock_offsets.rst`` lists with the
+paths that need it. Balance your tree against the block's insertion delay,
+which is the mean arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean insertion, slow (ns)
+     - Latest sink, slow (ns)
+     - Mean insertion, fast (ns)
+     - Latest sink, fast (ns)
+   * - ``clk_smp``
+     - 2,495
+     - 3.404
+     - 3.651
+     - 1.473
+     - 1.576
+   * - ``clk_ring``
+     - 562
+     - 3.915
+     - 4.157
+     - 1.673
+     - 1.775
+
+These figures are from ``make clock-report-top`` on the release run, with
+the partitions' registers counted at their own arrival. The hand-off
+Liberty views carry the same latency in their clock arcs.
+
+``scan_clk`` has no tree of its own. It joins each functional clock at the
+multiplexer in the clock controller, at the root of the ``clk_smp`` and
+``clk_ring`` trees, so in shift it sees the same insertion delay as the
+functional clock of each register.
+
+Power
+-----
+
+The block's supply pins are the TopMetal2 straps, 2.2 um wide at a 75.6 um
+pitch, running west to east over the whole die (VDD and VSS alternate). Drop
+your chip grid onto them with TopMetal2 vias or bumps. Inside, the straps
+reach the partitions' TopMetal1 pins through vias and the strip's TopMetal1
+and Metal1 grid.
+
+The block's workload power and the IR-drop share it uses are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power at the typical corner, sustained workload, partitions included
+     - 197.3 mW
+   * - current per rail at 1.2 V
+     - 164 mA
+   * - static IR drop, top level
+     - 0.15% (1.84 mV)
+   * - static IR drop, partition
+     - 0.09% (1.04 mV)
+
+The specification allows 3% of static drop in all, 1.5% for each level of
+the block. The block's sign-off feeds the grid over all its TopMetal2
+straps with ideal supplies, so the chip's own grid and bumps come on top of
+the block's figures, and the drop that remains for the chip is 3% less the
+block's sum of 0.24%, or 2.76%.
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_ring_n`` are asserted asynchronously and released
+through two-stage synchronizers inside the block, each on its own clock.
+They can be asserted together or alone, in any order. Release
+``rst_ring_n`` and ``rst_smp_n`` while their clocks run. A reset ends for
+the logic behind a port two edges of the port's clock after the pin rises,
+and a word or frame presented on the third edge is taken. SRAM contents
+survive both resets. ``doc/plan.rst`` (section Resets) gives what each
+reset alone does.
+
+Configuration ring
+------------------
+
+The ring enters at ``ring_in_*`` and leaves at ``ring_out_*`` on the south
+edge, both on ``clk_ring``. It passes node 0 in the top and nodes 1 to 4 in
+the partitions, so a frame leaves five ``clk_ring`` cycles after it
+entered. Connect ``ring_in_*`` to the system controller's ring output, or
+to the previous block's ``ring_out_*`` in a longer ring, and
+``ring_out_*`` to the next block or back to the controller. The frame
+format is in ``doc/interface.rst`` (section Configuration ring).
+
+Scan
+----
+
+The block has full scan with eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock domain
+     - Top segment
+     - Each partition
+     - Length
+   * - 0, 2, 4, 6
+     - ``clk_smp``
+     - 354
+     - 168
+     - 1,026
+   * - 1, 3, 5
+     - ``clk_smp``
+     - 353
+     - 167
+     - 1,021
+   * - 7
+     - ``clk_ring``
+     - 548
+     - 131
+     - 1,072
+
+Each chain passes the top's own segment, a lockup latch
+(``scan_lockup_<k>``, ``sg13g2_dllrq_1``), and the same segment of
+``u_lane0`` to ``u_lane3``, each partition ending in a lockup latch of its
+own. Drive the test as follows:
+
+1. Hold ``scan_mode`` high for the whole test. It is static and untimed.
+2. Shift with ``scan_en`` high and ``scan_clk`` at up to 25 MHz. Hold
+   ``scan_clk`` low while ``scan_en`` changes.
+3. Capture with ``scan_en`` low. ``scan_in[7]`` selects the domain (0
+   ``clk_smp``, 1 ``clk_ring``). After eight cycles of that functional
+   clock the clock controller gives exactly two pulses, launch and capture,
+   at the functional period.
+
+The capture select is set while ``scan_en`` is high and held while the
+controllers sample it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed databases into
+``build/handoff/<level>/`` after ``make final-lane`` and ``make final-top``.
+It never starts a layout stage itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+   * - GDS
+     - ``<level>.gds``
+     - the merged GDS that sign-off checked, streamed from the final DEF
+       with the kit's cell and SRAM layouts (and, for the top, the
+       partition's GDS)
+   * - LEF
+     - ``<level>.lef``
+     - abstract of the routed database, every routing layer closed over the
+       outline except at the pins
+   * - Liberty
+     - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the routed database on that corner's parasitics,
+       one session for each corner, from the functional constraints without
+       driving cells and without derate
+   * - Verilog
+     - ``<level>.v``, ``<level>.pg.v``
+     - final netlist, and the same with supply pins, which is the netlist
+       for chip LVS
+   * - SPEF
+     - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the flow's extraction with the kit's rules, with every capacitance
+       times 1.12 (slow), 1.0 (typical) and 0.88 (fast), as sign-off
+       extracts
+   * - SDC
+     - ``<level>_<corner>.<mode>.sdc``
+     - the mode's constraints with every port delay written as a number
+       against its clock at that corner
+   * - layers
+     - ``layers.txt``
+     - the layers closed over the block and its pin layers, read from the
+       LEF
+
+The project's constraints count every port budget from the mean clock
+arrival at the port registers, which moves by about 2 ns between the slow
+and fast corners, so the stand-alone SDC files are written for each corner.
+A comment above each group gives the mean arrival and the register that
+each number is taken from. Inputs time within 2 ps of the project's
+constraints. Outputs time up to 0.29 ns pessimistic, because a plain number
+cannot keep the credit of the clock path that launch and capture share.
+
+``make check-views`` reads every view back in a session of its own and
+holds the top's Liberty arcs to the routed top's own timing at the same
+corner within 20 ps (``runs/handoff_views.rst``).
+
+Over the partition, only TopMetal2 is free, and the top uses it for its
+supply straps. Over ``lluta_trg`` every layer from Metal1 to TopMetal2 is
+taken, so the chip must route nothing across the block. Chip wires reach
+the signal pins on Metal3 (east and west) and Metal4 (south).
+
+Not checked at block level
+--------------------------
+
+The following are left to the chip:
+
+* Metal density and fill. The block carries no fill shapes beyond filler
+  cells, and the kit's density rules were not run.
+* The chip's own power grid and bumps, and the drop through them.
+* Antenna effects of chip wires that end on the block's pins. The block's
+  own wires pass the kit's antenna rules.
+
+Open items are listed in the README.

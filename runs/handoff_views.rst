@@ -156,8 +156,8 @@ transition on the models' index points (0.0966 and 0.174 ns) the largest
 gap was 9.3 ps, so it comes from how the model folds the paths of a port
 into one arc, not from interpolation. 20 ps leaves room for that and stays
 below the 50 ps of hold uncertainty in the top's constraints. The
-partition's models are compared on the typical extraction that they were
-written from. The stand-alone SDC must give each input the slack that the
+partition's models are compared on each corner's own extraction, from which
+they are now written. The stand-alone SDC must give each input the slack that the
 project's constraints give it within 2 ps, and no output a better slack.
 
 .. list-table::
@@ -212,12 +212,11 @@ the run failed::
 The partition's models at the slow and fast wires
 -------------------------------------------------
 
-The flow writes the partition's three models from its typical extraction,
-and the top was built and signed off with them, so the hand-off keeps them.
-``make check-views CHECK_VIEWS_CORNER_RC=1`` times the partition on each
-corner's own extraction instead, and fails at slow and fast. On the
-``clk_smp`` ports the model gives slacks that differ from the routed
-partition as follows (model minus routed).
+The flow first wrote the partition's three models from its nominal
+extraction, and the top was built and signed off with them. Timed on each
+corner's own extraction instead, the models gave slacks that differed from
+the routed partition as follows (model minus routed) on the ``clk_smp``
+ports, and the check failed at slow and fast.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +237,13 @@ partition as follows (model minus routed).
      - -45.9 to -39.0
      - +14.1 to +16.9
 
-The ring ports reach +98.3 ps at slow. At the slow corner the top thus
-times paths into and out of the partitions up to about 46 ps better than
-the partition's slow wires give. The models would have to be written from
-each corner's SPEF, which changes the top's inputs and rebuilds it.
+The ring ports reached +98.3 ps at slow. The late earliest arrival of the
+fast model hid hold at the partition's outputs from the top. The flow now
+writes each model from its extraction with the capacitance scaled to the
+corner (``flow/backend.mk``), the check times the partition on the same
+wires, and the top was rebuilt on the new models (``runs/closure.rst``).
+In the release run (``runs/release_1_0.rst``) the partition's models agree
+with its routed timing within 2.7 ps at every corner.
 
 Not checked
 -----------

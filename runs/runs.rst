@@ -249,6 +249,71 @@ extracted wires.
      - 56.0%
      - 14,662
      - ``route_lane_signoff.rst``
+   * - 18
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.245
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 490
+     - 56.0%
+     - 14,662
+     - ``closure.rst``
+   * - 18
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +1.453
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 724
+     - 45.8%
+     - 19,370
+     - ``closure.rst``
+   * - 19
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +0.962
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 730
+     - 46.2%
+     - 19,568
+     - ``closure.rst``
+   * - 20
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.245
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 490
+     - 56.0%
+     - 14,662
+     - ``release_1_0.rst``
+   * - 20
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +0.962
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 732
+     - 46.3%
+     - 19,821
+     - ``release_1_0.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -270,3 +335,11 @@ Run 2 counted the partitions into the top's utilization, so its figure is
 left out. The hold figures are those of ideal clocks and show the SRAMs'
 input hold of 0.85 to 1.08 ns, which the scheduled clock offsets cover
 (``doc/floorplan.rst``, section Clocks).
+
+Run 18 built both levels from commit ``52d37de``, and a clean clone of
+``2cd3506`` repeated both layouts to the byte. Run 19 rebuilt the top on
+partition views written from the extraction scaled to each corner, and run
+20 is the release run of ``8e292a4``, whose top ECO repairs hold to 0.1 ns.
+Its partition is the same to the byte as that of run 18, and its top the
+same as that of run 19 after the ECO. The top's WNS and hold in runs 19 and
+20 are the flow's own, before and after that ECO.

@@ -36,7 +36,7 @@ recorded figures.
 | --- | --- | --- |
 | Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +0.922 ns top, +0.179 ns partition |
 | Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.080 ns top, +0.063 ns partition |
-| Flat timing across the hierarchy | slack at least 0 | FLATSETUP ns setup, FLATHOLD ns hold (`make check-flat-timing`) |
+| Flat timing across the hierarchy | slack at least 0 | +0.875 ns setup, +0.059 ns hold (`make check-flat-timing`) |
 | Sample bus in, outputs, ring | 3.4/0.4 ns, 3.0/0.3 ns, 20/20 ns | met in both modes and at every corner |
 | Insertion delay | at most 5.1 ns top, 2.7 ns partition | 3.65 ns (`clk_smp`), 4.16 ns (`clk_ring`) top; 2.21 ns partition |
 | Skew without offset | at most 0.8 ns | 0.35 ns top, 0.09 ns partition |

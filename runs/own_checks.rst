@@ -1,37 +1,47 @@
 Own checks
 ==========
 
-The sign-off command leaves four things to the project: a four-state
+The sign-off command leaves some things to the project: a four-state
 simulation after reset, the scan chains, the layout targets it does not
-judge and timing across the hierarchy. Each has a make rule, prints its
-progress as it runs, ends in a line ``check-<name>: PASS`` or
-``check-<name>: FAIL`` and exits non-zero on failure. A missing input, a
-crash or a line it can't read is a failure. Outputs go to
-``build/checks/``. You run one with its rule, or all four with
-``make own-checks``.
+judge, timing across the hierarchy and the equivalence of the final
+netlists, and two reports on the hold cells and the SRAM paths. Each has a
+make rule, prints its progress as it runs, ends in a line that says PASS
+or FAIL and exits non-zero on failure. A missing input, a crash or a line
+it can't read is a failure. Outputs go to ``build/checks/`` and
+``build/equiv/``. You run one with its rule, or all with
+``make own-checks``, which ``make signoff`` runs last. The results below
+are those of the release run (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Reads
-     - Result now
+     - Result in the release run
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
-     - PASS, no unknown control output in 2,553 ``clk_smp`` and 372
-       ``clk_ring`` cycles
+     - PASS
    * - ``make check-scan``
      - both placed netlists and DEFs
-     - PASS, every chain flushed, capture equal at 12 phases, ``scan_en``
-       tree 24.7 ns against 60 ns
+     - PASS, every chain flushed (1,026, 1,021 and 1,072 flip-flops at the
+       top), capture equal at every phase, ``scan_en`` tree 25.6 ns
+       against 60 ns
    * - ``make check-targets``
-     - each level's latest DEF, both sign-off reports
-     - FAIL, the partition's sign-off report gives no IR drop yet
+     - each level's final DEF, both sign-off reports
+     - PASS, hold cells 1.57% and 5.95%, channels 20.16 um, IR drop 0.24%
+       in all
    * - ``make check-flat-timing``
      - both sign-off runs' netlists and parasitics
-     - FAIL by default, since the partition's ``.full`` run has no
-       parasitics. PASS on the latest runs of both levels, worst setup
-       +0.825 ns and hold +0.039 ns
+     - PASS, worst setup +0.875 ns and hold +0.059 ns
+   * - ``make equiv-lane-final``, ``make equiv-top-final``
+     - both final netlists and the RTL
+     - PASS, equivalent
+   * - ``make report-hold-modes``
+     - both sign-off runs' databases and parasitics
+     - PASS, every hold cell on a timed path
+   * - ``make report-offset-paths``
+     - both sign-off runs' databases and parasitics
+     - PASS, all four slacks of every SRAM at both corners
 
 Four-state simulation
 ---------------------

@@ -24,7 +24,7 @@ are those of the release run (``runs/release_1_0.rst``).
    * - ``make check-scan``
      - both placed netlists and DEFs
      - PASS, every chain flushed (1,026, 1,021 and 1,072 flip-flops at the
-       top), capture equal at every phase, ``scan_en`` tree 25.6 ns
+       top), capture equal to the reference at 12 clock phases, ``scan_en`` tree 25.6 ns
        against 60 ns
    * - ``make check-targets``
      - each level's final DEF, both sign-off reports

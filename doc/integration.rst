@@ -191,6 +191,14 @@ multiplexer in the clock controller, at the root of the ``clk_smp`` and
 ``clk_ring`` trees, so in shift it sees the same insertion delay as the
 functional clock of each register.
 
+Hold buffers
+~~~~~~~~~~~~
+
+Hold repair inserted 443 cells in each partition (3,250 um2, 1.57% of its
+cell area) and 1,593 at the top (20,655 um2, 5.95%), against the limit of
+10% at each level. The share and which mode each cell serves are given in
+``doc/clock_offsets.rst`` (section Hold-buffer area).
+
 Power
 -----
 
@@ -363,4 +371,13 @@ The following are left to the chip:
 * Antenna effects of chip wires that end on the block's pins. The block's
   own wires pass the kit's antenna rules.
 
-Open items are listed in the README.
+These items stay open in release 1.0:
+
+* Two mutants survive the testbench, one at each level (bank 3's enable
+  stuck at 1, and ``u_lane0``'s sample-reset stage 2 without its
+  asynchronous reset), because no rule at the ports can see them
+  (``runs/mutants.rst``).
+* The partition is 56.0% utilized after routing against the planned 52%.
+* Sign-off's ``rtl`` check of the partition rests 360 of its 4,888 compare
+  points on random simulation. The equivalence checker's proof of the same
+  netlist is complete (``runs/equiv_top.rst``).

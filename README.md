@@ -72,6 +72,9 @@ Open:
   floorplan sized the outline.
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
+- Sign-off's `rtl` check of the partition rests 360 of its 4,888 compare
+  points on random simulation. The equivalence checker's proof of the same
+  netlist is complete (`runs/equiv_top.rst`).
 
 ## Documents
 

@@ -51,3 +51,16 @@ proc port_slacks {out} {
     }
     close $file
 }
+
+# Read the cells, the RAMs, the partition and the routed netlist
+proc read_routed_netlist {} {
+    set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+    foreach lef [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef {*}[split $::env(CHECK_LEFS) :]] {
+        read_lef $lef
+    }
+    foreach lib [split $::env(CHECK_LIBS) :] {
+        read_liberty $lib
+    }
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $::level
+}

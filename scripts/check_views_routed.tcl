@@ -3,24 +3,14 @@
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set out $::env(CHECK_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source $::env(CHECK_ROOT)/scripts/check_views_probe.tcl
 
 proc say {text} {
     puts "views: $::level $::corner routed: $text"
 }
 
-# Read the cells, the RAMs and the partition
-foreach lef [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef {*}[split $::env(CHECK_LEFS) :]] {
-    read_lef $lef
-}
-foreach lib [split $::env(CHECK_LIBS) :] {
-    read_liberty $lib
-}
-
 # Read the netlist and its parasitics
-read_verilog $::env(CHECK_NETLIST)
-link_design $level
+read_routed_netlist
 say "linked [llength [get_cells *]] instances from [file tail $::env(CHECK_NETLIST)]"
 if {[info exists ::env(CHECK_PROBE)]} {
     read_sdc $::env(CHECK_PROBE)

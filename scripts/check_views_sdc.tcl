@@ -3,7 +3,6 @@
 set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source $::env(CHECK_ROOT)/scripts/check_views_probe.tcl
 
 proc say {text} {
@@ -27,14 +26,7 @@ foreach {pattern what} {
 }
 
 # Read the routed netlist and its parasitics
-foreach lef [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef {*}[split $::env(CHECK_LEFS) :]] {
-    read_lef $lef
-}
-foreach lib [split $::env(CHECK_LIBS) :] {
-    read_liberty $lib
-}
-read_verilog $::env(CHECK_NETLIST)
-link_design $level
+read_routed_netlist
 
 # Read the constraints with every query watched
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

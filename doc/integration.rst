@@ -135,12 +135,12 @@ the budgets to line up with the other blocks' registers.
      - 20.0 / 0.0
    * - ``rst_smp_n``, ``rst_ring_n``
      - asynchronous
-     - released within 7.5 ns of the block's pins (synchronized inside)
+     - asserted at any time, released through synchronizers inside
      -
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - ``scan_clk``
-     - shift at 25 MHz, 40 ns period
-     - shift at 25 MHz
+   * - every port in scan shift
+     - ``scan_clk``, 40 ns
+     - 10.0 / 0.0
+     - 10.0 / 0.0
    * - ``scan_mode``
      - static
      - held for the whole test

@@ -39,10 +39,10 @@ Each run used the RTL and bench of the commit named, with 4 threads:
      - ``6b92639``
      - all 12 runs pass in Verilator (about 2.6 s) and in the simulator
 
-Gate-level simulation was not run, because this build folder holds no
-netlists. The new run asserts the reset by hand between edges and stops
-``clk_smp``, both of which the netlists take as the RTL does, but that is
-unchecked.
+Gate-level simulation was not run in these runs, because their build
+folder held no netlists. The release run's ``gatesim`` check later ran all
+twelve runs, ``reset_assert`` among them, on the routed netlists of both
+levels and passed with 24 of 24 items at each (``runs/release_1_0.rst``).
 
 The new run
 -----------

@@ -386,16 +386,57 @@ address select come from registers whose reset acts synchronously to
 ``clk_smp``, so that a reset never changes a macro input inside its setup and
 hold window.
 
-Out of reset, a bank's macro is enabled on every ``clk_smp`` edge, for the
-read of the current phase or for the loader's write. While the partition's
-``clk_smp`` side is in reset no word is valid, so the enable and write
-enable are low from the first ``clk_smp`` edge after the partition's reset
-asserts until the first edge after it ends. This saves the read energy,
-which the typical Liberty of the 256x48 macro
-(``RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib``) gives as 37.8 pJ for
-a clock edge with ``A_MEN`` high against 0.3 pJ with it low, about 80 mW for
-the sixteen banks at 133 MHz. A word that reaches the bank read during the
-reset takes the macro's last output, so its math values are not defined.
+A bank's macro reads only when its contents or its address have changed
+since its last read, and every read lands on the same ``clk_smp`` edge as
+the read of the same word did in release 1.0, where the macro was enabled on
+every edge out of reset. ``math_data`` is defined for invalid words too, so
+the coefficients of every word, valid or not, are those of release 1.0.
+
+Edges are counted as follows. The word that ``lane_input`` takes on edge
+``L`` is read by the banks on edge ``L + 1``; the register beside each macro
+takes the read data on edge ``L + 2``, and the interpolators use it from
+then on. The enable register of a bank is set on edge ``E`` for an access on
+``E + 1`` in these cases, and in no other:
+
+* after the partition's ``clk_smp`` side leaves reset, on every edge, until
+  a read has served a word with ``win_valid`` high (the bank is then
+  primed). The first edge after the reset ends sets it, as in release 1.0.
+  So a power-up or a reset never leaves an unknown last address or unknown
+  coefficients behind;
+* when the phase at the partition pins (``cfg_bank_phase``, the value that
+  ``lane_input`` takes on edge ``E``) differs from the address of the last
+  read, counting a read on edge ``E`` itself. The phase changes only at a
+  shadow load, so the word that brings a new phase is read on ``E + 1``
+  from its new entry, as before. This compare is an input path of the
+  partition, timed against its input budget;
+* when the loader requests a write on ``E`` (the write itself, on
+  ``E + 1``, in place of that word's read);
+* on the edge of each write: the write on ``W`` loads the enable register
+  from ``writing``, so that the next word reads on ``W + 1``, whatever entry
+  was written. That word is the one after the word whose read the write
+  took, and it reads the new contents.
+
+A bank keeps the address of its last read in a register. The macro's
+enable, write enable and address select come from registers whose reset
+acts synchronously to ``clk_smp``; the compare feeds the enable register
+and never a macro pin. The read enable ``A_REN`` is tied high, so a write
+returns the written word on the macro's output as a read does. The
+register beside the macro loads in the cycle after each enabled edge,
+through a ``clock_gate`` whose test enable is ``scan_en``, and holds its
+value otherwise; so it carries the same value in every cycle as release
+1.0's register, which loaded on every edge.
+
+While the partition's ``clk_smp`` side is in reset no word is valid. The
+enable, write enable and primed flag are low from the first ``clk_smp``
+edge after the partition's reset asserts until the first edge after it
+ends. A word that reaches the bank read during the reset takes the macro's
+last output, so its math values are not defined.
+
+The typical Liberty of the 256x48 macro
+(``RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib``) gives 37.8 pJ for a
+clock edge with ``A_MEN`` high against 0.3 pJ with it low. Four reads per
+clock at 133.3 MHz are 20.2 mW in each partition; reads on change leave
+about 0.6 mW of idle edges for the sixteen banks.
 
 Resets
 ------

@@ -5,8 +5,12 @@ module coef_bank
 (
   input  logic                  clk_smp,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
+  // phase that the lane input takes on this edge, at the partition pins
+  input  logic [7:0]            next_phase,
   input  logic [7:0]            phase,
+  input  logic                  valid,
   input  logic                  write_request,
   input  logic [7:0]            write_entry,
   input  logic [COEF_WIDTH-1:0] write_data,
@@ -16,18 +20,51 @@ module coef_bank
 );
 
   logic       enable;
+  logic       reading;
+  logic       primed;
+  logic       primed_next;
+  logic [7:0] last_address;
+  logic [7:0] last_address_next;
+  logic       changed;
+  logic       loaded;
+  logic       coefficient_clock;
   logic [7:0] address;
   logic [COEF_WIDTH-1:0] read_data;
 
+  // The macro reads on this edge when it is enabled and not writing.
+  assign reading = enable && !writing;
+
+  // The bank is primed once a valid word has been read after reset; until
+  // then it reads on every edge, so that no unknown address or contents
+  // stay behind.
+  assign primed_next = primed || (reading && valid);
+
+  // address of the last read once this edge has passed
+  assign last_address_next = reading ? phase : last_address;
+
+  // the phase that the next word reads differs from the last read
+  assign changed = next_phase != last_address_next;
+
   // Reset the macro controls synchronously, so that a reset never moves a
-  // macro input inside its setup and hold window.
+  // macro input inside its setup and hold window. The macro is enabled for
+  // a loader's write, on the edge after each write, on the edge after the
+  // phase changes, and on every edge until the bank is primed.
   always_ff @(posedge clk_smp) begin
     if (!reset_n) begin
       enable <= 1'b0;
       writing <= 1'b0;
+      primed <= 1'b0;
     end else begin
-      enable <= 1'b1;
+      enable <= !primed_next || changed || write_request || writing;
       writing <= write_request;
+      primed <= primed_next;
+    end
+  end
+
+  // keep the address of the last read
+  always_ff @(posedge clk_smp) begin
+    if (reading) begin
+      last_address <= phase;
     end
   end
 
@@ -68,8 +105,22 @@ module coef_bank
     );
   end
 
-  // register the read data beside the macro
+  // The macro's output changes only after an enabled edge: a read, or a
+  // write, which returns the written word because its read enable is tied
+  // high. The register beside the macro loads in the cycle after each such
+  // edge and holds its value otherwise.
   always_ff @(posedge clk_smp) begin
+    loaded <= enable;
+  end
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk_smp),
+    .enable      (loaded),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clock)
+  );
+
+  always_ff @(posedge coefficient_clock) begin
     coefficients <= read_data;
   end
 

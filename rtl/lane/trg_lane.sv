@@ -199,12 +199,16 @@ module trg_lane
     .lower          (lower)
   );
 
-  // read the banks
+  // Read the banks. Each compares the phase at the pins with its last read,
+  // so that a changed phase reads on the edge after the lane input takes it.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     coef_bank u_coef_bank (
       .clk_smp       (clk_smp),
       .reset_n       (smp_reset_n),
+      .scan_en       (scan_en),
+      .next_phase    (cfg_bank_phase[8*b +: 8]),
       .phase         (bank_phase[8*b +: 8]),
+      .valid         (input_valid),
       .write_request (write_request[b]),
       .write_entry   (hold_entry),
       .write_data    (hold_data),

@@ -113,3 +113,15 @@ report-offset-paths:
 	    sed "s/^/offset-paths: $$level $$corner /" $$table; \
 	  fi; \
 	done; done; exit $$status
+
+# Placed cells of each level by class, stage by stage
+# CELL_CLASSES_BUILD names another build folder to read, and
+# CELL_CLASSES_FAULT=1 renames one added cell, which must fail the report.
+CELL_CLASSES := $(CHECKS)/cell_classes
+CELL_CLASSES_BUILD ?= $(BUILD)
+CELL_CLASSES_FAULT ?=
+
+.PHONY: report-cell-classes
+report-cell-classes:
+	@CELL_CLASSES_BUILD=$(CELL_CLASSES_BUILD) CELL_CLASSES_OUT=$(CELL_CLASSES) CELL_CLASSES_FAULT=$(CELL_CLASSES_FAULT) \
+	  THREADS=$(THREADS) bash scripts/cell_classes.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Placed cells by class at both levels
+
+set -u
+build=${CELL_CLASSES_BUILD:?}
+out=${CELL_CLASSES_OUT:?}
+threads=${THREADS:-4}
+stages="1_floorplan 2_pdn 3_gplace 4_place 5_cts 6_route 6_eco 7_finish"
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lef
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+rm -rf "$out"
+mkdir -p "$out"
+status=0
+for level in trg_lane lluta_trg; do
+  case $level in
+    trg_lane) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" ;;
+    lluta_trg) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+      $build/trg_lane/final/views/trg_lane.lef" ;;
+  esac
+  echo "cell-classes: $level: reading $(echo $stages | wc -w) stages of $build/$level"
+
+  # Write each stage's cells, one session a stage
+  export CLASSES_LEVEL=$level CLASSES_LEFS="$(echo $lefs)" CLASSES_FAULT=${CELL_CLASSES_FAULT:-}
+  for stage in $stages; do echo "$stage"; done | xargs -P "$threads" -I {} sh -c \
+    "CLASSES_STAGE={} CLASSES_DEF=$build/$level/{}/$level.def CLASSES_OUT=$out/$level.{}.tsv \
+     openroad -no_init -no_splash -threads 1 -exit scripts/cell_classes.tcl > $out/$level.{}.log 2>&1"
+  for stage in $stages; do
+    grep -h '^cell-classes:' "$out/$level.$stage.log"
+  done
+
+  # Classify them against the synthesized netlist
+  arguments=()
+  for stage in $stages; do
+    arguments+=(--stage "$stage=$out/$level.$stage.tsv")
+  done
+  python3 scripts/cell_classes.py --level $level --netlist "$build/synth/$level/synth.v" "${arguments[@]}" \
+    --out "$out" || status=1
+done
+if [ $status -eq 0 ]; then
+  echo "cell-classes: PASS"
+else
+  echo "cell-classes: FAIL"
+fi
+exit $status

@@ -20,7 +20,7 @@ ADDED = [
     ("repair buffers", "repair_design", r"(load_slew|max_cap|max_length|fanout|wire)\d+", BUFFER),
     ("repair buffers", "timing-driven placement, repair_timing", r"(rebuffer|split)\d+", BUFFER),
     ("rebuilt logic", "repair_timing", r"(remap|clone)\d+", r"sg13g2_\w+"),
-    ("hold cells", "repair_timing -hold", r"hold\d+", BUFFER),
+    ("hold cells", "repair_timing, hold repair", r"hold\d+", BUFFER),
     ("clock tree", "clock_tree_synthesis", r"clkbuf_\w+|clkload\d+", BUFFER),
     ("clock tree", "schedule, early branch", r"(bank_clock|delay_clock)_(leaf_\d+|root\d*)", BUFFER),
     ("clock delay cells", "schedule, delay chains", r"(clk_smp|clk_ring|bank_clock|delay_clock)_delay_\d+", BUFFER),
@@ -160,13 +160,15 @@ def main():
 
     # Classify every stage and stop on a cell of no class
     results = []
+    strays = 0
     for name, stage in stages:
         rows, stray = classify_stage(netlist, stage)
         for cell in stray[:10]:
             say(f"{arguments.level} {name}: no class for {cell}")
-        if stray:
-            raise Failure(f"{arguments.level} {name}: {len(stray)} instances of no class")
+        strays += len(stray)
         results.append((name, stage, rows))
+    if strays:
+        raise Failure(f"{arguments.level}: {strays} instances of no class")
 
     # Class table of the last stage
     last_name, last_stage, last_rows = results[-1]

@@ -12,7 +12,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 rm -rf "$out"
 mkdir -p "$out"
 status=0
-for level in trg_lane lluta_trg; do
+for level in ${CELL_CLASSES_LEVELS:-trg_lane lluta_trg}; do
   case $level in
     trg_lane) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" ;;
     lluta_trg) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.lef

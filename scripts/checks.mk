@@ -115,13 +115,15 @@ report-offset-paths:
 	done; done; exit $$status
 
 # Placed cells of each level by class, stage by stage
-# CELL_CLASSES_BUILD names another build folder to read, and
-# CELL_CLASSES_FAULT=1 renames one added cell, which must fail the report.
+# CELL_CLASSES_BUILD names another build folder to read, CELL_CLASSES_LEVELS
+# fewer levels, and CELL_CLASSES_FAULT=1 renames one added cell, which must
+# fail the report.
 CELL_CLASSES := $(CHECKS)/cell_classes
 CELL_CLASSES_BUILD ?= $(BUILD)
+CELL_CLASSES_LEVELS ?= trg_lane lluta_trg
 CELL_CLASSES_FAULT ?=
 
 .PHONY: report-cell-classes
 report-cell-classes:
 	@CELL_CLASSES_BUILD=$(CELL_CLASSES_BUILD) CELL_CLASSES_OUT=$(CELL_CLASSES) CELL_CLASSES_FAULT=$(CELL_CLASSES_FAULT) \
-	  THREADS=$(THREADS) bash scripts/cell_classes.sh
+	  CELL_CLASSES_LEVELS="$(CELL_CLASSES_LEVELS)" THREADS=$(THREADS) bash scripts/cell_classes.sh

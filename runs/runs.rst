@@ -314,6 +314,32 @@ extracted wires.
      - 46.3%
      - 19,821
      - ``release_1_0.rst``
+   * - 21
+     - ``trg_lane``
+     - six taps
+     - 7_finish
+     - +0.242
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 479
+     - 54.7%
+     - 13,115
+     - ``cell_classes.rst``
+   * - 21
+     - ``lluta_trg``
+     - six taps
+     - 7_finish
+     - +1.004
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 711
+     - 45.0%
+     - 16,949
+     - ``cell_classes.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -343,3 +369,7 @@ partition views written from the extraction scaled to each corner, and run
 Its partition is the same to the byte as that of run 18, and its top the
 same as that of run 19 after the ECO. The top's WNS and hold in runs 19 and
 20 are the flow's own, before and after that ECO.
+
+Run 21 rebuilt both levels from run 20's netlists with tie sharing turned
+on (``tie_loads`` at 8 in each level's ``setup.tcl``), the top on run 21's
+own partition views.

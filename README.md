@@ -67,9 +67,13 @@ Open:
   see them: bank 3's enable stuck at 1 and `u_lane0`'s sample-reset stage 2
   without its asynchronous reset. The specification states both cases and
   why (`runs/mutants.rst`).
-- The partition is 56.0% utilized after routing against the planned 52%,
-  because the clock tree, hold and repair cells were added after the
-  floorplan sized the outline.
+- The partition is 56.0% utilized after routing against the planned 52%.
+  Of the 4.0 points added after the floorplan, tie cells give 1.6, repair
+  buffers 1.1, port buffers 0.5, the clock tree 0.5 and hold cells 0.4.
+  Shared ties (the setting `tie_loads`, off in this release) brought a
+  rebuild to 54.7% and the top's cell area down by 6%, with sign-off's
+  slack and limits and the equivalence proofs kept
+  (`runs/cell_classes.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
 - Sign-off's `rtl` check of the partition rests 360 of its 4,888 compare
@@ -89,6 +93,7 @@ Open:
 | `runs/runs.rst` | table of the layout runs, and one record per run that decided something |
 | `runs/release_1_0.rst` | the release run |
 | `runs/own_checks.rst` | the project's own checks and how each was seen to fail |
+| `runs/cell_classes.rst` | placed cells of both levels by class, the partition's growth and what the limits can spare |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Running it
@@ -110,6 +115,8 @@ folder under `/var/cache`.
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
 | `make own-checks` | four-state simulation, scan flush and capture, layout targets, flat timing, equivalence of both final netlists, hold cells by mode and the SRAM paths beside the offsets |
+| `make report-cell-classes` | placed cells and their area by class at every stage of both levels, against the synthesized netlists |
+| `make recover-area` | area recovery steps on a copy of a finished level, routed again and timed (`RECOVER_LEVEL`, `RECOVER_STEP`) |
 
 Stages are redone when the content of their inputs changes. Each sign-off
 run writes to its own folder under `build/signoff`.

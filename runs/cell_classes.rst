@@ -718,7 +718,8 @@ Tie sharing in the flow
 
 The flow now holds tie sharing as a setting, off in this release.
 ``tie_loads`` in each level's ``setup.tcl`` is 1, so that every tied pin
-keeps a tie of its own. With ``tie_loads`` over 1, the ECO groups the
+keeps a tie of its own. So set, the flow rebuilt both levels from run 20's
+netlists to the same final DEFs as release 1.0, byte for byte. With ``tie_loads`` over 1, the ECO groups the
 loads of single-load ties by value in squares of ``tie_reach`` um (40) and
 hangs up to ``tie_loads`` of them on the tie nearest their middle, which
 moves there. Ties on ports, on partition pins and on the lockup latches

@@ -8,7 +8,8 @@
 FLOW_THREADS_trg_lane := 4
 FLOW_THREADS_lluta_trg := 8
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl tools/layout.mk
+FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/extract.tcl flow/common/scale_spef.py \
+	tools/layout.mk
 FLOW_NETLIST_trg_lane := $(BUILD)/synth/trg_lane/synth.v
 FLOW_NETLIST_lluta_trg := $(BUILD)/synth/lluta_trg/synth.v
 FLOW_SDC_trg_lane := constraints/trg_lane.func.sdc
@@ -37,6 +38,7 @@ flow_sum = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
 flow_env = FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
 	FLOW_RESULTS=$(ROOT)/$(BUILD)/$(1)/$(2) FLOW_NETLIST=$(ROOT)/$(FLOW_NETLIST_$(1)) \
 	FLOW_SDC=$(ROOT)/$(FLOW_SDC_$(1)) \
+	FLOW_EXTRACTION_SCALES="$(foreach corner,slow typ fast,$(corner) $(EXTRACTION_SCALE_$(corner)))" \
 	$(if $(3),FLOW_PREVIOUS=$(ROOT)/$(BUILD)/$(1)/$(3)/$(1).odb) $(if $(4),FLOW_CORNER=$(4))
 
 # flow_session LEVEL STAGE SCRIPT PREVIOUS CORNER

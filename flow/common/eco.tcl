@@ -6,9 +6,8 @@ set ::clock_tree_built 1
 source $flow_root/flow/common/scenes.tcl
 
 # Time the routed level on its extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/before.spef
-read_spef $results/before.spef
+extract_wires $results/before.spef
+read_corner_wires $results/before.spef
 report_backend_stage before
 
 # Note where each cell stands
@@ -73,7 +72,6 @@ check_supply_pins
 save_stage
 
 # Time the result
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/after.spef
-read_spef $results/after.spef
+extract_wires $results/after.spef
+read_corner_wires $results/after.spef
 report_backend_stage after

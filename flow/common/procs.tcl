@@ -270,6 +270,48 @@ proc save_stage {} {
     progress "saved $results/$design.odb"
 }
 
+# Extract the routed wires in OpenROAD
+# The layout tool's own extraction gives wires up to seven times less
+# resistance than OpenROAD's extractor with the same rules, which sign-off
+# uses, and read up to 40 ps more hold slack at the top. So the saved layout
+# goes across as DEF, and the nominal result is written to the SPEF.
+proc extract_wires {spef} {
+    global platform_dir sram_dir flow_root macro_masters block_masters block_views design
+    set def [file rootname $spef].def
+    write_def $def
+    set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach macro $macro_masters {
+        lappend lefs $sram_dir/lef/$macro.lef
+    }
+    foreach block $block_masters {
+        lappend lefs $flow_root/build/$block/$block_views/$block.lef
+    }
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            EXTRACT_RULES=$platform_dir/rcx_patterns.rules \
+            openroad -no_init -no_splash -threads 1 -exit $flow_root/flow/common/extract.tcl >& $log}]
+        || ![file exists $spef]} {
+        fail "extraction of $def failed, see $log"
+    }
+    file delete $def
+    progress "parasitics $spef"
+}
+
+# Read each scene's parasitics at its corner's capacitance
+# Sign-off scales the nominal capacitance for its slow and fast corners, so
+# each scene reads a copy scaled alike.
+proc read_corner_wires {spef} {
+    global flow_root
+    foreach corner {slow fast} {
+        exec python3 $flow_root/flow/common/scale_spef.py $spef [file rootname $spef]_$corner.spef \
+            [dict get $::env(FLOW_EXTRACTION_SCALES) $corner]
+    }
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set corner [expr {[string match *fast $scene] ? "fast" : "slow"}]
+        read_spef -corner $scene [file rootname $spef]_$corner.spef
+    }
+}
+
 # Utilization of the core by cells and macros, in percent
 # At the top the partitions and the row they stand in are left out, so the
 # figure is that of the strip below them.

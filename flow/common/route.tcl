@@ -82,8 +82,6 @@ check_supply_pins
 save_stage
 
 # Time the extracted layout
-# The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/$design.spef
-read_spef $results/$design.spef
+extract_wires $results/$design.spef
+read_corner_wires $results/$design.spef
 report_backend_stage

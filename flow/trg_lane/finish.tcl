@@ -38,6 +38,4 @@ set_propagated_clock [get_clocks -filter is_virtual==false *]
 write_sdc $views/$design.sdc
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/$design.spef
-progress "parasitics $views/$design.spef"
+extract_wires $views/$design.spef

@@ -9,6 +9,8 @@ import re
 import sys
 
 HOLD_SHARE_LIMIT = 10.0
+# release 1.1 target for the top
+HOLD_SHARE_TARGET = {"lluta_trg": 3.3}
 UTILIZATION_AIM = 52.0
 CHANNEL_LIMIT = 30.0
 IR_DROP_LIMIT = 3.0
@@ -120,6 +122,10 @@ def check_level(verdicts, root, level, layout, masters):
     verdicts.judge(f"{level} hold_share", share < HOLD_SHARE_LIMIT,
                    f"{len(holds)} hold cells, {hold_area:.0f} of {cell_area:.0f} um2 of cells with signal pins, "
                    f"{share:.2f}% (limit {HOLD_SHARE_LIMIT:.0f}%, from {source})")
+    if level in HOLD_SHARE_TARGET:
+        target = HOLD_SHARE_TARGET[level]
+        verdicts.judge(f"{level} hold_share_target", share <= target,
+                       f"{share:.2f}% (release 1.1 target at most {target}%)")
 
     # Utilization of the partition's core
     if level == "trg_lane":

@@ -23,6 +23,15 @@ def = "build/lluta_trg/final.def"
 gds = "build/lluta_trg/final.gds"
 
 
+# Release 1.1 targets: power at the workload and cell area
+[[goal]]
+figure = "power_mw"
+max = 125
+
+[[goal]]
+figure = "cell_area_um2"
+max = 337600
+
 # Modes
 [[mode]]
 name = "func"

@@ -10,6 +10,11 @@ synth = "build/synth/trg_lane/synth.v"
 def = "build/trg_lane/final.def"
 gds = "build/trg_lane/final.gds"
 
+# Release 1.1 targets: power at the workload
+[[goal]]
+figure = "power_mw"
+max = 18
+
 # Modes
 [[mode]]
 name = "func"

@@ -398,11 +398,13 @@ takes the read data on edge ``L + 2``, and the interpolators use it from
 then on. The enable register of a bank is set on edge ``E`` for an access on
 ``E + 1`` in these cases, and in no other:
 
-* after the partition's ``clk_smp`` side leaves reset, on every edge, until
-  a read has served a word with ``win_valid`` high (the bank is then
-  primed). The first edge after the reset ends sets it, as in release 1.0.
-  So a power-up or a reset never leaves an unknown last address or unknown
-  coefficients behind;
+* after the partition's ``clk_smp`` side leaves reset, on every edge up to
+  and including the edge whose read serves the first word with ``win_valid``
+  high, which primes the bank (so the bank also reads on the edge after
+  it). The first edge after the reset ends sets it, as in release 1.0. So a
+  power-up or a reset never leaves an unknown last address or unknown
+  coefficients behind. The primed flag takes only a known validity: in a
+  four-state run ``win_valid`` is unknown until the shadow's first load;
 * when the phase at the partition pins (``cfg_bank_phase``, the value that
   ``lane_input`` takes on edge ``E``) differs from the address of the last
   read, counting a read on edge ``E`` itself. The phase changes only at a

@@ -22,7 +22,6 @@ module coef_bank
   logic       enable;
   logic       reading;
   logic       primed;
-  logic       primed_next;
   logic [7:0] last_address;
   logic [7:0] last_address_next;
   logic       changed;
@@ -33,11 +32,6 @@ module coef_bank
 
   // The macro reads on this edge when it is enabled and not writing.
   assign reading = enable && !writing;
-
-  // The bank is primed once a valid word has been read after reset; until
-  // then it reads on every edge, so that no unknown address or contents
-  // stay behind.
-  assign primed_next = primed || (reading && valid);
 
   // address of the last read once this edge has passed
   assign last_address_next = reading ? phase : last_address;
@@ -53,11 +47,21 @@ module coef_bank
     if (!reset_n) begin
       enable <= 1'b0;
       writing <= 1'b0;
-      primed <= 1'b0;
     end else begin
-      enable <= !primed_next || changed || write_request || writing;
+      enable <= !primed || changed || write_request || writing;
       writing <= write_request;
-      primed <= primed_next;
+    end
+  end
+
+  // Prime the bank once a read has served a valid word after reset. Until
+  // then it reads on every edge, so that no unknown address or contents
+  // stay behind. The validity is unknown in a four-state run until the
+  // shadow's first load, and the flag must not take that up.
+  always_ff @(posedge clk_smp) begin
+    if (!reset_n) begin
+      primed <= 1'b0;
+    end else if (reading && valid) begin
+      primed <= 1'b1;
     end
   end
 

@@ -82,6 +82,7 @@ module four_state_tb;
       if ($isunknown(trig_valid)) report_unknown("trig_valid", $sformatf("%b", trig_valid));
       if ($isunknown(trig_hit)) report_unknown("trig_hit", $sformatf("%b", trig_hit));
       if ($isunknown(trig_position)) report_unknown("trig_position", $sformatf("%b", trig_position));
+      if (math_valid === 1'b1 && $isunknown(math_data)) report_unknown("math_data", $sformatf("%h", math_data));
       if (trig_valid === 1'b1) trigger_count++;
     end
   end
@@ -95,6 +96,37 @@ module four_state_tb;
       ring_checked++;
       if ($isunknown(ring_out_valid)) report_unknown("ring_out_valid", $sformatf("%b", ring_out_valid));
       if ($isunknown(ring_out_status)) report_unknown("ring_out_status", $sformatf("%b", ring_out_status));
+    end
+  end
+
+  // Bank enables
+  // A bank's macro enable and the clock gate of its coefficient register must
+  // be known once the sample side has left reset, read or not.
+  logic [15:0] bank_enable;
+  logic [15:0] bank_gate;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_probe
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank_probe
+      if (lane == 0) begin : g_probe
+        assign bank_enable[4*lane + bank] = dut.u_lane0.g_bank[bank].u_coef_bank.g_wide.u_sram.u_macro.A_MEN;
+        assign bank_gate[4*lane + bank] = dut.u_lane0.g_bank[bank].u_coef_bank.u_coefficient_gate.enable;
+      end else if (lane == 1) begin : g_probe
+        assign bank_enable[4*lane + bank] = dut.u_lane1.g_bank[bank].u_coef_bank.g_wide.u_sram.u_macro.A_MEN;
+        assign bank_gate[4*lane + bank] = dut.u_lane1.g_bank[bank].u_coef_bank.u_coefficient_gate.enable;
+      end else if (lane == 2) begin : g_probe
+        assign bank_enable[4*lane + bank] = dut.u_lane2.g_bank[bank].u_coef_bank.g_wide.u_sram.u_macro.A_MEN;
+        assign bank_gate[4*lane + bank] = dut.u_lane2.g_bank[bank].u_coef_bank.u_coefficient_gate.enable;
+      end else begin : g_probe
+        assign bank_enable[4*lane + bank] = dut.u_lane3.g_bank[bank].u_coef_bank.g_wide.u_sram.u_macro.A_MEN;
+        assign bank_gate[4*lane + bank] = dut.u_lane3.g_bank[bank].u_coef_bank.u_coefficient_gate.enable;
+      end
+    end
+  end
+
+  always @(negedge clk_smp) begin
+    if (smp_quiet == 0) begin
+      if ($isunknown(bank_enable)) report_unknown("bank A_MEN", $sformatf("%b", bank_enable));
+      if ($isunknown(bank_gate)) report_unknown("bank coefficient gate", $sformatf("%b", bank_gate));
     end
   end
 

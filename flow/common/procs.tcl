@@ -277,7 +277,7 @@ proc save_stage {} {
 # goes across as DEF, and the nominal result is written to the SPEF.
 proc extract_wires {spef} {
     global platform_dir sram_dir flow_root macro_masters block_masters block_views design
-    set def [file rootname $spef].def
+    set def [file rootname $spef]_extract.def
     write_def $def
     set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
     foreach macro $macro_masters {

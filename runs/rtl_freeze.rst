@@ -29,3 +29,45 @@ that asked for it:
 
 The limits of the specification were not changed. Figures after the freeze
 are those of the runs listed in ``runs/runs.rst`` from run 16 and 17 on.
+
+Changes after the freeze
+------------------------
+
+Release 1.1 changes ``coef_bank`` and the partition's connections to it, and
+nothing else in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``86d7d85``, ``7634705``
+     - each bank reads only after a reset, a phase change or a write, on
+       release 1.0's edges, and its coefficient register loads through a
+       clock gate in the cycle after each access (``doc/plan.rst``, section
+       Coefficient loading)
+     - the release 1.0 power run (sign-off ``power`` of the partition,
+       release 1.0 build): 34.56 mW in all, of which 19.90 mW in the four
+       bank macros, each enabled on every ``clk_smp`` edge
+
+The release 1.0 power report of the partition, by group (milliwatts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Sequential
+     - Clock
+     - Combinational
+     - Total
+   * - 19.902
+     - 8.454
+     - 2.725
+     - 3.476
+     - 34.558
+
+Each bank macro reads 4.976 mW in the report's instance list, for
+example::
+
+    g_bank[0].u_coef_bank.g_wide.u_sram.u_macro  RM_IHPSG13_1P_256x48_c2_bm_bist  internal 0.004975 W  total 0.004976 W

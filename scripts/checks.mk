@@ -90,6 +90,30 @@ report-hold-modes:
 	  python3 scripts/hold_modes.py --level $$level --folder $(HOLD_MODES)/$$level || status=1; \
 	done; exit $$status
 
+# Hold slack of the flow's own timing against sign-off's
+# Each level's finished database is timed on the flow's extraction, and its
+# fast-corner endpoints are compared with those of build/signoff/<level>.full
+# or of the run that HOLD_GAP_RUN_<level> names.
+HOLD_GAP := $(CHECKS)/hold_gap
+
+HOLD_GAP_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_GAP_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+# hold_gap LEVEL
+define hold_gap
+	@echo "hold-gap: timing $(1) in the flow"
+	@mkdir -p $(HOLD_GAP)/$(1); $(call flow_env,$(1),7_finish,7_finish) FLOW_RESULTS=$(ROOT)/$(HOLD_GAP)/$(1) \
+	  HOLD_GAP_SPEF=$(ROOT)/$(HOLD_GAP_SPEF_$(1)) $(call layout_run,scripts/hold_gap.tcl,$(HOLD_GAP)/$(1).log,4) \
+	  || { tail -5 $(HOLD_GAP)/$(1).log; exit 1; }
+	@python3 scripts/hold_gap.py --log $(HOLD_GAP)/$(1).log --run $(or $(HOLD_GAP_RUN_$(1)),$(BUILD)/signoff/$(1).full)
+endef
+
+.PHONY: report-hold-gap
+report-hold-gap:
+	@rm -rf $(HOLD_GAP)
+	$(call hold_gap,trg_lane)
+	$(call hold_gap,lluta_trg)
+
 # Read and input slacks of each SRAM beside its scheduled offset
 # Every SRAM must give all four slacks at both corners.
 OFFSET_PATHS := $(CHECKS)/offset_paths

@@ -19,9 +19,8 @@ report_backend_stage routed
 
 # Repair on the global routes
 # The nets behind the level's lifted ports are repaired first with their
-# case analysis lifted, and with a margin for sign-off's own extraction.
+# case analysis lifted. The hold margin is the level's own setting.
 set setup_margin 0.05
-set hold_margin 0.05
 progress "repair on global routes"
 global_route -start_incremental
 if {[llength $lifted_ports]} {
@@ -31,7 +30,7 @@ if {[llength $lifted_ports]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

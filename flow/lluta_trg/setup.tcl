@@ -53,11 +53,14 @@ set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal2
 
 # Repairs after routing
-# Sign-off's own extraction read up to 0.05 ns less hold than the flow's at
-# the top's input ports in shift, so the ECO repairs the top's hold to
-# 0.1 ns on the flow's extracted wires.
+# On the flow's extraction, now OpenROAD's as in sign-off, the top's fast
+# hold slack came out at most 0.007 ns above sign-off's over sign-off's 300
+# worst endpoints of each mode (make report-hold-gap), and global routing
+# read 0.003 ns more than the extracted wires. The margins keep about three
+# times those gaps.
 set lifted_ports {}
-set eco_hold_margin 0.1
+set route_hold_margin 0.03
+set eco_hold_margin 0.02
 
 # Power grid
 set rail_width 0.44

@@ -42,6 +42,7 @@ set supply_pin_layer TopMetal1
 # holds it, but sign-off holds it to the slew limit, so its hold is lifted
 # for repair.
 set lifted_ports scan_en
+set route_hold_margin 0.05
 set eco_hold_margin 0.05
 
 # Power grid

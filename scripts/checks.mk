@@ -3,9 +3,9 @@
 CHECKS := $(BUILD)/checks
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: check-four-state check-scan check-targets check-flat-timing own-checks
+.PHONY: check-four-state check-bank-reads check-scan check-targets check-flat-timing own-checks
 
-own-checks: check-four-state check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
+own-checks: check-four-state check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
 	report-hold-modes report-offset-paths
 
 # Four-state simulation of the top through both resets
@@ -33,6 +33,37 @@ check-four-state:
 	else \
 	  grep -i 'error' $(FOUR_STATE)/run.log | head -5; \
 	  echo "check-four-state: FAIL (exit $$status, log $(FOUR_STATE)/run.log)"; exit 1; \
+	fi
+
+# Coefficient bank reads of the partition against release 1.0's edges
+# BANK_READS_PATCH names a patch that is applied to a copy of the RTL.
+# BANK_READS_VERILATOR=1 runs the same test in Verilator instead.
+BANK_READS := $(CHECKS)/bank_reads
+BANK_READS_PATCH ?=
+BANK_READS_VERILATOR ?=
+BANK_READS_FILES := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v tests/bank_reads/bank_reads_tb.sv
+bank_reads_verilator = verilator --binary --timing -j $(THREADS) -DFUNCTIONAL -Wno-fatal --top-module $(2) \
+	-f $(1) --Mdir $(BANK_READS)/verilator > $(BANK_READS)/verilator.log 2>&1 && $(BANK_READS)/verilator/V$(2)
+
+check-bank-reads:
+	@rm -rf $(BANK_READS) && mkdir -p $(BANK_READS)
+	$(if $(BANK_READS_PATCH),@cp -r rtl $(BANK_READS)/rtl && patch -s -d $(BANK_READS) -p1 < $(BANK_READS_PATCH) \
+	  && echo "check-bank-reads: RTL patched with $(BANK_READS_PATCH)")
+	@sed 's|^|$(if $(BANK_READS_PATCH),$(BANK_READS)/)|' rtl/rtl.f > $(BANK_READS)/files.f
+	@printf '%s\n' $(BANK_READS_FILES) >> $(BANK_READS)/files.f
+	@echo "check-bank-reads: simulating the coefficient banks of trg_lane$(if $(BANK_READS_VERILATOR), in Verilator)"
+	@set -o pipefail; $(call $(if $(BANK_READS_VERILATOR),bank_reads_verilator,bank_reads_run),$(BANK_READS)/files.f,bank_reads_tb) 2>&1 \
+	  | tee $(BANK_READS)/run.log | grep --line-buffered '^bank_reads:'; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^bank_reads:' $(BANK_READS)/run.log | tail -1)" = "bank_reads: PASS" ]; then \
+	  echo "check-bank-reads: PASS"; \
+	else \
+	  echo "check-bank-reads: FAIL (exit $$status, log $(BANK_READS)/run.log)"; exit 1; \
 	fi
 
 # Scan shift through every chain and capture at several clock phases

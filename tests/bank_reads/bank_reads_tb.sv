@@ -221,7 +221,7 @@ module bank_reads_tb;
     end
   end
 
-  // Checks and reference, one step for each coming clk_smp edge
+  // Check and step the reference at each edge
   // The step runs at the falling edge before rising edge edge_index, when
   // the DUT holds what that edge will take.
   always @(negedge clk_smp) begin
@@ -249,7 +249,7 @@ module bank_reads_tb;
       pin_phase = cfg_bank_phase[8*b +: 8];
       any_write |= write;
 
-      // coefficient register against release 1.0
+      // compare coefficients with release 1.0
       if (release_register_known[b]) begin
         count_compares[b]++;
         if (coefficient[b] !== release_register[b]) begin
@@ -258,7 +258,7 @@ module bank_reads_tb;
       end
 
       if (started) begin
-        // enable against the read rule
+        // check the enable against the rule
         if ($isunknown(macro_enable[b]) || (macro_enable[b] && $isunknown(macro_write[b]))) begin
           fail(KIND_ENABLE, b, $sformatf("macro enable %b, write enable %b", macro_enable[b], macro_write[b]));
         end else if (access && !write && !expected_enable[b]) begin
@@ -267,17 +267,17 @@ module bank_reads_tb;
           fail(KIND_ENABLE, b, $sformatf("no access, expected for %s", reason_name(expected_reason[b])));
         end
 
-        // every access on an edge where release 1.0 had one
+        // check that release 1.0 accessed too
         if (access && !release_enable) begin
           fail(KIND_READ, b, "access on an edge where release 1.0 had none");
         end
 
-        // reads take the word that lane_input took on the edge before
+        // check the word each read takes
         if (access && !write && macro_address[b] !== taken_phase) begin
           fail(KIND_READ, b, $sformatf("read of entry %0d, the word holds phase %0d", macro_address[b], taken_phase));
         end
 
-        // writes come from the loader's request on the edge before
+        // match writes to loader requests
         if (write && !request_taken[b]) begin
           fail(KIND_WRITE, b, "write without a request from the loader on the edge before");
         end
@@ -285,7 +285,7 @@ module bank_reads_tb;
           fail(KIND_WRITE, b, "loader request on the edge before, but no write");
         end
 
-        // a phase change is read on the edge after the pins change
+        // check that each phase change is read
         if (change_due[b]) begin
           if (write) begin
             count_phase_by_write[b]++;
@@ -296,7 +296,7 @@ module bank_reads_tb;
           end
         end
 
-        // counts by reason
+        // count accesses by reason
         if (access && !write) begin
           case (expected_reason[b])
             REASON_RESET: begin
@@ -314,7 +314,7 @@ module bank_reads_tb;
         end
       end
 
-      // the write against the frame that asked for it
+      // match the write to its frame
       if (write) begin
         if (!pending_valid || pending_written || pending_bank != b) begin
           fail(KIND_WRITE, b, $sformatf("write of entry %0d that no frame asked for", macro_address[b]));
@@ -332,7 +332,7 @@ module bank_reads_tb;
         end
       end
 
-      // release 1.0 on this edge
+      // step release 1.0 through this edge
       next_output = release_output[b];
       if (write) begin
         if (!release_enable) fail(KIND_WRITE, b, "write on an edge where release 1.0 was in reset");
@@ -351,7 +351,7 @@ module bank_reads_tb;
       release_output[b] = next_output;
       release_output_known[b] |= release_enable || write;
 
-      // rule for the enable set on this edge
+      // set the expected enable
       change_due[b] = 1'b0;
       if (in_reset) begin
         primed[b] = 1'b0;
@@ -380,7 +380,7 @@ module bank_reads_tb;
       request_taken[b] = write_request[b] === 1'b1;
     end
 
-    // lane_valid of the word taken on the edge before, once out of the pipeline
+    // check lane_valid of finished words
     if (started) begin
       int word;
       int older;
@@ -399,13 +399,13 @@ module bank_reads_tb;
       end
     end
 
-    // write that never came
+    // flag a write that never came
     if (pending_valid && !pending_written && edge_index - pending_edge > WRITE_TIMEOUT) begin
       fail(KIND_WRITE, pending_bank, $sformatf("no write of entry %0d within %0d edges of its frame", pending_entry, WRITE_TIMEOUT));
       pending_edge = edge_index;
     end
 
-    // pins and reset as this edge takes them
+    // take pins and reset on this edge
     release_enable = !in_reset;
     phase_taken = cfg_bank_phase;
     valid_taken = win_valid;
@@ -437,19 +437,14 @@ module bank_reads_tb;
   endfunction
 
   // Window samples and valid words
-  // valid_mode: 0 no valid word, 1 every word valid, 2 about one in eight
-  // words invalid.
-  int valid_mode = 0;
+  // In traffic about one word in eight is invalid.
+  bit traffic = 1'b0;
 
   always @(posedge clk_smp) begin
     #(DRIVE_DELAY);
     win_a <= {$urandom, $urandom};
     win_b <= {$urandom, $urandom};
-    case (valid_mode)
-      0: win_valid <= 1'b0;
-      1: win_valid <= 1'b1;
-      default: win_valid <= $urandom_range(7) != 0;
-    endcase
+    win_valid <= traffic && $urandom_range(7) != 0;
   end
 
   // Stimulus tasks
@@ -602,14 +597,14 @@ module bank_reads_tb;
     rst_ring_n = 1'b1;
     smp_cycles(4);
 
-    // power-up reset, valid words soon after
+    // release the power-up reset
     release_reset();
     smp_cycles(10);
-    valid_mode = 2;
+    traffic = 1'b1;
     wait_primed("power-up reset");
     stand(400, "steady traffic after power-up");
 
-    // phase changes as shadow loads make them
+    // load phases as shadow loads do
     set_phase(32'h11_22_33_44);
     smp_cycles(30);
     set_bank_phase(2, 8'h5e);
@@ -623,7 +618,7 @@ module bank_reads_tb;
     set_phase(32'hff_00_80_7f);
     stand(200, "after five phase loads");
 
-    // writes to the entry in use and to another, during traffic
+    // write entries in use and others
     for (int bank = 0; bank < 4; bank++) begin
       entry = cfg_bank_phase[8*bank +: 8];
       other = entry + 8'd17;
@@ -636,7 +631,7 @@ module bank_reads_tb;
     end
     stand(300, "after eight writes");
 
-    // writes against phase changes, at every offset from the frame
+    // sweep phase changes across writes
     for (int offset = 0; offset < 24; offset++) begin
       int bank;
       bank = offset % 4;
@@ -657,20 +652,20 @@ module bank_reads_tb;
     $display("bank_reads: writes against phase changes at 24 offsets, %0d errors so far", errors);
     stand(200, "after the offset sweep");
 
-    // reset in traffic, then a long gap with a phase load and a write
+    // reset in traffic, then wait long
     assert_reset(30);
-    valid_mode = 0;
+    traffic = 1'b0;
     release_reset();
     smp_cycles(60);
     set_phase(32'h01_02_03_04);
     smp_cycles(60);
     write_coefficient(1, 8'h02, 48'h1234_5678_9abc);
     smp_cycles(80);
-    valid_mode = 2;
+    traffic = 1'b1;
     wait_primed("reset with a long gap");
     stand(300, "steady traffic after the long gap");
 
-    // short reset with valid words throughout
+    // reset briefly in traffic
     assert_reset(3);
     release_reset();
     wait_primed("short reset in traffic");
@@ -682,7 +677,7 @@ module bank_reads_tb;
     compare_memories();
     check_counts();
 
-    // Report
+    // report the counts
     for (int bank = 0; bank < 4; bank++) begin
       $display("bank_reads: bank %0d: %0d priming runs (%0d reads), %0d of %0d phase changes read (%0d by a write), %0d writes (%0d in use, %0d other) with %0d reads after, %0d idle edges (%0d standing), %0d coefficient compares",
                bank, count_priming_runs[bank], count_reset_reads[bank], count_phase_reads[bank] + count_phase_by_write[bank],

@@ -86,6 +86,7 @@ module bank_reads_tb;
   logic [3:0]            write_request;
   logic [COEF_WIDTH-1:0] memory_word [4];
   logic [7:0]            memory_index = '0;
+  bit                    load_seen [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_probe
     assign macro_enable[b] = dut.g_bank[b].u_coef_bank.g_wide.u_sram.u_macro.A_MEN;
@@ -94,6 +95,8 @@ module bank_reads_tb;
     assign macro_data_in[b] = dut.g_bank[b].u_coef_bank.g_wide.u_sram.u_macro.A_DIN[COEF_WIDTH-1:0];
     assign coefficient[b] = dut.g_bank[b].u_coef_bank.coefficients;
     assign write_request[b] = dut.g_bank[b].u_coef_bank.write_request;
+    always @(posedge dut.g_bank[b].u_coef_bank.u_coefficient_gate.gated_clk) load_seen[b] = 1'b1;
+
     assign memory_word[b] =
       dut.g_bank[b].u_coef_bank.g_wide.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[memory_index][COEF_WIDTH-1:0];
 
@@ -111,9 +114,10 @@ module bank_reads_tb;
   localparam int KIND_REGISTER = 3;
   localparam int KIND_LANE = 4;
   localparam int KIND_COUNT = 5;
+  localparam int KIND_LOAD = 6;
 
   int errors = 0;
-  int kind_errors [6] = '{0, 0, 0, 0, 0, 0};
+  int kind_errors [7] = '{0, 0, 0, 0, 0, 0, 0};
   int edge_index = 0;
 
   task automatic fail(int kind, int bank, string message);
@@ -144,6 +148,7 @@ module bank_reads_tb;
   bit sync_first = 1'b0;
   bit sync_second = 1'b0;
   bit started = 1'b0;
+  int started_edges = 0;
   int clean_edges = 0;
   int reset_count = 0;
 
@@ -160,6 +165,8 @@ module bank_reads_tb;
   bit       change_due [4];
   logic [7:0] change_address [4];
   int       run_reads [4];
+  bit       access_last [4];
+  bit       access_before_last [4];
 
   // Pending coefficient write
   bit                    pending_valid = 1'b0;
@@ -187,6 +194,7 @@ module bank_reads_tb;
   int count_idle_edges [4];
   int count_steady_edges [4];
   int count_compares [4];
+  int count_loads [4];
   int count_lane_words = 0;
   int count_lane_dropped = 0;
   bit steady = 1'b0;
@@ -213,6 +221,10 @@ module bank_reads_tb;
       count_idle_edges[bank] = 0;
       count_steady_edges[bank] = 0;
       count_compares[bank] = 0;
+      count_loads[bank] = 0;
+      access_last[bank] = 1'b0;
+      access_before_last[bank] = 1'b0;
+      load_seen[bank] = 1'b0;
     end
     for (int word = 0; word < 64; word++) begin
       lane_expected[word] = 1'b0;
@@ -256,6 +268,19 @@ module bank_reads_tb;
           fail(KIND_REGISTER, b, $sformatf("coefficients %h, release 1.0 holds %h", coefficient[b], release_register[b]));
         end
       end
+
+      // check the register's clock after each access
+      if (started_edges > 2) begin
+        if (load_seen[b]) count_loads[b]++;
+        if (load_seen[b] && !access_before_last[b]) begin
+          fail(KIND_LOAD, b, "coefficient register clocked without an access on the edge before");
+        end else if (!load_seen[b] && access_before_last[b]) begin
+          fail(KIND_LOAD, b, "coefficient register not clocked on the edge after an access");
+        end
+      end
+      load_seen[b] = 1'b0;
+      access_before_last[b] = access_last[b];
+      access_last[b] = access;
 
       if (started) begin
         // check the enable against the rule
@@ -409,6 +434,7 @@ module bank_reads_tb;
     release_enable = !in_reset;
     phase_taken = cfg_bank_phase;
     valid_taken = win_valid;
+    if (started) started_edges++;
     if (in_reset) begin
       clean_edges = 0;
       started = 1'b1;
@@ -581,7 +607,9 @@ module bank_reads_tb;
         fail(KIND_COUNT, bank, $sformatf("%0d of %0d phase changes read", count_phase_reads[bank] + count_phase_by_write[bank],
                              count_phase_changes[bank]));
       end
-      if (count_steady_edges[bank] == 0 || count_compares[bank] == 0) fail(KIND_COUNT, bank, "nothing compared");
+      if (count_steady_edges[bank] == 0 || count_compares[bank] == 0 || count_loads[bank] == 0) begin
+        fail(KIND_COUNT, bank, "nothing compared");
+      end
     end
     if (count_lane_dropped == 0) fail(KIND_COUNT, -1, "no word dropped by a write was checked at lane_valid");
   endtask
@@ -679,20 +707,20 @@ module bank_reads_tb;
 
     // report the counts
     for (int bank = 0; bank < 4; bank++) begin
-      $display("bank_reads: bank %0d: %0d priming runs (%0d reads), %0d of %0d phase changes read (%0d by a write), %0d writes (%0d in use, %0d other) with %0d reads after, %0d idle edges (%0d standing), %0d coefficient compares",
+      $display("bank_reads: bank %0d: %0d priming runs (%0d reads), %0d of %0d phase changes read (%0d by a write), %0d writes (%0d in use, %0d other) with %0d reads after, %0d idle edges (%0d standing), %0d coefficient compares and %0d loads",
                bank, count_priming_runs[bank], count_reset_reads[bank], count_phase_reads[bank] + count_phase_by_write[bank],
                count_phase_changes[bank], count_phase_by_write[bank], count_writes[bank], count_writes_in_use[bank],
                count_writes_other[bank], count_reads_after_write[bank], count_idle_edges[bank], count_steady_edges[bank],
-               count_compares[bank]);
+               count_compares[bank], count_loads[bank]);
     end
     $display("bank_reads: lane_valid checked on %0d words, %0d of them dropped by a write", count_lane_words, count_lane_dropped);
     if (errors == 0) begin
       $display("bank_reads: PASS");
       $finish;
     end else begin
-      $display("bank_reads: FAIL %0d errors: %0d enable, %0d read, %0d write, %0d coefficient register, %0d lane_valid, %0d count",
+      $display("bank_reads: FAIL %0d errors: %0d enable, %0d read, %0d write, %0d coefficient register, %0d register clock, %0d lane_valid, %0d count",
                errors, kind_errors[KIND_ENABLE], kind_errors[KIND_READ], kind_errors[KIND_WRITE],
-               kind_errors[KIND_REGISTER], kind_errors[KIND_LANE], kind_errors[KIND_COUNT]);
+               kind_errors[KIND_REGISTER], kind_errors[KIND_LOAD], kind_errors[KIND_LANE], kind_errors[KIND_COUNT]);
       $fatal(1, "bank_reads: FAIL");
     end
   end

@@ -151,6 +151,7 @@ module bank_reads_tb;
   int started_edges = 0;
   int clean_edges = 0;
   int reset_count = 0;
+  int primings_awaited = 0;
 
   // Pins as lane_input holds them
   logic [31:0] phase_taken = '0;
@@ -571,6 +572,7 @@ module bank_reads_tb;
 
   task automatic wait_primed(string what);
     wait (primed[0] && primed[1] && primed[2] && primed[3]);
+    primings_awaited++;
     $display("bank_reads: %s: reads on %0d, %0d, %0d and %0d edges until the first valid word",
              what, run_reads[0], run_reads[1], run_reads[2], run_reads[3]);
   endtask
@@ -596,8 +598,9 @@ module bank_reads_tb;
   // Counts that a passing run must reach
   task automatic check_counts();
     for (int bank = 0; bank < 4; bank++) begin
-      if (count_priming_runs[bank] != reset_count) fail(KIND_COUNT, bank, $sformatf("%0d priming runs after %0d resets",
-                                                                     count_priming_runs[bank], reset_count));
+      if (count_priming_runs[bank] != primings_awaited) begin
+        fail(KIND_COUNT, bank, $sformatf("%0d priming runs, %0d awaited", count_priming_runs[bank], primings_awaited));
+      end
       if (count_phase_reads[bank] == 0) fail(KIND_COUNT, bank, "no phase change was read");
       if (count_writes_in_use[bank] == 0 || count_writes_other[bank] == 0) fail(KIND_COUNT, bank, "writes not of both kinds");
       if (count_reads_after_write[bank] != count_writes[bank]) begin
@@ -680,23 +683,29 @@ module bank_reads_tb;
     $display("bank_reads: writes against phase changes at 24 offsets, %0d errors so far", errors);
     stand(200, "after the offset sweep");
 
-    // reset in traffic, then wait long
+    // reset in traffic and again in the gap
     assert_reset(30);
     traffic = 1'b0;
     release_reset();
     smp_cycles(60);
     set_phase(32'h01_02_03_04);
-    smp_cycles(60);
+    smp_cycles(30);
+    assert_reset(4);
+    release_reset();
+    smp_cycles(30);
     write_coefficient(1, 8'h02, 48'h1234_5678_9abc);
     smp_cycles(80);
     traffic = 1'b1;
     wait_primed("reset with a long gap");
     stand(300, "steady traffic after the long gap");
 
-    // reset briefly in traffic
-    assert_reset(3);
+    // reset briefly with a phase load
+    fork
+      set_bank_phase(0, 8'h99);
+      assert_reset(3);
+    join
     release_reset();
-    wait_primed("short reset in traffic");
+    wait_primed("short reset with a phase load");
     set_bank_phase(3, 8'h40);
     smp_cycles(20);
     write_coefficient(3, 8'h40, 48'hfedc_ba98_7654);

@@ -647,7 +647,7 @@ module bank_reads_tb;
     set_phase(32'h90_22_33_0f);
     smp_cycles(30);
     set_phase(32'hff_00_80_7f);
-    stand(200, "after five phase loads");
+    stand(200, "after six phase loads");
 
     // write entries in use and others
     for (int bank = 0; bank < 4; bank++) begin

@@ -21,6 +21,9 @@ are those of the release run (``runs/release_1_0.rst``).
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
      - PASS
+   * - ``make check-bank-reads``
+     - the RTL, the kit's SRAM models
+     - added after the release, PASS on ``86d7d85`` (``runs/bank_reads.rst``)
    * - ``make check-scan``
      - both placed netlists and DEFs
      - PASS, every chain flushed (1,026, 1,021 and 1,072 flip-flops at the

@@ -109,7 +109,7 @@ folder under `/var/cache`.
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/` |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
-| `make own-checks` | four-state simulation, scan flush and capture, layout targets, flat timing, equivalence of both final netlists, hold cells by mode and the SRAM paths beside the offsets |
+| `make own-checks` | four-state simulation, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture, layout targets, flat timing, equivalence of both final netlists, hold cells by mode and the SRAM paths beside the offsets |
 
 Stages are redone when the content of their inputs changes. Each sign-off
 run writes to its own folder under `build/signoff`.

@@ -384,6 +384,8 @@ module bank_reads_tb;
         expected_enable[b] = 1'b0;
         expected_reason[b] = REASON_NONE;
       end else begin
+        // the edge whose read primes the bank still sets the enable
+        bit was_primed = primed[b];
         if (expected_enable[b] && !write) begin
           last_address[b] = taken_phase;
           if (valid_taken && !primed[b]) begin
@@ -393,7 +395,7 @@ module bank_reads_tb;
         end
         if (write_request[b] === 1'b1) expected_reason[b] = REASON_REQUEST;
         else if (write) expected_reason[b] = REASON_WRITE;
-        else if (!primed[b]) expected_reason[b] = REASON_RESET;
+        else if (!was_primed) expected_reason[b] = REASON_RESET;
         else if (pin_phase != last_address[b]) expected_reason[b] = REASON_PHASE;
         else expected_reason[b] = REASON_NONE;
         expected_enable[b] = expected_reason[b] != REASON_NONE;

@@ -83,8 +83,10 @@ kind, and exits non-zero on failure.
 A passing run
 -------------
 
-On ``86d7d85`` both routes pass. The simulator's run gave these counts (the
-valid words are random, so Verilator's differ by one or two).
+On ``7634705`` and later the bank also reads on the edge after the read
+that primes it (the plan, section Coefficient loading), and the test's rule
+expects that read. The simulator's run on the current RTL gave these counts
+(the valid words are random, so Verilator's differ by one or two).
 
 .. list-table::
    :header-rows: 1
@@ -97,38 +99,37 @@ valid words are random, so Verilator's differ by one or two).
      - Standing edges
      - Register compares
    * - 0
-     - 3 (248)
+     - 3 (251)
      - 15 of 15
      - 8 (1, 7)
      - 8
      - 1,600
      - 3,923
    * - 1
-     - 3 (246)
+     - 3 (249)
      - 14 of 14
      - 9 (2, 7)
      - 9
      - 1,600
      - 3,923
    * - 2
-     - 3 (248)
+     - 3 (251)
      - 16 of 16
      - 8 (2, 6)
      - 8
      - 1,600
      - 3,923
    * - 3
-     - 3 (248)
-     - 16 of 16
+     - 3 (251)
+     - 16 of 16 (one taken by a write)
      - 9 (3, 6)
      - 9
      - 1,600
      - 3,923
 
-After the power-up reset every bank read on 9 edges, after the long gap on
-148 (146 for bank 1, whose gap held a write), and after the short reset on
-one edge, until the first valid word. ``lane_valid`` was checked on 3,808
-words, 28 of them dropped by a write. All 1,024 entries matched at the end.
+``lane_valid`` was checked on 3,808 words, 28 of them dropped by a write.
+All 1,024 entries matched at the end. On ``86d7d85``, before the read after
+priming, the counts were three reads fewer per bank.
 
 Faulty copies
 -------------
@@ -136,7 +137,8 @@ Faulty copies
 Two patches in ``tests/cases/`` make faults that the rule forbids. Both
 fail on both routes with the same lines.
 
-``bank_reads_write_read_late.patch`` reads one edge late after a write::
+``bank_reads_write_read_late.patch`` reads one edge late after a write
+(made again for the current RTL, with the same first lines)::
 
     bank_reads: error at 6255.0 ns, edge 834, bank 0: no access, expected for the read after a write
     bank_reads: error at 6262.5 ns, edge 835, bank 0: read of entry 127 that no rule asks for
@@ -156,7 +158,8 @@ after a write only when the entry written is not the one in use.
 Mutants
 -------
 
-Sign-off's function checks were run on ``86d7d85`` with 4 threads.
+Sign-off's function checks were run on ``7634705`` (the same bank logic as
+the current RTL).
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +167,16 @@ Sign-off's function checks were run on ``86d7d85`` with 4 threads.
    * - Command
      - Result
    * - ``signoff run signoff/trg_lane.toml --only design,bench,coverage,mutants``
-     - PARTIAL, all four passed, 27 of 30 and 17 of 20 mutants caught
+     - PARTIAL, all four passed, 28 of 30 and 17 of 20 mutants caught
    * - ``signoff run signoff/lluta_trg.toml --only design,bench,coverage,mutants``
-     - PARTIAL, all four passed, 28 of 30 and 18 of 20 mutants caught
+     - PARTIAL, all four passed, 29 of 30 and 17 of 20 mutants caught
 
 Release 1.0 left one survivor at each level (``runs/mutants.rst``). This
-RTL leaves six at the partition and four at the top. All but the top's
+RTL leaves five at the partition and four at the top. All but the top's
 mutant 26, which release 1.0 already left, are in the new logic of
-``coef_bank``. Each was made into a patch in ``tests/cases/`` that changes
-only the bank named, and each makes the test fail on both routes.
+``coef_bank``. ``tests/cases/make_bank_mutants.py`` writes each of the
+bank's survivors as a patch in ``tests/cases/`` that changes only the bank
+named, and mutant 26 has a patch of its own. The test fails on every one.
 
 .. list-table::
    :header-rows: 1
@@ -180,64 +184,63 @@ only the bank named, and each makes the test fail on both routes.
    * - Level
      - Mutant
      - Change
-     - First error of the test
+     - Errors of the test
    * - partition
      - 8
      - bank 0, coefficient clock gate's test enable stuck at 1
-     - register clocked without an access on the edge before
+     - 3,667 register clock
    * - partition
      - 15
      - bank 3, ``loaded`` inverted
-     - register clocked without an access on the edge before
+     - 3,948 register clock, 69 coefficient register
    * - partition
-     - 21
-     - bank 1, ``reading`` stuck at 0 in ``primed_next``
-     - read that no rule asks for
-   * - partition
-     - 91
-     - bank 1, ``primed_next`` inverted
-     - macro enable unknown (Verilator, expected read missing)
-   * - partition
-     - 93
+     - 95
      - bank 2, ``primed`` stuck at 0
-     - read that no rule asks for
+     - 5,196 enable, 1 count
    * - partition
-     - 107
+     - 97
+     - bank 1, the value that sets ``primed`` inverted
+     - 5,198 enable, 1 count
+   * - partition
+     - 106
      - bank 2, ``reading`` stuck at 0 as the condition of ``last_address``
-     - macro enable unknown (Verilator, read that no rule asks for)
+     - 3,601 enable, 16 read, 1,562 coefficient register, 3,599 register
+       clock, 2 count
    * - top
-     - 6
-     - bank 3, ``valid`` stuck at 1 in ``primed_next``
-     - expected read of the run after reset missing
+     - 98
+     - bank 0, ``reading && valid`` stuck at 1 as the condition of
+       ``primed``
+     - 246 enable
    * - top
-     - 102
-     - bank 1, ``reading && valid`` inverted in ``primed_next``
-     - macro enable unknown (Verilator, expected read missing)
+     - 104
+     - bank 3, ``!primed || changed || write_request`` stuck at 1
+     - 5,195 enable, 1 count
    * - top
-     - 111
+     - 112
      - bank 1, ``loaded`` inverted
-     - register clocked without an access on the edge before
+     - 3,948 register clock, 66 coefficient register
    * - top
      - 26
      - stage 2 of the partition's sample-reset synchronizer without its
        asynchronous reset
-     - macro enable unknown after power-up (Verilator, read on the edge
-       after the reset asserts)
+     - 9 enable, 5 read, 6 coefficient register
 
-The first version of the test passed on mutant 8 and, in Verilator, on
-mutant 26. A gate held open loads the unchanged macro output, so the
-coefficients stay right. The check of the register's clock was added for
-it. Mutant 26 moves the reset one edge later, which shows only when a bank
-must read on that edge. The resets in the gap and on a phase load were
-added for it.
+The first version of the test passed on a held-open gate (mutant 8 of the
+first draw), because a gate held open loads the unchanged macro output, so
+the coefficients stay right. The check of the register's clock was added
+for it. Mutant 26 moves the reset one edge later, which shows only when a
+bank must read on that edge. The resets in the gap and on a phase load were
+added for it, so the partition test now catches the survivor that release
+1.0 listed.
 
 Open points
 -----------
 
-* Mutants 21, 93 and 107 (in two states), 6 and 102 add reads only, and
-  the coefficients stay those of release 1.0. Only the read rule sees them,
-  so the sign-off bench, which sees the ports alone, will keep leaving such
-  survivors. This test is not part of sign-off.
+* Mutants 95, 97, 104 and 98 add or drop reads only, and 8, 15 and 112
+  change only the register's clock, while the coefficients stay those of
+  release 1.0. Only this test sees them, so the sign-off bench, which sees
+  the ports alone, will keep leaving such survivors. This test is not part
+  of sign-off, and an extra bench may not reach inside the design.
 * The write edge is checked against the loader's request at the bank's
   port, because the plan fixes the crossing's latency only loosely. The
   frame-to-write bound of 40 edges is the test's own.

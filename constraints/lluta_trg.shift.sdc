@@ -52,3 +52,44 @@ set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
 # first stages in shift with case analysis on their data pins, and let the
 # chain keep the tester's budget on scan_in[7].
 set_case_analysis 0 [get_pins u_clock_reset.*.u_select_sync.stage1*/D]
+
+# Scan flip-flops' data pins
+# Follow scan_en through buffers and inverters, counting inversions, to the
+# scan enables of the mux-scan flip-flops. Before the flip-flops are swapped
+# for scan ones the walk finds none.
+set scan_flops {}
+set loads [list [get_fanout -from [get_ports scan_en] -pin_levels 1 -flat -trace_arcs all] {}]
+set seen {}
+while {[llength [concat {*}$loads]]} {
+    set drivers {{} {}}
+    foreach inverted {0 1} pins $loads {
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name] || [get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+            dict set seen $name 1
+            set cell [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -quiet -of_objects $cell]
+            if {![llength $lib_cell]} continue
+            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+                set parity [expr {$inverted ^ [get_property $lib_cell is_inverter]}]
+                lset drivers $parity [concat [lindex $drivers $parity] [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {!$inverted && [get_property $pin lib_pin_name] eq "SCE"
+                      && [llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SCD"]]} {
+                lappend scan_flops $cell
+            }
+        }
+    }
+    set loads {}
+    foreach pins $drivers {
+        if {[llength $pins]} {
+            set pins [get_fanout -from $pins -pin_levels 1 -flat -trace_arcs all]
+        }
+        lappend loads $pins
+    }
+}
+if {[llength $scan_flops]} {
+    # SCE is high on every flip-flop found, so its D pin captures nothing in
+    # shift. Capture is timed in func, and the launch comes at least eight
+    # functional cycles after the last shift edge.
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

@@ -229,6 +229,39 @@ def scan_enable_delay(root, folder, arguments):
     return tree < wait
 
 
+# Untimed D pins of shift on the routed levels
+# A patch given with --shift-patch is applied to a copy of the constraints first.
+def shift_untimed(root, folder, arguments):
+    constraints = f"{root}/constraints"
+    if arguments.shift_patch:
+        copy = f"{folder}/patched"
+        subprocess.run(["rm", "-rf", copy], check=True)
+        os.makedirs(copy)
+        subprocess.run(["cp", "-r", constraints, copy], check=True)
+        with open(arguments.shift_patch) as patch:
+            if subprocess.run(["patch", "-s", "-p1", "-d", copy], stdin=patch).returncode:
+                progress(f"shift D pins: FAIL {arguments.shift_patch} does not apply")
+                return False
+        progress(f"shift D pins: constraints patched with {arguments.shift_patch}")
+        constraints = f"{copy}/constraints"
+    passed = True
+    for level, routed in (("trg_lane", arguments.lane_routed_def), ("lluta_trg", arguments.top_routed_def)):
+        log = f"{folder}/shift_untimed_{level}.log"
+        environment = dict(os.environ, CHECK_ROOT=root, CHECK_LEVEL=level, CHECK_ROUTED_DEF=routed,
+                           CHECK_LANE_LEF=arguments.lane_lef, CHECK_SHIFT_SDC=f"{constraints}/{level}.shift.sdc",
+                           CHECK_OUT=folder)
+        with open(log, "w") as file:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                     f"{root}/scripts/check_scan_enable.tcl"],
+                                    stdout=file, stderr=subprocess.STDOUT, env=environment, timeout=1200).returncode
+        for line in lines_of(log, "scan_en:"):
+            progress(line)
+        if status or not any(" PASS " in line for line in lines_of(log, "scan_en:")):
+            progress(f"shift D pins: FAIL {level} (exit {status}), see {log}")
+            passed = False
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True)
@@ -236,6 +269,9 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lane-lef", required=True)
+    parser.add_argument("--lane-routed-def", required=True)
+    parser.add_argument("--top-routed-def", required=True)
+    parser.add_argument("--shift-patch", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default=4, type=int)
     arguments = parser.parse_args()
@@ -292,6 +328,7 @@ def main():
         passed = False
 
     passed = scan_enable_delay(root, folder, arguments) and passed
+    passed = shift_untimed(root, folder, arguments) and passed
 
     progress("PASS" if passed else "FAIL")
     return 0 if passed else 1

@@ -43,10 +43,18 @@ SCAN_TOP_DEF ?= $(BUILD)/lluta_trg/4_place/lluta_trg.def
 
 SCAN_LANE_LEF ?= $(BUILD)/trg_lane/final/views/trg_lane.lef
 
+# The untimed D pins of shift are proven on the routed levels. SCAN_SHIFT_PATCH
+# names a patch that is applied to a copy of the constraints.
+SCAN_LANE_ROUTED_DEF ?= $(BUILD)/trg_lane/final.def
+SCAN_TOP_ROUTED_DEF ?= $(BUILD)/lluta_trg/final.def
+SCAN_SHIFT_PATCH ?=
+
 # Build the placed netlists first, so that a clean checkout can run it
 check-scan: $(BUILD)/trg_lane/placed.v $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	@python3 scripts/check_scan.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) \
 	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(SCAN_LANE_LEF) \
+	  --lane-routed-def $(SCAN_LANE_ROUTED_DEF) --top-routed-def $(SCAN_TOP_ROUTED_DEF) \
+	  $(if $(SCAN_SHIFT_PATCH),--shift-patch $(abspath $(SCAN_SHIFT_PATCH))) \
 	  --out $(CHECKS)/scan --threads $(THREADS)
 
 # Hold cells, utilization, channels and the levels' summed IR drop

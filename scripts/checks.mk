@@ -121,3 +121,29 @@ report-offset-paths:
 	    sed "s/^/offset-paths: $$level $$corner /" $$table; \
 	  fi; \
 	done; done; exit $$status
+
+# Hold cells that the constraints still need
+# Each mode is timed in an OpenROAD session of its own on the routed DEF with
+# the flow's corners and extraction. A cell is spare where its worst hold path
+# keeps the flow's margin without the hold cells on it. HOLD_UNTIMED_SDC names
+# another folder of constraints.
+HOLD_UNTIMED := $(CHECKS)/hold_untimed
+HOLD_UNTIMED_SDC ?= $(ROOT)/constraints
+HOLD_UNTIMED_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_UNTIMED_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+.PHONY: report-hold-untimed
+report-hold-untimed:
+	@rm -rf $(HOLD_UNTIMED); status=0; \
+	for entry in trg_lane:$(HOLD_UNTIMED_SPEF_trg_lane) lluta_trg:$(HOLD_UNTIMED_SPEF_lluta_trg); do \
+	  level=$${entry%%:*}; mkdir -p $(HOLD_UNTIMED)/$$level; \
+	  for mode in func shift; do \
+	    HOLD_ROOT=$(ROOT) HOLD_LEVEL=$$level HOLD_DEF=$(ROOT)/$(BUILD)/$$level/final.def \
+	    HOLD_SPEF=$(ROOT)/$${entry#*:} HOLD_SDC=$(HOLD_UNTIMED_SDC)/$$level.$$mode.sdc \
+	    HOLD_OUT=$(HOLD_UNTIMED)/$$level/$$mode.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/hold_cells_untimed.tcl \
+	      > $(HOLD_UNTIMED)/$$level/$$mode.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^flow:' $(HOLD_UNTIMED)/$$level/*.log; \
+	  python3 scripts/hold_cells_untimed.py --level $$level --folder $(HOLD_UNTIMED)/$$level || status=1; \
+	done; exit $$status

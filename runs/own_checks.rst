@@ -22,7 +22,8 @@ are those of the release run (``runs/release_1_0.rst``).
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
      - PASS
    * - ``make check-scan``
-     - both placed netlists and DEFs
+     - both placed netlists and DEFs, both routed DEFs with the shift
+       constraints
      - PASS, every chain flushed (1,026, 1,021 and 1,072 flip-flops at the
        top), capture equal to the reference at 12 clock phases, ``scan_en`` tree 25.6 ns
        against 60 ns
@@ -191,6 +192,15 @@ can lag the partition's layout. With the latest placement instead
 registers its sample reset twice) the check passes as well: chains of 168,
 167 and 131, capture equal at every phase and a ``scan_en`` tree of
 24.84 ns.
+
+Since the shift constraints leave the D pins of the scan flip-flops
+untimed, the check also reads each level's routed DEF with its shift SDC
+and proves that every D pin left untimed belongs to a scan flip-flop whose
+SCE follows ``scan_en`` high, that sits on a chain and that only
+``scan_clk`` clocks, and that every such flip-flop is excepted.
+``SCAN_SHIFT_PATCH`` applies a patch to a copy of the constraints. The
+release run predates this part, and ``runs/shift_d_pins.rst`` gives its
+results and its failure on ``tests/cases/shift_d_every_flip_flop.patch``.
 
 Layout targets
 --------------

@@ -315,6 +315,12 @@ and ``clk_ring`` registers, and between registers far apart on one tree,
 are timed as one clock. Another 82 sit on output ports, whose minimum
 budget in shift is 0 ns from the mean arrival, and 9 on scan data pins.
 
+The shift constraints now leave the D pins of the scan flip-flops untimed,
+because each of them loads its scan input while SCE is high
+(``runs/shift_d_pins.rst``).
+Release 1.0's layout still carries the cells for those paths, about 166 in
+the partition and 738 at the top, until the layout is run again.
+
 Measuring the offsets
 ---------------------
 

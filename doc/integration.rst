@@ -347,7 +347,9 @@ The project's constraints count every port budget from the mean clock
 arrival at the port registers, which moves by about 2 ns between the slow
 and fast corners, so the stand-alone SDC files are written for each corner.
 A comment above each group gives the mean arrival and the register that
-each number is taken from. Inputs time within 2 ps of the project's
+each number is taken from. The shift files also list the D pins of the scan
+flip-flops in one ``set_false_path``, because they load their scan inputs
+while ``scan_en`` is high. Inputs time within 2 ps of the project's
 constraints. Outputs time up to 0.29 ns pessimistic, because a plain number
 cannot keep the credit of the clock path that launch and capture share.
 

@@ -134,9 +134,10 @@ Hold cells
 ``make report-hold-untimed`` times each mode in an OpenROAD session of its
 own on the routed DEF, with the flow's corners and extraction, and counts a
 hold cell spare where its worst hold path keeps the flow's margin (0.05 ns
-in the partition, 0.1 ns at the top) without the hold cells on it. Two
-modes in one session stopped OpenROAD's timer on the port delays that count
-from a register, so the flow's ``scenes.tcl`` was not sourced as it is.
+in the partition, 0.1 ns at the top) without the hold cells on it. With
+both modes in one session, as the flow's ``scenes.tcl`` reads them,
+OpenROAD's timer dropped the registers that the port delays count from, or
+crashed on them, so each mode has a session of its own.
 ``HOLD_UNTIMED_SDC`` gave the constraints before the change.
 
 .. list-table::

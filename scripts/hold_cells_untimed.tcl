@@ -1,4 +1,4 @@
-# Hold cells left on no timed path
+# Hold cells that one mode still needs
 
 set flow_root $::env(HOLD_ROOT)
 set level $::env(HOLD_LEVEL)
@@ -33,11 +33,11 @@ read_def $::env(HOLD_DEF)
 set block [ord::get_db_block]
 
 # Time one mode at the flow's slow and fast corners
-# flow/common/scenes.tcl defines both modes in one session, which stops
-# OpenROAD's timer on the port delays that count from a register, so each
-# mode has a session of its own. The scenes and parasitics come before the
-# constraints, so that those delays find the mean clock arrival at each
-# corner.
+# With both modes in one session, as flow/common/scenes.tcl reads them,
+# OpenROAD's timer dropped the registers that port delays count from, or
+# crashed on them, so each mode has a session of its own. The scenes and
+# parasitics come before the constraints, so that those delays find the mean
+# clock arrival at each corner.
 proc corner_files {corner} {
     global platform_dir sram_dir flow_root cell_corners sram_corners macro_masters block_masters block_views
     set files [list $platform_dir/lib/[dict get $cell_corners $corner].lib]

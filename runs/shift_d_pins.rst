@@ -31,9 +31,9 @@ Capture stays timed in func. The clock controllers give the launch pulse
 at least eight functional cycles after the last shift edge, so no path from
 shift into capture is lost. SCD, the lockup latches, the clock-gate
 enables, the output ports and the clock controllers' registers on the free
-functional clocks keep their checks. Note that an input port whose only
-loads are D pins has no timed path left in shift: 256 of the partition's
-277 inputs and 169 of the top's 206, by sign-off's own count.
+functional clocks keep their checks. Note that an input port whose paths
+all end at these D pins has no timed path left in shift. By sign-off's own
+count that is 256 of the partition's 277 inputs and 169 of the top's 206.
 
 .. list-table::
    :header-rows: 1

@@ -74,10 +74,18 @@ SCAN_TOP_DEF ?= $(BUILD)/lluta_trg/4_place/lluta_trg.def
 
 SCAN_LANE_LEF ?= $(BUILD)/trg_lane/final/views/trg_lane.lef
 
+# The untimed D pins of shift are proven on the routed levels. SCAN_SHIFT_PATCH
+# names a patch that is applied to a copy of the constraints.
+SCAN_LANE_ROUTED_DEF ?= $(BUILD)/trg_lane/final.def
+SCAN_TOP_ROUTED_DEF ?= $(BUILD)/lluta_trg/final.def
+SCAN_SHIFT_PATCH ?=
+
 # Build the placed netlists first, so that a clean checkout can run it
 check-scan: $(BUILD)/trg_lane/placed.v $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	@python3 scripts/check_scan.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) \
 	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(SCAN_LANE_LEF) \
+	  --lane-routed-def $(SCAN_LANE_ROUTED_DEF) --top-routed-def $(SCAN_TOP_ROUTED_DEF) \
+	  $(if $(SCAN_SHIFT_PATCH),--shift-patch $(abspath $(SCAN_SHIFT_PATCH))) \
 	  --out $(CHECKS)/scan --threads $(THREADS)
 
 # Hold cells, utilization, channels and the levels' summed IR drop
@@ -168,3 +176,29 @@ report-offset-paths:
 	    sed "s/^/offset-paths: $$level $$corner /" $$table; \
 	  fi; \
 	done; done; exit $$status
+
+# Hold cells that the constraints still need
+# Each mode is timed in an OpenROAD session of its own on the routed DEF with
+# the flow's corners and extraction. A cell is spare where its worst hold path
+# keeps the flow's margin without the hold cells on it. HOLD_UNTIMED_SDC names
+# another folder of constraints.
+HOLD_UNTIMED := $(CHECKS)/hold_untimed
+HOLD_UNTIMED_SDC ?= $(ROOT)/constraints
+HOLD_UNTIMED_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_UNTIMED_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+.PHONY: report-hold-untimed
+report-hold-untimed:
+	@rm -rf $(HOLD_UNTIMED); status=0; \
+	for entry in trg_lane:$(HOLD_UNTIMED_SPEF_trg_lane) lluta_trg:$(HOLD_UNTIMED_SPEF_lluta_trg); do \
+	  level=$${entry%%:*}; mkdir -p $(HOLD_UNTIMED)/$$level; \
+	  for mode in func shift; do \
+	    HOLD_ROOT=$(ROOT) HOLD_LEVEL=$$level HOLD_DEF=$(ROOT)/$(BUILD)/$$level/final.def \
+	    HOLD_SPEF=$(ROOT)/$${entry#*:} HOLD_SDC=$(HOLD_UNTIMED_SDC)/$$level.$$mode.sdc \
+	    HOLD_OUT=$(HOLD_UNTIMED)/$$level/$$mode.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/hold_cells_untimed.tcl \
+	      > $(HOLD_UNTIMED)/$$level/$$mode.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^flow:' $(HOLD_UNTIMED)/$$level/*.log; \
+	  python3 scripts/hold_cells_untimed.py --level $$level --folder $(HOLD_UNTIMED)/$$level || status=1; \
+	done; exit $$status

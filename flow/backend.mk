@@ -8,7 +8,8 @@ $(eval $(call flow_stage,trg_lane,5_cts,4_place,$(FLOW_INPUTS_trg_lane) $(LANE_S
 	flow/trg_lane/clock.tcl flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend.mk))
 $(eval $(call flow_stage,trg_lane,6_route,5_cts,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) $(FLOW_SCRIPT_6_route) \
 	flow/trg_lane/route.tcl))
-$(eval $(call flow_stage,trg_lane,6_eco,6_route,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) $(FLOW_SCRIPT_6_eco)))
+$(eval $(call flow_stage,trg_lane,6_eco,6_route,$(FLOW_INPUTS_trg_lane) $(LANE_SCENES) $(FLOW_SCRIPT_6_eco) \
+	flow/common/tie_trees.tcl))
 $(eval $(call flow_stage,trg_lane,7_finish,6_eco,$(FLOW_INPUTS_trg_lane) flow/trg_lane/finish.tcl))
 
 .PHONY: cts-lane route-lane eco-lane finish-lane

@@ -8,7 +8,8 @@ $(eval $(call flow_stage,lluta_trg,5_cts,4_place,$(FLOW_INPUTS_lluta_trg) $(TOP_
 	flow/lluta_trg/clock.tcl flow/common/clock_schedule.tcl flow/common/tie_trees.tcl tools/backend_top.mk))
 $(eval $(call flow_stage,lluta_trg,6_route,5_cts,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) $(FLOW_SCRIPT_6_route) \
 	flow/lluta_trg/route.tcl tools/backend_top.mk))
-$(eval $(call flow_stage,lluta_trg,6_eco,6_route,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) $(FLOW_SCRIPT_6_eco)))
+$(eval $(call flow_stage,lluta_trg,6_eco,6_route,$(FLOW_INPUTS_lluta_trg) $(TOP_SCENES) $(FLOW_SCRIPT_6_eco) \
+	flow/common/tie_trees.tcl))
 $(eval $(call flow_stage,lluta_trg,7_finish,6_eco,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/finish.tcl))
 
 .PHONY: cts-top route-top eco-top finish-top

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $flow_root/flow/common/backend_report.tcl
+source $flow_root/flow/common/tie_trees.tcl
 set ::clock_tree_built 1
 source $flow_root/flow/common/scenes.tcl
 
@@ -35,6 +36,14 @@ if {[llength $lifted_ports]} {
 }
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.05
+
+# Share ties among nearby loads where the level allows more than one
+# The router's repairs give each load of a shared tie its own tie again,
+# so ties are shared only after the last repair.
+if {$tie_loads > 1} {
+    set shared [share_ties $tie_loads $tie_reach]
+    progress "$shared ties removed, up to $tie_loads loads a tie within $tie_reach um"
+}
 detailed_placement
 
 # Unroute the nets of every new, moved or resized cell

@@ -81,3 +81,75 @@ proc split_tie_trees {} {
     }
     list $count [llength $doomed]
 }
+
+# Share ties among nearby loads
+# Loads of single-load ties are binned by value on a grid of reach um, and
+# up to loads of them in a bin, taken along x, share the tie nearest their
+# middle, which moves there and loses its wires. Pins of the partitions
+# keep their own ties, and so does a tie on a port. The lockup latches keep
+# theirs too, because the equivalence check holds their reset pins at 0.
+# Returns the count of ties removed.
+proc share_ties {loads reach} {
+    set block [ord::get_db_block]
+    set outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+
+    # Bin the loads by value and place
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $outputs $master]} continue
+        set net [[$inst findITerm [dict get $outputs $master]] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] != 1} continue
+        set sink [lindex $sinks 0]
+        if {[[[$sink getInst] getMaster] getName] in [concat $::block_masters [list $::lockup_master]]} continue
+        lassign [$sink getAvgXY] ok x y
+        set x [um $x]
+        set y [um $y]
+        dict lappend bins [list $master [expr {int($x / $reach)}] [expr {int($y / $reach)}]] [list $x $y $inst $sink]
+    }
+
+    # Hang each group on one tie
+    set removed 0
+    dict for {key members} $bins {
+        set members [lsort -real -index 0 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $loads} {
+            set group [lrange $members $first [expr {$first + $loads - 1}]]
+            if {[llength $group] < 2} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $group {
+                set sum_x [expr {$sum_x + [lindex $member 0]}]
+                set sum_y [expr {$sum_y + [lindex $member 1]}]
+            }
+            set middle_x [expr {$sum_x / [llength $group]}]
+            set middle_y [expr {$sum_y / [llength $group]}]
+            set kept [lindex [lsort -real -index 0 [lmap member $group {
+                list [expr {hypot([lindex $member 0] - $middle_x, [lindex $member 1] - $middle_y)}] [lindex $member 2]
+            }]] 0 1]
+            set net [[$kept findITerm [dict get $outputs [lindex $key 0]]] getNet]
+            foreach member $group {
+                lassign $member x y inst sink
+                if {$inst eq $kept} continue
+                set old [$sink getNet]
+                $sink disconnect
+                $sink connect $net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old
+                incr removed
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $kept setLocation [dbu $middle_x] [dbu $middle_y]
+            $kept setPlacementStatus PLACED
+        }
+    }
+    return $removed
+}

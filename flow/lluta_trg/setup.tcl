@@ -83,6 +83,13 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 # Placement
 set place_density 0.60
 
+# Ties
+# The clock stage gives every tied pin a tie of its own. With tie_loads
+# over 1, the ECO lets up to that many loads within a square of tie_reach
+# um share one.
+set tie_loads 1
+set tie_reach 40.0
+
 # Port buffers
 # The clock stage buffers the top's bare input ports instead.
 set port_buffers 0

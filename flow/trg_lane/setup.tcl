@@ -65,10 +65,10 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 set place_density 0.60
 
 # Ties
-# The clock stage gives every tied pin a tie of its own. With tie_loads
-# over 1, the ECO lets up to that many loads within a square of tie_reach
-# um share one.
-set tie_loads 1
+# The clock stage gives every tied pin a tie of its own. The ECO then lets
+# up to tie_loads loads within a square of tie_reach um share one, which
+# keeps the fanout limit of 8 (1 gives every load its own tie).
+set tie_loads 8
 set tie_reach 40.0
 
 # Port buffers

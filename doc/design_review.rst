@@ -3,7 +3,9 @@ Design review
 
 The plan of Lluta-TRG was reviewed against the customer's requirements
 before design work, by working concrete cases through it. A second reading
-of the plan later added cases S1 to S5. Each row gives the failing case, its
+of the plan later added cases S1 to S5, and the release 1.1 changes (bank
+reads on change, shift-mode timing of the scan flip-flops' data pins and the
+top's hold margin) added P1 to P4. Each row gives the failing case, its
 severity, what was changed (or why nothing was), and the testbench run
 (``+test=NAME`` of ``tb/lluta_trg_tb.sv``) or flow run that covers it.
 Section names refer to the specification (``doc/plan.rst``) unless another
@@ -160,3 +162,57 @@ document is named.
      - The worst case is stated as ``20 + 1/8`` by the figure's definition,
        and no spare stage is kept (Outputs).
      - ``workload``: a trigger on sample 7 with ``R = 7``
+   * - P1
+     - The shadow loads on edge ``L`` and word ``X`` brings the new phase
+       into ``lane_input`` on ``L + 2``. A compare on ``lane_input``'s
+       output feeding the enable register reads on ``L + 4`` instead of
+       ``L + 3``, so ``X`` forms its products on ``L + 5`` from the old
+       entry with the new carry. ``X`` is blanked, but ``math_data`` is
+       defined for invalid words too, so the testbench fails after every
+       apply that changes an address.
+     - high
+     - Every read lands on the release 1.0 edge of the same word. The
+       change is found by comparing ``cfg_bank_phase`` at the partition pins
+       with the last read address, so that the enable register is set on the
+       edge that loads ``lane_input`` (Coefficient loading).
+     - ``apply``, ``corrections`` and ``delays`` on the RTL and, in sign-off's
+       ``gatesim``, on both final netlists; ``make check-bank-reads``
+       (``runs/bank_reads.rst``), which counts every bank's reads and
+       compares each coefficient register with release 1.0's in every cycle,
+       and fails on a copy that reads a changed phase one edge late
+   * - P2
+     - A write of entry ``e`` on edge ``W`` takes word ``X``'s read, and
+       ``X`` leaves invalid. If the read after the write comes on ``W + 2``,
+       word ``X + 1`` is valid but forms its products from the old ``e``.
+     - high
+     - The enable register is loaded from ``writing``, so the read after
+       every write lands on ``W + 1`` (Coefficient loading).
+     - ``coef_reset``, ``coef_busy`` and ``ring``; ``make check-bank-reads``
+       with writes to the entry in use and to other entries during traffic,
+       which fails on a copy whose read after a write comes one edge late
+   * - P3
+     - At power-up the shadow's contents are unknown until the first
+       implied apply, which comes after the one read after reset. The last
+       read address and coefficients stay unknown, a compare against them is
+       unknown, and ``A_MEN``, the coefficient gate and every math value stay
+       unknown in a four-state or gate-level run.
+     - high
+     - After a reset a bank reads on every edge until the first word with
+       ``win_valid`` high has been read, and once more. The primed flag is
+       set in its own register, so an unknown ``win_valid`` in a four-state
+       run does not reach it (Coefficient loading).
+     - sign-off's ``gatesim`` from three random starts and all ones on both
+       netlists; ``make check-four-state``, which checks every bank's
+       ``A_MEN`` and coefficient gate and the math data of valid words
+       after each reset, and fails on a copy that is never primed
+       (``tests/cases/four_state_unprimed_bank.patch``)
+   * - P4
+     - The shift-mode change can remove at most the 764 hold cells on
+       functional D pins. The other 97 shift-only cells stay, at least
+       704 um2, so the top reaches 337,044 to 337,559 um2 and a 3.13% to
+       3.28% share, and misses 337,000 um2 and 3%.
+     - low
+     - Targets set at 337,600 um2 and 3.3%. Further savings from the hold
+       margin are reported, not assumed.
+     - ``make report-hold-modes`` and ``make check-targets`` on the release
+       1.1 run (``runs/release_1_1.rst``)

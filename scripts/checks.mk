@@ -3,9 +3,9 @@
 CHECKS := $(BUILD)/checks
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: check-four-state check-scan check-targets check-flat-timing own-checks
+.PHONY: check-four-state check-bank-reads check-scan check-targets check-flat-timing own-checks
 
-own-checks: check-four-state check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
+own-checks: check-four-state check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
 	report-hold-modes report-offset-paths
 
 # Four-state simulation of the top through both resets
@@ -35,6 +35,37 @@ check-four-state:
 	  echo "check-four-state: FAIL (exit $$status, log $(FOUR_STATE)/run.log)"; exit 1; \
 	fi
 
+# Coefficient bank reads of the partition against release 1.0's edges
+# BANK_READS_PATCH names a patch that is applied to a copy of the RTL.
+# BANK_READS_VERILATOR=1 runs the same test in Verilator instead.
+BANK_READS := $(CHECKS)/bank_reads
+BANK_READS_PATCH ?=
+BANK_READS_VERILATOR ?=
+BANK_READS_FILES := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_2.v tests/bank_reads/bank_reads_tb.sv
+bank_reads_verilator = verilator --binary --timing -j $(THREADS) -DFUNCTIONAL -Wno-fatal --top-module $(2) \
+	-f $(1) --Mdir $(BANK_READS)/verilator > $(BANK_READS)/verilator.log 2>&1 && $(BANK_READS)/verilator/V$(2)
+
+check-bank-reads:
+	@rm -rf $(BANK_READS) && mkdir -p $(BANK_READS)
+	$(if $(BANK_READS_PATCH),@cp -r rtl $(BANK_READS)/rtl && patch -s -d $(BANK_READS) -p1 < $(BANK_READS_PATCH) \
+	  && echo "check-bank-reads: RTL patched with $(BANK_READS_PATCH)")
+	@sed 's|^|$(if $(BANK_READS_PATCH),$(BANK_READS)/)|' rtl/rtl.f > $(BANK_READS)/files.f
+	@printf '%s\n' $(BANK_READS_FILES) >> $(BANK_READS)/files.f
+	@echo "check-bank-reads: simulating the coefficient banks of trg_lane$(if $(BANK_READS_VERILATOR), in Verilator)"
+	@set -o pipefail; $(call $(if $(BANK_READS_VERILATOR),bank_reads_verilator,bank_reads_run),$(BANK_READS)/files.f,bank_reads_tb) 2>&1 \
+	  | tee $(BANK_READS)/run.log | grep --line-buffered '^bank_reads:'; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^bank_reads:' $(BANK_READS)/run.log | tail -1)" = "bank_reads: PASS" ]; then \
+	  echo "check-bank-reads: PASS"; \
+	else \
+	  echo "check-bank-reads: FAIL (exit $$status, log $(BANK_READS)/run.log)"; exit 1; \
+	fi
+
 # Scan shift through every chain and capture at several clock phases
 SCAN_LANE_NETLIST ?= $(BUILD)/trg_lane/placed.v
 SCAN_TOP_NETLIST ?= $(BUILD)/lluta_trg/4_place/lluta_trg.v
@@ -43,10 +74,18 @@ SCAN_TOP_DEF ?= $(BUILD)/lluta_trg/4_place/lluta_trg.def
 
 SCAN_LANE_LEF ?= $(BUILD)/trg_lane/final/views/trg_lane.lef
 
+# The untimed D pins of shift are proven on the routed levels. SCAN_SHIFT_PATCH
+# names a patch that is applied to a copy of the constraints.
+SCAN_LANE_ROUTED_DEF ?= $(BUILD)/trg_lane/final.def
+SCAN_TOP_ROUTED_DEF ?= $(BUILD)/lluta_trg/final.def
+SCAN_SHIFT_PATCH ?=
+
 # Build the placed netlists first, so that a clean checkout can run it
 check-scan: $(BUILD)/trg_lane/placed.v $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	@python3 scripts/check_scan.py --lane $(SCAN_LANE_NETLIST) --top $(SCAN_TOP_NETLIST) \
 	  --lane-def $(SCAN_LANE_DEF) --top-def $(SCAN_TOP_DEF) --lane-lef $(SCAN_LANE_LEF) \
+	  --lane-routed-def $(SCAN_LANE_ROUTED_DEF) --top-routed-def $(SCAN_TOP_ROUTED_DEF) \
+	  $(if $(SCAN_SHIFT_PATCH),--shift-patch $(abspath $(SCAN_SHIFT_PATCH))) \
 	  --out $(CHECKS)/scan --threads $(THREADS)
 
 # Hold cells, utilization, channels and the levels' summed IR drop
@@ -90,6 +129,30 @@ report-hold-modes:
 	  python3 scripts/hold_modes.py --level $$level --folder $(HOLD_MODES)/$$level || status=1; \
 	done; exit $$status
 
+# Hold slack of the flow's own timing against sign-off's
+# Each level's finished database is timed on the flow's extraction, and its
+# fast-corner endpoints are compared with those of build/signoff/<level>.full
+# or of the run that HOLD_GAP_RUN_<level> names.
+HOLD_GAP := $(CHECKS)/hold_gap
+
+HOLD_GAP_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_GAP_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+# hold_gap LEVEL
+define hold_gap
+	@echo "hold-gap: timing $(1) in the flow"
+	@mkdir -p $(HOLD_GAP)/$(1); $(call flow_env,$(1),7_finish,7_finish) FLOW_RESULTS=$(ROOT)/$(HOLD_GAP)/$(1) \
+	  HOLD_GAP_SPEF=$(ROOT)/$(HOLD_GAP_SPEF_$(1)) $(call layout_run,scripts/hold_gap.tcl,$(HOLD_GAP)/$(1).log,4) \
+	  || { tail -5 $(HOLD_GAP)/$(1).log; exit 1; }
+	@python3 scripts/hold_gap.py --log $(HOLD_GAP)/$(1).log --run $(or $(HOLD_GAP_RUN_$(1)),$(BUILD)/signoff/$(1).full)
+endef
+
+.PHONY: report-hold-gap
+report-hold-gap:
+	@rm -rf $(HOLD_GAP)
+	$(call hold_gap,trg_lane)
+	$(call hold_gap,lluta_trg)
+
 # Read and input slacks of each SRAM beside its scheduled offset
 # Every SRAM must give all four slacks at both corners.
 OFFSET_PATHS := $(CHECKS)/offset_paths
@@ -113,6 +176,32 @@ report-offset-paths:
 	    sed "s/^/offset-paths: $$level $$corner /" $$table; \
 	  fi; \
 	done; done; exit $$status
+
+# Hold cells that the constraints still need
+# Each mode is timed in an OpenROAD session of its own on the routed DEF with
+# the flow's corners and extraction. A cell is spare where its worst hold path
+# keeps the flow's margin without the hold cells on it. HOLD_UNTIMED_SDC names
+# another folder of constraints.
+HOLD_UNTIMED := $(CHECKS)/hold_untimed
+HOLD_UNTIMED_SDC ?= $(ROOT)/constraints
+HOLD_UNTIMED_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_UNTIMED_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+
+.PHONY: report-hold-untimed
+report-hold-untimed:
+	@rm -rf $(HOLD_UNTIMED); status=0; \
+	for entry in trg_lane:$(HOLD_UNTIMED_SPEF_trg_lane) lluta_trg:$(HOLD_UNTIMED_SPEF_lluta_trg); do \
+	  level=$${entry%%:*}; mkdir -p $(HOLD_UNTIMED)/$$level; \
+	  for mode in func shift; do \
+	    HOLD_ROOT=$(ROOT) HOLD_LEVEL=$$level HOLD_DEF=$(ROOT)/$(BUILD)/$$level/final.def \
+	    HOLD_SPEF=$(ROOT)/$${entry#*:} HOLD_SDC=$(HOLD_UNTIMED_SDC)/$$level.$$mode.sdc \
+	    HOLD_OUT=$(HOLD_UNTIMED)/$$level/$$mode.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/hold_cells_untimed.tcl \
+	      > $(HOLD_UNTIMED)/$$level/$$mode.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^flow:' $(HOLD_UNTIMED)/$$level/*.log; \
+	  python3 scripts/hold_cells_untimed.py --level $$level --folder $(HOLD_UNTIMED)/$$level || status=1; \
+	done; exit $$status
 
 # Placed cells of each level by class, stage by stage
 # CELL_CLASSES_BUILD names another build folder to read, CELL_CLASSES_LEVELS

@@ -42,6 +42,7 @@ set supply_pin_layer TopMetal1
 # holds it, but sign-off holds it to the slew limit, so its hold is lifted
 # for repair.
 set lifted_ports scan_en
+set route_hold_margin 0.05
 set eco_hold_margin 0.05
 
 # Power grid
@@ -64,10 +65,10 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 set place_density 0.60
 
 # Ties
-# The clock stage gives every tied pin a tie of its own. With tie_loads
-# over 1, the ECO lets up to that many loads within a square of tie_reach
-# um share one.
-set tie_loads 1
+# The clock stage gives every tied pin a tie of its own. The ECO then lets
+# up to tie_loads loads within a square of tie_reach um share one, which
+# keeps the fanout limit of 8 (1 gives every load its own tie).
+set tie_loads 8
 set tie_reach 40.0
 
 # Port buffers

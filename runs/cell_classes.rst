@@ -7,9 +7,9 @@ Release 1.0 (run 20) places 19,821 standard cells at the top against the
 cell of both levels by the step that added it, follows the partition's
 area through each stage, and tries on copies of the routed levels what
 timing and the electrical limits can spare. All figures come from a
-``make signoff`` of commit ``5940b19``, whose layouts equal release 1.0's:
-19,821 cells and 347,158 um2 at the top, 14,662 cells and 206,642 um2 in
-the partition.
+``make signoff`` of commit ``5940b19``, which ended SIGNOFF PASS at both
+levels with layouts equal to release 1.0's: 19,821 cells and 347,158 um2
+at the top, 14,662 cells and 206,642 um2 in the partition.
 
 Counting the cells
 ------------------
@@ -30,6 +30,9 @@ Cells are counted as the flow's stage summary counts them: fill and the
 macros (SRAMs and, at the top, the partitions) are left out, and antenna
 diodes and ties are counted. The kit's rows need no tap cells, and decap
 cells are barred, so neither occurs. Area is the LEF area of the cells.
+Utilization counts the cells with a signal pin and the macros inside the
+rows' box. At the top that box (1,558,236 um2) is smaller than the strip of
+``runs/runs.rst``, so the report gives 46.99% where that table gives 46.3%.
 
 The report was seen to fail twice on bad inputs. With
 ``make report-cell-classes CELL_CLASSES_FAULT=1 CELL_CLASSES_LEVELS=lluta_trg``
@@ -660,8 +663,9 @@ partition and repairing hold again gave back only 0.3% and 1.0% of the
 area. Removing every hold cell and repairing from scratch on the routed
 copy left the top's hold at +0.007 ns, well short of its 0.1 ns margin,
 and in the partition it cost 0.08 ns of setup.
-The margin itself bounds this class: sign-off's extraction read up to
-0.05 ns less hold than the flow's at the top (``runs/closure.rst``).
+In release 1.0 the margin itself bounds this class, because sign-off's
+extraction read up to 0.05 ns less hold than the flow's at the top
+(``runs/closure.rst``).
 
 The clock delay cells of the schedule are not worth a trial. The top's
 chain is three delay cells of 47 um2 and its early branch two buffers of
@@ -695,7 +699,8 @@ shared ties of run 21's.
    * - hold cells
      - 5.9%
      - 1.6%
-     - the hold margin of 0.1 ns at the top and 0.05 ns in the partition
+     - release 1.0's hold margin of 0.1 ns at the top and 0.05 ns in the
+       partition
    * - clock tree
      - 3.2%
      - 2.0%
@@ -716,10 +721,11 @@ shared ties of run 21's.
 Tie sharing in the flow
 -----------------------
 
-The flow now holds tie sharing as a setting, off in this release.
-``tie_loads`` in each level's ``setup.tcl`` is 1, so that every tied pin
-keeps a tie of its own. So set, the flow rebuilt both levels from run 20's
-netlists to the same final DEFs as release 1.0, byte for byte. With ``tie_loads`` over 1, the ECO groups the
+The flow holds tie sharing as a setting, ``tie_loads`` in each level's
+``setup.tcl``. It was added at 1, so that every tied pin keeps a tie of
+its own, and so set the flow rebuilt both levels from run 20's netlists to
+the same final DEFs as release 1.0, byte for byte. Commit ``09f984e`` then
+set it to 8 at both levels. With ``tie_loads`` over 1, the ECO groups the
 loads of single-load ties by value in squares of ``tie_reach`` um (40) and
 hangs up to ``tie_loads`` of them on the tie nearest their middle, which
 moves there. Ties on ports, on partition pins and on the lockup latches
@@ -788,10 +794,10 @@ sharing left the top's setup at +0.919 ns (third row of the top's trials).
 Recommended change
 ------------------
 
-Set ``tie_loads`` to 8 in ``flow/trg_lane/setup.tcl`` and
-``flow/lluta_trg/setup.tcl`` for the next full build, and keep
-``tie_reach`` at 40.0. Both levels are then built from the floorplan, since
-the settings are inputs of every stage. Expect the figures of run 21:
+Build the next release with ``tie_loads`` at 8 in ``flow/trg_lane/setup.tcl``
+and ``flow/lluta_trg/setup.tcl`` and ``tie_reach`` at 40.0, as they now
+stand. Both levels are then built from the floorplan, since the settings
+are inputs of every stage. Expect the figures of run 21:
 about 13,100 cells and 54.7% in the partition, and about 17,000 cells and
 326,000 um2 at the top. The recorded figures in
 ``runs/signoff.csv`` must be updated from that run, because its cell area
@@ -809,4 +815,9 @@ Not checked
   tree needs a new tree and schedule, and fewer diodes need an antenna
   check of the merged GDS.
 * The trials on copies reroute only what changed, so they show what a
-  class is for, not what a full build would give.
+  class is for, not what a full build would give. They time the copies on
+  the router's own extraction, as release 1.0's ECO did, and sign-off's
+  extraction judged each. They ran with release 1.0's constraints. The
+  later shift constraints, which leave the scan flip-flops' D pins
+  untimed, move the flow's shift hold of the partition's tie trial from
+  +0.073 to +0.075 ns.

@@ -70,9 +70,9 @@ Open:
 - The partition is 56.0% utilized after routing against the planned 52%.
   Of the 4.0 points added after the floorplan, tie cells give 1.6, repair
   buffers 1.1, port buffers 0.5, the clock tree 0.5 and hold cells 0.4.
-  Shared ties (the setting `tie_loads`, off in this release) brought a
-  rebuild to 54.7% and the top's cell area down by 6%, with sign-off's
-  slack and limits and the equivalence proofs kept
+  Shared ties (the setting `tie_loads`, off in release 1.0 and now 8 at
+  both levels) brought a rebuild to 54.7% and the top's cell area down by
+  6%, with sign-off's slack and limits and the equivalence proofs kept
   (`runs/cell_classes.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).

@@ -6,7 +6,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 .PHONY: check-four-state check-bank-reads check-scan check-targets check-flat-timing own-checks
 
 own-checks: check-four-state check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
-	report-hold-modes report-offset-paths
+	report-hold-modes report-offset-paths report-hold-gap report-cell-classes
 
 # Four-state simulation of the top through both resets
 # FOUR_STATE_PATCH names a patch that is applied to a copy of the RTL.

@@ -44,6 +44,10 @@ step signoff_lane_function signoff_step "$out/signoff_lane_function" \
 step signoff_top_function signoff_step "$out/signoff_top_function" \
   signoff/lluta_trg.toml --only lock,design,bench,coverage,mutants --out "$out/signoff/lluta_trg"
 
+# own simulations of the banks' reads and of the resets in four states
+step check_bank_reads make check-bank-reads
+step check_four_state make check-four-state
+
 # synthesis and placement of the partition
 step synth_lane make synth-lane
 step place_lane make ci-place-lane

@@ -7,6 +7,7 @@ source $flow_root/flow/common/scenes.tcl
 # Time the finished level on a copy of its own extraction
 file copy -force $::env(HOLD_GAP_SPEF) $results/$design.spef
 read_corner_wires $results/$design.spef
+read_modes
 
 # List each fast scene's endpoints with their worst hold slack
 foreach scene {fast shift_fast} {

@@ -9,6 +9,7 @@ source $flow_root/flow/common/scenes.tcl
 # Time the routed level on its extracted wires
 extract_wires $results/before.spef
 read_corner_wires $results/before.spef
+read_modes
 report_backend_stage before
 
 # Note where each cell stands
@@ -83,4 +84,5 @@ save_stage
 # Time the result
 extract_wires $results/after.spef
 read_corner_wires $results/after.spef
+read_modes
 report_backend_stage after

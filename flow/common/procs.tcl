@@ -299,7 +299,8 @@ proc extract_wires {spef} {
 
 # Read each scene's parasitics at its corner's capacitance
 # Sign-off scales the nominal capacitance for its slow and fast corners, so
-# each scene reads a copy scaled alike.
+# each scene reads a copy scaled alike. The port delays count from the mean
+# clock arrival, so read the constraints again afterwards.
 proc read_corner_wires {spef} {
     global flow_root
     foreach corner {slow fast} {

@@ -83,4 +83,5 @@ save_stage
 # Time the extracted layout
 extract_wires $results/$design.spef
 read_corner_wires $results/$design.spef
+read_modes
 report_backend_stage

@@ -53,11 +53,12 @@ set max_routing_layer TopMetal1
 set supply_pin_layer TopMetal2
 
 # Repairs after routing
-# On the flow's extraction, now OpenROAD's as in sign-off, the top's fast
-# hold slack came out at most 0.007 ns above sign-off's over sign-off's 300
-# worst endpoints of each mode (make report-hold-gap), and global routing
-# read 0.003 ns more than the extracted wires. The margins keep about three
-# times those gaps.
+# On OpenROAD's extraction, as sign-off's, with the port delays counted
+# from the extracted clock arrivals, the flow's fast hold slack came out at
+# most 0.001 ns above sign-off's over sign-off's 300 worst endpoints of each
+# mode at both levels (make report-hold-gap), and global routing read up to
+# 0.009 ns more than the extracted wires. The margins keep about three times
+# those gaps.
 set lifted_ports {}
 set route_hold_margin 0.03
 set eco_hold_margin 0.02

@@ -40,10 +40,10 @@ set supply_pin_layer TopMetal1
 # Repairs after routing
 # The timer leaves the scan_en tree out of its slews while case analysis
 # holds it, but sign-off holds it to the slew limit, so its hold is lifted
-# for repair.
+# for repair. The hold margins are derived as the top's are.
 set lifted_ports scan_en
-set route_hold_margin 0.05
-set eco_hold_margin 0.05
+set route_hold_margin 0.03
+set eco_hold_margin 0.02
 
 # Power grid
 set rail_width 0.44

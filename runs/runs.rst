@@ -340,6 +340,84 @@ extracted wires.
      - 45.0%
      - 16,949
      - ``cell_classes.rst``
+   * - 22
+     - ``trg_lane``
+     - reads on change
+     - 7_finish
+     - +0.204
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 494
+     - 56.4%
+     - 14,903
+     - ``extraction.rst``
+   * - 22
+     - ``lluta_trg``
+     - reads on change
+     - 7_finish
+     - +1.198
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 734
+     - 46.4%
+     - 20,257
+     - ``extraction.rst``
+   * - 23
+     - ``trg_lane``
+     - reads on change
+     - 7_finish
+     - +0.197
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 480
+     - 54.9%
+     - 13,191
+     - ``shift_d_pins.rst``
+   * - 23
+     - ``lluta_trg``
+     - reads on change
+     - 7_finish
+     - +1.307
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 700
+     - 44.3%
+     - 16,368
+     - ``shift_d_pins.rst``
+   * - 24
+     - ``trg_lane``
+     - reads on change
+     - 7_finish
+     - +0.311
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 480
+     - 54.8%
+     - 13,140
+     - ``extraction.rst``
+   * - 24
+     - ``lluta_trg``
+     - reads on change
+     - 7_finish
+     - +0.954
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 700
+     - 44.3%
+     - 15,969
+     - ``extraction.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -373,3 +451,12 @@ same as that of run 19 after the ECO. The top's WNS and hold in runs 19 and
 Run 21 rebuilt both levels from run 20's netlists with tie sharing turned
 on (``tie_loads`` at 8 in each level's ``setup.tcl``), the top on run 21's
 own partition views.
+
+Runs 22 to 24 build the release 1.1 RTL, whose banks read only on a change
+(``rtl_freeze.rst``), with the routed levels extracted in OpenROAD as
+sign-off extracts them. Run 22 keeps release 1.0's shift constraints and
+hold margins. Run 23 leaves the scan flip-flops' D pins untimed in shift,
+shares ties among up to eight loads and repairs the top's hold to 0.03 ns
+at global routing and 0.02 ns in the ECO. Run 24 reads the constraints
+again after the extraction and gives the partition the top's margins.
+Their WNS and hold are the flow's own after the ECO.

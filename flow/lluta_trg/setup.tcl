@@ -56,9 +56,8 @@ set supply_pin_layer TopMetal2
 # On OpenROAD's extraction, as sign-off's, with the port delays counted
 # from the extracted clock arrivals, the flow's fast hold slack came out at
 # most 0.001 ns above sign-off's over sign-off's 300 worst endpoints of each
-# mode at both levels (make report-hold-gap), and global routing read up to
-# 0.009 ns more than the extracted wires. The margins keep about three times
-# those gaps.
+# mode at both levels (make report-hold-gap). Global routing read up to
+# 0.02 ns more than the extracted wires, which the ECO makes up.
 set lifted_ports {}
 set route_hold_margin 0.03
 set eco_hold_margin 0.02

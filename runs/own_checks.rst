@@ -67,7 +67,11 @@ hold neither X nor Z. A domain's outputs are skipped while its own reset is
 asserted and for six cycles after the pin rises, which covers the two
 synchronizer edges, the partition's own reset register and the output
 register. Each traffic phase must also give at least one trigger, so that
-``trig_hit`` and ``trig_position`` are seen with real values.
+``trig_hit`` and ``trig_position`` are seen with real values. In the same
+cycles it checks ``math_data`` whenever ``math_valid`` is high, and every
+bank's ``A_MEN`` and the enable of its coefficient register's clock gate in
+all four partitions, so that a bank that never leaves an unknown state after
+reset fails (review case P3 in ``doc/design_review.rst``).
 
 Entry 0 is loaded before any valid word, because the banks' contents are
 unknown at power-up and every bank reads entry 0 with zero deskew and
@@ -82,6 +86,19 @@ without reset, loaded only on a trigger::
     four_state: 270.0 ns after both resets: trig_position is xxxxxxxxx
     four_state: FAIL 706 unknown outputs or faults
     check-four-state: FAIL (exit 1, log build/checks/four_state/run.log)
+
+and on a copy whose banks are never primed, so that their enable compares
+an unknown last address::
+
+    make check-four-state FOUR_STATE_PATCH=tests/cases/four_state_unprimed_bank.patch
+
+    four_state: 262.5 ns after both resets: bank A_MEN is xxxxxxxxxxxxxxxx
+    four_state: 262.5 ns after both resets: bank coefficient gate is xxxxxxxxxxxxxxxx
+    four_state: FAIL 1371 unknown outputs or faults
+
+The first form of the primed flag, an expression of the read and
+``win_valid``, failed the same way on the design itself, because
+``win_valid`` is unknown in a four-state run until the shadow's first load.
 
 The run takes under a second.
 
@@ -416,6 +433,28 @@ folder without sign-off runs it fails::
 
     make report-offset-paths OFFSET_RUNS=/var/cache/lluta/none
     offset-paths: FAIL lluta_trg fast: no complete table, see build/checks/offset_paths/lluta_trg.fast.log
+
+Hold slack of the flow against sign-off
+---------------------------------------
+
+``make report-hold-gap`` times each finished level as the ECO does, on the
+flow's extraction with the constraints read after the wires, and compares
+its hold slack with sign-off's at each of sign-off's 300 worst fast-corner
+endpoints of both modes (``runs/extraction.rst``). It prints the least,
+median and largest difference. It fails when the flow's session does not
+finish, when a sign-off table is missing, or when one of sign-off's
+endpoints is not timed by the flow::
+
+    make report-hold-gap HOLD_GAP_RUN_trg_lane=/nonexistent
+    hold-gap: FAIL no sign-off timing table /nonexistent/timing/func/fast_1p32V_m40C/sta.tsv
+
+Placed cells by class
+---------------------
+
+``make report-cell-classes`` counts each level's cells and their area by
+class at every stage, against the synthesized netlist
+(``runs/cell_classes.rst``). It fails on a missing stage or on a cell of no
+class.
 
 Equivalence of the final netlists
 ---------------------------------

@@ -2,6 +2,7 @@
 # Hold slack of the flow against sign-off's, endpoint by endpoint
 
 import argparse
+import os
 import re
 import sys
 
@@ -34,6 +35,8 @@ def flow_slacks(log):
 
 
 def signoff_slacks(table):
+    if not os.path.isfile(table):
+        sys.exit(f"hold-gap: FAIL no sign-off timing table {table}")
     slacks = {}
     with open(table) as file:
         for line in file:

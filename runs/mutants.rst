@@ -156,3 +156,43 @@ stage 2 without reset and bank 3's enable held at 1 in reset, they gave::
 
 They stay out of the bench as long as the sign-off bench may not reach
 inside the design.
+
+Release 1.1
+-----------
+
+The bank logic of release 1.1 (``rtl_freeze.rst``) brings mutants of its
+own into the draw. On ``7634705`` sign-off's mutant check passed at both
+levels with these survivors (``runs/bank_reads.rst`` gives each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught
+     - Survivors
+   * - ``lluta_trg``
+     - all
+     - 29 of 30
+     - 26, ``u_lane0.u_smp_reset_sync.stage2`` never reset
+   * - ``lluta_trg``
+     - control
+     - 17 of 20
+     - 98, 104 and 112, in ``coef_bank``
+   * - ``trg_lane``
+     - all
+     - 28 of 30
+     - 8 and 15, in ``coef_bank``
+   * - ``trg_lane``
+     - control
+     - 17 of 20
+     - 95, 97 and 106, in ``coef_bank``
+
+Release 1.0's mutant 104 (bank 3's enable held at 1 in reset) is no longer
+drawn, since that expression changed. The bank's survivors change only how
+often a bank reads or when its coefficient register is clocked, and leave
+every port of the design as release 1.0 had it. The partition test
+``make check-bank-reads``, which may probe inside the design because it is
+not the sign-off bench, fails on a patch of each of them and on mutant 26
+(``tests/cases/bank_reads_*mutant_*.patch``). They stay listed as
+survivors of sign-off's check.

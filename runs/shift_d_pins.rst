@@ -76,7 +76,7 @@ Sign-off on release 1.0
 -----------------------
 
 ``signoff run signoff/<level>.toml --only timing`` on the release build
-(``/var/cache/lluta/r10_build``), with the constraints before and after.
+(a rebuild of ``5940b19``), with the constraints before and after.
 Slacks are in ns. Every check passed both times.
 
 .. list-table::

@@ -12,8 +12,8 @@ leaves those paths more than 1.2 ns of hold at the fast corner.
 
 This list gives every scheduled offset, the paths that need it, its planned
 and measured value and the hold that it opens beside it. The limit on each
-offset is 1.5 ns. Every figure is from the release run (run 20 in
-``runs/runs.rst``, commit ``8e292a4``): offsets and trees from
+offset is 1.5 ns. Every figure is from the release 1.1 run (run 25 in
+``runs/runs.rst``, commit ``8e732d5``): offsets and trees from
 ``make clock-report-lane`` and ``make clock-report-top`` on its finished
 levels, and path slacks from ``make report-offset-paths`` on its sign-off
 databases and parasitics.
@@ -21,7 +21,7 @@ databases and parasitics.
 Offsets in ``trg_lane``
 -----------------------
 
-The partition's registers on ``clk_smp`` sit about 2.07 ns behind the clock
+The partition's registers on ``clk_smp`` sit about 2.08 ns behind the clock
 pin at the slow corner. A chain of delay cells at the root of the register
 tree sets that arrival, and the banks' branch leaves the chain at the
 latest tap that still leaves them the offset, where delay cells of its own
@@ -42,27 +42,27 @@ bank's read paths at the fast corner, which the offset reduces.
      - read data to ``g_bank[0].u_coef_bank.coefficients``, and address,
        data and enables from the bank's input registers
      - 1.0
-     - 0.998
-     - 0.405
-     - +1.357
+     - 0.947
+     - 0.368
+     - +1.422
    * - ``g_bank[1]`` ``A_CLK``
      - the same for bank 1
      - 1.0
-     - 0.998
-     - 0.405
-     - +1.352
+     - 0.947
+     - 0.368
+     - +1.400
    * - ``g_bank[2]`` ``A_CLK``
      - the same for bank 2
      - 1.0
-     - 1.005
-     - 0.413
-     - +1.349
+     - 0.963
+     - 0.382
+     - +1.401
    * - ``g_bank[3]`` ``A_CLK``
      - the same for bank 3
      - 1.0
-     - 1.004
-     - 0.413
-     - +1.358
+     - 0.963
+     - 0.382
+     - +1.409
 
 The offset shrinks at the fast corner because the delay cells that make it
 speed up with the rest of the tree. The paths beside the banks have this
@@ -75,17 +75,17 @@ slack, worst of the four banks:
      - Slow (ns)
      - Fast (ns)
    * - bank read, setup
-     - +1.659
-     - +5.258
+     - +1.587
+     - +5.192
    * - bank read, hold
-     - +3.939
-     - +1.349
+     - +3.957
+     - +1.400
    * - bank inputs, setup
-     - +5.775
-     - +6.862
+     - +5.210
+     - +6.630
    * - bank inputs, hold
-     - +0.876
-     - +0.330
+     - +1.242
+     - +0.415
 
 Taking the offset away would leave the read path about 0.7 ns at the slow
 corner, and the bank inputs would miss hold by about 0.1 ns at both
@@ -111,17 +111,17 @@ Clock trees of ``trg_lane``
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``clk_smp``
-     - 1,180
-     - 2.212
-     - 0.065
-     - 0.966
-     - 0.045
+     - 1,220
+     - 2.236
+     - 0.109
+     - 1.015
+     - 0.090
    * - ``clk_ring``
      - 132
-     - 2.204
-     - 0.018
-     - 0.950
-     - 0.013
+     - 2.169
+     - 0.043
+     - 0.941
+     - 0.023
 
 Insertion is the latest arrival at any sink, derate included, against the
 limit of 2.7 ns from the pin. Skew is taken among the registers, which have
@@ -135,7 +135,7 @@ Offsets at the top
 
 At the top the tree builder balances the partitions against the top's own
 registers. It reads each partition's insertion from its timing model, so
-each partition's clock pin comes about 2.2 ns ahead of the top's registers
+each partition's clock pin comes about 2.1 ns ahead of the top's registers
 at the slow corner, and the partition's registers then arrive with the
 top's. The four delay-line RAMs leave ``clk_smp`` before the tree and hang
 on a branch from the root behind the clock controller, with delay cells at
@@ -156,27 +156,27 @@ arrival.
      - read data to ``u_delay_a.read_data``; address, write data and
        enables from the registers in the pin channel
      - 1.0
-     - 0.999
-     - 0.431
-     - +1.243
+     - 0.958
+     - 0.486
+     - +1.246
    * - ``u_delay_a.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel A
      - 1.0
-     - 0.999
-     - 0.431
-     - +1.243
+     - 0.959
+     - 0.486
+     - +1.250
    * - ``u_delay_b.u_low`` ``A_CLK``, ``B_CLK``
      - the same for channel B, into ``u_delay_b.read_data``
      - 1.0
-     - 1.000
-     - 0.432
-     - +1.255
+     - 0.962
+     - 0.489
+     - +1.276
    * - ``u_delay_b.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel B
      - 1.0
-     - 1.000
-     - 0.432
-     - +1.253
+     - 0.962
+     - 0.489
+     - +1.250
 
 The paths beside the RAMs have this slack, worst of the four RAMs:
 
@@ -187,22 +187,22 @@ The paths beside the RAMs have this slack, worst of the four RAMs:
      - Slow (ns)
      - Fast (ns)
    * - RAM read, setup
-     - +2.003
-     - +5.403
+     - +1.830
+     - +5.342
    * - RAM read, hold
-     - +3.720
-     - +1.243
+     - +3.754
+     - +1.246
    * - RAM inputs, setup
-     - +4.096
-     - +6.015
+     - +4.326
+     - +6.097
    * - RAM inputs, hold
-     - +0.580
-     - +0.236
+     - +0.319
+     - +0.138
 
 With ideal clocks the RAM inputs missed hold by 0.580 ns at the placed
-top, which the offset covers. Hold repair still put 87 cells on the RAMs'
-write-data pins, which it times at both corners and in both modes against
-its own margin.
+top of release 1.0, which the offset covers. Hold repair still puts cells
+on the RAMs' write-data pins, which it times at both corners and in both
+modes against its own margin.
 
 Clock trees of ``lluta_trg``
 ----------------------------
@@ -218,16 +218,16 @@ Clock trees of ``lluta_trg``
      - Skew, fast (ns)
    * - ``clk_smp``
      - 2,495
-     - 3.651
-     - 0.236
-     - 1.576
-     - 0.105
+     - 3.778
+     - 0.158
+     - 1.739
+     - 0.196
    * - ``clk_ring``
      - 562
-     - 4.157
-     - 0.065
-     - 1.775
-     - 0.073
+     - 3.829
+     - 0.107
+     - 1.729
+     - 0.081
 
 The registers count the top's own, the clock controllers' and each
 partition's, which arrive at the partition's clock pin plus the latest
@@ -235,7 +235,7 @@ clock path of its timing model. The earliest path of that model belongs
 to the partition's banks and is left out. Insertion is the latest arrival
 at any sink from the port, partition registers included, against the limit
 of 5.1 ns, and skew is taken among all registers against 0.8 ns. Sign-off
-reads a skew of 0.354 ns over the top's registers and the partitions' pins.
+reads a skew of 0.272 ns over the top's registers and the partitions' pins.
 
 .. list-table::
    :header-rows: 1
@@ -246,33 +246,32 @@ reads a skew of 0.354 ns over the top's registers and the partitions' pins.
      - ``clk_ring`` pin, slow (ns)
      - Registers, slow (ns)
    * - ``u_lane0``
-     - 1.129
-     - 3.241
-     - 1.825
-     - 3.945
+     - 1.348
+     - 3.502
+     - 1.567
+     - 3.661
    * - ``u_lane1``
-     - 1.133
-     - 3.246
-     - 1.818
-     - 3.940
+     - 1.435
+     - 3.590
+     - 1.539
+     - 3.632
    * - ``u_lane2``
-     - 1.172
-     - 3.284
-     - 1.818
-     - 3.935
+     - 1.440
+     - 3.593
+     - 1.566
+     - 3.660
    * - ``u_lane3``
-     - 1.210
-     - 3.328
-     - 1.816
-     - 3.932
+     - 1.489
+     - 3.633
+     - 1.587
+     - 3.681
 
 The plan put the partition pins at 2.5 ns and every register at 4.5 ns.
-The builder reaches the same balance about 1.2 ns earlier on ``clk_smp``,
+The builder reaches the same balance about 1.0 ns earlier on ``clk_smp``,
 which keeps the variation on the tree smaller, and every port budget counts
 from the registers' mean arrival, so the earlier arrival costs nothing at
-the pins. The builder put ``clk_ring`` 0.5 ns later than ``clk_smp``, which
-only scan shift sees, where ``scan_clk`` takes both trees. Hold cells on
-the paths between them cover it.
+the pins. The builder put ``clk_ring`` 0.08 ns later than ``clk_smp``,
+which only scan shift sees, where ``scan_clk`` takes both trees.
 
 Hold-buffer area
 ----------------
@@ -280,7 +279,7 @@ Hold-buffer area
 The share is defined in ``doc/floorplan.rst`` (section Hold buffers): the
 area of the cells that hold repair inserted over the area of the level's
 own standard cells with a signal pin. ``make check-targets`` and
-``make report-hold-modes`` gave these figures on the release run.
+``make report-hold-modes`` gave these figures on the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -293,33 +292,32 @@ own standard cells with a signal pin. ``make check-targets`` and
      - Bound by both modes
      - Bound by ``shift``
    * - ``trg_lane``
-     - 443
-     - 3,250 of 206,642
-     - 1.57%
-     - none
-     - 291 cells, 2,130 um2
-     - 152 cells, 1,120 um2
+     - 111
+     - 820 of 196,501
+     - 0.42%
+     - 12 cells, 87 um2
+     - 86 cells, 631 um2
+     - 13 cells, 102 um2
    * - ``lluta_trg``
-     - 1,593
-     - 20,655 of 347,158
-     - 5.95%
-     - 442 cells, 6,204 um2
-     - 290 cells, 3,634 um2
-     - 861 cells, 10,818 um2
+     - 624
+     - 8,379 of 315,263
+     - 2.66%
+     - 510 cells, 7,178 um2
+     - 30 cells, 352 um2
+     - 84 cells, 849 um2
 
-In the partition, 291 cells serve paths that both modes time alike (200
-end at D pins and 87 at output ports), and 152 serve paths that only shift
-times. At the top, 764 of the 861 cells that only shift needs sit on
-functional D pins. In shift, ``scan_clk`` takes both trees, so paths between ``clk_smp``
-and ``clk_ring`` registers, and between registers far apart on one tree,
-are timed as one clock. Another 82 sit on output ports, whose minimum
-budget in shift is 0 ns from the mean arrival, and 9 on scan data pins.
-
-The shift constraints now leave the D pins of the scan flip-flops untimed,
-because each of them loads its scan input while SCE is high
-(``runs/shift_d_pins.rst``).
-Release 1.0's layout still carries the cells for those paths, about 166 in
-the partition and 738 at the top, until the layout is run again.
+Release 1.0 had 443 hold cells in the partition (1.57%) and 1,593 at the
+top (5.95%), of which 861 (10,818 um2) served only shift, 764 of them on
+functional D pins. Three changes brought the figures down. The shift
+constraints leave the D pins of the scan flip-flops untimed, because each
+of them loads its scan input while SCE is high (``runs/shift_d_pins.rst``).
+The flow now times the routed wires on OpenROAD's extraction, as sign-off
+does, and repairs hold to 0.02 ns in the ECO where the top used 0.1 ns
+(``runs/extraction.rst``). And the ties shared among up to eight loads
+leave fewer cells to count against (``runs/cell_classes.rst``). In shift,
+``scan_clk`` still takes both trees. Of the 84 cells at the top bound by
+``shift``, 72 serve output ports, whose minimum budget in shift is 0 ns
+from the mean clock arrival, 10 serve scan data pins and 2 reset pins.
 
 Measuring the offsets
 ---------------------

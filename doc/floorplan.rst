@@ -313,8 +313,10 @@ session for each mode and corner on the sign-off run's database and
 parasitics. Slacks within 0.05 ns of each other bind both modes, and a path
 that one mode does not time binds the other. In shift, ``scan_clk`` takes
 every tree, so paths between ``clk_smp`` and ``clk_ring`` registers and
-between the top's and the partitions' registers are timed as one clock,
-and many top-level cells sit on functional D pins that only shift times.
+between the top's and the partitions' registers are timed as one clock.
+Release 1.0's shift constraints also timed the D pins of the scan
+flip-flops, and 764 of the top's hold cells sat on such pins. The shift
+constraints now leave those pins untimed (``runs/shift_d_pins.rst``).
 
 Scan
 ----

@@ -9,8 +9,8 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-Every measured figure here comes from the release run of commit ``8e292a4``
-(run 20, ``runs/release_1_0.rst``).
+Every measured figure here comes from the release 1.1 run of commit
+``8e732d5`` (run 25, ``runs/release_1_1.rst``).
 
 Outline and placement
 ---------------------
@@ -171,16 +171,16 @@ which is the mean arrival at the block's registers.
      - Latest sink, fast (ns)
    * - ``clk_smp``
      - 2,495
-     - 3.404
-     - 3.651
-     - 1.473
-     - 1.576
+     - 3.526
+     - 3.778
+     - 1.606
+     - 1.739
    * - ``clk_ring``
      - 562
-     - 3.915
-     - 4.157
-     - 1.673
-     - 1.775
+     - 3.610
+     - 3.829
+     - 1.622
+     - 1.729
 
 These figures are from ``make clock-report-top`` on the release run, with
 the partitions' registers counted at their own arrival. The hand-off
@@ -194,9 +194,9 @@ functional clock of each register.
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold repair inserted 443 cells in each partition (3,250 um2, 1.57% of its
-cell area) and 1,593 at the top (20,655 um2, 5.95%), against the limit of
-10% at each level. The share and which mode each cell serves are given in
+Hold repair inserted 111 cells in each partition (820 um2, 0.42% of its
+cell area) and 624 at the top (8,379 um2, 2.66%), against the limit of 10%
+at each level and the release 1.1 target of 3.3% at the top. The share and which mode each cell serves are given in
 ``doc/clock_offsets.rst`` (section Hold-buffer area).
 
 Power
@@ -216,19 +216,25 @@ The block's workload power and the IR-drop share it uses are:
    * - Figure
      - Value
    * - power at the typical corner, sustained workload, partitions included
-     - 197.3 mW
+     - 112.2 mW
+   * - power of one partition at the same workload
+     - 13.3 mW
    * - current per rail at 1.2 V
-     - 164 mA
+     - 94 mA
    * - static IR drop, top level
-     - 0.15% (1.84 mV)
+     - 0.16% (1.91 mV)
    * - static IR drop, partition
-     - 0.09% (1.04 mV)
+     - 0.09% (1.03 mV)
 
 The specification allows 3% of static drop in all, 1.5% for each level of
 the block. The block's sign-off feeds the grid over all its TopMetal2
 straps with ideal supplies, so the chip's own grid and bumps come on top of
 the block's figures, and the drop that remains for the chip is 3% less the
-block's sum of 0.24%, or 2.76%.
+block's sum of 0.25%, or 2.75%. The coefficient banks read only when
+their address or contents change (``doc/plan.rst``, section Coefficient
+loading), so a workload that reloads the shadow often draws more than the
+figure above, up to the 197.3 mW of release 1.0, whose banks read on every
+edge.
 
 Resets
 ------
@@ -269,13 +275,18 @@ The block has full scan with eight chains.
    * - 0, 2, 4, 6
      - ``clk_smp``
      - 354
-     - 168
-     - 1,026
-   * - 1, 3, 5
+     - 173
+     - 1,046
+   * - 1, 5
      - ``clk_smp``
      - 353
-     - 167
-     - 1,021
+     - 174
+     - 1,049
+   * - 3
+     - ``clk_smp``
+     - 353
+     - 173
+     - 1,045
    * - 7
      - ``clk_ring``
      - 548
@@ -331,9 +342,9 @@ It never starts a layout stage itself.
        for chip LVS
    * - SPEF
      - ``<level>_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the flow's extraction with the kit's rules, with every capacitance
-       times 1.12 (slow), 1.0 (typical) and 0.88 (fast), as sign-off
-       extracts
+     - OpenROAD's extraction of the routed layout with the kit's rules, as
+       sign-off extracts, with every capacitance times 1.12 (slow), 1.0
+       (typical) and 0.88 (fast)
    * - SDC
      - ``<level>_<corner>.<mode>.sdc``
      - the mode's constraints with every port delay written as a number
@@ -373,13 +384,14 @@ The following are left to the chip:
 * Antenna effects of chip wires that end on the block's pins. The block's
   own wires pass the kit's antenna rules.
 
-These items stay open in release 1.0:
+These items stay open in release 1.1:
 
-* Two mutants survive the testbench, one at each level (bank 3's enable
-  stuck at 1, and ``u_lane0``'s sample-reset stage 2 without its
-  asynchronous reset), because no rule at the ports can see them
-  (``runs/mutants.rst``).
-* The partition is 56.0% utilized after routing against the planned 52%.
-* Sign-off's ``rtl`` check of the partition rests 360 of its 4,888 compare
+* Sign-off's mutant check leaves eight survivors in the new bank logic and
+  ``u_lane0``'s sample-reset stage 2 without its asynchronous reset,
+  because the sign-off bench sees only the ports. The partition test
+  ``make check-bank-reads`` fails on each of them (``runs/mutants.rst``).
+* The partition is 54.8% utilized after routing against the planned 52%
+  (``runs/cell_classes.rst``).
+* Sign-off's ``rtl`` check of the partition rests part of its compare
   points on random simulation. The equivalence checker's proof of the same
   netlist is complete (``runs/equiv_top.rst``).

@@ -225,3 +225,48 @@ Not run
   check of both levels' whole sign-off runs ran.
 * The top's run times the partitions through their models, and the flat
   timing above covers the paths across the partition pins.
+
+Release 1.1
+-----------
+
+On release 1.1's layout (runs 24 and 25) every slack rose or stayed
+positive. The worst path of each level, mode and corner in sign-off's
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - ``trg_lane``
+     - func, slow
+     - +0.308, ``rst_smp_n`` to ``u_in_reset_sync.stage1`` (recovery)
+     - +0.164, ``win_b[28]`` to ``u_lane_input.window_b[28]``
+   * - ``trg_lane``
+     - func, fast
+     - +1.508, output ``lane_math[6]``
+     - +0.058, ``ring_in_data[3]`` to ``u_coef_request.hold_data[3]``
+   * - ``trg_lane``
+     - shift, fast
+     - +9.416, output ``scan_out[6]``
+     - +0.041, ``rst_smp_n`` to ``u_in_reset_sync.stage2`` (removal)
+   * - ``lluta_trg``
+     - func, slow
+     - +0.954, ``u_config_shadow.shadow[20]`` to
+       ``u_edge_qualifier.denominator[15]``
+     - +0.242, ``u_scan_en_sync`` stage 1 to stage 2 on ``clk_ring``
+   * - ``lluta_trg``
+     - func and shift, fast
+     - +2.592 (func), +5.563 (shift)
+     - +0.073, the same synchronizer
+
+The partition's setup is bound, as in release 1.0, by the ``rst_smp_n``
+bound of 7.5 ns into the ring side's reset synchronizer, now 0.13 ns
+further from it. Its hold is bound by the removal check of that
+synchronizer in shift, whose reset input keeps its timing there. The top's
+worst hold is now a synchronizer stage on the free ring clock, which no hold
+cell serves. The D pins that shift used to bind are untimed in that mode
+(``runs/shift_d_pins.rst``), and hold is repaired to 0.02 ns on extracted
+wires that agree with sign-off's (``runs/extraction.rst``).

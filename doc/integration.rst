@@ -392,6 +392,6 @@ These items stay open in release 1.1:
   ``make check-bank-reads`` fails on each of them (``runs/mutants.rst``).
 * The partition is 54.8% utilized after routing against the planned 52%
   (``runs/cell_classes.rst``).
-* Sign-off's ``rtl`` check of the partition rests part of its compare
-  points on random simulation. The equivalence checker's proof of the same
+* Sign-off's ``rtl`` check of the partition rests 360 of its 5,008
+  compare points on random simulation. The equivalence checker's proof of the same
   netlist is complete (``runs/equiv_top.rst``).

@@ -97,8 +97,8 @@ Open:
   clock tree bound the rest (`runs/cell_classes.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
-- Sign-off's `rtl` check of the partition rests part of its compare points
-  on random simulation. The equivalence checker's proof of the same
+- Sign-off's `rtl` check of the partition rests 360 of its 5,008 compare
+  points on random simulation. The equivalence checker's proof of the same
   netlist is complete (`runs/equiv_top.rst`).
 - The four-state check takes the primed flag of each bank from RTL
   semantics, in which an unknown `win_valid` never sets it. A four-state

@@ -361,7 +361,7 @@ A comment above each group gives the mean arrival and the register that
 each number is taken from. The shift files also list the D pins of the scan
 flip-flops in one ``set_false_path``, because they load their scan inputs
 while ``scan_en`` is high. Inputs time within 2 ps of the project's
-constraints. Outputs time up to 0.29 ns pessimistic, because a plain number
+constraints. Outputs time up to 0.34 ns pessimistic, because a plain number
 cannot keep the credit of the clock path that launch and capture share.
 
 ``make check-views`` reads every view back in a session of its own and

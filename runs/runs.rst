@@ -418,6 +418,32 @@ extracted wires.
      - 44.3%
      - 15,969
      - ``extraction.rst``
+   * - 25
+     - ``trg_lane``
+     - reads on change
+     - 7_finish
+     - +0.311
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 480
+     - 54.8%
+     - 13,140
+     - ``release_1_1.rst``
+   * - 25
+     - ``lluta_trg``
+     - reads on change
+     - 7_finish
+     - +0.954
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 700
+     - 44.3%
+     - 15,969
+     - ``release_1_1.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -460,3 +486,6 @@ shares ties among up to eight loads and repairs the top's hold to 0.03 ns
 at global routing and 0.02 ns in the ECO. Run 24 reads the constraints
 again after the extraction and gives the partition the top's margins.
 Their WNS and hold are the flow's own after the ECO.
+
+Run 25 is the release run of ``8e732d5`` from a fresh clone. Both levels'
+final DEFs are the same to the byte as those of run 24.

@@ -139,7 +139,7 @@ folder under `/var/cache`.
 | --- | --- |
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` (about 8 minutes) |
 | `make ci` | function sign-off with coverage and mutants at both levels, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of each, and the own checks (about an hour, most of it the top's sign-off with its DRC) |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each, and the own checks (52 minutes in the release 1.1 run, most of it the top's sign-off with its DRC) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/` |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |

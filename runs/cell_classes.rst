@@ -805,6 +805,77 @@ falls by about 6% and sign-off's ``record`` check allows 2%. Leave power
 recovery, the repair buffers, the port buffers and the hold cells as they
 are.
 
+Release 1.1
+-----------
+
+Release 1.1 (run 25, ``runs/release_1_1.rst``) was built with shared ties,
+the shift constraints that leave the scan flip-flops' D pins untimed and
+hold repaired to 0.02 ns on OpenROAD's extraction. ``make
+report-cell-classes`` in its ``make signoff`` gave, for the top's 15,969
+placed cells against 10,009 synthesized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 cells
+     - Release 1.0 um2
+     - Release 1.1 cells
+     - Release 1.1 um2
+   * - registers
+     - 3,041
+     - 193,323
+     - 3,041
+     - 193,440
+   * - logic and rebuilt logic
+     - 6,637
+     - 61,432
+     - 6,648
+     - 62,227
+   * - repair buffers
+     - 3,046
+     - 26,822
+     - 2,972
+     - 26,617
+   * - port buffers
+     - 207
+     - 2,255
+     - 205
+     - 1,878
+   * - hold cells
+     - 1,593
+     - 20,655
+     - 624
+     - 8,379
+   * - clock tree and delay cells
+     - 686
+     - 11,037
+     - 664
+     - 11,376
+   * - tie cells
+     - 3,498
+     - 25,388
+     - 704
+     - 5,110
+   * - antenna diodes
+     - 1,105
+     - 6,015
+     - 1,103
+     - 6,003
+   * - lockup latches
+     - 8
+     - 232
+     - 8
+     - 232
+
+The ties and the hold cells shrank by 32,554 um2 together, a little more
+than the 31,895 um2 by which the top's cell area fell, and every other
+class moved by less than 1,000 um2. The partition holds 13,140 cells (196,501 um2) at 54.8%, against
+14,662 (206,642 um2) and 56.0% in release 1.0, with 406 ties where release
+1.0 had 1,936, and 111 hold cells where it had 443. The registers, the repair
+buffers that slew, load and setup need, the clock tree and the diodes on
+the partitions' pins bound the rest, as above.
+
 Not checked
 -----------
 

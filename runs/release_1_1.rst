@@ -7,7 +7,9 @@ for the partition and 8 for the top: ``make signoff``, then
 ``signoff run --release`` on each level, then ``make handoff`` and
 ``make check-views``. This is run 25 in ``runs/runs.rst``. Both levels'
 final DEFs are the same to the byte as those of run 24, from which
-``runs/signoff.csv`` was recorded.
+``runs/signoff.csv`` was recorded. The commits after ``8e732d5`` change
+documents, the tools notes and the failure message of
+``scripts/hold_gap.py``, and no input of a layout stage or of sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -10,33 +10,34 @@ or FAIL and exits non-zero on failure. A missing input, a crash or a line
 it can't read is a failure. Outputs go to ``build/checks/`` and
 ``build/equiv/``. You run one with its rule, or all with
 ``make own-checks``, which ``make signoff`` runs last. The results below
-are those of the release run (``runs/release_1_0.rst``).
+are those of the release 1.1 run (``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Reads
-     - Result in the release run
+     - Result in the release 1.1 run
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
      - PASS
    * - ``make check-bank-reads``
      - the RTL, the kit's SRAM models
-     - added after the release, PASS on ``86d7d85`` (``runs/bank_reads.rst``)
+     - PASS (``runs/bank_reads.rst``)
    * - ``make check-scan``
      - both placed netlists and DEFs, both routed DEFs with the shift
        constraints
-     - PASS, every chain flushed (1,026, 1,021 and 1,072 flip-flops at the
-       top), capture equal to the reference at 12 clock phases, ``scan_en`` tree 25.6 ns
-       against 60 ns
+     - PASS, every chain flushed (1,046, 1,049, 1,045 and 1,072 flip-flops
+       at the top), capture equal to the reference at 12 clock phases,
+       ``scan_en`` tree 25.5 ns against 60 ns, 1,344 and 3,023 D pins
+       untimed in shift, each of a shifting scan flip-flop
    * - ``make check-targets``
      - each level's final DEF, both sign-off reports
-     - PASS, hold cells 1.57% and 5.95%, channels 20.16 um, IR drop 0.24%
-       in all
+     - PASS, hold cells 0.42% and 2.66% (the top's target 3.3%), channels
+       20.16 um, IR drop 0.25% in all
    * - ``make check-flat-timing``
      - both sign-off runs' netlists and parasitics
-     - PASS, worst setup +0.875 ns and hold +0.059 ns
+     - PASS, worst setup +0.802 ns and hold +0.027 ns
    * - ``make equiv-lane-final``, ``make equiv-top-final``
      - both final netlists and the RTL
      - PASS, equivalent
@@ -46,6 +47,13 @@ are those of the release run (``runs/release_1_0.rst``).
    * - ``make report-offset-paths``
      - both sign-off runs' databases and parasitics
      - PASS, all four slacks of every SRAM at both corners
+   * - ``make report-hold-gap``
+     - both finished levels, both sign-off runs' timing tables
+     - PASS, the flow at most 0.0011 ns above sign-off at sign-off's 300
+       worst fast endpoints of each mode
+   * - ``make report-cell-classes``
+     - every stage of both levels and the synthesized netlists
+     - PASS, every cell classed
 
 Four-state simulation
 ---------------------

@@ -107,6 +107,10 @@ The two hold-gap lines are the top's. The partition's gave at most
 +0.0001 ns (func) and +0.0003 ns (shift). The SRAM paths beside the offsets
 and the hold cells by mode are given in ``doc/clock_offsets.rst``.
 
+Sign-off's ``gatesim`` ran all twelve runs of the locked testbench on the
+synthesized and the final netlist of each level, from three random starts
+and from all ones, and passed 24 of 24 items at each level.
+
 The equivalence checker proved both final netlists equal to their RTL
 (``make equiv-lane-final``, ``make equiv-top-final``), each ending in
 ``Verdict: EQUIVALENT (exit 0)``.

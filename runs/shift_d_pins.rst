@@ -198,12 +198,59 @@ flip-flops named as shifting but still timed. Both runs called
 netlists of ``4_place``, because the release build has no
 ``build/trg_lane/placed.v``. Each took six and a half minutes.
 
+Hold repair again
+-----------------
+
+Runs 23 to 25 built both levels with these constraints (``runs/runs.rst``).
+``make report-hold-modes`` on the release 1.1 run bound the hold cells as
+follows, against release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - ``func``
+     - Both modes
+     - ``shift``
+     - In all
+   * - ``trg_lane``
+     - 1.0
+     - 0
+     - 291
+     - 152
+     - 443
+   * - ``trg_lane``
+     - 1.1
+     - 12
+     - 86
+     - 13
+     - 111
+   * - ``lluta_trg``
+     - 1.0
+     - 442
+     - 290
+     - 861
+     - 1,593
+   * - ``lluta_trg``
+     - 1.1
+     - 510
+     - 30
+     - 84
+     - 624
+
+The cells that served only shift went with the D-pin checks that needed
+them: at the top 764 of release 1.0's 861 sat on functional D pins. Of the
+84 that stay bound by shift, 72 serve output ports, whose minimum budget in
+shift is 0 ns from the mean clock arrival, 10 serve scan data pins and 2
+the reset pins of synchronizers. The cells bound by both modes fell most,
+because hold repair now also stops at 0.02 ns on extracted wires that agree
+with sign-off's (``runs/extraction.rst``), so this table does not separate
+the constraints' share from the margin's.
+
 Open
 ----
 
-* The layout was not run again. Until it is, ``make report-hold-modes``
-  fails on release 1.0 with the new constraints, with 6 hold cells of the
-  partition and 597 of the top on no timed path.
 * Synchronizer stages that sit on a chain (``u_coef_loader.u_request_sync``
   and the like) shift like any other flip-flop, and their D pins are left
   untimed in shift. Only the synchronizers on the free functional clocks

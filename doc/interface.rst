@@ -176,7 +176,9 @@ neighbour to neighbour.
      - in
      - 32
      - south
-     - bank address of each bank, ``[8b+7:8b]`` for bank ``b``
+     - bank address of each bank, ``[8b+7:8b]`` for bank ``b``, also
+       compared at the pin with the bank's last read address (``plan.rst``,
+       section Coefficient loading)
    * - ``cfg_bank_carry``
      - in
      - 4

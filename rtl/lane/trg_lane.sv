@@ -19,12 +19,14 @@ module trg_lane
   input  logic                          cfg_math_mode,
   input  logic [MATH_WIDTH-1:0]         cfg_upper,
   input  logic [MATH_WIDTH-1:0]         cfg_lower,
+  input  logic [3:0]                    cfg_spare,
 
   // math values and flags to the top
   output logic                          lane_valid,
   output logic [2*MATH_WIDTH-1:0]       lane_math,
   output logic [1:0]                    lane_hi,
   output logic [1:0]                    lane_lo,
+  output logic [1:0]                    lane_spare,
 
   // configuration ring
   input  logic                          ring_in_valid,
@@ -91,6 +93,7 @@ module trg_lane
   logic [13:8] valid;
 
   logic unused_scan_in;
+  logic unused_cfg_spare;
 
   // Synchronize the sample side's reset once more at the partition, and
   // hold both resets inactive in shift so that shifting never resets the
@@ -299,5 +302,11 @@ module trg_lane
   // tie off the scan chains
   assign scan_out = '0;
   assign unused_scan_in = ^scan_in;
+
+  // tie off the spare pins
+  // They serve a later metal-only change across the partition's edge,
+  // which connects them to spare cells.
+  assign lane_spare = '0;
+  assign unused_cfg_spare = ^cfg_spare;
 
 endmodule

@@ -46,7 +46,7 @@ set south_inputs [get_ports {win_* cfg_* rst_smp_n}]
 set smp_clock [at_mean_arrival clk_smp]
 set_input_delay {*}$smp_clock -max 4.5 $south_inputs
 set_input_delay {*}$smp_clock -min 0.1 $south_inputs
-set south_outputs [get_ports {lane_valid lane_math* lane_hi* lane_lo*}]
+set south_outputs [get_ports {lane_valid lane_math* lane_hi* lane_lo* lane_spare*}]
 set_output_delay {*}$smp_clock -max 5.5 $south_outputs
 set_output_delay {*}$smp_clock -min 0.0 $south_outputs
 

@@ -20,6 +20,10 @@ EXTRACTION_SCALE_slow := 1.12
 EXTRACTION_SCALE_typ := 1.0
 EXTRACTION_SCALE_fast := 0.88
 
+FLOW_SPARES := flow/common/spares.tcl flow/common/spare_places.py
+
+# The spare groups' places are solved with the system's NumPy and SciPy
+FLOW_PYTHON := /usr/bin/python3
 FLOW_STAGES := 1_floorplan 2_pdn 3_gplace 4_place
 FLOW_SCRIPT_1_floorplan = flow/$(1)/floorplan.tcl
 FLOW_SCRIPT_2_pdn = flow/$(1)/pdn.tcl
@@ -37,7 +41,7 @@ flow_sum = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
 # flow_env LEVEL STAGE PREVIOUS CORNER
 flow_env = FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
 	FLOW_RESULTS=$(ROOT)/$(BUILD)/$(1)/$(2) FLOW_NETLIST=$(ROOT)/$(FLOW_NETLIST_$(1)) \
-	FLOW_SDC=$(ROOT)/$(FLOW_SDC_$(1)) \
+	FLOW_SDC=$(ROOT)/$(FLOW_SDC_$(1)) FLOW_PYTHON=$(FLOW_PYTHON) \
 	FLOW_EXTRACTION_SCALES="$(foreach corner,slow typ fast,$(corner) $(EXTRACTION_SCALE_$(corner)))" \
 	$(if $(3),FLOW_PREVIOUS=$(ROOT)/$(BUILD)/$(1)/$(3)/$(1).odb) $(if $(4),FLOW_CORNER=$(4))
 
@@ -68,8 +72,8 @@ $(eval $(call flow_stage,trg_lane,1_floorplan,,$(FLOW_INPUTS_trg_lane) $(FLOW_NE
 	flow/trg_lane/floorplan.tcl flow/common/scan_swap.tcl))
 $(eval $(call flow_stage,trg_lane,2_pdn,1_floorplan,$(FLOW_INPUTS_trg_lane) flow/trg_lane/pdn.tcl))
 $(eval $(call flow_stage,trg_lane,3_gplace,2_pdn,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_3_gplace) \
-	flow/common/scan_stitch.tcl))
-$(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_4_place)))
+	flow/common/scan_stitch.tcl $(FLOW_SPARES)))
+$(eval $(call flow_stage,trg_lane,4_place,3_gplace,$(FLOW_INPUTS_trg_lane) $(FLOW_SCRIPT_4_place) flow/common/tie_trees.tcl))
 
 # Partition views for the top, one session a corner
 LANE_VIEWS := $(BUILD)/trg_lane/views
@@ -101,8 +105,8 @@ $(eval $(call flow_stage,lluta_trg,1_floorplan,,$(FLOW_INPUTS_lluta_trg) $(FLOW_
 	flow/lluta_trg/floorplan.tcl flow/common/scan_swap.tcl))
 $(eval $(call flow_stage,lluta_trg,2_pdn,1_floorplan,$(FLOW_INPUTS_lluta_trg) flow/lluta_trg/pdn.tcl))
 $(eval $(call flow_stage,lluta_trg,3_gplace,2_pdn,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_3_gplace) \
-	flow/common/scan_stitch.tcl))
-$(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_4_place)))
+	flow/common/scan_stitch.tcl $(FLOW_SPARES)))
+$(eval $(call flow_stage,lluta_trg,4_place,3_gplace,$(FLOW_INPUTS_lluta_trg) $(FLOW_SCRIPT_4_place) flow/common/tie_trees.tcl))
 
 # Placed netlist for the equivalence check
 $(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb

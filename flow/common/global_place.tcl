@@ -1,10 +1,15 @@
-# Global placement and scan chains
+# Global placement, spare cells and scan chains
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 
 # Place a first time
 progress "global placement"
 global_placement -timing_driven -density $place_density
+
+# Add the spare groups in the placed cells' free space
+# The spares stay fixed while the chains are placed again, so that they
+# keep the places derived for them.
+source $flow_root/flow/common/spares.tcl
 
 # Stitch the chains by location
 # The functional constraints bound the scan ports only once they are
@@ -16,6 +21,13 @@ read_constraints
 # Place again with the chains
 progress "global placement with the chains"
 global_placement -incremental -timing_driven -density $place_density
+
+# Free the spares for legalizing
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 check_constrained
 check_supply_pins

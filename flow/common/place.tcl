@@ -1,6 +1,7 @@
 # Placement
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $flow_root/flow/common/tie_trees.tcl
 
 # Put a buffer on each port where the level asks for it
 if {$port_buffers} {
@@ -27,6 +28,14 @@ repair_design -case_ports
 # Clocks are still ideal, so hold is left to the clock tree stage.
 progress "setup repair"
 repair_timing -setup
+
+# Share ties among nearby loads, as the ECO does after the last repair
+# Synthesis gives every constant load a tie of its own. The clock stage
+# splits them again before its repairs.
+if {$tie_loads > 1} {
+    set shared [share_ties $tie_loads $tie_reach]
+    progress "$shared ties removed, up to $tie_loads loads a tie within $tie_reach um"
+}
 detailed_placement
 check_placement -verbose
 

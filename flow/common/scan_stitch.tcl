@@ -1,35 +1,5 @@
 # Scan chain stitching
 
-# Trace a clock pin back to its clock ports
-# The walk passes buffers, inverters, multiplexers and the clock input of
-# clock gates, and never a register.
-proc clock_ports {iterm} {
-    set found {}
-    set nets [list [$iterm getNet]]
-    set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            lappend found [$bterm getName]
-        }
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {_s?df|_dl[lh]} $master]} continue
-            foreach input [$inst getITerms] {
-                if {![$input isInputSignal]} continue
-                if {[string match *gcp* $master] && [[$input getMTerm] getName] ne "CLK"} continue
-                lappend nets [$input getNet]
-            }
-        }
-    }
-    lsort -unique $found
-}
-
 # Order cells along columns, up one and down the next
 # The column width balances the climb within each column against the
 # steps between cells across columns.

@@ -5,7 +5,8 @@
 # cell, and a tie can drive several loads far apart. The timer leaves such
 # constant nets out, but sign-off still holds their slew to the limit. Each
 # load takes a new tie of its value at its own place, and the old tie and
-# its tree go. Trees that reach a port are kept. A net never takes its
+# its tree go. Trees that reach a port are kept, and so are the spares'
+# ties, which are dont_touch. A net never takes its
 # tie's name, because the netlist would then hold a wire and a cell of one
 # name. Returns the count of loads and of cells removed.
 proc split_tie_trees {} {
@@ -18,7 +19,7 @@ proc split_tie_trees {} {
     set doomed {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master ni [dict values $ties]} continue
+        if {$master ni [dict values $ties] || [$inst isDoNotTouch]} continue
         set value [expr {$master eq "sg13g2_tiehi"}]
         set found {}
         set tree {}
@@ -86,7 +87,7 @@ proc split_tie_trees {} {
 # Loads of single-load ties are binned by value on a grid of reach um, and
 # up to loads of them in a bin, taken along x, share the tie nearest their
 # middle, which moves there and loses its wires. Pins of the partitions
-# keep their own ties, and so does a tie on a port. The lockup latches keep
+# keep their own ties, and so does a tie on a port or a spare's tie. The lockup latches keep
 # theirs too, because the equivalence check holds their reset pins at 0.
 # Returns the count of ties removed.
 proc share_ties {loads reach} {
@@ -97,7 +98,7 @@ proc share_ties {loads reach} {
     set bins [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![dict exists $outputs $master]} continue
+        if {![dict exists $outputs $master] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm [dict get $outputs $master]] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
         set sinks {}

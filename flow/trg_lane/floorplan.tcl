@@ -44,10 +44,10 @@ check_macros
 
 # Place the south pins around clk_smp
 # Windows of channel A, bank addresses and the upper threshold lie west of
-# the clock, the math values, the lower threshold and the windows of
-# channel B east of it.
+# the clock, the math values, the spare pins, the lower threshold and the
+# windows of channel B east of it.
 set south_west {win_a cfg_upper cfg_bank_phase lane_valid lane_hi lane_lo clk_ring rst_ring_n rst_smp_n}
-set south_east {scan_en lane_id win_valid cfg_math_mode cfg_bank_carry lane_math cfg_lower win_b}
+set south_east {scan_en lane_id win_valid cfg_math_mode cfg_bank_carry lane_math lane_spare cfg_spare cfg_lower win_b}
 set centre [expr {0.48 * round([um [$die xMax]] / 2 / 0.48)}]
 set start [expr {$centre - ([count_bits $south_west] + 1) * $pin_pitch_south}]
 place_pin_row south $start $pin_pitch_south $pin_layer_south $south_west

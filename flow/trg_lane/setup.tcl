@@ -64,6 +64,13 @@ set sync_first_stage {(_sync|_reset)\.stage1\$}
 # Placement
 set place_density 0.60
 
+# Spare cells
+# A group's middle lies within spare_reach um of every placed cell, which
+# leaves 15 um of the 200 um reach for the group's width and legalizing.
+# The register groups nearest the ring's flip-flops take clk_ring.
+set spare_reach 185
+set spare_ring_groups 2
+
 # Ties
 # The clock stage gives every tied pin a tie of its own. The ECO then lets
 # up to tie_loads loads within a square of tie_reach um share one, which

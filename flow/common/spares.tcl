@@ -1,0 +1,247 @@
+# Spare cells
+
+# Contents of the two kinds of group, as {suffix master}
+set spare_contents {
+    register {
+        dff sg13g2_sdfrbpq_1
+        inv0 sg13g2_inv_1
+        inv1 sg13g2_inv_1
+        nand2 sg13g2_nand2_1
+        nor2 sg13g2_nor2_1
+        buf1 sg13g2_buf_1
+    }
+    gate {
+        and2 sg13g2_and2_1
+        or2 sg13g2_or2_1
+        xor2 sg13g2_xor2_1
+        xnor2 sg13g2_xnor2_1
+        mux2 sg13g2_mux2_1
+        aoi21 sg13g2_a21oi_1
+        oai21 sg13g2_o21ai_1
+        buf4 sg13g2_buf_4
+        delay sg13g2_dlygate4sd3_1
+        diode0 sg13g2_antennanp
+        diode1 sg13g2_antennanp
+    }
+}
+
+# Find a domain's clock and reset nets
+# The net that clocks most of the domain's flip-flops is its root before
+# the tree is built, and the reset that most of them share is the domain's
+# synchronized reset.
+proc domain_nets {clock} {
+    set clocks [dict create]
+    set resets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni [dict values $::scan_twins]} continue
+        if {$clock ni [clock_ports [$inst findITerm CLK]]} continue
+        dict incr clocks [[$inst findITerm CLK] getNet]
+        dict incr resets [[$inst findITerm RESET_B] getNet]
+    }
+    set most {}
+    foreach counts [list $clocks $resets] {
+        set best ""
+        dict for {net count} $counts {
+            if {$best eq "" || $count > [dict get $counts $best]} {
+                set best $net
+            }
+        }
+        if {$best eq ""} {
+            fail "no flip-flop on $clock"
+        }
+        lappend most $best
+    }
+    return $most
+}
+
+# Write the centres of the placed standard cells
+# The pins stand for the port buffers that placement adds beside them.
+proc write_cell_centres {path} {
+    set file [open $path w]
+    set core [[ord::get_db_block] getCoreArea]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+            puts $file [format "%.3f %.3f" [um $x] [um $y]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        puts $file [format "%.3f %.3f" [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    close $file
+}
+
+# Write the outlines of macros, partitions and placement blockages
+proc write_blocked {path} {
+    set file [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} continue
+        set box [$inst getBBox]
+        puts $file [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        puts $file [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    close $file
+}
+
+# Distance from a point to the nearest flip-flop of a clock
+proc nearest_register {x y registers} {
+    set best ""
+    foreach inst $registers {
+        lassign [$inst getLocation] rx ry
+        set distance [expr {abs([um $rx] - $x) + abs([um $ry] - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# Add a tie-low cell for up to eight inputs
+proc spare_tie {group count x y} {
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${group}_tie$count]
+    set net [odb::dbNet_create $block ${group}_low$count]
+    [$tie findITerm L_LO] connect $net
+    $tie setLocation [dbu $x] [dbu $y]
+    $tie setPlacementStatus FIRM
+    $tie setDoNotTouch 1
+    return [list $tie $net]
+}
+
+# Create one group at its place
+# Members stand side by side on two rows around the place. Every input
+# takes a tie, at most eight to a tie, which holds every output still.
+proc add_spare_group {name kind x y clock_net reset_net} {
+    set block [ord::get_db_block]
+    set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set members {}
+    foreach {suffix master} [dict get $::spare_contents $kind] {
+        lappend members [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$suffix]
+    }
+
+    # Place the members on two rows
+    set half [expr {([llength $members] + 1) / 2}]
+    foreach first {0 1} {
+        set part [lrange $members [expr {$first * $half}] [expr {$first * $half + $half - 1}]]
+        set width 0.0
+        foreach inst $part {
+            set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+        }
+        set left [expr {$x - $width / 2}]
+        foreach inst $part {
+            $inst setLocation [dbu $left] [dbu [expr {$y + ($first - 0.5) * $row}]]
+            $inst setPlacementStatus FIRM
+            set left [expr {$left + [um [[$inst getMaster] getWidth]]}]
+        }
+    }
+
+    # Tie the inputs
+    set ties 0
+    set loads 8
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} {
+            $inst setDoNotTouch 1
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$master eq "sg13g2_sdfrbpq_1"} {
+                switch $pin {
+                    CLK { $iterm connect $clock_net; continue }
+                    RESET_B { $iterm connect $reset_net; continue }
+                    SCE { $iterm connect $::scan_enable; continue }
+                    SCD { continue }
+                }
+            }
+            if {$loads == 8} {
+                lassign [spare_tie $name $ties $x [expr {$y + $row}]] tie low
+                incr ties
+                set loads 0
+            }
+            $iterm connect $low
+            incr loads
+        }
+        if {$master ne "sg13g2_sdfrbpq_1"} {
+            $inst setDoNotTouch 1
+        } else {
+            [$inst findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+        }
+    }
+    for {set count 0} {$count < $ties} {incr count} {
+        [$block findNet ${name}_low$count] setDoNotTouch 1
+    }
+
+    return $members
+}
+
+# Place the groups over the rows
+# Every placed cell must lie within 200 um of a spare of each kind, and
+# repair can later put a buffer in any free part of the rows, so the groups
+# cover the rows outside the macros, partitions and their halos. They are
+# laid out for spare_reach um from a row to a group's middle, which leaves
+# room for the group's own width and for legalizing.
+set cell_file $results/reports/spare_cells.txt
+set blocked_file $results/reports/spare_blocked.txt
+set place_file $results/reports/spare_places.txt
+write_cell_centres $cell_file
+write_blocked $blocked_file
+set core [$block getCoreArea]
+set places_log [exec $::env(FLOW_PYTHON) $flow_root/flow/common/spare_places.py $cell_file $blocked_file $place_file \
+    --core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] --reach $spare_reach --bin 10.0]
+foreach line [split $places_log \n] {
+    progress [string map {"spares: " ""} $line]
+}
+
+# Find the domains' nets
+set scan_enable [[$block findBTerm scan_en] getNet]
+lassign [domain_nets clk_smp] sample_clock sample_reset
+lassign [domain_nets clk_ring] ring_clock ring_reset
+set ring_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [dict values $scan_twins] && [[$inst findITerm CLK] getNet] eq $ring_clock} {
+        lappend ring_registers $inst
+    }
+}
+
+# Give the register groups nearest the ring's flip-flops clk_ring
+set file [open $place_file]
+set places [lmap line [split [string trim [read $file]] \n] {split $line}]
+close $file
+set ring_groups {}
+set keyed {}
+foreach place $places {
+    lassign $place kind x y
+    if {$kind eq "register"} {
+        lappend keyed [list [nearest_register $x $y $ring_registers] $x $y]
+    }
+}
+foreach item [lrange [lsort -real -index 0 $keyed] 0 [expr {$spare_ring_groups - 1}]] {
+    lappend ring_groups [lrange $item 1 2]
+}
+
+# Create the groups, numbered south to north
+set count 0
+set spare_cells 0
+foreach place $places {
+    lassign $place kind x y
+    set name [format spare_%02d $count]
+    if {[list $x $y] in $ring_groups} {
+        set members [add_spare_group $name $kind $x $y $ring_clock $ring_reset]
+    } else {
+        set members [add_spare_group $name $kind $x $y $sample_clock $sample_reset]
+    }
+    incr spare_cells [llength $members]
+    incr count
+}
+progress "$count spare groups with $spare_cells cells, [llength $ring_groups] of them on clk_ring"

@@ -130,8 +130,11 @@ class Cover:
                     best = (gain, (bx, by))
             centres.append(best[1])
 
-    def solve(self, reach, avoid=(), seconds=60, step=3):
-        """Fewest places that cover every free bin, as a set cover solved exactly."""
+    def solve(self, reach, avoid=(), gap=0.10, seconds=1800, step=3):
+        """Fewest places that cover every free bin, as a set cover.
+
+        The search stops within a fixed gap of the fewest places, not after a
+        time, so that every run gives the same places."""
         candidates = [(bx, by) for bx, by in zip(*numpy.nonzero(self.occupied)) if bx % step == 0 and by % step == 0]
         elements = {point: index for index, point in enumerate(zip(*numpy.nonzero(self.occupied)))}
         rows = []
@@ -156,9 +159,9 @@ class Cover:
                 cost[column] += 0.01
         result = scipy.optimize.milp(cost, constraints=scipy.optimize.LinearConstraint(matrix, lb=1, ub=numpy.inf),
                                      integrality=numpy.ones(len(candidates)), bounds=scipy.optimize.Bounds(0, 1),
-                                     options={"time_limit": seconds})
-        if result.x is None:
-            raise SystemExit(f"spares: no cover found ({result.message})")
+                                     options={"mip_rel_gap": gap, "time_limit": seconds})
+        if result.status != 0:
+            raise SystemExit(f"spares: no cover within {100 * gap:.0f}% of the fewest places ({result.message})")
         chosen = [candidates[column] for column in numpy.nonzero(result.x > 0.5)[0]]
         return result.message, chosen
 

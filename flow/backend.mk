@@ -81,10 +81,11 @@ $(LANE_CLOCK)/clock_%.rpt: $(LANE_FINISHED) $(LANE_FINAL)/trg_lane.spef scripts/
 
 # Picture of the routed partition
 # Fewer colours keep the file small enough to commit.
-$(BUILD)/trg_lane/routed.png: $(BUILD)/trg_lane/final.def flow/common/routed_picture.tcl
+$(BUILD)/trg_lane/routed.png: $(BUILD)/trg_lane/final.def flow/common/routed_picture.tcl flow/common/mark_spares.py
 	@echo "picture: $@"
 	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=trg_lane FLOW_DEF=$< FLOW_PICTURE=$@ \
 		$(call picture_run,flow/common/routed_picture.tcl,$(BUILD)/trg_lane/routed_picture.log)
+	python3 flow/common/mark_spares.py $< $@
 	convert $@ -colors 64 PNG8:$@
 
 .PHONY: final-lane clock-report-lane picture-routed-lane signoff-lane-full signoff-lane-timing

@@ -53,10 +53,11 @@ $(TOP_CLOCK)/clock_%.rpt: $(TOP_FINISHED) scripts/clock_report.tcl flow/lluta_tr
 
 # Picture of the routed top
 # Fewer colours keep the file small enough to commit.
-$(BUILD)/lluta_trg/routed.png: $(BUILD)/lluta_trg/final.def flow/common/routed_picture.tcl
+$(BUILD)/lluta_trg/routed.png: $(BUILD)/lluta_trg/final.def flow/common/routed_picture.tcl flow/common/mark_spares.py
 	@echo "picture: $@"
 	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=lluta_trg FLOW_DEF=$< FLOW_PICTURE=$@ \
 		$(call picture_run,flow/common/routed_picture.tcl,$(BUILD)/lluta_trg/routed_picture.log)
+	python3 flow/common/mark_spares.py $< $@
 	convert $@ -colors 64 -set comment "make picture-routed-top" PNG8:$@
 
 .PHONY: final-top clock-report-top picture-routed-top signoff-top-full signoff-top-timing

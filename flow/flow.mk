@@ -115,13 +115,14 @@ $(BUILD)/trg_lane/placed.v: $(BUILD)/trg_lane/4_place/trg_lane.odb
 # Pictures of each placed level, drawn from the DEF
 # flow_picture LEVEL
 define flow_picture
-$(BUILD)/$(1)/placed.md5: FORCE $(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl
-	@$$(call flow_sum,$$@,$(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl)
+$(BUILD)/$(1)/placed.md5: FORCE $(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl flow/common/mark_spares.py
+	@$$(call flow_sum,$$@,$(BUILD)/$(1)/4_place/inputs.md5 flow/common/picture.tcl flow/common/mark_spares.py)
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.md5 | $(BUILD)/$(1)/4_place/$(1).odb
 	@echo "picture: $$@"
 	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_DEF=$(BUILD)/$(1)/4_place/$(1).def FLOW_PICTURE=$$@ \
 		$$(call picture_run,flow/common/picture.tcl,$(BUILD)/$(1)/picture.log)
+	@python3 flow/common/mark_spares.py $(BUILD)/$(1)/4_place/$(1).def $$@
 endef
 $(eval $(call flow_picture,trg_lane))
 $(eval $(call flow_picture,lluta_trg))

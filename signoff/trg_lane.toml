@@ -105,3 +105,14 @@ reason = "the held write is stable while the synchronized request is high, and t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch before scan_out, so that the east neighbour's chain, on its own tree, takes the bit half a cycle later"
+
+# Spare pins
+[[allow]]
+what = "constant_output"
+names = ["lane_spare"]
+reason = "the spare outputs are tied low until a metal-only change connects them to a spare cell"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_spare"]
+reason = "the spare inputs end at their port buffers until a metal-only change connects a buffer to a spare cell"

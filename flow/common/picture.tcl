@@ -19,4 +19,7 @@ read_def $::env(FLOW_DEF)
 
 # Draw the whole die
 puts "picture: $::env(FLOW_PICTURE)"
-save_image -width 1600 $::env(FLOW_PICTURE)
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+save_image -area $area -width 1600 $::env(FLOW_PICTURE)

@@ -43,14 +43,19 @@ class Cover:
         self.bin = bin_size
         self.shape = (int((core[2] - core[0]) / bin_size) + 1, int((core[3] - core[1]) / bin_size) + 1)
 
-        # Every bin of the rows that a cell may take, and every placed cell
+        # Every bin of the rows that a cell may take
+        # A bin at the core's edge that holds a cell or a pin is taken even
+        # if its centre lies outside the core. Cells that global placement
+        # left in a blockage are moved out later and are not counted.
         xs = core[0] + (numpy.arange(self.shape[0]) + 0.5) * bin_size
         ys = core[1] + (numpy.arange(self.shape[1]) + 0.5) * bin_size
-        self.occupied = (xs[:, None] < core[2]) & (ys[None, :] < core[3])
-        for x0, y0, x1, y1 in blocked:
-            self.occupied &= ~(((xs[:, None] > x0) & (xs[:, None] < x1)) & ((ys[None, :] > y0) & (ys[None, :] < y1)))
+        inside = (xs[:, None] < core[2]) & (ys[None, :] < core[3])
         for x, y in cells:
-            self.occupied[self.index(x, y)] = True
+            inside[self.index(x, y)] = True
+        blocked_bins = numpy.zeros(self.shape, dtype=bool)
+        for x0, y0, x1, y1 in blocked:
+            blocked_bins |= ((xs[:, None] > x0) & (xs[:, None] < x1)) & ((ys[None, :] > y0) & (ys[None, :] < y1))
+        self.occupied = inside & ~blocked_bins
         # a cell and a spare each lie within half a bin of their bins' centres
         self.radius = int((reach - bin_size) // bin_size)
         self.mask = diamond(self.radius)

@@ -57,7 +57,8 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # Share of each layer kept from global routing
 # Metal2 and Metal3 keep a small share of their tracks for pin access. The
 # gutters at the ends of the row carry the 75 ring and scan wires of the
-# end partitions on about 80 tracks, and larger shares overflowed there.
-# The route must end without overflow.
-set_global_routing_layer_adjustment Metal2 0.1
+# end partitions on about 80 tracks, and larger shares overflowed there:
+# with the spare cells, a Metal2 share of 0.1 left the gutters' lower ends
+# one track over on 20 gcell edges. The route must end without overflow.
+set_global_routing_layer_adjustment Metal2 0.05
 set_global_routing_layer_adjustment Metal3 0.05

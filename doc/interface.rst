@@ -194,6 +194,12 @@ neighbour to neighbour.
      - 16 each
      - south
      - hysteresis thresholds, signed
+   * - ``cfg_spare``
+     - in
+     - 4
+     - south
+     - spare inputs for a later metal-only change, tied low at the top and
+       read by nothing but their port buffers inside
    * - ``lane_valid``
      - out
      - 1
@@ -209,6 +215,12 @@ neighbour to neighbour.
      - 2 each
      - south
      - above-upper and below-lower flags, bit 0 even, bit 1 odd
+   * - ``lane_spare``
+     - out
+     - 2
+     - south
+     - spare outputs for a later metal-only change, tied low inside and
+       unloaded at the top
    * - ``ring_in_*``
      - in
      - 66

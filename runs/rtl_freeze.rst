@@ -71,3 +71,21 @@ Each bank macro reads 4.976 mW in the report's instance list, for
 example::
 
     g_bank[0].u_coef_bank.g_wide.u_sram.u_macro  RM_IHPSG13_1P_256x48_c2_bm_bist  internal 0.004975 W  total 0.004976 W
+
+Release 1.2 adds spare pins to the partition and ties them at the top. No
+register or function changes, and the locked testbench runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``9a13c42``
+     - ``trg_lane`` gets inputs ``cfg_spare[3:0]``, read by nothing, and
+       outputs ``lane_spare[1:0]``, tied low; ``lluta_trg`` ties each
+       partition's ``cfg_spare`` low and leaves ``lane_spare`` open
+     - the release 1.2 review (``doc/design_review.rst``, row S2): a new
+       lane setting or lane flag crosses the partition's edge, and with no
+       spare pin and the pins frozen such a change could not be made in
+       metal alone

@@ -25,10 +25,35 @@ set spare_contents {
     }
 }
 
+# Tell whether a tie drives a net, directly or through buffers and inverters
+proc constant_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Find a domain's clock and reset nets
 # The net that clocks most of the domain's flip-flops is its root before
-# the tree is built, and the reset that most of them share is the domain's
-# synchronized reset.
+# the tree is built. The reset that most of them share is the domain's
+# synchronized reset once the registers without a reset, whose RESET_B is
+# tied high, are left out.
 proc domain_nets {clock} {
     set clocks [dict create]
     set resets [dict create]
@@ -36,7 +61,10 @@ proc domain_nets {clock} {
         if {[[$inst getMaster] getName] ni [dict values $::scan_twins]} continue
         if {$clock ni [clock_ports [$inst findITerm CLK]]} continue
         dict incr clocks [[$inst findITerm CLK] getNet]
-        dict incr resets [[$inst findITerm RESET_B] getNet]
+        set reset [[$inst findITerm RESET_B] getNet]
+        if {![constant_net $reset]} {
+            dict incr resets $reset
+        }
     }
     set most {}
     foreach counts [list $clocks $resets] {
@@ -207,6 +235,7 @@ foreach line [split $places_log \n] {
 set scan_enable [[$block findBTerm scan_en] getNet]
 lassign [domain_nets clk_smp] sample_clock sample_reset
 lassign [domain_nets clk_ring] ring_clock ring_reset
+progress "spare flip-flops on [$sample_clock getName] reset by [$sample_reset getName], on [$ring_clock getName] by [$ring_reset getName]"
 set ring_registers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [dict values $scan_twins] && [[$inst findITerm CLK] getNet] eq $ring_clock} {

@@ -15,6 +15,18 @@ UTILIZATION_AIM = 52.0
 CHANNEL_LIMIT = 30.0
 IR_DROP_LIMIT = 3.0
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_REACH_LIMIT = 200.0
+SPARE_SHARE_LIMIT = 3.0
+SPARE_NAME = re.compile(r"^spare_(\d{2})_(\w+)$")
+SPARE_TIE = re.compile(r"^tie\d+$")
+# members of the two kinds of group, name suffix to kind
+SPARE_GROUPS = {
+    "register": {"dff": "dff", "inv0": "inv", "inv1": "inv", "nand2": "nand2", "nor2": "nor2", "buf1": "buf1"},
+    "gate": {"and2": "and2", "or2": "or2", "xor2": "xor2", "xnor2": "xnor2", "mux2": "mux2", "aoi21": "aoi21",
+             "oai21": "oai21", "buf4": "buf4", "delay": "delay", "diode0": "diode", "diode1": "diode"},
+}
+SPARE_KINDS = ("dff", "inv", "nand2", "nor2", "buf1", "and2", "or2", "xor2", "xnor2", "mux2",
+               "aoi21", "oai21", "buf4", "delay", "diode")
 LEVELS = ("trg_lane", "lluta_trg")
 
 
@@ -87,7 +99,18 @@ def area(masters, component):
     return master["width"] * master["height"]
 
 
+def centre(masters, component):
+    master = masters[component["master"]]
+    x, y, orient = component["place"]
+    width, height = master["width"], master["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
 # Standard cells with a signal pin: fill, decap and tap cells are left out
+# The signal pin is taken from the LEF, not from the connections, so the
+# spare cells count, unconnected diodes included.
 def standard_cell(masters, component):
     master = masters[component["master"]]
     return master["class"].startswith("CORE") and master["signal"]
@@ -102,6 +125,86 @@ def hold_cells(root, level, components):
         with open(path) as file:
             listed |= {line.split()[0] for line in file if line.strip()}
     return [c for c in components if c["name"] in listed or HOLD_NAME.match(c["name"])], bool(listed)
+
+
+# Groups that the flow planned at global placement
+def planned_spare_groups(root, level):
+    lists = sorted(glob.glob(f"{root}/build/{level}/*/reports/spare_places.txt"))
+    if not lists:
+        return None, None
+    with open(lists[0]) as file:
+        return sum(1 for line in file if line.strip()), os.path.relpath(lists[0], root)
+
+
+def check_spares(verdicts, root, level, masters, cells, cell_area):
+    groups = {}
+    for cell in cells:
+        match = SPARE_NAME.match(cell["name"])
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = cell
+    if not groups:
+        verdicts.judge(f"{level} spare_groups", False, "no spare cell in the layout")
+        return
+
+    # Group count, numbering and contents
+    numbers = sorted(int(number) for number in groups)
+    missing = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+    broken = []
+    kinds_found = {}
+    for number, members in sorted(groups.items()):
+        suffixes = {suffix for suffix in members if not SPARE_TIE.match(suffix)}
+        ties = len(members) - len(suffixes)
+        kind = next((kind for kind, contents in SPARE_GROUPS.items() if suffixes == set(contents)), None)
+        if kind is None or not ties:
+            broken.append(f"spare_{number} ({' '.join(sorted(members))})")
+        else:
+            kinds_found[kind] = kinds_found.get(kind, 0) + 1
+    planned, source = planned_spare_groups(root, level)
+    problems = []
+    if missing:
+        problems.append("numbers missing: " + " ".join(f"{number:02d}" for number in missing))
+    if broken:
+        problems.append("incomplete: " + ", ".join(broken[:3]))
+    if planned is None:
+        problems.append("no spare_places.txt from global placement")
+    elif planned != len(groups):
+        problems.append(f"{planned} planned in {source}")
+    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds_found.items()))
+    verdicts.judge(f"{level} spare_groups", not problems,
+                   f"{len(groups)} groups ({summary})" + (f", {'; '.join(problems)}" if problems else f", as planned in {source}"))
+
+    # Reach of every kind from each placed standard cell
+    unplaced = [cell["name"] for cell in cells if cell["place"] is None]
+    if unplaced:
+        verdicts.judge(f"{level} spare_reach", False, f"{len(unplaced)} standard cells unplaced, first {unplaced[0]}")
+        return
+    points = [(cell["name"], *centre(masters, cell)) for cell in cells]
+    spares = {kind: [] for kind in SPARE_KINDS}
+    for number, members in groups.items():
+        for suffix, cell in members.items():
+            kind = SPARE_GROUPS["register"].get(suffix) or SPARE_GROUPS["gate"].get(suffix)
+            if kind:
+                spares[kind].append((cell["name"], *centre(masters, cell)))
+    for kind in SPARE_KINDS:
+        if not spares[kind]:
+            verdicts.judge(f"{level} spare_reach {kind}", False, "no spare of this kind")
+            continue
+        worst = (-1.0, None, None)
+        for name, x, y in points:
+            nearest = min((abs(x - sx) + abs(y - sy), spare) for spare, sx, sy in spares[kind])
+            if nearest[0] > worst[0]:
+                worst = (nearest[0], name, nearest[1])
+        verdicts.judge(f"{level} spare_reach {kind}", worst[0] <= SPARE_REACH_LIMIT,
+                       f"{len(spares[kind])} spares, farthest cell {worst[1]} at {worst[0]:.1f} um from {worst[2]} "
+                       f"(limit {SPARE_REACH_LIMIT:.0f} um)")
+
+    # Spare area against the cells with signal pins
+    spare_area = sum(area(masters, cell) for members in groups.values() for cell in members.values())
+    share = 100.0 * spare_area / cell_area
+    verdicts.judge(f"{level} spare_share", share <= SPARE_SHARE_LIMIT,
+                   f"{sum(len(members) for members in groups.values())} spare cells with their ties, "
+                   f"{spare_area:.0f} of {cell_area:.0f} um2 of cells with signal pins, {share:.2f}% "
+                   f"(limit {SPARE_SHARE_LIMIT:.0f}%)")
 
 
 def check_level(verdicts, root, level, layout, masters):
@@ -156,6 +259,8 @@ def check_level(verdicts, root, level, layout, masters):
             listing = ", ".join(f"{name} {width:.2f}" for name, width in gaps)
             verdicts.judge(f"{level} channels", widest <= CHANNEL_LIMIT and min(w for _, w in gaps) >= 0,
                            f"{listing} um (limit {CHANNEL_LIMIT:.0f})")
+
+    check_spares(verdicts, root, level, masters, cells, cell_area)
     return share
 
 

@@ -88,7 +88,7 @@ check-scan: $(BUILD)/trg_lane/placed.v $(BUILD)/lluta_trg/4_place/lluta_trg.odb
 	  $(if $(SCAN_SHIFT_PATCH),--shift-patch $(abspath $(SCAN_SHIFT_PATCH))) \
 	  --out $(CHECKS)/scan --threads $(THREADS)
 
-# Hold cells, utilization, channels and the levels' summed IR drop
+# Hold cells, utilization, channels, spare cells and the levels' summed IR drop
 # Each level's latest layout is read unless TARGETS_<LEVEL>_DEF names one.
 TARGETS_LANE_DEF ?=
 TARGETS_TOP_DEF ?=
@@ -205,8 +205,9 @@ report-hold-untimed:
 
 # Placed cells of each level by class, stage by stage
 # CELL_CLASSES_BUILD names another build folder to read, CELL_CLASSES_LEVELS
-# fewer levels, and CELL_CLASSES_FAULT=1 renames one added cell, which must
-# fail the report.
+# fewer levels, and CELL_CLASSES_FAULT=1 renames one added cell and
+# CELL_CLASSES_FAULT=spare drops one spare cell from the routed stages, either
+# of which must fail the report.
 CELL_CLASSES := $(CHECKS)/cell_classes
 CELL_CLASSES_BUILD ?= $(BUILD)
 CELL_CLASSES_LEVELS ?= trg_lane lluta_trg

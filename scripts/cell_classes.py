@@ -10,6 +10,7 @@ import sys
 BUFFER = r"sg13g2_(buf|inv|dlygate4sd[123])_\d+"
 TIE = r"sg13g2_tie(hi|lo)"
 REGISTER = r"sg13g2_s?df\w+"
+SPARE = r"spare_\w+"
 
 # Cells that the flow adds, by the name that each step gives
 # Each rule is (class, step, name, master). A tie that repair gives to a
@@ -31,7 +32,7 @@ ADDED = [
     ("antenna diodes", "routing, partition pins", r"lane_diode_\d+", r"sg13g2_antennanp"),
     ("antenna diodes", "repair_antennas", r"ANTENNA_\d+", r"sg13g2_antennanp"),
 ]
-ORDER = ["registers", "logic", "port buffers", "repair buffers", "rebuilt logic", "hold cells", "clock tree",
+ORDER = ["registers", "logic", "spare", "port buffers", "repair buffers", "rebuilt logic", "hold cells", "clock tree",
          "clock delay cells", "tie cells", "lockup latches", "antenna diodes"]
 
 
@@ -85,6 +86,8 @@ def read_stage(path):
 
 # Class and step of one instance, or None
 def classify(name, master, kind, netlist, instances):
+    if re.fullmatch(SPARE, name):
+        return ("spare", "global placement, spare groups")
     if kind == "BLOCK":
         return ("macros", "floorplan")
     if kind == "CORE_SPACER":
@@ -169,6 +172,16 @@ def main():
         results.append((name, stage, rows))
     if strays:
         raise Failure(f"{arguments.level}: {strays} instances of no class")
+
+    # Spare cells stay from the stage that adds them to the last
+    spares = [(name, sum(row["cells"] for key, row in rows.items() if key[0] == "spare")) for name, _, rows in results]
+    first = next((index for index, (_, count) in enumerate(spares) if count), None)
+    if first is None:
+        raise Failure(f"{arguments.level}: no spare cell at any stage")
+    gone = [name for name, count in spares[first:] if count != spares[first][1]]
+    if gone:
+        raise Failure(f"{arguments.level}: {spares[first][1]} spare cells at {spares[first][0]}, "
+                      f"other counts at {' '.join(gone)}")
 
     # Class table of the last stage
     last_name, last_stage, last_rows = results[-1]

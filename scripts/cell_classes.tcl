@@ -24,7 +24,19 @@ set block [ord::get_db_block]
 # Rename one added cell for the failing run
 # A hold cell, a rebuffer or a tie of the clock stage is taken, so that the
 # name matches no rule of the report.
-if {[info exists ::env(CLASSES_FAULT)] && $::env(CLASSES_FAULT) ne ""} {
+# CLASSES_FAULT=spare instead drops one spare cell from the routed stages,
+# which must fail the report's spare count.
+if {[info exists ::env(CLASSES_FAULT)] && $::env(CLASSES_FAULT) eq "spare"} {
+    if {[regexp {^[67]_} $::env(CLASSES_STAGE)]} {
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                say "removed [$inst getName] for the failing run"
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
+} elseif {[info exists ::env(CLASSES_FAULT)] && $::env(CLASSES_FAULT) ne ""} {
     foreach inst [$block getInsts] {
         if {[regexp {^(hold|rebuffer|tie_split_)[0-9]+$} [$inst getName]]} {
             say "renamed [$inst getName] to stray_cell for the failing run"

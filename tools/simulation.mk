@@ -19,3 +19,8 @@ bench-sim:
 	  printf '%-12s %-5s %s\n' $$run $$result "$$(grep -h 'checks,' $(POPPY_DIR)/$$run.log)"; \
 	done; \
 	exit $$failed
+
+# four_state_gates_run FILE_LIST TOP
+# Runs a netlist in four states from X with the kit's cell models, their
+# specify blocks left out, and exits with 1 on $error.
+four_state_gates_run = poppy sim -f $(1) -DFUNCTIONAL -nospecify --top $(2) --seed 1 --threads $(THREADS)

@@ -5,7 +5,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: check-four-state check-bank-reads check-scan check-targets check-flat-timing own-checks
 
-own-checks: check-four-state check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
+own-checks: check-four-state check-four-state-spares check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
 	report-hold-modes report-offset-paths report-hold-gap report-cell-classes
 
 # Four-state simulation of the top through both resets
@@ -34,6 +34,54 @@ check-four-state:
 	  grep -i 'error' $(FOUR_STATE)/run.log | head -5; \
 	  echo "check-four-state: FAIL (exit $$status, log $(FOUR_STATE)/run.log)"; exit 1; \
 	fi
+
+# Spare flip-flops of the final netlists through both resets
+# The partition runs alone, then the top with its four partitions.
+# FOUR_STATE_SPARES_LANE and FOUR_STATE_SPARES_TOP name other netlists.
+FOUR_STATE_SPARES := $(CHECKS)/four_state_spares
+FOUR_STATE_SPARES_LANE ?= $(BUILD)/trg_lane/7_finish/trg_lane.v
+FOUR_STATE_SPARES_TOP ?= $(BUILD)/lluta_trg/7_finish/lluta_trg.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FOUR_STATE_SPARES_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# four_state_spares NAME PROBES NETLISTS
+define four_state_spares
+	@folder=$(FOUR_STATE_SPARES)/$(1); mkdir -p $$folder; \
+	for netlist in $(3); do \
+	  [ -f $$netlist ] || { echo "check-four-state-spares: FAIL no netlist $$netlist"; exit 1; }; \
+	done; \
+	python3 tests/four_state/spare_probes.py $(2) --out $$folder/spare_probes.svh || exit 1; \
+	printf '%s\n' +incdir+$$folder $(FOUR_STATE_SPARES_FILES) $(3) tests/four_state/four_state_spares_tb.sv > $$folder/files.f; \
+	echo "check-four-state-spares: simulating $(1) from $(3)"; \
+	set -o pipefail; $(call four_state_gates_run,$$folder/files.f,four_state_spares_tb) 2>&1 \
+	  | tee $$folder/run.log | grep --line-buffered '^four_state_spares:'; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^four_state_spares:' $$folder/run.log | tail -1)" = "four_state_spares: PASS" ]; then \
+	  echo "check-four-state-spares: $(1) PASS"; \
+	else \
+	  echo "check-four-state-spares: $(1) FAIL (exit $$status, log $$folder/run.log)"; exit 1; \
+	fi
+endef
+
+.PHONY: check-four-state-spares
+check-four-state-spares:
+	@rm -rf $(FOUR_STATE_SPARES)
+	@status=0; \
+	$(MAKE) --no-print-directory four-state-spares-lane || status=1; \
+	$(MAKE) --no-print-directory four-state-spares-top || status=1; \
+	if [ $$status -eq 0 ]; then echo "check-four-state-spares: PASS"; else echo "check-four-state-spares: FAIL"; fi; \
+	exit $$status
+
+.PHONY: four-state-spares-lane four-state-spares-top
+four-state-spares-lane:
+	$(call four_state_spares,trg_lane,--top trg_lane=$(FOUR_STATE_SPARES_LANE),$(FOUR_STATE_SPARES_LANE))
+
+four-state-spares-top:
+	$(call four_state_spares,lluta_trg,--top lluta_trg=$(FOUR_STATE_SPARES_TOP) --partition trg_lane=$(FOUR_STATE_SPARES_LANE),\
+	  $(FOUR_STATE_SPARES_LANE) $(FOUR_STATE_SPARES_TOP))
 
 # Coefficient bank reads of the partition against release 1.0's edges
 # BANK_READS_PATCH names a patch that is applied to a copy of the RTL.

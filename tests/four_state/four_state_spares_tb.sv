@@ -1,0 +1,86 @@
+// Gate-level reset testbench of the spare flip-flops
+
+`timescale 1ns/1ps
+
+module four_state_spares_tb;
+
+  localparam real SMP_PERIOD = 7.5;
+  localparam real RING_PERIOD = 50.0;
+  localparam int RESET_CYCLES = 4;
+  localparam int RUN_CYCLES = 20;
+  localparam int MAX_PRINTED = 10;
+
+  logic clk_smp = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic clocks_on = 1'b0;
+
+  // Every other input is held at 0, and the device is instantiated as dut
+  `include "spare_probes.svh"
+
+  always #(SMP_PERIOD / 2) if (clocks_on) clk_smp = !clk_smp;
+  always #(RING_PERIOD / 2) if (clocks_on) clk_ring = !clk_ring;
+
+  int faults = 0;
+  int checks = 0;
+  string phase = "start";
+
+  task automatic fault(string text);
+    faults++;
+    if (faults <= MAX_PRINTED) begin
+      $display("four_state_spares: %0.1f ns %s: %s", $realtime, phase, text);
+    end
+  endtask
+
+  // Fail on any spare output that is unknown
+  task automatic check_known();
+    for (int index = 0; index < SPARES; index++) begin
+      if ($isunknown(spare_q[index])) begin
+        fault($sformatf("%s Q is %b", spare_name[index], spare_q[index]));
+      end
+    end
+    checks++;
+  endtask
+
+  // Check at each falling edge once the clocks run
+  always @(negedge clk_smp) if (clocks_on) check_known();
+  always @(negedge clk_ring) if (clocks_on) check_known();
+
+  initial begin
+    $display("four_state_spares: %0d spare flip-flops, both resets asserted, clocks stopped", SPARES);
+
+    // The resets alone must clear every spare before any clock edge
+    #20.0;
+    phase = "resets without clocks";
+    for (int index = 0; index < SPARES; index++) begin
+      if (spare_reset_n[index] !== 1'b0) begin
+        fault($sformatf("%s RESET_B is %b", spare_name[index], spare_reset_n[index]));
+      end
+    end
+    check_known();
+
+    phase = "resets with clocks";
+    clocks_on = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk_ring);
+    $display("four_state_spares: %0d clk_ring cycles in reset, %0d faults", RESET_CYCLES, faults);
+
+    // Release as the RTL bench does
+    phase = "after both resets";
+    #3.1 rst_ring_n = 1'b1;
+    #17.3 rst_smp_n = 1'b1;
+    $display("four_state_spares: both resets released at %0.1f ns", $realtime);
+    repeat (RUN_CYCLES) @(negedge clk_ring);
+
+    $display("four_state_spares: %0d checks of %0d spare flip-flops, %0d faults", checks, SPARES, faults);
+    if (faults == 0 && checks > 2 * RUN_CYCLES) begin
+      $display("four_state_spares: PASS");
+    end else begin
+      $display("four_state_spares: FAIL");
+      $error("four_state_spares: spare flip-flops not known through reset");
+    end
+    $finish;
+  end
+
+endmodule

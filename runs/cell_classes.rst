@@ -20,10 +20,13 @@ kit's LEF and, at the top, the partition's abstract. ``scripts/cell_classes.py``
 then classes each instance. A cell whose name is in the synthesized
 netlist is a register, logic or a tie of synthesis. Any other cell is
 classed by the name that the flow step gave it, and its master must be of
-the kind that step makes. The report stops with exit 1 when a stage's DEF
-or the synthesized netlist is missing, or when any cell of any stage fits
-no class. Each level's tables are written to
-``build/checks/cell_classes/<level>.classes.tsv`` and ``<level>.stages.tsv``.
+the kind that step makes. Every ``spare_*`` cell is classed as spare
+before any of these rules apply. The report stops with exit 1 when a
+stage's DEF or the synthesized netlist is missing, when any cell of any
+stage fits no class, or when the count of spare cells is zero at every
+stage or changes after the stage that adds them. Each level's tables are
+written to ``build/checks/cell_classes/<level>.classes.tsv`` and
+``<level>.stages.tsv``.
 ``CELL_CLASSES_BUILD`` names another build folder to read.
 
 Cells are counted as the flow's stage summary counts them: fill and the
@@ -71,6 +74,11 @@ Classes
      - synthesized names
      - the design's gates. Timing-driven placement takes out the
        synthesized buffers and buffers anew.
+   * - spare
+     - global placement, in groups
+     - ``spare_<NN>_<member>``, ``spare_<NN>_tie<k>``
+     - spare gates and flip-flops for metal-only changes, with the ties on
+       their inputs and the antenna diodes of the gate groups
    * - port buffers
      - ``buffer_ports`` at the partition's placement, the clock stage at the
        top

@@ -2,7 +2,8 @@ Own checks
 ==========
 
 The sign-off command leaves some things to the project: a four-state
-simulation after reset, the scan chains, the layout targets it does not
+simulation after reset of the RTL and of the spare flip-flops in the final
+netlists, the scan chains, the layout targets it does not
 judge, timing across the hierarchy and the equivalence of the final
 netlists, and two reports on the hold cells and the SRAM paths. Each has a
 make rule, prints its progress as it runs, ends in a line that says PASS
@@ -21,6 +22,9 @@ are those of the release 1.1 run (``runs/release_1_1.rst``).
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
      - PASS
+   * - ``make check-four-state-spares``
+     - both final netlists, the kit's cell and SRAM models
+     - added after the release (section Spare flip-flops through reset)
    * - ``make check-bank-reads``
      - the RTL, the kit's SRAM models
      - PASS (``runs/bank_reads.rst``)
@@ -34,7 +38,8 @@ are those of the release 1.1 run (``runs/release_1_1.rst``).
    * - ``make check-targets``
      - each level's final DEF, both sign-off reports
      - PASS, hold cells 0.42% and 2.66% (the top's target 3.3%), channels
-       20.16 um, IR drop 0.25% in all
+       20.16 um, IR drop 0.25% in all. The spare cells were judged after the
+       release (section Spare cells)
    * - ``make check-flat-timing``
      - both sign-off runs' netlists and parasitics
      - PASS, worst setup +0.802 ns and hold +0.027 ns
@@ -109,6 +114,93 @@ The first form of the primed flag, an expression of the read and
 ``win_valid`` is unknown in a four-state run until the shadow's first load.
 
 The run takes under a second.
+
+Spare flip-flops through reset
+------------------------------
+
+The spare flip-flops are added by the flow and are not in the RTL, so
+``make check-four-state-spares`` runs the final netlists in the simulator
+in four states: ``build/trg_lane/7_finish/trg_lane.v`` alone, then
+``build/lluta_trg/7_finish/lluta_trg.v`` with its four partitions. The
+kit's cell models (``sg13g2_stdcell.v`` and ``sg13g2_udp.v``) run without
+their specify blocks, with the SRAM models of the RTL run.
+``tests/four_state/spare_probes.py`` finds every ``spare_<NN>_dff`` at the
+top and in each partition copy and writes the device's instance and a probe
+of each flip-flop's ``Q`` and ``RESET_B`` to
+``build/checks/four_state_spares/<level>/spare_probes.svh``, which the
+testbench ``tests/four_state/four_state_spares_tb.sv`` includes. Every input
+but the clocks and resets is held at 0, as the RTL bench holds it at its
+start, so ``scan_mode`` and ``scan_en`` are low. Every flip-flop starts
+unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Check
+   * - resets without clocks
+     - both resets low from time 0, clocks stopped for 20 ns
+     - every spare's ``RESET_B`` is 0 and its ``Q`` is known
+   * - resets with clocks
+     - 4 cycles of ``clk_ring`` at 50 ns and ``clk_smp`` at 7.5 ns
+     - ``Q`` known at every falling edge of either clock
+   * - after both resets
+     - ``rst_ring_n`` released, ``rst_smp_n`` 17.3 ns later, then 20
+       ``clk_ring`` cycles
+     - ``Q`` known at every falling edge of either clock
+
+The first check is made before any clock edge on purpose. A spare's ``D`` is
+tied low and ``scan_en`` is low, so the first edge loads a 0 whether or not
+the reset reaches the flip-flop, and only a check without clocks shows the
+reset. The rule also fails when a netlist is missing or holds no spare
+flip-flop. Both runs take under two seconds.
+
+It fails on the partition of commit ``e0b8296``. All 20 spare flip-flops have
+``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_860`` for
+``spare_00_dff``), so the reset never reaches them::
+
+    make check-four-state-spares
+
+    four_state_spares: 20.0 ns resets without clocks: spare_00_dff RESET_B is 1
+    four_state_spares: 20.0 ns resets without clocks: spare_02_dff RESET_B is 1
+    ...
+    four_state_spares: 181 checks of 20 spare flip-flops, 40 faults
+    check-four-state-spares: trg_lane FAIL (exit 1, log build/checks/four_state_spares/trg_lane/run.log)
+
+The flow takes a domain's reset as the ``RESET_B`` net that most of its
+flip-flops share at global placement. Most registers have no reset and
+hold ``RESET_B`` high, so that net is the tie-high tree, which the clock
+stage then splits into ties of their own. The spares' ``Q`` is known after
+the first clock edge all the same. The flow must take the domain's reset
+from the reset synchronizer instead, and the check passes once it does.
+
+``tests/cases/spare_reset.py`` writes copies of a netlist for the passing and
+the failing case. With ``--rewire`` each spare moves to the ``RESET_B`` net
+that most of its domain's flip-flops with a reset share, and the check
+passes. It also passes at the top of release 1.1, which holds no spares of
+its own, with four such partitions. With ``--tie-high`` one
+spare moves to a new ``sg13g2_tiehi`` as well, and it fails on that one
+alone::
+
+    python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spares_reset.v --rewire
+    make four-state-spares-lane FOUR_STATE_SPARES_LANE=build/checks/bad/trg_lane_spares_reset.v
+
+    four_state_spares: 181 checks of 20 spare flip-flops, 0 faults
+    check-four-state-spares: trg_lane PASS
+
+    python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spare_07_high.v \
+      --rewire --tie-high spare_07_dff
+    make four-state-spares-lane FOUR_STATE_SPARES_LANE=build/checks/bad/trg_lane_spare_07_high.v
+
+    four_state_spares: 20.0 ns resets without clocks: spare_07_dff RESET_B is 1
+    four_state_spares: 20.0 ns resets without clocks: spare_07_dff Q is x
+    four_state_spares: 181 checks of 20 spare flip-flops, 2 faults
+    check-four-state-spares: trg_lane FAIL (exit 1, log build/checks/four_state_spares/trg_lane/run.log)
+
+``make four-state-spares-lane`` and ``make four-state-spares-top`` run one
+level each, and ``FOUR_STATE_SPARES_LANE`` and ``FOUR_STATE_SPARES_TOP`` name
+other netlists.
 
 Scan
 ----
@@ -307,6 +399,76 @@ renamed ``hold<n>``, ``u_lane1`` moved 12 um east, and drops of 1.4% and
 
 With drops of 1.4% and 1.2% (``tests/cases/ir_drop_top.json``) it passes.
 
+Spare cells
+~~~~~~~~~~~
+
+The flow adds groups of spare cells (``spare_<NN>_*``) at both levels after
+global placement. The check judges three figures at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``spare_reach <kind>``
+     - the largest Manhattan distance from the centre of a placed standard
+       cell to the centre of the nearest spare of the kind
+     - 200 um for each of the 15 kinds
+   * - ``spare_groups``
+     - the groups found in the layout, against the places that global
+       placement wrote to ``reports/spare_places.txt``
+     - every number from ``00`` up, each group complete and with a tie, as
+       many as planned
+   * - ``spare_share``
+     - the area of every ``spare_*`` cell, ties and diodes included, over the
+       level's standard cell area
+     - 3%
+
+The kinds are ``dff``, ``inv``, ``nand2``, ``nor2``, ``buf1``, ``and2``,
+``or2``, ``xor2``, ``xnor2``, ``mux2``, ``aoi21``, ``oai21``, ``buf4``,
+``delay`` and ``diode``. The two inverters of a register group count as
+one kind, and so do the two diodes of a gate group. The standard cells are
+those of the hold share (LEF class CORE with a signal pin), so fill, decap
+and tap cells, the SRAMs and, at the top, the partitions are left out of
+both the distance and the area. The spare cells themselves are among the
+cells whose distance is measured. A level without spare cells, or a kind
+without a spare, fails. Spare cells have signal pins, so they count in the
+hold share's denominator like any other cell, the unconnected diodes
+included.
+
+On the partition of commit ``e0b8296`` the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trg_lane``
+   * - groups
+     - 40 (20 register, 20 gate), as planned
+   * - farthest cell from a spare
+     - 190.0 um (``nand2``), 171.8 to 184.0 um for the other kinds
+   * - spare area
+     - 420 cells, 5,008 of 201,905 um2, 2.48%
+
+It was seen to fail on a copy of the partition's final DEF without group
+07, a register group, which ``tests/cases/remove_spare_group.py`` writes::
+
+    python3 tests/cases/remove_spare_group.py build/trg_lane/final.def build/checks/bad/trg_lane_spare_07_removed.def
+    make check-targets TARGETS_LANE_DEF=build/checks/bad/trg_lane_spare_07_removed.def
+
+    check-targets: FAIL trg_lane spare_groups: 39 groups (20 gate, 19 register), numbers missing: 07; 40 planned in build/trg_lane/3_gplace/reports/spare_places.txt
+    check-targets: FAIL trg_lane spare_reach dff: 19 spares, farthest cell rebuffer892 at 311.8 um from spare_00_dff (limit 200 um)
+    check-targets: FAIL trg_lane spare_reach inv: 38 spares, farthest cell _18755_ at 312.0 um from spare_06_inv1 (limit 200 um)
+    ...
+    check-targets: PASS trg_lane spare_share: 413 spare cells with their ties, 4904 of 201801 um2 of cells with signal pins, 2.43% (limit 3%)
+
+The gate kinds kept their reach, because the removed group held none of
+them. The same run read the top's ``2_pdn``, its latest stage, which has no
+spares yet::
+
+    check-targets: FAIL lluta_trg spare_groups: no spare cell in the layout
+
 Flat timing
 -----------
 
@@ -401,7 +563,12 @@ What is not checked
 -------------------
 
 * The four-state run covers the RTL, not the netlists, and the edge mode
-  only. Bank entries other than 0 are never read.
+  only. Bank entries other than 0 are never read. The gate-level run of the
+  final netlists checks the spare flip-flops alone, without delays, and
+  only from the resets with all other inputs at 0.
+* The spare checks were run on the partition alone, because the top of
+  commit ``e0b8296`` stops at global placement when it places its spare
+  groups (``spares: a free bin has no place within reach``).
 * The scan simulation has no delays, so it shows the chains' order and the
   controllers' pulse count, not hold or the clock switch's glitches. It
   reads the placed netlists, before the clock tree and routing, and one
@@ -462,7 +629,18 @@ Placed cells by class
 ``make report-cell-classes`` counts each level's cells and their area by
 class at every stage, against the synthesized netlist
 (``runs/cell_classes.rst``). It fails on a missing stage or on a cell of no
-class.
+class. Every ``spare_*`` cell is of class ``spare``, whatever its master,
+and the report also fails when a level has no spare cell at any stage or
+when the count of spare cells changes after the stage that adds them. The
+partition of commit ``e0b8296`` holds 420 spare cells of 5,008 um2 from
+``3_gplace`` on, 2.48% of its 201,905 um2. With
+``CELL_CLASSES_FAULT=spare`` one spare cell is removed from each routed
+stage, and the report fails::
+
+    make report-cell-classes CELL_CLASSES_FAULT=spare CELL_CLASSES_LEVELS=trg_lane
+
+    cell-classes: trg_lane 6_route: removed spare_00_buf1 for the failing run
+    cell-classes: FAIL trg_lane: 420 spare cells at 3_gplace, other counts at 6_route 6_eco 7_finish
 
 Equivalence of the final netlists
 ---------------------------------

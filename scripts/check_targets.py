@@ -150,7 +150,7 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
     numbers = sorted(int(number) for number in groups)
     missing = sorted(set(range(numbers[-1] + 1)) - set(numbers))
     broken = []
-    kinds_found = {}
+    group_kinds = {}
     for number, members in sorted(groups.items()):
         suffixes = {suffix for suffix in members if not SPARE_TIE.match(suffix)}
         ties = len(members) - len(suffixes)
@@ -158,7 +158,7 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
         if kind is None or not ties:
             broken.append(f"spare_{number} ({' '.join(sorted(members))})")
         else:
-            kinds_found[kind] = kinds_found.get(kind, 0) + 1
+            group_kinds[kind] = group_kinds.get(kind, 0) + 1
     planned, source = planned_spare_groups(root, level)
     problems = []
     if missing:
@@ -169,7 +169,7 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
         problems.append("no spare_places.txt from global placement")
     elif planned != len(groups):
         problems.append(f"{planned} planned in {source}")
-    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds_found.items()))
+    summary = ", ".join(f"{count} {kind}" for kind, count in sorted(group_kinds.items()))
     verdicts.judge(f"{level} spare_groups", not problems,
                    f"{len(groups)} groups ({summary})" + (f", {'; '.join(problems)}" if problems else f", as planned in {source}"))
 

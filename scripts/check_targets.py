@@ -17,7 +17,7 @@ IR_DROP_LIMIT = 3.0
 HOLD_NAME = re.compile(r"^hold\d+$")
 SPARE_REACH_LIMIT = 200.0
 SPARE_SHARE_LIMIT = 3.0
-SPARE_NAME = re.compile(r"^spare_(\d{2})_(\w+)$")
+SPARE_NAME = re.compile(r"^spare_(\d{2,})_(\w+)$")
 SPARE_TIE = re.compile(r"^tie\d+$")
 # members of the two kinds of group, name suffix to kind
 SPARE_GROUPS = {

@@ -52,7 +52,7 @@ def main():
 
     def rewrite(match):
         name, body = match.group(2), match.group(3)
-        if not re.fullmatch(r"spare_\d{2}_dff", name):
+        if not re.fullmatch(r"spare_\d{2,}_dff", name):
             return match.group(0)
         reset = pin(body, "RESET_B")
         if arguments.tie_high == name:

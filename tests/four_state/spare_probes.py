@@ -7,7 +7,7 @@ import sys
 
 # Ports that the bench drives itself
 BENCH_PORTS = ("clk_smp", "clk_ring", "scan_clk", "rst_smp_n", "rst_ring_n")
-SPARE_FLOP = re.compile(r"^\s*(sg13g2_sdfrbpq_\d+)\s+(spare_\d{2}_dff)\s*\(", re.M)
+SPARE_FLOP = re.compile(r"^\s*(sg13g2_sdfrbpq_\d+)\s+(spare_\d{2,}_dff)\s*\(", re.M)
 
 
 def say(text):

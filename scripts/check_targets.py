@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import numpy
+
 HOLD_SHARE_LIMIT = 10.0
 # release 1.1 target for the top
 HOLD_SHARE_TARGET = {"lluta_trg": 3.3}
@@ -127,6 +129,24 @@ def hold_cells(root, level, components):
     return [c for c in components if c["name"] in listed or HOLD_NAME.match(c["name"])], bool(listed)
 
 
+# Largest distance from a point to its nearest spare, with both names
+# The points are taken in blocks to bound the memory of the distance table.
+def farthest(points, spares):
+    names = [name for name, _, _ in points]
+    where = numpy.array([(x, y) for _, x, y in points])
+    targets = numpy.array([(x, y) for _, x, y in spares])
+    worst = (-1.0, None, None)
+    for start in range(0, len(where), 2000):
+        block = where[start:start + 2000]
+        table = (numpy.abs(block[:, None, 0] - targets[None, :, 0]) + numpy.abs(block[:, None, 1] - targets[None, :, 1]))
+        nearest = table.argmin(axis=1)
+        reach = table[numpy.arange(len(block)), nearest]
+        index = int(reach.argmax())
+        if reach[index] > worst[0]:
+            worst = (float(reach[index]), names[start + index], spares[nearest[index]][0])
+    return worst
+
+
 # Groups that the flow planned at global placement
 def planned_spare_groups(root, level):
     lists = sorted(glob.glob(f"{root}/build/{level}/*/reports/spare_places.txt"))
@@ -189,13 +209,9 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
         if not spares[kind]:
             verdicts.judge(f"{level} spare_reach {kind}", False, "no spare of this kind")
             continue
-        worst = (-1.0, None, None)
-        for name, x, y in points:
-            nearest = min((abs(x - sx) + abs(y - sy), spare) for spare, sx, sy in spares[kind])
-            if nearest[0] > worst[0]:
-                worst = (nearest[0], name, nearest[1])
-        verdicts.judge(f"{level} spare_reach {kind}", worst[0] <= SPARE_REACH_LIMIT,
-                       f"{len(spares[kind])} spares, farthest cell {worst[1]} at {worst[0]:.1f} um from {worst[2]} "
+        distance, cell, spare = farthest(points, spares[kind])
+        verdicts.judge(f"{level} spare_reach {kind}", distance <= SPARE_REACH_LIMIT,
+                       f"{len(spares[kind])} spares, farthest cell {cell} at {distance:.1f} um from {spare} "
                        f"(limit {SPARE_REACH_LIMIT:.0f} um)")
 
     # Spare area against the cells with signal pins

@@ -154,7 +154,8 @@ The first check is made before any clock edge on purpose. A spare's ``D`` is
 tied low and ``scan_en`` is low, so the first edge loads a 0 whether or not
 the reset reaches the flip-flop, and only a check without clocks shows the
 reset. The rule also fails when a netlist is missing or holds no spare
-flip-flop. Both runs take under two seconds.
+flip-flop. Both runs take under two seconds, the top with its four
+partitions included, so no partition is replaced by a box.
 
 It fails on the partition of commit ``e0b8296``. All 20 spare flip-flops have
 ``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_860`` for
@@ -178,10 +179,9 @@ from the reset synchronizer instead, and the check passes once it does.
 ``tests/cases/spare_reset.py`` writes copies of a netlist for the passing and
 the failing case. With ``--rewire`` each spare moves to the ``RESET_B`` net
 that most of its domain's flip-flops with a reset share, and the check
-passes. It also passes at the top of release 1.1, which holds no spares of
-its own, with four such partitions. With ``--tie-high`` one
-spare moves to a new ``sg13g2_tiehi`` as well, and it fails on that one
-alone::
+passes. It also passes at a top built before the spare cells, with four
+such partitions. With ``--tie-high`` one spare moves to a new
+``sg13g2_tiehi`` as well, and it fails on that one alone::
 
     python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spares_reset.v --rewire
     make four-state-spares-lane FOUR_STATE_SPARES_LANE=build/checks/bad/trg_lane_spares_reset.v

@@ -24,6 +24,7 @@ module four_state_spares_tb;
   always #(RING_PERIOD / 2) if (clocks_on) clk_ring = !clk_ring;
 
   int faults = 0;
+  int unreset = 0;
   int checks = 0;
   string phase = "start";
 
@@ -56,10 +57,12 @@ module four_state_spares_tb;
     phase = "resets without clocks";
     for (int index = 0; index < SPARES; index++) begin
       if (spare_reset_n[index] !== 1'b0) begin
+        unreset++;
         fault($sformatf("%s RESET_B is %b", spare_name[index], spare_reset_n[index]));
       end
     end
     check_known();
+    $display("four_state_spares: %0d of %0d spare flip-flops not reset before the first clock edge", unreset, SPARES);
 
     phase = "resets with clocks";
     clocks_on = 1'b1;

@@ -157,17 +157,21 @@ reset. The rule also fails when a netlist is missing or holds no spare
 flip-flop. Both runs take under two seconds, the top with its four
 partitions included, so no partition is replaced by a box.
 
-It fails on the partition of commit ``e0b8296``. All 20 spare flip-flops have
-``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_860`` for
-``spare_00_dff``), so the reset never reaches them::
+It fails on both levels of commit ``340c028``, with the top read at
+``5_cts``. All 19 spare flip-flops of the partition and 32 of the top's 34
+have ``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_1005``
+for the partition's ``spare_00_dff``), so the reset never reaches them. The
+top's two spares on ``clk_ring`` are reset::
 
-    make check-four-state-spares
+    make check-four-state-spares FOUR_STATE_SPARES_TOP=build/lluta_trg/5_cts/lluta_trg.v
 
     four_state_spares: 20.0 ns resets without clocks: spare_00_dff RESET_B is 1
-    four_state_spares: 20.0 ns resets without clocks: spare_02_dff RESET_B is 1
     ...
-    four_state_spares: 181 checks of 20 spare flip-flops, 40 faults
+    four_state_spares: 19 of 19 spare flip-flops not reset before the first clock edge
     check-four-state-spares: trg_lane FAIL (exit 1, log build/checks/four_state_spares/trg_lane/run.log)
+    ...
+    four_state_spares: 108 of 110 spare flip-flops not reset before the first clock edge
+    check-four-state-spares: lluta_trg FAIL (exit 1, log build/checks/four_state_spares/lluta_trg/run.log)
 
 The flow takes a domain's reset as the ``RESET_B`` net that most of its
 flip-flops share at global placement. Most registers have no reset and
@@ -176,17 +180,18 @@ stage then splits into ties of their own. The spares' ``Q`` is known after
 the first clock edge all the same. The flow must take the domain's reset
 from the reset synchronizer instead, and the check passes once it does.
 
-``tests/cases/spare_reset.py`` writes copies of a netlist for the passing and
-the failing case. With ``--rewire`` each spare moves to the ``RESET_B`` net
-that most of its domain's flip-flops with a reset share, and the check
-passes. It also passes at a top built before the spare cells, with four
-such partitions. With ``--tie-high`` one spare moves to a new
-``sg13g2_tiehi`` as well, and it fails on that one alone::
+``tests/cases/spare_reset.py`` writes copies of the partition's netlist for
+the passing and the failing case. With ``--rewire`` each spare moves to the
+``RESET_B`` net that most of its domain's flip-flops with a reset share, and
+the partition passes. At the top, four such partitions leave only the top's
+own 32 spares failing. With ``--tie-high`` one spare moves to a new
+``sg13g2_tiehi`` as well, and the partition fails on that one alone::
 
     python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spares_reset.v --rewire
     make four-state-spares-lane FOUR_STATE_SPARES_LANE=build/checks/bad/trg_lane_spares_reset.v
 
-    four_state_spares: 181 checks of 20 spare flip-flops, 0 faults
+    four_state_spares: 0 of 19 spare flip-flops not reset before the first clock edge
+    four_state_spares: 181 checks of 19 spare flip-flops, 0 faults
     check-four-state-spares: trg_lane PASS
 
     python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spare_07_high.v \
@@ -195,7 +200,7 @@ such partitions. With ``--tie-high`` one spare moves to a new
 
     four_state_spares: 20.0 ns resets without clocks: spare_07_dff RESET_B is 1
     four_state_spares: 20.0 ns resets without clocks: spare_07_dff Q is x
-    four_state_spares: 181 checks of 20 spare flip-flops, 2 faults
+    four_state_spares: 1 of 19 spare flip-flops not reset before the first clock edge
     check-four-state-spares: trg_lane FAIL (exit 1, log build/checks/four_state_spares/trg_lane/run.log)
 
 ``make four-state-spares-lane`` and ``make four-state-spares-top`` run one
@@ -437,19 +442,25 @@ without a spare, fails. Spare cells have signal pins, so they count in the
 hold share's denominator like any other cell, the unconnected diodes
 included.
 
-On the partition of commit ``e0b8296`` the figures are:
+The figures below come from the layouts of commit ``340c028``: the
+partition's final DEF and the top's ``5_cts``, its latest stage in that
+build.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``trg_lane``
+     - ``lluta_trg`` at ``5_cts``
    * - groups
-     - 40 (20 register, 20 gate), as planned
+     - 38 (19 register, 19 gate), as planned
+     - 69 (34 register, 35 gate), as planned
    * - farthest cell from a spare
-     - 190.0 um (``nand2``), 171.8 to 184.0 um for the other kinds
+     - 184.1 um (``and2``), 171.8 to 181.7 um for the other kinds
+     - 193.9 um (``mux2``), 177.1 to 190.1 um for the other kinds
    * - spare area
-     - 420 cells, 5,008 of 201,905 um2, 2.48%
+     - 399 cells, 4,757 of 200,950 um2, 2.37%
+     - 728 cells, 8,660 of 333,503 um2, 2.60%
 
 It was seen to fail on a copy of the partition's final DEF without group
 07, a register group, which ``tests/cases/remove_spare_group.py`` writes::
@@ -457,15 +468,15 @@ It was seen to fail on a copy of the partition's final DEF without group
     python3 tests/cases/remove_spare_group.py build/trg_lane/final.def build/checks/bad/trg_lane_spare_07_removed.def
     make check-targets TARGETS_LANE_DEF=build/checks/bad/trg_lane_spare_07_removed.def
 
-    check-targets: FAIL trg_lane spare_groups: 39 groups (20 gate, 19 register), numbers missing: 07; 40 planned in build/trg_lane/3_gplace/reports/spare_places.txt
-    check-targets: FAIL trg_lane spare_reach dff: 19 spares, farthest cell rebuffer892 at 311.8 um from spare_00_dff (limit 200 um)
-    check-targets: FAIL trg_lane spare_reach inv: 38 spares, farthest cell _18755_ at 312.0 um from spare_06_inv1 (limit 200 um)
+    check-targets: FAIL trg_lane spare_groups: 37 groups (19 gate, 18 register), numbers missing: 07; 38 planned in build/trg_lane/3_gplace/reports/spare_places.txt
+    check-targets: FAIL trg_lane spare_reach dff: 18 spares, farthest cell output3013 at 346.6 um from spare_18_dff (limit 200 um)
+    check-targets: FAIL trg_lane spare_reach inv: 36 spares, farthest cell output3013 at 327.4 um from spare_02_inv1 (limit 200 um)
     ...
-    check-targets: PASS trg_lane spare_share: 413 spare cells with their ties, 4904 of 201801 um2 of cells with signal pins, 2.43% (limit 3%)
+    check-targets: PASS trg_lane spare_share: 392 spare cells with their ties, 4654 of 200847 um2 of cells with signal pins, 2.32% (limit 3%)
 
 The gate kinds kept their reach, because the removed group held none of
-them. The same run read the top's ``2_pdn``, its latest stage, which has no
-spares yet::
+them. A level whose latest stage precedes the spares fails as well, as the
+top's ``2_pdn`` did::
 
     check-targets: FAIL lluta_trg spare_groups: no spare cell in the layout
 
@@ -566,9 +577,9 @@ What is not checked
   only. Bank entries other than 0 are never read. The gate-level run of the
   final netlists checks the spare flip-flops alone, without delays, and
   only from the resets with all other inputs at 0.
-* The spare checks were run on the partition alone, because the top of
-  commit ``e0b8296`` stops at global placement when it places its spare
-  groups (``spares: a free bin has no place within reach``).
+* The spare checks read the top at ``5_cts``, because no routed top with
+  spares was built. The class report of the top, which needs every stage,
+  was not run.
 * The scan simulation has no delays, so it shows the chains' order and the
   controllers' pulse count, not hold or the clock switch's glitches. It
   reads the placed netlists, before the clock tree and routing, and one
@@ -632,15 +643,15 @@ class at every stage, against the synthesized netlist
 class. Every ``spare_*`` cell is of class ``spare``, whatever its master,
 and the report also fails when a level has no spare cell at any stage or
 when the count of spare cells changes after the stage that adds them. The
-partition of commit ``e0b8296`` holds 420 spare cells of 5,008 um2 from
-``3_gplace`` on, 2.48% of its 201,905 um2. With
+partition of commit ``340c028`` holds 399 spare cells of 4,757 um2 from
+``3_gplace`` on, 2.37% of its 200,950 um2. With
 ``CELL_CLASSES_FAULT=spare`` one spare cell is removed from each routed
 stage, and the report fails::
 
     make report-cell-classes CELL_CLASSES_FAULT=spare CELL_CLASSES_LEVELS=trg_lane
 
     cell-classes: trg_lane 6_route: removed spare_00_buf1 for the failing run
-    cell-classes: FAIL trg_lane: 420 spare cells at 3_gplace, other counts at 6_route 6_eco 7_finish
+    cell-classes: FAIL trg_lane: 399 spare cells at 3_gplace, other counts at 6_route 6_eco 7_finish
 
 Equivalence of the final netlists
 ---------------------------------

@@ -157,13 +157,12 @@ reset. The rule also fails when a netlist is missing or holds no spare
 flip-flop. Both runs take under two seconds, the top with its four
 partitions included, so no partition is replaced by a box.
 
-It fails on both levels of commit ``340c028``, with the top read at
-``5_cts``. All 19 spare flip-flops of the partition and 32 of the top's 34
+It fails on both levels of commit ``79c0701``. All 19 spare flip-flops of the partition and 32 of the top's 34
 have ``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_1005``
 for the partition's ``spare_00_dff``), so the reset never reaches them. The
 top's two spares on ``clk_ring`` are reset::
 
-    make check-four-state-spares FOUR_STATE_SPARES_TOP=build/lluta_trg/5_cts/lluta_trg.v
+    make check-four-state-spares
 
     four_state_spares: 20.0 ns resets without clocks: spare_00_dff RESET_B is 1
     ...
@@ -440,27 +439,28 @@ both the distance and the area. The spare cells themselves are among the
 cells whose distance is measured. A level without spare cells, or a kind
 without a spare, fails. Spare cells have signal pins, so they count in the
 hold share's denominator like any other cell, the unconnected diodes
-included.
+included. The top's hold share on the layout below is 3.12% (803 cells,
+10,195 of 326,617 um2), against its target of 3.3%.
 
-The figures below come from the layouts of commit ``340c028``: the
-partition's final DEF and the top's ``5_cts``, its latest stage in that
-build.
+The figures below come from both levels' final DEFs, built from commit
+``79c0701``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``trg_lane``
-     - ``lluta_trg`` at ``5_cts``
+     - ``lluta_trg``
    * - groups
      - 38 (19 register, 19 gate), as planned
      - 69 (34 register, 35 gate), as planned
    * - farthest cell from a spare
      - 184.1 um (``and2``), 171.8 to 181.7 um for the other kinds
-     - 193.9 um (``mux2``), 177.1 to 190.1 um for the other kinds
+     - 190.8 um (``or2`` and ``aoi21``), 176.5 to 186.7 um for the other
+       kinds
    * - spare area
      - 399 cells, 4,757 of 200,950 um2, 2.37%
-     - 728 cells, 8,660 of 333,503 um2, 2.60%
+     - 728 cells, 8,660 of 326,617 um2, 2.65%
 
 It was seen to fail on a copy of the partition's final DEF without group
 07, a register group, which ``tests/cases/remove_spare_group.py`` writes::
@@ -577,9 +577,9 @@ What is not checked
   only. Bank entries other than 0 are never read. The gate-level run of the
   final netlists checks the spare flip-flops alone, without delays, and
   only from the resets with all other inputs at 0.
-* The spare checks read the top at ``5_cts``, because no routed top with
-  spares was built. The class report of the top, which needs every stage,
-  was not run.
+* The spare checks were run on layouts built from commit ``79c0701``, and
+  no sign-off run of these layouts was made, so their IR drop is not
+  judged.
 * The scan simulation has no delays, so it shows the chains' order and the
   controllers' pulse count, not hold or the clock switch's glitches. It
   reads the placed netlists, before the clock tree and routing, and one
@@ -643,8 +643,9 @@ class at every stage, against the synthesized netlist
 class. Every ``spare_*`` cell is of class ``spare``, whatever its master,
 and the report also fails when a level has no spare cell at any stage or
 when the count of spare cells changes after the stage that adds them. The
-partition of commit ``340c028`` holds 399 spare cells of 4,757 um2 from
-``3_gplace`` on, 2.37% of its 200,950 um2. With
+partition of commit ``79c0701`` holds 399 spare cells of 4,757 um2 from
+``3_gplace`` on, 2.37% of its 200,950 um2, and the top 728 of 8,660 um2,
+2.65% of its 326,617 um2. With
 ``CELL_CLASSES_FAULT=spare`` one spare cell is removed from each routed
 stage, and the report fails::
 

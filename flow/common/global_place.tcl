@@ -7,8 +7,8 @@ progress "global placement"
 global_placement -timing_driven -density $place_density
 
 # Add the spare groups in the placed cells' free space
-# The spares stay fixed while the chains are placed again, so that they
-# keep the places derived for them.
+# The spares stay FIRM from here on, so that they keep the places derived
+# for them and legalizing moves the other cells around them.
 source $flow_root/flow/common/spares.tcl
 
 # Stitch the chains by location
@@ -21,13 +21,6 @@ read_constraints
 # Place again with the chains
 progress "global placement with the chains"
 global_placement -incremental -timing_driven -density $place_density
-
-# Free the spares for legalizing
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 check_constrained
 check_supply_pins

@@ -105,19 +105,97 @@ proc write_cell_centres {path} {
 }
 
 # Write the outlines of macros, partitions and placement blockages
+# Returns them as {x0 y0 x1 y1} in um.
 proc write_blocked {path} {
-    set file [open $path w]
+    set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] eq "CORE"} continue
-        set box [$inst getBBox]
-        puts $file [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        lappend boxes [$inst getBBox]
     }
     foreach blockage [[ord::get_db_block] getBlockages] {
         if {[$blockage isSoft]} continue
-        set box [$blockage getBBox]
-        puts $file [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        lappend boxes [$blockage getBBox]
+    }
+    set file [open $path w]
+    set found {}
+    foreach box $boxes {
+        set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        puts $file [format "%.3f %.3f %.3f %.3f" {*}$outline]
+        lappend found $outline
     }
     close $file
+    return $found
+}
+
+# Tell whether two boxes overlap
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Place a group's cells on two rows at a legal spot near a place
+# The cells stand on the rows' sites, clear of macros, blockages and the
+# other groups, and stay FIRM from here on, so that legalizing moves the
+# other cells around them. The free spot nearest the place is taken.
+proc place_group {cells x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [um [$site getHeight]]
+    set site_width [um [$site getWidth]]
+    set core_x [um [$core xMin]]
+    set core_y [um [$core yMin]]
+
+    # Split the cells into two rows of like width
+    set rows {{} {}}
+    set widths {0.0 0.0}
+    foreach inst $cells {
+        set shorter [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+        lset rows $shorter [concat [lindex $rows $shorter] [list $inst]]
+        lset widths $shorter [expr {[lindex $widths $shorter] + [um [[$inst getMaster] getWidth]]}]
+    }
+    set width [tcl::mathfunc::max {*}$widths]
+
+    # Try spots outward from the place
+    set bottom [expr {int(floor(($y - $core_y) / $row_height - 0.5))}]
+    set spots {}
+    foreach row_step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        foreach column_step {0 1 -1 2 -2 3 -3} {
+            lappend spots [list [expr {abs($row_step) * $row_height + abs($column_step) * $width}] $row_step $column_step]
+        }
+    }
+    foreach spot [lsort -real -index 0 $spots] {
+        lassign $spot distance row_step column_step
+        set row [expr {$bottom + $row_step}]
+        set left [expr {$core_x + $site_width * round(($x - $width / 2 + $column_step * $width - $core_x) / $site_width)}]
+        set box [list $left [expr {$core_y + $row * $row_height}] [expr {$left + $width}] [expr {$core_y + ($row + 2) * $row_height}]]
+        if {$row < 0 || [lindex $box 0] < $core_x || [lindex $box 2] > [um [$core xMax]] || [lindex $box 3] > [um [$core yMax]]} continue
+        set clear 1
+        foreach other [concat $::blocked_boxes $::spare_boxes] {
+            if {[boxes_overlap $box $other]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+
+        # Set the cells side by side, each row in its own orientation
+        foreach part $rows index {0 1} {
+            set row_y [expr {$core_y + ($row + $index) * $row_height}]
+            set orient [dict get $::row_orients [dbu $row_y]]
+            set cursor $left
+            foreach inst $part {
+                $inst setOrient $orient
+                $inst setLocation [dbu $cursor] [dbu $row_y]
+                $inst setPlacementStatus FIRM
+                set cursor [expr {$cursor + [um [[$inst getMaster] getWidth]]}]
+            }
+        }
+        lappend ::spare_boxes $box
+        return
+    }
+    fail "no free spot for spare cells near $x $y"
 }
 
 # Distance from a point to the nearest flip-flop of a clock
@@ -134,42 +212,23 @@ proc nearest_register {x y registers} {
 }
 
 # Add a tie-low cell for up to eight inputs
-proc spare_tie {group count x y} {
+proc spare_tie {group count} {
     set block [ord::get_db_block]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${group}_tie$count]
     set net [odb::dbNet_create $block ${group}_low$count]
     [$tie findITerm L_LO] connect $net
-    $tie setLocation [dbu $x] [dbu $y]
-    $tie setPlacementStatus FIRM
     $tie setDoNotTouch 1
     return [list $tie $net]
 }
 
 # Create one group at its place
-# Members stand side by side on two rows around the place. Every input
-# takes a tie, at most eight to a tie, which holds every output still.
+# Every input takes a tie, at most eight to a tie, which holds every
+# output still.
 proc add_spare_group {name kind x y clock_net reset_net} {
     set block [ord::get_db_block]
-    set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
     set members {}
     foreach {suffix master} [dict get $::spare_contents $kind] {
         lappend members [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$suffix]
-    }
-
-    # Place the members on two rows
-    set half [expr {([llength $members] + 1) / 2}]
-    foreach first {0 1} {
-        set part [lrange $members [expr {$first * $half}] [expr {$first * $half + $half - 1}]]
-        set width 0.0
-        foreach inst $part {
-            set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
-        }
-        set left [expr {$x - $width / 2}]
-        foreach inst $part {
-            $inst setLocation [dbu $left] [dbu [expr {$y + ($first - 0.5) * $row}]]
-            $inst setPlacementStatus FIRM
-            set left [expr {$left + [um [[$inst getMaster] getWidth]]}]
-        }
     }
 
     # Tie the inputs
@@ -193,7 +252,8 @@ proc add_spare_group {name kind x y clock_net reset_net} {
                 }
             }
             if {$loads == 8} {
-                lassign [spare_tie $name $ties $x [expr {$y + $row}]] tie low
+                lassign [spare_tie $name $ties] tie low
+                lappend members $tie
                 incr ties
                 set loads 0
             }
@@ -209,7 +269,7 @@ proc add_spare_group {name kind x y clock_net reset_net} {
     for {set count 0} {$count < $ties} {incr count} {
         [$block findNet ${name}_low$count] setDoNotTouch 1
     }
-
+    place_group $members $x $y
     return $members
 }
 
@@ -223,7 +283,12 @@ set cell_file $results/reports/spare_cells.txt
 set blocked_file $results/reports/spare_blocked.txt
 set place_file $results/reports/spare_places.txt
 write_cell_centres $cell_file
-write_blocked $blocked_file
+set blocked_boxes [write_blocked $blocked_file]
+set spare_boxes {}
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
 set core [$block getCoreArea]
 set places_log [exec $::env(FLOW_PYTHON) $flow_root/flow/common/spare_places.py $cell_file $blocked_file $place_file \
     --core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] --reach $spare_reach --bin 10.0]

@@ -353,6 +353,171 @@ out at ``scan_out[k]``. No chain ends on a synchronizer's first stage.
 Clock gates (``sg13g2_slgcp_1``) have their test enable on ``scan_en``, and
 ``scan_en`` gets a buffer tree of fanout 8 at most.
 
+Spare cells
+-----------
+
+Both levels carry a pool of spare cells, so that a later change of a few
+register bits and their logic can be made in the metal and via layers
+alone. The flow adds them after the first global placement, before the
+chains are stitched (``flow/common/spares.tcl``). They are not in the RTL,
+so the synthesized netlist, the equivalence proofs and the locked testbench
+do not change.
+
+The kinds follow what the release 1.1 netlists use most. The table counts
+every drive strength of a kind in the final netlists of run 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+     - Spare
+   * - scan flip-flop with reset
+     - 1,344
+     - 3,023
+     - ``sg13g2_sdfrbpq_1``
+   * - buffer
+     - 1,384
+     - 4,013
+     - ``sg13g2_buf_1`` and ``sg13g2_buf_4``
+   * - inverter
+     - 1,607
+     - 1,235
+     - ``sg13g2_inv_1``, two a group
+   * - OAI21, AOI21
+     - 1,223, 890
+     - 1,206, 414
+     - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+   * - AOI22
+     - 1,139
+     - 1,186
+     - none, made from an AOI21 and a NAND2 or a NOR2
+   * - NOR2, NAND2
+     - 1,130, 867
+     - 537, 422
+     - ``sg13g2_nor2_1``, ``sg13g2_nand2_1``
+   * - XNOR2, XOR2
+     - 827, 519
+     - 158, 143
+     - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+   * - NAND2B, NOR2B
+     - 414, 408
+     - 195, 133
+     - none, made from an inverter and a NAND2 or a NOR2
+   * - AND2, OR2
+     - 153, 86
+     - 124, 210
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+   * - hold delay
+     - 8
+     - 454
+     - ``sg13g2_dlygate4sd3_1``
+   * - antenna diode
+     - 2
+     - 1,103
+     - ``sg13g2_antennanp``, two a group, unconnected
+   * - MUX2
+     - 5
+     - 5
+     - ``sg13g2_mux2_1``, for a select added to a register's input
+
+The cells stand in two kinds of group, which alternate across the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Ties
+     - Area (um2)
+   * - register
+     - flip-flop, two inverters, NAND2, NOR2, ``buf_1``
+     - 1
+     - 103.4
+   * - gate
+     - AND2, OR2, XOR2, XNOR2, MUX2, AOI21, OAI21, ``buf_4``, delay cell,
+       two diodes
+     - 3
+     - 147.0
+
+Every input is tied low through ``sg13g2_tielo`` cells of the group, at most
+eight inputs a tie, so that every output holds still. Outputs stay
+unconnected, and a change cuts a tie in metal. The spare gates, their ties
+and the tie nets are dont_touch, so repair, buffer removal and the flow's
+tie splitting and sharing pass them by. Each spare flip-flop is left free,
+because the tree builder stops on a dont_touch flip-flop: it hangs on its
+domain's root before the tree is built, so that the tree takes it like any
+register, its ``RESET_B`` is on the domain's synchronized reset, ``SCE`` is
+on ``scan_en``, ``D`` is tied and the stitching puts it on the nearest chain
+of its clock. A change that uses it moves only ``D`` and ``Q``. The two
+register groups nearest the ``clk_ring`` flip-flops take ``clk_ring``, the
+others ``clk_smp``. The cells are named ``spare_<group>_<kind>``, the ties
+``spare_<group>_tie<n>``.
+
+Places
+~~~~~~
+
+Every placed standard cell must lie within 200 um (Manhattan) of a spare of
+each kind. Timing repair can later put a buffer in any free part of the
+rows, so the groups cover the free rows, not only the cells of the first
+placement. The core is cut into 10 um bins, and a bin is free unless a
+macro, a partition or a hard placement blockage (the halos and, at the top,
+the band below the partitions) covers its centre. Bins that hold a placed
+cell or a pin count as free too. A group's middle serves every bin whose
+centre lies within 170 um, so every point of the bin lies within 180 um of
+it. That leaves 20 um of the 200 um for the group's own width, about 12 um
+on either side of its middle. Each group stands on two rows of sites at the
+free spot nearest its place and stays FIRM from then on, so that
+legalizing moves the other cells around it. Released to legalizing, groups
+in the top's RAM pin channels were pushed up to 73 um aside, and one kind
+ended 204 um from a cell.
+
+The places are the fewest points on a 30 um grid of free bins that serve
+every free bin, a set cover solved to within 10% of its lower bound, first
+for the register groups and then for the gate groups, which pay a little
+more for a point within 80 um of a register group. The thin regions count as
+the free bins they are: in the partition the corridors beside the banks
+(74 um between the halos) and the banks' pin channels, at the top the RAMs'
+pin channels and the band above the RAMs. They need more groups than their
+area suggests, because a group there serves little width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - free bins of 10 um
+     - 5,244
+     - TOPBINS
+   * - register groups, gate groups
+     - 20, 20
+     - TOPGROUPS
+   * - spare cells (ties included)
+     - 340
+     - TOPCELLS
+   * - spare area
+     - 5,008 um2
+     - TOPAREA
+   * - farthest placed cell from a spare of any one kind
+     - 188.5 um (NAND2)
+     - TOPREACH
+   * - share of the routed cell area
+     - 2.48%
+     - TOPSHARE
+   * - utilization at placement
+     - 54.8% (window 51% to 55%)
+     - TOPUTIL
+
+The share counts the spares and their ties over the area of the level's
+standard cells, fill excluded. In the partition the spares take 0.6 points
+of the core. The synthesized ties are shared at placement as the ECO shares
+them after the last repair (up to eight loads within 40 um), which gives
+those points back at placement. The figures are those of RUNNAME.
+``make check-targets`` holds every level to the 200 um reach and the 3%
+share.
+
 Running the flow
 ----------------
 

@@ -4,9 +4,30 @@ source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $flow_root/flow/common/tie_trees.tcl
 
 # Put a buffer on each port where the level asks for it
+# The buffer command passes over inputs that nothing reads, such as the
+# spare inputs, so each of those gets a dont_touch buffer beside its pin
+# for a later change to take its signal from.
 if {$port_buffers} {
     progress "port buffers"
     buffer_ports
+    set unread 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]]} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] port_buffer_$unread]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect [odb::dbNet_create $block port_buffer_out_$unread]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr unread
+    }
+    progress "$unread unread inputs buffered"
 }
 
 # Repair slew, load and fanout

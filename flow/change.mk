@@ -1,0 +1,77 @@
+# Metal-only change stage
+
+# A change lives in eco/CHANGE/ with one change file a level. It starts
+# from the level's finished database, which make rebuilds first if its
+# inputs changed.
+CHANGE ?= rehearsal
+CHANGE_THREADS ?= 4
+CHANGE_FAULT ?=
+CHANGE_INPUTS = flow/common/change.tcl flow/common/scenes.tcl flow/common/backend_report.tcl $(FLOW_COMMON)
+LANE_CHANGE = $(BUILD)/trg_lane/change/$(CHANGE)
+TOP_CHANGE = $(BUILD)/lluta_trg/change/$(CHANGE)
+
+# change_session LEVEL
+define change_session
+@mkdir -p $(BUILD)/$(1)/change/$(CHANGE)
+@echo "layout: $(1) change $(CHANGE)"
+@log=$(BUILD)/$(1)/change/$(CHANGE)/$(1).log; \
+	$(call flow_env,$(1),change/$(CHANGE),7_finish) FLOW_CHANGE=$(ROOT)/eco/$(CHANGE)/$(1).change FLOW_CHANGE_FAULT=$(CHANGE_FAULT) \
+	$(call layout_run,flow/common/change.tcl,$$log,$(CHANGE_THREADS)); \
+	status=$$?; grep '^flow:' $$log; \
+	if [ $$status -ne 0 ]; then grep -v '^flow:' $$log | tail -25; exit $$status; fi
+endef
+
+# Partition
+$(LANE_CHANGE)/trg_lane.odb: eco/$(CHANGE)/trg_lane.change $(CHANGE_INPUTS) $(BUILD)/trg_lane/7_finish/trg_lane.odb
+	@rm -f $@
+	$(call change_session,trg_lane)
+
+$(LANE_CHANGE)/final.def: $(LANE_CHANGE)/trg_lane.odb
+	cp $(LANE_CHANGE)/trg_lane.def $@
+
+$(LANE_CHANGE)/final.gds: $(LANE_CHANGE)/final.def flow/common/stream_gds.py
+	@rm -f $@
+	$(call stream_gds,trg_lane/change/$(CHANGE),$(LANE_LEFS),$(LANE_GDS))
+
+# Top, with the base partition's views
+$(TOP_CHANGE)/lluta_trg.odb: eco/$(CHANGE)/lluta_trg.change $(CHANGE_INPUTS) $(BUILD)/lluta_trg/7_finish/lluta_trg.odb
+	@rm -f $@
+	$(call change_session,lluta_trg)
+
+$(TOP_CHANGE)/final.def: $(TOP_CHANGE)/lluta_trg.odb
+	cp $(TOP_CHANGE)/lluta_trg.def $@
+
+$(TOP_CHANGE)/final.gds: $(TOP_CHANGE)/final.def flow/common/stream_gds.py $(BUILD)/lluta_trg/lane_gds.md5
+	@rm -f $@
+	$(call stream_gds,lluta_trg/change/$(CHANGE),$(TOP_LEFS),$(TOP_GDS),-rd via_prefix=lluta_trg_VIA_)
+
+# Resynthesis of a functional change
+# The RTL and test patch eco/CHANGE/rtl.patch is applied to a copy of the
+# committed files beside the project, and each level is synthesized there
+# into build/change/CHANGE/synth/, which the change's sign-off names as its
+# netlist. The copy's build folder is the project's own.
+CHANGE_COPY = $(abspath $(ROOT)/../$(notdir $(ROOT)).$(CHANGE))
+
+$(BUILD)/change/$(CHANGE)/source.md5: eco/$(CHANGE)/rtl.patch
+	rm -rf $(CHANGE_COPY)
+	mkdir -p $(CHANGE_COPY) $(@D)
+	git archive HEAD | tar -x -C $(CHANGE_COPY)
+	patch -d $(CHANGE_COPY) -p1 --no-backup-if-mismatch < eco/$(CHANGE)/rtl.patch
+	ln -sfn $(abspath $(BUILD)) $(CHANGE_COPY)/build
+	md5sum eco/$(CHANGE)/rtl.patch > $@
+
+.PHONY: change-lane change-top change-synth signoff-change-lane signoff-change-top
+change-lane: $(LANE_CHANGE)/final.gds
+
+change-top: $(TOP_CHANGE)/final.gds
+
+change-synth: $(BUILD)/change/$(CHANGE)/source.md5
+	$(MAKE) -C $(CHANGE_COPY) --no-print-directory BUILD=build/change/$(CHANGE) synth
+
+# Sign-off of a change at each level, each run in a folder of its own
+# The top's run also reads the partition's own whole run (make signoff-lane-full).
+signoff-change-lane: change-lane
+	signoff run signoff/change/trg_lane.$(CHANGE).toml --out $(BUILD)/signoff/trg_lane.$(CHANGE)
+
+signoff-change-top: change-top
+	signoff run signoff/change/lluta_trg.$(CHANGE).toml --out $(BUILD)/signoff/lluta_trg.$(CHANGE)

@@ -69,9 +69,12 @@ change-synth: $(BUILD)/change/$(CHANGE)/source.md5
 	$(MAKE) -C $(CHANGE_COPY) --no-print-directory BUILD=build/change/$(CHANGE) synth
 
 # Sign-off of a change at each level, each run in a folder of its own
-# The top's run also reads the partition's own whole run (make signoff-lane-full).
+# A functional change is judged in its patched copy. The top's run also
+# reads the partition's own whole run (make signoff-lane-full).
+change_from = $(if $(wildcard eco/$(CHANGE)/rtl.patch),cd $(CHANGE_COPY) && )
+
 signoff-change-lane: change-lane
-	signoff run signoff/change/trg_lane.$(CHANGE).toml --out $(BUILD)/signoff/trg_lane.$(CHANGE)
+	$(change_from)signoff run signoff/change/trg_lane.$(CHANGE).toml --out $(abspath $(BUILD))/signoff/trg_lane.$(subst /,_,$(CHANGE))
 
 signoff-change-top: change-top
-	signoff run signoff/change/lluta_trg.$(CHANGE).toml --out $(BUILD)/signoff/lluta_trg.$(CHANGE)
+	$(change_from)signoff run signoff/change/lluta_trg.$(CHANGE).toml --out $(abspath $(BUILD))/signoff/lluta_trg.$(subst /,_,$(CHANGE))

@@ -1,0 +1,177 @@
+Metal-only changes
+==================
+
+Both levels of Lluta-TRG carry groups of spare cells, placed after global
+placement with every input tied low (``flow/common/spares.tcl``), and the
+partition has the spare pins ``cfg_spare[3:0]`` and ``lane_spare[1:0]`` on
+its south edge. A metal-only change connects these cells to the logic on
+the routed level and routes the touched nets again. The cells, their places
+and every base layer stay as the base built them, so only metal and via
+masks change.
+
+The change stage starts from the finished database of a level,
+``build/LEVEL/7_finish/LEVEL.odb``, and make rebuilds that database from
+the committed files first if any of its inputs changed. Keep the RTL and
+the flow scripts of the frozen release as they are. A change is only a
+folder ``eco/NAME/`` with a change file a level, and a patch for a
+functional change.
+
+Writing a change
+----------------
+
+A change file holds one edit a line, applied in order. A ``#`` starts a
+comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+     - Refused when
+   * - ``net NAME``
+     - adds an empty net
+     - the net exists
+   * - ``cut INSTANCE PIN``
+     - takes the pin off its tie
+     - the pin's net is driven by no tie cell
+   * - ``disconnect INSTANCE PIN``
+     - takes the pin off its net
+     - the net is a tie's (use ``cut``)
+   * - ``connect INSTANCE PIN NET``
+     - puts a free pin on the net
+     - the pin is still on a net, or the net is missing or a supply
+
+Instance, pin and net names are written as the database holds them, which
+is also how the stage's netlist writes them, with the brackets of a bus bit
+escaped inside a flattened name (``u_lane_input.window_b\[6\]``) and
+without escapes in a port's own net (``cfg_spare[0]``). A partition's pin
+at the top is a pin of its instance (``u_lane1 cfg_spare[0]``).
+
+A change file belongs to the base that it was written against. Net names
+such as ``net2871`` come from the router's repairs and can change whenever
+the base is rebuilt, so query the base again after any change of the flow
+and check the file against it. The stage stops at the first line that
+names something missing.
+
+When you pick functional nets for spare inputs, take nets with setup slack
+to spare and fewer than eight loads, because each spare input adds a load
+and the wire to it. A pin that stays on a tie keeps the spare cell's output
+constant, which is how a spare gate can drive a partition's ``cfg_spare``
+pin without changing the logic.
+
+Running the stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make change-lane CHANGE=NAME``
+     - ``build/trg_lane/change/NAME/``: ``trg_lane.odb``, ``.def``, ``.v``,
+       ``final.def`` and ``final.gds``
+   * - ``make change-top CHANGE=NAME``
+     - ``build/lluta_trg/change/NAME/``, with the same files
+   * - ``make signoff-change-lane CHANGE=NAME``
+     - sign-off with ``signoff/change/trg_lane.NAME.toml``
+   * - ``make signoff-change-top CHANGE=NAME``
+     - sign-off with ``signoff/change/lluta_trg.NAME.toml``
+   * - ``make change-synth CHANGE=NAME``
+     - the patched copy and its netlists, for a functional change
+
+``CHANGE`` defaults to ``rehearsal``. The stage runs the router on four
+threads (``CHANGE_THREADS``). Build the base first with ``make final-lane``
+and, for the top, ``make final-top``. The top's change reads the base
+partition's views from ``build/trg_lane/final/views/``.
+
+The stage does the following in one router session
+(``flow/common/change.tcl``):
+
+#. It times the base on its extracted wires (``reports/*_before.*``).
+#. It applies the change file. A tie net that loses its last load is
+   removed, and its tie cell stays in place with its output open.
+#. It checks that every touched net has exactly one driver.
+#. It removes the wires of the touched nets alone and routes them with
+   incremental global routing and detailed routing on Metal1 up to the
+   level's top routing layer. Any routing marker stops the stage.
+#. It checks antennas. A net that breaks the rule takes the free spare
+   diode nearest its driver and is routed again, for up to three rounds.
+   No cell is ever added.
+#. It checks that every cell, fill included, has the master, place and
+   orientation that it had in the base, and stops if one differs.
+#. It saves the database, DEF and netlist, times the result on its
+   extracted wires (``reports/*_after.*``) and writes the setup and hold
+   slack at the driver of every net that the change file names, before and
+   after (``reports/named_nets.rpt``).
+
+The GDS is streamed from the new DEF as the base's is, with the kit's
+layouts of the cells and macros and, at the top, the base partition's GDS.
+
+Both refusals can be seen on purpose. ``make change-lane
+CHANGE=cases/cut_functional`` stops at a cut of a register's data pin, and
+``make change-lane CHANGE=cases/moved_cell CHANGE_FAULT=spare_03_and2``
+moves that cell by one site before the final check, which then stops the
+stage.
+
+Signing off a change
+--------------------
+
+Each change has its own sign-off configuration for each level in
+``signoff/change/``. It includes the locked limits of the level and repeats
+the modes, macros, port budgets, crossings and allowances of
+``signoff/LEVEL.toml``, because an included file can't be overridden and
+the files to judge differ. Its ``[frozen]`` table names the base's DEF as
+its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept item
+     - Meaning for the change
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - the level's interface and outline are the base's
+   * - ``placement``, ``base_layers``
+     - no cell is added, moved, resized or removed, fill included
+   * - ``clock_tree``
+     - the clock cells, their places and sinks are the base's
+   * - ``logic``
+     - the function at the registers, macros and ports is the base's
+   * - ``layers``
+     - wires and vias on the supply layers (``TopVia1`` and ``TopMetal1`` in
+       the partition, ``TopVia2`` and ``TopMetal2`` at the top) are the
+       base's
+
+Note that sign-off's ``layers`` names the layers that must not change, so
+the router's own layers are left out of it.
+
+The check's figures count a tie cell whose output the change left open as
+removed (``cells_removed``), although it stands where it stood, as
+``placement`` and ``base_layers`` show.
+
+The partition's configuration allows the spare pins to be constant
+(``lane_spare``) and unread (``cfg_spare``), as long as no change gives
+them a function.
+
+Sign-off's ``levels`` check at the top needs the partition's own whole run
+under ``build/signoff/`` (``make signoff-lane-full``) on the GDS that the
+top reads.
+
+Functional changes
+------------------
+
+A change of function adds ``eco/NAME/rtl.patch``, with the RTL and test
+changes for ``patch -p1``. ``make change-synth CHANGE=NAME`` copies the
+committed files into a folder beside the project (``../PROJECT.NAME``),
+applies the patch there and synthesizes both levels into
+``build/change/NAME/synth/``, in the project's own build folder. The
+change's sign-off configuration then names that netlist as its
+``files.synth``, and runs from the copy, whose RTL is the patched one. No
+tool computes the patch of the netlist, so write the change file by hand
+from the new netlist's cones of the changed registers.
+
+A change that has no RTL patch, such as the rehearsal, leaves
+``files.synth`` at the base's synthesized netlist.
+
+A partition change that must reach the top also needs new partition views
+(abstract, timing models and GDS). The stage does not write them, so such a
+change needs a release of the partition.

@@ -239,17 +239,15 @@ proc route_changes {name} {
 }
 route_changes change
 
-# Nets that break the antenna rule
-proc antenna_nets {report} {
-    set file [open $report]
-    set nets {}
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*Net:\s*(\S+)} $line -> name] || [regexp {^\s*Net\s+(\S+)} $line -> name]} {
-            lappend nets $name
+# Touched nets that break the antenna rule
+proc antenna_nets {nets} {
+    set found {}
+    foreach name $nets {
+        if {[check_antennas -net $name] > 0} {
+            lappend found $name
         }
     }
-    close $file
-    lsort -unique $nets
+    return $found
 }
 
 # Free spare diodes, nearest first from a point
@@ -276,8 +274,12 @@ for {set round 1} {1} {incr round} {
     if {$round > 3} {
         fail "$antennas antenna violations after three rounds of spare diodes"
     }
+    set violating [antenna_nets [dict keys $touched]]
+    if {![llength $violating]} {
+        fail "$antennas antenna violations on nets that the change did not touch, see $report"
+    }
     global_route -start_incremental
-    foreach name [antenna_nets $report] {
+    foreach name $violating {
         set net [$block findNet $name]
         set driver [net_driver $net]
         if {$driver eq "NULL"} {

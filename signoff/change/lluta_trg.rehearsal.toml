@@ -13,6 +13,9 @@ lane_slow = "build/trg_lane/final/views/trg_lane_slow.lib"
 lane_typical = "build/trg_lane/final/views/trg_lane_typ.lib"
 lane_fast = "build/trg_lane/final/views/trg_lane_fast.lib"
 
+# The change judged, which -D change=NAME sets to another one
+change = "rehearsal"
+
 [timing]
 max_fanout = 8
 max_slew_ns = 1.0
@@ -20,8 +23,8 @@ max_slew_ns = 1.0
 # The rehearsal has no RTL patch, so the base's netlist stands
 [files]
 synth = "build/synth/lluta_trg/synth.v"
-def = "build/lluta_trg/change/rehearsal/final.def"
-gds = "build/lluta_trg/change/rehearsal/final.gds"
+def = "build/lluta_trg/change/$change/final.def"
+gds = "build/lluta_trg/change/$change/final.gds"
 
 [frozen]
 start = "build/lluta_trg/7_finish/lluta_trg.def"

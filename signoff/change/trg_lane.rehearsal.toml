@@ -5,11 +5,15 @@ design = "designs/trg_lane.json"
 max_fanout = 8
 max_slew_ns = 1.0
 
+# The change judged, which -D change=NAME sets to another one
+[vars]
+change = "rehearsal"
+
 # The rehearsal has no RTL patch, so the base's netlist stands
 [files]
 synth = "build/synth/trg_lane/synth.v"
-def = "build/trg_lane/change/rehearsal/final.def"
-gds = "build/trg_lane/change/rehearsal/final.gds"
+def = "build/trg_lane/change/$change/final.def"
+gds = "build/trg_lane/change/$change/final.gds"
 
 [frozen]
 start = "build/trg_lane/7_finish/trg_lane.def"

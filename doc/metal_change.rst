@@ -94,9 +94,10 @@ The stage does the following in one router session
 #. It removes the wires of the touched nets alone and routes them with
    incremental global routing and detailed routing on Metal1 up to the
    level's top routing layer. Any routing marker stops the stage.
-#. It checks antennas. A net that breaks the rule takes the free spare
-   diode nearest its driver and is routed again, for up to three rounds.
-   No cell is ever added.
+#. It checks antennas. A touched net that breaks the rule takes the free
+   spare diode nearest its driver and is routed again, for up to three
+   rounds. No cell is ever added, and a violation on a net that the change
+   did not touch stops the stage.
 #. It checks that every cell, fill included, has the master, place and
    orientation that it had in the base, and stops if one differs.
 #. It saves the database, DEF and netlist, times the result on its
@@ -147,6 +148,13 @@ the router's own layers are left out of it.
 The check's figures count a tie cell whose output the change left open as
 removed (``cells_removed``), although it stands where it stood, as
 ``placement`` and ``base_layers`` show.
+
+The configurations judge the change named by their variable ``change``,
+so that ``-D change=NAME`` points one at another change's outputs. The
+change ``cases/not_neutral`` gates a register's data through a spare AND2,
+and ``signoff run signoff/change/trg_lane.rehearsal.toml -D
+change=cases/not_neutral --only frozen,equiv,rtl`` fails in all three
+checks on that register.
 
 The partition's configuration allows the spare pins to be constant
 (``lane_spare``) and unread (``cfg_spare``), as long as no change gives

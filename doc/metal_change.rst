@@ -55,7 +55,12 @@ names something missing.
 
 When you pick functional nets for spare inputs, take nets with setup slack
 to spare and fewer than eight loads, because each spare input adds a load
-and the wire to it. A pin that stays on a tie keeps the spare cell's output
+and the wire to it. ``make change-candidates-lane GROUP=spare_03`` (or
+``change-candidates-top``) times the base on its extracted wires and writes
+``build/LEVEL/change/candidates_GROUP.txt``, with the group's pins and
+their nets, and every functional net driven within ``REACH`` um (60) of the
+group's middle, with its worst setup and hold slack at the driver, its
+loads and its distance. Clock, tie and spare nets are left out. A pin that stays on a tie keeps the spare cell's output
 constant, which is how a spare gate can drive a partition's ``cfg_spare``
 pin without changing the logic.
 

@@ -60,6 +60,30 @@ $(BUILD)/change/$(CHANGE)/source.md5: eco/$(CHANGE)/rtl.patch
 	ln -sfn $(abspath $(BUILD)) $(CHANGE_COPY)/build
 	md5sum eco/$(CHANGE)/rtl.patch > $@
 
+# Candidate nets near a spare group of the base
+# The list gives each net's slack at its driver, its loads and its distance
+# from the group's middle, for writing a change file.
+GROUP ?=
+REACH ?= 60
+
+# candidates_session LEVEL
+define candidates_session
+@test -n "$(GROUP)" || { echo "change: give GROUP=spare_NN"; exit 1; }
+@mkdir -p $(BUILD)/$(1)/change
+@log=$(BUILD)/$(1)/change/candidates_$(GROUP).log; \
+	$(call flow_env,$(1),change,7_finish) FLOW_GROUP=$(GROUP) FLOW_REACH=$(REACH) \
+	$(call layout_run,flow/common/change_candidates.tcl,$$log,$(CHANGE_THREADS)); \
+	status=$$?; grep '^flow:' $$log; \
+	if [ $$status -ne 0 ]; then grep -v '^flow:' $$log | tail -25; exit $$status; fi
+endef
+
+.PHONY: change-candidates-lane change-candidates-top
+change-candidates-lane: $(BUILD)/trg_lane/7_finish/trg_lane.odb
+	$(call candidates_session,trg_lane)
+
+change-candidates-top: $(BUILD)/lluta_trg/7_finish/lluta_trg.odb
+	$(call candidates_session,lluta_trg)
+
 .PHONY: change-lane change-top change-synth signoff-change-lane signoff-change-top
 change-lane: $(LANE_CHANGE)/final.gds
 

@@ -1,64 +1,92 @@
 # Top rehearsal
 
-# Drive u_lane1's cfg_spare[0] low from the AND2 of group spare_65 in
-# place of its tie. Input A stays on its tie, so the output stays low.
+# Groups spare_61 (gate kinds) and spare_62 (register kinds) stand side by
+# side below u_lane1. Every input of both moves off its tie, and every
+# output but the AND2's stays unloaded. The nets are outputs within 60 um
+# of the groups, with at least 4.5 ns of setup slack at the slow corner and
+# at most four loads after the change.
+
+# Drive u_lane1's cfg_spare[0] low from the AND2 in place of its tie
+# Input A stays on its tie, so the output stays low. A spare diode guards
+# the net into the partition.
 cut u_lane1 cfg_spare[0]
-cut spare_65_and2 B
-connect spare_65_and2 B net8869
-net spare_65_cfg0
-connect spare_65_and2 X spare_65_cfg0
-connect u_lane1 cfg_spare[0] spare_65_cfg0
+cut spare_61_and2 B
+connect spare_61_and2 B net8125
+net spare_61_cfg0
+connect spare_61_and2 X spare_61_cfg0
+connect u_lane1 cfg_spare[0] spare_61_cfg0
+connect spare_61_diode0 A spare_61_cfg0
 
-# Give the net into the partition a spare diode below the pin
-connect spare_65_diode0 A spare_65_cfg0
+# Gate group
+cut spare_61_or2 A
+cut spare_61_or2 B
+connect spare_61_or2 A net6815
+connect spare_61_or2 B net8150
 
-# Move the other inputs of group spare_65 off their ties
-# The nets are outputs within 40 um of the group, with at least 3.4 ns of
-# setup slack at the slow corner and one to four loads.
-cut spare_65_or2 A
-cut spare_65_or2 B
-connect spare_65_or2 A net3698
-connect spare_65_or2 B u_window_fanout.current_b\[19\]
+cut spare_61_xor2 A
+cut spare_61_xor2 B
+connect spare_61_xor2 A net8149
+connect spare_61_xor2 B net9306
 
-cut spare_65_xor2 A
-cut spare_65_xor2 B
-connect spare_65_xor2 A net5388
-connect spare_65_xor2 B net8047
+cut spare_61_xnor2 A
+cut spare_61_xnor2 B
+connect spare_61_xnor2 A net3690
+connect spare_61_xnor2 B net8137
 
-cut spare_65_xnor2 A
-cut spare_65_xnor2 B
-connect spare_65_xnor2 A net3479
-connect spare_65_xnor2 B net3533
+cut spare_61_mux2 A0
+cut spare_61_mux2 A1
+cut spare_61_mux2 S
+connect spare_61_mux2 A0 net8135
+connect spare_61_mux2 A1 net8533
+connect spare_61_mux2 S net7665
 
-cut spare_65_mux2 A0
-cut spare_65_mux2 A1
-cut spare_65_mux2 S
-connect spare_65_mux2 A0 u_window_fanout.current_b\[26\]
-connect spare_65_mux2 A1 net3478
-connect spare_65_mux2 S u_window_fanout.current_b\[3\]
+cut spare_61_aoi21 A1
+cut spare_61_aoi21 A2
+cut spare_61_aoi21 B1
+connect spare_61_aoi21 A1 net6816
+connect spare_61_aoi21 A2 net2134
+connect spare_61_aoi21 B1 net8133
 
-cut spare_65_aoi21 A1
-cut spare_65_aoi21 A2
-cut spare_65_aoi21 B1
-connect spare_65_aoi21 A1 net7986
-connect spare_65_aoi21 A2 net7630
-connect spare_65_aoi21 B1 net7625
+cut spare_61_oai21 A1
+cut spare_61_oai21 A2
+cut spare_61_oai21 B1
+connect spare_61_oai21 A1 net2151
+connect spare_61_oai21 A2 net8139
+connect spare_61_oai21 B1 net9312
 
-cut spare_65_oai21 A1
-cut spare_65_oai21 A2
-cut spare_65_oai21 B1
-connect spare_65_oai21 A1 net8005
-connect spare_65_oai21 A2 net7989
-connect spare_65_oai21 B1 net7605
+cut spare_61_buf4 A
+connect spare_61_buf4 A net8668
 
-cut spare_65_buf4 A
-connect spare_65_buf4 A net8295
+cut spare_61_delay A
+connect spare_61_delay A net8131
 
-cut spare_65_delay A
-connect spare_65_delay A u_window_fanout.current_b\[0\]
+# Register group
+# The flip-flop's D takes a clk_smp register, so that no clock crossing
+# is added
+cut spare_62_dff D
+connect spare_62_dff D u_window_fanout.previous_b\[5\]
 
-# Load u_lane0's lane_spare[0] with the XOR2 of group spare_50, whose
+cut spare_62_inv0 A
+connect spare_62_inv0 A net7982
+
+cut spare_62_inv1 A
+connect spare_62_inv1 A net8151
+
+cut spare_62_nand2 A
+cut spare_62_nand2 B
+connect spare_62_nand2 A net3707
+connect spare_62_nand2 B net7760
+
+cut spare_62_nor2 A
+cut spare_62_nor2 B
+connect spare_62_nor2 A net7758
+connect spare_62_nor2 B net7609
+
+cut spare_62_buf1 A
+connect spare_62_buf1 A net8546
+
+# Load u_lane0's lane_spare[0] with the XOR2 of group spare_48, whose
 # output stays open, and a spare diode beside the gate
-cut spare_50_xor2 B
-connect spare_50_xor2 B _00407_
-connect spare_50_diode0 A _00407_
+cut spare_48_xor2 B
+connect spare_48_xor2 B _00332_
+connect spare_48_diode0 A _00332_

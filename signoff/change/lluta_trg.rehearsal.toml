@@ -30,7 +30,8 @@ gds = "build/lluta_trg/change/$change/final.gds"
 start = "build/lluta_trg/7_finish/lluta_trg.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
 layers = ["TopVia2", "TopMetal2"]
-reason = "a metal-only change routes its nets on Metal1 to TopMetal1 and leaves the supply grid on TopMetal2 as it is"
+except = ["spare_62_dff"]
+reason = "a metal-only change routes its nets on Metal1 to TopMetal1 and leaves the supply grid on TopMetal2 as it is; the rehearsal moves the spare flip-flop's D to a functional net, and that flip-flop reaches only the next scan input, so equiv and rtl judge that no port, compared register or macro pin changes"
 
 
 # Release 1.1 targets: power at the workload and cell area

@@ -19,7 +19,8 @@ gds = "build/trg_lane/change/$change/final.gds"
 start = "build/trg_lane/7_finish/trg_lane.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "a metal-only change routes its nets on Metal1 to Metal5 and leaves the supply pins on TopMetal1 as they are"
+except = ["spare_02_dff"]
+reason = "a metal-only change routes its nets on Metal1 to Metal5 and leaves the supply pins on TopMetal1 as they are; the rehearsal moves the spare flip-flop's D to a functional net, and that flip-flop reaches only the next scan input, so equiv and rtl judge that no port, compared register or macro pin changes"
 
 # Release 1.1 targets: power at the workload
 [[goal]]

@@ -86,7 +86,7 @@ $(BUILD)/trg_lane/routed.png: $(BUILD)/trg_lane/final.def flow/common/routed_pic
 	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=trg_lane FLOW_DEF=$< FLOW_PICTURE=$@ \
 		$(call picture_run,flow/common/routed_picture.tcl,$(BUILD)/trg_lane/routed_picture.log)
 	python3 flow/common/mark_spares.py $< $@
-	convert $@ -colors 64 PNG8:$@
+	convert $@ -colors 64 -set comment "make picture-routed-lane" PNG8:$@
 
 .PHONY: final-lane clock-report-lane picture-routed-lane signoff-lane-full signoff-lane-timing
 final-lane: $(BUILD)/trg_lane/final.def $(BUILD)/trg_lane/final.gds $(LANE_FINAL)/trg_lane.gds \

@@ -21,7 +21,7 @@ def main():
     width, height = (int(value) for value in subprocess.run(
         ["identify", "-format", "%w %h", picture], check=True, capture_output=True, text=True).stdout.split())
     scale = width / (die[2] - die[0])
-    radius = max(5, round(width / 70))
+    radius = max(3, round(width / 125))
     draws = []
     for places in groups.values():
         x = sum(place[0] for place in places) / len(places)
@@ -30,7 +30,7 @@ def main():
         row = height - (y - die[1]) * scale
         draws.append(f"circle {column:.0f},{row:.0f} {column + radius:.0f},{row:.0f}")
     # Draw a white ring on a black one, which stands out on any layer
-    subprocess.run(["convert", picture, "-fill", "none", "-stroke", "black", "-strokewidth", "5",
+    subprocess.run(["convert", picture, "-fill", "none", "-stroke", "black", "-strokewidth", "4",
                     "-draw", " ".join(draws), "-stroke", "white", "-strokewidth", "2",
                     "-draw", " ".join(draws), picture], check=True)
     print(f"picture: {len(groups)} spare groups marked on {picture}")

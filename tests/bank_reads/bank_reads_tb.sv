@@ -44,10 +44,12 @@ module bank_reads_tb;
   logic                     cfg_math_mode = 1'b0;
   logic [MATH_WIDTH-1:0]    cfg_upper = 16'sd256;
   logic [MATH_WIDTH-1:0]    cfg_lower = -16'sd256;
+  logic [3:0]               cfg_spare = '0;
   logic                     lane_valid;
   logic [2*MATH_WIDTH-1:0]  lane_math;
   logic [1:0]               lane_hi;
   logic [1:0]               lane_lo;
+  logic [1:0]               lane_spare;
 
   logic                          ring_in_valid = 1'b0;
   logic [RING_COMMAND_WIDTH-1:0] ring_in_command = '0;

@@ -1,32 +1,63 @@
 name,figure,value
 lluta_trg,bench_decisions_per_clock,8
 lluta_trg,bench_trigger_latency_cycles,20.125
-lluta_trg,cell_area_um2,315263
+lluta_trg,cell_area_um2,327726
 lluta_trg,core_area_um2,1.55824e+06
 lluta_trg,die_area_um2,5.38734e+06
 lluta_trg,die_aspect,1.99971
-lluta_trg,excepted_endpoints,3568
+lluta_trg,excepted_endpoints,3570
 lluta_trg,exceptions,22
-lluta_trg,hold_slack_ns,0.073161
+lluta_trg,hold_slack_ns,0.066182
 lluta_trg,max_delays_ns,7.5
 lluta_trg,period_ns,7.5
-lluta_trg,power_mw,112.232
-lluta_trg,setup_slack_ns,0.954389
-lluta_trg,synth_cells,10009
-lluta_trg,timed_endpoints,12766
-lluta_trg,wire_length_um,1.95705e+06
+lluta_trg,power_mw,114.067
+lluta_trg,setup_slack_ns,1.49441
+lluta_trg,synth_cells,9908
+lluta_trg,timed_endpoints,12869
+lluta_trg,wire_length_um,1.94586e+06
+lluta_trg.rehearsal,bench_decisions_per_clock,8
+lluta_trg.rehearsal,bench_trigger_latency_cycles,20.125
+lluta_trg.rehearsal,cell_area_um2,327726
+lluta_trg.rehearsal,core_area_um2,1.55824e+06
+lluta_trg.rehearsal,die_area_um2,5.38734e+06
+lluta_trg.rehearsal,die_aspect,1.99971
+lluta_trg.rehearsal,excepted_endpoints,3571
+lluta_trg.rehearsal,exceptions,22
+lluta_trg.rehearsal,hold_slack_ns,0.066182
+lluta_trg.rehearsal,max_delays_ns,7.5
+lluta_trg.rehearsal,period_ns,7.5
+lluta_trg.rehearsal,power_mw,114.082
+lluta_trg.rehearsal,setup_slack_ns,1.49493
+lluta_trg.rehearsal,synth_cells,9908
+lluta_trg.rehearsal,timed_endpoints,12870
+lluta_trg.rehearsal,wire_length_um,1.94681e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
-trg_lane,cell_area_um2,196501
+trg_lane,cell_area_um2,202373
 trg_lane,core_area_um2,875130
 trg_lane,die_area_um2,898932
 trg_lane,excepted_endpoints,1845
 trg_lane,exceptions,15
-trg_lane,hold_slack_ns,0.041266
+trg_lane,hold_slack_ns,0.042928
 trg_lane,max_delays_ns,7.5
 trg_lane,period_ns,7.5
-trg_lane,power_mw,13.3311
-trg_lane,setup_slack_ns,0.307585
-trg_lane,synth_cells,10709
-trg_lane,timed_endpoints,4763
-trg_lane,wire_length_um,809652
+trg_lane,power_mw,13.5368
+trg_lane,setup_slack_ns,0.340552
+trg_lane,synth_cells,10758
+trg_lane,timed_endpoints,4820
+trg_lane,wire_length_um,795173
+trg_lane.rehearsal,bench_decisions_per_clock,8
+trg_lane.rehearsal,bench_trigger_latency_cycles,20.125
+trg_lane.rehearsal,cell_area_um2,202373
+trg_lane.rehearsal,core_area_um2,875130
+trg_lane.rehearsal,die_area_um2,898932
+trg_lane.rehearsal,excepted_endpoints,1846
+trg_lane.rehearsal,exceptions,15
+trg_lane.rehearsal,hold_slack_ns,0.042928
+trg_lane.rehearsal,max_delays_ns,7.5
+trg_lane.rehearsal,period_ns,7.5
+trg_lane.rehearsal,power_mw,13.5404
+trg_lane.rehearsal,setup_slack_ns,0.340262
+trg_lane.rehearsal,synth_cells,10758
+trg_lane.rehearsal,timed_endpoints,4821
+trg_lane.rehearsal,wire_length_um,795845

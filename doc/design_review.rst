@@ -5,7 +5,9 @@ The plan of Lluta-TRG was reviewed against the customer's requirements
 before design work, by working concrete cases through it. A second reading
 of the plan later added cases S1 to S5, and the release 1.1 changes (bank
 reads on change, shift-mode timing of the scan flip-flops' data pins and the
-top's hold margin) added P1 to P4. Each row gives the failing case, its
+top's hold margin) added P1 to P4. The spare cells and pins of release 1.2
+were reviewed on their own, and their cases S1 to S4 stand in a second
+table at the end. Each row gives the failing case, its
 severity, what was changed (or why nothing was), and the testbench run
 (``+test=NAME`` of ``tb/lluta_trg_tb.sv``) or flow run that covers it.
 Section names refer to the specification (``doc/plan.rst``) unless another
@@ -216,3 +218,71 @@ document is named.
        margin are reported, not assumed.
      - ``make report-hold-modes`` and ``make check-targets`` on the release
        1.1 run (``runs/release_1_1.rst``)
+
+Spare cells (release 1.2)
+-------------------------
+
+These rows come from the review of the plan's section on spare cells and
+are numbered apart from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare ``sg13g2_sdfrbpq_1`` cells held in reset and kept off the
+       chains fail the floorplan and chain checks, which collect every scan
+       flip-flop and fail on one that is on no chain. A flip-flop held in
+       reset could not shift if it were stitched later, and a dont_touch
+       spare flip-flop stops the tree builder.
+     - high
+     - Each spare flip-flop is on the tree and on the nearest chain of its
+       clock from the start, with ``D`` tied and ``RESET_B`` on its
+       domain's synchronized reset, and free of dont_touch. A change moves
+       only ``D`` and ``Q``.
+     - ``make check-floorplan`` at placement (every scan flip-flop on a
+       chain), ``make check-scan`` (flush through every chain at its new
+       length), sign-off ``clocks`` with the spare sinks, and the
+       gate-level four-state run of the spare flip-flops
+   * - S2
+     - A new or changed lane setting or lane flag crosses the partition's
+       edge. With no spare pins, and ``[frozen]`` keeping pins and pin
+       order, such a change cannot be made in metal.
+     - high
+     - Inputs ``cfg_spare[3:0]`` and outputs ``lane_spare[1:0]`` on the
+       partition's south edge, declared in the RTL, tied at both levels,
+       with their neighbours' budgets. The top's ports do not change.
+     - the change stage's rehearsal (``runs/eco_rehearsal.rst``):
+       ``cfg_spare[0]`` driven by a top spare gate whose output stays low
+       and ``lane_spare[0]`` taken to a top spare gate, signed off at both
+       levels with ``[frozen]``
+   * - S3
+     - Spares written in the RTL would make a logic-neutral rehearsal fail
+       ``equiv`` and ``rtl``, because a spare flip-flop whose ``D`` moves to
+       a functional net no longer matches the synthesized netlist or the
+       RTL.
+     - high
+     - The flow creates the spares after global placement (``spare_*``),
+       outside the RTL. A real change brings its RTL and test changes as a
+       patch in ``eco/``.
+     - ``equiv`` and ``rtl`` in the rehearsal copies' sign-off runs, and
+       in the release run at both levels
+   * - S4
+     - A 150 um reach with groups of 16 to 20 cells needs about 40 groups at
+       the top and 20 in the partition, 9,500 to 13,000 um2 at the top
+       against a 3% cap of 9,458 um2. The plan's 1.5 points of partition
+       utilization was twice what its own 3% cap allows.
+     - medium
+     - Smaller groups of alternating content, a 200 um reach for each kind,
+       the count derived from the free rows, and the cost restated as 3% of
+       the cell area and 0.7 points in the partition.
+     - ``make check-targets`` (farthest cell from a spare of each kind,
+       group count, spare share of the cell area) and ``make
+       check-floorplan`` (utilization window at placement), on the release
+       1.2 run (``runs/release_1_2.rst``)
+

@@ -62,7 +62,7 @@ gives:
    * - utilization at the floorplan
      - 51.99%
    * - utilization after placement
-     - 54.1% (port buffers, ties and repair)
+     - 54.9% (port buffers, ties, repair and spare cells)
 
 If the tap count or the RTL changes the area, derive the outline again the
 same way and set ``die_area`` and ``core_area`` in
@@ -335,13 +335,14 @@ global placement the flow stitches eight chains by location:
      - Chain 7 (``clk_ring``)
      - Order
    * - partition
-     - 1,172 flip-flops in seven bands from south to north
-     - 131
+     - 1,230 flip-flops in seven bands from south to north, 17 spares
+       among them
+     - 133, 2 spares among them
      - each band in columns up and down from west to east, ``scan_in``
        on the west edge to ``scan_out`` on the east
    * - top
-     - 2,475 flip-flops in seven bands
-     - 548
+     - 2,507 flip-flops in seven bands, 32 spares among them
+     - 550, 2 spares among them
      - each band east along its lower half and back west along its upper
        half, from ``scan_in`` at the southwest corner to ``u_lane0``
 
@@ -489,32 +490,35 @@ area suggests, because a group there serves little width.
      - Partition
      - Top
    * - free bins of 10 um
-     - 5,244
-     - TOPBINS
+     - 5,114
+     - 10,639
    * - register groups, gate groups
-     - 20, 20
-     - TOPGROUPS
+     - 19, 19
+     - 34, 35
    * - spare cells (ties included)
-     - 340
-     - TOPCELLS
+     - 399
+     - 728
    * - spare area
-     - 5,008 um2
-     - TOPAREA
+     - 4,757 um2
+     - 8,660 um2
    * - farthest placed cell from a spare of any one kind
-     - 188.5 um (NAND2)
-     - TOPREACH
+     - 180.6 um (AND2)
+     - 184.3 um (XOR2, MUX2, ``buf_4``)
    * - share of the routed cell area
-     - 2.48%
-     - TOPSHARE
+     - 2.35%
+     - 2.64%
    * - utilization at placement
-     - 54.8% (window 51% to 55%)
-     - TOPUTIL
+     - 54.9% of the core (window 51% to 55%)
+     - 43.2% of the strip
 
 The share counts the spares and their ties over the area of the level's
-standard cells, fill excluded. In the partition the spares take 0.6 points
-of the core. The synthesized ties are shared at placement as the ECO shares
-them after the last repair (up to eight loads within 40 um), which gives
-those points back at placement. The figures are those of RUNNAME.
+standard cells with a signal pin, fill excluded. In the partition the
+spares take 0.54 points of the core, and release 1.1 stood at 54.6% after
+placement. The synthesized ties are now shared at placement as the ECO
+shares them after the last repair (up to eight loads within 40 um), which
+gives about half a point back at placement, so that the placed partition
+stays inside the window. The figures are those of the release 1.2 run
+(``runs/release_1_2.rst``).
 ``make check-targets`` holds every level to the 200 um reach and the 3%
 share.
 

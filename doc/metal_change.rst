@@ -150,6 +150,14 @@ its start:
 Note that sign-off's ``layers`` names the layers that must not change, so
 the router's own layers are left out of it.
 
+``logic`` compares every register's inputs, the spare flip-flops' too. A
+change that moves a spare flip-flop's ``D`` off its tie therefore fails
+``logic`` on that flip-flop alone, even where the flip-flop reaches nothing
+but the next scan input. Name such a flip-flop under ``except`` in the
+``[frozen]`` table, with the reason, and let ``equiv`` and ``rtl`` judge
+that no port, compared register or macro pin changes. The rehearsal names
+``spare_02_dff`` in the partition and ``spare_62_dff`` at the top.
+
 The check's figures count a tie cell whose output the change left open as
 removed (``cells_removed``), although it stands where it stood, as
 ``placement`` and ``base_layers`` show.

@@ -4,23 +4,18 @@ Metal-only change rehearsal
 The change stage (``doc/metal_change.rst``) ran once at each level with the
 logic-neutral change ``eco/rehearsal/``, on copies of the finished levels in
 ``build/LEVEL/change/rehearsal/``. Both copies were signed off with their
-own configurations in ``signoff/change/``. The rehearsal is not released,
-and the base levels in ``build/LEVEL/7_finish/`` remain the design.
+own configurations in ``signoff/change/``, each with its ``[frozen]``
+table. The rehearsal is not released, and the base levels in
+``build/LEVEL/7_finish/`` remain the design.
 
 Bases
 -----
 
-The partition's base is what commit ``e0b8296`` builds with ``make
-final-lane``. The top's base is not. At ``e0b8296`` the top stops in global
-placement with ``spares: a free bin has no place within reach``, because
-global placement leaves two cells at (1,641, 815) um in the 20 um channel
-between ``u_lane1`` and ``u_lane2``, inside the hard blockage over the
-partitions' row. Their bin counts as one to cover, and none of the
-candidate places of the cover lies in that channel. The top's base was
-built with ``flow/common/spare_places.py`` changed so that a cell inside a
-blockage counts for no bin. That change is not part of this branch, and the
-top's base must be rebuilt once the spare cover is mended. The top's base
-was also routed on four threads, against the flow's eight.
+Both bases are those of run 26 (``runs/runs.rst``), built by ``make
+final-lane`` and ``make final-top`` from the committed files, with the
+spare groups FIRM on their sites, the spare flip-flops on their domains'
+synchronized resets and the partition's spare inputs on their port
+buffers. Run 27, the release run, built the same flow from a fresh clone.
 
 The change
 ----------
@@ -29,53 +24,56 @@ The change
    :header-rows: 1
 
    * - Level
-     - Group
+     - Groups
      - Inputs moved off their ties
      - Across the partition's edge
    * - ``trg_lane``
-     - ``spare_03``, gate group at (600.5, 11.3) um
-     - all 19 inputs of the nine gate kinds: 18 to nine registers of
-       ``u_lane_input`` and nine input port buffers within 60 um, the buffer
-       ``spare_03_buf4`` to ``spare_02_buf1``
-     - ``spare_02_buf1`` buffers ``cfg_spare[0]`` and drives
-       ``spare_03_buf4``
+     - ``spare_02`` (register kinds) and ``spare_03`` (gate kinds), side by
+       side at (550, 13) um beside the spare pins
+     - all 27 inputs of both groups: the flip-flop's ``D`` to the
+       ``clk_smp`` register ``u_lane_input.window_b[0]``, the other gates
+       to registers of ``u_lane_input`` and port buffers within 60 um
+     - the port buffer of ``cfg_spare[0]`` drives ``spare_03_buf4``
    * - ``lluta_trg``
-     - ``spare_65``, gate group at (1,350.7, 464.9) um, below ``u_lane1``
-     - 18 inputs of the nine gate kinds to outputs within 40 um, the AND2's
-       A left on its tie
-     - ``spare_65_and2`` drives ``u_lane1/cfg_spare[0]`` low in place of its
-       tie, ``u_lane0/lane_spare[0]`` drives B of ``spare_50_xor2``, and a
+     - ``spare_61`` (gate kinds) and ``spare_62`` (register kinds), side
+       by side at (1,400, 462) um below ``u_lane1``
+     - all 27 inputs of both groups but the AND2's ``A``: the flip-flop's
+       ``D`` to the ``clk_smp`` register ``u_window_fanout.previous_b[5]``,
+       the other gates to outputs within 60 um
+     - ``spare_61_and2`` drives ``u_lane1/cfg_spare[0]`` low in place of its
+       tie, ``u_lane0/lane_spare[0]`` drives B of ``spare_48_xor2``, and a
        spare diode sits on each of the two nets
 
-Every spare output but the AND2's stays open, and the AND2's output is
-low, so the change reaches no port, register or macro pin. The partition's
-``cfg_spare`` inputs have no port buffer in the base, because the flow
-buffers only ports that have loads, so the spare buffer of the nearest
-register group stands in for it.
+Every spare gate output but the AND2's stays open, the AND2's output is
+low, and each moved flip-flop reaches only the next scan input. So the
+change reaches no port, compared register or macro pin. The functional nets
+came from ``make change-candidates-lane`` and ``-top`` on the bases: outputs
+within 60 um of the groups with at least 4 ns (partition) or 4.5 ns (top)
+of setup slack at the slow corner and at most five loads after the change.
+A first partition change took the flip-flop's ``D`` from a buffer of
+``u_ring_node.ring_out_node[1]``, and sign-off's ``crossings`` failed on the
+new ``clk_ring`` to ``clk_smp`` crossing, so both flip-flops now take a
+``clk_smp`` register.
 
-The functional nets were taken from a query of the base: outputs within
-reach of the group, with one to four loads and at least 2 ns (partition)
-or 3.4 ns (top) of setup slack at the slow corner. The extra load cost the
-named nets at most 0.111 ns of setup in the partition
-(``u_lane_input.lower[13]``, 5.671 to 5.560 ns) and 0.183 ns at the top
-(``net8005``, 3.084 to 2.901 ns), and their hold slack stayed at 0.116 ns
-or more (``reports/named_nets.rpt``).
+Sign-off's ``[frozen]`` ``logic`` compares every register's inputs, the
+spare flip-flops' too, and failed on ``spare_02_dff`` in that first run.
+Each configuration names its moved spare flip-flop under ``except``, with
+the reason, and leaves ``equiv`` and ``rtl`` to show that nothing compared
+changes.
 
 Results
 -------
 
-The stage's own lines, partition and top::
+The stage's own lines::
 
-    flow: trg_lane change/rehearsal: 3 tie nets removed: spare_03_low0, spare_03_low1, spare_03_low2
-    flow: trg_lane change/rehearsal: 21 nets to route
+    flow: trg_lane change/rehearsal: 4 tie nets removed: spare_03_low2, spare_02_low0, spare_03_low0, spare_03_low1
+    flow: trg_lane change/rehearsal: 27 nets to route
     flow: trg_lane change/rehearsal: 0 routing markers
     flow: trg_lane change/rehearsal: 0 antenna violations, round 1
-    flow: trg_lane change/rehearsal: 41619 cells as in the base
-    flow: lluta_trg change/rehearsal: 3 tie nets removed: net6129, spare_65_low1, spare_65_low2
-    flow: lluta_trg change/rehearsal: 22 nets to route
+    flow: lluta_trg change/rehearsal: 4 tie nets removed: net6342, spare_61_low1, spare_61_low2, spare_62_low0
+    flow: lluta_trg change/rehearsal: 30 nets to route
     flow: lluta_trg change/rehearsal: 0 routing markers
     flow: lluta_trg change/rehearsal: 0 antenna violations, round 1
-    flow: lluta_trg change/rehearsal: 77015 cells as in the base
 
 .. list-table::
    :header-rows: 1
@@ -84,83 +82,64 @@ The stage's own lines, partition and top::
      - ``trg_lane``
      - ``lluta_trg``
    * - Stage time (router session, extraction and GDS)
-     - 35 s
-     - 76 s
+     - 38 s
+     - 74 s
    * - Cells added, removed, resized, moved
-     - 0, 3, 0, 0
-     - 0, 3, 0, 0
+     - 0, 4, 0, 0
+     - 0, 4, 0, 0
    * - Nets rerouted
-     - 25
-     - 33
-   * - Setup slack, base and change
-     - 0.1158 and 0.1154 ns
-     - 1.3542 and 1.3542 ns
-   * - Hold slack, base and change
-     - 0.0513 and 0.0515 ns
-     - 0.0669 and 0.0669 ns
-   * - Wire length, base and change
-     - 802,846 and 803,349 um
-     - 1,931,820 um (change)
-   * - Power at the workload, base and change
-     - 13.698 and 13.703 mW
-     - 59.432 mW (change, without the partitions)
+     - 32
+     - 60
+   * - Setup slack, base and change (ns)
+     - +0.341 and +0.340
+     - +1.494 and +1.495
+   * - Hold slack, base and change (ns)
+     - +0.043 and +0.043
+     - +0.066 and +0.066
+   * - Wire length, base and change (um)
+     - 795,173 and 795,845
+     - 1,945,860 and 1,946,809
+   * - Power at the workload, base and change (mW)
+     - 13.537 and 13.540
+     - 114.067 and 114.082
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks, 20 min 36 s
+     - SIGNOFF PASS, 31 checks, 44 min 56 s
 
-Slack and figures are sign-off's. The three removed cells are the tie cells
-whose nets the change took away. They stand where they stood, with their
-outputs open, and ``placement`` and ``base_layers`` pass with 0 changes.
-Of the rerouted nets, the partition's 25 are the 21 touched nets, the
-three removed tie nets and one neighbour (``net2878``) that the detailed
-router moved. The top's 33 are its 22 touched nets, its three removed tie
-nets and eight neighbours. The frozen check's ``logic`` item held at both
-levels. ``equiv`` and ``rtl`` passed at both levels.
+Slack and figures are sign-off's, for the bases from run 26's recording
+runs. The stage routed the 27 nets that the partition's change touched and the
+30 of the top's. Sign-off's frozen check counts 32 and 60 nets rerouted,
+because the removed tie nets and the neighbouring wires that the detailed
+router moved count too. The top's run judged ``levels`` on the partition's passing run
+and its goals on the copy (327,726 um2 of cell area, 114.08 mW with the
+partitions)::
 
-The partition's first whole run ended with 29 checks passed and
-``structure`` and ``record`` failed::
-
-    FAIL  structure    5 of 7 items passed, 24 s
-            fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": lane_spare[0], lane_spare[1]
-            fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": cfg_spare[0], cfg_spare[1], cfg_spare[2], cfg_spare[3]
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for trg_lane.rehearsal: run once with --record, and commit it
-
-The spare pins are now allowed in the partition's configuration, with
-their reasons. The second whole run, with the configuration as committed,
-passed 30 checks in 19 minutes beside the top's run, and failed only
-``record``::
-
-    SIGNOFF FAIL trg_lane.rehearsal (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-
-The top's whole run, with the kit's main and extra DRC rules, took 45
-minutes and failed only ``record``. Its ``levels`` check read the base
-partition's passing run, and its goals passed with 325,424 um2 of cell area
-and 114.22 mW with the partitions::
-
-    PASS  drc          3 of 3 items passed, 2686 s
+    PASS  drc          3 of 3 items passed, 2689 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        7 of 7 items passed, 0 s
-    SIGNOFF FAIL lluta_trg.rehearsal (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+    SIGNOFF PASS lluta_trg.rehearsal: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS trg_lane.rehearsal: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The antenna step of the stage changed after the top's copy was signed off.
-Both levels' stages ran again with the committed script and wrote the same
-DEF, byte for byte.
+The frozen check's items at the top, the partition's being alike::
+
+    ports : 0 changes          pins : 0 changes        pin_order : 0 changes
+    outline : 0 changes        placement : 0 changes   base_layers : 0 changes
+    clock_tree : 0 changes     logic : 0 changes       layer/TopMetal2 : 0 changes
+    note: logic: frozen.except allows 1 changes The removed cells are the tie cells whose nets the change took away.
+They stand where they stood, with their outputs open, and ``placement`` and
+``base_layers`` pass with no change. Both runs were made with ``--record``,
+which wrote their rows of ``runs/signoff.csv``, and a run with ``--record``
+leaves the ``record`` check itself out.
 
 Not run or open
 ---------------
 
-- ``record`` fails at both levels, because ``runs/signoff.csv`` has no rows
-  for ``trg_lane.rehearsal`` and ``lluta_trg.rehearsal``. The rehearsal is
-  not released, so no rows were recorded.
-- ``signoff/trg_lane.toml`` fails the base partition on the same spare
-  pins. The top's ``levels`` check needs a passing whole run of the
-  partition, so the base partition was signed off with a copy of that
-  configuration with the two allowances added, and with ``--record``. That
-  run passed 29 checks, and its rows of ``runs/signoff.csv`` were not
-  kept.
-- No net broke the antenna rule, so the stage's rounds with spare diodes
-  did not run. A trial change that put two spare inputs about 1.2 mm from
-  their drivers also routed without a violation.
+- No touched net broke the antenna rule, so the stage's rounds with spare
+  diodes did not run.
 - ``make change-synth`` ran once on a trial patch of the partition's RTL.
   The copy was patched and both levels were synthesized, but no functional
   change was routed or signed off.
 - The partition's copy writes no views, and the top's rehearsal read the
   base partition's.
+- The change files name nets that the router's repairs made, so they fit
+  only these bases. The stage stops on a name that the base lacks.

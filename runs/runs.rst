@@ -444,6 +444,32 @@ extracted wires.
      - 44.3%
      - 15,969
      - ``release_1_1.rst``
+   * - 26
+     - ``trg_lane``
+     - spare pins
+     - 7_finish
+     - +0.341
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 486
+     - 55.5%
+     - 13,579
+     - ``release_1_2.rst``
+   * - 26
+     - ``lluta_trg``
+     - spare pins
+     - 7_finish
+     - +1.495
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 713
+     - 45.1%
+     - 17,554
+     - ``release_1_2.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -489,3 +515,10 @@ Their WNS and hold are the flow's own after the ECO.
 
 Run 25 is the release run of ``8e732d5`` from a fresh clone. Both levels'
 final DEFs are the same to the byte as those of run 24.
+
+Run 26 builds the release 1.2 RTL, with the partition's spare pins, and
+adds the spare groups at both levels after global placement. Ties are
+shared at placement as well as in the ECO, and the top keeps 5% of Metal2
+for pin access instead of 10%. Its WNS and hold are the flow's own after
+the ECO. Run 27 is the release run of the same flow from a fresh clone.
+

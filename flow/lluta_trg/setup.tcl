@@ -57,8 +57,11 @@ set supply_pin_layer TopMetal2
 # from the extracted clock arrivals, the flow's fast hold slack came out at
 # most 0.001 ns above sign-off's over sign-off's 300 worst endpoints of each
 # mode at both levels (make report-hold-gap). Global routing read up to
-# 0.02 ns more than the extracted wires, which the ECO makes up.
-set lifted_ports {}
+# 0.02 ns more than the extracted wires, which the ECO makes up. As in the
+# partition, scan_en's hold is lifted for repair, because sign-off holds
+# its tree to the slew limit: with the spare flip-flops on it, seven SCE
+# pins beside the ring node reached 1.30 ns against 1.0 ns.
+set lifted_ports scan_en
 set route_hold_margin 0.03
 set eco_hold_margin 0.02
 

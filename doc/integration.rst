@@ -9,8 +9,9 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-Every measured figure here comes from the release 1.1 run of commit
-``8e732d5`` (run 25, ``runs/release_1_1.rst``).
+Every measured figure here comes from the partition of run 27, the
+release 1.2 run of commit ``d3c8244``, and from the top of run 28, commit
+``264cb8b`` (``runs/release_1_2.rst``). Release 1.2 is not signed off yet.
 
 Outline and placement
 ---------------------
@@ -170,19 +171,19 @@ which is the mean arrival at the block's registers.
      - Mean insertion, fast (ns)
      - Latest sink, fast (ns)
    * - ``clk_smp``
-     - 2,495
-     - 3.526
-     - 3.778
-     - 1.606
-     - 1.739
+     - 2,527
+     - 3.503
+     - 3.818
+     - 1.601
+     - 1.763
    * - ``clk_ring``
-     - 562
-     - 3.610
-     - 3.829
-     - 1.622
-     - 1.729
+     - 564
+     - 3.918
+     - 4.143
+     - 1.817
+     - 1.927
 
-These figures are from ``make clock-report-top`` on the release run, with
+These figures are from ``make clock-report-top`` on run 28's top, with
 the partitions' registers counted at their own arrival. The hand-off
 Liberty views carry the same latency in their clock arcs.
 
@@ -194,9 +195,10 @@ functional clock of each register.
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold repair inserted 111 cells in each partition (820 um2, 0.42% of its
-cell area) and 624 at the top (8,379 um2, 2.66%), against the limit of 10%
-at each level and the release 1.1 target of 3.3% at the top. The share and which mode each cell serves are given in
+Hold repair inserted 233 cells in each partition (1,693 um2, 0.84% of its
+cell area) and 659 at the top (9,317 um2, 2.84%), against the limit of 10%
+at each level and the release 1.1 target of 3.3% at the top. The spare
+cells count in the cell area like any cell with a signal pin. The share and which mode each cell serves are given in
 ``doc/clock_offsets.rst`` (section Hold-buffer area).
 
 Power
@@ -216,21 +218,21 @@ The block's workload power and the IR-drop share it uses are:
    * - Figure
      - Value
    * - power at the typical corner, sustained workload, partitions included
-     - 112.2 mW
+     - 114.2 mW
    * - power of one partition at the same workload
-     - 13.3 mW
+     - 13.5 mW
    * - current per rail at 1.2 V
-     - 94 mA
+     - 95 mA
    * - static IR drop, top level
-     - 0.16% (1.91 mV)
+     - 0.14% (1.68 mV)
    * - static IR drop, partition
-     - 0.09% (1.03 mV)
+     - 0.07% (0.88 mV)
 
 The specification allows 3% of static drop in all, 1.5% for each level of
 the block. The block's sign-off feeds the grid over all its TopMetal2
 straps with ideal supplies, so the chip's own grid and bumps come on top of
 the block's figures, and the drop that remains for the chip is 3% less the
-block's sum of 0.25%, or 2.75%. The coefficient banks read only when
+block's sum of 0.21%, or 2.79%. The coefficient banks read only when
 their address or contents change (``doc/plan.rst``, section Coefficient
 loading), so a workload that reloads the shadow often draws more than the
 figure above, up to the 197.3 mW of release 1.0, whose banks read on every
@@ -274,24 +276,24 @@ The block has full scan with eight chains.
      - Length
    * - 0, 2, 4, 6
      - ``clk_smp``
-     - 354
-     - 173
-     - 1,046
+     - 358
+     - 176
+     - 1,062
    * - 1, 5
      - ``clk_smp``
-     - 353
-     - 174
-     - 1,049
+     - 358
+     - 175
+     - 1,058
    * - 3
      - ``clk_smp``
-     - 353
-     - 173
-     - 1,045
+     - 359
+     - 176
+     - 1,063
    * - 7
      - ``clk_ring``
-     - 548
-     - 131
-     - 1,072
+     - 550
+     - 133
+     - 1,082
 
 Each chain passes the top's own segment, a lockup latch
 (``scan_lockup_<k>``, ``sg13g2_dllrq_1``), and the same segment of
@@ -308,6 +310,39 @@ own. Drive the test as follows:
 
 The capture select is set while ``scan_en`` is high and held while the
 controllers sample it.
+
+Spare cells and pins
+--------------------
+
+The block carries spare cells and spare partition pins, so that a later
+change of function can be made in the metal and via layers alone. Neither
+changes the block's ports, function or timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare groups
+     - Spare flip-flops
+   * - ``lluta_trg`` (own cells)
+     - TOPGROUPS
+     - TOPFLOPS
+   * - ``trg_lane`` (each placement)
+     - LANEGROUPS
+     - LANEFLOPS
+
+Every placed standard cell of a level lies within 200 um of a spare of each
+kind (``doc/floorplan.rst``, section Spare cells). The spare flip-flops are
+on their domain's clock tree and on a scan chain, so they shift with the
+chains and count in the chain lengths above. Each partition also has four
+spare inputs ``cfg_spare[3:0]`` and two spare outputs ``lane_spare[1:0]`` on
+its south edge. The top ties the inputs low and leaves the outputs
+unloaded. These pins are inside the block and are not among its ports.
+
+A change is made by a scripted stage on the routed database, with a
+sign-off configuration of its own that freezes the base layers
+(``doc/metal_change.rst``). The stage was rehearsed on a copy of each level
+with a change that keeps the function (``runs/eco_rehearsal.rst``).
 
 Hand-off views
 --------------
@@ -384,14 +419,15 @@ The following are left to the chip:
 * Antenna effects of chip wires that end on the block's pins. The block's
   own wires pass the kit's antenna rules.
 
-These items stay open in release 1.1:
+These items stay open in release 1.2:
 
 * Sign-off's mutant check leaves eight survivors in the new bank logic and
   ``u_lane0``'s sample-reset stage 2 without its asynchronous reset,
   because the sign-off bench sees only the ports. The partition test
   ``make check-bank-reads`` fails on each of them (``runs/mutants.rst``).
-* The partition is 54.8% utilized after routing against the planned 52%
-  (``runs/cell_classes.rst``).
-* Sign-off's ``rtl`` check of the partition rests 360 of its 5,008
+* The partition is 55.5% utilized after routing against the planned 52%,
+  0.54 points of it in spare cells (``runs/cell_classes.rst``,
+  ``doc/floorplan.rst``).
+* Sign-off's ``rtl`` check of the partition rests 360 of its 5,010
   compare points on random simulation. The equivalence checker's proof of the same
   netlist is complete (``runs/equiv_top.rst``).

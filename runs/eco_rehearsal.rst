@@ -12,10 +12,16 @@ Bases
 -----
 
 Both bases are those of run 26 (``runs/runs.rst``), built by ``make
-final-lane`` and ``make final-top`` from the committed files, with the
-spare groups FIRM on their sites, the spare flip-flops on their domains'
-synchronized resets and the partition's spare inputs on their port
-buffers. Run 27, the release run, built the same flow from a fresh clone.
+final-lane`` and ``make final-top`` from the committed files of
+``d3c8244``, with the spare groups FIRM on their sites, the spare
+flip-flops on their domains' synchronized resets and the partition's spare
+inputs on their port buffers. The partition's base is the same to the byte
+as the release run's (run 27). The top's base is not: its synthesis read
+the partition's placed timing view, which ``make views-lane`` had left in
+``build/``, and it predates ``264cb8b``, which changed the top's repairs
+after routing (``runs/release_1_2.rst``). The top's change file names nets
+of that base alone, so it must be written again, with ``make
+change-candidates-top``, against any later top.
 
 The change
 ----------

@@ -470,6 +470,45 @@ extracted wires.
      - 45.1%
      - 17,554
      - ``release_1_2.rst``
+   * - 27
+     - ``trg_lane``
+     - spare pins
+     - 7_finish
+     - +0.341
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 486
+     - 55.5%
+     - 13,579
+     - ``release_1_2.rst``
+   * - 27
+     - ``lluta_trg``
+     - spare pins
+     - 7_finish
+     - +1.198
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.2%
+     - 17,042
+     - ``release_1_2.rst``
+   * - 28
+     - ``lluta_trg``
+     - spare pins
+     - 7_finish
+     - +1.211
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.1%
+     - 16,995
+     - ``release_1_2.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -520,5 +559,10 @@ Run 26 builds the release 1.2 RTL, with the partition's spare pins, and
 adds the spare groups at both levels after global placement. Ties are
 shared at placement as well as in the ECO, and the top keeps 5% of Metal2
 for pin access instead of 10%. Its WNS and hold are the flow's own after
-the ECO. Run 27 is the release run of the same flow from a fresh clone.
+the ECO. Its top was synthesized with the partition's placed timing view in
+``build/``. Run 27 is the release run of ``d3c8244`` from a fresh clone.
+Its partition is the same to the byte as run 26's. Its top was synthesized
+without that view, and failed sign-off on the slew of the ``scan_en`` tree.
+Run 28 builds the top of ``264cb8b``, whose repairs after routing lift
+``scan_en``'s case analysis, from run 27's synthesized netlist.
 

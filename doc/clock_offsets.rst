@@ -12,11 +12,11 @@ leaves those paths more than 1.2 ns of hold at the fast corner.
 
 This list gives every scheduled offset, the paths that need it, its planned
 and measured value and the hold that it opens beside it. The limit on each
-offset is 1.5 ns. Every figure is from the release 1.1 run (run 25 in
-``runs/runs.rst``, commit ``8e732d5``): offsets and trees from
-``make clock-report-lane`` and ``make clock-report-top`` on its finished
-levels, and path slacks from ``make report-offset-paths`` on its sign-off
-databases and parasitics.
+offset is 1.5 ns. The partition's figures are from the release 1.2 run of
+``d3c8244`` (run 27 in ``runs/runs.rst``) and the top's from run 28, commit
+``264cb8b``: offsets and trees from ``make clock-report-lane`` and
+``make clock-report-top`` on the finished levels, and path slacks from
+``make report-offset-paths`` on the sign-off databases and parasitics.
 
 Offsets in ``trg_lane``
 -----------------------
@@ -42,27 +42,27 @@ bank's read paths at the fast corner, which the offset reduces.
      - read data to ``g_bank[0].u_coef_bank.coefficients``, and address,
        data and enables from the bank's input registers
      - 1.0
-     - 0.947
-     - 0.368
-     - +1.422
+     - 0.872
+     - 0.330
+     - +1.438
    * - ``g_bank[1]`` ``A_CLK``
      - the same for bank 1
      - 1.0
-     - 0.947
-     - 0.368
-     - +1.400
+     - 0.872
+     - 0.330
+     - +1.435
    * - ``g_bank[2]`` ``A_CLK``
      - the same for bank 2
      - 1.0
-     - 0.963
-     - 0.382
-     - +1.401
+     - 0.916
+     - 0.367
+     - +1.422
    * - ``g_bank[3]`` ``A_CLK``
      - the same for bank 3
      - 1.0
-     - 0.963
-     - 0.382
-     - +1.409
+     - 0.916
+     - 0.367
+     - +1.399
 
 The offset shrinks at the fast corner because the delay cells that make it
 speed up with the rest of the tree. The paths beside the banks have this
@@ -75,17 +75,17 @@ slack, worst of the four banks:
      - Slow (ns)
      - Fast (ns)
    * - bank read, setup
-     - +1.587
-     - +5.192
+     - +1.597
+     - +5.264
    * - bank read, hold
-     - +3.957
-     - +1.400
+     - +4.011
+     - +1.399
    * - bank inputs, setup
-     - +5.210
-     - +6.630
+     - +5.914
+     - +6.893
    * - bank inputs, hold
-     - +1.242
-     - +0.415
+     - +1.189
+     - +0.402
 
 Taking the offset away would leave the read path about 0.7 ns at the slow
 corner, and the bank inputs would miss hold by about 0.1 ns at both
@@ -111,17 +111,17 @@ Clock trees of ``trg_lane``
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``clk_smp``
-     - 1,220
-     - 2.236
-     - 0.109
-     - 1.015
-     - 0.090
+     - 1,237
+     - 2.237
+     - 0.193
+     - 1.043
+     - 0.114
    * - ``clk_ring``
-     - 132
-     - 2.169
-     - 0.043
-     - 0.941
-     - 0.023
+     - 134
+     - 2.172
+     - 0.040
+     - 0.942
+     - 0.019
 
 Insertion is the latest arrival at any sink, derate included, against the
 limit of 2.7 ns from the pin. Skew is taken among the registers, which have
@@ -156,27 +156,27 @@ arrival.
      - read data to ``u_delay_a.read_data``; address, write data and
        enables from the registers in the pin channel
      - 1.0
-     - 0.958
-     - 0.486
-     - +1.246
+     - 0.967
+     - 0.493
+     - +1.214
    * - ``u_delay_a.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel A
      - 1.0
-     - 0.959
-     - 0.486
-     - +1.250
+     - 0.968
+     - 0.494
+     - +1.213
    * - ``u_delay_b.u_low`` ``A_CLK``, ``B_CLK``
      - the same for channel B, into ``u_delay_b.read_data``
      - 1.0
-     - 0.962
-     - 0.489
-     - +1.276
+     - 0.969
+     - 0.495
+     - +1.234
    * - ``u_delay_b.u_high`` ``A_CLK``, ``B_CLK``
      - the same for the upper RAM of channel B
      - 1.0
-     - 0.962
-     - 0.489
-     - +1.250
+     - 0.969
+     - 0.495
+     - +1.231
 
 The paths beside the RAMs have this slack, worst of the four RAMs:
 
@@ -187,17 +187,17 @@ The paths beside the RAMs have this slack, worst of the four RAMs:
      - Slow (ns)
      - Fast (ns)
    * - RAM read, setup
-     - +1.830
-     - +5.342
+     - +1.863
+     - +5.396
    * - RAM read, hold
-     - +3.754
-     - +1.246
+     - +3.726
+     - +1.213
    * - RAM inputs, setup
-     - +4.326
-     - +6.097
+     - +4.267
+     - +6.052
    * - RAM inputs, hold
-     - +0.319
-     - +0.138
+     - +0.328
+     - +0.162
 
 With ideal clocks the RAM inputs missed hold by 0.580 ns at the placed
 top of release 1.0, which the offset covers. Hold repair still puts cells
@@ -217,17 +217,17 @@ Clock trees of ``lluta_trg``
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``clk_smp``
-     - 2,495
-     - 3.778
-     - 0.158
-     - 1.739
-     - 0.196
+     - 2,527
+     - 3.818
+     - 0.221
+     - 1.763
+     - 0.144
    * - ``clk_ring``
-     - 562
-     - 3.829
-     - 0.107
-     - 1.729
-     - 0.081
+     - 564
+     - 4.143
+     - 0.140
+     - 1.927
+     - 0.166
 
 The registers count the top's own, the clock controllers' and each
 partition's, which arrive at the partition's clock pin plus the latest
@@ -235,7 +235,7 @@ clock path of its timing model. The earliest path of that model belongs
 to the partition's banks and is left out. Insertion is the latest arrival
 at any sink from the port, partition registers included, against the limit
 of 5.1 ns, and skew is taken among all registers against 0.8 ns. Sign-off
-reads a skew of 0.272 ns over the top's registers and the partitions' pins.
+reads a skew of 0.255 ns over the top's registers and the partitions' pins.
 
 .. list-table::
    :header-rows: 1
@@ -246,32 +246,36 @@ reads a skew of 0.272 ns over the top's registers and the partitions' pins.
      - ``clk_ring`` pin, slow (ns)
      - Registers, slow (ns)
    * - ``u_lane0``
-     - 1.348
-     - 3.502
-     - 1.567
-     - 3.661
+     - 1.386
+     - 3.535
+     - 1.821
+     - 3.901
    * - ``u_lane1``
-     - 1.435
-     - 3.590
-     - 1.539
-     - 3.632
+     - 1.381
+     - 3.531
+     - 1.816
+     - 3.895
    * - ``u_lane2``
-     - 1.440
-     - 3.593
-     - 1.566
-     - 3.660
+     - 1.403
+     - 3.550
+     - 1.722
+     - 3.809
    * - ``u_lane3``
-     - 1.489
-     - 3.633
-     - 1.587
-     - 3.681
+     - 1.397
+     - 3.533
+     - 1.721
+     - 3.806
 
 The plan put the partition pins at 2.5 ns and every register at 4.5 ns.
 The builder reaches the same balance about 1.0 ns earlier on ``clk_smp``,
 which keeps the variation on the tree smaller, and every port budget counts
 from the registers' mean arrival, so the earlier arrival costs nothing at
-the pins. The builder put ``clk_ring`` 0.08 ns later than ``clk_smp``,
-which only scan shift sees, where ``scan_clk`` takes both trees.
+the pins. The builder put ``clk_ring`` 0.42 ns later than ``clk_smp``
+(0.08 ns in release 1.1). Its tree now also reaches the two spare
+flip-flops on ``clk_ring``, and the cause of the later arrival was not
+traced. Only scan shift sees the difference,
+where ``scan_clk`` takes both trees, and sign-off's port skew and shift
+timing pass with it.
 
 Hold-buffer area
 ----------------
@@ -279,7 +283,8 @@ Hold-buffer area
 The share is defined in ``doc/floorplan.rst`` (section Hold buffers): the
 area of the cells that hold repair inserted over the area of the level's
 own standard cells with a signal pin. ``make check-targets`` and
-``make report-hold-modes`` gave these figures on the release 1.1 run.
+``make report-hold-modes`` gave these figures on release 1.2's partition
+(run 27) and top (run 28). Release 1.1 had 111 and 624 hold cells.
 
 .. list-table::
    :header-rows: 1
@@ -292,19 +297,19 @@ own standard cells with a signal pin. ``make check-targets`` and
      - Bound by both modes
      - Bound by ``shift``
    * - ``trg_lane``
-     - 111
-     - 820 of 196,501
-     - 0.42%
-     - 12 cells, 87 um2
-     - 86 cells, 631 um2
-     - 13 cells, 102 um2
+     - 233
+     - 1,693 of 202,373
+     - 0.84%
+     - 32 cells, 232 um2
+     - 126 cells, 915 um2
+     - 75 cells, 546 um2
    * - ``lluta_trg``
-     - 624
-     - 8,379 of 315,263
-     - 2.66%
-     - 510 cells, 7,178 um2
-     - 30 cells, 352 um2
-     - 84 cells, 849 um2
+     - 659
+     - 9,317 of 328,550
+     - 2.84%
+     - 530 cells, 7,688 um2
+     - 115 cells, 1,466 um2
+     - 14 cells, 163 um2
 
 Release 1.0 had 443 hold cells in the partition (1.57%) and 1,593 at the
 top (5.95%), of which 861 (10,818 um2) served only shift, 764 of them on
@@ -315,9 +320,7 @@ The flow now times the routed wires on OpenROAD's extraction, as sign-off
 does, and repairs hold to 0.02 ns in the ECO where the top used 0.1 ns
 (``runs/extraction.rst``). And the ties shared among up to eight loads
 leave fewer cells to count against (``runs/cell_classes.rst``). In shift,
-``scan_clk`` still takes both trees. Of the 84 cells at the top bound by
-``shift``, 72 serve output ports, whose minimum budget in shift is 0 ns
-from the mean clock arrival, 10 serve scan data pins and 2 reset pins.
+``scan_clk`` still takes both trees.
 
 Measuring the offsets
 ---------------------

@@ -11,38 +11,41 @@ or FAIL and exits non-zero on failure. A missing input, a crash or a line
 it can't read is a failure. Outputs go to ``build/checks/`` and
 ``build/equiv/``. You run one with its rule, or all with
 ``make own-checks``, which ``make signoff`` runs last. The results below
-are those of the release 1.1 run (``runs/release_1_1.rst``).
+are those of release 1.2's partition (run 27) and top (run 28), which the
+rules read from the development build of ``264cb8b``
+(``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Reads
-     - Result in the release 1.1 run
+     - Result on release 1.2's levels
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
      - PASS
    * - ``make check-four-state-spares``
      - both final netlists, the kit's cell and SRAM models
-     - added after the release (section Spare flip-flops through reset)
+     - PASS, the partition's 19 and the top's 110 spare flip-flops (its own
+       34 and the partitions') reset and known
    * - ``make check-bank-reads``
      - the RTL, the kit's SRAM models
      - PASS (``runs/bank_reads.rst``)
    * - ``make check-scan``
      - both placed netlists and DEFs, both routed DEFs with the shift
        constraints
-     - PASS, every chain flushed (1,046, 1,049, 1,045 and 1,072 flip-flops
-       at the top), capture equal to the reference at 12 clock phases,
-       ``scan_en`` tree 25.5 ns against 60 ns, 1,344 and 3,023 D pins
+     - PASS, every chain flushed (1,058 to 1,063 flip-flops and 1,082 on
+       ``clk_ring`` at the top), capture equal to the reference at 12 clock
+       phases, ``scan_en`` tree 26.2 ns against 60 ns, 1,363 and 3,057 D pins
        untimed in shift, each of a shifting scan flip-flop
    * - ``make check-targets``
      - each level's final DEF, both sign-off reports
-     - PASS, hold cells 0.42% and 2.66% (the top's target 3.3%), channels
-       20.16 um, IR drop 0.25% in all. The spare cells were judged after the
-       release (section Spare cells)
+     - PASS, hold cells 0.84% and 2.84% (the top's target 3.3%), channels
+       20.16 um, IR drop 0.21% in all, the spares within 184.3 um of
+       every cell at both levels and 2.35% and 2.64% of the cell area
    * - ``make check-flat-timing``
      - both sign-off runs' netlists and parasitics
-     - PASS, worst setup +0.802 ns and hold +0.027 ns
+     - PASS, worst setup +1.042 ns and hold +0.065 ns
    * - ``make equiv-lane-final``, ``make equiv-top-final``
      - both final netlists and the RTL
      - PASS, equivalent
@@ -54,11 +57,12 @@ are those of the release 1.1 run (``runs/release_1_1.rst``).
      - PASS, all four slacks of every SRAM at both corners
    * - ``make report-hold-gap``
      - both finished levels, both sign-off runs' timing tables
-     - PASS, the flow at most 0.0011 ns above sign-off at sign-off's 300
+     - PASS, the flow at most 0.0027 ns above sign-off at sign-off's 300
        worst fast endpoints of each mode
    * - ``make report-cell-classes``
      - every stage of both levels and the synthesized netlists
-     - PASS, every cell classed
+     - PASS, every cell classed, the spares in class ``spare`` from
+       ``3_gplace`` on
 
 Four-state simulation
 ---------------------
@@ -176,8 +180,13 @@ The flow takes a domain's reset as the ``RESET_B`` net that most of its
 flip-flops share at global placement. Most registers have no reset and
 hold ``RESET_B`` high, so that net is the tie-high tree, which the clock
 stage then splits into ties of their own. The spares' ``Q`` is known after
-the first clock edge all the same. The flow must take the domain's reset
-from the reset synchronizer instead, and the check passes once it does.
+the first clock edge all the same. The flow now leaves the tied-high
+resets out (commit ``24771da``), so that each spare takes its domain's
+synchronized reset, and the check passes on both levels of release 1.2::
+
+    four_state_spares: 181 checks of 110 spare flip-flops, 0 faults
+    check-four-state-spares: lluta_trg PASS
+    check-four-state-spares: PASS
 
 ``tests/cases/spare_reset.py`` writes copies of the partition's netlist for
 the passing and the failing case. With ``--rewire`` each spare moves to the
@@ -439,11 +448,11 @@ both the distance and the area. The spare cells themselves are among the
 cells whose distance is measured. A level without spare cells, or a kind
 without a spare, fails. Spare cells have signal pins, so they count in the
 hold share's denominator like any other cell, the unconnected diodes
-included. The top's hold share on the layout below is 3.12% (803 cells,
-10,195 of 326,617 um2), against its target of 3.3%.
+included. The top's hold share on the layout below is 2.84% (659 cells,
+9,317 of 328,550 um2), against its target of 3.3%.
 
-The figures below come from both levels' final DEFs, built from commit
-``79c0701``.
+The figures below come from the partition of run 27 and the top of run 28
+(``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -455,15 +464,16 @@ The figures below come from both levels' final DEFs, built from commit
      - 38 (19 register, 19 gate), as planned
      - 69 (34 register, 35 gate), as planned
    * - farthest cell from a spare
-     - 184.1 um (``and2``), 171.8 to 181.7 um for the other kinds
-     - 190.8 um (``or2`` and ``aoi21``), 176.5 to 186.7 um for the other
+     - 180.6 um (``and2``), 170.2 to 177.5 um for the other kinds
+     - 184.3 um (``xor2`` and ``buf4``), 178.8 to 184.0 um for the other
        kinds
    * - spare area
-     - 399 cells, 4,757 of 200,950 um2, 2.37%
-     - 728 cells, 8,660 of 326,617 um2, 2.65%
+     - 399 cells, 4,757 of 202,373 um2, 2.35%
+     - 728 cells, 8,660 of 328,550 um2, 2.64%
 
-It was seen to fail on a copy of the partition's final DEF without group
-07, a register group, which ``tests/cases/remove_spare_group.py`` writes::
+It was seen to fail on a copy of an earlier partition's final DEF
+(``79c0701``) without group 07, a register group, which
+``tests/cases/remove_spare_group.py`` writes::
 
     python3 tests/cases/remove_spare_group.py build/trg_lane/final.def build/checks/bad/trg_lane_spare_07_removed.def
     make check-targets TARGETS_LANE_DEF=build/checks/bad/trg_lane_spare_07_removed.def

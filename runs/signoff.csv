@@ -1,20 +1,20 @@
 name,figure,value
 lluta_trg,bench_decisions_per_clock,8
 lluta_trg,bench_trigger_latency_cycles,20.125
-lluta_trg,cell_area_um2,327726
+lluta_trg,cell_area_um2,328550
 lluta_trg,core_area_um2,1.55824e+06
 lluta_trg,die_area_um2,5.38734e+06
 lluta_trg,die_aspect,1.99971
-lluta_trg,excepted_endpoints,3570
+lluta_trg,excepted_endpoints,3568
 lluta_trg,exceptions,22
-lluta_trg,hold_slack_ns,0.066182
+lluta_trg,hold_slack_ns,0.067513
 lluta_trg,max_delays_ns,7.5
 lluta_trg,period_ns,7.5
-lluta_trg,power_mw,114.067
-lluta_trg,setup_slack_ns,1.49441
-lluta_trg,synth_cells,9908
-lluta_trg,timed_endpoints,12869
-lluta_trg,wire_length_um,1.94586e+06
+lluta_trg,power_mw,114.19
+lluta_trg,setup_slack_ns,1.21173
+lluta_trg,synth_cells,9987
+lluta_trg,timed_endpoints,12868
+lluta_trg,wire_length_um,1.98147e+06
 lluta_trg.rehearsal,bench_decisions_per_clock,8
 lluta_trg.rehearsal,bench_trigger_latency_cycles,20.125
 lluta_trg.rehearsal,cell_area_um2,327726

@@ -1,0 +1,273 @@
+Release 1.2
+===========
+
+Release 1.2 is not signed off yet. Its release run (run 27 in
+``runs/runs.rst``) built commit ``d3c8244`` from a fresh clone with an empty
+``build/``, on 4 threads for the partition and 8 for the top. The
+partition passed, and the top failed. Commit ``264cb8b`` mends the top's
+flow, and the top built from it passed its whole sign-off (run 28). One
+uninterrupted ``make signoff`` of the current head from a fresh clone, its
+release bars, ``make handoff`` and ``make check-views`` are the next run.
+
+Run 27
+------
+
+The partition's whole run in ``make signoff`` and its release bars, which
+started as soon as the partition was signed off, both passed::
+
+    PASS  drc          3 of 3 items passed, 664 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_decisions_per_clock=8 bench_trigger_latency_cycles=20.125 synth_cells=10758
+      die_area_um2=8.9893e+05 core_area_um2=8.7513e+05 cell_area_um2=2.0237e+05 wire_length_um=7.9517e+05
+      power_mw=13.537 period_ns=7.5 setup_slack_ns=0.34055 hold_slack_ns=0.042928 timed_endpoints=4820
+      exceptions=15 excepted_endpoints=1845 max_delays_ns=7.5
+    SIGNOFF PASS trg_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS trg_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, 6 min 58 s)
+
+The partition's final DEF is the same to the byte as run 26's. The top's
+is not. Its synthesis reads the partition's placed timing view
+(``build/trg_lane/views/``) when one stands in ``build/``, and run 26's
+development build had one from ``make views-lane``, which a fresh clone
+does not make. The fresh top synthesized to 9,987 cells against 9,908, and
+its sign-off failed on the slew of ``scan_en`` beside the ring node::
+
+    FAIL  electrical   17 of 19 items passed, 195 s
+            fail slew/func/slow_1p08V_125C: 7 pins over; worst u_ring_node.ring_out_data[38]$_DFF_P_/SCE 1.303 ns (at most 1), ...
+            fail slew/shift/slow_1p08V_125C: 7 pins over; ...
+
+``scan_en`` is held by case analysis in both modes, so the flow's timer
+leaves its tree out of the slews that repair mends after routing. The
+partition lifts that case analysis for its repairs (``lifted_ports``), and
+the top did not. The spare flip-flops beside the ring node loaded the
+branch to those seven pins. The record check failed too, because
+``runs/signoff.csv`` held the development build's figures (setup +1.494 ns
+against +1.199 ns).
+
+Run 28
+------
+
+Commit ``264cb8b`` sets the top's ``lifted_ports`` to ``scan_en``. The top
+was built again from the fresh clone's synthesized netlist (the same to the
+byte as run 27's), with no placed partition view in ``build/``, and signed
+off whole with ``--record``::
+
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  drc          3 of 3 items passed, 2501 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_decisions_per_clock=8 bench_trigger_latency_cycles=20.125 synth_cells=9987
+      die_area_um2=5.3873e+06 core_area_um2=1.5582e+06 cell_area_um2=3.2855e+05 wire_length_um=1.9815e+06
+      power_mw=114.19 period_ns=7.5 setup_slack_ns=1.2117 hold_slack_ns=0.067513 timed_endpoints=12868
+      exceptions=22 excepted_endpoints=3568 max_delays_ns=7.5 die_aspect=1.9997
+    SIGNOFF PASS lluta_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The run took 41 min 47 s. Its ``levels`` check read the partition's
+passing run on the same GDS, which is the same to the byte as run 27's.
+The own checks then passed on both levels (``runs/own_checks.rst``)::
+
+    four_state_spares: 181 checks of 19 spare flip-flops, 0 faults
+    four_state_spares: 181 checks of 110 spare flip-flops, 0 faults
+    check-four-state-spares: PASS
+    check-scan: lluta_trg: flushing chains of 1062 1058 1062 1063 1062 1058 1062 1082 flip-flops in 1130 cycles
+    check-scan: lluta_trg: flush compared 531 bits, 0 mismatches
+    check-scan: PASS
+    check-targets: PASS lluta_trg hold_share: 659 hold cells, 9317 of 328550 um2 of cells with signal pins, 2.84% (...)
+    check-targets: PASS lluta_trg spare_share: 728 spare cells with their ties, 8660 of 328550 um2 of cells with signal pins, 2.64% (limit 3%)
+    check-flat-timing: func   slow       1.042      0.187
+    check-flat-timing: func   fast       2.590      0.065
+    check-flat-timing: shift  slow       2.955      0.231
+    check-flat-timing: shift  fast       5.493      0.068
+    check-flat-timing: PASS
+    hold-modes: lluta_trg: func              530 cells      7688 um2  82.5%
+    hold-modes: lluta_trg: func and shift    115 cells      1466 um2  15.7%
+    hold-modes: lluta_trg: shift              14 cells       163 um2   1.8%
+    hold-gap: fast: flow minus sign-off over sign-off's 300 worst endpoints: least -0.0003 ns, median +0.0001 ns, most +0.0027 ns ...
+    hold-gap: shift_fast: flow minus sign-off over sign-off's 300 worst endpoints: least -0.0011 ns, median +0.0000 ns, most +0.0008 ns ...
+    cell-classes: PASS
+
+The equivalence checker proved both final netlists equal to their RTL
+(``make equiv-lane-final``, ``make equiv-top-final``), each ending in
+``Verdict: EQUIVALENT (exit 0)``. These checks ran on the development
+build of ``264cb8b``, whose levels are run 27's partition and run 28's
+top, and not inside one ``make signoff``.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Release 1.1's figures are those of its release run
+(``runs/release_1_1.rst``). Release 1.2's are the partition's of run 27 and
+the top's of run 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.2 target
+   * - spare pool, ``trg_lane``
+     - none
+     - 38 groups (19 of each kind), farthest placed cell 180.6 um from a
+       spare of one kind, 4,757 um2 (2.35%)
+     - every placed cell within 200 um of a spare of each kind, at most 3%
+   * - spare pool, ``lluta_trg``
+     - none
+     - 69 groups (34 register, 35 gate), farthest placed cell 184.3 um,
+       8,660 um2 (2.64%)
+     - the same
+   * - spare partition pins
+     - none
+     - ``cfg_spare[3:0]`` in, ``lane_spare[1:0]`` out, south edge
+     - as specified
+   * - power at the workload, ``trg_lane`` (mW)
+     - 13.33
+     - 13.54
+     - at most 18
+   * - power at the workload, ``lluta_trg`` with its partitions (mW)
+     - 112.23
+     - 114.19
+     - at most 125
+   * - top cell area (um2)
+     - 315,263
+     - 328,550
+     - at most 337,600
+   * - top hold-buffer share
+     - 2.66% (624 cells, 8,379 um2)
+     - 2.84% (659 cells, 9,317 um2)
+     - at most 3.3%
+   * - partition hold-buffer share
+     - 0.42% (111 cells)
+     - 0.84% (233 cells)
+     -
+   * - partition cell area (um2)
+     - 196,501
+     - 202,373
+     -
+   * - partition utilization, placed and routed
+     - 54.6% and 54.8%
+     - 54.9% and 55.5%
+     - placed within 51% to 55%
+   * - placed cells, partition and top
+     - 13,140 and 15,969
+     - 13,579 and 16,995
+     -
+   * - synthesized cells, partition and top
+     - 10,709 and 10,009
+     - 10,758 and 9,987
+     -
+   * - scan chains at the top (flip-flops)
+     - 1,045 to 1,049, and 1,072 on ``clk_ring``
+     - 1,058 to 1,063, and 1,082 on ``clk_ring``
+     -
+   * - setup, slow (ns), top and partition
+     - +0.954 and +0.308
+     - +1.212 and +0.341
+     - at least 0
+   * - hold, fast (ns), top and partition
+     - +0.073 and +0.041
+     - +0.068 and +0.043
+     - at least 0
+   * - flat timing, setup and hold (ns)
+     - +0.802 and +0.027
+     - +1.042 and +0.065
+     - at least 0
+   * - insertion, top ``clk_smp`` and ``clk_ring`` (ns, slow)
+     - 3.778 and 3.829
+     - 3.818 and 4.143
+     - at most 5.1
+   * - skew without offset, top and partition (ns, slow)
+     - 0.27 and 0.13
+     - 0.22 and 0.19
+     - at most 0.8
+   * - static IR drop, top and partition
+     - 0.16% and 0.09%
+     - 0.14% and 0.07%
+     - 3% in all
+   * - throughput (decisions per clock)
+     - 8.000
+     - 8.000
+     - 8
+   * - trigger latency (cycles)
+     - 20.125
+     - 20.125
+     - at most 21
+
+The spare cells cost 0.54 points of the partition's core. Sharing the
+synthesized ties at placement gave back about half a point there, so that
+the placed partition stays inside the floorplan check's window of 51% to
+55%. The top's ``clk_ring`` tree now also reaches two spare flip-flops,
+and its mean arrival rose from 3.61 to 3.92 ns, within the limits and with
+every port budget met. The cause of that rise was not traced.
+
+Power by group
+--------------
+
+From sign-off's ``power`` check at the typical corner with the workload's
+activity, in mW. At the top the partitions count with their own runs'
+power, among the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Macros
+     - Sequential
+     - Clock
+     - Combinational
+     - Total
+   * - ``trg_lane``
+     - 1.1
+     - 0.221
+     - 7.666
+     - 2.400
+     - 3.044
+     - 13.331
+   * - ``trg_lane``
+     - 1.2
+     - 0.221
+     - 7.740
+     - 2.533
+     - 3.042
+     - 13.537
+   * - ``lluta_trg``
+     - 1.1
+     - 84.761
+     - 16.554
+     - 5.732
+     - 5.185
+     - 112.232
+   * - ``lluta_trg``
+     - 1.2
+     - 85.555
+     - 16.778
+     - 6.500
+     - 5.357
+     - 114.190
+
+The top's macros are its four delay-line RAMs (31.41 mW) and the four
+partitions (4 x 13.54 mW). The spare cells draw 0.105 mW in each partition
+and 0.198 mW at the top, nearly all of it in the spare flip-flops, which
+are clocked like any register. The rest of the rise is the clock trees'
+extra sinks and buffers.
+
+Not run
+-------
+
+* The release run of a commit whose top passes: one uninterrupted
+  ``make signoff`` from a fresh clone, ``signoff run --release`` at both
+  levels, ``make handoff`` and ``make check-views``. Run 28 signed off
+  ``264cb8b``'s top whole, but not in such a run, and without the top's
+  release bars, hand-off or views.
+* The kit's density rules, left to the chip (``doc/integration.rst``).
+* Sign-off's ``rtl`` check of the partition rests 360 of its 5,010 compare
+  points on 20,000 random cycles. The equivalence checker's proof of the
+  same netlist is complete.
+* The four-state run of the gate-level netlists covers the spare
+  flip-flops' reset only.
+* The release bars leave the kit's extra DRC rules out on a design of over
+  10,000 cells. The whole run of ``make signoff`` ran them.
+* The metal-only change stage was rehearsed on copies
+  (``runs/eco_rehearsal.rst``). The rehearsal is not part of this release.

@@ -18,92 +18,118 @@ balanced, with each SRAM clocked about 1.0 ns early.
 
 ## Status
 
-Release 1.1 is commit `8e732d5`, and it is signed off: one uninterrupted
-`make signoff` from a fresh clone of that commit, with an empty `build/`,
-ended SIGNOFF PASS at `trg_lane` (30 checks) and at `lluta_trg` (31 checks,
-with the kit's main and extra DRC rules, the outline goals, the release
-targets and the partition's own run judged), and every own check passed.
-The release bars of `signoff run --release` passed at both levels, and
-`make handoff` and `make check-views` rebuilt and read back every view
+Release 1.1 is commit `8e732d5`, and it is signed off
 (`runs/release_1_1.rst`). Release 1.0 is commit `8e292a4`
-(`runs/release_1_0.rst`) and still builds from that commit.
+(`runs/release_1_0.rst`). Both still build from their commits.
 
-Release 1.1 keeps release 1.0's function, ports, floorplan, clocks and
-limits, and recovers power and area:
+Release 1.2 is not signed off yet. The release run of `d3c8244` from a
+fresh clone (run 27, `runs/release_1_2.rst`) ended SIGNOFF PASS at
+`trg_lane`, with its release bars passed, but the top built there failed
+sign-off's `electrical` check on seven `scan_en` pins beside the ring node
+(1.30 ns of slew against 1.0 ns) and `record`. The development build of
+the top had passed, because its synthesis had read the partition's placed
+timing view, which a fresh clone does not have. Commit `264cb8b` lets the
+top's repairs after routing see the `scan_en` tree, as the partition's do.
+The top built from it, on the fresh clone's synthesized netlist, passed
+its whole sign-off (run 28: SIGNOFF PASS, 30 checks, the kit's main and
+extra DRC rules included), and its figures are recorded. One
+uninterrupted `make signoff` from a fresh clone of the current head, with
+the release bars, the hand-off and the views read back, is the next run.
 
-- Each coefficient bank reads only after a reset, a phase change or a
-  write, on the same `clk_smp` edge as release 1.0 read the same word, so
-  every word's coefficients are unchanged (`doc/plan.rst`, section
-  Coefficient loading; `runs/rtl_freeze.rst`, `runs/bank_reads.rst`).
-- The shift constraints leave the D pins of the shifting scan flip-flops
-  untimed, with a structural proof in `make check-scan`
-  (`runs/shift_d_pins.rst`).
-- The flow times its routed levels on OpenROAD's extraction, as sign-off
-  does, and repairs hold to a margin set from the gap that remains
-  (`runs/extraction.rst`).
-- Ties are shared among up to eight loads (`runs/cell_classes.rst`).
+Release 1.2 keeps release 1.1's function, top-level ports, outline,
+floorplan, clocks, offsets and limits, and prepares the block for changes
+in the metal layers alone:
 
-Every figure below comes from the release 1.1 run (run 25 in
-`runs/runs.rst`), commit `8e732d5`. `runs/signoff.csv` holds sign-off's
-recorded figures.
+- Both levels carry groups of spare cells, placed by the flow after global
+  placement so that every placed cell lies within 200 um of a spare of each
+  kind (`doc/floorplan.rst`, section Spare cells). The spare flip-flops are
+  on their clock trees and scan chains.
+- The partition has spare pins `cfg_spare[3:0]` and `lane_spare[1:0]` on
+  its south edge, tied at both levels (`doc/interface.rst`,
+  `runs/rtl_freeze.rst`).
+- A scripted stage makes a metal-only change on a routed level, with a
+  sign-off configuration of its own that freezes the base layers
+  (`doc/metal_change.rst`). It was rehearsed on a copy of each level with a
+  change that keeps the function, and both copies were signed off
+  (`runs/eco_rehearsal.rst`). The rehearsal is not released.
 
-| Release target | Release 1.0 | Target | Release 1.1 |
+The partition's figures below come from the release run of `d3c8244` and
+the top's from the sign-off of `264cb8b`'s top (run 28 in `runs/runs.rst`).
+`runs/signoff.csv` holds sign-off's recorded figures.
+
+| Release target | Release 1.1 | Target | Release 1.2 |
 | --- | --- | --- | --- |
-| Power at the workload, `trg_lane` | 34.56 mW | at most 18 mW | 13.33 mW |
-| Power at the workload, `lluta_trg` with its partitions | 197.28 mW | at most 125 mW | 112.23 mW |
-| Top cell area | 347,158 um2 | at most 337,600 um2 | 315,263 um2 |
-| Top hold-buffer share | 5.95% | at most 3.3% | 2.66% |
+| Spare pool, `trg_lane` | none | every placed cell within 200 um of a spare of each kind, at most 3% of cell area | 38 groups, farthest cell 180.6 um, 2.35% |
+| Spare pool, `lluta_trg` | none | the same | 69 groups, farthest cell 184.3 um, 2.64% |
+| Spare partition pins | none | `cfg_spare[3:0]` in, `lane_spare[1:0]` out, south edge | as specified |
+| Power at the workload, `trg_lane` | 13.33 mW | at most 18 mW | 13.54 mW |
+| Power at the workload, `lluta_trg` with its partitions | 112.23 mW | at most 125 mW | 114.19 mW |
+| Top cell area | 315,263 um2 | at most 337,600 um2 | 328,550 um2 |
+| Top hold-buffer share | 2.66% | at most 3.3% | 2.84% |
 
 | Target | Specification | Measured |
 | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +0.954 ns top, +0.308 ns partition |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.073 ns top, +0.041 ns partition |
-| Flat timing across the hierarchy | slack at least 0 | +0.802 ns setup, +0.027 ns hold (`make check-flat-timing`) |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +1.212 ns top, +0.341 ns partition |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.068 ns top, +0.043 ns partition |
+| Flat timing across the hierarchy | slack at least 0 | +1.042 ns setup, +0.065 ns hold (`make check-flat-timing`) |
 | Sample bus in, outputs, ring | 3.4/0.4 ns, 3.0/0.3 ns, 20/20 ns | met in both modes and at every corner |
-| Insertion delay | at most 5.1 ns top, 2.7 ns partition | 3.78 ns (`clk_smp`), 3.83 ns (`clk_ring`) top; 2.24 ns partition |
-| Skew without offset | at most 0.8 ns | 0.27 ns top, 0.13 ns partition |
-| Scheduled offsets | at most 1.5 ns each, listed | RAMs 0.96 ns ahead (top), banks 0.95 to 0.96 ns ahead (partition), `doc/clock_offsets.rst` |
-| Hold buffers | under 10% of cell area per level | 2.66% top (8,379 of 315,263 um2), 0.42% partition (820 of 196,501 um2) |
+| Insertion delay | at most 5.1 ns top, 2.7 ns partition | 3.82 ns (`clk_smp`), 4.14 ns (`clk_ring`) top; 2.24 ns partition |
+| Skew without offset | at most 0.8 ns | 0.22 ns top, 0.19 ns partition |
+| Scheduled offsets | at most 1.5 ns each, listed | RAMs 0.97 ns ahead (top), banks 0.87 to 0.92 ns ahead (partition), `doc/clock_offsets.rst` |
+| Hold buffers | under 10% of cell area per level | 2.84% top (9,317 of 328,550 um2), 0.84% partition (1,693 of 202,373 um2) |
 | Outline | partition at most 899,000 um2, top at most 5,388,000 um2 at 2:1 | 898,932 um2; 5,387,299 um2 at 1.9997 |
-| Partition utilization | 52% | 52.0% at the floorplan, 54.8% routed |
+| Partition utilization | 52% | 52.0% at the floorplan, 54.9% placed, 55.5% routed |
 | Channels between partitions | at most 30 um | 20.16 um channels and gutters |
 | Layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top to TopMetal1, power on TopMetal2 | as specified |
-| Static IR drop | 3% in all, 1.5% per level | 0.16% top, 0.09% partition, 0.25% in all |
+| Static IR drop | 3% in all, 1.5% per level | 0.14% top, 0.07% partition, 0.21% in all |
 | Throughput | 8 decisions per clock | 8.000 (run `workload`) |
 | Trigger latency | at most 21 cycles | 20.125 (run `workload`) |
-| Size | about 69,000 placed cells, 24,000 unique | 68,529 placed (4 x 13,140 + 15,969); synthesis 10,709 partition and 10,009 top |
+| Size | about 69,000 placed cells, 24,000 unique | 71,311 placed (4 x 13,579 + 16,995), spares and their ties included; synthesis 10,758 partition and 9,987 top |
 | Function sign-off | bench, coverage, mutants | pass at both levels, coverage 100% of lines and branches; survivors listed in `runs/mutants.rst` |
 
 ## Closed and open
 
-Closed in release 1.1: the four release targets above, the bank reads on
-change with the partition test that counts every read
-(`make check-bank-reads`), the shift-mode timing of the scan flip-flops'
-data pins with its proof, the flow's extraction brought to sign-off's with
-the hold gap measured by endpoint (`make report-hold-gap`), the placed cells
-accounted by class (`make report-cell-classes`), and the review cases P1 to
-P4 (`doc/design_review.rst`).
+Closed in release 1.2: the spare pool at both levels with its figures in
+`make check-targets`, the spare class in `make report-cell-classes`, the
+spare partition pins, the gate-level four-state run of every spare
+flip-flop through reset (`make check-four-state-spares`), the metal-only
+change stage with its rehearsal at both levels, and the review cases S1 to
+S4 of the spare cells (`doc/design_review.rst`). Release 1.1 closed the
+bank reads on change, the shift-mode timing of the scan flip-flops' data
+pins, the flow's extraction and hold margins, and the cells by class.
 
 Open:
 
+- The release run of the current head: one uninterrupted `make signoff`
+  from a fresh clone, `signoff run --release` at both levels, `make
+  handoff` and `make check-views` (`runs/release_1_2.rst`).
+- The top's synthesis reads the partition's placed timing view when
+  `make views-lane` has left one in `build/`, so a development build can
+  differ from a fresh clone's, as runs 26 and 27 did.
 - Sign-off's mutant check leaves survivors that change no port: five in
   the partition's bank logic, three at the top, and `u_lane0`'s
   sample-reset stage 2 without its asynchronous reset. The sign-off bench
   may not reach inside the design, so it can't see them. The partition
   test `make check-bank-reads` fails on a patch of each
   (`runs/mutants.rst`, `runs/bank_reads.rst`).
-- The partition is 54.8% utilized after routing against the planned 52%.
-  The registers, the repair buffers that slew, load and setup need, and the
-  clock tree bound the rest (`runs/cell_classes.rst`).
+- The partition is 55.5% utilized after routing against the planned 52%,
+  and 54.9% after placement against the floorplan check's 55% bound. The
+  spare cells take 0.54 points of it (`doc/floorplan.rst`).
+- The top's `clk_ring` registers arrive 0.42 ns after its `clk_smp`
+  registers (0.08 ns in release 1.1), within every limit. The cause was
+  not traced (`doc/clock_offsets.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
-- Sign-off's `rtl` check of the partition rests 360 of its 5,008 compare
+- Sign-off's `rtl` check of the partition rests 360 of its 5,010 compare
   points on random simulation. The equivalence checker's proof of the same
   netlist is complete (`runs/equiv_top.rst`).
-- The four-state check takes the primed flag of each bank from RTL
-  semantics, in which an unknown `win_valid` never sets it. A four-state
-  run of the gate-level netlist was not made. Sign-off's gate-level runs
-  start from random states and from all ones.
+- The four-state check of the RTL takes each bank's primed flag from RTL
+  semantics. The gate-level four-state run covers the spare flip-flops'
+  reset only.
+- A change file names nets that the router's repairs made, so it belongs
+  to one build of its level. The change stage writes no partition views,
+  so a partition change that the top must see needs a new partition
+  release (`doc/metal_change.rst`).
 
 ## Documents
 
@@ -116,6 +142,9 @@ Open:
 | `doc/integration.rst` | how to place, connect, time and verify the block in the chip |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/runs.rst` | table of the layout runs, and one record per run that decided something |
+| `doc/metal_change.rst` | how to make and sign off a change in the metal layers alone |
+| `runs/release_1_2.rst` | the release 1.2 run, with release 1.1 against it |
+| `runs/eco_rehearsal.rst` | the metal-only change rehearsed on a copy of each level |
 | `runs/release_1_1.rst` | the release 1.1 run, with release 1.0 against it |
 | `runs/release_1_0.rst` | the release 1.0 run |
 | `runs/own_checks.rst` | the project's own checks and how each was seen to fail |
@@ -129,7 +158,8 @@ Open:
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD with its
 flow scripts in `$FLOW_HOME`, Verilator, KLayout, Magic and Netgen, the
-installed sign-off command `signoff`, and the in-house synthesis,
+system's Python 3 with NumPy and SciPy, which place the spare cells
+(`.ci/run` installs them), the installed sign-off command `signoff`, and the in-house synthesis,
 place-and-route, simulation and equivalence tools named in
 `tools/README.rst`. Only `signoff` signs the design off. `build/` is created
 by the first make call; on a development machine it can be a link to a
@@ -143,8 +173,9 @@ folder under `/var/cache`.
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/` |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
-| `make own-checks` | four-state simulation, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture with the proof of the shift exception, layout targets with the top's 3.3% hold share, flat timing, equivalence of both final netlists, hold cells by mode, the SRAM paths beside the offsets, the flow's hold slack against sign-off's and the cells by class |
+| `make own-checks` | four-state simulation of the RTL and of the spare flip-flops in both final netlists, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture with the proof of the shift exception, layout targets with the top's 3.3% hold share and the spare pool's reach and share, flat timing, equivalence of both final netlists, hold cells by mode, the SRAM paths beside the offsets, the flow's hold slack against sign-off's and the cells by class |
 | `make report-cell-classes` | placed cells and their area by class at every stage of both levels, against the synthesized netlists |
+| `make change-lane`, `make change-top` | a metal-only change of a routed level from `eco/CHANGE/` (`CHANGE=rehearsal`), and `make signoff-change-lane`, `signoff-change-top` its sign-off (`doc/metal_change.rst`) |
 | `make recover-area` | area recovery steps on a copy of a finished level, routed again and timed (`RECOVER_LEVEL`, `RECOVER_STEP`) |
 
 Stages are redone when the content of their inputs changes. Each sign-off

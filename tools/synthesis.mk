@@ -5,7 +5,6 @@ EQUIV := $(BUILD)/equiv
 RTL_FILES := $(shell cat rtl/rtl.f)
 LANE_FILES := $(filter-out rtl/common/sram_2p_256x32.sv rtl/common/clock_mux.sv,\
 	$(filter rtl/common/% rtl/lane/%,$(RTL_FILES)))
-LANE_VIEW := $(BUILD)/trg_lane/views/trg_lane_slow.lib
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed equiv-lane-final equiv-top-final
@@ -23,13 +22,14 @@ $(SYNTH)/trg_lane/synth.v: $(LANE_FILES) constraints/trg_lane.func.sdc tools/syn
 		$(THREADS) $(LANE_FILES) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
-# Top, with the partition as a black box, timed by its view once the layout
-# has written one
-$(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) constraints/lluta_trg.func.sdc tools/synth.tcl \
-		$(wildcard $(LANE_VIEW))
+# Top, with the partition as a black box. No timing view of the partition is
+# read, even where make views-lane has left one in the build: the netlist
+# then depends only on committed files, and a development build synthesizes
+# the same top as a fresh clone.
+$(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) constraints/lluta_trg.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	set -o pipefail; gatesyn tools/synth.tcl lluta_trg $(@D) constraints/lluta_trg.func.sdc trg_lane \
-		$(THREADS) $(RTL_FILES) $(wildcard $(LANE_VIEW)) 2>&1 | tee $(@D)/synth.log
+		$(THREADS) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
 # Equivalence of the partition's netlist with its RTL. The checker refuses

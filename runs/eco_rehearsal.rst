@@ -11,17 +11,22 @@ table. The rehearsal is not released, and the base levels in
 Bases
 -----
 
-Both bases are those of run 26 (``runs/runs.rst``), built by ``make
-final-lane`` and ``make final-top`` from the committed files of
-``d3c8244``, with the spare groups FIRM on their sites, the spare
-flip-flops on their domains' synchronized resets and the partition's spare
-inputs on their port buffers. The partition's base is the same to the byte
-as the release run's (run 27). The top's base is not: its synthesis read
-the partition's placed timing view, which ``make views-lane`` had left in
-``build/``, and it predates ``264cb8b``, which changed the top's repairs
-after routing (``runs/release_1_2.rst``). The top's change file names nets
-of that base alone, so it must be written again, with ``make
-change-candidates-top``, against any later top.
+The partition's base is that of run 26 (``runs/runs.rst``), built by
+``make final-lane`` from the committed files of ``d3c8244``, with the
+spare groups FIRM on their sites, the spare flip-flops on their domains'
+synchronized resets and the spare inputs on their port buffers. It is the
+same to the byte as the partition of both release runs, run 27 and run 29,
+so the partition's rehearsal stands on release 1.2's partition.
+
+The top's first base was run 26's development top, which release 1.2 no
+longer builds: its synthesis had read the partition's placed timing view,
+and it predates ``264cb8b``, which changed the top's repairs after routing
+(``runs/release_1_2.rst``). The top's change file was therefore written
+again, with ``make change-candidates-top``, against the top of run 28,
+whose final DEF is the same to the byte as that of release 1.2's run
+(run 29), and the top's copy was made and signed off again on it. The
+sections below give that second top rehearsal; the first one's figures
+are kept in a table of their own at the end.
 
 The change
 ----------
@@ -44,8 +49,8 @@ The change
      - ``spare_61`` (gate kinds) and ``spare_62`` (register kinds), side
        by side at (1,400, 462) um below ``u_lane1``
      - all 27 inputs of both groups but the AND2's ``A``: the flip-flop's
-       ``D`` to the ``clk_smp`` register ``u_window_fanout.previous_b[5]``,
-       the other gates to outputs within 60 um
+       ``D`` to the ``clk_smp`` register ``u_rotator_b.rotated[22]``, the
+       other gates to buffer outputs within 60 um
      - ``spare_61_and2`` drives ``u_lane1/cfg_spare[0]`` low in place of its
        tie, ``u_lane0/lane_spare[0]`` drives B of ``spare_48_xor2``, and a
        spare diode sits on each of the two nets
@@ -55,7 +60,8 @@ low, and each moved flip-flop reaches only the next scan input. So the
 change reaches no port, compared register or macro pin. The functional nets
 came from ``make change-candidates-lane`` and ``-top`` on the bases: outputs
 within 60 um of the groups with at least 4 ns (partition) or 4.5 ns (top)
-of setup slack at the slow corner and at most five loads after the change.
+of setup slack at the slow corner and at most five (partition) or four
+(top) loads after the change, nearest first at the top.
 A first partition change took the flip-flop's ``D`` from a buffer of
 ``u_ring_node.ring_out_node[1]``, and sign-off's ``crossings`` failed on the
 new ``clk_ring`` to ``clk_smp`` crossing, so both flip-flops now take a
@@ -76,7 +82,7 @@ The stage's own lines::
     flow: trg_lane change/rehearsal: 27 nets to route
     flow: trg_lane change/rehearsal: 0 routing markers
     flow: trg_lane change/rehearsal: 0 antenna violations, round 1
-    flow: lluta_trg change/rehearsal: 4 tie nets removed: net6342, spare_61_low1, spare_61_low2, spare_62_low0
+    flow: lluta_trg change/rehearsal: 4 tie nets removed: net6005, spare_61_low1, spare_61_low2, spare_62_low0
     flow: lluta_trg change/rehearsal: 30 nets to route
     flow: lluta_trg change/rehearsal: 0 routing markers
     flow: lluta_trg change/rehearsal: 0 antenna violations, round 1
@@ -89,38 +95,40 @@ The stage's own lines::
      - ``lluta_trg``
    * - Stage time (router session, extraction and GDS)
      - 38 s
-     - 74 s
+     - 68 s
    * - Cells added, removed, resized, moved
      - 0, 4, 0, 0
      - 0, 4, 0, 0
    * - Nets rerouted
      - 32
-     - 60
+     - 52
    * - Setup slack, base and change (ns)
      - +0.341 and +0.340
-     - +1.494 and +1.495
+     - +1.212 and +1.212
    * - Hold slack, base and change (ns)
      - +0.043 and +0.043
-     - +0.066 and +0.066
+     - +0.068 and +0.068
    * - Wire length, base and change (um)
      - 795,173 and 795,845
-     - 1,945,860 and 1,946,809
+     - 1,981,472 and 1,982,169
    * - Power at the workload, base and change (mW)
      - 13.537 and 13.540
-     - 114.067 and 114.082
+     - 114.190 and 114.202
    * - Sign-off
      - SIGNOFF PASS, 30 checks, 20 min 36 s
-     - SIGNOFF PASS, 31 checks, 44 min 56 s
+     - SIGNOFF PASS, 31 checks, 48 min 1 s
 
-Slack and figures are sign-off's, for the bases from run 26's recording
-runs. The stage routed the 27 nets that the partition's change touched and the
-30 of the top's. Sign-off's frozen check counts 32 and 60 nets rerouted,
-because the removed tie nets and the neighbouring wires that the detailed
-router moved count too. The top's run judged ``levels`` on the partition's passing run
-and its goals on the copy (327,726 um2 of cell area, 114.08 mW with the
-partitions)::
+Slack and figures are sign-off's: the partition's base from run 26's
+recording run, the top's from the top's whole run in release 1.2's run
+(run 29), and the copies' from their own runs. The top's setup slack moved
+by 4 fs (1.211732 to 1.211728 ns). The stage routed the 27 nets that the
+partition's change touched and the 30 of the top's. Sign-off's frozen check
+counts 32 and 52 nets rerouted, because the removed tie nets and the
+neighbouring wires that the detailed router moved count too. The top's run
+judged ``levels`` on the partition's passing run and its goals on the copy
+(328,550 um2 of cell area, 114.20 mW with the partitions)::
 
-    PASS  drc          3 of 3 items passed, 2689 s
+    PASS  drc          3 of 3 items passed, 2875 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        7 of 7 items passed, 0 s
     SIGNOFF PASS lluta_trg.rehearsal: 31 passed; not applicable: rebuilt, faults, record
@@ -148,4 +156,32 @@ Not run or open
 - The partition's copy writes no views, and the top's rehearsal read the
   base partition's.
 - The change files name nets that the router's repairs made, so they fit
-  only these bases. The stage stops on a name that the base lacks.
+  only release 1.2's levels, on which both now stand. The stage stops on a
+  name that the base lacks.
+
+The first top rehearsal
+-----------------------
+
+The first top rehearsal ran on run 26's development top with a change file
+of that build's nets, which the current change file replaces. It also ended
+SIGNOFF PASS with 31 checks, in 44 min 56 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lluta_trg``, run 26's base
+   * - Stage time
+     - 74 s
+   * - Cells added, removed, resized, moved
+     - 0, 4, 0, 0
+   * - Nets rerouted
+     - 60
+   * - Setup slack, base and change (ns)
+     - +1.494 and +1.495
+   * - Hold slack, base and change (ns)
+     - +0.066 and +0.066
+   * - Wire length, base and change (um)
+     - 1,945,860 and 1,946,809
+   * - Power at the workload, base and change (mW)
+     - 114.067 and 114.082

@@ -17,20 +17,20 @@ lluta_trg,timed_endpoints,12868
 lluta_trg,wire_length_um,1.98147e+06
 lluta_trg.rehearsal,bench_decisions_per_clock,8
 lluta_trg.rehearsal,bench_trigger_latency_cycles,20.125
-lluta_trg.rehearsal,cell_area_um2,327726
+lluta_trg.rehearsal,cell_area_um2,328550
 lluta_trg.rehearsal,core_area_um2,1.55824e+06
 lluta_trg.rehearsal,die_area_um2,5.38734e+06
 lluta_trg.rehearsal,die_aspect,1.99971
-lluta_trg.rehearsal,excepted_endpoints,3571
+lluta_trg.rehearsal,excepted_endpoints,3569
 lluta_trg.rehearsal,exceptions,22
-lluta_trg.rehearsal,hold_slack_ns,0.066182
+lluta_trg.rehearsal,hold_slack_ns,0.067513
 lluta_trg.rehearsal,max_delays_ns,7.5
 lluta_trg.rehearsal,period_ns,7.5
-lluta_trg.rehearsal,power_mw,114.082
-lluta_trg.rehearsal,setup_slack_ns,1.49493
-lluta_trg.rehearsal,synth_cells,9908
-lluta_trg.rehearsal,timed_endpoints,12870
-lluta_trg.rehearsal,wire_length_um,1.94681e+06
+lluta_trg.rehearsal,power_mw,114.202
+lluta_trg.rehearsal,setup_slack_ns,1.21173
+lluta_trg.rehearsal,synth_cells,9987
+lluta_trg.rehearsal,timed_endpoints,12869
+lluta_trg.rehearsal,wire_length_um,1.98217e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
 trg_lane,cell_area_um2,202373

@@ -12,11 +12,13 @@ leaves those paths more than 1.2 ns of hold at the fast corner.
 
 This list gives every scheduled offset, the paths that need it, its planned
 and measured value and the hold that it opens beside it. The limit on each
-offset is 1.5 ns. The partition's figures are from the release 1.2 run of
-``d3c8244`` (run 27 in ``runs/runs.rst``) and the top's from run 28, commit
-``264cb8b``: offsets and trees from ``make clock-report-lane`` and
-``make clock-report-top`` on the finished levels, and path slacks from
-``make report-offset-paths`` on the sign-off databases and parasitics.
+offset is 1.5 ns. The figures are from release 1.2's run (run 29 in
+``runs/runs.rst``, commit ``3a20611``): offsets and trees from ``make
+clock-report-lane`` and ``make clock-report-top`` on the finished levels,
+and path slacks from ``make report-offset-paths`` on the sign-off
+databases and parasitics. Their reports are the same to the byte as those
+of the partition of run 27 and the top of run 28, from which they were
+first taken.
 
 Offsets in ``trg_lane``
 -----------------------
@@ -283,8 +285,8 @@ Hold-buffer area
 The share is defined in ``doc/floorplan.rst`` (section Hold buffers): the
 area of the cells that hold repair inserted over the area of the level's
 own standard cells with a signal pin. ``make check-targets`` and
-``make report-hold-modes`` gave these figures on release 1.2's partition
-(run 27) and top (run 28). Release 1.1 had 111 and 624 hold cells.
+``make report-hold-modes`` gave these figures in release 1.2's run
+(run 29), as on run 27's partition and run 28's top. Release 1.1 had 111 and 624 hold cells.
 
 .. list-table::
    :header-rows: 1

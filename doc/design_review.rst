@@ -271,7 +271,7 @@ are numbered apart from the rows above.
        outside the RTL. A real change brings its RTL and test changes as a
        patch in ``eco/``.
      - ``equiv`` and ``rtl`` in the rehearsal copies' sign-off runs, and
-       in the release run at both levels
+       in release 1.2's run (run 29) at both levels
    * - S4
      - A 150 um reach with groups of 16 to 20 cells needs about 40 groups at
        the top and 20 in the partition, 9,500 to 13,000 um2 at the top

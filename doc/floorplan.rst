@@ -517,8 +517,9 @@ spares take 0.54 points of the core, and release 1.1 stood at 54.6% after
 placement. The synthesized ties are now shared at placement as the ECO
 shares them after the last repair (up to eight loads within 40 um), which
 gives about half a point back at placement, so that the placed partition
-stays inside the window. The figures are those of the partition of run 27
-and the top of run 28 (``runs/release_1_2.rst``).
+stays inside the window. The figures are those of release 1.2's run
+(run 29, ``runs/release_1_2.rst``), whose levels are the same to the byte
+as the partition of run 27 and the top of run 28.
 ``make check-targets`` holds every level to the 200 um reach and the 3%
 share.
 

@@ -9,9 +9,10 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-Every measured figure here comes from the partition of run 27, the
-release 1.2 run of commit ``d3c8244``, and from the top of run 28, commit
-``264cb8b`` (``runs/release_1_2.rst``). Release 1.2 is not signed off yet.
+Every measured figure here comes from release 1.2, commit ``3a20611``,
+signed off in its release run (run 29, ``runs/release_1_2.rst``). Its
+levels are the same to the byte as the partition of run 27 and the top of
+run 28.
 
 Outline and placement
 ---------------------
@@ -183,7 +184,8 @@ which is the mean arrival at the block's registers.
      - 1.817
      - 1.927
 
-These figures are from ``make clock-report-top`` on run 28's top, with
+These figures are from ``make clock-report-top`` on release 1.2's top
+(run 29, the same report as run 28's), with
 the partitions' registers counted at their own arrival. The hand-off
 Liberty views carry the same latency in their clock arcs.
 

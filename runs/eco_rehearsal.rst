@@ -138,8 +138,11 @@ The frozen check's items at the top, the partition's being alike::
 
     ports : 0 changes          pins : 0 changes        pin_order : 0 changes
     outline : 0 changes        placement : 0 changes   base_layers : 0 changes
-    clock_tree : 0 changes     logic : 0 changes       layer/TopMetal2 : 0 changes
-    note: logic: frozen.except allows 1 changes The removed cells are the tie cells whose nets the change took away.
+    clock_tree : 0 changes     logic : 0 changes       layer/TopVia2 : 0 changes
+    layer/TopMetal2 : 0 changes
+    note: logic: frozen.except allows 1 changes
+
+The removed cells are the tie cells whose nets the change took away.
 They stand where they stood, with their outputs open, and ``placement`` and
 ``base_layers`` pass with no change. Both runs were made with ``--record``,
 which wrote their rows of ``runs/signoff.csv``, and a run with ``--record``

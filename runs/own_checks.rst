@@ -11,9 +11,10 @@ or FAIL and exits non-zero on failure. A missing input, a crash or a line
 it can't read is a failure. Outputs go to ``build/checks/`` and
 ``build/equiv/``. You run one with its rule, or all with
 ``make own-checks``, which ``make signoff`` runs last. The results below
-are those of release 1.2's partition (run 27) and top (run 28), which the
-rules read from the development build of ``264cb8b``
-(``runs/release_1_2.rst``).
+are those of release 1.2's run (run 29), in its ``make signoff`` from a
+fresh clone of ``3a20611`` (``runs/release_1_2.rst``). Its partition and
+top are the same to the byte as those of runs 27 and 28, on which the
+rules had given the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +452,9 @@ hold share's denominator like any other cell, the unconnected diodes
 included. The top's hold share on the layout below is 2.84% (659 cells,
 9,317 of 328,550 um2), against its target of 3.3%.
 
-The figures below come from the partition of run 27 and the top of run 28
-(``runs/release_1_2.rst``).
+The figures below come from release 1.2's run (run 29,
+``runs/release_1_2.rst``), and equal those of run 27's partition and run
+28's top.
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,190 @@
 Release 1.2
 ===========
 
-Release 1.2 is not signed off yet. Its release run (run 27 in
-``runs/runs.rst``) built commit ``d3c8244`` from a fresh clone with an empty
-``build/``, on 4 threads for the partition and 8 for the top. The
-partition passed, and the top failed. Commit ``264cb8b`` mends the top's
-flow, and the top built from it passed its whole sign-off (run 28). One
-uninterrupted ``make signoff`` of the current head from a fresh clone, its
-release bars, ``make handoff`` and ``make check-views`` are the next run.
+Release 1.2 is commit ``3a20611``, and it is signed off. Its release run
+(run 29 in ``runs/runs.rst``) cloned that commit into a fresh folder with
+an empty ``build/`` and ran one uninterrupted ``make signoff``, which
+ended SIGNOFF PASS at ``trg_lane`` and then at ``lluta_trg``, with every
+own check passing. ``signoff run --release`` then passed at both levels,
+and ``make handoff`` and ``make check-views`` passed on the same build.
+The commits after ``3a20611`` change only documents, run records, the
+tool notes and the top's rehearsal change file.
+
+Two earlier release runs led there. Run 27 built ``d3c8244``: its
+partition passed, and its top failed on the slew of the ``scan_en`` tree.
+Commit ``264cb8b`` mended the top's repairs, and run 28 signed that top off
+whole. Commit ``3a20611`` then made the top's synthesis read no partition
+view, so that a development build gives the same top as a fresh clone.
+
+Run 29
+------
+
+The run, on the Makefile's thread counts (4 for the partition's layout,
+synthesis and simulation, 8 for the top's layout), on 2026-12-21 at
+times of day in UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Time
+   * - ``make signoff``, whole
+     - 01:08:05
+     - 78 min 54 s, exit 0
+   * - partition synthesis and layout to GDS
+     - 01:08:05
+     - 2 min 8 s
+   * - partition sign-off
+     - 01:10:13
+     - 11 min 45 s (DRC 696 s)
+   * - top synthesis and layout to GDS
+     - 01:22:05
+     - 10 min 19 s
+   * - top sign-off, the kit's extra DRC rules included
+     - 01:32:24
+     - 46 min 7 s (DRC 2,764 s)
+   * - own checks
+     - 02:18:31
+     - 8 min 28 s
+   * - partition release bars
+     - 01:42:03
+     - 9 min 34 s, beside the top's sign-off
+   * - top release bars
+     - 02:27:19
+     - 15 min 30 s, beside the top's recording run
+   * - ``make handoff``
+     - 02:27:19
+     - 1 min 25 s
+   * - ``make check-views``
+     - 02:28:44
+     - 2 min 41 s
+
+The partition's release bars first started at 01:22, as soon as its
+sign-off had ended, with ``--record`` beside ``--release``, and sign-off
+refused that at once ("CI and releases compare figures with the record;
+write it in a run of your own"). They were started again without it at
+01:42, and the recording runs were made on their own (section Record).
+The top's release bars, its recording run and the hand-off started
+together when ``make signoff`` had ended.
+
+The partition's final DEF is the same to the byte as those of runs 26 and
+27, and the top's synthesized netlist and final DEF are the same to the
+byte as run 28's. Sign-off's power reports of both levels are the same to
+the byte as those of runs 27 and 28.
+
+The end of each level's whole run in ``make signoff``::
+
+    PASS  lvs          10 of 10 items passed, 319 s
+    PASS  drc          3 of 3 items passed, 696 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_decisions_per_clock=8 bench_trigger_latency_cycles=20.125 synth_cells=10758
+      die_area_um2=8.9893e+05 core_area_um2=8.7513e+05 cell_area_um2=2.0237e+05 wire_length_um=7.9517e+05
+      power_mw=13.537 period_ns=7.5 setup_slack_ns=0.34055 hold_slack_ns=0.042928 timed_endpoints=4820
+      exceptions=15 excepted_endpoints=1845 max_delays_ns=7.5
+    SIGNOFF PASS trg_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lvs          11 of 11 items passed, 787 s
+    PASS  drc          3 of 3 items passed, 2764 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_decisions_per_clock=8 bench_trigger_latency_cycles=20.125 synth_cells=9987
+      die_area_um2=5.3873e+06 core_area_um2=1.5582e+06 cell_area_um2=3.2855e+05 wire_length_um=1.9815e+06
+      power_mw=114.19 period_ns=7.5 setup_slack_ns=1.2117 hold_slack_ns=0.067513 timed_endpoints=12868
+      exceptions=22 excepted_endpoints=3568 max_delays_ns=7.5 die_aspect=1.9997
+    SIGNOFF PASS lluta_trg: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks in the same ``make signoff`` (``runs/own_checks.rst``)::
+
+    check-four-state: PASS
+    four_state_spares: 181 checks of 19 spare flip-flops, 0 faults
+    four_state_spares: 181 checks of 110 spare flip-flops, 0 faults
+    check-four-state-spares: PASS
+    check-bank-reads: PASS
+    check-scan: lluta_trg: flushing chains of 1062 1058 1062 1063 1062 1058 1062 1082 flip-flops in 1130 cycles
+    check-scan: lluta_trg: flush compared 531 bits, 0 mismatches
+    check-scan: scan_en tree: 26.20 ns at most (top 26.20 ns, through the partitions 18.16 ns) against the wait of 8 clk_smp cycles, 60.0 ns: PASS
+    check-scan: PASS
+    check-targets: PASS lluta_trg hold_share_target: 2.84% (release 1.1 target at most 3.3%)
+    check-targets: PASS trg_lane spare_share: 399 spare cells with their ties, 4757 of 202373 um2 of cells with signal pins, 2.35% (limit 3%)
+    check-targets: PASS lluta_trg spare_share: 728 spare cells with their ties, 8660 of 328550 um2 of cells with signal pins, 2.64% (limit 3%)
+    check-targets: PASS ir_drop_sum: 0.07% + 0.14% = 0.21% (limit 3%)
+    check-targets: PASS
+    check-flat-timing: func   slow       1.042      0.187
+    check-flat-timing: func   fast       2.590      0.065
+    check-flat-timing: shift  slow       2.955      0.231
+    check-flat-timing: shift  fast       5.493      0.068
+    check-flat-timing: PASS
+    [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en=0 (trg_lane)
+    [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en=0, scan_mode=0, scan_in[0]=0 ... (lluta_trg)
+    hold-modes: lluta_trg: func              530 cells      7688 um2  82.5%
+    hold-modes: lluta_trg: func and shift    115 cells      1466 um2  15.7%
+    hold-modes: lluta_trg: shift              14 cells       163 um2   1.8%
+    cell-classes: PASS
+    signoff: finished with status 0
+
+Every spare group's reach passed at both levels (farthest cell 180.6 um in
+the partition and 184.3 um at the top), as in ``doc/floorplan.rst``.
+
+Release bars
+~~~~~~~~~~~~
+
+::
+
+    SIGNOFF PASS trg_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, 9 min 34 s)
+    SIGNOFF PASS lluta_trg: 31 passed; not applicable: frozen, rebuilt, faults                 (--release, 15 min 30 s)
+
+Their reports name no open item (``release: true``, nothing left unrun).
+The release bars leave the kit's extra DRC rules out on a design of over
+10,000 cells; the whole runs in ``make signoff`` ran them.
+
+Record
+~~~~~~
+
+``signoff run --record`` ran once at each level on run 29's build, each in
+a folder of its own, beside the release bars: ``trg_lane`` in 16 min 30 s
+(SIGNOFF PASS, 29 checks) and ``lluta_trg`` in 43 min 51 s (SIGNOFF PASS,
+30 checks, the kit's extra DRC rules included). A recording run leaves the
+``record`` check out. Both wrote the figures that runs 27 and 28 had
+recorded, so the two levels' rows of ``runs/signoff.csv`` did not change.
+The rows of the top's rehearsal copy changed with its new base
+(``runs/eco_rehearsal.rst``).
+
+Hand-off and views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote GDS, LEF, Liberty and SPEF at the three corners,
+both netlists and the stand-alone SDC of each mode and corner for both
+levels into ``build/handoff/``. ``make check-views`` read them back, 45
+checks in all, each passing::
+
+    check-views: PASS sessions: 38 of 38 sessions ended cleanly
+    check-views: PASS trg_lane:gds: top cells trg_lane, 208 cells, same as build/trg_lane/final.gds
+    check-views: PASS trg_lane:arcs/slow: 764 slacks compared, 0 beyond 20 ps, 0 timed on one side only, largest -3.5 ps
+    check-views: PASS lluta_trg:gds: top cells lluta_trg, 372 cells, same as build/lluta_trg/final.gds
+    check-views: PASS lluta_trg:supply_netlist: 76796 instances of the netlist, VDD and VSS among the ports
+    check-views: PASS lluta_trg:arcs/slow: 840 slacks compared, 0 beyond 20 ps, 0 timed on one side only, largest +18.0 ps
+    check-views: PASS lluta_trg:constraints/slow/func: 402 input and 436 output slacks, 0 off, 0 timed once, outputs up to 249 ps pessimistic
+    check-views: PASS
+
+The stand-alone SDC's outputs are up to 249 ps pessimistic at the top and
+208 ps in the partition, because a plain number can't keep the shared
+clock-path credit.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+After run 29, ``make final-lane final-top`` rebuilt release 1.1
+(``8e732d5``) and release 1.0 (``8e292a4``) from fresh clones of their
+commits, in 7 min 3 s and 2 min 59 s. Each level's final DEF is the same to
+the byte as that of the earlier fresh-clone build of the same commit
+(release 1.1's from its release run, run 25). Their sign-off was not run
+again.
 
 Run 27
 ------
@@ -97,8 +274,9 @@ Release 1.1 against release 1.2
 -------------------------------
 
 Release 1.1's figures are those of its release run
-(``runs/release_1_1.rst``). Release 1.2's are the partition's of run 27 and
-the top's of run 28.
+(``runs/release_1_1.rst``). Release 1.2's are those of its release run
+(run 29), whose levels are the same to the byte as run 27's partition and
+run 28's top.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +383,7 @@ Power by group
 --------------
 
 From sign-off's ``power`` check at the typical corner with the workload's
-activity, in mW. At the top the partitions count with their own runs'
+activity, in mW, in run 29 for release 1.2. At the top the partitions count with their own runs'
 power, among the macros.
 
 .. list-table::
@@ -256,11 +434,6 @@ extra sinks and buffers.
 Not run
 -------
 
-* The release run of a commit whose top passes: one uninterrupted
-  ``make signoff`` from a fresh clone, ``signoff run --release`` at both
-  levels, ``make handoff`` and ``make check-views``. Run 28 signed off
-  ``264cb8b``'s top whole, but not in such a run, and without the top's
-  release bars, hand-off or views.
 * The kit's density rules, left to the chip (``doc/integration.rst``).
 * Sign-off's ``rtl`` check of the partition rests 360 of its 5,010 compare
   points on 20,000 random cycles. The equivalence checker's proof of the

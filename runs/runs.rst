@@ -509,6 +509,32 @@ extracted wires.
      - 45.1%
      - 16,995
      - ``release_1_2.rst``
+   * - 29
+     - ``trg_lane``
+     - spare pins
+     - 7_finish
+     - +0.341
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 486
+     - 55.5%
+     - 13,579
+     - ``release_1_2.rst``
+   * - 29
+     - ``lluta_trg``
+     - spare pins
+     - 7_finish
+     - +1.211
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.1%
+     - 16,995
+     - ``release_1_2.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -565,4 +591,8 @@ Its partition is the same to the byte as run 26's. Its top was synthesized
 without that view, and failed sign-off on the slew of the ``scan_en`` tree.
 Run 28 builds the top of ``264cb8b``, whose repairs after routing lift
 ``scan_en``'s case analysis, from run 27's synthesized netlist.
+Run 29 is the release run of ``3a20611`` from a fresh clone, whose top's
+synthesis reads no partition view. Its partition's final DEF is the same
+to the byte as run 27's, and its top's synthesized netlist and final DEF
+the same as run 28's.
 

@@ -18,23 +18,21 @@ balanced, with each SRAM clocked about 1.0 ns early.
 
 ## Status
 
-Release 1.1 is commit `8e732d5`, and it is signed off
-(`runs/release_1_1.rst`). Release 1.0 is commit `8e292a4`
-(`runs/release_1_0.rst`). Both still build from their commits.
+Release 1.2 is commit `3a20611`, and it is signed off. Its release run
+(run 29, `runs/release_1_2.rst`) cloned the commit with an empty `build/`
+and ran one uninterrupted `make signoff` in 78 min 54 s: SIGNOFF PASS at
+`trg_lane` (30 checks) and then at `lluta_trg` (31 checks, the kit's main
+and extra DRC rules included), with every own check passing. The release
+bars (`signoff run --release`) then passed at both levels, and `make
+handoff` and `make check-views` passed. The commits after `3a20611` change
+only documents, run records, the tool notes and the top's rehearsal change
+file.
 
-Release 1.2 is not signed off yet. The release run of `d3c8244` from a
-fresh clone (run 27, `runs/release_1_2.rst`) ended SIGNOFF PASS at
-`trg_lane`, with its release bars passed, but the top built there failed
-sign-off's `electrical` check on seven `scan_en` pins beside the ring node
-(1.30 ns of slew against 1.0 ns) and `record`. The development build of
-the top had passed, because its synthesis had read the partition's placed
-timing view, which a fresh clone does not have. Commit `264cb8b` lets the
-top's repairs after routing see the `scan_en` tree, as the partition's do.
-The top built from it, on the fresh clone's synthesized netlist, passed
-its whole sign-off (run 28: SIGNOFF PASS, 30 checks, the kit's main and
-extra DRC rules included), and its figures are recorded. One
-uninterrupted `make signoff` from a fresh clone of the current head, with
-the release bars, the hand-off and the views read back, is the next run.
+Release 1.1 is commit `8e732d5` (`runs/release_1_1.rst`), and release 1.0
+is commit `8e292a4` (`runs/release_1_0.rst`). Both
+were built again to GDS (`make final-lane final-top`) from fresh clones of
+their commits after release 1.2's run, and each level's final DEF came out
+the same to the byte as in the earlier fresh-clone build of that commit.
 
 Release 1.2 keeps release 1.1's function, top-level ports, outline,
 floorplan, clocks, offsets and limits, and prepares the block for changes
@@ -49,12 +47,11 @@ in the metal layers alone:
   `runs/rtl_freeze.rst`).
 - A scripted stage makes a metal-only change on a routed level, with a
   sign-off configuration of its own that freezes the base layers
-  (`doc/metal_change.rst`). It was rehearsed on a copy of each level with a
-  change that keeps the function, and both copies were signed off
-  (`runs/eco_rehearsal.rst`). The rehearsal is not released.
+  (`doc/metal_change.rst`). It was rehearsed on a copy of each of release
+  1.2's levels with a change that keeps the function, and both copies were
+  signed off (`runs/eco_rehearsal.rst`). The rehearsal is not released.
 
-The partition's figures below come from the release run of `d3c8244` and
-the top's from the sign-off of `264cb8b`'s top (run 28 in `runs/runs.rst`).
+The figures below come from release 1.2's run (run 29 in `runs/runs.rst`).
 `runs/signoff.csv` holds sign-off's recorded figures.
 
 | Release target | Release 1.1 | Target | Release 1.2 |
@@ -94,18 +91,15 @@ Closed in release 1.2: the spare pool at both levels with its figures in
 spare partition pins, the gate-level four-state run of every spare
 flip-flop through reset (`make check-four-state-spares`), the metal-only
 change stage with its rehearsal at both levels, and the review cases S1 to
-S4 of the spare cells (`doc/design_review.rst`). Release 1.1 closed the
+S4 of the spare cells (`doc/design_review.rst`), the release run of
+`3a20611` with its release bars, hand-off and views, and a top synthesis
+that reads no partition view, so that a development build and a fresh
+clone give the same top. Release 1.1 closed the
 bank reads on change, the shift-mode timing of the scan flip-flops' data
 pins, the flow's extraction and hold margins, and the cells by class.
 
 Open:
 
-- The release run of the current head: one uninterrupted `make signoff`
-  from a fresh clone, `signoff run --release` at both levels, `make
-  handoff` and `make check-views` (`runs/release_1_2.rst`).
-- The top's synthesis reads the partition's placed timing view when
-  `make views-lane` has left one in `build/`, so a development build can
-  differ from a fresh clone's, as runs 26 and 27 did.
 - Sign-off's mutant check leaves survivors that change no port: five in
   the partition's bank logic, three at the top, and `u_lane0`'s
   sample-reset stage 2 without its asynchronous reset. The sign-off bench
@@ -169,7 +163,7 @@ folder under `/var/cache`.
 | --- | --- |
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` (about 8 minutes) |
 | `make ci` | function sign-off with coverage and mutants at both levels, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of each, and the own checks (52 minutes in the release 1.1 run, most of it the top's sign-off with its DRC) |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each, and the own checks (79 minutes in the release 1.2 run, most of it the top's sign-off with its DRC) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/` |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |

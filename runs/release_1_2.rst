@@ -99,7 +99,8 @@ The end of each level's whole run in ``make signoff``::
       exceptions=22 excepted_endpoints=3568 max_delays_ns=7.5 die_aspect=1.9997
     SIGNOFF PASS lluta_trg: 31 passed; not applicable: frozen, rebuilt, faults
 
-The own checks in the same ``make signoff`` (``runs/own_checks.rst``)::
+The own checks in the same ``make signoff`` (``runs/own_checks.rst``), the
+two verdicts being the equivalence checker's on the final netlists::
 
     check-four-state: PASS
     four_state_spares: 181 checks of 19 spare flip-flops, 0 faults
@@ -120,8 +121,8 @@ The own checks in the same ``make signoff`` (``runs/own_checks.rst``)::
     check-flat-timing: shift  slow       2.955      0.231
     check-flat-timing: shift  fast       5.493      0.068
     check-flat-timing: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en=0 (trg_lane)
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en=0, scan_mode=0, scan_in[0]=0 ... (lluta_trg)
+    Verdict: EQUIVALENT (exit 0) ... scan_en=0                                    (trg_lane)
+    Verdict: EQUIVALENT (exit 0) ... scan_en=0, scan_mode=0, scan_in[0]=0 ...     (lluta_trg)
     hold-modes: lluta_trg: func              530 cells      7688 um2  82.5%
     hold-modes: lluta_trg: func and shift    115 cells      1466 um2  15.7%
     hold-modes: lluta_trg: shift              14 cells       163 um2   1.8%

@@ -273,11 +273,40 @@ The builder reaches the same balance about 1.0 ns earlier on ``clk_smp``,
 which keeps the variation on the tree smaller, and every port budget counts
 from the registers' mean arrival, so the earlier arrival costs nothing at
 the pins. The builder put ``clk_ring`` 0.42 ns later than ``clk_smp``
-(0.08 ns in release 1.1). Its tree now also reaches the two spare
-flip-flops on ``clk_ring``, and the cause of the later arrival was not
-traced. Only scan shift sees the difference,
-where ``scan_clk`` takes both trees, and sign-off's port skew and shift
-timing pass with it.
+(0.08 ns in release 1.1). Only scan shift sees the difference, where
+``scan_clk`` takes both trees, and sign-off's port skew and shift timing
+pass with it.
+
+``make clock-path-top`` lists each cell from a clock port to a partition's
+clock pin with its latest arrival and place. On release 1.2's top (run 29)
+and, with the same script, on release 1.1's (run 25), the path from the
+``clk_ring`` port to ``u_lane0/clk_ring`` at the slow corner reads (cell,
+latest arrival in ns, place in um)::
+
+    release 1.1                                    release 1.2
+    clkbuf_0_clk_ring       buf_16 0.070 ( 865,166)  buf_8  0.073 ( 824,216)
+    clkbuf_leaf_0_clk_ring  buf_8  0.254 (  46, 57)  buf_16 0.307 (  22, 79)
+    ring clock gate CLK            0.382 (  52, 53)         0.464 (  31, 76)
+    ring clock mux A0              0.524 (  45, 49)         0.605 (  25, 76)
+    clkbuf_0 (root)         buf_16 0.739 (  48, 30)  buf_16 0.829 (   5, 49)
+    clkbuf_2_0_0            buf_16 0.925 ( 846,200)  buf_16 1.035 (1044,174)
+    clkbuf_3_0_0            buf_16 1.107 (1592,378)  buf_16 1.256 (1876,476)
+    clkbuf_4_0__f           buf_16 1.278 (1383,423)  buf_16 1.519 ( 984,401)
+    clkbuf_leaf_0           buf_8  1.472 ( 530,469)  buf_16 1.759 ( 559,473)
+    u_lane0/clk_ring               1.645 (  20,491)         1.912 (  20,491)
+
+Both paths have the same cells. The 0.27 ns comes from where the tree
+builder placed and sized them: 0.09 ns up to the root, most of it on the
+stretch from the port, in the middle of the south edge, to the clock gate
+in the southwest corner, where the two buffers' sizes swapped, and 0.18 ns
+below the root, whose second to fourth levels stand further east in
+release 1.2. From the root to ``u_lane0``'s pin the path runs 4,320 um
+(Manhattan, buffer to buffer) against 3,577 um. The path to ``u_lane2`` is 0.16 ns later as well. The
+``clk_smp`` paths differ by under 0.04 ns. The builder's sink set changed
+between the releases: the two spare flip-flops on ``clk_ring``
+(``spare_20_dff`` and ``spare_22_dff``) joined the gated branch of
+``u_config_registers``, and every sink's place moved with the spare
+groups. Which of these led the builder to its topology was not isolated.
 
 Hold-buffer area
 ----------------

@@ -51,6 +51,18 @@ TOP_CLOCK := $(BUILD)/lluta_trg/clock
 $(TOP_CLOCK)/clock_%.rpt: $(TOP_FINISHED) scripts/clock_report.tcl flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg)
 	@$(call clock_report,lluta_trg,$*,$(TOP_FINISHED),$(BUILD)/lluta_trg/7_finish/lluta_trg.spef,5.1,0.8,1.5)
 
+# Clock paths of the finished top, from each clock port to a partition's
+# clock pin, cell by cell, for comparing the trees of two builds
+CLOCK_PATH_PINS ?= u_lane0/clk_smp u_lane0/clk_ring u_lane2/clk_smp u_lane2/clk_ring
+$(TOP_CLOCK)/path_%.rpt: $(TOP_FINISHED) scripts/clock_path.tcl flow/lluta_trg/setup.tcl $(FLOW_SDC_lluta_trg)
+	@mkdir -p $(@D)
+	@CLOCK_ROOT=$(ROOT) CLOCK_LEVEL=lluta_trg CLOCK_CORNER=$* CLOCK_OUT=$(abspath $@) \
+	CLOCK_DB=$(ROOT)/$(TOP_FINISHED) CLOCK_SDC=$(ROOT)/$(FLOW_SDC_lluta_trg) \
+	CLOCK_SPEF=$(ROOT)/$(BUILD)/lluta_trg/7_finish/lluta_trg.spef CLOCK_PINS="$(CLOCK_PATH_PINS)" \
+	$(call layout_run,scripts/clock_path.tcl,$(TOP_CLOCK)/path_$*.log,$(FLOW_THREADS_lluta_trg)); \
+	status=$$?; grep '^clock-path:' $(TOP_CLOCK)/path_$*.log; \
+	if [ $$status -ne 0 ]; then grep -i error $(TOP_CLOCK)/path_$*.log | tail -3; rm -f $@; exit $$status; fi
+
 # Picture of the routed top
 # Fewer colours keep the file small enough to commit.
 $(BUILD)/lluta_trg/routed.png: $(BUILD)/lluta_trg/final.def flow/common/routed_picture.tcl flow/common/mark_spares.py
@@ -60,9 +72,10 @@ $(BUILD)/lluta_trg/routed.png: $(BUILD)/lluta_trg/final.def flow/common/routed_p
 	python3 flow/common/mark_spares.py $< $@
 	convert $@ -colors 64 -set comment "make picture-routed-top" PNG8:$@
 
-.PHONY: final-top clock-report-top picture-routed-top signoff-top-full signoff-top-timing
+.PHONY: final-top clock-report-top clock-path-top picture-routed-top signoff-top-full signoff-top-timing
 final-top: $(BUILD)/lluta_trg/final.def $(BUILD)/lluta_trg/final.gds
 clock-report-top: $(TOP_CLOCK)/clock_slow.rpt $(TOP_CLOCK)/clock_fast.rpt
+clock-path-top: $(TOP_CLOCK)/path_slow.rpt
 picture-routed-top: $(BUILD)/lluta_trg/routed.png
 
 # Sign-off runs of the top, each with a folder of its own

@@ -378,7 +378,10 @@ synthesized ties at placement gave back about half a point there, so that
 the placed partition stays inside the floorplan check's window of 51% to
 55%. The top's ``clk_ring`` tree now also reaches two spare flip-flops,
 and its mean arrival rose from 3.61 to 3.92 ns, within the limits and with
-every port budget met. The cause of that rise was not traced.
+every port budget met. The path to each partition's pin has the same
+cells as in release 1.1, placed further apart by the tree builder
+(``doc/clock_offsets.rst``); what in the changed sink set led the builder
+there was not isolated.
 
 Power by group
 --------------

@@ -110,8 +110,11 @@ Open:
   and 54.9% after placement against the floorplan check's 55% bound. The
   spare cells take 0.54 points of it (`doc/floorplan.rst`).
 - The top's `clk_ring` registers arrive 0.42 ns after its `clk_smp`
-  registers (0.08 ns in release 1.1), within every limit. The cause was
-  not traced (`doc/clock_offsets.rst`).
+  registers (0.08 ns in release 1.1), within every limit. `make
+  clock-path-top` shows the same cells on the path, placed further apart
+  by the tree builder (743 um more wire to `u_lane0`'s pin); what in the
+  changed sink set led the builder there was not isolated
+  (`doc/clock_offsets.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
 - Sign-off's `rtl` check of the partition rests 360 of its 5,010 compare
@@ -168,6 +171,7 @@ folder under `/var/cache`.
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
 | `make own-checks` | four-state simulation of the RTL and of the spare flip-flops in both final netlists, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture with the proof of the shift exception, layout targets with the top's 3.3% hold share and the spare pool's reach and share, flat timing, equivalence of both final netlists, hold cells by mode, the SRAM paths beside the offsets, the flow's hold slack against sign-off's and the cells by class |
+| `make clock-path-top` | each cell from a clock port to a partition's clock pin at the top, with its arrival and place, in `build/lluta_trg/clock/path_slow.rpt` |
 | `make report-cell-classes` | placed cells and their area by class at every stage of both levels, against the synthesized netlists |
 | `make change-lane`, `make change-top` | a metal-only change of a routed level from `eco/CHANGE/` (`CHANGE=rehearsal`), and `make signoff-change-lane`, `signoff-change-top` its sign-off (`doc/metal_change.rst`) |
 | `make recover-area` | area recovery steps on a copy of a finished level, routed again and timed (`RECOVER_LEVEL`, `RECOVER_STEP`) |

@@ -8,7 +8,9 @@ ended SIGNOFF PASS at ``trg_lane`` and then at ``lluta_trg``, with every
 own check passing. ``signoff run --release`` then passed at both levels,
 and ``make handoff`` and ``make check-views`` passed on the same build.
 The commits after ``3a20611`` change only documents, run records, the
-tool notes and the top's rehearsal change file.
+tool notes and the top's rehearsal change file, and add a report
+(``make clock-path-top``) that reads a finished top and changes no build
+step.
 
 Two earlier release runs led there. Run 27 built ``d3c8244``: its
 partition passed, and its top failed on the slew of the ``scan_en`` tree.

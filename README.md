@@ -26,7 +26,8 @@ and extra DRC rules included), with every own check passing. The release
 bars (`signoff run --release`) then passed at both levels, and `make
 handoff` and `make check-views` passed. The commits after `3a20611` change
 only documents, run records, the tool notes and the top's rehearsal change
-file.
+file, and add a report (`make clock-path-top`) that reads a finished top
+and changes no build step.
 
 Release 1.1 is commit `8e732d5` (`runs/release_1_1.rst`), and release 1.0
 is commit `8e292a4` (`runs/release_1_0.rst`). Both

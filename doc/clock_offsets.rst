@@ -306,7 +306,39 @@ release 1.2. From the root to ``u_lane0``'s pin the path runs 4,320 um
 between the releases: the two spare flip-flops on ``clk_ring``
 (``spare_20_dff`` and ``spare_22_dff``) joined the gated branch of
 ``u_config_registers``, and every sink's place moved with the spare
-groups. Which of these led the builder to its topology was not isolated.
+groups.
+
+Three trial builds of the top from release 1.2's synthesized netlist and
+partition, each with the flow edited in a scratch copy and not kept, show
+that no single change of the flow accounts for the later arrival. Their
+``clk_ring`` register means at the slow corner, from ``make
+clock-report-top``, against 3.610 ns in release 1.1 and 3.918 ns in
+release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edit
+     - ``clk_ring`` mean (ns)
+   * - spare flip-flops all on ``clk_smp``
+     - ``spare_ring_groups`` 0 in ``flow/lluta_trg/setup.tcl``
+     - 3.914
+   * - no spare groups
+     - the line that sources ``spares.tcl`` in
+       ``flow/common/global_place.tcl`` left out
+     - 3.810
+   * - no spare groups and no tie sharing at placement
+     - as above, and ``share_ties`` in ``flow/common/place.tcl`` left out
+     - 3.838
+
+So the two spare flip-flops on ``clk_ring`` are not the cause, and the
+spare groups and the ties shared at placement move the mean by about
+0.1 ns between them. What else differs from release 1.1 at the clock
+stage is the netlist (the spare pins, synthesized again) and the
+partition's views, and the tree builder's topology follows the places of
+the sinks, which each of these changes. Which of them led the builder to
+the later tree was not isolated.
 
 Hold-buffer area
 ----------------

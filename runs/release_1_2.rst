@@ -381,9 +381,11 @@ the placed partition stays inside the floorplan check's window of 51% to
 55%. The top's ``clk_ring`` tree now also reaches two spare flip-flops,
 and its mean arrival rose from 3.61 to 3.92 ns, within the limits and with
 every port budget met. The path to each partition's pin has the same
-cells as in release 1.1, placed further apart by the tree builder
-(``doc/clock_offsets.rst``); what in the changed sink set led the builder
-there was not isolated.
+cells as in release 1.1, placed further apart by the tree builder. Trial
+builds without the ring's spare flip-flops, without spare groups and
+without tie sharing at placement stayed 0.2 to 0.3 ns later than release
+1.1, so no single change of the flow accounts for it
+(``doc/clock_offsets.rst``).
 
 Power by group
 --------------

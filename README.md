@@ -113,8 +113,10 @@ Open:
 - The top's `clk_ring` registers arrive 0.42 ns after its `clk_smp`
   registers (0.08 ns in release 1.1), within every limit. `make
   clock-path-top` shows the same cells on the path, placed further apart
-  by the tree builder (743 um more wire to `u_lane0`'s pin); what in the
-  changed sink set led the builder there was not isolated
+  by the tree builder (743 um more wire to `u_lane0`'s pin). Trial builds
+  without the ring's spare flip-flops, without spare groups and without
+  tie sharing at placement all stay 0.2 to 0.3 ns later than release 1.1,
+  so the cause is no single change of the flow, and it was not isolated
   (`doc/clock_offsets.rst`).
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).

@@ -7,10 +7,24 @@ source $flow_root/flow/common/scenes.tcl
 set change_file $::env(FLOW_CHANGE)
 progress "change $change_file"
 
+# Add the change's own constraints to the functional mode
+proc read_change_constraints {} {
+    if {![info exists ::env(FLOW_CHANGE_SDC)] || $::env(FLOW_CHANGE_SDC) eq ""} {
+        return
+    }
+    set func_sdc $::env(FLOW_SDC)
+    set_mode func
+    set ::env(FLOW_SDC) $::env(FLOW_CHANGE_SDC)
+    read_constraints
+    set ::env(FLOW_SDC) $func_sdc
+    progress "constraints of the change from $::env(FLOW_CHANGE_SDC)"
+}
+
 # Time the base on its extracted wires
 extract_wires $results/before.spef
 read_corner_wires $results/before.spef
 read_modes
+read_change_constraints
 report_backend_stage before
 
 # Note every cell's master and place, fill included
@@ -80,6 +94,8 @@ proc edit_pin {iterm script} {
 #   cut INSTANCE PIN           the pin leaves its tie
 #   disconnect INSTANCE PIN    the pin leaves its net, which is no tie's
 #   connect INSTANCE PIN NET   a free pin joins the net
+#   move NET NEW_NET           every load of the net but scan data inputs
+#                              moves to the new net
 set lines {}
 set file [open $change_file]
 set number 0
@@ -110,6 +126,11 @@ foreach line $lines {
 # Apply the change
 # The router follows every edit from here on, so that only the touched
 # nets are routed again.
+if {[info exists ::env(FLOW_CHANGE_TOP_LAYER)] && $::env(FLOW_CHANGE_TOP_LAYER) ne ""} {
+    set change_top_layer $::env(FLOW_CHANGE_TOP_LAYER)
+    set_routing_layers -signal $min_routing_layer-$change_top_layer -clock $min_routing_layer-$change_top_layer
+    progress "guides on $min_routing_layer to $change_top_layer"
+}
 global_route -start_incremental
 set touched [dict create]
 set emptied {}
@@ -126,6 +147,36 @@ foreach line $lines {
         odb::dbNet_create $block $arguments
         continue
     }
+    if {$verb eq "move"} {
+        if {[llength $arguments] != 2} {
+            fail "$where: move takes a net and a new net"
+        }
+        lassign $arguments from_name to_name
+        set from [$block findNet $from_name]
+        set to [$block findNet $to_name]
+        if {$from eq "NULL" || $to eq "NULL"} {
+            fail "$where: no net $from_name or $to_name"
+        }
+        if {[llength [$to getITerms]] || [llength [$to getBTerms]]} {
+            fail "$where: $to_name is not empty"
+        }
+        set moved 0
+        foreach iterm [$from getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            edit_pin $iterm {
+                $iterm disconnect
+                $iterm connect $to
+            }
+            incr moved
+        }
+        if {!$moved} {
+            fail "$where: $from_name has no load to move"
+        }
+        dict set touched $from_name $from
+        dict set touched $to_name $to
+        progress "move $from_name to $to_name, $moved loads"
+        continue
+    }
     if {$verb ni {cut disconnect connect}} {
         fail "$where: unknown verb $verb"
     }
@@ -135,8 +186,8 @@ foreach line $lines {
         fail "$where: no instance $name"
     }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-        fail "$where: $name has no signal pin $pin"
+    if {$iterm eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+        fail "$where: $name has no signal or clock pin $pin"
     }
     set old [$iterm getNet]
     switch $verb {
@@ -173,8 +224,11 @@ foreach line $lines {
             if {$net eq "NULL"} {
                 fail "$where: no net $net_name"
             }
-            if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-                fail "$where: $net_name is no signal net"
+            if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+                fail "$where: $net_name is no signal or clock net"
+            }
+            if {([$net getSigType] eq "CLOCK") != ([$iterm getSigType] eq "CLOCK")} {
+                fail "$where: a clock net and a clock pin only join each other"
             }
             dict set touched [$net getName] $net
             set held [$net isDoNotTouch]
@@ -228,6 +282,10 @@ global_route -end_incremental
 progress "[dict size $touched] nets to route"
 
 # Route the touched nets on the metal and via layers
+# A change may keep its routing below the level's top layer
+# (FLOW_CHANGE_TOP_LAYER) through the global route's guides alone. The
+# detailed router keeps the level's top layer, because below it every
+# untouched net with wires above would be routed anew.
 proc route_changes {name} {
     global results max_routing_layer
     detailed_route -output_drc $results/reports/drc_$name.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer
@@ -337,6 +395,7 @@ save_stage
 extract_wires $results/after.spef
 read_corner_wires $results/after.spef
 read_modes
+read_change_constraints
 report_backend_stage after
 
 # Report the named nets' slack before and after

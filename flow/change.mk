@@ -76,14 +76,11 @@ CHANGE_COPY = $(abspath $(ROOT)/../$(notdir $(ROOT)).$(CHANGE))
 # from the last copy's.
 CHANGE_SOURCE = $(BUILD)/change/$(CHANGE)/source.md5
 
-.PHONY: change-source-id
-change-source-id:
-	@mkdir -p $(dir $(CHANGE_SOURCE))
-	@{ git rev-parse HEAD^{tree}; md5sum eco/$(CHANGE)/rtl.patch; } > $(CHANGE_SOURCE).new
-	@cmp -s $(CHANGE_SOURCE).new $(CHANGE_SOURCE).id || mv $(CHANGE_SOURCE).new $(CHANGE_SOURCE).id
-	@rm -f $(CHANGE_SOURCE).new
-
-$(CHANGE_SOURCE).id: change-source-id
+$(CHANGE_SOURCE).id: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD^{tree}; md5sum eco/$(CHANGE)/rtl.patch; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 $(CHANGE_SOURCE): $(CHANGE_SOURCE).id
 	rm -rf $(CHANGE_COPY)

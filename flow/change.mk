@@ -55,6 +55,21 @@ $(TOP_CHANGE)/final.gds: $(TOP_CHANGE)/final.def flow/common/stream_gds.py $(BUI
 	@rm -f $@
 	$(call stream_gds,lluta_trg/change/$(CHANGE),$(TOP_LEFS),$(TOP_GDS),-rd via_prefix=lluta_trg_VIA_)
 
+# Picture of the changed top
+# Every spare group is ringed in white, and the groups that the change
+# uses in yellow.
+$(TOP_CHANGE)/routed.png: $(TOP_CHANGE)/final.def eco/$(CHANGE)/lluta_trg.change flow/common/routed_picture.tcl \
+		flow/common/mark_spares.py flow/common/mark_used_spares.py
+	@echo "picture: $@"
+	@FLOW_ROOT=$(ROOT) FLOW_LEVEL=lluta_trg FLOW_DEF=$< FLOW_PICTURE=$@ \
+		$(call picture_run,flow/common/routed_picture.tcl,$(TOP_CHANGE)/routed_picture.log)
+	python3 flow/common/mark_spares.py $< $@
+	python3 flow/common/mark_used_spares.py $< eco/$(CHANGE)/lluta_trg.change $@
+	convert $@ -colors 64 -set comment "make picture-change-top CHANGE=$(CHANGE)" PNG8:$@
+
+.PHONY: picture-change-top
+picture-change-top: $(TOP_CHANGE)/routed.png
+
 # Masks of a change at the top
 # The base's and the change's GDS are compared layer by layer, and every
 # layer that differs is a mask to order. Layers outside CHANGE_MASKS fail.

@@ -10,15 +10,41 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := trg_lane lluta_trg
 
-# The flow's parasitics, extracted at the typical corner
+# Routed database, netlist, GDS and the flow's parasitics (typical corner)
+# of each level. With HANDOFF_CHANGE=NAME the top's come from the metal-only
+# change NAME, and its functional constraints take the change's own file.
+HANDOFF_CHANGE ?=
+HANDOFF_DB_trg_lane := $(BUILD)/trg_lane/7_finish/trg_lane.odb
+HANDOFF_NETLIST_trg_lane := $(BUILD)/trg_lane/7_finish/trg_lane.v
+HANDOFF_GDS_trg_lane := $(BUILD)/trg_lane/final.gds
 HANDOFF_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
-HANDOFF_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+HANDOFF_SDC_trg_lane_func := constraints/trg_lane.func.sdc
+HANDOFF_SDC_trg_lane_shift := constraints/trg_lane.shift.sdc
 
-# Routed files of each level
-HANDOFF_ROUTED_trg_lane := $(addprefix $(BUILD)/trg_lane/,7_finish/trg_lane.odb 7_finish/trg_lane.v final.gds) \
+ifeq ($(HANDOFF_CHANGE),)
+HANDOFF_DB_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.odb
+HANDOFF_NETLIST_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.v
+HANDOFF_GDS_lluta_trg := $(BUILD)/lluta_trg/final.gds
+HANDOFF_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+HANDOFF_SDC_lluta_trg_func := constraints/lluta_trg.func.sdc
+else
+HANDOFF_CHANGED := $(BUILD)/lluta_trg/change/$(HANDOFF_CHANGE)
+HANDOFF_DB_lluta_trg := $(HANDOFF_CHANGED)/lluta_trg.odb
+HANDOFF_NETLIST_lluta_trg := $(HANDOFF_CHANGED)/lluta_trg.v
+HANDOFF_GDS_lluta_trg := $(HANDOFF_CHANGED)/final.gds
+HANDOFF_SPEF_lluta_trg := $(HANDOFF_CHANGED)/after.spef
+HANDOFF_SDC_lluta_trg_func := $(HANDOFF_CHANGED)/lluta_trg.func.sdc
+
+# The change's functional constraints follow the base's in one file
+$(HANDOFF_SDC_lluta_trg_func): constraints/lluta_trg.func.sdc $(wildcard eco/$(HANDOFF_CHANGE)/lluta_trg.func.sdc)
+	cat $^ > $@
+endif
+HANDOFF_SDC_lluta_trg_shift := constraints/lluta_trg.shift.sdc
+
+HANDOFF_ROUTED_trg_lane := $(HANDOFF_DB_trg_lane) $(HANDOFF_NETLIST_trg_lane) $(HANDOFF_GDS_trg_lane) \
 	$(TOP_LANE_VIEWS) $(HANDOFF_SPEF_trg_lane)
-HANDOFF_ROUTED_lluta_trg := $(addprefix $(BUILD)/lluta_trg/,7_finish/lluta_trg.odb 7_finish/lluta_trg.v final.gds) \
-	$(HANDOFF_SPEF_lluta_trg) $(HANDOFF_ROUTED_trg_lane)
+HANDOFF_ROUTED_lluta_trg := $(HANDOFF_DB_lluta_trg) $(HANDOFF_NETLIST_lluta_trg) $(HANDOFF_GDS_lluta_trg) \
+	$(HANDOFF_SDC_lluta_trg_func) $(HANDOFF_SPEF_lluta_trg) $(HANDOFF_ROUTED_trg_lane)
 HANDOFF_MAKE_trg_lane := final-lane
 HANDOFF_MAKE_lluta_trg := final-top
 
@@ -28,8 +54,8 @@ define handoff_session
 @echo "handoff: $(1) $(3)"
 @log=$(BUILD)/$(1)/handoff/$(3).log; \
 	FLOW_ROOT=$(ROOT) FLOW_LEVEL=$(1) FLOW_STAGE=handoff FLOW_RESULTS=$(ROOT)/$(BUILD)/$(1)/handoff \
-	FLOW_PREVIOUS=$(ROOT)/$(BUILD)/$(1)/7_finish/$(1).odb FLOW_HANDOFF=$(ROOT)/$(HANDOFF)/$(1) \
-	FLOW_SDC=$(ROOT)/constraints/$(1).$(if $(5),$(5),func).sdc $(if $(4),FLOW_CORNER=$(4)) \
+	FLOW_PREVIOUS=$(ROOT)/$(HANDOFF_DB_$(1)) FLOW_HANDOFF=$(ROOT)/$(HANDOFF)/$(1) \
+	FLOW_SDC=$(ROOT)/$(HANDOFF_SDC_$(1)_$(if $(5),$(5),func)) $(if $(4),FLOW_CORNER=$(4)) \
 	$(call layout_run,$(2),$$log,$(HANDOFF_THREADS)); \
 	status=$$?; grep '^flow:' $$log; \
 	if [ $$status -ne 0 ]; then grep -v '^flow:' $$log | tail -25; exit $$status; fi
@@ -45,11 +71,11 @@ $(BUILD)/$(1)/handoff/routed.md5: FORCE
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/handoff/routed.md5
 	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/final.gds $$@
+	cp $(HANDOFF_GDS_$(1)) $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/handoff/routed.md5
 	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/7_finish/$(1).v $$@
+	cp $(HANDOFF_NETLIST_$(1)) $$@
 
 $(HANDOFF)/$(1)/$(1).pg.v: $(BUILD)/$(1)/handoff/routed.md5 flow/common/handoff.tcl
 	@rm -f $$@
@@ -72,7 +98,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # Constraints of one mode, resolved at one corner
 # handoff_sdc LEVEL CORNER MODE
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).$(3).sdc: $(HANDOFF)/$(1)/$(1)_$(2).spef constraints/$(1).$(3).sdc \
+$(HANDOFF)/$(1)/$(1)_$(2).$(3).sdc: $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF_SDC_$(1)_$(3)) \
 		flow/common/handoff_sdc.tcl
 	@rm -f $$@
 	$$(call handoff_session,$(1),flow/common/handoff_sdc.tcl,sdc_$(2)_$(3),$(2),$(3))

@@ -317,6 +317,11 @@ to the values given. The datapath never reads them directly. It uses a
 shadow copy on ``clk_smp``, which changes only when an apply completes (see
 the plan, section Configuration apply).
 
+``MODE[5]`` exists from release 1.3 on. It is added by the metal-only
+change ``width_outside``, so ``rtl/`` holds release 1.2, where the bit reads
+0, and ``eco/width_outside/rtl.patch`` adds it. The plan, section Release
+1.3 change, gives what a reset of each domain alone does to its copies.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,11 +333,13 @@ the plan, section Configuration apply).
    * - 0x000
      - ``MODE``
      - ``[0]`` math_mode, ``[1]`` qualifier, ``[3:2]`` slope, ``[4]``
-       polarity
+       polarity, ``[5]`` width_outside
      - 0x004
      - math_mode 0 difference, 1 product. qualifier 0 edge, 1 pulse width.
        slope: bit 2 rising edges, bit 3 falling edges. polarity 0 positive
-       pulse (opens rising, closes falling), 1 negative
+       pulse (opens rising, closes falling), 1 negative. width_outside 0
+       hits widths inside ``WIDTH``, 1 widths outside it (release 1.3,
+       change ``width_outside``)
    * - 0x001
      - ``DELAY_A``
      - ``[7:0]`` D, ``[10:8]`` R
@@ -378,7 +385,8 @@ the plan, section Configuration apply).
      - ``WIDTH``
      - ``[15:0]`` minimum, ``[31:16]`` maximum, unsigned
      - 0xFFFF_0000
-     - accepted pulse widths in samples
+     - accepted pulse widths in samples, which with width_outside set are
+       the widths that do not hit
    * - 0x00E
      - ``STATUS``
      - ``[0]`` apply pending, ``[1]`` sample side in reset, ``[2]`` shadow

@@ -40,6 +40,16 @@ comment.
    * - ``connect INSTANCE PIN NET``
      - puts a free pin on the net
      - the pin is still on a net, or the net is missing or a supply
+   * - ``move NET NEW_NET``
+     - moves every load of the net but scan data inputs (``SCD``) to the
+       new net, which must be empty
+     - the net has no such load
+
+A clock pin can leave its clock net and join another one, but a clock net
+only ever joins a clock pin. Use ``move`` to put a spare gate into a net:
+move the loads to a new net first, then connect the gate's input to the old
+net and its output to the new one. The scan chain keeps the register's own
+output, so a gate inserted after a register changes only the function.
 
 Instance, pin and net names are written as the database holds them, which
 is also how the stage's netlist writes them, with the brackets of a bus bit
@@ -85,20 +95,34 @@ Running the stage
      - the patched copy and its netlists, for a functional change
 
 ``CHANGE`` defaults to ``rehearsal``. The stage runs the router on four
-threads (``CHANGE_THREADS``). Build the base first with ``make final-lane``
+threads (``CHANGE_THREADS``). A change can hold settings of its own in
+``eco/NAME/change.mk``. ``CHANGE_TOP_LAYER`` keeps the change's routing
+below a layer, and ``CHANGE_MASKS`` names the layers that may differ from
+the base's GDS. A change's own constraints stand in ``eco/NAME/LEVEL.func.sdc``,
+which the stage's timing, the change's sign-off configuration and the
+hand-off (``make handoff HANDOFF_CHANGE=NAME``) read after the level's
+functional constraints. Build the base first with ``make final-lane``
 and, for the top, ``make final-top``. The top's change reads the base
 partition's views from ``build/trg_lane/final/views/``.
 
 The stage does the following in one router session
 (``flow/common/change.tcl``):
 
+#. With ``CHANGE_TOP_LAYER`` set, it lists every net that the change file
+   touches with its routed layers in the base (``layers.rpt``, from
+   ``scripts/change_layers.py``), and stops if one has wires above that
+   layer.
 #. It times the base on its extracted wires (``reports/*_before.*``).
 #. It applies the change file. A tie net that loses its last load is
    removed, and its tie cell stays in place with its output open.
 #. It checks that every touched net has exactly one driver.
 #. It removes the wires of the touched nets alone and routes them with
    incremental global routing and detailed routing on Metal1 up to the
-   level's top routing layer. Any routing marker stops the stage.
+   level's top routing layer. With ``CHANGE_TOP_LAYER`` the global route's
+   guides stay below that layer, and the detailed router, which follows
+   them, keeps its own limit at the level's top layer, because with a lower
+   limit it would route every net with wires above anew (185 nets at the
+   top). Any routing marker stops the stage.
 #. It checks antennas. A touched net that breaks the rule takes the free
    spare diode nearest its driver and is routed again, for up to three
    rounds. No cell is ever added, and a violation on a net that the change
@@ -112,6 +136,25 @@ The stage does the following in one router session
 
 The GDS is streamed from the new DEF as the base's is, with the kit's
 layouts of the cells and macros and, at the top, the base partition's GDS.
+
+Three reports help to write and judge a change at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make change-cuts-top CHANGE=NAME``
+     - ``cuts.rpt``: each candidate cut of ``eco/NAME/cuts.txt`` with its
+       setup and hold slack at the driver and the loads, its load count,
+       and the three nearest free spares of each kind that it needs (um
+       from the driver and to the loads), then every free spare by kind
+   * - ``make change-masks-top CHANGE=NAME``
+     - ``masks.rpt``: every GDS layer that differs from the base's, which
+       are the masks to order. A layer outside ``CHANGE_MASKS`` fails.
+   * - ``make picture-change-top CHANGE=NAME``
+     - ``routed.png`` of the changed top, with the groups that the change
+       uses ringed in yellow
 
 Both refusals can be seen on purpose. ``make change-lane
 CHANGE=cases/cut_functional`` stops at a cut of a register's data pin, and
@@ -180,6 +223,9 @@ top reads.
 Functional changes
 ------------------
 
+A change of function adds ``eco/NAME/rtl.patch``. The first one,
+``width_outside`` (release 1.3), is described at the end of this guide.
+
 A change of function adds ``eco/NAME/rtl.patch``, with the RTL and test
 changes for ``patch -p1``. ``make change-synth CHANGE=NAME`` copies the
 committed files into a folder beside the project (``../PROJECT.NAME``),
@@ -193,6 +239,55 @@ from the new netlist's cones of the changed registers.
 A change that has no RTL patch, such as the rehearsal, leaves
 ``files.synth`` at the base's synthesized netlist.
 
+The copy is made again whenever the committed tree or the patch differs
+from the last copy's, and the change's sign-off runs there, from the copy's
+RTL, model and testbench.
+
 A partition change that must reach the top also needs new partition views
 (abstract, timing models and GDS). The stage does not write them, so such a
 change needs a release of the partition.
+
+Worked example: width_outside
+-----------------------------
+
+Release 1.3 adds ``MODE[5]`` (``width_outside``, the plan's section Release
+1.3 change) on release 1.2's routed top. The folder
+``eco/width_outside/`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rtl.patch``
+     - the RTL of the three copies and the inverted compares, the model
+       and the testbench cases
+   * - ``cuts.txt``
+     - the candidate cuts for ``make change-cuts-top``
+   * - ``lluta_trg.change``
+     - 29 spare cells in 11 groups connected to the logic
+   * - ``lluta_trg.func.sdc``
+     - the spare transfer copy's crossing constraint
+   * - ``change.mk``
+     - routing below TopVia1 and the masks that may change
+
+The steps, in the order that ``make signoff`` runs them:
+
+#. ``make change-synth CHANGE=width_outside`` makes the patched copy and
+   synthesizes it. The cones of the changed registers in that netlist
+   show what the spares must do: three registers for the bit, a read-back
+   term, and an inverted compare for each of the seven in-word widths and
+   the eight carried widths.
+#. ``make change-cuts-top CHANGE=width_outside`` gives the cuts' slack and
+   the nearest free spares. The nets were found by comparing each net's
+   value with the compares' over random register values, so a cut is a net
+   that equals one compare or its inverse.
+#. ``make change-top CHANGE=width_outside`` lists the touched nets' layers,
+   applies the change file, routes it below TopVia1 and times it.
+#. ``make signoff-change-top CHANGE=width_outside`` signs the change off in
+   the patched copy, with ``[frozen]`` keeping every base layer and the
+   four upper metal and via layers.
+#. ``make own-checks-change`` runs the project's own checks on the changed
+   top, and ``make change-masks-top CHANGE=width_outside`` lists the masks.
+
+``runs/width_outside.rst`` records the cuts, the spares and the figures.

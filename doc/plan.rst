@@ -289,6 +289,15 @@ does nothing. An invalid word abandons an open pulse, so a pulse is only
 measured across consecutive valid words. Several pulses can open and close
 within one word.
 
+Release 1.3 adds ``width_outside`` (``MODE[5]``) through the change
+``width_outside``. With it set and ``qualifier = 1``, ``trig_hit[i]`` is 1
+where a pulse closes at ``i`` with ``w < min`` or ``w > max``, so glitches
+and pulses that are too long trigger. The counter still saturates at 65535,
+so with ``max = 65535`` no pulse is too long. With ``min > max`` every
+closing pulse hits when ``width_outside`` is set and none when it is clear.
+The other pulse rules, the trigger position, the throughput and the latency
+are unchanged, and with ``qualifier = 0`` the bit has no effect.
+
 The first hit is the lowest ``i`` with ``trig_hit[i]``.
 
 Trigger position
@@ -486,6 +495,47 @@ when its synchronizer releases it, two edges of the port's clock after the
 pin rises. A sample word or a frame presented in the first cycle after that
 (the third edge after the pin rises) is taken, and one presented earlier is
 treated as presented during the reset.
+
+Release 1.3 change
+------------------
+
+``rtl/`` holds release 1.2, whose layout make rebuilds byte for byte.
+Release 1.3 is release 1.2's routed top with the metal-only change in
+``eco/width_outside/``: the change file ``lluta_trg.change``, which connects
+spare cells, and ``rtl.patch``, which gives the RTL, the model and the
+testbench of release 1.3 to a patched copy (``make change-synth
+CHANGE=width_outside``). The partition and every port are release 1.2's.
+
+``width_outside`` is held three times, like the other settings, and each
+copy is a spare flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Loaded
+     - Reset
+   * - ``MODE[5]``
+     - ``clk_ring``, free
+     - on a write of ``MODE``
+     - 0 with ``rst_ring_n``
+   * - transfer copy
+     - ``clk_ring``, the transfer register's gate
+     - with the transfer register
+     - none
+   * - shadow copy
+     - ``clk_smp``, free
+     - with the shadow
+     - 0 with ``rst_smp_n``
+
+A reset of ``clk_ring`` alone clears ``MODE[5]``. The transfer copy keeps its
+value, so a ring reset between an apply's transfer and the shadow's load
+still lets the shadow load the applied setting whole. The implied apply at
+the end of the reset then loads ``width_outside = 0`` with the other
+defaults. A reset of ``clk_smp`` alone clears the shadow copy while the
+other shadow fields hold. No decision is made until the implied apply
+reloads it, because the shadow's loaded flag is clear until then.
 
 Clocks and test
 ---------------

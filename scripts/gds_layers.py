@@ -66,7 +66,7 @@ def main():
 
     rows = []
     outside = []
-    for key in sorted(differ, key=str):
+    for key in sorted(differ, key=lambda key: (1, 0, 0) if key[0] == "cell" else (0, key[0], key[1])):
         if key[0] == "cell":
             rows.append((f"cell {key[1]} of the base is missing", differ[key]))
             outside.append(key[1])

@@ -31,3 +31,18 @@ carried_q_4 u_edge_qualifier.carried_fits\[4\] xor2 xnor2 mux2
 carried_q_5 u_edge_qualifier.carried_fits\[5\] xor2 xnor2 mux2
 carried_q_6 u_edge_qualifier.carried_fits\[6\] xor2 xnor2 mux2
 carried_q_7 u_edge_qualifier.carried_fits\[7\] xor2 xnor2 mux2
+
+# MODE[5]: write enable of the MODE clock gate and write data bit 5
+mode_write_enable _00798_ mux2 dff_clk_ring dff_clk_smp
+mode_write_data net2101 mux2
+
+# Read-back: MODE selected, read answered, and the ring node's data bit 5
+read_mode_select _00797_ and2 mux2
+read_answered _00736_ and2 mux2
+read_data_5 _02954_ mux2
+
+# Transfer copy from the transfer register's clock-gate enable
+transfer_enable u_config_registers.copy_pending mux2 dff_clk_ring
+
+# Shadow copy: the shadow's load
+shadow_load net4116 mux2 dff_clk_smp buf1 buf4 inv

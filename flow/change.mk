@@ -147,6 +147,12 @@ endef
 change-cuts-top: $(BUILD)/lluta_trg/7_finish/lluta_trg.odb
 	$(call cuts_session,lluta_trg)
 
+# The patched copy's bench on its RTL alone, as CI runs it
+.PHONY: change-bench
+change-bench: $(CHANGE_SOURCE)
+	cd $(CHANGE_COPY) && signoff run signoff/change/lluta_trg.$(CHANGE).toml --only design,bench \
+	  --out $(abspath $(BUILD))/signoff/lluta_trg.$(CHANGE).bench
+
 .PHONY: change-lane change-top change-synth signoff-change-lane signoff-change-top
 change-lane: $(LANE_CHANGE)/final.gds
 

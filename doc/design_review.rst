@@ -286,3 +286,80 @@ are numbered apart from the rows above.
        check-floorplan`` (utilization window at placement), on the release
        1.2 run (``runs/release_1_2.rst``)
 
+
+Widths outside the range (release 1.3)
+--------------------------------------
+
+These rows come from the review of the plan's section on release 1.3,
+worked through apply sequences, resets, saturation, the spare budget, the
+router's layers and the crossing, with release 1.2's measured spare pool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The transfer copy of ``MODE[5]`` as a spare flip-flop on the
+       synchronized ring reset: a ring reset between the transfer and the
+       shadow's load clears that bit alone, while the transfer register
+       keeps the new ``WIDTH``, so the shadow loads a setting that was
+       never applied.
+     - high
+     - The copy's ``RESET_B`` moves to the tie-high net
+       ``tie_split_net_1429``, and the patched RTL gives the bit no reset,
+       like the rest of the transfer register.
+     - TB_E1
+   * - E2
+     - A pulse longer than 65,535 samples with ``max = 65535`` and
+       ``width_outside = 1`` would hit at 7 of 8 closing positions if the
+       carried compare used the unclamped sum of count and position.
+     - medium
+     - None needed: the carried width is clamped at 65535, and the
+       specification states the clamp.
+     - TB_E2
+   * - E3
+     - The change stage reroutes every touched net up to TopMetal1, so
+       TopVia1 and TopMetal1 change if a touched net had or gets a wire
+       there.
+     - high
+     - The change keeps its guides on Metal1 to Metal5, the touched nets'
+       layers are listed before the change is applied and a net with wires
+       above Metal5 stops the stage. None of the 50 touched nets had one.
+     - ``layers.rpt`` of the stage, the change's sign-off with TopVia1,
+       TopMetal1, TopVia2 and TopMetal2 in ``[frozen]`` layers, and ``make
+       change-masks-top`` (``runs/width_outside.rst``)
+   * - E4
+     - Fifteen conditional inversions against one XOR2, XNOR2 and MUX2 a
+       gate group: groups 300 to 400 um away from the qualifier, and the
+       carried compares are one-cycle paths.
+     - high
+     - Every cut was listed with its slack and its nearest free spares
+       before choosing. The in-word compares carry the top's worst path
+       and took the nearest groups; the carried compares were cut at the
+       registers' outputs, with 0.8 to 1.3 ns more slack than at their D
+       inputs, and took the farther ones. ``width_outside`` and its
+       inverse leave through spare buffers.
+     - ``make change-cuts-top`` (``cuts.rpt``), the stage's
+       ``named_nets.rpt`` before and after, and sign-off's timing in both
+       modes at both corners
+   * - E5
+     - The release 1.2 constraints name the transfer register by instance,
+       so the spare transfer copy would be timed as a synchronous crossing
+       in a 2.5 ns window or left unconstrained.
+     - medium
+     - ``eco/width_outside/lluta_trg.func.sdc`` gives ``spare_20_dff`` the
+       same ``set_max_delay`` and hold exception with the same reason, and
+       the change's sign-off configuration names it in the crossing.
+     - sign-off's ``crossings``, ``constrained``, ``exceptions`` and
+       ``sdc`` in the change's run, and the stage's timing, where the path
+       read +0.096 ns without the file
+
+The review did not check the read-back gate's reach, the ring write data
+net's slack after a new load, or the four-state behaviour of the transfer
+copy before the first apply. The change measures the first two in
+``cuts.rpt`` and ``named_nets.rpt``.

@@ -35,9 +35,26 @@ module four_state_spares_tb;
     end
   endtask
 
+  // Note the first load of each spare judged from it
+  // A change may use a spare with its reset tied high, so that it holds X
+  // until its clock first ticks after both resets.
+  logic [SPARES-1:0] loaded = '0;
+  logic released = 1'b0;
+  for (genvar index = 0; index < SPARES; index++) begin : g_load
+    if (SPARE_LOAD_JUDGED[index]) begin : g_judged
+      always @(posedge spare_clock[index]) begin
+        if (released && !loaded[index]) begin
+          loaded[index] = 1'b1;
+          $display("four_state_spares: %0.1f ns %s loaded", $realtime, spare_name[index]);
+        end
+      end
+    end
+  end
+
   // Fail on any spare output that is unknown
   task automatic check_known();
     for (int index = 0; index < SPARES; index++) begin
+      if (SPARE_LOAD_JUDGED[index] && !loaded[index]) continue;
       if ($isunknown(spare_q[index])) begin
         fault($sformatf("%s Q is %b", spare_name[index], spare_q[index]));
       end
@@ -51,18 +68,24 @@ module four_state_spares_tb;
 
   initial begin
     $display("four_state_spares: %0d spare flip-flops, both resets asserted, clocks stopped", SPARES);
+    if (SPARE_LOAD_JUDGED != '0) begin
+      $display("four_state_spares: %0d used with the reset tied high, judged from their first load after both resets",
+               $countones(SPARE_LOAD_JUDGED));
+    end
 
     // The resets alone must clear every spare before any clock edge
     #20.0;
     phase = "resets without clocks";
     for (int index = 0; index < SPARES; index++) begin
+      if (SPARE_LOAD_JUDGED[index]) continue;
       if (spare_reset_n[index] !== 1'b0) begin
         unreset++;
         fault($sformatf("%s RESET_B is %b", spare_name[index], spare_reset_n[index]));
       end
     end
     check_known();
-    $display("four_state_spares: %0d of %0d spare flip-flops not reset before the first clock edge", unreset, SPARES);
+    $display("four_state_spares: %0d of %0d spare flip-flops not reset before the first clock edge", unreset,
+             SPARES - $countones(SPARE_LOAD_JUDGED));
 
     phase = "resets with clocks";
     clocks_on = 1'b1;
@@ -73,8 +96,14 @@ module four_state_spares_tb;
     phase = "after both resets";
     #3.1 rst_ring_n = 1'b1;
     #17.3 rst_smp_n = 1'b1;
+    released = 1'b1;
     $display("four_state_spares: both resets released at %0.1f ns", $realtime);
     repeat (RUN_CYCLES) @(negedge clk_ring);
+    for (int index = 0; index < SPARES; index++) begin
+      if (SPARE_LOAD_JUDGED[index] && !loaded[index]) begin
+        fault($sformatf("%s never loaded after both resets", spare_name[index]));
+      end
+    end
 
     $display("four_state_spares: %0d checks of %0d spare flip-flops, %0d faults", checks, SPARES, faults);
     if (faults == 0 && checks > 2 * RUN_CYCLES) begin

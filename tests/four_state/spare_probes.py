@@ -8,6 +8,8 @@ import sys
 # Ports that the bench drives itself
 BENCH_PORTS = ("clk_smp", "clk_ring", "scan_clk", "rst_smp_n", "rst_ring_n")
 SPARE_FLOP = re.compile(r"^\s*(sg13g2_sdfrbpq_\d+)\s+(spare_\d{2,}_dff)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
 def say(text):
@@ -21,6 +23,36 @@ def module_text(path, name):
     if not match:
         sys.exit(f"four-state-spares: FAIL no module {name} in {path}")
     return match.group(1)
+
+
+# Pins of every instance of a module and the nets that tie cells drive
+def connections(text):
+    pins = {}
+    ties = {"high": {"1'b1"}, "low": {"1'b0"}}
+    for cell, name, body in INSTANCE.findall(text):
+        found = {pin: net.strip() for pin, net in PIN.findall(body)}
+        pins[name.strip()] = found
+        if cell == "sg13g2_tiehi":
+            ties["high"].update(found.values())
+        elif cell == "sg13g2_tielo":
+            ties["low"].update(found.values())
+    return pins, ties
+
+
+# Spare flip-flops that a change gave a load and a tied-off reset
+# A spare's D is tied low until a change uses it. A used spare whose reset
+# is tied high is never reset, so the bench judges it from its first load.
+def load_judged(text, names):
+    pins, ties = connections(text)
+    tied = ties["high"] | ties["low"]
+    judged = []
+    for name in names:
+        flop = pins.get(name, {})
+        if flop.get("D") not in tied and flop.get("RESET_B") in ties["high"]:
+            judged.append(name)
+        elif flop.get("D") not in tied:
+            say(f"{name} used by a change, reset on {flop.get('RESET_B')}")
+    return judged
 
 
 def main():
@@ -43,12 +75,15 @@ def main():
 
     # Spare flip-flops of the device and of each partition copy
     flops = [name for _, name in SPARE_FLOP.findall(top_text)]
+    judged = load_judged(top_text, flops)
     if arguments.partition:
         partition, partition_netlist = arguments.partition.split("=", 1)
         copies = re.findall(rf"^\s*{partition}\s+(\w+)\s*\(", top_text, flags=re.M)
-        inner = [name for _, name in SPARE_FLOP.findall(module_text(partition_netlist, partition))]
+        partition_text = module_text(partition_netlist, partition)
+        inner = [name for _, name in SPARE_FLOP.findall(partition_text)]
         say(f"{len(copies)} copies of {partition} with {len(inner)} spare flip-flops each")
         flops += [f"{copy}.{name}" for copy in copies for name in inner]
+        judged += [f"{copy}.{name}" for copy in copies for name in load_judged(partition_text, inner)]
     if not flops:
         sys.exit(f"four-state-spares: FAIL no spare flip-flop in {top_netlist}")
 
@@ -70,6 +105,11 @@ def main():
     for index, flop in enumerate(flops):
         lines.append(f"assign spare_q[{index}] = dut.{flop}.Q;")
         lines.append(f"assign spare_reset_n[{index}] = dut.{flop}.RESET_B;")
+    lines.append("wire [SPARES-1:0] spare_clock;")
+    for index, flop in enumerate(flops):
+        lines.append(f"assign spare_clock[{index}] = dut.{flop}.CLK;")
+    mask = "".join("1" if flop in judged else "0" for flop in reversed(flops))
+    lines.append(f"localparam logic [SPARES-1:0] SPARE_LOAD_JUDGED = {len(flops)}'b{mask};")
     lines.append("initial begin")
     for index, flop in enumerate(flops):
         lines.append(f"  spare_name[{index}] = \"{flop}\";")
@@ -77,6 +117,8 @@ def main():
 
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines) + "\n")
+    for flop in judged:
+        say(f"{flop} used by a change with its reset tied high, judged from its first load after both resets")
     say(f"{len(flops)} spare flip-flops of {top} probed in {arguments.out}")
 
 

@@ -27,10 +27,22 @@ spef() {
     fi
 }
 
+# Constraints of the top in a mode
+# EXTRA_SDC_func or EXTRA_SDC_shift, where set, add files after the top's own.
+top_sdc() {
+    local mode=$1 extra=EXTRA_SDC_$1
+    echo "$root/constraints/lluta_trg.$mode.sdc ${!extra:-}"
+}
+
 # Find every input first
 missing=()
 for file in "$top_netlist" "$lane_netlist"; do
     [ -s "$file" ] || missing+=("$file")
+done
+for mode in $modes; do
+    for file in $(top_sdc $mode); do
+        [ -s "$file" ] || missing+=("$file")
+    done
 done
 for corner in $corners; do
     for level in top lane; do
@@ -49,9 +61,13 @@ fi
 mkdir -p "$out"
 say "top ${top_netlist#$root/}, partition ${lane_netlist#$root/}"
 for mode in $modes; do
+    extra=EXTRA_SDC_$mode
+    [ -z "${!extra:-}" ] || say "$mode constraints of the top with ${!extra}"
+done
+for mode in $modes; do
     for corner in $corners; do
         say "timing $mode at $corner"
-        CHECK_ROOT=$root CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$out \
+        CHECK_ROOT=$root CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$out CHECK_TOP_SDC="$(top_sdc $mode)" \
             CHECK_TOP_NETLIST=$top_netlist CHECK_LANE_NETLIST=$lane_netlist \
             CHECK_TOP_SPEF=$(spef top $corner) CHECK_LANE_SPEF=$(spef lane $corner) \
             timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/check_flat_timing.tcl" \

@@ -47,7 +47,9 @@ say "parasitics read for the top and [llength $lanes] partitions"
 # Constraints of the top in this mode, against the built tree
 set ::clock_tree_built 1
 set_operating_conditions -analysis_type on_chip_variation
-source $root/constraints/lluta_trg.$mode.sdc
+foreach sdc $::env(CHECK_TOP_SDC) {
+    source $sdc
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock

@@ -159,14 +159,19 @@ check-flat-timing:
 
 # Hold cells of each level split by the mode whose hold they mend
 # Each level's sign-off run gives the routed database and parasitics, and
-# every mode and corner is timed in a session of its own.
+# every mode and corner is timed in a session of its own. HOLD_MODES_LEVELS
+# names fewer levels and HOLD_MODES_RUN_<level> another sign-off run.
 HOLD_MODES := $(CHECKS)/hold_modes
+HOLD_MODES_LEVELS ?= trg_lane lluta_trg
+HOLD_MODES_RUN_trg_lane ?= $(ROOT)/$(BUILD)/signoff/trg_lane.full
+HOLD_MODES_RUN_lluta_trg ?= $(ROOT)/$(BUILD)/signoff/lluta_trg.full
 
 .PHONY: report-hold-modes
 report-hold-modes:
-	@rm -rf $(HOLD_MODES); status=0; for level in trg_lane lluta_trg; do \
+	@rm -rf $(HOLD_MODES); status=0; \
+	for entry in $(foreach level,$(HOLD_MODES_LEVELS),$(level):$(HOLD_MODES_RUN_$(level))); do \
+	  level=$${entry%%:*}; run=$${entry#*:}; \
 	  mkdir -p $(HOLD_MODES)/$$level; \
-	  run=$(ROOT)/$(BUILD)/signoff/$$level.full; \
 	  for mode in func shift; do for corner in fast slow; do \
 	    HOLD_ROOT=$(ROOT) HOLD_LEVEL=$$level HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_RUN=$$run \
 	    HOLD_OUT=$(HOLD_MODES)/$$level/$$mode.$$corner.tsv \
@@ -180,17 +185,21 @@ report-hold-modes:
 # Hold slack of the flow's own timing against sign-off's
 # Each level's finished database is timed on the flow's extraction, and its
 # fast-corner endpoints are compared with those of build/signoff/<level>.full
-# or of the run that HOLD_GAP_RUN_<level> names.
+# or of the run that HOLD_GAP_RUN_<level> names. HOLD_GAP_STAGE_<level>
+# names another database under build/<level>/, HOLD_GAP_SPEF_<level> its
+# extraction and HOLD_GAP_LEVELS fewer levels.
 HOLD_GAP := $(CHECKS)/hold_gap
-
-HOLD_GAP_SPEF_trg_lane := $(BUILD)/trg_lane/final/views/trg_lane.spef
-HOLD_GAP_SPEF_lluta_trg := $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
+HOLD_GAP_LEVELS ?= trg_lane lluta_trg
+HOLD_GAP_STAGE_trg_lane ?= 7_finish
+HOLD_GAP_STAGE_lluta_trg ?= 7_finish
+HOLD_GAP_SPEF_trg_lane ?= $(BUILD)/trg_lane/final/views/trg_lane.spef
+HOLD_GAP_SPEF_lluta_trg ?= $(BUILD)/lluta_trg/7_finish/lluta_trg.spef
 
 # hold_gap LEVEL
 define hold_gap
 	@echo "hold-gap: timing $(1) in the flow"
-	@mkdir -p $(HOLD_GAP)/$(1); $(call flow_env,$(1),7_finish,7_finish) FLOW_RESULTS=$(ROOT)/$(HOLD_GAP)/$(1) \
-	  HOLD_GAP_SPEF=$(ROOT)/$(HOLD_GAP_SPEF_$(1)) $(call layout_run,scripts/hold_gap.tcl,$(HOLD_GAP)/$(1).log,4) \
+	@mkdir -p $(HOLD_GAP)/$(1); $(call flow_env,$(1),$(HOLD_GAP_STAGE_$(1)),$(HOLD_GAP_STAGE_$(1))) FLOW_RESULTS=$(abspath $(HOLD_GAP))/$(1) \
+	  HOLD_GAP_SPEF=$(abspath $(HOLD_GAP_SPEF_$(1))) $(call layout_run,scripts/hold_gap.tcl,$(HOLD_GAP)/$(1).log,4) \
 	  || { tail -5 $(HOLD_GAP)/$(1).log; exit 1; }
 	@python3 scripts/hold_gap.py --log $(HOLD_GAP)/$(1).log --run $(or $(HOLD_GAP_RUN_$(1)),$(BUILD)/signoff/$(1).full)
 endef
@@ -198,25 +207,30 @@ endef
 .PHONY: report-hold-gap
 report-hold-gap:
 	@rm -rf $(HOLD_GAP)
-	$(call hold_gap,trg_lane)
-	$(call hold_gap,lluta_trg)
+	$(if $(filter trg_lane,$(HOLD_GAP_LEVELS)),$(call hold_gap,trg_lane))
+	$(if $(filter lluta_trg,$(HOLD_GAP_LEVELS)),$(call hold_gap,lluta_trg))
 
 # Read and input slacks of each SRAM beside its scheduled offset
-# Every SRAM must give all four slacks at both corners.
+# Every SRAM must give all four slacks at both corners. OFFSET_LEVELS names
+# fewer levels and OFFSET_RUN_<level> another sign-off run.
 OFFSET_PATHS := $(CHECKS)/offset_paths
 OFFSET_RUNS ?= $(ROOT)/$(BUILD)/signoff
+OFFSET_LEVELS ?= trg_lane lluta_trg
+OFFSET_RUN_trg_lane ?= $(OFFSET_RUNS)/trg_lane.full
+OFFSET_RUN_lluta_trg ?= $(OFFSET_RUNS)/lluta_trg.full
 
 .PHONY: report-offset-paths
 report-offset-paths:
 	@rm -rf $(OFFSET_PATHS) && mkdir -p $(OFFSET_PATHS); status=0; \
-	for level in trg_lane lluta_trg; do for corner in slow fast; do \
-	  OFFSET_ROOT=$(ROOT) OFFSET_LEVEL=$$level OFFSET_CORNER=$$corner OFFSET_RUN=$(OFFSET_RUNS)/$$level.full \
+	for entry in $(foreach level,$(OFFSET_LEVELS),$(level):$(OFFSET_RUN_$(level))); do for corner in slow fast; do \
+	  level=$${entry%%:*}; \
+	  OFFSET_ROOT=$(ROOT) OFFSET_LEVEL=$$level OFFSET_CORNER=$$corner OFFSET_RUN=$${entry#*:} \
 	  OFFSET_OUT=$(OFFSET_PATHS)/$$level.$$corner.tsv \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/offset_paths.tcl \
 	    > $(OFFSET_PATHS)/$$level.$$corner.log 2>&1 & \
 	done; done; wait; \
 	echo "offset-paths: level corner sram read_setup read_hold input_setup input_hold"; \
-	for level in trg_lane lluta_trg; do for corner in slow fast; do \
+	for level in $(OFFSET_LEVELS); do for corner in slow fast; do \
 	  table=$(OFFSET_PATHS)/$$level.$$corner.tsv; \
 	  if [ ! -s $$table ] || [ $$(wc -l < $$table) -ne 4 ] || grep -q -P '\t-(\t|$$)' $$table; then \
 	    echo "offset-paths: FAIL $$level $$corner: no complete table, see $(OFFSET_PATHS)/$$level.$$corner.log"; status=1; \
@@ -253,15 +267,18 @@ report-hold-untimed:
 
 # Placed cells of each level by class, stage by stage
 # CELL_CLASSES_BUILD names another build folder to read, CELL_CLASSES_LEVELS
-# fewer levels, and CELL_CLASSES_FAULT=1 renames one added cell and
-# CELL_CLASSES_FAULT=spare drops one spare cell from the routed stages, either
-# of which must fail the report.
+# fewer levels and CELL_CLASSES_STAGES other stage folders of each level, the
+# last of which gives the class table. CELL_CLASSES_FAULT=1 renames one added
+# cell and CELL_CLASSES_FAULT=spare drops one spare cell from the routed
+# stages, either of which must fail the report.
 CELL_CLASSES := $(CHECKS)/cell_classes
 CELL_CLASSES_BUILD ?= $(BUILD)
 CELL_CLASSES_LEVELS ?= trg_lane lluta_trg
+CELL_CLASSES_STAGES ?= 1_floorplan 2_pdn 3_gplace 4_place 5_cts 6_route 6_eco 7_finish
 CELL_CLASSES_FAULT ?=
 
 .PHONY: report-cell-classes
 report-cell-classes:
 	@CELL_CLASSES_BUILD=$(CELL_CLASSES_BUILD) CELL_CLASSES_OUT=$(CELL_CLASSES) CELL_CLASSES_FAULT=$(CELL_CLASSES_FAULT) \
-	  CELL_CLASSES_LEVELS="$(CELL_CLASSES_LEVELS)" THREADS=$(THREADS) bash scripts/cell_classes.sh
+	  CELL_CLASSES_LEVELS="$(CELL_CLASSES_LEVELS)" CELL_CLASSES_STAGES="$(CELL_CLASSES_STAGES)" THREADS=$(THREADS) \
+	  bash scripts/cell_classes.sh

@@ -24,6 +24,8 @@ def flow_slacks(log):
                 scene = line.split()[-1]
             elif line.startswith("hold-gap: done"):
                 done = True
+            elif " constraints with " in line:
+                say(line.split(": ", 1)[1].strip())
             elif scene:
                 match = ENDPOINT.match(line)
                 if match:

@@ -9,6 +9,21 @@ file copy -force $::env(HOLD_GAP_SPEF) $results/$design.spef
 read_corner_wires $results/$design.spef
 read_modes
 
+# Add the constraints that a change brings to each mode
+# EXTRA_SDC_func or EXTRA_SDC_shift name them, as the change stage reads them.
+set level_sdc $::env(FLOW_SDC)
+foreach mode {func shift} {
+    if {![info exists ::env(EXTRA_SDC_$mode)]} continue
+    set_mode $mode
+    foreach sdc $::env(EXTRA_SDC_$mode) {
+        set ::env(FLOW_SDC) $sdc
+        read_constraints
+        puts "hold-gap: $mode constraints with $sdc"
+    }
+}
+set ::env(FLOW_SDC) $level_sdc
+set_mode func
+
 # List each fast scene's endpoints with their worst hold slack
 foreach scene {fast shift_fast} {
     puts "hold-gap: scene $scene"

@@ -16,11 +16,19 @@ if {$level eq "lluta_trg"} {
 }
 
 # Read the routed level and its parasitics
+# EXTRA_SDC_func or EXTRA_SDC_shift, where set, add constraint files after
+# the level's own, as a change brings them.
 read_db $run/layout/final.odb
 read_spef $run/parasitics/$cell_corner.spef
 set ::clock_tree_built 1
 set_operating_conditions -analysis_type on_chip_variation
 source $root/constraints/$level.$mode.sdc
+if {[info exists ::env(EXTRA_SDC_$mode)]} {
+    foreach sdc $::env(EXTRA_SDC_$mode) {
+        source $sdc
+        say "constraints added from $sdc"
+    }
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock

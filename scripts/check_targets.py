@@ -30,6 +30,12 @@ SPARE_GROUPS = {
 SPARE_KINDS = ("dff", "inv", "nand2", "nor2", "buf1", "and2", "or2", "xor2", "xnor2", "mux2",
                "aoi21", "oai21", "buf4", "delay", "diode")
 LEVELS = ("trg_lane", "lluta_trg")
+# pins that the flow wires on every spare flip-flop, used or not
+SPARE_WIRED_PINS = {"CLK", "RESET_B", "SCD", "SCE"}
+TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
+# the input that leads back to a clock port: clock gates, clock multiplexers
+# in functional mode, buffers and inverters
+CLOCK_INPUTS = ("CLK", "A0", "A")
 
 
 def say(text):
@@ -56,11 +62,14 @@ def read_lef(paths):
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"\bCLASS\s+(\w+)(?:\s+(\w+))?", body)
             uses = re.findall(r"^\s*PIN\s+\S+(?:(?!^\s*END\b).)*?\bUSE\s+(\w+)", body, flags=re.S | re.M)
+            directions = re.findall(r"^\s*PIN\s+(\S+)(?:(?!^\s*END\b).)*?\bDIRECTION\s+(\w+)", body, flags=re.S | re.M)
             masters[name] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": " ".join(part for part in kind.groups() if part) if kind else "CORE",
                 "signal": any(use not in ("POWER", "GROUND") for use in uses),
+                "inputs": {pin for pin, direction in directions if direction == "INPUT"},
+                "outputs": {pin for pin, direction in directions if direction == "OUTPUT"},
             }
     return masters
 
@@ -164,7 +173,7 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
             groups.setdefault(match.group(1), {})[match.group(2)] = cell
     if not groups:
         verdicts.judge(f"{level} spare_groups", False, "no spare cell in the layout")
-        return
+        return None, None
 
     # Group count, numbering and contents
     numbers = sorted(int(number) for number in groups)
@@ -197,7 +206,7 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
     unplaced = [cell["name"] for cell in cells if cell["place"] is None]
     if unplaced:
         verdicts.judge(f"{level} spare_reach", False, f"{len(unplaced)} standard cells unplaced, first {unplaced[0]}")
-        return
+        return groups, None
     points = [(cell["name"], *centre(masters, cell)) for cell in cells]
     spares = {kind: [] for kind in SPARE_KINDS}
     for number, members in groups.items():
@@ -221,9 +230,120 @@ def check_spares(verdicts, root, level, masters, cells, cell_area):
                    f"{sum(len(members) for members in groups.values())} spare cells with their ties, "
                    f"{spare_area:.0f} of {cell_area:.0f} um2 of cells with signal pins, {share:.2f}% "
                    f"(limit {SPARE_SHARE_LIMIT:.0f}%)")
+    return groups, points
 
 
-def check_level(verdicts, root, level, layout, masters):
+# Connections of every net of a DEF, ports as component PIN
+def read_nets(path):
+    with open(path) as file:
+        text = file.read()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, flags=re.S | re.M).group(1)
+    nets = {}
+    for statement in section.split(";"):
+        head = statement.split("+", 1)[0]
+        match = re.match(r"\s*-\s+(\S+)", head)
+        if match:
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            nets[match.group(1)] = [(cell.replace("\\", ""), pin) for cell, pin in pins]
+    return nets
+
+
+# Clock port that reaches a pin in functional mode, or None
+def clock_port(net, nets, pin_nets, master_of, masters):
+    for _ in range(200):
+        connections = nets.get(net, [])
+        ports = [pin for cell, pin in connections if cell == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [cell for cell, pin in connections
+                   if cell != "PIN" and pin in masters[master_of[cell]]["outputs"]]
+        if len(drivers) != 1:
+            return None
+        inputs = masters[master_of[drivers[0]]]["inputs"]
+        follow = next((pin for pin in CLOCK_INPUTS if pin in inputs), None)
+        if follow is None or (drivers[0], follow) not in pin_nets:
+            return None
+        net = pin_nets[(drivers[0], follow)]
+    return None
+
+
+# Spare cells that a change used, against its change file
+# A spare is used when one of its inputs is on a net that no tie cell
+# drives. The clock, reset and scan pins of a spare flip-flop are wired in
+# every group and don't count. The pool that is left is measured as the
+# whole pool is.
+def check_used_spares(verdicts, root, level, layout, change, masters, components, points, groups):
+    nets = read_nets(layout)
+    master_of = {component["name"]: component["master"] for component in components}
+    pin_nets = {(cell, pin): name for name, connections in nets.items() for cell, pin in connections}
+    ties = {name for name, connections in nets.items()
+            if any(cell != "PIN" and TIE_MASTER.match(master_of.get(cell, "")) for cell, _ in connections)}
+
+    used = {}
+    for number, members in sorted(groups.items()):
+        for suffix, cell in members.items():
+            kind = SPARE_GROUPS["register"].get(suffix) or SPARE_GROUPS["gate"].get(suffix)
+            if not kind:
+                continue
+            inputs = masters[cell["master"]]["inputs"] - (SPARE_WIRED_PINS if kind == "dff" else set())
+            moved = sorted(pin for pin in inputs if (cell["name"], pin) in pin_nets and pin_nets[cell["name"], pin] not in ties)
+            if moved:
+                used[cell["name"]] = (number, kind, suffix, moved)
+
+    # Spares that the change file names
+    with open(change) as file:
+        named = set()
+        for line in file:
+            words = line.split("#", 1)[0].split()
+            named |= {word for word in words[1:2] if SPARE_NAME.match(word) and not SPARE_TIE.match(SPARE_NAME.match(word).group(2))}
+    shown = os.path.relpath(change, root)
+    unnamed = sorted(set(used) - named)
+    unused = sorted(named - set(used))
+    problems = ([f"used but not named: {' '.join(unnamed[:5])}"] if unnamed else []) + \
+               ([f"named but still tied: {' '.join(unused[:5])}"] if unused else [])
+    by_group = sorted({number for number, _, _, _ in used.values()})
+    verdicts.judge(f"{level} spares_used", bool(used) and not problems,
+                   f"{len(used)} spares of {len(by_group)} groups used, "
+                   + ("; ".join(problems) if problems else f"as {shown} names them"))
+
+    # Used spares by group and by kind
+    for number in by_group:
+        members = groups[number]
+        group_kind = "register" if "dff" in members else "gate"
+        cells = [f"{suffix} ({' '.join(pins)})" for group, _, suffix, pins in sorted(used.values()) if group == number]
+        say(f"{level} spare_{number} {group_kind} group used: {', '.join(cells)}")
+    counts = {}
+    for _, kind, _, _ in used.values():
+        counts[kind] = counts.get(kind, 0) + 1
+    say(f"{level} spares used by kind: " + ", ".join(f"{kind} {counts[kind]}" for kind in SPARE_KINDS if kind in counts))
+
+    # Reach of the spares still free
+    for kind in SPARE_KINDS:
+        free = []
+        total = 0
+        for members in groups.values():
+            for suffix, cell in members.items():
+                if (SPARE_GROUPS["register"].get(suffix) or SPARE_GROUPS["gate"].get(suffix)) == kind:
+                    total += 1
+                    if cell["name"] not in used:
+                        free.append((cell["name"], *centre(masters, cell)))
+        if not free:
+            say(f"figure {level} free spare_reach {kind}: none of {total} left")
+            continue
+        distance, far, spare = farthest(points, free)
+        say(f"figure {level} free spare_reach {kind}: {len(free)} of {total} free, farthest cell {far} at "
+            f"{distance:.1f} um from {spare}")
+
+    # Spare flip-flops of clk_ring
+    flops = sorted(cell["name"] for members in groups.values() for suffix, cell in members.items() if suffix == "dff")
+    ring = [name for name in flops if (name, "CLK") in pin_nets
+            and clock_port(pin_nets[name, "CLK"], nets, pin_nets, master_of, masters) == "clk_ring"]
+    left = [name for name in ring if name not in used]
+    say(f"{level} clk_ring spare flip-flops: {len(ring)} ({' '.join(ring) or 'none'}), "
+        + (f"{len(left)} free ({' '.join(left)})" if left else "no clk_ring spare flip-flop is left"))
+
+
+def check_level(verdicts, root, level, layout, masters, change=None):
     die, rows, components = read_def(layout)
     unknown = sorted({c["master"] for c in components} - set(masters))
     if unknown:
@@ -276,7 +396,12 @@ def check_level(verdicts, root, level, layout, masters):
             verdicts.judge(f"{level} channels", widest <= CHANNEL_LIMIT and min(w for _, w in gaps) >= 0,
                            f"{listing} um (limit {CHANNEL_LIMIT:.0f})")
 
-    check_spares(verdicts, root, level, masters, cells, cell_area)
+    groups, points = check_spares(verdicts, root, level, masters, cells, cell_area)
+    if change:
+        if not groups or not points:
+            verdicts.judge(f"{level} spares_used", False, "no placed spare groups to compare with the change")
+        else:
+            check_used_spares(verdicts, root, level, layout, change, masters, components, points, groups)
     return share
 
 
@@ -302,6 +427,7 @@ def main():
     for level in LEVELS:
         parser.add_argument(f"--{level}-def", default="")
         parser.add_argument(f"--{level}-report", default="")
+        parser.add_argument(f"--{level}-change", default="", help="change file whose used spares are reported")
     arguments = parser.parse_args()
     root = arguments.root
     verdicts = Verdicts()
@@ -319,7 +445,11 @@ def main():
         if not layout or not os.path.exists(layout):
             verdicts.judge(f"{level} layout", False, f"no layout {layout or 'under build/' + level}")
             continue
-        check_level(verdicts, root, level, layout, masters)
+        change = getattr(arguments, f"{level}_change")
+        if change and not os.path.exists(change):
+            verdicts.judge(f"{level} spares_used", False, f"no change file {change}")
+            change = ""
+        check_level(verdicts, root, level, layout, masters, change)
 
     # Both levels' drops add at the partition's cells
     drops = {}

@@ -14,7 +14,7 @@ include $(wildcard scripts/*.mk)
 
 .PHONY: help
 help:
-	@echo "targets: bench, synth, place, final-lane, final-top, signoff, own-checks, handoff, check-views, ci"
+	@echo "targets: bench, synth, place, final-lane, final-top, signoff, own-checks, own-checks-change, handoff, check-views, ci"
 
 # Continuous integration, as .ci/run calls it
 .PHONY: ci

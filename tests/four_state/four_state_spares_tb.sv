@@ -101,7 +101,8 @@ module four_state_spares_tb;
     repeat (RUN_CYCLES) @(negedge clk_ring);
     for (int index = 0; index < SPARES; index++) begin
       if (SPARE_LOAD_JUDGED[index] && !loaded[index]) begin
-        fault($sformatf("%s never loaded after both resets", spare_name[index]));
+        faults++;
+        $display("four_state_spares: %s never loaded after both resets", spare_name[index]);
       end
     end
 

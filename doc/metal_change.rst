@@ -291,3 +291,88 @@ The steps, in the order that ``make signoff`` runs them:
    top, and ``make change-masks-top CHANGE=width_outside`` lists the masks.
 
 ``runs/width_outside.rst`` records the cuts, the spares and the figures.
+
+Own checks of a change
+----------------------
+
+Sign-off leaves the same things to the project on a changed top as on the
+base. ``make own-checks-change CHANGE=NAME`` runs the project's own checks
+on the top in ``build/lluta_trg/change/NAME/`` with the base partition. The
+checks run one after another, each to its end, and the rule prints a PASS
+or FAIL line for each and fails if any of them failed. Each check also has
+a rule of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reads
+     - Base rule that it follows
+   * - ``make equiv-top-change``
+     - the change's netlist and the patched RTL
+     - ``make equiv-top-final``, run in the copy
+   * - ``make check-four-state-change``
+     - the patched RTL
+     - ``make check-four-state``, run in the copy
+   * - ``make four-state-spares-change``
+     - the change's netlist with the partition's final netlist
+     - ``make four-state-spares-top``
+   * - ``make check-scan-change``
+     - both routed netlists and DEFs
+     - ``make check-scan``, which reads the placed levels
+   * - ``make check-flat-timing-change``
+     - the change's sign-off run and the partition's ``.full`` run
+     - ``make check-flat-timing``
+   * - ``make report-hold-modes-change``, ``make
+       report-offset-paths-change``
+     - the change's sign-off run
+     - ``make report-hold-modes``, ``make report-offset-paths``
+   * - ``make report-hold-gap-change``
+     - the change's database and extraction, its sign-off run
+     - ``make report-hold-gap``
+   * - ``make report-cell-classes-change``
+     - every stage of the top, then the change's DEF
+     - ``make report-cell-classes``
+   * - ``make check-targets-change``
+     - the change's DEF, sign-off report and change file
+     - ``make check-targets``
+
+Outputs go to ``build/checks/change/NAME/``. The timing checks read the
+change's constraints (``eco/NAME/lluta_trg.func.sdc``) after the top's own,
+as the stage and sign-off do. The RTL checks run in the copy that ``make
+change-synth`` wrote, and a change without an RTL patch is judged against
+the project's RTL. No rule rebuilds the base, the change or the copy's
+synthesis, so a missing input fails its check. Note that the copy is found
+beside the checkout that runs make, so give ``CHANGE_COPY`` from another
+worktree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CHANGE_TOP_RUN``
+     - ``build/signoff/lluta_trg.NAME``, the run of ``make
+       signoff-change-top``
+   * - ``CHANGE_TOP_NETLIST``, ``CHANGE_TOP_DEF``, ``CHANGE_TOP_SPEF``
+     - ``lluta_trg.v``, ``final.def`` and ``after.spef`` of the change
+   * - ``CHANGE_LANE_NETLIST``, ``CHANGE_LANE_DEF``
+     - the partition's ``7_finish/trg_lane.v`` and ``final.def``
+   * - ``CHANGE_SDC_func``
+     - ``eco/NAME/lluta_trg.func.sdc`` where it exists
+
+A change may give a spare flip-flop data and tie its reset high, as
+``width_outside`` does with ``spare_20_dff``, the copy of MODE[5] in the
+transfer register, which has no reset. The four-state check then judges
+that flip-flop from the first edge of its own clock after both resets, and
+fails if that edge never comes. Every other spare flip-flop, used or not,
+keeps the rules of the base.
+
+``make check-targets-change`` adds the spares that the change used. A spare
+counts as used when one of its inputs is on a net that no tie cell drives,
+the clock, reset and scan pins of a spare flip-flop left aside, and the
+used spares must be exactly those that the change file names. The rule
+lists them by group and kind, gives the reach of the spares still free for
+each kind and says how many of the spare flip-flops on ``clk_ring`` are
+left. The free reach is a figure for planning the next change and is not
+judged.

@@ -14,7 +14,10 @@ it can't read is a failure. Outputs go to ``build/checks/`` and
 are those of release 1.2's run (run 29), in its ``make signoff`` from a
 fresh clone of ``3a20611`` (``runs/release_1_2.rst``). Its partition and
 top are the same to the byte as those of runs 27 and 28, on which the
-rules had given the same lines.
+rules had given the same lines. ``make own-checks-change`` runs the same
+checks on a changed top (``doc/metal_change.rst``, section Own checks of a
+change), and ``runs/width_outside_checks.rst`` gives their results on the
+change ``width_outside``.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +218,14 @@ own 32 spares failing. With ``--tie-high`` one spare moves to a new
 ``make four-state-spares-lane`` and ``make four-state-spares-top`` run one
 level each, and ``FOUR_STATE_SPARES_LANE`` and ``FOUR_STATE_SPARES_TOP`` name
 other netlists.
+
+A change can use a spare flip-flop without a reset: its ``D`` leaves the
+group's tie and its ``RESET_B`` goes to a tie-high net. The probe script
+marks such a flip-flop, and the testbench checks its ``Q`` from the first
+rising edge of its own clock after both resets and counts a fault if no
+such edge comes. A spare whose ``D`` is still tied keeps every rule, so the
+failing case above fails as before, and the base runs print the same
+lines.
 
 Scan
 ----

@@ -145,6 +145,7 @@ Open:
 | `doc/metal_change.rst` | how to make and sign off a change in the metal layers alone |
 | `runs/release_1_2.rst` | the release 1.2 run, with release 1.1 against it |
 | `runs/eco_rehearsal.rst` | the metal-only change rehearsed on a copy of each level |
+| `runs/width_outside_checks.rst` | the own checks of the change `width_outside` and how each was seen to fail |
 | `runs/release_1_1.rst` | the release 1.1 run, with release 1.0 against it |
 | `runs/release_1_0.rst` | the release 1.0 run |
 | `runs/own_checks.rst` | the project's own checks and how each was seen to fail |
@@ -174,6 +175,7 @@ folder under `/var/cache`.
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
 | `make own-checks` | four-state simulation of the RTL and of the spare flip-flops in both final netlists, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture with the proof of the shift exception, layout targets with the top's 3.3% hold share and the spare pool's reach and share, flat timing, equivalence of both final netlists, hold cells by mode, the SRAM paths beside the offsets, the flow's hold slack against sign-off's and the cells by class |
+| `make own-checks-change CHANGE=NAME` | the same own checks on a changed top with the base partition, the RTL ones against the change's patched copy, with the spares that the change used (`doc/metal_change.rst`, `runs/width_outside_checks.rst`) |
 | `make clock-path-top` | each cell from a clock port to a partition's clock pin at the top, with its arrival and place, in `build/lluta_trg/clock/path_slow.rpt` |
 | `make report-cell-classes` | placed cells and their area by class at every stage of both levels, against the synthesized netlists |
 | `make change-lane`, `make change-top` | a metal-only change of a routed level from `eco/CHANGE/` (`CHANGE=rehearsal`), and `make signoff-change-lane`, `signoff-change-top` its sign-off (`doc/metal_change.rst`) |

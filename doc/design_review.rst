@@ -313,7 +313,10 @@ router's layers and the crossing, with release 1.2's measured spare pool.
      - The copy's ``RESET_B`` moves to the tie-high net
        ``tie_split_net_1429``, and the patched RTL gives the bit no reset,
        like the rest of the transfer register.
-     - TB_E1
+     - The patched bench's run ``reset_assert``, phases "rst_ring_n K
+       clk_smp edges after the transfer" (``make change-bench``); it fails on
+       ``tests/cases/width_outside_transfer_reset.patch``, which resets the
+       transfer copy with ``rst_ring_n``
    * - E2
      - A pulse longer than 65,535 samples with ``max = 65535`` and
        ``width_outside = 1`` would hit at 7 of 8 closing positions if the
@@ -321,7 +324,9 @@ router's layers and the crossing, with release 1.2's measured spare pool.
      - medium
      - None needed: the carried width is clamped at 65535, and the
        specification states the clamp.
-     - TB_E2
+     - The patched bench's run ``pulse``, phases "pulses over 65,535
+       samples" with maximum 65535 and 65534 and ``MODE[5]`` 0 and 1: all
+       eight closing positions hit or none do (``make change-bench``)
    * - E3
      - The change stage reroutes every touched net up to TopMetal1, so
        TopVia1 and TopMetal1 change if a touched net had or gets a wire

@@ -21,8 +21,12 @@ help:
 ci:
 	bash scripts/ci.sh
 
-# Release: both levels from RTL to GDS, the whole sign-off of each, and the
-# own checks. Every step runs, and the target fails if any of them failed.
+# Release: both levels from RTL to GDS, the whole sign-off of each and the
+# own checks, then the release's metal-only change on the top: the patched
+# copy, the change, its sign-off, its masks and the own checks of the
+# changed top. Every step runs, and the target fails if any of them failed.
+RELEASE_CHANGE := width_outside
+
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -32,5 +36,11 @@ signoff:
 	done; \
 	echo "signoff: make own-checks"; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	for target in change-synth signoff-change-lane-full change-top signoff-change-top change-masks-top; do \
+	  echo "signoff: make $$target CHANGE=$(RELEASE_CHANGE)"; \
+	  $(MAKE) --no-print-directory $$target CHANGE=$(RELEASE_CHANGE) || status=1; \
+	done; \
+	echo "signoff: make own-checks-change CHANGE=$(RELEASE_CHANGE)"; \
+	$(MAKE) --no-print-directory -k own-checks-change CHANGE=$(RELEASE_CHANGE) || status=1; \
 	echo "signoff: finished with status $$status"; \
 	exit $$status

@@ -59,8 +59,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The partition's whole run in the patched copy (make signoff-change-lane-full)
 [[macro]]
 name = "trg_lane"
+report = "build/signoff/trg_lane.full.$change/report.json"
 lef = "build/trg_lane/final/views/trg_lane.lef"
 gds = "build/trg_lane/final/views/trg_lane.gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }

@@ -265,7 +265,7 @@ Release 1.3 adds ``MODE[5]`` (``width_outside``, the plan's section Release
    * - ``cuts.txt``
      - the candidate cuts for ``make change-cuts-top``
    * - ``lluta_trg.change``
-     - 29 spare cells in 11 groups connected to the logic
+     - 30 spare cells in 11 groups connected to the logic
    * - ``lluta_trg.func.sdc``
      - the spare transfer copy's crossing constraint
    * - ``change.mk``

@@ -32,8 +32,10 @@ carried_q_5 u_edge_qualifier.carried_fits\[5\] xor2 xnor2 mux2
 carried_q_6 u_edge_qualifier.carried_fits\[6\] xor2 xnor2 mux2
 carried_q_7 u_edge_qualifier.carried_fits\[7\] xor2 xnor2 mux2
 
-# MODE[5]: write enable of the MODE clock gate and write data bit 5
-mode_write_enable _00798_ mux2 dff_clk_ring dff_clk_smp
+# MODE[5]: the write term of the MODE clock gate's enable (MODE selected
+# and a write), and write data bit 5
+mode_write_select _00797_ and2 mux2
+mode_write_strobe _00782_ and2 mux2
 mode_write_data net2101 mux2
 
 # Read-back: MODE selected, read answered, and the ring node's data bit 5

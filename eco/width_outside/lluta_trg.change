@@ -9,14 +9,22 @@
 # Both spare flip-flops of clk_ring stand on the transfer register's gated
 # clock, which ticks only when an apply is taken. MODE[5] must take every
 # write, so spare_22_dff moves to the free clk_ring leaf of copy_pending,
-# and a spare mux gives it the write enable of the MODE clock gate.
+# and a spare mux loads it on a write of MODE: the AND of _00797_ and
+# _00782_, the write term of the MODE clock gate's enable (_00798_), which
+# also opens the gate in reset.
 disconnect spare_22_dff CLK
 connect spare_22_dff CLK clknet_leaf_32__00665_
+net width_outside_mode_write
+cut spare_05_and2 A
+cut spare_05_and2 B
+connect spare_05_and2 A _00797_
+connect spare_05_and2 B _00782_
+connect spare_05_and2 X width_outside_mode_write
 net width_outside_mode_next
 cut spare_05_mux2 S
 cut spare_05_mux2 A0
 cut spare_05_mux2 A1
-connect spare_05_mux2 S _00798_
+connect spare_05_mux2 S width_outside_mode_write
 connect spare_05_mux2 A0 spare_22_q
 connect spare_05_mux2 A1 net2101
 connect spare_05_mux2 X width_outside_mode_next

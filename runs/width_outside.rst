@@ -1,0 +1,211 @@
+Change width_outside
+====================
+
+Release 1.3 adds ``MODE[5]`` (``width_outside``) to release 1.2's routed
+top as a metal-only change, ``eco/width_outside/``. The base is release
+1.2's top as make rebuilds it from the committed files, whose final DEF is
+the same to the byte as that of run 29. The partition, its views and every
+top-level port are release 1.2's. ``doc/metal_change.rst`` describes the
+stage and ``doc/plan.rst``, section Release 1.3 change, the function.
+
+What the spares must do
+-----------------------
+
+The patched copy's synthesis (``make change-synth CHANGE=width_outside``)
+has three new registers, ``u_config_registers.mode_outside``,
+``u_config_registers.transfer[…]`` with the new field, and
+``u_config_shadow.shadow_outside``, a read-back term for bit 5 of the ring
+node's data, and the fifteen compares of the edge qualifier XORed with the
+shadow copy. The base netlist was searched for the nets that these cones
+meet (``scripts/net_signatures.py``, random values on every register
+output). Six of the seven in-word compares (``min <= w <= max`` for ``w``
+from 1 to 6) are single nets, the one for width 2 inverted. Width 7 has no
+net of its own: ``min <= 7`` and ``7 <= max`` meet in the NAND3
+``_10325_``. The carried compares are the D inputs of
+``u_edge_qualifier.carried_fits[0:7]``. The read-back term is the one of
+``MODE[4]``: bit 4 of the ring node's data takes ``MODE[4]`` exactly where
+``_00797_`` and ``_00736_`` are both high (the Boolean difference, computed
+over the same random values), and bit 5's other terms are then 0.
+
+Both ``clk_ring`` spare flip-flops, ``spare_20_dff`` and ``spare_22_dff``,
+are clocked by the transfer register's gated clock, because the spare
+stage hangs each spare flip-flop on the net that clocks most of its
+domain's flip-flops, and the transfer register has 235 of them. That clock
+ticks only when an apply is taken. ``spare_20_dff`` is therefore the
+transfer copy as it stands, with no mux, and ``spare_22_dff`` (MODE[5])
+moves its clock pin to the free ``clk_ring`` leaf that clocks
+``copy_pending`` 26 um away. It is the only clock pin that the change
+moves, and the change's ``[frozen]`` table lists it under ``except``.
+
+Cuts
+----
+
+``make change-cuts-top CHANGE=width_outside`` times the base on its
+extracted wires and lists each candidate with its slack and the nearest
+free spares (``build/lluta_trg/change/width_outside/cuts.rpt``). The
+compares stand at (2,150 to 2,250, 280 to 340) um, and the nearest gate
+groups are ``spare_23`` (120 to 150 um), ``spare_53`` (about 150 um) and
+``spare_52`` (about 200 um). Each gate group has one XOR2, one XNOR2 and
+one MUX2, so the fifteen inversions need five groups, the farther two
+(``spare_35`` and ``spare_10``) 300 to 350 um away.
+
+.. list-table:: Slow-corner setup slack of the cuts in the base
+   :header-rows: 1
+
+   * - Cut
+     - Slack (ns)
+     - Loads
+   * - in-word compares, widths 1 to 6
+     - 1.211 to 1.498
+     - 2 to 7
+   * - width 7, ``min <= 7`` and ``7 <= max``
+     - 1.453 and 1.823
+     - 5 and 1
+   * - carried compares at the registers' D
+     - 1.388 to 1.715
+     - 1
+   * - carried compares at the registers' outputs
+     - 2.194 to 2.697
+     - 1 and the scan data input
+
+The in-word compares carry the top's worst path (+1.211 ns, width 1 into
+``numerator``). Their inputs are static between applies, but the timer
+times them as one-cycle paths like any other. So the measurements put them
+on the nearest groups, ``spare_23`` and ``spare_53``, with width 4 on
+``spare_52``. The carried compares are cut at the registers' outputs,
+where they have 0.8 to 1.3 ns more slack than at the D inputs, and take
+the farther groups. The scan data input keeps the register's own output,
+so the chains are unchanged. ``width_outside`` leaves the shadow copy
+(``spare_40_dff``) through two ``buf_4`` of each polarity, one for the
+groups north of the qualifier and one for those south of it, each inverted
+one behind its own inverter, so that no net has more than six loads.
+
+Spares used
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Use
+   * - ``spare_22`` (register, ``clk_ring``)
+     - ``dff``
+     - ``MODE[5]``, clock moved to the free tree
+   * - ``spare_05``
+     - ``and2``, ``mux2``
+     - write enable of ``MODE[5]``: the AND of ``_00797_`` and
+       ``_00782_``, the write term of the MODE clock gate's enable
+   * - ``spare_38``
+     - ``and2``, ``mux2``
+     - read-back of ``MODE[5]`` into the ring node's data bit 5
+   * - ``spare_20`` (register, ``clk_ring``)
+     - ``dff``
+     - transfer copy, ``RESET_B`` moved to the tie-high net
+       ``tie_split_net_1429``
+   * - ``spare_40`` (register, ``clk_smp``)
+     - ``dff``, ``inv0``, ``inv1``
+     - shadow copy and the two inverters
+   * - ``spare_32``
+     - ``mux2``
+     - load enable of the shadow copy (``net4116``, the shadow gate's)
+   * - ``spare_23``
+     - ``xor2``, ``xnor2``, ``mux2``, ``and2``, ``buf4``
+     - widths 1, 3 and 7, the AND of width 7, south buffer
+   * - ``spare_53``
+     - ``xor2``, ``xnor2``, ``mux2``, ``buf4``
+     - widths 2, 5 and 6, north inverted buffer
+   * - ``spare_52``
+     - ``xor2``, ``xnor2``, ``mux2``, ``buf4``
+     - width 4, carried 0 and 1, north buffer
+   * - ``spare_35``
+     - ``xor2``, ``xnor2``, ``mux2``, ``buf4``
+     - carried 2 to 4, south inverted buffer
+   * - ``spare_10``
+     - ``xor2``, ``xnor2``, ``mux2``
+     - carried 5 to 7
+
+That is 30 cells in 11 groups: three flip-flops, eight MUX2, five XOR2,
+five XNOR2, three AND2, four ``buf_4`` and two inverters. No spare diode or
+delay cell was needed. Both ``clk_ring`` spare flip-flops are used, so none
+is left for a later change.
+
+Layers and masks
+----------------
+
+Before the change file is applied, ``scripts/change_layers.py`` lists the
+routed layers of every net that it touches
+(``build/lluta_trg/change/width_outside/layers.rpt``): 78 nets, 27 of them
+new. Of the 51 existing ones, 4 reach Metal5 (``clknet_leaf_9__00668_``,
+``net2101`` and ``carried_fits[2]`` and ``[5]``), 5 Metal4, 39 Metal3 and 3
+Metal2. None has a wire above Metal5, so the change touches no net on
+TopMetal1.
+
+The first routing ran the detailed router with a top layer of Metal5. It
+then routed anew every untouched net that had wires above Metal5 (185
+nets, DRT-9675) and ended with 2,256 markers on Metal5 after 15 passes, so
+it was stopped. The stage now holds only the touched nets' guides to
+Metal5 and leaves the detailed router's limit at TopMetal1. It routed the
+78 nets with no marker and no antenna violation.
+
+``make change-masks-top CHANGE=width_outside`` compares the base's and the
+change's GDS layer by layer (``masks.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes or vias that differ
+   * - Metal1
+     - 408
+   * - Via1, Metal2
+     - 220, 1,168
+   * - Via2, Metal3
+     - 380, 1,109
+   * - Via3, Metal4
+     - 217, 564
+   * - Via4, Metal5
+     - 130, 219
+
+Every other layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, is
+the base's, so the masks to order are Metal1 to Metal5 and Via1 to Via4.
+
+Timing in the stage
+-------------------
+
+The first routed change read the base's constraints alone, in which the
+spare transfer copy is timed as a synchronous path from ``clk_ring`` to
+``clk_smp`` in a 2.5 ns window (E5): +0.096 ns. The stage now reads the
+change's own constraint file, which gives that copy the transfer
+register's ``set_max_delay`` and hold exception. The next worst path was
+the inverted ``width_outside`` into ``numerator[15]`` through one inverter
+driving both inverted buffers (+0.465 ns), so each inverted buffer got an
+inverter of its own. The figures below are the stage's own, on the flow's
+extraction (``reports/named_nets.rpt``).
+
+.. list-table:: Slow-corner setup slack at the drivers (ns)
+   :header-rows: 1
+
+   * - Net
+     - Base
+     - Change
+   * - worst of the top
+     - +1.211
+     - +0.517
+   * - in-word compares, widths 1 to 6
+     - +1.211 to +1.498
+     - +0.517 to +0.821
+   * - width 7 (``_03266_``, ``_03394_``)
+     - +1.453, +1.823
+     - +0.517, +0.752
+   * - carried compares at the outputs
+     - +2.194 to +2.697
+     - +1.609 to +2.109
+   * - shadow copy's output
+     - +6.483
+     - +0.573
+   * - transfer copy's output
+     - +38.970
+     - +6.181
+
+Hold stays at +0.068 ns, set by paths that the change does not touch.

@@ -169,13 +169,13 @@ change_from = $(if $(wildcard eco/$(CHANGE)/rtl.patch),cd $(CHANGE_COPY) && )
 signoff-change-lane: change-lane $(if $(wildcard eco/$(CHANGE)/rtl.patch),change-synth)
 	$(change_from)signoff run signoff/change/trg_lane.$(CHANGE).toml --out $(abspath $(BUILD))/signoff/trg_lane.$(subst /,_,$(CHANGE))
 
-# The partition's whole sign-off in the patched copy. The top's levels
+# The unchanged partition's whole sign-off in the patched copy, under the
+# configuration signoff/change/trg_lane.CHANGE.toml. The top's levels
 # check holds the partition's run to the RTL and testbench that the top
-# is judged with, so a functional change needs this run of the unchanged
-# partition beside its own.
+# is judged with, so a functional change needs this run beside its own.
 .PHONY: signoff-change-lane-full
 signoff-change-lane-full: change-synth
-	cd $(CHANGE_COPY) && signoff run signoff/trg_lane.toml --out $(abspath $(BUILD))/signoff/trg_lane.full.$(CHANGE)
+	cd $(CHANGE_COPY) && signoff run signoff/change/trg_lane.$(CHANGE).toml --out $(abspath $(BUILD))/signoff/trg_lane.full.$(CHANGE)
 
 signoff-change-top: change-top $(if $(wildcard eco/$(CHANGE)/rtl.patch),change-synth)
 	$(change_from)signoff run signoff/change/lluta_trg.$(CHANGE).toml --out $(abspath $(BUILD))/signoff/lluta_trg.$(subst /,_,$(CHANGE))

@@ -35,9 +35,12 @@ HANDOFF_GDS_lluta_trg := $(HANDOFF_CHANGED)/final.gds
 HANDOFF_SPEF_lluta_trg := $(HANDOFF_CHANGED)/after.spef
 HANDOFF_SDC_lluta_trg_func := $(HANDOFF_CHANGED)/lluta_trg.func.sdc
 
-# The change's functional constraints follow the base's in one file
+# The change's functional constraints follow the base's in one file,
+# written before the top's routed files are summed
 $(HANDOFF_SDC_lluta_trg_func): constraints/lluta_trg.func.sdc $(wildcard eco/$(HANDOFF_CHANGE)/lluta_trg.func.sdc)
 	cat $^ > $@
+
+$(BUILD)/lluta_trg/handoff/routed.md5: $(HANDOFF_SDC_lluta_trg_func)
 endif
 HANDOFF_SDC_lluta_trg_shift := constraints/lluta_trg.shift.sdc
 

@@ -5,7 +5,9 @@
 # each stand-alone SDC, whose port slacks are held to those of the project's
 # constraints. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
 # model with one clock-to-output arc made later, which must fail. A session
-# that fails or runs out of time fails the check.
+# that fails or runs out of time fails the check. With HANDOFF_CHANGE=NAME,
+# as given to make handoff, the top's views are held to the change NAME's
+# layout and constraints.
 CHECK_VIEWS := $(BUILD)/checks/views
 CHECK_VIEWS_FAULT ?=
 CHECK_VIEWS_TIMEOUT := 600
@@ -13,7 +15,7 @@ CHECK_VIEWS_TIMEOUT := 600
 .PHONY: check-views
 check-views:
 	@rm -rf $(CHECK_VIEWS) && mkdir -p $(CHECK_VIEWS)
-	@python3 scripts/check_views.py prepare --handoff $(HANDOFF) --out $(CHECK_VIEWS) $(if $(CHECK_VIEWS_FAULT),--fault)
+	@python3 scripts/check_views.py prepare --handoff $(HANDOFF) --out $(CHECK_VIEWS) $(if $(CHECK_VIEWS_FAULT),--fault) $(if $(HANDOFF_CHANGE),--change $(HANDOFF_CHANGE))
 	@touch $(CHECK_VIEWS)/sessions.status; \
 	while read -r name script settings; do \
 		echo "check-views: session $$name"; \
@@ -29,4 +31,4 @@ check-views:
 		status=$$?; grep '^views:' $(CHECK_VIEWS)/$${level}_gds.log; \
 		printf '%s %s\n' $${level}_gds $$status >> $(CHECK_VIEWS)/sessions.status; \
 	done
-	@python3 scripts/check_views.py compare --handoff $(HANDOFF) --out $(CHECK_VIEWS)
+	@python3 scripts/check_views.py compare --handoff $(HANDOFF) --out $(CHECK_VIEWS) $(if $(HANDOFF_CHANGE),--change $(HANDOFF_CHANGE))

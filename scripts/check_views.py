@@ -37,6 +37,25 @@ FAULT_PIN = "math_valid"
 FAULT_SHIFT_NS = 0.05
 
 
+# Where each level's layout and project constraints stand. With --change
+# NAME the top's are those of the metal-only change NAME: its final DEF and
+# GDS, and its functional constraints, the top's followed by the change's
+# own, as make handoff HANDOFF_CHANGE=NAME writes them.
+ROUTED = {level: {"def": f"build/{level}/final.def", "gds": f"build/{level}/final.gds",
+                  "func": f"constraints/{level}.func.sdc", "shift": f"constraints/{level}.shift.sdc"}
+          for level in LEVELS}
+
+
+def use_change(name):
+    folder = f"build/lluta_trg/change/{name}"
+    ROUTED["lluta_trg"].update({"def": f"{folder}/final.def", "gds": f"{folder}/final.gds",
+                                "func": f"{folder}/lluta_trg.func.sdc"})
+    for path in ROUTED["lluta_trg"].values():
+        if not os.path.isfile(path):
+            fail(f"no {path} of the change {name}: make change-top and make handoff HANDOFF_CHANGE={name}")
+    say(f"lluta_trg is the change {name}: {folder}")
+
+
 def say(text):
     print(f"check-views: {text}", flush=True)
 
@@ -113,7 +132,7 @@ def write_wrapper(path, level, ports):
 def write_probe(path, level):
     with open(DESIGNS[level]) as handle:
         clocks = [(clock["port"], clock["period_ns"]) for clock in json.load(handle)["clocks"]]
-    with open(f"constraints/{level}.func.sdc") as handle:
+    with open(ROUTED[level]["func"]) as handle:
         text = handle.read()
     held = re.findall(r"^set_case_analysis (\d) \[get_ports (\w+)\]", text, re.MULTILINE)
     cuts = re.findall(r"^\s*(set_false_path -hold -(?:from|to) \[get_ports [^\]]+\])$", text, re.MULTILINE)
@@ -199,7 +218,7 @@ def prepare(arguments):
                 sessions.append((f"{level}_{corner}_{mode}", "scripts/check_views_sdc.tcl",
                                  dict(constraints, CHECK_SDC=files[f"sdc_{corner}_{mode}"])))
                 sessions.append((f"{level}_{corner}_{mode}_project", "scripts/check_views_project.tcl",
-                                 dict(constraints, CHECK_SDC=os.path.abspath(f"constraints/{level}.{mode}.sdc"))))
+                                 dict(constraints, CHECK_SDC=os.path.abspath(ROUTED[level][mode]))))
     with open(os.path.join(arguments.out, "sessions.txt"), "w") as handle:
         for name, script, settings in sessions:
             handle.write(f"{name} {script} {' '.join(f'{key}={value}' for key, value in settings.items())}\n")
@@ -246,7 +265,7 @@ def compare_abstract(verdicts, level, files, out):
         fail(f"no macro line in the abstract dump of {level}")
     _, _, kind, x1, y1, x2, y2 = macro[0]
     width, height = float(x2) - float(x1), float(y2) - float(y1)
-    routed = f"build/{level}/final.def"
+    routed = ROUTED[level]["def"]
     if not os.path.isfile(routed):
         fail(f"no {routed} to hold the abstract's outline to: make {'final-lane' if level == 'trg_lane' else 'final-top'}")
     with open(routed) as handle:
@@ -265,13 +284,13 @@ def compare_abstract(verdicts, level, files, out):
     matched = len(tops) == 1 and tops[0][1] == level and all(
         abs(float(value) - edge) < 0.001 for value, edge in zip(tops[0][2:6], die))
     sums = []
-    for path in (files["gds"], f"build/{level}/final.gds"):
+    for path in (files["gds"], ROUTED[level]["gds"]):
         with open(path, "rb") as handle:
             sums.append(hashlib.md5(handle.read()).hexdigest())
     verdicts.judge(f"{level}:gds", matched and not inner and sums[0] == sums[1],
                    f"top cells {', '.join(row[1] for row in tops)}, {len(cells)} cells"
                    + (f", lacks {', '.join(inner)}" if inner else "")
-                   + f", {'same as' if sums[0] == sums[1] else 'differs from'} build/{level}/final.gds")
+                   + f", {'same as' if sums[0] == sums[1] else 'differs from'} {ROUTED[level]['gds']}")
 
     # Signal pins on the edges, supply pins on the supply layer
     supply_layer = setting(level, "supply_pin_layer")
@@ -437,7 +456,10 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", action="store_true")
+    parser.add_argument("--change", default="")
     arguments = parser.parse_args()
+    if arguments.change:
+        use_change(arguments.change)
     (prepare if arguments.step == "prepare" else compare)(arguments)
 
 

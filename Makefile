@@ -31,16 +31,16 @@ RELEASE_CHANGE := width_outside
 signoff:
 	@status=0; \
 	for target in final-lane signoff-lane-full final-top signoff-top-full; do \
-	  echo "signoff: make $$target"; \
+	  echo "signoff: make $$target, $$(date -u +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	echo "signoff: make own-checks"; \
+	echo "signoff: make own-checks, $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	for target in change-synth signoff-change-lane-full change-top signoff-change-top change-masks-top; do \
-	  echo "signoff: make $$target CHANGE=$(RELEASE_CHANGE)"; \
+	  echo "signoff: make $$target CHANGE=$(RELEASE_CHANGE), $$(date -u +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$target CHANGE=$(RELEASE_CHANGE) || status=1; \
 	done; \
-	echo "signoff: make own-checks-change CHANGE=$(RELEASE_CHANGE)"; \
+	echo "signoff: make own-checks-change CHANGE=$(RELEASE_CHANGE), $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory -k own-checks-change CHANGE=$(RELEASE_CHANGE) || status=1; \
-	echo "signoff: finished with status $$status"; \
+	echo "signoff: finished with status $$status, $$(date -u +%H:%M:%S)"; \
 	exit $$status

@@ -157,15 +157,15 @@ change's GDS layer by layer (``masks.rpt``):
    * - Layer
      - Shapes or vias that differ
    * - Metal1
-     - 408
+     - 414
    * - Via1, Metal2
-     - 220, 1,168
+     - 221, 1,197
    * - Via2, Metal3
-     - 380, 1,109
+     - 386, 1,120
    * - Via3, Metal4
-     - 217, 564
+     - 217, 570
    * - Via4, Metal5
-     - 130, 219
+     - 132, 220
 
 Every other layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, is
 the base's, so the masks to order are Metal1 to Metal5 and Via1 to Via4.
@@ -194,7 +194,7 @@ extraction (``reports/named_nets.rpt``).
      - +0.517
    * - in-word compares, widths 1 to 6
      - +1.211 to +1.498
-     - +0.517 to +0.821
+     - +0.517 to +0.818
    * - width 7 (``_03266_``, ``_03394_``)
      - +1.453, +1.823
      - +0.517, +0.752
@@ -206,6 +206,9 @@ extraction (``reports/named_nets.rpt``).
      - +0.573
    * - transfer copy's output
      - +38.970
-     - +6.181
+     - +6.188
+   * - ``MODE[5]``'s output, its write term (``_00797_``, ``_00782_``)
+     - +39.001, +26.153, +24.335
+     - +38.536, +25.882, +24.203
 
 Hold stays at +0.068 ns, set by paths that the change does not touch.

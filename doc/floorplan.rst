@@ -523,6 +523,88 @@ as the partition of run 27 and the top of run 28.
 ``make check-targets`` holds every level to the 200 um reach and the 3%
 share.
 
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's change ``width_outside`` (``runs/width_outside.rst``) uses 30
+spare cells of 11 groups at the top, and none in the partition. ``make
+check-targets-change CHANGE=width_outside`` finds them as the spares with
+an input on a net that no tie drives, and holds them to those that the
+change file names. From the development build of this release (run 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Kind
+     - Cells used
+   * - ``spare_05``
+     - gate
+     - AND2, MUX2
+   * - ``spare_10``
+     - gate
+     - XOR2, XNOR2, MUX2
+   * - ``spare_20``, ``spare_22``
+     - register, ``clk_ring``
+     - the flip-flop of each
+   * - ``spare_23``
+     - gate
+     - AND2, XOR2, XNOR2, MUX2, ``buf_4``
+   * - ``spare_32``
+     - gate
+     - MUX2
+   * - ``spare_35``, ``spare_52``, ``spare_53``
+     - gate
+     - XOR2, XNOR2, MUX2, ``buf_4`` of each
+   * - ``spare_38``
+     - gate
+     - AND2, MUX2
+   * - ``spare_40``
+     - register, ``clk_smp``
+     - the flip-flop and both inverters
+
+By kind: three flip-flops, two inverters, three AND2, five XOR2, five XNOR2,
+eight MUX2 and four ``buf_4``. The reach of the spares still free, from
+every placed cell, is a figure for planning the next change and is not
+judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Free at the top
+     - Farthest placed cell from a free one (um)
+   * - flip-flop
+     - 31 of 34, none of them on ``clk_ring``
+     - 306.9
+   * - inverter
+     - 66 of 68
+     - 309.4
+   * - AND2
+     - 32 of 35
+     - 285.1
+   * - XOR2, XNOR2
+     - 30 of 35 each
+     - 433.9
+   * - MUX2
+     - 27 of 35
+     - 480.0
+   * - ``buf_4``
+     - 31 of 35
+     - 431.3
+   * - NAND2, NOR2, ``buf_1``, OR2, AOI21, OAI21, delay cell, diode
+     - all
+     - 180.5 at most, as before
+
+The farthest cells for XOR2, XNOR2, MUX2 and ``buf_4`` lie in the edge
+qualifier's area, whose nearest groups the change used. Both spare
+flip-flops on ``clk_ring`` are used, so a later change that needs a ring
+register has none left. They stand on the transfer register's gated
+clock, because the spare stage hangs each spare flip-flop on the net that
+clocks most of its domain's flip-flops; a change that needs a free ring
+register must move its clock pin, as ``width_outside`` did with
+``spare_22_dff``.
+
 Running the flow
 ----------------
 

@@ -212,3 +212,23 @@ extraction (``reports/named_nets.rpt``).
      - +38.536, +25.882, +24.203
 
 Hold stays at +0.068 ns, set by paths that the change does not touch.
+
+Loading MODE[5]
+---------------
+
+The first change file loaded ``MODE[5]`` with ``_00798_``, the enable of the
+MODE word's clock gate. That enable is ``write || !rst_n``, since the word
+opens its gate in reset, while the patched RTL loads ``mode_outside`` on
+the write alone. Sign-off's ``equiv`` and ``rtl`` passed on it, but the
+project's equivalence check of the changed top against the patched RTL
+(``make equiv-top-change``) ended NOT-EQUIVALENT: the two differ at the
+edge on which the reset synchronizer releases ``rst_n``, which the
+checker lets load the flip-flop. In the layout that edge finds the
+flip-flop still in reset (removal slack +0.798 ns at the fast corner), so
+the difference could not show in silicon, but the netlist was not what the
+RTL says. The change file now gives the mux the write term alone, the AND
+of ``_00797_`` (MODE selected) and ``_00782_`` (a write), in the free AND2
+of the same group, ``spare_05_and2``, 128 um from the gate's enable logic.
+The check then ended EQUIVALENT, and the stage's slack and hold did not
+move. The tool notes (``tools/README.rst``, section Equivalence) keep both
+verdicts.

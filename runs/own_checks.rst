@@ -16,7 +16,7 @@ fresh clone of ``3a20611`` (``runs/release_1_2.rst``). Its partition and
 top are the same to the byte as those of runs 27 and 28, on which the
 rules had given the same lines. ``make own-checks-change`` runs the same
 checks on a changed top (``doc/metal_change.rst``, section Own checks of a
-change), and ``runs/width_outside_checks.rst`` gives their results on the
+change), and ``runs/width_outside.rst`` (section Own checks) gives their results on the
 change ``width_outside``.
 
 .. list-table::

@@ -535,6 +535,19 @@ extracted wires.
      - 45.1%
      - 16,995
      - ``release_1_2.rst``
+   * - 30
+     - ``lluta_trg``
+     - width_outside
+     - change
+     - +0.517
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.1%
+     - 16,995
+     - ``width_outside.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -595,4 +608,12 @@ Run 29 is the release run of ``3a20611`` from a fresh clone, whose top's
 synthesis reads no partition view. Its partition's final DEF is the same
 to the byte as run 27's, and its top's synthesized netlist and final DEF
 the same as run 28's.
+
+Run 30 is the development build of release 1.3: both levels rebuilt from
+the committed files, then the metal-only change ``width_outside`` on the
+top (``eco/width_outside/``), which connects 30 spare cells and adds,
+removes, moves or resizes none. Its figures are the change stage's own,
+with the change's constraints, on the flow's extraction of the changed
+top. Its area and cells are the base's, since the spares were placed
+before.
 

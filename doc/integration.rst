@@ -9,10 +9,18 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-Every measured figure here comes from release 1.2, commit ``3a20611``,
-signed off in its release run (run 29, ``runs/release_1_2.rst``). Its
-levels are the same to the byte as the partition of run 27 and the top of
-run 28.
+The block to place is release 1.3, commit ``@@COMMIT@@``: release 1.2's
+layout (commit ``3a20611``) with the metal-only change ``width_outside`` on
+the top, which adds the trigger setting ``MODE[5]`` (``doc/interface.rst``,
+register MODE). Its views come from ``make handoff
+HANDOFF_CHANGE=width_outside``. The partition, its views, the top's ports,
+pins, outline and power grid are release 1.2's. Against a chip that already
+holds release 1.2, release 1.3 changes the masks of Metal1 to Metal5 and
+Via1 to Via4 only (``runs/width_outside.rst``, section Layers and masks).
+
+Every measured figure here comes from release 1.3's release run (run 31,
+``runs/release_1_3.rst``) unless it names release 1.2's run 29, whose
+figures the change leaves as they were.
 
 Outline and placement
 ---------------------
@@ -219,22 +227,24 @@ The block's workload power and the IR-drop share it uses are:
 
    * - Figure
      - Value
-   * - power at the typical corner, sustained workload, partitions included
-     - 114.2 mW
+   * - power at the typical corner, sustained workload with random
+       ``MODE``, partitions included
+     - @@POWER1@@ mW
    * - power of one partition at the same workload
-     - 13.5 mW
+     - 14.4 mW
    * - current per rail at 1.2 V
-     - 95 mA
+     - @@CURRENT@@ mA
    * - static IR drop, top level
-     - 0.14% (1.68 mV)
+     - @@IRTOP@@
    * - static IR drop, partition
-     - 0.07% (0.88 mV)
+     - @@IRLANE@@
 
 The specification allows 3% of static drop in all, 1.5% for each level of
 the block. The block's sign-off feeds the grid over all its TopMetal2
 straps with ideal supplies, so the chip's own grid and bumps come on top of
 the block's figures, and the drop that remains for the chip is 3% less the
-block's sum of 0.21%, or 2.79%. The coefficient banks read only when
+block's sum of @@IRSUM@@. Release 1.2's workload, without ``MODE[5]`` and with
+``MODE`` fixed through each run, drew 114.2 mW. The coefficient banks read only when
 their address or contents change (``doc/plan.rst``, section Coefficient
 loading), so a workload that reloads the shadow often draws more than the
 figure above, up to the 197.3 mW of release 1.0, whose banks read on every
@@ -343,15 +353,24 @@ unloaded. These pins are inside the block and are not among its ports.
 
 A change is made by a scripted stage on the routed database, with a
 sign-off configuration of its own that freezes the base layers
-(``doc/metal_change.rst``). The stage was rehearsed on a copy of each level
-with a change that keeps the function (``runs/eco_rehearsal.rst``).
+(``doc/metal_change.rst``). Release 1.3's ``width_outside`` is such a
+change: 30 spare cells of 11 groups at the top, none in the partition.
+Both spare flip-flops on ``clk_ring`` are now used, and the spares left
+near the edge qualifier are fewer (``doc/floorplan.rst``, section Spares
+used by release 1.3).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed databases into
 ``build/handoff/<level>/`` after ``make final-lane`` and ``make final-top``.
-It never starts a layout stage itself.
+It never starts a layout stage itself. ``make handoff
+HANDOFF_CHANGE=width_outside`` takes the top's database, netlist, GDS and
+parasitics from the change instead, and its functional SDC from the top's
+constraints followed by the change's own (``eco/width_outside/
+lluta_trg.func.sdc``, the spare transfer copy's crossing); ``make
+check-views`` with the same setting reads them back against the change's
+layout and constraints.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +440,7 @@ The following are left to the chip:
 * Antenna effects of chip wires that end on the block's pins. The block's
   own wires pass the kit's antenna rules.
 
-These items stay open in release 1.2:
+These items stay open in release 1.3:
 
 * Sign-off's mutant check leaves eight survivors in the new bank logic and
   ``u_lane0``'s sample-reset stage 2 without its asynchronous reset,

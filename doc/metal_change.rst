@@ -282,6 +282,14 @@ The steps, in the order that ``make signoff`` runs them:
    the nearest free spares. The nets were found by comparing each net's
    value with the compares' over random register values, so a cut is a net
    that equals one compare or its inverse.
+#. ``make signoff-change-lane-full CHANGE=width_outside`` signs the
+   unchanged partition off in the patched copy under
+   ``signoff/change/trg_lane.width_outside.toml``. The top's ``levels``
+   check needs a passing run of the partition on the RTL and bench that the
+   top is judged with, and the patched workload changes the partition's
+   power (14.36 mW against 13.54 mW), so this run has a name and a record
+   row of its own. It must end before the change's sign-off starts, which
+   reads its report in ``power``, ``ir``, ``lvs``, ``drc`` and ``levels``.
 #. ``make change-top CHANGE=width_outside`` lists the touched nets' layers,
    applies the change file, routes it below TopVia1 and times it.
 #. ``make signoff-change-top CHANGE=width_outside`` signs the change off in

@@ -334,7 +334,8 @@ router's layers and the crossing, with release 1.2's measured spare pool.
      - high
      - The change keeps its guides on Metal1 to Metal5, the touched nets'
        layers are listed before the change is applied and a net with wires
-       above Metal5 stops the stage. None of the 50 touched nets had one.
+       above Metal5 stops the stage. None of the 51 existing nets that it
+       touches had one.
      - ``layers.rpt`` of the stage, the change's sign-off with TopVia1,
        TopMetal1, TopVia2 and TopMetal2 in ``[frozen]`` layers, and ``make
        change-masks-top`` (``runs/width_outside.rst``)

@@ -9,7 +9,7 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-The block to place is release 1.3, commit ``@@COMMIT@@``: release 1.2's
+The block to place is release 1.3, commit ``dfc8741``: release 1.2's
 layout (commit ``3a20611``) with the metal-only change ``width_outside`` on
 the top, which adds the trigger setting ``MODE[5]`` (``doc/interface.rst``,
 register MODE). Its views come from ``make handoff
@@ -196,6 +196,10 @@ These figures are from ``make clock-report-top`` on release 1.2's top
 (run 29, the same report as run 28's), with
 the partitions' registers counted at their own arrival. The hand-off
 Liberty views carry the same latency in their clock arcs.
+Release 1.3's change moves one ``clk_ring`` flip-flop from one leaf of the
+tree to another and adds no sink. Sign-off's clock figures of the change
+equal release 1.2's within 1 ps (skew 0.255 ns, mean latency 4.055 ns),
+with the clock slew at 60.4 ps against 55.3 ps (run 31).
 
 ``scan_clk`` has no tree of its own. It joins each functional clock at the
 multiplexer in the clock controller, at the root of the ``clk_smp`` and
@@ -229,22 +233,22 @@ The block's workload power and the IR-drop share it uses are:
      - Value
    * - power at the typical corner, sustained workload with random
        ``MODE``, partitions included
-     - @@POWER1@@ mW
+     - 119.2 mW
    * - power of one partition at the same workload
      - 14.4 mW
    * - current per rail at 1.2 V
-     - @@CURRENT@@ mA
+     - 99 mA
    * - static IR drop, top level
-     - @@IRTOP@@
+     - 0.15% (1.80 mV)
    * - static IR drop, partition
-     - @@IRLANE@@
+     - 0.08% (0.93 mV) under the patched bench, 0.07% (0.88 mV) under release 1.2's
 
 The specification allows 3% of static drop in all, 1.5% for each level of
 the block. The block's sign-off feeds the grid over all its TopMetal2
 straps with ideal supplies, so the chip's own grid and bumps come on top of
 the block's figures, and the drop that remains for the chip is 3% less the
-block's sum of @@IRSUM@@. Release 1.2's workload, without ``MODE[5]`` and with
-``MODE`` fixed through each run, drew 114.2 mW. The coefficient banks read only when
+block's sum of 0.23%, or 2.77%. Release 1.2's workload, without the patched
+bench's random ``MODE``, drew 114.2 mW. The coefficient banks read only when
 their address or contents change (``doc/plan.rst``, section Coefficient
 loading), so a workload that reloads the shadow often draws more than the
 figure above, up to the 197.3 mW of release 1.0, whose banks read on every
@@ -417,7 +421,8 @@ A comment above each group gives the mean arrival and the register that
 each number is taken from. The shift files also list the D pins of the scan
 flip-flops in one ``set_false_path``, because they load their scan inputs
 while ``scan_en`` is high. Inputs time within 2 ps of the project's
-constraints. Outputs time up to 0.34 ns pessimistic, because a plain number
+constraints. Outputs time up to 0.29 ns pessimistic at the changed top and
+0.21 ns in the partition (run 31), because a plain number
 cannot keep the credit of the clock path that launch and capture share.
 
 ``make check-views`` reads every view back in a session of its own and
@@ -441,6 +446,12 @@ The following are left to the chip:
   own wires pass the kit's antenna rules.
 
 These items stay open in release 1.3:
+
+* Both spare flip-flops on ``clk_ring`` are used by ``width_outside``, and
+  the free XOR2, XNOR2, MUX2 and ``buf_4`` reach the edge qualifier's area
+  from 430 to 480 um only (``doc/floorplan.rst``). A later change of the
+  ring's registers or of the qualifier needs more routing, or a new
+  placement.
 
 * Sign-off's mutant check leaves eight survivors in the new bank logic and
   ``u_lane0``'s sample-reset stage 2 without its asynchronous reset,

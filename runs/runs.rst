@@ -548,6 +548,45 @@ extracted wires.
      - 45.1%
      - 16,995
      - ``width_outside.rst``
+   * - 31
+     - ``trg_lane``
+     - spare pins
+     - 7_finish
+     - +0.341
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 486
+     - 55.5%
+     - 13,579
+     - ``release_1_3.rst``
+   * - 31
+     - ``lluta_trg``
+     - spare pins
+     - 7_finish
+     - +1.211
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.1%
+     - 16,995
+     - ``release_1_3.rst``
+   * - 31
+     - ``lluta_trg``
+     - width_outside
+     - change
+     - +0.517
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 714
+     - 45.1%
+     - 16,995
+     - ``release_1_3.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -616,4 +655,10 @@ removes, moves or resizes none. Its figures are the change stage's own,
 with the change's constraints, on the flow's extraction of the changed
 top. Its area and cells are the base's, since the spares were placed
 before.
+
+Run 31 is the release run of ``dfc8741`` from a fresh clone, release 1.3:
+both levels, then the change on the top. Its partition's and top's final
+DEFs and the top's synthesized netlist are the same to the byte as run
+30's and as those of a fresh build of release 1.2's commit ``3a20611``, and
+its changed top's final DEF is the same as run 30's.
 

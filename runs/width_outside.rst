@@ -232,3 +232,167 @@ of the same group, ``spare_05_and2``, 128 um from the gate's enable logic.
 The check then ended EQUIVALENT, and the stage's slack and hold did not
 move. The tool notes (``tools/README.rst``, section Equivalence) keep both
 verdicts.
+
+Sign-off
+--------
+
+The change runs in the patched copy under
+``signoff/change/lluta_trg.width_outside.toml``, beside the unchanged
+partition's run in the same copy (``trg_lane.width_outside``), whose report
+its ``levels``, ``power``, ``ir``, ``lvs`` and ``drc`` checks read. In
+release 1.3's run (run 31, ``runs/release_1_3.rst``) both ended SIGNOFF
+PASS, the change in 42 min 24 s::
+
+    PASS  frozen       12 of 12 items passed, 167 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  crossings    9 of 9 items passed, 271 s
+    PASS  slack        48 of 48 items passed, 288 s
+    PASS  exceptions   3 of 3 items passed, 418 s
+    PASS  equiv        6 of 6 items passed, 614 s
+    PASS  rtl          6 of 6 items passed, 627 s
+    PASS  lvs          11 of 11 items passed, 737 s
+    PASS  drc          3 of 3 items passed, 2537 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lluta_trg.width_outside: 32 passed; not applicable: rebuilt, faults
+
+Sign-off's own figures, release 1.2's top (the same run's ``lluta_trg``)
+against the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Change
+   * - cells added, removed, moved, resized
+     - -
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off's count against the base DEF)
+     - -
+     - 88
+   * - setup, slow, func (ns)
+     - +1.212
+     - +0.517
+   * - setup, typical and fast, func (ns)
+     - +2.201, +2.645
+     - +2.201, +2.645
+   * - setup, shift, slow (ns)
+     - +2.955
+     - +2.955
+   * - hold, fast, both modes (ns)
+     - +0.068
+     - +0.068
+   * - exceptions, excepted endpoints
+     - 22, 3,568
+     - 24, 3,573
+   * - crossings
+     - 394
+     - 395
+   * - registers, synthesized cells
+     - 3,041, 9,987
+     - 3,044, 10,044
+   * - wire length (um), vias
+     - 1,981,472, 137,313
+     - 1,992,858, 137,749
+   * - clock skew, latency, slew
+     - 0.255 ns, 4.055 ns, 55.3 ps
+     - 0.255 ns, 4.055 ns, 60.4 ps
+   * - power at the workload (mW)
+     - 114.19
+     - 119.24
+   * - static IR drop
+     - 0.14% (1.68 mV)
+     - 0.15% (1.80 mV)
+   * - cell area, hold share
+     - 328,550 um2, 2.84%
+     - 328,550 um2, 2.84%
+   * - throughput, latency
+     - 8, 20.125
+     - 8, 20.25
+
+The two new exceptions are the spare transfer copy's ``set_max_delay`` and
+hold false path (E5), which match ``spare_20_dff``, the copy's only
+instance: the stage's slack at its output reads +6.188 ns with them and
+read +0.096 ns without them. The one new crossing is that copy's path to
+the shadow copy on ``clk_smp``. The power rises with the patched bench's
+workload, which draws ``MODE`` at random and so switches the math unit and
+the qualifier more than release 1.2's workload: each partition draws
+14.36 mW against 13.54 mW under the same partition layout. The wires rise
+by 0.57%, from the rerouted nets, and the ring's clock slew by 5 ps, from
+``spare_22_dff``'s clock pin on the free leaf.
+
+Sign-off's bench, coverage and mutants ran on the patched RTL: 17 of 17
+bench items, 100% of lines and branches, and the survivors of release 1.2
+(26, 98, 104 and 112, ``runs/mutants.rst``), none in the changed modules.
+The four faults in ``tests/cases/width_outside_*.patch`` (the inversion
+left out, the transfer copy reset by ``rst_ring_n``, ``MODE[5]`` written by
+a refused frame, the shadow copy loaded late) each fail the patched bench:
+the first in runs ``workload``, ``apply``, ``resets``, ``pulse`` and
+``reset_assert``, the second in ``reset_assert``, the third in ``apply``
+and the fourth in ``apply`` and ``reset_assert`` (``make bench`` in a
+patched copy, run 30).
+
+Own checks
+----------
+
+``make own-checks-change CHANGE=width_outside`` ran each of the project's
+own checks on the changed top with the base partition, the RTL ones in the
+patched copy, in release 1.3's run (``runs/release_1_3.rst``, which quotes
+their lines). Each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the change
+   * - equivalence of the changed netlist with the patched RTL
+     - EQUIVALENT, partitions as boxes
+   * - four-state run of the patched RTL through both resets alone
+     - PASS, 2,553 ``clk_smp`` and 372 ``clk_ring`` cycles
+   * - four-state reset of the spare flip-flops in the changed netlist
+     - 181 checks of 110 spare flip-flops, 0 faults; ``spare_20_dff``,
+       whose reset is tied high, judged from its first load at 375 ns
+   * - scan flush and capture through every chain
+     - 531 bits compared, 0 mismatches; chains as in release 1.2
+   * - flat timing with the partitions
+     - setup +0.517 ns, hold +0.065 ns
+   * - hold cells by mode, hold gap, SRAM offset paths
+     - as release 1.2's: 659 cells, the flow within 3 ps of sign-off over
+       the 300 worst endpoints, the same SRAM slacks
+   * - cells by class
+     - 16,995 cells of 328,550 um2 before and after the change
+   * - layout targets and the spares used
+     - 30 spares of 11 groups, as the change file names them; hold share
+       2.84%; static drop 0.07% + 0.15%
+
+Each check was seen to fail on a bad input in the base's own checks
+(``runs/own_checks.rst``). On the change, the equivalence check failed on
+the first change file, which loaded ``MODE[5]`` in reset too (section
+Loading MODE[5]). The four-state check of the spares still fails on a
+spare flip-flop whose reset is tied high while its ``D`` stays tied
+(``runs/own_checks.rst``, the ``--tie-high`` case); its fault for a used
+spare whose clock never comes after the resets was not provoked.
+
+Not checked, or left as found
+-----------------------------
+
+* The in-word compares took the nearest spare groups, not the farther ones
+  that E4 suggests, because they carry the top's worst path; the top's
+  setup slack fell from +1.212 to +0.517 ns. No placement with the
+  in-word compares on the farther groups was routed.
+* ``spare_22_dff``'s clock pin moved from the transfer register's gated
+  leaf to the free leaf of ``copy_pending``; ``[frozen]`` ``clock_tree``
+  lists it as its one exception.
+* Both ``clk_ring`` spare flip-flops are used, and the free XOR2, XNOR2,
+  MUX2 and ``buf_4`` now reach the qualifier's area from 430 to 480 um
+  (``doc/floorplan.rst``, section Spares used by release 1.3).
+* The partition's power under the patched bench is 14.36 mW against
+  13.54 mW under release 1.2's, on the same layout; that run has a
+  sign-off configuration and a record row of its own.
+* Sign-off counts 88 rerouted nets against the stage's 78 routed ones; the
+  ten more are neighbours whose wires the router moved, on Metal1 to
+  Metal5 like the rest, since ``[frozen]`` keeps the four upper layers.
+* The change's sign-off was not run with a stricter antenna deck; its
+  ``antenna`` check and the router's passed with no diode used.

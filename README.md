@@ -18,7 +18,7 @@ balanced, with each SRAM clocked about 1.0 ns early.
 
 ## Status
 
-Release 1.3 is commit `@@COMMIT@@`, and it is signed off. It is release 1.2's
+Release 1.3 is commit `dfc8741`, and it is signed off. It is release 1.2's
 layout with one metal-only change on the top, `width_outside`
 (`eco/width_outside/`), which adds the trigger setting `MODE[5]`: with the
 pulse qualifier on, a closing pulse hits where its width lies outside
@@ -32,15 +32,15 @@ adds, removes, moves or resizes no cell, and differs from release 1.2 only
 on Metal1 to Metal5 and Via1 to Via4, the masks to order.
 
 Its release run (run 31, `runs/release_1_3.rst`) cloned the commit with an
-empty `build/` and ran one uninterrupted `make signoff` in @@RUN_TIME@@:
+empty `build/` and ran one uninterrupted `make signoff` in 138 min 2 s:
 SIGNOFF PASS at `trg_lane` (30 checks), at release 1.2's `lluta_trg` (31
 checks), at the partition under the patched bench (`trg_lane.width_outside`,
-30 checks) and at the change (`lluta_trg.width_outside`, @@CHANGE_CHECKS@@
+30 checks) and at the change (`lluta_trg.width_outside`, 32
 checks, its `[frozen]` table included), with every own check passing on
 both tops. The release bars (`signoff run --release`) then passed on all
 three, and `make handoff HANDOFF_CHANGE=width_outside` and `make
 check-views HANDOFF_CHANGE=width_outside` passed on the changed top's
-views. @@AFTER@@
+views. The commits after `dfc8741` change only documents, run records, the picture of the changed top and `.ci/run`, and no build step.
 
 ![Release 1.3's top: the 11 spare groups that the change uses ringed in yellow, the others in white](runs/lluta_trg_width_outside.png)
 
@@ -57,17 +57,17 @@ The figures below come from release 1.3's run (run 31 in `runs/runs.rst`).
 | --- | --- | --- | --- |
 | Cells added, removed, moved or resized | - | none | none (16,995 placed at the top, as before) |
 | Changed masks | - | Metal1 to Metal5 and Via1 to Via4 at most | Metal1 to Metal5 and Via1 to Via4 (`make change-masks-top`) |
-| Setup and hold, both modes, every corner | +1.212 / +0.068 ns | at least 0 | @@SETUP@@ / @@HOLD@@ ns; each new path's slack in `runs/width_outside.rst` |
-| Power at the workload, top with partitions | 114.19 mW | at most 125 mW | @@POWER@@ mW, at the patched workload with random `MODE` |
+| Setup and hold, both modes, every corner | +1.212 / +0.068 ns | at least 0 | +0.517 / +0.068 ns; each new path's slack in `runs/width_outside.rst` |
+| Power at the workload, top with partitions | 114.19 mW | at most 125 mW | 119.24 mW, at the patched workload with random `MODE` |
 | Top cell area, hold share | 328,550 um2, 2.84% | unchanged, at most 3.3% | 328,550 um2, 2.84% |
 | Throughput, latency | 8, 20.125 | 8, at most 21, in the patched bench | 8.000, 20.250 (run `workload`) |
 | Every specification target | met | met | met, below |
 
 | Target | Specification | Measured in release 1.3 |
 | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | @@SETUP@@ ns top, +0.341 ns partition |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | @@HOLD@@ ns top, +0.043 ns partition |
-| Flat timing across the hierarchy | slack at least 0 | @@FLAT@@ (`make check-flat-timing-change`) |
+| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 7.5 ns | +0.517 ns top, +0.341 ns partition |
+| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.068 ns top, +0.043 ns partition |
+| Flat timing across the hierarchy | slack at least 0 | +0.517 ns setup, +0.065 ns hold (`make check-flat-timing-change`) |
 | Sample bus in, outputs, ring | 3.4/0.4 ns, 3.0/0.3 ns, 20/20 ns | met in both modes and at every corner |
 | Insertion delay | at most 5.1 ns top, 2.7 ns partition | 3.82 ns (`clk_smp`), 4.14 ns (`clk_ring`) top in release 1.2; the change moves one ring flip-flop between two leaves and adds no sink; 2.24 ns partition |
 | Skew without offset | at most 0.8 ns | met in sign-off's `clocks` check of the change |
@@ -75,7 +75,7 @@ The figures below come from release 1.3's run (run 31 in `runs/runs.rst`).
 | Hold buffers | under 10% of cell area per level | 2.84% top (9,317 of 328,550 um2), 0.84% partition |
 | Outline | partition at most 899,000 um2, top at most 5,388,000 um2 at 2:1 | 898,932 um2; 5,387,299 um2 at 1.9997 |
 | Layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top to TopMetal1, power on TopMetal2 | as specified; the change routes on Metal1 to Metal5 |
-| Static IR drop | 3% in all, 1.5% per level | @@IR@@ |
+| Static IR drop | 3% in all, 1.5% per level | 0.15% top, 0.07% partition (0.08% under the patched bench), 0.22% in all |
 | Throughput | 8 decisions per clock | 8.000 (run `workload`, patched bench) |
 | Trigger latency | at most 21 cycles | 20.250 (run `workload`, patched bench, random `MODE`) |
 | Function sign-off | bench, coverage, mutants | pass at both levels and on the change, coverage 100% of lines and branches; survivors listed in `runs/mutants.rst` |
@@ -107,10 +107,10 @@ Open:
   exception.
 - The in-word compares went to the nearest spare groups, against the
   review's suggestion (E4) of the farther ones, because they carry the
-  top's worst path; the top's setup slack fell from +1.212 to @@SETUP@@ ns
+  top's worst path; the top's setup slack fell from +1.212 to +0.517 ns
   (`runs/width_outside.rst`).
 - The patched workload, with random `MODE`, draws more power than release
-  1.2's: 14.36 mW in each partition and @@POWER@@ mW at the top. The
+  1.2's: 14.36 mW in each partition and 119.24 mW at the top. The
   partition's run under the patched bench has a record row of its own
   (`trg_lane.width_outside`).
 - Sign-off's mutant check leaves survivors that change no port: five in
@@ -183,7 +183,7 @@ folder under `/var/cache`.
 | --- | --- |
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` (11 min 26 s on a clean clone of this machine, beside two sign-off runs) |
 | `make ci` | function sign-off with coverage and mutants at both levels, the bank read test and the four-state check, the patched copy's testbench (`make change-bench`), synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of each and the own checks, then release 1.3's change: the patched copy, the partition's run under the patched bench, the change, its sign-off, its masks and the own checks of the changed top (@@RUN_TIME@@ in the release 1.3 run, most of it the two tops' sign-off with their DRC) |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each and the own checks, then release 1.3's change: the patched copy, the partition's run under the patched bench, the change, its sign-off, its masks and the own checks of the changed top (138 min in the release 1.3 run, most of it the sign-off of the two tops with their DRC) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/`; with `HANDOFF_CHANGE=width_outside` the top's views are release 1.3's |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps (give the same `HANDOFF_CHANGE`) |
 | `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |

@@ -73,7 +73,10 @@ times of day in UTC:
      - 14 min 26 s, beside the change's steps
    * - the change's release bars
      - 09:28:50
-     - @@CHREL@@
+     - 19 min 28 s, beside the change's recording run
+   * - the change's recording run
+     - 09:28:50
+     - 51 min 40 s
    * - ``make handoff HANDOFF_CHANGE=width_outside``
      - 09:38:54
      - 1 min 23 s
@@ -203,7 +206,7 @@ Release bars
 
     SIGNOFF PASS trg_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, 7 min 7 s)
     SIGNOFF PASS lluta_trg: 31 passed; not applicable: frozen, rebuilt, faults                 (--release, 14 min 26 s)
-    @@CHREL_LINE@@
+    SIGNOFF PASS lluta_trg.width_outside: 32 passed; not applicable: rebuilt, faults         (--release, 19 min 28 s)
 
 Their reports name no open item. The release bars leave the kit's extra
 DRC rules out on a design of over 10,000 cells; the whole runs in ``make
@@ -219,7 +222,14 @@ power figure in a second recording run with ``--only power``, because the
 first recording run started before the partition's run in the copy had
 written the report that its ``power``, ``ir``, ``lvs``, ``drc`` and
 ``levels`` checks read. Run 31's ``record`` checks passed against those
-rows at all four configurations. @@RECORD@@
+rows at all four configurations. ``signoff run --record`` then ran once on
+the change in run 31's build, in a folder of its own beside the change's
+release bars: SIGNOFF PASS, 31 checks (a recording run leaves ``record``
+out), the kit's extra DRC rules included, in 51 min 40 s. It wrote the 16
+figures that run 30 had recorded, so ``runs/signoff.csv`` did not change::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lluta_trg.width_outside: 31 passed; not applicable: rebuilt, faults, record
 
 Hand-off and views
 ~~~~~~~~~~~~~~~~~~

@@ -181,7 +181,7 @@ folder under `/var/cache`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` (11 min 26 s on a clean clone of this machine, beside two sign-off runs) |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` (11 to 14 minutes on a clean clone of this machine with an empty HOME, beside sign-off runs) |
 | `make ci` | function sign-off with coverage and mutants at both levels, the bank read test and the four-state check, the patched copy's testbench (`make change-bench`), synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off of each and the own checks, then release 1.3's change: the patched copy, the partition's run under the patched bench, the change, its sign-off, its masks and the own checks of the changed top (138 min in the release 1.3 run, most of it the sign-off of the two tops with their DRC) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner, in `build/handoff/<level>/`; with `HANDOFF_CHANGE=width_outside` the top's views are release 1.3's |

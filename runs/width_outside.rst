@@ -3,8 +3,11 @@ Change width_outside
 
 Release 1.3 adds ``MODE[5]`` (``width_outside``) to release 1.2's routed
 top as a metal-only change, ``eco/width_outside/``. The base is release
-1.2's top as make rebuilds it from the committed files, whose final DEF is
-the same to the byte as that of run 29. The partition, its views and every
+1.2's top as make rebuilds it from the committed files. Its final DEF and
+synthesized netlist in runs 30 and 31 are the same to the byte as those of
+a fresh build of release 1.2's commit ``3a20611`` made beside run 31, and
+its sign-off figures equal run 29's; run 29's own DEF was not kept, so it
+was not compared. The partition, its views and every
 top-level port are release 1.2's. ``doc/metal_change.rst`` describes the
 stage and ``doc/plan.rst``, section Release 1.3 change, the function.
 

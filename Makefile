@@ -22,11 +22,7 @@ ci:
 	bash scripts/ci.sh
 
 # Release: both levels from RTL to GDS, the whole sign-off of each and the
-# own checks, then the release's metal-only change on the top: the patched
-# copy, the change, its sign-off, its masks and the own checks of the
-# changed top. Every step runs, and the target fails if any of them failed.
-RELEASE_CHANGE := width_outside
-
+# own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -36,11 +32,5 @@ signoff:
 	done; \
 	echo "signoff: make own-checks, $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	for target in change-synth signoff-change-lane-full change-top signoff-change-top change-masks-top; do \
-	  echo "signoff: make $$target CHANGE=$(RELEASE_CHANGE), $$(date -u +%H:%M:%S)"; \
-	  $(MAKE) --no-print-directory $$target CHANGE=$(RELEASE_CHANGE) || status=1; \
-	done; \
-	echo "signoff: make own-checks-change CHANGE=$(RELEASE_CHANGE), $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory -k own-checks-change CHANGE=$(RELEASE_CHANGE) || status=1; \
 	echo "signoff: finished with status $$status, $$(date -u +%H:%M:%S)"; \
 	exit $$status

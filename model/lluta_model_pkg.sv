@@ -35,6 +35,7 @@ package lluta_model_pkg;
     int lower;
     int width_min;
     int width_max;
+    bit width_outside;
   } settings_t;
 
   typedef struct {
@@ -57,7 +58,7 @@ package lluta_model_pkg;
 
   function automatic bit [31:0] register_mask(int address);
     case (address)
-      REG_MODE: return 32'h0000_001F;
+      REG_MODE: return 32'h0000_003F;
       REG_DELAY_A, REG_DELAY_B: return 32'h0000_07FF;
       REG_DESKEW: return 32'h0000_FFFF;
       default: return 32'hFFFF_FFFF;
@@ -75,6 +76,7 @@ package lluta_model_pkg;
     s.qualifier = regs[REG_MODE][1];
     s.slope = regs[REG_MODE][3:2];
     s.polarity = regs[REG_MODE][4];
+    s.width_outside = regs[REG_MODE][5];
     for (int c = 0; c < 2; c++) begin
       s.delay[c] = int'(regs[REG_DELAY_A + c][7:0]);
       s.rotation[c] = int'(regs[REG_DELAY_A + c][10:8]);
@@ -94,7 +96,8 @@ package lluta_model_pkg;
   function automatic bit settings_equal(settings_t a, settings_t b);
     if (a.math_mode != b.math_mode || a.qualifier != b.qualifier || a.slope != b.slope ||
         a.polarity != b.polarity || a.upper != b.upper || a.lower != b.lower ||
-        a.width_min != b.width_min || a.width_max != b.width_max) return 0;
+        a.width_min != b.width_min || a.width_max != b.width_max ||
+        a.width_outside != b.width_outside) return 0;
     for (int c = 0; c < 2; c++) begin
       if (a.delay[c] != b.delay[c] || a.rotation[c] != b.rotation[c] ||
           a.deskew[c] != b.deskew[c]) return 0;
@@ -199,7 +202,8 @@ package lluta_model_pkg;
         closing = s.polarity ? rise[i] : fall[i];
         if (state.open && state.count < PULSE_LIMIT) state.count++;
         if (closing && state.open) begin
-          hit[i] = (state.count >= s.width_min) && (state.count <= s.width_max);
+          hit[i] = ((state.count >= s.width_min) && (state.count <= s.width_max)) ^
+                   s.width_outside;
           state.open = 0;
         end else if (opening) begin
           state.open = 1;

@@ -48,9 +48,6 @@ step signoff_top_function signoff_step "$out/signoff_top_function" \
 step check_bank_reads make check-bank-reads
 step check_four_state make check-four-state
 
-# the release's metal-only change: its patched copy's testbench on the RTL
-step change_bench make change-bench CHANGE=width_outside
-
 # synthesis and placement of the partition
 step synth_lane make synth-lane
 step place_lane make ci-place-lane

@@ -60,6 +60,8 @@ module lluta_trg_tb;
     int max_d;
     int max_d_old;
     longint unload;
+    bit optional;
+    int sole_matches;
   } epoch_t;
 
   typedef struct {
@@ -276,6 +278,7 @@ module lluta_trg_tb;
   localparam int SOURCE_SINE = 1;
   localparam int SOURCE_RANDOM = 2;
   localparam int SOURCE_LEVEL = 3;
+  localparam int SOURCE_PULSES = 4;
 
   int source = SOURCE_ZERO;
   real sine_amplitude[2] = '{60.0, 30.0};
@@ -285,6 +288,9 @@ module lluta_trg_tb;
   int level[2] = '{0, 0};
   int valid_gap_every = 0;
   int valid_gap_length = 0;
+  int pulse_runs[$];
+  int pulse_step = 0;
+  int pulse_left = 0;
   bit [127:0] word_queue[$];
   bit word_queue_valid[$];
   longint stream = 0;
@@ -300,6 +306,23 @@ module lluta_trg_tb;
     if (v > 127) v = 127;
     if (v < -128) v = -128;
     return v;
+  endfunction
+
+  // Channel A repeats runs of 50 and -50, starting high, in the lengths listed
+  function automatic void pulse_train(int runs[$]);
+    pulse_runs = runs;
+    pulse_step = 0;
+    pulse_left = runs[0];
+    source = SOURCE_PULSES;
+  endfunction
+
+  function automatic int pulse_level();
+    if (pulse_left == 0) begin
+      pulse_step = (pulse_step + 1) % pulse_runs.size();
+      pulse_left = pulse_runs[pulse_step];
+    end
+    pulse_left--;
+    return (pulse_step % 2 == 0) ? 50 : -50;
   endfunction
 
   function automatic void next_word(output bit [127:0] data, output bit valid);
@@ -318,6 +341,7 @@ module lluta_trg_tb;
                                    sine_offset[c] + real'(rand_range(-noise, noise)));
             SOURCE_RANDOM: v = rand_range(-128, 127);
             SOURCE_LEVEL: v = level[c];
+            SOURCE_PULSES: v = (c == 0) ? pulse_level() : 0;
             default: v = 0;
           endcase
           data[64*c + 8*i +: 8] = 8'(v);
@@ -337,12 +361,28 @@ module lluta_trg_tb;
     return word_valid[slot];
   endfunction
 
-  function automatic void candidates(longint n, ref int list[$]);
+  // A valid word that leaves two cycles after an epoch's latest load has
+  // passed that load's blanking, so it used no earlier setting. An optional
+  // epoch may never load and ends no earlier one.
+  function automatic void candidates(longint n, ref int list[$], input bit valid_word = 0);
     int base = -1;
     list.delete();
-    foreach (epochs[e]) if (n >= epochs[e].hi + 3) base = e;
+    foreach (epochs[e])
+      if (!epochs[e].optional &&
+          (n >= epochs[e].hi + 3 || (valid_word && n + OUTPUT_STAGE >= epochs[e].hi + 2)))
+        base = e;
     if (base >= 0) list.push_back(base);
     foreach (epochs[e]) if (e > base && n + OUTPUT_STAGE > epochs[e].lo) list.push_back(e);
+  endfunction
+
+  // Largest delay that the shadow may hold before the next load
+  function automatic int previous_max_delay(int fallback);
+    int d = -1;
+    for (int e = epochs.size() - 1; e >= 0; e--) begin
+      if (max_delay(epochs[e].s) > d) d = max_delay(epochs[e].s);
+      if (!epochs[e].optional) return d;
+    end
+    return (d < 0) ? fallback : d;
   endfunction
 
   // 0 invalid, 1 valid, 2 either
@@ -402,7 +442,7 @@ module lluta_trg_tb;
       longint hi = epochs[e].hi;
       int d_new = epochs[e].max_d;
       int d_any = (epochs[e].max_d_old > d_new) ? epochs[e].max_d_old : d_new;
-      if (x >= hi + 2 && x <= lo + 20 + d_new) invalid = 1;
+      if (!epochs[e].optional && x >= hi + 2 && x <= lo + 20 + d_new) invalid = 1;
       else if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK) either = 1;
       if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK && n + HYSTERESIS_STAGE <= hi)
         may_count = 1;
@@ -446,6 +486,8 @@ module lluta_trg_tb;
   int frames_checked = 0;
   int write_windows = 0;
   int hits_at_zero = 0;
+  int hits_seen = 0;
+  bit [7:0] hit_positions = 0;
 
   // Reads of a written bank from the write's frame to its landing: the model
   // already holds the new entry, so leave out words read before it lands
@@ -587,6 +629,7 @@ module lluta_trg_tb;
     if (seen_valid) begin
       trigger_state_t next[$];
       int matched_epochs[$];
+      int settled[$];
       string detail = "";
       int m_prev = last_m7;
       bit first = !last_valid;
@@ -595,6 +638,8 @@ module lluta_trg_tb;
       valid_words++;
       if (trig_valid) trigger_words++;
       if (trig_valid && trig_position < 64) hits_at_zero++;
+      hits_seen += $countones(seen_hit);
+      hit_positions |= seen_hit;
       if (steady) steady_valid++;
 
       // unknown bank contents in a four-state simulator leave the state unknown
@@ -608,8 +653,9 @@ module lluta_trg_tb;
         return;
       end
 
-      foreach (list[i]) begin
-        int e = list[i];
+      candidates(n, settled, 1);
+      foreach (settled[i]) begin
+        int e = settled[i];
         int known_count;
         bit math_ok;
         if (e < committed) continue;
@@ -635,8 +681,8 @@ module lluta_trg_tb;
         mismatch($sformatf("cycle %0d word %0d", x, n), $sformatf(
                  "valid word matches no consistent setting: %s", detail));
         // carry on from the newest setting the word may have used
-        if (list.size() > 0) begin
-          int e = list[list.size() - 1];
+        if (settled.size() > 0) begin
+          int e = settled[settled.size() - 1];
           int known_count;
           string ignore = "";
           void'(math_matches(epochs[e].s, n, m_seen, 0, known_count, ignore));
@@ -653,6 +699,7 @@ module lluta_trg_tb;
         string ignore = "";
         if (matched_epochs.size() == 1 && matched_epochs[0] > committed)
           committed = matched_epochs[0];
+        if (matched_epochs.size() == 1) epochs[matched_epochs[0]].sole_matches++;
         void'(math_matches(epochs[matched_epochs[0]].s, n, m_seen, 1, known_count, ignore));
 
         // trigger latency from the word that holds the triggering sample
@@ -760,6 +807,7 @@ module lluta_trg_tb;
       e.max_d = max_delay(e.s);
       e.max_d_old = e.max_d;
       e.unload = unloads[$];
+      e.optional = 0;
       epochs.push_back(e);
       in_reset.change($realtime, $realtime + 3.5 * ring_period_ns, 0);
       loaded.change($realtime, $realtime + (IMPLIED_LOAD_MAX + 2) * period_ns
@@ -837,8 +885,9 @@ module lluta_trg_tb;
         e.lo = c + 1;
         e.hi = c + APPLY_LOAD_MAX;
         e.max_d = max_delay(e.s);
-        e.max_d_old = (epochs.size() > 0) ? max_delay(epochs[$].s) : e.max_d;
+        e.max_d_old = previous_max_delay(e.max_d);
         e.unload = -1;
+        e.optional = 0;
         epochs.push_back(e);
         loaded.change(t, t + (APPLY_LOAD_MAX + 2) * period_ns + 4 * ring_period_ns, 1);
         if (!f.deferred) apply_busy.change(t, t, 1);
@@ -1088,6 +1137,24 @@ module lluta_trg_tb;
 
   int ring_frame_hold = 0;
 
+  // Expected state once rst_ring_n falls
+  function automatic void note_ring_reset();
+    ring_in_reset = 1;
+    ring_reset_time = $realtime;
+    registers_reset(regs);
+    apply_busy.change($realtime, $realtime, 0);
+    for (int j = 1; j < 5; j++) coef_busy[j].change($realtime, $realtime, 0);
+    foreach (flights[i]) flights[i].lost = 1;
+    // a held write lands whole or not at all
+    foreach (coef_writes[r])
+      if (coef_writes[r].hi >= cycle)
+        model.make_ambiguous(coef_writes[r].lane, coef_writes[r].bank, coef_writes[r].entry,
+                             coef_writes[r].old_value, coef_writes[r].old_known);
+    // so does an apply whose load may still be ahead
+    foreach (epochs[e])
+      if (epochs[e].unload == -1 && epochs[e].hi >= cycle) epochs[e].optional = 1;
+  endfunction
+
   always @(negedge clk_ring) begin
     automatic longint q = ring_cycle;
     automatic realtime t = ring_edge_time[q % 256];
@@ -1109,18 +1176,8 @@ module lluta_trg_tb;
 
     // reset requests
     if (ring_reset_request && !ring_in_reset) begin
-      ring_in_reset = 1;
       rst_ring_n <= 0;
-      ring_reset_time = $realtime;
-      registers_reset(regs);
-      apply_busy.change($realtime, $realtime, 0);
-      for (int j = 1; j < 5; j++) coef_busy[j].change($realtime, $realtime, 0);
-      foreach (flights[i]) flights[i].lost = 1;
-      // a held write lands whole or not at all
-      foreach (coef_writes[r])
-        if (coef_writes[r].hi >= cycle)
-          model.make_ambiguous(coef_writes[r].lane, coef_writes[r].bank, coef_writes[r].entry,
-                               coef_writes[r].old_value, coef_writes[r].old_known);
+      note_ring_reset();
     end else if (!ring_reset_request && ring_in_reset) begin
       epoch_t e;
       ring_in_reset = 0;
@@ -1131,8 +1188,9 @@ module lluta_trg_tb;
       e.lo = cycle + 1;
       e.hi = cycle + IMPLIED_LOAD_MAX;
       e.max_d = max_delay(e.s);
-      e.max_d_old = (epochs.size() > 0) ? max_delay(epochs[$].s) : e.max_d;
+      e.max_d_old = previous_max_delay(e.max_d);
       e.unload = (epochs.size() == 0) ? 0 : -1;
+      e.optional = 0;
       if (e.unload == -1 && smp_in_reset) e.unload = -2;
       if (e.unload != -2) epochs.push_back(e);
       apply_busy.change($realtime, $realtime + 16.5 * ring_period_ns, 0, 2'b11);
@@ -1322,7 +1380,7 @@ module lluta_trg_tb;
 
   // Watchdog
   initial begin
-    #(2_000_000.0);
+    #(3_000_000.0);
     $display("%s: watchdog after %0t", test_name, $realtime);
     $display("BENCH FAIL watchdog, %0d mismatches in %0d checks", mismatches, checks);
     $finish;

@@ -96,6 +96,21 @@
     m = '{0, 0, -300, 0, 0, 0, 0, 0};
     decide(s, st, 0, m, 0, hit, position);
     model_expect("pulse of 6", int'(hit), 0);
+
+    // the same pulses with MODE[5] set
+    r[REG_MODE] = 32'h0000_0022;
+    s = settings_from(r);
+    model_expect("width_outside from MODE[5]", int'(s.width_outside), 1);
+    s.width_min = 3;
+    s.width_max = 5;
+    m = '{300, 0, 0, -300, 300, 0, 0, 0};
+    st = '{h: 0, open: 0, count: 0};
+    decide(s, st, 0, m, 0, hit, position);
+    model_expect("pulse of 3 outside", int'(hit), 0);
+    m = '{0, 0, -300, 0, 0, 0, 0, 0};
+    decide(s, st, 0, m, 0, hit, position);
+    model_expect("pulse of 6 outside", int'(hit), 'b0000_0100);
+    model_expect("pulse of 6 outside position", position, 182);
   endfunction
 
   // Helpers
@@ -203,6 +218,65 @@
     smp_cycles(count);
   endtask
 
+  // High and low runs of channel A for pulse traffic, 109 samples a round
+  int mixed_runs[$] = '{2, 6, 4, 3, 7, 11, 12, 5, 5, 8, 9, 2, 3, 13, 15, 4};
+
+  task automatic expect_mode(bit [31:0] expected, string when);
+    frame_t seen;
+    ring_do(CMD_READ, 0, REG_MODE, 0, seen);
+    checks++;
+    if (seen.status != STATUS_OK || seen.data != ring_data_t'(expected))
+      mismatch("MODE", $sformatf("%s: read %h with status %0d, expected %h", when, seen.data,
+                                 seen.status, expected));
+  endtask
+
+  // Hits counted by hand, beside the model
+  task automatic expect_hits(int expected, string what);
+    checks++;
+    if (hits_seen != expected)
+      mismatch("hit count", $sformatf("%s: %0d hits, expected %0d", what, hits_seen, expected));
+    phase($sformatf("%s: %0d hits at positions %b", what, hits_seen, hit_positions));
+  endtask
+
+  // Each width eight times, closing one position later each time
+  task automatic width_train(int widths[$], bit negative);
+    int high = negative ? -50 : 50;
+    hits_seen = 0;
+    hit_positions = 0;
+    segment(-high, 20);
+    foreach (widths[k])
+      for (int r = 0; r < 8; r++) begin
+        segment(high, widths[k]);
+        segment(-high, 17 - widths[k] % 8);
+      end
+    segment(-high, 20);
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+  endtask
+
+  // Pulses of 65,536 to 65,543 samples closing at each position of a word
+  task automatic long_train();
+    hits_seen = 0;
+    hit_positions = 0;
+    segment(-50, 40);
+    for (int k = 0; k < 8; k++) begin
+      segment(50, 65536 + k);
+      segment(-50, 16 - k);
+    end
+    segment(-50, 30);
+    push_segments();
+    wait_queue();
+    run_traffic(30);
+  endtask
+
+  // Assert rst_ring_n now, between clk_ring edges
+  task automatic assert_ring_reset();
+    ring_reset_request = 1;
+    rst_ring_n = 0;
+    note_ring_reset();
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -221,8 +295,6 @@
     steady = 1;
     run_traffic(800);
     steady = 0;
-    if (steady_cycles > 0)
-      $display("FIGURE decisions_per_clock %0.3f", 8.0 * real'(steady_valid) / real'(steady_cycles));
 
     phase("product, D 5, R 1");
     measure = 0;
@@ -236,6 +308,28 @@
     measure = 1;
     run_traffic(600);
     measure = 0;
+
+    // the pulse qualifier in the first four, MODE[5] set in every other one
+    for (int i = 0; i < 6; i++) begin
+      bit [5:0] mode = 6'(rand32());
+      int d = rand_range(0, 4);
+      int r = rand_range(0, 7);
+      int width_min = rand_range(0, 30);
+      int width_max = rand_range(0, 40);
+      mode[5] = i[0];
+      if (i < 4) mode[1] = 1;
+      phase($sformatf("random MODE %h, widths %0d to %0d, D %0d, R %0d", mode, width_min,
+                      width_max, d, r));
+      write_register(REG_WIDTH, {16'(width_max), 16'(width_min)});
+      configure(32'(mode), d, r, d, r, mode[0] ? 150 : 2000, mode[0] ? -150 : -2000);
+      measure = 1;
+      steady = 1;
+      run_traffic(300);
+      steady = 0;
+      measure = 0;
+    end
+    if (steady_cycles > 0)
+      $display("FIGURE decisions_per_clock %0.3f", 8.0 * real'(steady_valid) / real'(steady_cycles));
     $display("FIGURE trigger_latency_cycles %0.3f", latency_max);
   endtask
 
@@ -337,6 +431,7 @@
 
   task automatic test_apply();
     int corr[8] = '{10, 10, 10, 10, 10, 10, 10, 10};
+    bit [31:0] toggles[4] = '{32'h22, 32'h02, 32'h32, 32'h12};
     frame_t seen;
     startup();
     phase("load entries 0, 4 and 10");
@@ -412,6 +507,41 @@
     run_traffic(30);
     level = '{-50, 0};
     run_traffic(100);
+
+    // the first valid word after each blanking must use the new MODE[5]
+    phase("MODE[5] toggled by APPLY in pulse traffic");
+    pulse_train(mixed_runs);
+    write_register(REG_WIDTH, {16'd6, 16'd3});
+    configure(32'h02, 1, 0, 1, 0, 256, -256);
+    run_traffic(60);
+    foreach (toggles[i]) begin
+      write_register(REG_MODE, toggles[i]);
+      ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+      run_traffic(40);
+      wait_settled();
+      run_traffic(60);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      bit [31:0] kept = i ? 32'h02 : 32'h22;
+      int ids[$];
+      phase($sformatf("MODE %h kept through a write refused during an apply", kept));
+      write_register(REG_MODE, kept);
+      apply_settings();
+      run_traffic(40);
+      ids.push_back(ring_post(CMD_WRITE, 0, REG_APPLY, 0));
+      ids.push_back(ring_post(CMD_WRITE, 0, REG_MODE, kept ^ 32'h20));
+      foreach (ids[k]) ring_wait(ids[k], seen);
+      checks++;
+      if (seen.status != STATUS_BUSY)
+        mismatch("MODE", $sformatf("write in the cycle after APPLY: status %0d, expected BUSY",
+                                   seen.status));
+      expect_mode(kept, "after the refused write");
+      wait_settled();
+      run_traffic(40);
+      apply_settings();
+      run_traffic(80);
+    end
   endtask
 
   task automatic test_coef_reset();
@@ -482,6 +612,7 @@
   task automatic test_resets();
     frame_t seen;
     int gap;
+    int ids[$];
     startup();
     phase("load entries 0 and 30");
     load_entry_everywhere(0, identity_coef());
@@ -532,6 +663,47 @@
     ring_do(CMD_READ, 0, REG_APPLY, 0, seen);
     configure(32'h0C, 4, 5, 2, 1, 1000, -1000);
     run_traffic(60);
+
+    phase("pulse traffic with MODE[5] set");
+    pulse_train(mixed_runs);
+    write_register(REG_WIDTH, {16'd6, 16'd3});
+    configure(32'h22, 4, 5, 2, 1, 1000, -1000);
+    run_traffic(80);
+
+    // reads in the four ring cycles after the pin rises, across the flag's release
+    phase("rst_smp_n alone in pulse traffic, MODE[5] set");
+    smp_reset_request = 1;
+    smp_cycles(10);
+    smp_reset_request = 0;
+    wait (!smp_in_reset);
+    ids.delete();
+    for (int i = 0; i < 4; i++)
+      ids.push_back(ring_post(CMD_READ, 0, (i % 2) ? REG_STATUS : REG_MODE, 0));
+    foreach (ids[i]) begin
+      ring_wait(ids[i], seen);
+      if (i % 2 == 0) begin
+        checks++;
+        if (seen.status != STATUS_OK || seen.data != ring_data_t'(32'h22))
+          mismatch("MODE", $sformatf(
+                   "frame %0d after rst_smp_n rose: read %h with status %0d, expected 22",
+                   i + 1, seen.data, seen.status));
+      end
+    end
+    wait_settled();
+    run_traffic(80);
+
+    phase("rst_ring_n alone in pulse traffic, MODE[5] set");
+    ring_reset_request = 1;
+    ring_cycles(6);
+    ring_reset_request = 0;
+    @(posedge clk_ring);
+    expect_mode(32'h004, "in the first cycle after rst_ring_n");
+    wait_settled();
+    run_traffic(60);
+    phase("MODE[5] set again after the ring reset");
+    write_register(REG_WIDTH, {16'd6, 16'd3});
+    configure(32'h22, 4, 5, 2, 1, 1000, -1000);
+    run_traffic(80);
   endtask
 
   task automatic test_coef_busy();
@@ -776,15 +948,85 @@
     push_segments();
     wait_queue();
     run_traffic(30);
+
+    test_width_outside();
+  endtask
+
+  task automatic test_width_outside();
+    int short_widths[$] = '{1, 2, 3, 4, 5, 6, 7};
+    int edge_widths[$] = '{11, 12, 20, 21};
+    int all_widths[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+
+    // widths 1 to 7 in and across words, and the limits of 12 to 20 carried
+    for (int negative = 0; negative < 2; negative++)
+      for (int outside = 0; outside < 2; outside++) begin
+        phase($sformatf("widths 1 to 7 against 3 to 5, polarity %0d, MODE[5] %0d", negative,
+                        outside));
+        write_register(REG_WIDTH, {16'd5, 16'd3});
+        configure(32'(2 | negative << 4 | outside << 5), 0, 0, 0, 0);
+        width_train(short_widths, negative);
+        expect_hits(outside ? 32 : 24, "widths 1 to 7");
+        phase($sformatf("widths 11, 12, 20, 21 against 12 to 20, polarity %0d, MODE[5] %0d",
+                        negative, outside));
+        write_register(REG_WIDTH, {16'd20, 16'd12});
+        configure(32'(2 | negative << 4 | outside << 5), 1, 3, 1, 3);
+        width_train(edge_widths, negative);
+        expect_hits(16, "widths 11, 12, 20, 21");
+      end
+
+    for (int outside = 0; outside < 2; outside++) begin
+      phase($sformatf("minimum 10 above maximum 4, MODE[5] %0d", outside));
+      write_register(REG_WIDTH, {16'd4, 16'd10});
+      configure(32'(2 | outside << 5), 0, 0, 0, 0);
+      width_train(all_widths, 0);
+      expect_hits(outside ? 96 : 0, "widths 1 to 12 against 10 to 4");
+      phase($sformatf("minimum equal to maximum, 6, negative polarity, MODE[5] %0d", outside));
+      write_register(REG_WIDTH, {16'd6, 16'd6});
+      configure(32'(32'h12 | outside << 5), 0, 0, 0, 0);
+      width_train(all_widths, 1);
+      expect_hits(outside ? 88 : 8, "widths 1 to 12 against 6 to 6");
+    end
+
+    phase("edge qualifier with MODE[5] set: both slopes, then rising alone");
+    configure(32'h2C, 0, 0, 0, 0);
+    width_train(short_widths, 0);
+    expect_hits(112, "edges of widths 1 to 7");
+    configure(32'h34, 0, 0, 0, 0);
+    width_train(short_widths, 0);
+    expect_hits(56, "rising edges of widths 1 to 7");
+
+    for (int top = 0; top < 2; top++)
+      for (int outside = 0; outside < 2; outside++) begin
+        phase($sformatf("pulses over 65,535 samples, maximum %0d, MODE[5] %0d", 65535 - top,
+                        outside));
+        write_register(REG_WIDTH, {16'(65535 - top), 16'd1});
+        configure(32'(2 | outside << 5), 0, 0, 0, 0);
+        long_train();
+        expect_hits((top == outside) ? 8 : 0, "eight saturated widths");
+        checks++;
+        if (top == outside && hit_positions != 8'hFF)
+          mismatch("hit count", $sformatf("saturated widths hit positions %b, expected all eight",
+                                          hit_positions));
+      end
   endtask
 
   task automatic test_ring();
+    bit [31:0] mode_writes[5] = '{32'h20, 32'h1F, 32'h3F, 32'h00, 32'hFFFF_FFDF};
     frame_t seen;
     int ids[$];
     startup();
     phase("read every register at its reset value");
     for (int a = 0; a < 16; a++) ring_do(CMD_READ, 0, a, 32'h1234_5678, seen);
     for (int k = 1; k < 5; k++) ring_do(CMD_READ, k, 0, 0, seen);
+
+    phase("MODE[5] written both ways, then all ones");
+    expect_mode(32'h004, "at reset");
+    foreach (mode_writes[i]) begin
+      write_register(REG_MODE, mode_writes[i]);
+      expect_mode(mode_writes[i] & 32'h3F, $sformatf("after writing %h", mode_writes[i]));
+    end
+    write_register(REG_MODE, {DATA_WIDTH{1'b1}});
+    expect_mode(32'h03F, "after writing all ones");
 
     phase("writes with unused bits, read back in the next cycle");
     for (int a = 0; a < CONFIG_REGS; a++) begin
@@ -868,6 +1110,7 @@
     // frames inside the ring when it stops never leave it
     phase("rst_ring_n with frames in flight");
     write_register(REG_DESKEW, 32'h1234);
+    write_register(REG_MODE, 32'h3F);
     for (int i = 0; i < 10; i++) void'(ring_post(CMD_READ, i % 6, (i % 2) ? 0 : REG_DESKEW, i));
     while (send_queue.size() > 0) ring_cycles(1);
     ring_reset_request = 1;
@@ -876,6 +1119,7 @@
     ring_cycles(2);
     for (int a = 0; a < CONFIG_REGS; a++) ring_do(CMD_READ, 0, a, 0, seen);
     for (int k = 1; k < 5; k++) ring_do(CMD_READ, k, 0, 0, seen);
+    expect_mode(32'h004, "after rst_ring_n");
     wait_settled();
     run_traffic(50);
   endtask
@@ -980,6 +1224,56 @@
     smp_reset_request = 0;
     wait_settled();
     run_traffic(40);
+
+    test_ring_reset_in_apply();
+  endtask
+
+  // rst_ring_n falls 0.1 ns after an apply's transfer, before any clk_smp
+  // edge can take the request, or 1 ns after the k-th clk_smp edge, while
+  // the request crosses. The ring clock's offset keeps every clk_smp edge at
+  // least 0.15 ns from a ring edge. The shadow must hold the old or the new
+  // settings whole, never a mix.
+  task automatic test_ring_reset_in_apply();
+    bit [31:0] modes[2] = '{32'h02, 32'h22};
+    bit [31:0] widths[2] = '{{16'd6, 16'd3}, {16'd10, 16'd5}};
+    pulse_train(mixed_runs);
+    for (int direction = 0; direction < 2; direction++)
+      for (int k = 0; k < 4; k++) begin
+        int id;
+        longint capture = -1;
+        int applied;
+        int old_before;
+        phase($sformatf("rst_ring_n %0d clk_smp edges after the transfer, MODE %h to %h", k,
+                        modes[direction], modes[1 - direction]));
+        write_register(REG_WIDTH, widths[direction]);
+        configure(modes[direction], 0, 0, 0, 0);
+        run_traffic(40);
+        write_register(REG_WIDTH, widths[1 - direction]);
+        write_register(REG_MODE, modes[1 - direction]);
+        id = ring_post(CMD_WRITE, 0, REG_APPLY, 0);
+        while (capture < 0) begin
+          @(negedge clk_ring);
+          #(1.0);
+          foreach (flights[i]) if (flights[i].id == id) capture = flights[i].capture;
+        end
+
+        // node 0 takes the apply at the capture edge and copies it at the next
+        while (ring_cycle < capture) @(negedge clk_ring);
+        @(posedge clk_ring);
+        applied = epochs.size() - 1;
+        old_before = epochs[applied - 1].sole_matches;
+        repeat (k) @(posedge clk_smp);
+        #((k == 0) ? 0.1 : 1.0);
+        assert_ring_reset();
+        ring_cycles(6);
+        ring_reset_request = 0;
+        ring_cycles(2);
+        wait_settled();
+        run_traffic(40);
+        phase($sformatf("words that only the old settings explain %0d, only the new %0d",
+                        epochs[applied - 1].sole_matches - old_before,
+                        epochs[applied].sole_matches));
+      end
   endtask
 
   function automatic string domain_name(int domain);

@@ -41,6 +41,7 @@ module config_registers
   localparam int REGISTER_COUNT = 10;
 
   logic [4:0]                mode;
+  logic                      mode_outside;
   logic [10:0]               delay_a;
   logic [10:0]               delay_b;
   logic [15:0]               deskew;
@@ -131,7 +132,7 @@ module config_registers
   // read data
   assign status = {loaded_seen, in_reset, busy};
 
-  assign register_value[REGISTER_MODE] = 32'(mode);
+  assign register_value[REGISTER_MODE] = 32'({mode_outside, mode});
   assign register_value[REGISTER_DELAY_A] = 32'(delay_a);
   assign register_value[REGISTER_DELAY_B] = 32'(delay_b);
   assign register_value[REGISTER_DESKEW] = 32'(deskew);
@@ -163,6 +164,15 @@ module config_registers
     .write_data (write_word[4:0]),
     .value      (mode)
   );
+
+  // MODE[5] is a flip-flop on the free clock with a write enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_outside <= 1'b0;
+    end else if (register_write[REGISTER_MODE]) begin
+      mode_outside <= write_word[5];
+    end
+  end
 
   config_word #(.WIDTH(11), .RESET_VALUE(11'h000)) u_delay_a (
     .clk        (clk),
@@ -287,6 +297,7 @@ module config_registers
   assign current.lower = threshold[31:16];
   assign current.width_min = width[15:0];
   assign current.width_max = width[31:16];
+  assign current.width_outside = mode_outside;
 
   // transfer register, without reset
   clock_gate u_transfer_gate (

@@ -22,6 +22,8 @@ module config_shadow
   logic       shadow_clk;
   logic [7:0] delay_max;
   logic [8:0] blank_count;
+  config_t    shadow_word;
+  logic       shadow_outside;
 
   synchronizer u_request_sync (
     .clk (clk),
@@ -41,7 +43,23 @@ module config_shadow
 
   // The transfer register holds still while the request is high.
   always_ff @(posedge shadow_clk) begin
-    shadow <= transfer;
+    shadow_word <= transfer;
+  end
+
+  // The shadow copy of width_outside takes an enable on the free clock, and
+  // resets with the sample side. After a sample reset alone it reads 0
+  // until the implied apply loads it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_outside <= 1'b0;
+    end else if (load) begin
+      shadow_outside <= transfer.width_outside;
+    end
+  end
+
+  always_comb begin
+    shadow = shadow_word;
+    shadow.width_outside = shadow_outside;
   end
 
   // blank the words that could mix old and new delays

@@ -11,6 +11,7 @@ module edge_qualifier (
   input  logic         polarity,
   input  logic [15:0]  width_min,
   input  logic [15:0]  width_max,
+  input  logic         width_outside,
   input  logic [15:0]  upper,
   input  logic [15:0]  lower,
 
@@ -65,10 +66,12 @@ module edge_qualifier (
   assign opening = polarity ? fall : rise;
   assign closing = polarity ? rise : fall;
 
-  // widths of a pulse that opened inside this word
+  // Widths of a pulse that opened inside this word. With width_outside
+  // every compare is inverted, here and for carried pulses, so that the
+  // widths outside the range hit.
   always_comb begin
     for (int w = 1; w < 8; w++) begin
-      short_fits[w] = width_min <= 16'(w) && 16'(w) <= width_max;
+      short_fits[w] = (width_min <= 16'(w) && 16'(w) <= width_max) ^ width_outside;
     end
   end
 
@@ -82,7 +85,7 @@ module edge_qualifier (
         inner_hit[i] = inner_hit[i] | (between_quiet & opening[j] & short_fits[i-j]);
         between_quiet = between_quiet & !edges[j];
       end
-      carried_hit[i] = between_quiet & open & carried_fits[i];
+      carried_hit[i] = between_quiet & open & (carried_fits[i] ^ width_outside);
     end
   end
 

@@ -468,6 +468,7 @@ module lluta_trg
     .polarity    (shadow.polarity),
     .width_min   (shadow.width_min),
     .width_max   (shadow.width_max),
+    .width_outside (shadow.width_outside),
     .upper       (shadow.upper),
     .lower       (shadow.lower),
     .valid       (edge_valid),

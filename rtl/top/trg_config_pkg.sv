@@ -19,6 +19,7 @@ package trg_config_pkg;
     logic [15:0] lower;
     logic [15:0] width_min;
     logic [15:0] width_max;
+    logic        width_outside;
   } config_t;
 
 endpackage

@@ -1,125 +1,0 @@
-# The partition, unchanged by the change width_outside, signed off in the
-# patched copy with the copy's RTL, model and testbench. The top's levels
-# check holds the partition's run to the RTL and bench that the changed top
-# is judged with, and the patched workload (random MODE, bit 5 included)
-# gives the partition a power of its own, so this run has a name and a
-# record row of its own. Limits, files and exceptions are the partition's
-# (signoff/trg_lane.toml).
-include = "signoff/trg_lane.limits.toml"
-design = "designs/trg_lane.json"
-
-[timing]
-max_fanout = 8
-max_slew_ns = 1.0
-
-[files]
-synth = "build/synth/trg_lane/synth.v"
-def = "build/trg_lane/final.def"
-gds = "build/trg_lane/final.gds"
-
-# Release 1.1 targets: power at the workload
-[[goal]]
-figure = "power_mw"
-max = 18
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/trg_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trg_lane.shift.sdc"]
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Port budgets
-[[timing.port]]
-name = ["win_*", "cfg_*", "rst_smp_n"]
-modes = ["func"]
-input_ns = [0.1, 4.5]
-
-[[timing.port]]
-name = ["lane_*"]
-modes = ["func"]
-output_ns = [0.0, 5.5]
-
-[[timing.port]]
-name = ["ring_*", "lane_id*", "rst_ring_n"]
-modes = ["func"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["clk_smp", "clk_ring"]
-modes = ["func", "shift"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["*"]
-modes = ["func", "shift"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched after the floorplan"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_smp_n"]
-modes = ["func"]
-reason = "the sample side's reset sets the ring node's in-reset flag at once, and two clk_ring stages release it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_smp_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "scan_en holds the registered resets inactive while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_coef_request.request"]
-reason = "coefficient write request of the four-phase handshake into clk_smp"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_coef_loader.acknowledge"]
-reason = "acknowledge of the coefficient write back into clk_ring"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_coef_request.hold_bank", "u_coef_request.hold_entry", "u_coef_request.hold_data"]
-reason = "the held write is stable while the synchronized request is high, and the loader reads it only then"
-
-# Lockup latches at the chain ends
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each scan chain ends in a lockup latch before scan_out, so that the east neighbour's chain, on its own tree, takes the bit half a cycle later"
-
-# Spare pins
-[[allow]]
-what = "constant_output"
-names = ["lane_spare"]
-reason = "the spare outputs are tied low until a metal-only change connects them to a spare cell"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_spare"]
-reason = "the spare inputs end at their port buffers until a metal-only change connects a buffer to a spare cell"

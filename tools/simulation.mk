@@ -11,7 +11,7 @@ bench-sim:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  poppy sim -f tb/bench.f -DFUNCTIONAL --top lluta_trg_tb --seed $(POPPY_SEED) \
-	    --threads $(THREADS) --cache $(POPPY_DIR)/cache +test=$$run +period_ns=7.5 \
+	    --threads $(THREADS) --cache $(POPPY_DIR)/cache +test=$$run +period_ns=6.666 \
 	    > $(POPPY_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(POPPY_DIR)/$$run.log)" = "BENCH PASS" ]; then \

@@ -4,12 +4,15 @@
 # so read this file again after the clock tree is built.
 source /opt/signoff/sdc.tcl
 
+# Sample clock period at 150 MHz, rounded down
+set smp_period 6.666
+
 # Clocks
 # clk_smp and clk_ring pass the clock gate and multiplexer of their clock
 # controller in clock_reset. Case analysis below opens the gate and selects
 # the functional clock, so both clocks reach their registers through these
 # cells and need no generated clocks. scan_clk stops at the multiplexers.
-create_clock -name clk_smp -period 7.5 [get_ports clk_smp]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
@@ -56,7 +59,7 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out_*]
 # rst_smp_n also into the in-reset flag of ring node 0 on clk_ring. Bound
 # them to one sample period so that the release settles before the first
 # stage samples, and drop hold, which has no edge to refer to.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_smp_n rst_ring_n}]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports {rst_smp_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_ring_n}]
 
 # The synchronized clk_smp reset also sets each partition's in-reset flag,
@@ -65,7 +68,7 @@ set_false_path -hold -from [get_ports {rst_smp_n rst_ring_n}]
 # crossing into clk_ring. Bound it like the other crossings, and drop hold
 # because the edges are unrelated.
 set smp_reset [get_cells u_clock_reset.u_smp_reset.stage2*]
-set_max_delay 7.5 -ignore_clock_latency -from $smp_reset -to [get_clocks clk_ring]
+set_max_delay $smp_period -ignore_clock_latency -from $smp_reset -to [get_clocks clk_ring]
 set_false_path -hold -from $smp_reset -to [get_clocks clk_ring]
 
 # Scan ports
@@ -73,9 +76,9 @@ set_false_path -hold -from $smp_reset -to [get_clocks clk_ring]
 # clock controllers sample it. The other bits and scan_out only reach the
 # chains, which carry no data in this mode. Bound all to one sample period
 # with no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 7.5 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $smp_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Crossings between clk_smp and clk_ring
@@ -84,24 +87,24 @@ set_false_path -hold -to [get_ports scan_out*]
 # and drop hold because the edges are unrelated.
 set request_from [get_cells u_config_registers.request*]
 set request_to [get_cells u_config_shadow.u_request_sync.stage1*]
-set_max_delay 7.5 -ignore_clock_latency -from $request_from -to $request_to
+set_max_delay $smp_period -ignore_clock_latency -from $request_from -to $request_to
 set_false_path -hold -from $request_from -to $request_to
 
 # The transfer register has no synchronizer. It holds still while the
 # synchronized request is high, and the shadow and the blanking count read
 # it only then. Bound it to one sample period so that it settles first.
 set transfer [get_cells u_config_registers.transfer*]
-set_max_delay 7.5 -ignore_clock_latency -from $transfer -to [get_clocks clk_smp]
+set_max_delay $smp_period -ignore_clock_latency -from $transfer -to [get_clocks clk_smp]
 set_false_path -hold -from $transfer -to [get_clocks clk_smp]
 
 # The acknowledge returns through a two-stage synchronizer on clk_ring.
 set acknowledge_from [get_cells u_config_shadow.acknowledge*]
 set acknowledge_to [get_cells u_config_registers.u_acknowledge_sync.stage1*]
-set_max_delay 7.5 -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
+set_max_delay $smp_period -ignore_clock_latency -from $acknowledge_from -to $acknowledge_to
 set_false_path -hold -from $acknowledge_from -to $acknowledge_to
 
 # The loaded flag is read on clk_ring through a two-stage synchronizer.
 set loaded_from [get_cells u_config_shadow.loaded*]
 set loaded_to [get_cells u_config_registers.u_loaded_sync.stage1*]
-set_max_delay 7.5 -ignore_clock_latency -from $loaded_from -to $loaded_to
+set_max_delay $smp_period -ignore_clock_latency -from $loaded_from -to $loaded_to
 set_false_path -hold -from $loaded_from -to $loaded_to

@@ -4,12 +4,15 @@
 # so read this file again after the clock tree is built.
 source /opt/signoff/sdc.tcl
 
+# Sample clock period at 150 MHz, rounded down
+set smp_period 6.666
+
 # Clocks
 # Case analysis below selects scan_clk at the clock multiplexers, so it
 # clocks every register on a chain, the partitions included. clk_smp and
 # clk_ring still clock the clock controllers' own registers, which run on
 # the free functional clock.
-create_clock -name clk_smp -period 7.5 [get_ports clk_smp]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 

@@ -4,12 +4,15 @@
 # so read this file again after the clock tree is built.
 source /opt/signoff/sdc.tcl
 
+# Sample clock period at 150 MHz, rounded down
+set smp_period 6.666
+
 # Clocks
 # The top's clock multiplexers pass the tester clock to both clock pins in
 # shift, so scan_clk is defined on both of them. The functional clocks have
 # no source here and are declared so that both modes know the same clocks.
 create_clock -name scan_clk -period 40.0 [get_ports {clk_smp clk_ring}]
-create_clock -name clk_smp -period 7.5
+create_clock -name clk_smp -period $smp_period
 create_clock -name clk_ring -period 50.0
 
 set_clock_uncertainty -setup 0.225 [all_clocks]

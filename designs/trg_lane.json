@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_smp",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "clk_ring",

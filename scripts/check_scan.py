@@ -12,11 +12,11 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 CHAINS = 8
-SMP_PHASES = [0.0, 1.1, 2.6, 3.75, 4.9, 6.4]
+SMP_PHASES = [0.0, 1.0, 2.3, 3.333, 4.4, 5.7]
 RING_PHASES = [0.0, 8.3, 17.5, 25.0, 33.3, 41.7]
 MARGIN = 48
 WAIT_CYCLES = 8
-SMP_PERIOD = 7.5
+SMP_PERIOD = 6.666
 
 # The reset distribution is loaded inactive, so that capture runs out of
 # reset.

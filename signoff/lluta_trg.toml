@@ -23,14 +23,15 @@ def = "build/lluta_trg/final.def"
 gds = "build/lluta_trg/final.gds"
 
 
-# Release 1.1 targets: power at the workload and cell area
+# Release 2.0 targets: power at the workload, the four partitions
+# included, and cell area
 [[goal]]
 figure = "power_mw"
-max = 125
+max = 140
 
 [[goal]]
 figure = "cell_area_um2"
-max = 337600
+max = 345000
 
 # Modes
 [[mode]]
@@ -111,7 +112,7 @@ reason = "each scan chain ends in a lockup latch before it enters u_lane0, open 
 [[timing.clock]]
 name = ["clk_smp"]
 modes = ["shift"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]

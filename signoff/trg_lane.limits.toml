@@ -4,13 +4,13 @@ kit = "ihp-sg13g2"
 cells = 30000
 
 [timing]
-max_delay_ns = 7.5
+max_delay_ns = 6.666
 
 # Clocks by mode
 [[timing.clock]]
 name = ["clk_smp"]
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]

@@ -10,10 +10,14 @@ synth = "build/synth/trg_lane/synth.v"
 def = "build/trg_lane/final.def"
 gds = "build/trg_lane/final.gds"
 
-# Release 1.1 targets: power at the workload
+# Release 2.0 targets: power at the top's workload and routed cell area
 [[goal]]
 figure = "power_mw"
-max = 18
+max = 17.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 212500
 
 # Modes
 [[mode]]
@@ -33,9 +37,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Port budgets
 [[timing.port]]
-name = ["win_*", "cfg_*", "rst_smp_n"]
+name = ["win_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.1, 4.5]
+
+[[timing.port]]
+name = ["rst_smp_n"]
+modes = ["func"]
+input_ns = [0.1, 3.8]
 
 [[timing.port]]
 name = ["lane_*"]

@@ -22,7 +22,7 @@ bench: $(BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) +test=$$run +period_ns=7.5 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_BIN) +test=$$run +period_ns=6.666 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(tail -1 $(BENCH_DIR)/$$run.log); \
 	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \

@@ -6,7 +6,7 @@ module bank_reads_tb;
 
   import lluta_pkg::*;
 
-  localparam real SMP_PERIOD = 7.5;
+  localparam real SMP_PERIOD = 6.666;
   localparam real RING_PERIOD = 50.0;
 
   // Inputs change this long after the rising edge and are sampled at the

@@ -4,7 +4,7 @@
 
 module four_state_spares_tb;
 
-  localparam real SMP_PERIOD = 7.5;
+  localparam real SMP_PERIOD = 6.666;
   localparam real RING_PERIOD = 50.0;
   localparam int RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 20;

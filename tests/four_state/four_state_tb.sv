@@ -6,7 +6,7 @@ module four_state_tb;
 
   import lluta_pkg::*;
 
-  localparam real SMP_PERIOD = 7.5;
+  localparam real SMP_PERIOD = 6.666;
   localparam real RING_PERIOD = 50.0;
 
   // Outputs may be unknown for this many cycles of their own clock after

@@ -5,7 +5,7 @@
 module scan_tb;
 
   localparam real SHIFT_PERIOD = 40.0;
-  localparam real SMP_PERIOD = 7.5;
+  localparam real SMP_PERIOD = 6.666;
   localparam real RING_PERIOD = 50.0;
   localparam int MAX_CYCLES = 4096;
   localparam int MAX_PRINTED = 10;

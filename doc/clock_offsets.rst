@@ -3,7 +3,7 @@ Scheduled clock offsets
 
 The clock trees of Lluta-TRG are balanced, with one exception at each
 level. The SRAMs take their clock from a short branch about 1.0 ns ahead of
-the registers around them. An SRAM read fills most of the 7.5 ns period
+the registers around them. An SRAM read fills most of the 6.666 ns period
 before its data is registered, and its inputs need up to 1.08 ns of hold,
 so an early macro clock gives the read path slack and covers the input hold
 without hold buffers. The early clock takes the same time from the hold of
@@ -12,13 +12,16 @@ leaves those paths more than 1.2 ns of hold at the fast corner.
 
 This list gives every scheduled offset, the paths that need it, its planned
 and measured value and the hold that it opens beside it. The limit on each
-offset is 1.5 ns. The figures are from release 1.2's run (run 29 in
-``runs/runs.rst``, commit ``3a20611``): offsets and trees from ``make
+offset is 1.5 ns. The figures are from release 1.2's run at 7.5 ns (run 29
+in ``runs/runs.rst``, commit ``3a20611``): offsets and trees from ``make
 clock-report-lane`` and ``make clock-report-top`` on the finished levels,
 and path slacks from ``make report-offset-paths`` on the sign-off
 databases and parasitics. Their reports are the same to the byte as those
 of the partition of run 27 and the top of run 28, from which they were
-first taken.
+first taken. At 6.666 ns every setup slack below is 0.834 ns smaller,
+which would leave the bank read with about +0.76 ns and the delay-line read
+with about +1.03 ns at the offsets as they are. The trees and offsets are
+derived again when the 150 MHz layout is built.
 
 Offsets in ``trg_lane``
 -----------------------
@@ -89,9 +92,9 @@ slack, worst of the four banks:
      - +1.189
      - +0.402
 
-Taking the offset away would leave the read path about 0.7 ns at the slow
-corner, and the bank inputs would miss hold by about 0.1 ns at both
-corners.
+At 7.5 ns, taking the offset away would leave the read path about 0.7 ns
+at the slow corner, and the bank inputs would miss hold by about 0.1 ns at
+both corners.
 
 The offset is the same in all four placements of the partition, because
 they are one netlist, one orientation and one layout. In the partition's

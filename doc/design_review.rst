@@ -5,9 +5,10 @@ The plan of Lluta-TRG was reviewed against the customer's requirements
 before design work, by working concrete cases through it. A second reading
 of the plan later added cases S1 to S5, and the release 1.1 changes (bank
 reads on change, shift-mode timing of the scan flip-flops' data pins and the
-top's hold margin) added P1 to P4. The spare cells and pins of release 1.2
-were reviewed on their own, and their cases S1 to S4 stand in a second
-table at the end. Each row gives the failing case, its
+top's hold margin) added P1 to P4. The spare cells and pins of release 1.2,
+the change of release 1.3 and the 150 MHz speed grade of release 2.0 were
+reviewed on their own, and their cases stand in tables of their own after
+the first. Each row gives the failing case, its
 severity, what was changed (or why nothing was), and the testbench run
 (``+test=NAME`` of ``tb/lluta_trg_tb.sv``) or flow run that covers it.
 Section names refer to the specification (``doc/plan.rst``) unless another
@@ -369,3 +370,89 @@ The review did not check the read-back gate's reach, the ring write data
 net's slack after a new load, or the four-state behaviour of the transfer
 copy before the first apply. The change measures the first two in
 ``cuts.rpt`` and ``named_nets.rpt``.
+
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+These rows come from the review of the plan for release 2.0, which keeps
+release 1.3's function, ports, pins, outline, pipeline depth and sizing and
+runs ``clk_smp`` at 6.666 ns. The review read the plan with the release
+records and worked it through the stage boundaries at 6.666 ns, the SRAM
+reads and their offsets, the reset bound, the latency formula, the
+partition's area and the power caps. None of the covering runs has been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition keeps its core of 875,130 um2. Release 1.2 placed at
+       54.9% of it (cells and banks) against the floorplan check's window
+       of 51% to 55%, which leaves about 875 um2 for growth. Global
+       placement alone added 12,100 um2 of repair at 7.5 ns, and the
+       rebuilt spare pool takes 0.54 points, so the first placement at
+       6.666 ns fails the floorplan check in CI. The planned cap of
+       212,500 um2 of routed standard cells (56.7% of the core with the
+       banks) contradicts the window.
+     - high
+     - The placed window is derived again in ``doc/floorplan.rst`` from
+       routing evidence (release 1.0 routed at 56.0% with no routing DRC
+       marker) before the first 150 MHz placement. The routed standard
+       cells are capped at 212,500 um2, and growth beyond that is paid for
+       in the RTL or in synthesis, never with a larger outline.
+       Utilization at the floorplan stays 52%.
+     - The floorplan check in CI (``make check-floorplan``) on the first
+       6.666 ns placement, against the window derived again in
+       ``doc/floorplan.rst``; ``make check-targets`` and ``make
+       report-cell-classes`` on the routed partition
+   * - G2
+     - Release 1.3's workload power scaled by 7.5 / 6.666 gives 16.15 mW
+       per partition and 134.2 mW at the top, of which the top's own cells
+       and delay-line RAMs draw 69.6 mW (an estimate). A partition cap of
+       20 mW, as first planned, lets four partitions at 18 mW each pass
+       their own check while the top reaches 141.6 mW and fails its cap of
+       140 mW.
+     - medium
+     - Each partition is capped at 17.5 mW, so that four partitions and
+       the top's own 70 mW fit within 140 mW. The power is listed by group
+       after the first routed run.
+     - Sign-off's ``power`` check at both levels on the first routed
+       6.666 ns build, with the testbench at 6.666 ns; a line in ``make
+       check-targets`` that adds the four partitions to the top's own power
+   * - G3
+     - The plan gave the worst trigger latency as ``20 + 1/8`` clocks.
+       With six taps the formula peaks at 20.25 (``R = 6``, ``j = 0``),
+       which release 1.3 measured. The limit of 21 clocks holds, and no
+       spare stage is left either way.
+     - low
+     - The plan gives 20.25 clocks with six taps (Outputs).
+     - The locked testbench's ``workload`` run, ``FIGURE
+       trigger_latency_cycles`` at most 21
+   * - G4
+     - The first timing plan for release 2.0 numbered the interpolator's
+       stages 8 to 10 and the math stages 11 to 13. In the built pipeline
+       stages 8 and 9 are the bank read and its register, the interpolator
+       is stages 10 and 11, the math unit 12 and the threshold compare 13.
+     - low
+     - The plan uses the built pipeline's stage numbers (Pipeline). The
+       partition pins' budgets (4.5 ns and 5.5 ns kept by the top, 1.941 ns
+       and 0.941 ns left to the lane at 6.666 ns) are derived in
+       ``doc/floorplan.rst`` (section Budgets from the period) and are to
+       be split again between the levels from placed paths.
+     - The path lists of the 150 MHz trial by unit and stage, in
+       ``runs/speed_grade.rst``
+
+The review found these paths to hold, taking their slack in the records at
+7.5 ns less 0.834 ns: the bank read (about +0.76 ns) and the delay-line
+read (about +1.03 ns) with the present offsets, the trigger locator's
+division step (about +0.09 ns), the in-word width compare (about
++0.38 ns) and the flat half-cycle lockup path. The review did not check
+the hold and insertion of the rebuilt trees, scan shift, the clock
+controllers' capture at speed, IR drop or the synchronizers' MTBF.

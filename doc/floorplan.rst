@@ -265,10 +265,11 @@ the IHP cells' fanout limit of 8, which binds the tree too.
 
 The SRAMs' read access is 5.26 to 5.40 ns at the slow corner, 5.5 to 5.7 ns
 with the 5% late derate. From a clock edge that the read-data registers
-share, the read path keeps about 1.1 ns after 225 ps of uncertainty and
-0.4 ns of register setup. The SRAMs' inputs need 0.85 ns (address) to
-1.08 ns (data) of hold at the slow corner, which a register beside them does
-not give with a common clock edge. Two offsets therefore are scheduled:
+share, the read path keeps about 0.3 ns of the 6.666 ns period after 225 ps
+of uncertainty and 0.4 ns of register setup. The SRAMs' inputs need 0.85 ns
+(address) to 1.08 ns (data) of hold at the slow corner, which a register
+beside them does not give with a common clock edge. Two offsets therefore
+are scheduled:
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +280,7 @@ not give with a common clock edge. Two offsets therefore are scheduled:
    * - each bank's clock, from a short branch ahead of the partition's
        registers
      - 1.0 ns early
-     - read slack about 2.1 ns, input hold met without buffers
+     - read slack about 1.3 ns, input hold met without buffers
    * - each delay-line RAM's clock against the top's registers
      - 1.0 ns early
      - the same for the delay lines
@@ -291,6 +292,51 @@ needs a report that shows its path and stays under 1.5 ns.
 Placement times with ideal clocks, so the hold figures of the placed levels
 (section Placed results) still show the SRAMs' input hold without these
 offsets.
+
+Budgets from the period
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets below follow from the ``clk_smp`` period of 6.666 ns, as the
+constraints of both levels set them. The top's port budgets, the ring's
+20 ns and the insertion and skew limits come from the chip and stay as they
+are in ns. A partition pin's budget is the period less 225 ps of setup
+uncertainty and the share that the top keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Constraint
+     - Budget at 6.666 ns (ns)
+   * - partition south inputs (``win_*``, ``cfg_*``, ``rst_smp_n``)
+     - input delay of 4.5 ns, kept by the top
+     - 6.666 - 0.225 - 4.5 = 1.941 for the lane
+   * - partition south outputs (``lane_valid``, ``lane_math``,
+       ``lane_hi``, ``lane_lo``, ``lane_spare``)
+     - output delay of 5.5 ns, kept by the top
+     - 6.666 - 0.225 - 5.5 = 0.941 for the lane
+   * - crossings between ``clk_smp`` and ``clk_ring``: the apply request,
+       transfer register, acknowledge, loaded flag and synchronized
+       ``clk_smp`` reset at the top, the coefficient request, held write
+       and acknowledge in the partition
+     - ``set_max_delay`` of one period, clock latency ignored, no hold
+       check
+     - 6.666
+   * - asynchronous inputs: ``rst_smp_n`` and ``rst_ring_n`` at the top,
+       the partition's ``rst_smp_n`` into its in-reset synchronizer
+     - ``set_max_delay`` of one period, no hold check
+     - 6.666
+   * - ``scan_in`` and ``scan_out`` in ``func``, both levels
+     - ``set_max_delay`` of one period, no hold check
+     - 6.666
+   * - every port in ``shift``, both levels
+     - input and output delay on the 40 ns ``scan_clk``
+     - 10.0 at each side
+
+The top's shares of 4.5 ns and 5.5 ns were set at 7.5 ns, where they left
+the lane 2.775 ns and 1.775 ns, so the whole 0.834 ns of the shorter period
+now falls on the lane. The split between the levels is to be derived again
+from the placed paths of both levels in the 150 MHz trial.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -671,7 +717,10 @@ Placed results
 
 At the slow corner (1.08 V, 125 C) with the functional constraints, 5%
 derate on cells and wires, 225 ps of setup uncertainty and ideal clocks.
-The aim at placement is a worst setup slack of -0.375 ns or better.
+The aim at placement is a worst setup slack within 5% of the period, which
+is -0.333 ns or better at 6.666 ns. The figures below were measured at
+7.5 ns during release 1.0 (runs 7 and 9 in ``runs/runs.rst``), where the
+aim was -0.375 ns.
 
 .. list-table::
    :header-rows: 1

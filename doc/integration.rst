@@ -20,7 +20,11 @@ Via1 to Via4 only (``runs/width_outside.rst``, section Layers and masks).
 
 Every measured figure here comes from release 1.3's release run (run 31,
 ``runs/release_1_3.rst``) unless it names release 1.2's run 29, whose
-figures the change leaves as they were.
+figures the change leaves as they were. Both runs clocked ``clk_smp`` at
+133 MHz (7.5 ns), so every timing and power figure below was measured at
+that period. The specification now sets ``clk_smp`` at 150 MHz (6.666 ns)
+for release 2.0, with the same ports, pins, outline and port budgets in ns.
+Until a release 2.0 layout is signed off, the block to place is release 1.3.
 
 Outline and placement
 ---------------------
@@ -231,8 +235,8 @@ The block's workload power and the IR-drop share it uses are:
 
    * - Figure
      - Value
-   * - power at the typical corner, sustained workload with random
-       ``MODE``, partitions included
+   * - power at the typical corner and 133 MHz, sustained workload with
+       random ``MODE``, partitions included
      - 119.2 mW
    * - power of one partition at the same workload
      - 14.4 mW

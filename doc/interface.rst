@@ -29,7 +29,7 @@ Top-level ports
      - in
      - 1
      -
-     - 133 MHz sample clock (7.5 ns)
+     - 150 MHz sample clock (6.666 ns)
    * - ``clk_ring``
      - in
      - 1
@@ -315,12 +315,10 @@ Top registers (node 0)
 The configuration registers are on ``clk_ring`` and reset by ``rst_ring_n``
 to the values given. The datapath never reads them directly. It uses a
 shadow copy on ``clk_smp``, which changes only when an apply completes (see
-the plan, section Configuration apply).
-
-``MODE[5]`` exists from release 1.3 on. It is added by the metal-only
-change ``width_outside``, so ``rtl/`` holds release 1.2, where the bit reads
-0, and ``eco/width_outside/rtl.patch`` adds it. The plan, section Release
-1.3 change, gives what a reset of each domain alone does to its copies.
+the plan, section Configuration apply). Every bit, ``MODE[5]`` included,
+resets to the value given, reads back as written and reaches the datapath
+only through an apply. What a reset of each domain alone does to the copies
+of ``width_outside`` is given in the plan, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +336,7 @@ change ``width_outside``, so ``rtl/`` holds release 1.2, where the bit reads
      - math_mode 0 difference, 1 product. qualifier 0 edge, 1 pulse width.
        slope: bit 2 rising edges, bit 3 falling edges. polarity 0 positive
        pulse (opens rising, closes falling), 1 negative. width_outside 0
-       hits widths inside ``WIDTH``, 1 widths outside it (release 1.3,
-       change ``width_outside``)
+       hits widths inside ``WIDTH``, 1 widths outside it
    * - 0x001
      - ``DELAY_A``
      - ``[7:0]`` D, ``[10:8]`` R
@@ -463,5 +460,6 @@ Requests that meet
        the output to tell.
    * - ``rst_ring_n`` asserted during an apply
      - The transfer register has no reset, so the shadow either loads the
-       applied values whole or not at all. When the reset ends, an implied
-       apply loads the default configuration.
+       applied values whole, ``width_outside`` included, or not at all.
+       When the reset ends, an implied apply loads the default
+       configuration.

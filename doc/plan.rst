@@ -7,8 +7,9 @@ aligns them, interpolates every sample to a programmed fractional phase,
 forms the math waveform (A minus B, or A times B), compares it against
 hysteresis thresholds and qualifies edges and pulse widths. Every clock it
 makes eight trigger decisions, reports the first trigger of the word to 1/64
-sample and sends the 16-bit math waveform out. It runs at 133 MHz (7.5 ns) in
-IHP SG13G2.
+sample and sends the 16-bit math waveform out. It runs at 150 MHz in IHP
+SG13G2, with a ``clk_smp`` period of 6.666 ns. Releases 1.0 to 1.3 ran at
+133 MHz (7.5 ns).
 
 The interpolators have six taps (``TAPS`` in the package ``lluta_pkg``,
 which allows 4 to 6). Six taps brought the partition's count nearest its
@@ -168,7 +169,7 @@ presented. Latency is fixed in clock periods whatever ``smp_valid`` does.
      - difference or product
    * - 13 + D
      - ``threshold_compare``
-     - scaling, flags; math values and flags registered at the south pins
+     - scaling, saturation and flags, registered at the south pins
    * - 14 + D
      - ``hysteresis``
      - state and edges
@@ -289,14 +290,14 @@ does nothing. An invalid word abandons an open pulse, so a pulse is only
 measured across consecutive valid words. Several pulses can open and close
 within one word.
 
-Release 1.3 adds ``width_outside`` (``MODE[5]``) through the change
-``width_outside``. With it set and ``qualifier = 1``, ``trig_hit[i]`` is 1
-where a pulse closes at ``i`` with ``w < min`` or ``w > max``, so glitches
-and pulses that are too long trigger. The counter still saturates at 65535,
-so with ``max = 65535`` no pulse is too long. With ``min > max`` every
-closing pulse hits when ``width_outside`` is set and none when it is clear.
-The other pulse rules, the trigger position, the throughput and the latency
-are unchanged, and with ``qualifier = 0`` the bit has no effect.
+``width_outside`` (``MODE[5]``) inverts the width test. With it set and
+``qualifier = 1``, ``trig_hit[i]`` is 1 where a pulse closes at ``i`` with
+``w < min`` or ``w > max``, so glitches and pulses that are too long
+trigger. Every other pulse rule stays as above. The width of a pulse carried
+across words is clamped at 65535 like the counter, so with ``max = 65535``
+no pulse is too long. With ``min > max`` every closing pulse hits when
+``width_outside`` is set and none when it is clear. With ``qualifier = 0``
+the bit has no effect.
 
 The first hit is the lowest ``i`` with ``trig_hit[i]``.
 
@@ -336,10 +337,12 @@ decisions_per_clock`` is eight times the fraction of cycles with
 is the largest, over every trigger, of the cycles from the input word that
 holds the triggering sample (section Samples and streams, first hit) to the
 cycle in which ``trig_valid`` is high, less the programmed delay
-``(8 D_A + R_A) / 8``, with the triggering sample taken in channel A. From the formula above it is
-``19 - floor((j - R - LAG) / 8) - R / 8``, at most ``20 + 1/8`` (``R = 7``
-and ``j`` of 1 or less), against the specification's limit of 21. No spare
-register stage is left: a stage added anywhere must replace one.
+``(8 D_A + R_A) / 8``, with the triggering sample taken in channel A. From
+the formula above it is ``19 - floor((j - R - LAG) / 8) - R / 8``. With six
+taps (``LAG = 3``) that is at most 20.25, at ``R = 6`` and ``j = 0``
+(``20 + 1/8`` with four or five taps), against the specification's limit of
+21 clocks of 6.666 ns. No spare register stage is left: a stage added
+anywhere must replace one.
 
 Output validity
 ---------------
@@ -374,7 +377,31 @@ which crosses back the same way. The transfer is a four-phase handshake.
 From the ``APPLY`` write until the acknowledge has been withdrawn, the node
 refuses configuration writes and further applies with ``BUSY``
 (``STATUS[0]`` is set). Every crossing has a ``set_max_delay`` of one
-``clk_smp`` period.
+``clk_smp`` period (6.666 ns).
+
+``width_outside`` is held three times like every setting, but its ring and
+shadow copies are single flip-flops on the free clock with a load enable,
+and the shadow copy has a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Loaded
+     - Reset
+   * - ``MODE[5]``
+     - ``clk_ring``, free
+     - on a write of ``MODE``
+     - 0 with ``rst_ring_n``
+   * - transfer copy
+     - ``clk_ring``, the transfer register's gate
+     - with the transfer register
+     - none
+   * - shadow copy
+     - ``clk_smp``, free
+     - with the shadow
+     - 0 with ``rst_smp_n``
 
 An apply is implied when ``rst_ring_n`` ends (the defaults are loaded), and
 when the ``clk_smp`` side leaves reset (the current registers are loaded).
@@ -446,8 +473,8 @@ last output, so its math values are not defined.
 The typical Liberty of the 256x48 macro
 (``RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib``) gives 37.8 pJ for a
 clock edge with ``A_MEN`` high against 0.3 pJ with it low. Four reads per
-clock at 133.3 MHz are 20.2 mW in each partition; reads on change leave
-about 0.6 mW of idle edges for the sixteen banks.
+clock at 150 MHz are 22.7 mW in each partition. Reads on change leave about
+0.7 mW of idle edges for the sixteen banks.
 
 Resets
 ------
@@ -461,14 +488,17 @@ two-stage synchronizer of its own, which also asserts at once. While
 contents survive both resets.
 
 A reset of ``clk_smp`` alone clears the valid bits of the pipeline, the valid
-history, the shadow's loaded flag, the hysteresis state and the pulse
-counter, and drops ``math_valid`` and ``trig_valid``. The ring, the
-configuration registers and held coefficient writes are kept. Every node has
-an "in reset" flag that ``rst_smp_n`` sets at once and two ``clk_ring``
-registers release. While it is set, the node refuses coefficient writes and
-applies with ``BUSY``, and ``STATUS[1]`` reads 1. When the reset ends the
-implied apply loads the shadow, and the outputs become valid again once the
-blanking has ended and the history holds valid words at the delays.
+history, the shadow's loaded flag, the shadow copy of ``width_outside``, the
+hysteresis state and the pulse counter, and drops ``math_valid`` and
+``trig_valid``. The other shadow fields hold, and no decision is made with
+the cleared bit, because the loaded flag stays clear until the implied apply
+reloads it. The ring, the configuration registers and held coefficient
+writes are kept. Every node has an "in reset" flag that ``rst_smp_n`` sets
+at once and two ``clk_ring`` registers release. While it is set, the node
+refuses coefficient writes and applies with ``BUSY``, and ``STATUS[1]``
+reads 1. When the reset ends the implied apply loads the shadow, and the
+outputs become valid again once the blanking has ended and the history holds
+valid words at the delays.
 
 Assertion needs no clock edge. Once ``rst_smp_n`` falls, ``math_valid``,
 ``trig_valid``, ``trig_hit`` and ``trig_position`` are 0 before the next
@@ -485,8 +515,11 @@ of the partition's own reset assertion therefore shows only at
 
 A reset of ``clk_ring`` alone stops the ring (``ring_out_valid`` is low and
 frames that enter are lost), returns the configuration registers to their
-defaults and leaves the ``clk_smp`` side running with its shadow. When it
-ends, the implied apply loads the defaults.
+defaults (``MODE[5]`` to 0) and leaves the ``clk_smp`` side running with its
+shadow. The transfer register, ``width_outside`` included, keeps its value,
+so a ring reset between an apply's transfer and the shadow's load still lets
+the shadow load the applied settings whole. When the reset ends, the implied
+apply loads the defaults.
 
 No port takes a transfer while the logic behind it is in reset: sample words
 presented during ``rst_smp_n`` are recorded as invalid, and frames presented
@@ -495,47 +528,6 @@ when its synchronizer releases it, two edges of the port's clock after the
 pin rises. A sample word or a frame presented in the first cycle after that
 (the third edge after the pin rises) is taken, and one presented earlier is
 treated as presented during the reset.
-
-Release 1.3 change
-------------------
-
-``rtl/`` holds release 1.2, whose layout make rebuilds byte for byte.
-Release 1.3 is release 1.2's routed top with the metal-only change in
-``eco/width_outside/``: the change file ``lluta_trg.change``, which connects
-spare cells, and ``rtl.patch``, which gives the RTL, the model and the
-testbench of release 1.3 to a patched copy (``make change-synth
-CHANGE=width_outside``). The partition and every port are release 1.2's.
-
-``width_outside`` is held three times, like the other settings, and each
-copy is a spare flip-flop:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Clock
-     - Loaded
-     - Reset
-   * - ``MODE[5]``
-     - ``clk_ring``, free
-     - on a write of ``MODE``
-     - 0 with ``rst_ring_n``
-   * - transfer copy
-     - ``clk_ring``, the transfer register's gate
-     - with the transfer register
-     - none
-   * - shadow copy
-     - ``clk_smp``, free
-     - with the shadow
-     - 0 with ``rst_smp_n``
-
-A reset of ``clk_ring`` alone clears ``MODE[5]``. The transfer copy keeps its
-value, so a ring reset between an apply's transfer and the shadow's load
-still lets the shadow load the applied setting whole. The implied apply at
-the end of the reset then loads ``width_outside = 0`` with the other
-defaults. A reset of ``clk_smp`` alone clears the shadow copy while the
-other shadow fields hold. No decision is made until the implied apply
-reloads it, because the shadow's loaded flag is clear until then.
 
 Clocks and test
 ---------------
@@ -548,7 +540,7 @@ Clocks and test
      - Source
      - Domain
    * - ``clk_smp``
-     - 7.5 ns
+     - 6.666 ns (150 MHz)
      - chip clock generator, southwest corner
      - datapath, SRAMs, coefficient loader, shadow
    * - ``clk_ring``
@@ -559,6 +551,9 @@ Clocks and test
      - 40 ns
      - tester, southwest corner
      - every register in shift
+
+The period of ``clk_smp`` is rounded down to 6.666 ns in every constraint,
+so that no check is easier than 150 MHz.
 
 Each functional clock passes a clock controller at its root in
 ``clock_reset``, made of a clock gate and a clock multiplexer. With

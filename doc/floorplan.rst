@@ -64,6 +64,44 @@ gives:
    * - utilization after placement
      - 54.9% (port buffers, ties, repair and spare cells)
 
+Placed window
+~~~~~~~~~~~~~
+
+The floorplan check holds the placed partition to a window of utilization
+by cells and banks. The four banks take 283,400 um2 (596.48 x 118.78 um
+each), 32.4% of the core, so one point of utilization is 8,751 um2 of
+standard cells. The window's upper end comes from routing, not from the
+floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Evidence
+     - Placed
+     - Routed
+   * - release 1.0 (run 20), no routing marker, sign-off passed
+     - n/r
+     - 56.0% (206,642 um2 of cells)
+   * - release 1.2 (run 29)
+     - 54.9%
+     - 55.5%
+   * - 150 MHz trial (run 32)
+     - 54.7%
+     - 55.4%
+   * - cap on the routed cells (212,500 um2)
+     -
+     - 56.7%
+
+From placement to the finished layout the partition grows by the clock
+tree, hold cells and antenna diodes and shrinks by the ties that the ECO
+shares, 0.6 to 0.7 points in both measured runs. A placement at 56.0%
+therefore finishes at about 56.7%, the cap, and the same 56.0% is the
+highest utilization that has routed without a marker. The placed window is
+51% to 56%: the lower end stays one point under the floorplan's 52%, and
+a placement above 56% must be paid for in the RTL or in synthesis, since
+the outline stays. ``scripts/check_floorplan.tcl`` holds the placed
+partition to this window.
+
 If the tap count or the RTL changes the area, derive the outline again the
 same way and set ``die_area`` and ``core_area`` in
 ``flow/trg_lane/setup.tcl`` and the origins in ``flow/lluta_trg/setup.tcl``.

@@ -29,7 +29,7 @@ proc near {a b tolerance} {
 # flow's own settings, which are held to them.
 set targets {
     trg_lane {
-        utilization {52.0 -1.0 3.0}
+        utilization {52.0 -1.0 4.0}
         south {clk_smp clk_ring rst_smp_n rst_ring_n scan_en lane_id* win_* cfg_* lane_valid lane_math* lane_hi* lane_lo* lane_spare*}
         west {ring_in_* scan_in*}
         east {ring_out_* scan_out*}

@@ -16,6 +16,10 @@ HOLD_SHARE_TARGET = {"lluta_trg": 3.3}
 UTILIZATION_AIM = 52.0
 CHANNEL_LIMIT = 30.0
 IR_DROP_LIMIT = 3.0
+# release 2.0 caps at the workload, mW
+POWER_LIMIT = {"trg_lane": 17.5, "lluta_trg": 140.0}
+POWER_GROUPS = ("clock", "sequential", "combinational", "macro", "pad", "internal", "switching", "leakage")
+PARTITIONS = 4
 HOLD_NAME = re.compile(r"^hold\d+$")
 SPARE_REACH_LIMIT = 200.0
 SPARE_SHARE_LIMIT = 3.0
@@ -421,6 +425,57 @@ def ir_drop(report, shown):
     return max(float(value) for value in values), f"{shown}, verdict {data.get('verdict', '?')}"
 
 
+# Power figures of a level's sign-off run and the partition power it counts
+def power_figures(report, shown):
+    if not os.path.exists(report):
+        return None, None, f"no report {shown}"
+    with open(report) as file:
+        data = json.load(file)
+    check = data.get("checks", {}).get("power", {})
+    figures = {key: value["value"] if isinstance(value, dict) else value
+               for key, value in check.get("figures", {}).items() if key.endswith("_power_mw") or key == "power_mw"}
+    if "power_mw" not in figures:
+        return None, None, f"no power_mw in {shown}, power check {check.get('status', 'absent')}"
+    counted = None
+    for note in check.get("notes", []):
+        match = re.search(r"each trg_lane counts with the ([0-9.]+) mW of its own run", note)
+        if match:
+            counted = float(match.group(1))
+    return figures, counted, f"{shown}, verdict {data.get('verdict', '?')}"
+
+
+def check_power(verdicts, root, reports):
+    levels = {}
+    for level in LEVELS:
+        figures, counted, source = power_figures(reports[level], os.path.relpath(reports[level], root))
+        say(f"{level} power: {source}")
+        if figures is None:
+            verdicts.judge(f"{level} power", False, source)
+            continue
+        groups = ", ".join(f"{group} {figures[group + '_power_mw']:.2f}" for group in POWER_GROUPS
+                           if group + "_power_mw" in figures)
+        say(f"{level} power by group (mW): {groups}")
+        levels[level] = (figures["power_mw"], counted)
+    if len(levels) != len(LEVELS):
+        return
+
+    # Add the four partitions to the top's own cells and RAMs
+    lane, _ = levels["trg_lane"]
+    top, counted = levels["lluta_trg"]
+    if counted is None:
+        verdicts.judge("power_sum", False, "the top's power check does not say what each partition counts with")
+        return
+    own = top - PARTITIONS * counted
+    total = own + PARTITIONS * lane
+    verdicts.judge("trg_lane power", lane <= POWER_LIMIT["trg_lane"],
+                   f"{lane:.2f} mW (limit {POWER_LIMIT['trg_lane']})")
+    verdicts.judge("power_counted", abs(counted - lane) < 0.01,
+                   f"the top counts each partition at {counted:.2f} mW, the partition's run gives {lane:.2f} mW")
+    verdicts.judge("power_sum", total <= POWER_LIMIT["lluta_trg"],
+                   f"top's own {own:.2f} mW + {PARTITIONS} x {lane:.2f} mW = {total:.2f} mW "
+                   f"(limit {POWER_LIMIT['lluta_trg']:.0f}, sign-off's top figure {top:.2f} mW)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -463,6 +518,9 @@ def main():
         total = sum(drops.values())
         verdicts.judge("ir_drop_sum", total <= IR_DROP_LIMIT,
                        f"{drops['trg_lane']:.2f}% + {drops['lluta_trg']:.2f}% = {total:.2f}% (limit {IR_DROP_LIMIT:.0f}%)")
+
+    check_power(verdicts, root, {level: getattr(arguments, f"{level}_report")
+                                 or f"{root}/build/signoff/{level}.full/report.json" for level in LEVELS})
 
     say("PASS" if not verdicts.failed else f"FAIL {', '.join(verdicts.failed)}")
     return 0 if not verdicts.failed else 1

@@ -684,3 +684,72 @@ Equivalence of the final netlists
 netlists of both levels equal to their RTL. ``runs/equiv_top.rst`` gives
 the setup, the held pins and the failing runs.
 
+Testbench against faults of the RTL
+-----------------------------------
+
+``make check-bench-faults`` shows that the testbench sees a broken
+``width_outside`` (MODE[5]). For each patch ``tests/cases/width_outside_*.patch``
+it copies the tracked files, as the working tree holds them, to
+``build/faults/<name>``, applies the patch there and runs ``make bench`` in
+that copy, with ``clk_smp`` at 6.666 ns. The copies run one after the
+other, so the check keeps to ``THREADS``. It prints one line for each fault
+with the runs that failed, and it passes only when every fault fails at
+least one run. A patch that does not apply, a bench that gives fewer than
+its 12 runs (a build error, for example) and a fault on which every run
+passes all fail the check. ``BENCH_FAULTS`` names other patches. The rule is
+not part of ``make own-checks`` and takes about 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the RTL does wrong
+     - Runs that fail at 6.666 ns
+   * - ``width_outside_late_shadow``
+     - The shadow copy of ``width_outside`` loads when the request is
+       withdrawn, about as late as the blanking ends, instead of at the
+       shadow's load.
+     - ``workload``, ``apply``, ``resets``, ``reset_assert``
+   * - ``width_outside_not_inverted``
+     - The edge qualifier ignores ``width_outside`` in both the in-word and
+       the carried width compare.
+     - ``workload``, ``apply``, ``resets``, ``pulse``, ``reset_assert``
+   * - ``width_outside_refused_write``
+     - MODE[5] is written by a MODE frame that node 0 refuses with BUSY.
+     - ``apply``
+   * - ``width_outside_transfer_reset``
+     - ``rst_ring_n`` clears the transfer copy of ``width_outside``, so a
+       ring reset between an apply's transfer and the shadow's load leaves
+       the new WIDTH with ``width_outside`` at 0.
+     - ``reset_assert``
+
+The late shadow load is seen in ``workload`` and ``resets`` as well, each
+with one mismatch after a random MODE with bit 5 set, for example::
+
+    MISMATCH cycle 4699 word 4681 t=31323634: valid word matches no consistent setting: trig_hit expected 00000010 seen 00000000, position expected 118 seen 0 (h before 0)
+
+The tree without a patch passes all 12 runs. The check gives::
+
+    make check-bench-faults
+
+    check-bench-faults: width_outside_late_shadow caught by workload apply resets reset_assert
+    check-bench-faults: width_outside_not_inverted caught by workload apply resets pulse reset_assert
+    check-bench-faults: width_outside_refused_write caught by apply
+    check-bench-faults: width_outside_transfer_reset caught by reset_assert
+    check-bench-faults: PASS 4 faults caught
+
+It was seen to fail on an empty patch, which leaves the RTL as it is, and on
+a patch whose context no longer matches the RTL::
+
+    make check-bench-faults BENCH_FAULTS=/tmp/width_outside_empty.patch
+
+    check-bench-faults: width_outside_empty FAIL every run passes
+    check-bench-faults: FAIL
+
+    make check-bench-faults BENCH_FAULTS=/tmp/width_outside_stale.patch
+
+    check-bench-faults: width_outside_stale FAIL the patch does not apply, see build/faults/width_outside_stale.patch.log
+    check-bench-faults: FAIL
+
+Note that the rule does not run the tree without a patch. Run ``make bench``
+first, because the faults show nothing while the tree itself fails.

@@ -6,7 +6,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 .PHONY: check-four-state check-bank-reads check-scan check-targets check-flat-timing own-checks
 
 own-checks: check-four-state check-four-state-spares check-bank-reads check-scan check-targets check-flat-timing equiv-lane-final equiv-top-final \
-	report-hold-modes report-offset-paths report-hold-gap report-cell-classes
+	report-hold-modes report-offset-paths report-hold-gap report-cell-classes check-top-pins
 
 # Four-state simulation of the top through both resets
 # FOUR_STATE_PATCH names a patch that is applied to a copy of the RTL.
@@ -282,3 +282,36 @@ report-cell-classes:
 	@CELL_CLASSES_BUILD=$(CELL_CLASSES_BUILD) CELL_CLASSES_OUT=$(CELL_CLASSES) CELL_CLASSES_FAULT=$(CELL_CLASSES_FAULT) \
 	  CELL_CLASSES_LEVELS="$(CELL_CLASSES_LEVELS)" CELL_CLASSES_STAGES="$(CELL_CLASSES_STAGES)" THREADS=$(THREADS) \
 	  bash scripts/cell_classes.sh
+
+# Testbench against faults of the RTL
+# Each patch of BENCH_FAULTS is applied to a copy of the tracked files as the
+# working tree holds them, and the bench must fail on every one. The copies
+# run one after the other to keep within THREADS.
+BENCH_FAULTS_DIR := $(BUILD)/faults
+BENCH_FAULTS ?= $(sort $(wildcard tests/cases/width_outside_*.patch))
+
+.PHONY: check-bench-faults
+check-bench-faults:
+	@rm -rf $(BENCH_FAULTS_DIR); status=0; \
+	[ -n "$(strip $(BENCH_FAULTS))" ] || { echo "check-bench-faults: FAIL no fault patches"; exit 1; }; \
+	for fault in $(BENCH_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(BENCH_FAULTS_DIR)/$$name; \
+	  mkdir -p $$copy; \
+	  git ls-files -z | rsync -a --from0 --files-from=- --ignore-missing-args . $$copy/ \
+	    || { echo "check-bench-faults: $$name FAIL the tree was not copied"; status=1; continue; }; \
+	  patch -s -d $$copy -p1 < $$fault > $$copy.patch.log 2>&1 \
+	    || { echo "check-bench-faults: $$name FAIL the patch does not apply, see $$copy.patch.log"; status=1; continue; }; \
+	  $(MAKE) --no-print-directory -C $$copy bench BUILD=build THREADS=$(THREADS) > $$copy.log 2>&1; \
+	  runs=$$(grep -cE '^[a-z_]+ +(pass|FAIL) +[0-9.]+ s' $$copy.log); \
+	  failing=$$(awk '$$2 == "FAIL" {printf " %s", $$1}' $$copy.log); \
+	  if [ $$runs -ne $(words $(BENCH_RUNS)) ]; then \
+	    echo "check-bench-faults: $$name FAIL the bench gave $$runs of $(words $(BENCH_RUNS)) runs, see $$copy.log"; status=1; \
+	  elif [ -z "$$failing" ]; then \
+	    echo "check-bench-faults: $$name FAIL every run passes"; status=1; \
+	  else \
+	    echo "check-bench-faults: $$name caught by$$failing"; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-bench-faults: PASS $(words $(BENCH_FAULTS)) faults caught"; \
+	else echo "check-bench-faults: FAIL"; fi; \
+	exit $$status

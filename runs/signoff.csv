@@ -31,37 +31,21 @@ lluta_trg.rehearsal,setup_slack_ns,1.21173
 lluta_trg.rehearsal,synth_cells,9987
 lluta_trg.rehearsal,timed_endpoints,12869
 lluta_trg.rehearsal,wire_length_um,1.98217e+06
-lluta_trg.width_outside,bench_decisions_per_clock,8
-lluta_trg.width_outside,bench_trigger_latency_cycles,20.25
-lluta_trg.width_outside,cell_area_um2,328550
-lluta_trg.width_outside,core_area_um2,1.55824e+06
-lluta_trg.width_outside,die_area_um2,5.38734e+06
-lluta_trg.width_outside,die_aspect,1.99971
-lluta_trg.width_outside,excepted_endpoints,3573
-lluta_trg.width_outside,exceptions,24
-lluta_trg.width_outside,hold_slack_ns,0.067513
-lluta_trg.width_outside,max_delays_ns,7.5
-lluta_trg.width_outside,period_ns,7.5
-lluta_trg.width_outside,power_mw,119.241
-lluta_trg.width_outside,setup_slack_ns,0.517247
-lluta_trg.width_outside,synth_cells,10044
-lluta_trg.width_outside,timed_endpoints,12870
-lluta_trg.width_outside,wire_length_um,1.99286e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
-trg_lane,cell_area_um2,202373
+trg_lane,cell_area_um2,201371
 trg_lane,core_area_um2,875130
 trg_lane,die_area_um2,898932
 trg_lane,excepted_endpoints,1845
 trg_lane,exceptions,15
-trg_lane,hold_slack_ns,0.042928
-trg_lane,max_delays_ns,7.5
-trg_lane,period_ns,7.5
-trg_lane,power_mw,13.5368
-trg_lane,setup_slack_ns,0.340552
-trg_lane,synth_cells,10758
+trg_lane,hold_slack_ns,0.041432
+trg_lane,max_delays_ns,6.666
+trg_lane,period_ns,6.666
+trg_lane,power_mw,16.1461
+trg_lane,setup_slack_ns,0.181183
+trg_lane,synth_cells,10807
 trg_lane,timed_endpoints,4820
-trg_lane,wire_length_um,795173
+trg_lane,wire_length_um,806738
 trg_lane.rehearsal,bench_decisions_per_clock,8
 trg_lane.rehearsal,bench_trigger_latency_cycles,20.125
 trg_lane.rehearsal,cell_area_um2,202373
@@ -77,18 +61,3 @@ trg_lane.rehearsal,setup_slack_ns,0.340262
 trg_lane.rehearsal,synth_cells,10758
 trg_lane.rehearsal,timed_endpoints,4821
 trg_lane.rehearsal,wire_length_um,795845
-trg_lane.width_outside,bench_decisions_per_clock,8
-trg_lane.width_outside,bench_trigger_latency_cycles,20.25
-trg_lane.width_outside,cell_area_um2,202373
-trg_lane.width_outside,core_area_um2,875130
-trg_lane.width_outside,die_area_um2,898932
-trg_lane.width_outside,excepted_endpoints,1845
-trg_lane.width_outside,exceptions,15
-trg_lane.width_outside,hold_slack_ns,0.042928
-trg_lane.width_outside,max_delays_ns,7.5
-trg_lane.width_outside,period_ns,7.5
-trg_lane.width_outside,power_mw,14.355
-trg_lane.width_outside,setup_slack_ns,0.340552
-trg_lane.width_outside,synth_cells,10758
-trg_lane.width_outside,timed_endpoints,4820
-trg_lane.width_outside,wire_length_um,795173

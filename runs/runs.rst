@@ -587,6 +587,58 @@ extracted wires.
      - 45.1%
      - 16,995
      - ``release_1_3.rst``
+   * - 32
+     - ``trg_lane``
+     - 150 MHz
+     - 4_place
+     - +0.265
+     - 0
+     - +0.286
+     - n/r
+     - n/r
+     - 479
+     - 54.7%
+     - 13,065
+     - ``speed_grade.rst``
+   * - 32
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``speed_grade.rst``
+   * - 32
+     - ``lluta_trg``
+     - 150 MHz
+     - 4_place
+     - +0.553
+     - 0
+     - -0.628
+     - n/r
+     - n/r
+     - n/r
+     - 43.1%
+     - 14,209
+     - ``speed_grade.rst``
+   * - 32
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``speed_grade.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -662,3 +714,9 @@ DEFs and the top's synthesized netlist are the same to the byte as run
 30's and as those of a fresh build of release 1.2's commit ``3a20611``, and
 its changed top's final DEF is the same as run 30's.
 
+Run 32 is the 150 MHz trial and development build of release 2.0: release
+1.3's function folded into the RTL, every constraint at a ``clk_smp``
+period of 6.666 ns, both levels synthesized and laid out anew from the
+committed files of ``43715ee``. Its WNS and hold are the flow's own at
+6.666 ns, and its placed rows have ideal clocks. Both levels met the period
+at placement, so no RTL change followed (``speed_grade.rst``).

@@ -223,9 +223,6 @@ top reads.
 Functional changes
 ------------------
 
-A change of function adds ``eco/NAME/rtl.patch``. The first one,
-``width_outside`` (release 1.3), is described at the end of this guide.
-
 A change of function adds ``eco/NAME/rtl.patch``, with the RTL and test
 changes for ``patch -p1``. ``make change-synth CHANGE=NAME`` copies the
 committed files into a folder beside the project (``../PROJECT.NAME``),
@@ -250,9 +247,13 @@ change needs a release of the partition.
 Worked example: width_outside
 -----------------------------
 
-Release 1.3 adds ``MODE[5]`` (``width_outside``, the plan's section Release
-1.3 change) on release 1.2's routed top. The folder
-``eco/width_outside/`` holds:
+Release 1.3 added ``MODE[5]`` (``width_outside``, the plan's section Release
+1.3 change) on release 1.2's routed top. The change lives at release 1.3's
+commit ``dfc8741``. Release 2.0 folded its RTL patch into ``rtl/``,
+``model/`` and ``tb/`` and laid both levels out again at 6.666 ns, so the
+folder and its sign-off configurations are not at the current head, and
+the change's nets belong to release 1.2's top only. At ``dfc8741`` the
+folder ``eco/width_outside/`` holds:
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +272,7 @@ Release 1.3 adds ``MODE[5]`` (``width_outside``, the plan's section Release
    * - ``change.mk``
      - routing below TopVia1 and the masks that may change
 
-The steps, in the order that ``make signoff`` runs them:
+The steps, in the order that ``make signoff`` ran them at ``dfc8741``:
 
 #. ``make change-synth CHANGE=width_outside`` makes the patched copy and
    synthesizes it. The cones of the changed registers in that netlist

@@ -1,20 +1,20 @@
 name,figure,value
 lluta_trg,bench_decisions_per_clock,8
 lluta_trg,bench_trigger_latency_cycles,20.125
-lluta_trg,cell_area_um2,328550
+lluta_trg,cell_area_um2,325213
 lluta_trg,core_area_um2,1.55824e+06
 lluta_trg,die_area_um2,5.38734e+06
 lluta_trg,die_aspect,1.99971
-lluta_trg,excepted_endpoints,3568
+lluta_trg,excepted_endpoints,3573
 lluta_trg,exceptions,22
-lluta_trg,hold_slack_ns,0.067513
-lluta_trg,max_delays_ns,7.5
-lluta_trg,period_ns,7.5
-lluta_trg,power_mw,114.19
-lluta_trg,setup_slack_ns,1.21173
-lluta_trg,synth_cells,9987
-lluta_trg,timed_endpoints,12868
-lluta_trg,wire_length_um,1.98147e+06
+lluta_trg,hold_slack_ns,0.044348
+lluta_trg,max_delays_ns,6.666
+lluta_trg,period_ns,6.666
+lluta_trg,power_mw,133.31
+lluta_trg,setup_slack_ns,0.844959
+lluta_trg,synth_cells,10103
+lluta_trg,timed_endpoints,12879
+lluta_trg,wire_length_um,1.91796e+06
 lluta_trg.rehearsal,bench_decisions_per_clock,8
 lluta_trg.rehearsal,bench_trigger_latency_cycles,20.125
 lluta_trg.rehearsal,cell_area_um2,328550
@@ -48,16 +48,16 @@ trg_lane,timed_endpoints,4820
 trg_lane,wire_length_um,806738
 trg_lane.rehearsal,bench_decisions_per_clock,8
 trg_lane.rehearsal,bench_trigger_latency_cycles,20.125
-trg_lane.rehearsal,cell_area_um2,202373
+trg_lane.rehearsal,cell_area_um2,201371
 trg_lane.rehearsal,core_area_um2,875130
 trg_lane.rehearsal,die_area_um2,898932
 trg_lane.rehearsal,excepted_endpoints,1846
 trg_lane.rehearsal,exceptions,15
-trg_lane.rehearsal,hold_slack_ns,0.042928
-trg_lane.rehearsal,max_delays_ns,7.5
-trg_lane.rehearsal,period_ns,7.5
-trg_lane.rehearsal,power_mw,13.5404
-trg_lane.rehearsal,setup_slack_ns,0.340262
-trg_lane.rehearsal,synth_cells,10758
+trg_lane.rehearsal,hold_slack_ns,0.041461
+trg_lane.rehearsal,max_delays_ns,6.666
+trg_lane.rehearsal,period_ns,6.666
+trg_lane.rehearsal,power_mw,16.1537
+trg_lane.rehearsal,setup_slack_ns,0.180911
+trg_lane.rehearsal,synth_cells,10807
 trg_lane.rehearsal,timed_endpoints,4821
-trg_lane.rehearsal,wire_length_um,795845
+trg_lane.rehearsal,wire_length_um,807656

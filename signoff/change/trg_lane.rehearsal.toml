@@ -22,10 +22,14 @@ layers = ["TopVia1", "TopMetal1"]
 except = ["spare_02_dff"]
 reason = "a metal-only change routes its nets on Metal1 to Metal5 and leaves the supply pins on TopMetal1 as they are; the rehearsal moves the spare flip-flop's D to a functional net, and that flip-flop reaches only the next scan input, so equiv and rtl judge that no port, compared register or macro pin changes"
 
-# Release 1.1 targets: power at the workload
+# Release 2.0 targets: power at the top's workload and routed cell area
 [[goal]]
 figure = "power_mw"
-max = 18
+max = 17.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 212500
 
 # Modes
 [[mode]]
@@ -45,9 +49,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Port budgets
 [[timing.port]]
-name = ["win_*", "cfg_*", "rst_smp_n"]
+name = ["win_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.1, 4.5]
+
+[[timing.port]]
+name = ["rst_smp_n"]
+modes = ["func"]
+input_ns = [0.1, 3.8]
 
 [[timing.port]]
 name = ["lane_*"]
@@ -127,4 +136,4 @@ reason = "spare outputs, tied low inside the partition until a metal-only change
 [[allow]]
 what = "unread_input"
 names = ["cfg_spare"]
-reason = "spare inputs, which reach no register or output until a metal-only change connects them; in the rehearsal cfg_spare[0] feeds two spare buffers whose output stays open"
+reason = "spare inputs, which reach no register or output until a metal-only change connects them; in the rehearsal cfg_spare[0] feeds its port buffer and a spare buffer whose output stays open"

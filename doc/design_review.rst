@@ -380,8 +380,9 @@ release 1.3's function, ports, pins, outline, pipeline depth and sizing and
 runs ``clk_smp`` at 6.666 ns. The review read the plan with the release
 records and worked it through the stage boundaries at 6.666 ns, the SRAM
 reads and their offsets, the reset bound, the latency formula, the
-partition's area and the power caps. None of the covering runs has been
-made yet.
+partition's area and the power caps. The covering runs are those of
+release 2.0's development build (run 33 in ``runs/runs.rst``) and CI, and
+their outcome follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +449,48 @@ made yet.
        be split again between the levels from placed paths.
      - The path lists of the 150 MHz trial by unit and stage, in
        ``runs/speed_grade.rst``
+
+The covering runs gave the following results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - ID
+     - Outcome
+     - Run
+   * - G1
+     - The partition placed at 54.7% of its core with the spare pool,
+       inside the window of 51% to 56% that ``doc/floorplan.rst`` (section
+       Placed window) derives, and the floorplan check passes on it. The
+       routed standard cells take 201,371 um2 against the cap of
+       212,500 um2, 55.4% of the core with the banks, with no routing
+       marker. No RTL or synthesis change was needed.
+     - CI's ``check_floorplan`` step; run 33's ``make check-targets`` and
+       sign-off's ``goals``
+   * - G2
+     - The partition draws 16.15 mW at the workload against its cap of
+       17.5 mW. ``make check-targets`` adds the top's own 68.71 mW to four
+       partitions for 133.29 mW, and sign-off's top figure is 133.31 mW,
+       both within 140 mW. Power by group at the top is 100.43 mW in
+       macros (the partitions and the delay-line RAMs), 19.83 mW
+       sequential, 6.74 mW clock and 6.31 mW combinational.
+     - run 33's sign-off ``power`` at both levels and ``make
+       check-targets``
+   * - G3
+     - The plan gives 20.25 clocks. The locked testbench's ``workload``
+       run at 6.666 ns measures 20.125 clocks at both levels, which is
+       under the plan's worst case and the limit of 21.
+     - run 33's sign-off ``bench`` at both levels
+   * - G4
+     - The path lists of both levels are given by unit and built stage
+       in ``runs/speed_grade.rst``, with the partition pins' budgets and
+       the ``rst_smp_n`` bound. The top uses about 1.4 ns of its 4.5 ns
+       into the partitions and about 4.4 ns of its 5.5 ns out of them, so
+       the split stays. The ``rst_smp_n`` input got its own budget of
+       3.8 ns in the partition (``doc/floorplan.rst``, section Budgets from
+       the period).
+     - the 150 MHz trial (run 32), ``make report-unit-paths``
 
 The review found these paths to hold, taking their slack in the records at
 7.5 ns less 0.834 ns: the bank read (about +0.76 ns) and the delay-line

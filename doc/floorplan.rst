@@ -346,9 +346,15 @@ uncertainty and the share that the top keeps.
    * - Paths
      - Constraint
      - Budget at 6.666 ns (ns)
-   * - partition south inputs (``win_*``, ``cfg_*``, ``rst_smp_n``)
+   * - partition south inputs (``win_*``, ``cfg_*``)
      - input delay of 4.5 ns, kept by the top
      - 6.666 - 0.225 - 4.5 = 1.941 for the lane
+   * - partition ``rst_smp_n`` into the in-reset synchronizer
+     - input delay of 3.8 ns, kept by the top's reset distribution
+     - 6.666 - 0.2 (recovery) - 3.8 - 2.08 = about 0.59 for the lane,
+       because the bound below ignores clock latency while the input
+       delay counts from the partition's mean clock arrival of about
+       2.08 ns
    * - partition south outputs (``lane_valid``, ``lane_math``,
        ``lane_hi``, ``lane_lo``, ``lane_spare``)
      - output delay of 5.5 ns, kept by the top
@@ -373,8 +379,17 @@ uncertainty and the share that the top keeps.
 
 The top's shares of 4.5 ns and 5.5 ns were set at 7.5 ns, where they left
 the lane 2.775 ns and 1.775 ns, so the whole 0.834 ns of the shorter period
-now falls on the lane. The split between the levels is to be derived again
-from the placed paths of both levels in the 150 MHz trial.
+now falls on the lane. The placed paths of the 150 MHz trial
+(``runs/speed_grade.rst``, section Budgets at the partition pins) show that
+the top needs about 1.4 ns of its 4.5 ns into the partitions and about
+4.4 ns of its 5.5 ns out of them, and that the lane meets its 1.941 ns and
+0.941 ns with +1.164 ns and +0.390 ns, so the split stays.
+
+``rst_smp_n`` has a budget of its own. The top's synchronized reset reaches
+the partitions' pins with +3.142 ns of the one-period bound at placement,
+so the top's distribution takes about 3.3 ns. At the window pins' 4.5 ns
+the partition's path missed the bound by 0.231 ns, and at 3.8 ns it met it
+with +2.521 ns at placement (``runs/speed_grade.rst``).
 
 Hold buffers
 ~~~~~~~~~~~~

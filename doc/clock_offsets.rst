@@ -12,16 +12,11 @@ leaves those paths more than 1.2 ns of hold at the fast corner.
 
 This list gives every scheduled offset, the paths that need it, its planned
 and measured value and the hold that it opens beside it. The limit on each
-offset is 1.5 ns. The figures are from release 1.2's run at 7.5 ns (run 29
-in ``runs/runs.rst``, commit ``3a20611``): offsets and trees from ``make
-clock-report-lane`` and ``make clock-report-top`` on the finished levels,
-and path slacks from ``make report-offset-paths`` on the sign-off
-databases and parasitics. Their reports are the same to the byte as those
-of the partition of run 27 and the top of run 28, from which they were
-first taken. At 6.666 ns every setup slack below is 0.834 ns smaller,
-which would leave the bank read with about +0.76 ns and the delay-line read
-with about +1.03 ns at the offsets as they are. The trees and offsets are
-derived again when the 150 MHz layout is built.
+offset is 1.5 ns. The figures are from release 2.0's development build at
+6.666 ns (run 33 in ``runs/runs.rst``), whose trees were built anew with
+both levels: offsets and trees from ``make clock-report-lane`` and ``make
+clock-report-top`` on the finished levels, and path slacks from ``make
+report-offset-paths`` on the sign-off databases and parasitics.
 
 Offsets in ``trg_lane``
 -----------------------
@@ -47,27 +42,27 @@ bank's read paths at the fast corner, which the offset reduces.
      - read data to ``g_bank[0].u_coef_bank.coefficients``, and address,
        data and enables from the bank's input registers
      - 1.0
-     - 0.872
-     - 0.330
-     - +1.438
+     - 0.959
+     - 0.390
+     - +1.369
    * - ``g_bank[1]`` ``A_CLK``
      - the same for bank 1
      - 1.0
-     - 0.872
-     - 0.330
-     - +1.435
+     - 0.959
+     - 0.390
+     - +1.388
    * - ``g_bank[2]`` ``A_CLK``
      - the same for bank 2
      - 1.0
-     - 0.916
-     - 0.367
-     - +1.422
+     - 0.959
+     - 0.390
+     - +1.399
    * - ``g_bank[3]`` ``A_CLK``
      - the same for bank 3
      - 1.0
-     - 0.916
-     - 0.367
-     - +1.399
+     - 0.959
+     - 0.390
+     - +1.395
 
 The offset shrinks at the fast corner because the delay cells that make it
 speed up with the rest of the tree. The paths beside the banks have this
@@ -80,21 +75,23 @@ slack, worst of the four banks:
      - Slow (ns)
      - Fast (ns)
    * - bank read, setup
-     - +1.597
-     - +5.264
+     - +0.925
+     - +4.469
    * - bank read, hold
-     - +4.011
-     - +1.399
+     - +3.973
+     - +1.369
    * - bank inputs, setup
-     - +5.914
-     - +6.893
+     - +4.902
+     - +6.023
    * - bank inputs, hold
-     - +1.189
-     - +0.402
+     - +1.022
+     - +0.351
 
-At 7.5 ns, taking the offset away would leave the read path about 0.7 ns
-at the slow corner, and the bank inputs would miss hold by about 0.1 ns at
-both corners.
+Without the offset, bank 3's read would miss setup by about 0.03 ns at the
+slow corner and bank 2's inputs would miss hold by about 0.04 ns at the
+fast corner. Both figures are derived and were not run. Each is a slack of
+run 33 less the offset at the same corner, with every other arrival left as
+it is.
 
 The offset is the same in all four placements of the partition, because
 they are one netlist, one orientation and one layout. In the partition's
@@ -117,36 +114,36 @@ Clock trees of ``trg_lane``
      - Skew, fast (ns)
    * - ``clk_smp``
      - 1,237
-     - 2.237
-     - 0.193
-     - 1.043
-     - 0.114
+     - 2.249
+     - 0.126
+     - 1.011
+     - 0.077
    * - ``clk_ring``
      - 134
-     - 2.172
-     - 0.040
-     - 0.942
-     - 0.019
+     - 2.188
+     - 0.030
+     - 0.955
+     - 0.024
 
 Insertion is the latest arrival at any sink, derate included, against the
 limit of 2.7 ns from the pin. Skew is taken among the registers, which have
 no offset, against the limit of 0.8 ns. ``clk_ring`` is delayed to the same
-arrival as ``clk_smp``, because in scan shift the tester's clock enters at
-both pins and the port registers of both trees must then lie near their
-mean.
+arrival as ``clk_smp`` (register means of 2.073 and 2.079 ns at the slow
+corner), because in scan shift the tester's clock enters at both pins and
+the port registers of both trees must then lie near their mean.
 
 Offsets at the top
 ------------------
 
 At the top the tree builder balances the partitions against the top's own
 registers. It reads each partition's insertion from its timing model, so
-each partition's clock pin comes about 2.1 ns ahead of the top's registers
-at the slow corner, and the partition's registers then arrive with the
+each partition's clock pin comes 2.15 to 2.16 ns ahead of the partition's
+registers at the slow corner, and those registers then arrive with the
 top's. The four delay-line RAMs leave ``clk_smp`` before the tree and hang
 on a branch from the root behind the clock controller, with delay cells at
 its start that set their arrival. Each offset below is the registers' mean
 arrival (the top's and the partitions' together) less the RAM's clock
-arrival.
+arrival, given for ``A_CLK`` (write port) and ``B_CLK`` (read port).
 
 .. list-table::
    :header-rows: 1
@@ -154,34 +151,34 @@ arrival.
    * - Sink
      - Paths that need it
      - Planned (ns)
-     - Slow, 1.08 V, 125 C (ns)
-     - Fast, 1.32 V, -40 C (ns)
+     - Slow, 1.08 V, 125 C, ``A_CLK`` / ``B_CLK`` (ns)
+     - Fast, 1.32 V, -40 C, ``A_CLK`` / ``B_CLK`` (ns)
      - Hold beside, fast (ns)
-   * - ``u_delay_a.u_low`` ``A_CLK``, ``B_CLK``
-     - read data to ``u_delay_a.read_data``; address, write data and
+   * - ``u_delay_a.u_low``
+     - read data to ``u_delay_a.read_data``, and address, write data and
        enables from the registers in the pin channel
      - 1.0
-     - 0.967
-     - 0.493
-     - +1.214
-   * - ``u_delay_a.u_high`` ``A_CLK``, ``B_CLK``
+     - 1.050 / 1.049
+     - 0.487 / 0.486
+     - +1.258
+   * - ``u_delay_a.u_high``
      - the same for the upper RAM of channel A
      - 1.0
-     - 0.968
-     - 0.494
-     - +1.213
-   * - ``u_delay_b.u_low`` ``A_CLK``, ``B_CLK``
+     - 1.049 / 1.049
+     - 0.487 / 0.486
+     - +1.262
+   * - ``u_delay_b.u_low``
      - the same for channel B, into ``u_delay_b.read_data``
      - 1.0
-     - 0.969
-     - 0.495
-     - +1.234
-   * - ``u_delay_b.u_high`` ``A_CLK``, ``B_CLK``
+     - 1.050 / 1.050
+     - 0.487 / 0.487
+     - +1.267
+   * - ``u_delay_b.u_high``
      - the same for the upper RAM of channel B
      - 1.0
-     - 0.969
-     - 0.495
-     - +1.231
+     - 1.050 / 1.050
+     - 0.487 / 0.487
+     - +1.258
 
 The paths beside the RAMs have this slack, worst of the four RAMs:
 
@@ -192,22 +189,28 @@ The paths beside the RAMs have this slack, worst of the four RAMs:
      - Slow (ns)
      - Fast (ns)
    * - RAM read, setup
-     - +1.863
-     - +5.396
+     - +1.394
+     - +4.597
    * - RAM read, hold
-     - +3.726
-     - +1.213
+     - +3.612
+     - +1.258
    * - RAM inputs, setup
-     - +4.267
-     - +6.052
+     - +2.931
+     - +5.149
    * - RAM inputs, hold
-     - +0.328
-     - +0.162
+     - +0.431
+     - +0.129
 
 With ideal clocks the RAM inputs missed hold by 0.580 ns at the placed
-top of release 1.0, which the offset covers. Hold repair still puts cells
-on the RAMs' write-data pins, which it times at both corners and in both
-modes against its own margin.
+top of release 1.0, which the offset covers. Without the offset, the RAM
+read would keep about +0.34 ns at the slow corner, and the RAM inputs would
+miss hold by about 0.62 ns at the slow corner and 0.36 ns at the fast
+corner. These figures are derived as for the banks and were not run.
+
+Hold repair still puts cells on the RAMs' write-data pins, which it times
+at both corners and in both modes against its own margin. In run 33 the
+worst functional path at the fast corner of 23 of the top's hold cells ends
+at an ``A_DIN`` pin (``make report-hold-modes``).
 
 Clock trees of ``lluta_trg``
 ----------------------------
@@ -222,17 +225,17 @@ Clock trees of ``lluta_trg``
      - Insertion, fast (ns)
      - Skew, fast (ns)
    * - ``clk_smp``
-     - 2,527
-     - 3.818
-     - 0.221
-     - 1.763
-     - 0.144
+     - 2,528
+     - 3.971
+     - 0.237
+     - 1.780
+     - 0.195
    * - ``clk_ring``
-     - 564
-     - 4.143
-     - 0.140
-     - 1.927
-     - 0.166
+     - 566
+     - 4.216
+     - 0.207
+     - 1.871
+     - 0.148
 
 The registers count the top's own, the clock controllers' and each
 partition's, which arrive at the partition's clock pin plus the latest
@@ -240,7 +243,7 @@ clock path of its timing model. The earliest path of that model belongs
 to the partition's banks and is left out. Insertion is the latest arrival
 at any sink from the port, partition registers included, against the limit
 of 5.1 ns, and skew is taken among all registers against 0.8 ns. Sign-off
-reads a skew of 0.255 ns over the top's registers and the partitions' pins.
+reads a skew of 0.361 ns over the top's registers and the partitions' pins.
 
 .. list-table::
    :header-rows: 1
@@ -251,40 +254,46 @@ reads a skew of 0.255 ns over the top's registers and the partitions' pins.
      - ``clk_ring`` pin, slow (ns)
      - Registers, slow (ns)
    * - ``u_lane0``
-     - 1.386
-     - 3.535
-     - 1.821
-     - 3.901
+     - 1.411
+     - 3.573
+     - 1.815
+     - 3.923
    * - ``u_lane1``
-     - 1.381
-     - 3.531
-     - 1.816
-     - 3.895
+     - 1.515
+     - 3.678
+     - 1.822
+     - 3.937
    * - ``u_lane2``
-     - 1.403
-     - 3.550
-     - 1.722
-     - 3.809
+     - 1.500
+     - 3.662
+     - 1.807
+     - 3.916
    * - ``u_lane3``
-     - 1.397
-     - 3.533
-     - 1.721
-     - 3.806
+     - 1.535
+     - 3.685
+     - 1.736
+     - 3.843
 
 The plan put the partition pins at 2.5 ns and every register at 4.5 ns.
-The builder reaches the same balance about 1.0 ns earlier on ``clk_smp``,
-which keeps the variation on the tree smaller, and every port budget counts
-from the registers' mean arrival, so the earlier arrival costs nothing at
-the pins. The builder put ``clk_ring`` 0.42 ns later than ``clk_smp``
-(0.08 ns in release 1.1). Only scan shift sees the difference, where
-``scan_clk`` takes both trees, and sign-off's port skew and shift timing
-pass with it.
+On ``clk_smp`` the builder puts the pins at 1.411 to 1.535 ns and the
+registers' mean at 3.694 ns, about 1.0 and 0.8 ns earlier, which keeps the
+variation on the tree smaller. Every port budget counts from the registers'
+mean arrival, so the earlier arrival costs nothing at the pins.
 
-``make clock-path-top`` lists each cell from a clock port to a partition's
-clock pin with its latest arrival and place. On release 1.2's top (run 29)
-and, with the same script, on release 1.1's (run 25), the path from the
-``clk_ring`` port to ``u_lane0/clk_ring`` at the slow corner reads (cell,
-latest arrival in ns, place in um)::
+The ``clk_ring`` registers' mean is 3.897 ns at the slow corner, 0.203 ns
+later than that of ``clk_smp``, and 1.755 ns against 1.639 ns at the fast
+corner. Only scan shift sees the difference, where ``scan_clk`` takes both
+trees, and sign-off's port skew and shift timing pass with it. Sign-off
+reads a ``scan_clk`` port skew of 0.155 ns at the slow corner against its
+limit of 1.2 ns.
+
+Release 1.2's top, which release 1.3 kept, put ``clk_ring`` 0.42 ns later
+than ``clk_smp`` (0.08 ns in release 1.1). ``make clock-path-top`` lists
+each cell from a clock port to a partition's clock pin with its latest
+arrival and place. On release 1.2's top (run 29) and, with the same
+script, on release 1.1's (run 25), the path from the ``clk_ring`` port to
+``u_lane0/clk_ring`` at the slow corner read (cell, latest arrival in ns,
+place in um)::
 
     release 1.1                                    release 1.2
     clkbuf_0_clk_ring       buf_16 0.070 ( 865,166)  buf_8  0.073 ( 824,216)
@@ -304,16 +313,16 @@ stretch from the port, in the middle of the south edge, to the clock gate
 in the southwest corner, where the two buffers' sizes swapped, and 0.18 ns
 below the root, whose second to fourth levels stand further east in
 release 1.2. From the root to ``u_lane0``'s pin the path runs 4,320 um
-(Manhattan, buffer to buffer) against 3,577 um. The path to ``u_lane2`` is 0.16 ns later as well. The
-``clk_smp`` paths differ by under 0.04 ns. The builder's sink set changed
-between the releases: the two spare flip-flops on ``clk_ring``
-(``spare_20_dff`` and ``spare_22_dff``) joined the gated branch of
-``u_config_registers``, and every sink's place moved with the spare
-groups.
+(Manhattan, buffer to buffer) against 3,577 um. The path to ``u_lane2`` is
+0.16 ns later as well. The ``clk_smp`` paths differ by under 0.04 ns. The
+builder's sink set changed between the releases: the two spare flip-flops
+on ``clk_ring`` (``spare_20_dff`` and ``spare_22_dff``) joined the gated
+branch of ``u_config_registers``, and every sink's place moved with the
+spare groups.
 
 Three trial builds of the top from release 1.2's synthesized netlist and
 partition, each with the flow edited in a scratch copy and not kept, show
-that no single change of the flow accounts for the later arrival. Their
+that no single change of the flow accounts for that later arrival. Their
 ``clk_ring`` register means at the slow corner, from ``make
 clock-report-top``, against 3.610 ns in release 1.1 and 3.918 ns in
 release 1.2:
@@ -335,13 +344,15 @@ release 1.2:
      - as above, and ``share_ties`` in ``flow/common/place.tcl`` left out
      - 3.838
 
-So the two spare flip-flops on ``clk_ring`` are not the cause, and the
-spare groups and the ties shared at placement move the mean by about
-0.1 ns between them. What else differs from release 1.1 at the clock
-stage is the netlist (the spare pins, synthesized again) and the
+So the two spare flip-flops on ``clk_ring`` were not the cause, and the
+spare groups and the ties shared at placement moved the mean by about
+0.1 ns between them. What else differed from release 1.1 at the clock
+stage was the netlist (the spare pins, synthesized again) and the
 partition's views, and the tree builder's topology follows the places of
 the sinks, which each of these changes. Which of them led the builder to
-the later tree was not isolated.
+the later tree was not isolated. Run 33's tree, built anew at 6.666 ns,
+puts ``clk_ring`` 0.203 ns behind ``clk_smp``, and its paths were not
+listed with ``make clock-path-top``.
 
 Hold-buffer area
 ----------------
@@ -349,8 +360,8 @@ Hold-buffer area
 The share is defined in ``doc/floorplan.rst`` (section Hold buffers): the
 area of the cells that hold repair inserted over the area of the level's
 own standard cells with a signal pin. ``make check-targets`` and
-``make report-hold-modes`` gave these figures in release 1.2's run
-(run 29), as on run 27's partition and run 28's top. Release 1.1 had 111 and 624 hold cells.
+``make report-hold-modes`` gave these figures in release 2.0's development
+build (run 33).
 
 .. list-table::
    :header-rows: 1
@@ -363,19 +374,23 @@ own standard cells with a signal pin. ``make check-targets`` and
      - Bound by both modes
      - Bound by ``shift``
    * - ``trg_lane``
-     - 233
-     - 1,693 of 202,373
-     - 0.84%
-     - 32 cells, 232 um2
-     - 126 cells, 915 um2
-     - 75 cells, 546 um2
+     - 142
+     - 1,203 of 201,371
+     - 0.60%
+     - 38 cells, 276 um2
+     - 89 cells, 818 um2
+     - 15 cells, 109 um2
    * - ``lluta_trg``
-     - 659
-     - 9,317 of 328,550
-     - 2.84%
-     - 530 cells, 7,688 um2
-     - 115 cells, 1,466 um2
-     - 14 cells, 163 um2
+     - 662
+     - 8,862 of 325,213
+     - 2.72%
+     - 549 cells, 7,628 um2
+     - 105 cells, 1,149 um2
+     - 8 cells, 85 um2
+
+No hold cell is left untimed in either mode. At 7.5 ns, release 1.2's
+levels (run 29), which release 1.3 kept, had 233 and 659 hold cells, and
+release 1.1's 111 and 624.
 
 Release 1.0 had 443 hold cells in the partition (1.57%) and 1,593 at the
 top (5.95%), of which 861 (10,818 um2) served only shift, 764 of them on
@@ -401,5 +416,4 @@ tree cells and clock gates to the flip-flops, latches and macros, adds the
 partitions' registers wherever the level holds partitions, and fails when
 insertion, skew or an offset leaves its limit, when an offset is not ahead
 of the registers, or when a clock net has more than eight loads and so no
-tree. On the placed partition, which has no tree yet, it fails with 12
-findings, among them ``clk_smp has a net of 1183 loads``.
+tree. It therefore fails on a placed level, which has no tree yet.

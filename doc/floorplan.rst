@@ -440,8 +440,8 @@ global placement the flow stitches eight chains by location:
      - each band in columns up and down from west to east, ``scan_in``
        on the west edge to ``scan_out`` on the east
    * - top
-     - 2,507 flip-flops in seven bands, 32 spares among them
-     - 550, 2 spares among them
+     - 2,508 flip-flops in seven bands, 32 spares among them
+     - 552, 2 spares among them
      - each band east along its lower half and back west along its upper
        half, from ``scan_in`` at the southwest corner to ``u_lane0``
 
@@ -601,14 +601,14 @@ area suggests, because a group there serves little width.
      - 4,757 um2
      - 8,660 um2
    * - farthest placed cell from a spare of any one kind
-     - 180.6 um (AND2)
-     - 184.3 um (XOR2, MUX2, ``buf_4``)
+     - 187.9 um (OR2)
+     - 184.3 um (XOR2, ``buf_4``)
    * - share of the routed cell area
-     - 2.35%
-     - 2.64%
+     - 2.36%
+     - 2.66%
    * - utilization at placement
-     - 54.9% of the core (window 51% to 55%)
-     - 43.2% of the strip
+     - 54.7% of the core (window 51% to 56%)
+     - 43.1% of the strip
 
 The share counts the spares and their ties over the area of the level's
 standard cells with a signal pin, fill excluded. In the partition the
@@ -616,93 +616,24 @@ spares take 0.54 points of the core, and release 1.1 stood at 54.6% after
 placement. The synthesized ties are now shared at placement as the ECO
 shares them after the last repair (up to eight loads within 40 um), which
 gives about half a point back at placement, so that the placed partition
-stays inside the window. The figures are those of release 1.2's run
-(run 29, ``runs/release_1_2.rst``), whose levels are the same to the byte
-as the partition of run 27 and the top of run 28.
+stays inside the window. The figures are those of release 2.0's
+development build at 6.666 ns (run 33 in ``runs/runs.rst``), whose pools
+were built anew under the same rules.
 ``make check-targets`` holds every level to the 200 um reach and the 3%
 share.
 
 Spares used by release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's change ``width_outside`` (``runs/width_outside.rst``) uses 30
-spare cells of 11 groups at the top, and none in the partition. ``make
-check-targets-change CHANGE=width_outside`` finds them as the spares with
-an input on a net that no tie drives, and holds them to those that the
-change file names. From the development build of this release (run 30):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Kind
-     - Cells used
-   * - ``spare_05``
-     - gate
-     - AND2, MUX2
-   * - ``spare_10``
-     - gate
-     - XOR2, XNOR2, MUX2
-   * - ``spare_20``, ``spare_22``
-     - register, ``clk_ring``
-     - the flip-flop of each
-   * - ``spare_23``
-     - gate
-     - AND2, XOR2, XNOR2, MUX2, ``buf_4``
-   * - ``spare_32``
-     - gate
-     - MUX2
-   * - ``spare_35``, ``spare_52``, ``spare_53``
-     - gate
-     - XOR2, XNOR2, MUX2, ``buf_4`` of each
-   * - ``spare_38``
-     - gate
-     - AND2, MUX2
-   * - ``spare_40``
-     - register, ``clk_smp``
-     - the flip-flop and both inverters
-
-By kind: three flip-flops, two inverters, three AND2, five XOR2, five XNOR2,
-eight MUX2 and four ``buf_4``. The reach of the spares still free, from
-every placed cell, is a figure for planning the next change and is not
-judged:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Free at the top
-     - Farthest placed cell from a free one (um)
-   * - flip-flop
-     - 31 of 34, none of them on ``clk_ring``
-     - 306.9
-   * - inverter
-     - 66 of 68
-     - 309.4
-   * - AND2
-     - 32 of 35
-     - 285.1
-   * - XOR2, XNOR2
-     - 30 of 35 each
-     - 433.9
-   * - MUX2
-     - 27 of 35
-     - 480.0
-   * - ``buf_4``
-     - 31 of 35
-     - 431.3
-   * - NAND2, NOR2, ``buf_1``, OR2, AOI21, OAI21, delay cell, diode
-     - all
-     - 180.5 at most, as before
-
-The farthest cells for XOR2, XNOR2, MUX2 and ``buf_4`` lie in the edge
-qualifier's area, whose nearest groups the change used. Both spare
-flip-flops on ``clk_ring`` are used, so a later change that needs a ring
-register has none left. They stand on the transfer register's gated
-clock, because the spare stage hangs each spare flip-flop on the net that
-clocks most of its domain's flip-flops; a change that needs a free ring
-register must move its clock pin, as ``width_outside`` did with
-``spare_22_dff``.
+Release 1.3's change ``width_outside`` used 30 spare cells of 11 groups of
+release 1.2's top, both ``clk_ring`` spare flip-flops among them
+(``runs/width_outside.rst``). Release 2.0 folds that change into the RTL
+and builds both pools anew, so no spare of release 2.0 is used, and each
+level again has two spare flip-flops on ``clk_ring``. The spare stage hangs
+each spare flip-flop on the net that clocks most of its domain's
+flip-flops. Where that net is a gated clock, a change that needs a free
+ring register must move the flip-flop's clock pin, as ``width_outside``
+did on release 1.2's top.
 
 Running the flow
 ----------------

@@ -9,22 +9,20 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-The block to place is release 1.3, commit ``dfc8741``: release 1.2's
-layout (commit ``3a20611``) with the metal-only change ``width_outside`` on
-the top, which adds the trigger setting ``MODE[5]`` (``doc/interface.rst``,
-register MODE). Its views come from ``make handoff
-HANDOFF_CHANGE=width_outside``. The partition, its views, the top's ports,
-pins, outline and power grid are release 1.2's. Against a chip that already
-holds release 1.2, release 1.3 changes the masks of Metal1 to Metal5 and
-Via1 to Via4 only (``runs/width_outside.rst``, section Layers and masks).
+The block to place is release 2.0, built from the release 2.0 commit. It
+is the 150 MHz grade of the block, with ``clk_smp`` at 6.666 ns, and has
+release 1.3's function. The trigger setting ``MODE[5]`` (``width_outside``,
+``doc/interface.rst``, section Top registers (node 0)) is part of the
+design, no longer a metal-only change. The footprint, outline, pins and the
+port budgets in ns are those of release 1.3. Both levels were synthesized
+and laid out again, so a chip that holds release 1.3 takes a full new set
+of masks for the block. Its views come from ``make handoff`` (section
+Hand-off views).
 
-Every measured figure here comes from release 1.3's release run (run 31,
-``runs/release_1_3.rst``) unless it names release 1.2's run 29, whose
-figures the change leaves as they were. Both runs clocked ``clk_smp`` at
-133 MHz (7.5 ns), so every timing and power figure below was measured at
-that period. The specification now sets ``clk_smp`` at 150 MHz (6.666 ns)
-for release 2.0, with the same ports, pins, outline and port budgets in ns.
-Until a release 2.0 layout is signed off, the block to place is release 1.3.
+Every measured figure here comes from release 2.0's development build
+(run 33 in ``runs/runs.rst``), whose two levels passed sign-off at
+6.666 ns, unless it names another run. Every timing and power figure below
+was therefore measured at 150 MHz.
 
 Outline and placement
 ---------------------
@@ -38,7 +36,7 @@ Outline and placement
      - Orientation
    * - ``lluta_trg``
      - 3,282.24 x 1,641.36
-     - 5,387,299
+     - 5,387,337
      - R0 only
    * - ``trg_lane``
      - 795.36 x 1,130.22
@@ -184,26 +182,24 @@ which is the mean arrival at the block's registers.
      - Mean insertion, fast (ns)
      - Latest sink, fast (ns)
    * - ``clk_smp``
-     - 2,527
-     - 3.503
-     - 3.818
-     - 1.601
-     - 1.763
+     - 2,528
+     - 3.694
+     - 3.971
+     - 1.639
+     - 1.780
    * - ``clk_ring``
-     - 564
-     - 3.918
-     - 4.143
-     - 1.817
-     - 1.927
+     - 566
+     - 3.897
+     - 4.216
+     - 1.755
+     - 1.871
 
-These figures are from ``make clock-report-top`` on release 1.2's top
-(run 29, the same report as run 28's), with
-the partitions' registers counted at their own arrival. The hand-off
-Liberty views carry the same latency in their clock arcs.
-Release 1.3's change moves one ``clk_ring`` flip-flop from one leaf of the
-tree to another and adds no sink. Sign-off's clock figures of the change
-equal release 1.2's within 1 ps (skew 0.255 ns, mean latency 4.055 ns),
-with the clock slew at 60.4 ps against 55.3 ps (run 31).
+These figures are from ``make clock-report-top`` on run 33's top, with the
+partitions' registers counted at their own arrival. The hand-off Liberty
+views carry the same latency in their clock arcs. Sign-off of run 33 reads
+a clock skew of 0.361 ns, and a clock slew of 57.4 ps at the typical
+corner. At the slow corner it puts the mean arrival at the port registers
+at 3.837 ns for ``clk_smp`` and 4.017 ns for ``clk_ring``.
 
 ``scan_clk`` has no tree of its own. It joins each functional clock at the
 multiplexer in the clock controller, at the root of the ``clk_smp`` and
@@ -213,10 +209,11 @@ functional clock of each register.
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold repair inserted 233 cells in each partition (1,693 um2, 0.84% of its
-cell area) and 659 at the top (9,317 um2, 2.84%), against the limit of 10%
-at each level and the release 1.1 target of 3.3% at the top. The spare
-cells count in the cell area like any cell with a signal pin. The share and which mode each cell serves are given in
+In run 33 hold repair inserted 142 cells in each partition (1,203 um2,
+0.60% of its cell area) and 662 at the top (8,862 um2, 2.72%), against the
+limit of 10% at each level and the release 1.1 target of 3.3% at the top.
+The spare cells count in the cell area like any cell with a signal pin.
+The share and which mode each cell serves are given in
 ``doc/clock_offsets.rst`` (section Hold-buffer area).
 
 Power
@@ -235,28 +232,52 @@ The block's workload power and the IR-drop share it uses are:
 
    * - Figure
      - Value
-   * - power at the typical corner and 133 MHz, sustained workload with
+   * - power at the typical corner and 150 MHz, sustained workload with
        random ``MODE``, partitions included
-     - 119.2 mW
+     - 133.31 mW
+   * - power of the top's own cells and delay-line SRAMs
+     - 68.71 mW
    * - power of one partition at the same workload
-     - 14.4 mW
+     - 16.15 mW
    * - current per rail at 1.2 V
-     - 99 mA
+     - 111 mA
    * - static IR drop, top level
-     - 0.15% (1.80 mV)
+     - 0.17% (2.013 mV)
    * - static IR drop, partition
-     - 0.08% (0.93 mV) under the patched bench, 0.07% (0.88 mV) under release 1.2's
+     - 0.12% (1.399 mV)
+
+The power figures are from sign-off of run 33, and the top's own share from
+``make check-targets``, which counts each partition at its own 16.15 mW.
+The current is the block's power over 1.2 V. By group the power divides
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``lluta_trg``, partitions included (mW)
+     - ``trg_lane`` (mW)
+   * - clock
+     - 6.74
+     - 3.03
+   * - sequential
+     - 19.83
+     - 9.16
+   * - combinational
+     - 6.31
+     - 3.74
+   * - macro
+     - 100.43 (the four partitions and the four delay-line SRAMs)
+     - 0.21 (the four banks)
 
 The specification allows 3% of static drop in all, 1.5% for each level of
 the block. The block's sign-off feeds the grid over all its TopMetal2
 straps with ideal supplies, so the chip's own grid and bumps come on top of
 the block's figures, and the drop that remains for the chip is 3% less the
-block's sum of 0.23%, or 2.77%. Release 1.2's workload, without the patched
-bench's random ``MODE``, drew 114.2 mW. The coefficient banks read only when
-their address or contents change (``doc/plan.rst``, section Coefficient
-loading), so a workload that reloads the shadow often draws more than the
-figure above, up to the 197.3 mW of release 1.0, whose banks read on every
-edge.
+block's sum of 0.28% (``make check-targets``), or 2.72%. The coefficient
+banks read only when their address or contents change (``doc/plan.rst``,
+section Coefficient loading), so a workload that reloads the shadow often
+draws more than the figure above.
 
 Resets
 ------
@@ -294,26 +315,24 @@ The block has full scan with eight chains.
      - Top segment
      - Each partition
      - Length
-   * - 0, 2, 4, 6
+   * - 0, 2, 3, 4, 6
      - ``clk_smp``
      - 358
      - 176
      - 1,062
    * - 1, 5
      - ``clk_smp``
-     - 358
-     - 175
-     - 1,058
-   * - 3
-     - ``clk_smp``
      - 359
-     - 176
-     - 1,063
+     - 175
+     - 1,059
    * - 7
      - ``clk_ring``
-     - 550
+     - 552
      - 133
-     - 1,082
+     - 1,084
+
+The lengths are those of run 33's ``make check-scan``, which flushes every
+chain of both levels.
 
 Each chain passes the top's own segment, a lockup latch
 (``scan_lockup_<k>``, ``sg13g2_dllrq_1``), and the same segment of
@@ -345,11 +364,11 @@ changes the block's ports, function or timing views.
      - Spare groups
      - Spare flip-flops
    * - ``lluta_trg`` (own cells)
-     - TOPGROUPS
-     - TOPFLOPS
+     - 69 (35 gate, 34 register)
+     - 34, two of them on ``clk_ring``
    * - ``trg_lane`` (each placement)
-     - LANEGROUPS
-     - LANEFLOPS
+     - 38 (19 gate, 19 register)
+     - 19, two of them on ``clk_ring``
 
 Every placed standard cell of a level lies within 200 um of a spare of each
 kind (``doc/floorplan.rst``, section Spare cells). The spare flip-flops are
@@ -361,24 +380,22 @@ unloaded. These pins are inside the block and are not among its ports.
 
 A change is made by a scripted stage on the routed database, with a
 sign-off configuration of its own that freezes the base layers
-(``doc/metal_change.rst``). Release 1.3's ``width_outside`` is such a
-change: 30 spare cells of 11 groups at the top, none in the partition.
-Both spare flip-flops on ``clk_ring`` are now used, and the spares left
-near the edge qualifier are fewer (``doc/floorplan.rst``, section Spares
-used by release 1.3).
+(``doc/metal_change.rst``). Release 2.0 uses no spare. In run 33's final
+netlists every spare input is still on a tie of its group, and the spare
+flip-flops on ``clk_ring`` are free at both levels (``spare_20_dff`` and
+``spare_40_dff`` at the top, on the transfer register's gated clock, and
+``spare_06_dff`` and ``spare_07_dff`` in the partition). The counts above
+are those of run 33's final DEFs. In the same run ``make check-targets``
+found every placed cell within the reach, at most 187.9 um from a spare of
+a kind in the partition and 184.3 um at the top.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed databases into
 ``build/handoff/<level>/`` after ``make final-lane`` and ``make final-top``.
-It never starts a layout stage itself. ``make handoff
-HANDOFF_CHANGE=width_outside`` takes the top's database, netlist, GDS and
-parasitics from the change instead, and its functional SDC from the top's
-constraints followed by the change's own (``eco/width_outside/
-lluta_trg.func.sdc``, the spare transfer copy's crossing); ``make
-check-views`` with the same setting reads them back against the change's
-layout and constraints.
+It never starts a layout stage itself. The Liberty views and SDC files
+are written from the constraints at the ``clk_smp`` period of 6.666 ns.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +436,9 @@ layout and constraints.
        LEF
 
 The project's constraints count every port budget from the mean clock
-arrival at the port registers, which moves by about 2 ns between the slow
-and fast corners, so the stand-alone SDC files are written for each corner.
+arrival at the port registers, which moves between the slow and fast
+corners by about 2.3 ns at the top and 1.2 ns in the partition (run 33's
+sign-off), so the stand-alone SDC files are written for each corner.
 A comment above each group gives the mean arrival and the register that
 each number is taken from. The shift files also list the D pins of the scan
 flip-flops in one ``set_false_path``, because they load their scan inputs
@@ -449,21 +467,23 @@ The following are left to the chip:
 * Antenna effects of chip wires that end on the block's pins. The block's
   own wires pass the kit's antenna rules.
 
-These items stay open in release 1.3:
+These items stay open in release 2.0:
 
-* Both spare flip-flops on ``clk_ring`` are used by ``width_outside``, and
-  the free XOR2, XNOR2, MUX2 and ``buf_4`` reach the edge qualifier's area
-  from 430 to 480 um only (``doc/floorplan.rst``). A later change of the
-  ring's registers or of the qualifier needs more routing, or a new
-  placement.
-
-* Sign-off's mutant check leaves eight survivors in the new bank logic and
-  ``u_lane0``'s sample-reset stage 2 without its asynchronous reset,
-  because the sign-off bench sees only the ports. The partition test
-  ``make check-bank-reads`` fails on each of them (``runs/mutants.rst``).
-* The partition is 55.5% utilized after routing against the planned 52%,
-  0.54 points of it in spare cells (``runs/cell_classes.rst``,
-  ``doc/floorplan.rst``).
+* Sign-off's mutant check of run 33 leaves nine survivors, because the
+  sign-off bench sees only the ports. Eight are in the bank logic (8, 15,
+  95, 97 and 106 at the partition, 98, 104 and 112 at the top), and mutant
+  26 is ``u_lane0``'s sample-reset stage 2 without its asynchronous reset.
+  They are the survivors of release 1.1, and the partition test ``make
+  check-bank-reads`` was seen to fail on a patch of each
+  (``runs/mutants.rst``, section Release 1.1). Run 33 passed that test on
+  the design but did not repeat the patches.
 * Sign-off's ``rtl`` check of the partition rests 360 of its 5,010
-  compare points on random simulation. The equivalence checker's proof of the same
-  netlist is complete (``runs/equiv_top.rst``).
+  compare points on 20,000 random cycles, with no difference in 64 random
+  runs. In run 33's own checks the equivalence checker proves the routed
+  partition's netlist equal to the RTL with ``scan_en`` held at 0
+  (``runs/equiv_top.rst`` gives the method).
+* The partition is 55.39% utilized after routing and 54.7% after
+  placement against the planned 52%, inside the placed window of 51% to
+  56% (``doc/floorplan.rst``, section Placed window) with 1.3 points to
+  spare. The spare cells take 0.54 points of it. A later change of
+  function that adds cells to the partition has little room left.

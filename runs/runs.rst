@@ -639,6 +639,32 @@ extracted wires.
      - 44.9%
      - 16,972
      - ``speed_grade.rst``
+   * - 33
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_0.rst``
+   * - 33
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_0.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -720,3 +746,12 @@ period of 6.666 ns, both levels synthesized and laid out anew from the
 committed files of ``43715ee``. Its WNS and hold are the flow's own at
 6.666 ns, and its placed rows have ideal clocks. Both levels met the period
 at placement, so no RTL change followed (``speed_grade.rst``).
+
+Run 33 is release 2.0's development build: both levels built again from
+the committed files of ``f562707`` with ``make final-lane final-top`` in an
+empty ``build/``, which gave run 32's stage figures to the digit, then the
+partition's whole sign-off, the top's whole sign-off with ``--record`` and
+``make own-checks``, all passing (``release_2_0.rst``). The figures of
+``doc/clock_offsets.rst`` and ``doc/integration.rst`` come from this run,
+and the change stage's rehearsal ran on its levels (``eco_rehearsal.rst``).
+

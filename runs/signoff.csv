@@ -17,20 +17,20 @@ lluta_trg,timed_endpoints,12879
 lluta_trg,wire_length_um,1.91796e+06
 lluta_trg.rehearsal,bench_decisions_per_clock,8
 lluta_trg.rehearsal,bench_trigger_latency_cycles,20.125
-lluta_trg.rehearsal,cell_area_um2,328550
+lluta_trg.rehearsal,cell_area_um2,325213
 lluta_trg.rehearsal,core_area_um2,1.55824e+06
 lluta_trg.rehearsal,die_area_um2,5.38734e+06
 lluta_trg.rehearsal,die_aspect,1.99971
-lluta_trg.rehearsal,excepted_endpoints,3569
+lluta_trg.rehearsal,excepted_endpoints,3574
 lluta_trg.rehearsal,exceptions,22
-lluta_trg.rehearsal,hold_slack_ns,0.067513
-lluta_trg.rehearsal,max_delays_ns,7.5
-lluta_trg.rehearsal,period_ns,7.5
-lluta_trg.rehearsal,power_mw,114.202
-lluta_trg.rehearsal,setup_slack_ns,1.21173
-lluta_trg.rehearsal,synth_cells,9987
-lluta_trg.rehearsal,timed_endpoints,12869
-lluta_trg.rehearsal,wire_length_um,1.98217e+06
+lluta_trg.rehearsal,hold_slack_ns,0.044415
+lluta_trg.rehearsal,max_delays_ns,6.666
+lluta_trg.rehearsal,period_ns,6.666
+lluta_trg.rehearsal,power_mw,133.316
+lluta_trg.rehearsal,setup_slack_ns,0.844961
+lluta_trg.rehearsal,synth_cells,10103
+lluta_trg.rehearsal,timed_endpoints,12880
+lluta_trg.rehearsal,wire_length_um,1.91867e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
 trg_lane,cell_area_um2,201371

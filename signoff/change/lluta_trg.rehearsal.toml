@@ -34,14 +34,15 @@ except = ["spare_62_dff"]
 reason = "a metal-only change routes its nets on Metal1 to TopMetal1 and leaves the supply grid on TopMetal2 as it is; the rehearsal moves the spare flip-flop's D to a functional net, and that flip-flop reaches only the next scan input, so equiv and rtl judge that no port, compared register or macro pin changes"
 
 
-# Release 1.1 targets: power at the workload and cell area
+# Release 2.0 targets: power at the workload, the four partitions
+# included, and cell area
 [[goal]]
 figure = "power_mw"
-max = 125
+max = 140
 
 [[goal]]
 figure = "cell_area_um2"
-max = 337600
+max = 345000
 
 # Modes
 [[mode]]
@@ -122,7 +123,7 @@ reason = "each scan chain ends in a lockup latch before it enters u_lane0, open 
 [[timing.clock]]
 name = ["clk_smp"]
 modes = ["shift"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]

@@ -3,70 +3,79 @@ Own checks
 
 The sign-off command leaves some things to the project: a four-state
 simulation after reset of the RTL and of the spare flip-flops in the final
-netlists, the scan chains, the layout targets it does not
-judge, timing across the hierarchy and the equivalence of the final
-netlists, and two reports on the hold cells and the SRAM paths. Each has a
-make rule, prints its progress as it runs, ends in a line that says PASS
-or FAIL and exits non-zero on failure. A missing input, a crash or a line
-it can't read is a failure. Outputs go to ``build/checks/`` and
-``build/equiv/``. You run one with its rule, or all with
-``make own-checks``, which ``make signoff`` runs last. The results below
-are those of release 1.2's run (run 29), in its ``make signoff`` from a
-fresh clone of ``3a20611`` (``runs/release_1_2.rst``). Its partition and
-top are the same to the byte as those of runs 27 and 28, on which the
-rules had given the same lines. ``make own-checks-change`` runs the same
+netlists, the scan chains, the layout targets it does not judge, timing
+across the hierarchy, the equivalence of the final netlists, the top's pins
+against release 1.3, and reports on the hold cells, the SRAM paths, the
+flow's hold slack and the cell classes. Each has a make rule and prints its
+progress as it runs. The checks end in a line that says PASS or FAIL, the
+reports end in their tables or in a FAIL line, and every rule exits
+non-zero on failure. A missing input, a crash or a line it can't read is a
+failure. Outputs go to ``build/checks/`` and ``build/equiv/``. You run one
+with its rule, or all with ``make own-checks``, which ``make signoff`` runs
+last. The results below are those of release 2.0's development build (run
+33 in ``runs/runs.rst``), whose ``make -k own-checks`` passed every rule
+with ``clk_smp`` at 6.666 ns. ``make own-checks-change`` runs the same
 checks on a changed top (``doc/metal_change.rst``, section Own checks of a
-change), and ``runs/width_outside.rst`` (section Own checks) gives their results on the
-change ``width_outside``.
+change), and ``runs/width_outside.rst`` (section Own checks) gives their
+results on release 1.3's change ``width_outside``.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Reads
-     - Result on release 1.2's levels
+     - Result in run 33
    * - ``make check-four-state``
      - the RTL (``rtl/rtl.f``), the kit's SRAM models
-     - PASS
+     - PASS, 2,650 ``clk_smp`` and 342 ``clk_ring`` cycles checked, with
+       116, 110 and 120 triggers in the three traffic phases
    * - ``make check-four-state-spares``
      - both final netlists, the kit's cell and SRAM models
      - PASS, the partition's 19 and the top's 110 spare flip-flops (its own
-       34 and the partitions') reset and known
+       34 and the partitions') reset before the first clock edge and known,
+       201 checks at each level
    * - ``make check-bank-reads``
      - the RTL, the kit's SRAM models
-     - PASS (``runs/bank_reads.rst``)
+     - PASS, 256 entries of 4 banks compared and none differing,
+       ``lane_valid`` checked on 4,018 words (``runs/bank_reads.rst``)
    * - ``make check-scan``
      - both placed netlists and DEFs, both routed DEFs with the shift
        constraints
-     - PASS, every chain flushed (1,058 to 1,063 flip-flops and 1,082 on
+     - PASS, every chain flushed (1,059 to 1,062 flip-flops and 1,084 on
        ``clk_ring`` at the top), capture equal to the reference at 12 clock
-       phases, ``scan_en`` tree 26.2 ns against 60 ns, 1,363 and 3,057 D pins
-       untimed in shift, each of a shifting scan flip-flop
+       phases, ``scan_en`` tree 24.70 ns against 53.3 ns, 1,363 and 3,060 D
+       pins untimed in shift, each of a shifting scan flip-flop
    * - ``make check-targets``
      - each level's final DEF, both sign-off reports
-     - PASS, hold cells 0.84% and 2.84% (the top's target 3.3%), channels
-       20.16 um, IR drop 0.21% in all, the spares within 184.3 um of
-       every cell at both levels and 2.35% and 2.64% of the cell area
+     - PASS, hold cells 0.60% and 2.72% (the top's target 3.3%), channels
+       20.16 um, IR drop 0.28% in all, the spares within 187.9 um of
+       every cell at both levels and 2.36% and 2.66% of the cell area,
+       power 16.15 mW for the partition and 133.29 mW for the top with its partitions
    * - ``make check-flat-timing``
      - both sign-off runs' netlists and parasitics
-     - PASS, worst setup +1.042 ns and hold +0.065 ns
+     - PASS, worst setup +0.329 ns and hold +0.046 ns
    * - ``make equiv-lane-final``, ``make equiv-top-final``
      - both final netlists and the RTL
      - PASS, equivalent
    * - ``make report-hold-modes``
      - both sign-off runs' databases and parasitics
-     - PASS, every hold cell on a timed path
+     - PASS, all 142 and 662 hold cells on a timed path
    * - ``make report-offset-paths``
      - both sign-off runs' databases and parasitics
-     - PASS, all four slacks of every SRAM at both corners
+     - PASS, all four slacks of every SRAM at both corners, the least
+       +0.129 ns
    * - ``make report-hold-gap``
      - both finished levels, both sign-off runs' timing tables
-     - PASS, the flow at most 0.0027 ns above sign-off at sign-off's 300
+     - PASS, the flow at most 0.0015 ns above sign-off at sign-off's 300
        worst fast endpoints of each mode
    * - ``make report-cell-classes``
      - every stage of both levels and the synthesized netlists
      - PASS, every cell classed, the spares in class ``spare`` from
        ``3_gplace`` on
+   * - ``make check-top-pins``
+     - the top's final DEF, release 1.3's pin list
+     - PASS, die area and 476 pin shapes (435 pins) as in
+       ``tests/cases/lluta_trg_pins_release_1_3.txt``
 
 Four-state simulation
 ---------------------
@@ -74,9 +83,9 @@ Four-state simulation
 The testbench ``tests/four_state/four_state_tb.sv`` runs the top's RTL in
 the simulator in four states, with the kit's SRAM models under
 ``-DFUNCTIONAL`` and the bench's models of ``sg13g2_slgcp_1`` and
-``sg13g2_mux2_2`` (``tb/cells/``). ``clk_smp`` runs at 7.5 ns and ``clk_ring``
-at 50 ns, with ``scan_mode`` and ``scan_en`` low. The run asserts both
-resets, releases them, loads entry 0 of all 16 coefficient banks through the
+``sg13g2_mux2_2`` (``tb/cells/``). ``clk_smp`` runs at 6.666 ns and
+``clk_ring`` at 50 ns, with ``scan_mode`` and ``scan_en`` low. The run
+asserts both resets, releases them, loads entry 0 of all 16 coefficient banks through the
 ring, runs 600 cycles of valid words (a square wave on channel A that
 triggers every fifth word), then asserts ``rst_smp_n`` alone and
 ``rst_ring_n`` alone in mid-traffic, each followed by 600 cycles of traffic.
@@ -99,8 +108,21 @@ unknown at power-up and every bank reads entry 0 with zero deskew and
 corrections. Without it, valid words would carry unknown math values, which
 is the user's matter and not a reset fault.
 
-It was seen to fail on a patch that holds ``trig_position`` in a register
-without reset, loaded only on a trigger::
+In run 33 the run gives::
+
+    four_state: both resets released at 220.4 ns
+    four_state: coefficients loaded at 5400.0 ns
+    four_state: traffic: 116 triggers in 600 cycles
+    four_state: traffic after rst_smp_n: 110 triggers in 600 cycles
+    four_state: traffic after rst_ring_n: 120 triggers in 600 cycles
+    four_state: 2650 clk_smp and 342 clk_ring cycles checked
+    four_state: PASS
+    check-four-state: PASS
+
+The failing runs below were made with ``clk_smp`` at 7.5 ns and were not
+repeated in run 33, although both patches still apply to the RTL. At commit
+``49f29e7`` the check was seen to fail on a patch that holds
+``trig_position`` in a register without reset, loaded only on a trigger::
 
     make check-four-state FOUR_STATE_PATCH=tests/cases/four_state_position_held.patch
 
@@ -108,8 +130,8 @@ without reset, loaded only on a trigger::
     four_state: FAIL 706 unknown outputs or faults
     check-four-state: FAIL (exit 1, log build/checks/four_state/run.log)
 
-and on a copy whose banks are never primed, so that their enable compares
-an unknown last address::
+At commit ``c00ac0b`` it failed on a copy whose banks are never primed,
+so that their enable compares an unknown last address::
 
     make check-four-state FOUR_STATE_PATCH=tests/cases/four_state_unprimed_bank.patch
 
@@ -121,7 +143,8 @@ The first form of the primed flag, an expression of the read and
 ``win_valid``, failed the same way on the design itself, because
 ``win_valid`` is unknown in a four-state run until the shadow's first load.
 
-The run takes under a second.
+In run 33 the run took under a second, going by the times of its file list
+and log.
 
 Spare flip-flops through reset
 ------------------------------
@@ -151,7 +174,7 @@ unknown.
      - both resets low from time 0, clocks stopped for 20 ns
      - every spare's ``RESET_B`` is 0 and its ``Q`` is known
    * - resets with clocks
-     - 4 cycles of ``clk_ring`` at 50 ns and ``clk_smp`` at 7.5 ns
+     - 4 cycles of ``clk_ring`` at 50 ns and ``clk_smp`` at 6.666 ns
      - ``Q`` known at every falling edge of either clock
    * - after both resets
      - ``rst_ring_n`` released, ``rst_smp_n`` 17.3 ns later, then 20
@@ -162,12 +185,13 @@ The first check is made before any clock edge on purpose. A spare's ``D`` is
 tied low and ``scan_en`` is low, so the first edge loads a 0 whether or not
 the reset reaches the flip-flop, and only a check without clocks shows the
 reset. The rule also fails when a netlist is missing or holds no spare
-flip-flop. Both runs take under two seconds, the top with its four
-partitions included, so no partition is replaced by a box.
+flip-flop. In run 33 both runs took under two seconds, the top with its
+four partitions included, so no partition is replaced by a box.
 
-It fails on both levels of commit ``79c0701``. All 19 spare flip-flops of the partition and 32 of the top's 34
-have ``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_1005``
-for the partition's ``spare_00_dff``), so the reset never reaches them. The
+It failed on both levels of commit ``79c0701``, with ``clk_smp`` at 7.5 ns.
+All 19 spare flip-flops of the partition and 32 of the top's 34 have
+``RESET_B`` on a tie-high net of the clock stage (``tie_split_net_1005`` for
+the partition's ``spare_00_dff``), so the reset never reaches them. The
 top's two spares on ``clk_ring`` are reset::
 
     make check-four-state-spares
@@ -186,9 +210,14 @@ hold ``RESET_B`` high, so that net is the tie-high tree, which the clock
 stage then splits into ties of their own. The spares' ``Q`` is known after
 the first clock edge all the same. The flow now leaves the tied-high
 resets out (commit ``24771da``), so that each spare takes its domain's
-synchronized reset, and the check passes on both levels of release 1.2::
+synchronized reset. In run 33 the check passes on both levels::
 
-    four_state_spares: 181 checks of 110 spare flip-flops, 0 faults
+    four_state_spares: 0 of 19 spare flip-flops not reset before the first clock edge
+    four_state_spares: 201 checks of 19 spare flip-flops, 0 faults
+    check-four-state-spares: trg_lane PASS
+    ...
+    four_state_spares: 0 of 110 spare flip-flops not reset before the first clock edge
+    four_state_spares: 201 checks of 110 spare flip-flops, 0 faults
     check-four-state-spares: lluta_trg PASS
     check-four-state-spares: PASS
 
@@ -197,7 +226,9 @@ the passing and the failing case. With ``--rewire`` each spare moves to the
 ``RESET_B`` net that most of its domain's flip-flops with a reset share, and
 the partition passes. At the top, four such partitions leave only the top's
 own 32 spares failing. With ``--tie-high`` one spare moves to a new
-``sg13g2_tiehi`` as well, and the partition fails on that one alone::
+``sg13g2_tiehi`` as well, and the partition fails on that one alone. These
+lines come from the partition of commit ``340c028``, with ``clk_smp`` at
+7.5 ns::
 
     python3 tests/cases/spare_reset.py build/trg_lane/7_finish/trg_lane.v build/checks/bad/trg_lane_spares_reset.v --rewire
     make four-state-spares-lane FOUR_STATE_SPARES_LANE=build/checks/bad/trg_lane_spares_reset.v
@@ -244,27 +275,34 @@ four-state one. The testbench ``tests/scan/scan_tb.sv`` runs in Verilator.
    * - Chain
      - ``trg_lane``
      - ``lluta_trg`` (top segment + 4 partitions)
-   * - 0, 2, 4, 6
-     - 167
-     - 1,022 (354 + 4 x 167)
-   * - 1, 3, 5
-     - 168
-     - 1,025 (353 + 4 x 168)
+   * - 0, 2, 3, 4, 6
+     - 176
+     - 1,062 (358 + 4 x 176)
+   * - 1, 5
+     - 175
+     - 1,059 (359 + 4 x 175)
    * - 7 (``clk_ring``)
-     - 131
-     - 1,072 (548 + 4 x 131)
+     - 133
+     - 1,084 (552 + 4 x 133)
+   * - all
+     - 1,363
+     - 8,512 (3,060 + 4 x 1,363)
+
+The table gives run 33's chains, none of them inverting.
 
 Both levels hold ``scan_en`` (and ``scan_mode`` at the top) at 1 and shift
 at 40 ns from a random start state. Each chain takes a marker that carries
 its number, then 0011 repeated. Every bit must leave ``scan_out[k]``
-exactly one chain length after it entered.
+exactly one chain length after it entered. In run 33 the flush compared
+429 bits of the partition in 224 cycles and 544 bits of the top in 1,132
+cycles, with no mismatch.
 
 The capture test loads a pseudo-random pattern, with the reset
 synchronizers loaded inactive, drops ``scan_en`` with ``scan_clk`` low and
 ``scan_in[7]`` selecting the domain, waits 1.2 us, raises ``scan_en`` and
 unloads. The expected response comes from the same netlist with two ideal
 pulses at the domain's clock port and ``scan_mode`` low during capture. The
-clock controllers then run at six phases of ``clk_smp`` (0 to 6.4 ns) and
+clock controllers then run at six phases of ``clk_smp`` (0 to 5.7 ns) and
 six of ``clk_ring`` (0 to 41.7 ns) against ``scan_clk``. Every run must
 count two pulses at its own root and none at the other, and unload exactly
 the reference.
@@ -276,36 +314,42 @@ the reference.
      - Bits changed by the reference
      - Phases equal to it
    * - ``clk_smp``
-     - 3,290 on chains 0 to 6, 0 on chain 7
+     - 3,422 on chains 0 to 6, 0 on chain 7, none unknown
      - 6 of 6, 2 pulses each
    * - ``clk_ring``
-     - 292 on chain 7, 0 on chains 0 to 6
+     - 185 on chain 7, 0 on chains 0 to 6, none unknown
      - 6 of 6, 2 pulses each
 
 The ``scan_en`` tree is timed in OpenROAD from the placed DEFs at the slow
 corner on placement estimates, with ``scan_en`` as the only start point.
 The partition's latest sink is added to the top's arrival at its pins.
+Run 33 gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
      - Latest arrival (ns)
-   * - top, scan enables of 3,035 flip-flops and gates
-     - 9.89
-   * - top, 574 resets held off in shift
-     - 19.22
-   * - top, clock multiplexer selects
-     - 8.76
-   * - top, other logic behind the resets
-     - 24.69
-   * - partition pins, then the partition's own tree (3.50)
-     - 23.30
+   * - top, scan enables of 3,072 flip-flops and gates
+     - 9.55
+   * - top, 610 resets held off in shift
+     - 12.56
+   * - top, 2 clock multiplexer selects
+     - 8.45
+   * - top, other logic behind the resets (147 sinks)
+     - 24.70
+   * - 12 partition pins (12.426), then the partition's own tree (6.425)
+     - 18.85
    * - wait of the controllers, 8 ``clk_smp`` cycles
-     - 60.0
+     - 53.3
 
-It was seen to fail on a copy of the partition's netlist with one scan
-enable tied low (``g_position[0].u_math_unit.result[12]``, chain 3)::
+The partition's tree reaches the scan enables of 1,368 sinks by 6.425 ns,
+its 29 resets by 5.155 ns and 12 other sinks by 2.882 ns.
+
+The failing runs below come from commit ``49f29e7``, with ``clk_smp`` at
+7.5 ns. The check was seen to fail on a copy of the partition's netlist
+with one scan enable tied low (``g_position[0].u_math_unit.result[12]``,
+chain 3)::
 
     sed '48039s/\.SCE(net580)/.SCE(1'"'"'b0)/' build/trg_lane/placed.v > build/checks/bad/placed_sce_low.v
     make check-scan SCAN_LANE_NETLIST=build/checks/bad/placed_sce_low.v
@@ -327,25 +371,33 @@ closes::
     check-scan: capture in clk_ring at phase 0.0 ns: 160 pulses on clk_smp, 2 on clk_ring, 3554 bits differ
     check-scan: FAIL
 
-The line numbers in both commands fit the netlists of this run only. A
-whole run takes about six minutes, five of them for building the top's
-model on 4 threads.
+The line numbers in both commands fit the netlists of that commit's build
+only. In run 33 the models took 30 s (partition) and 169 s (top) to build
+on 4 threads.
 
-``build/trg_lane/placed.v`` is refreshed only by ``make place-lane``, so it
-can lag the partition's layout. With the latest placement instead
-(``SCAN_LANE_NETLIST=build/trg_lane/4_place/trg_lane.v``, the partition that
-registers its sample reset twice) the check passes as well: chains of 168,
-167 and 131, capture equal at every phase and a ``scan_en`` tree of
-24.84 ns.
+``make check-scan`` copies the partition's placed netlist to
+``build/trg_lane/placed.v`` first whenever the placement is newer (commit
+``47b8d05``), as it did in run 33, so the check reads the latest
+placement. Before that commit the copy could lag the layout. At commit
+``49f29e7`` the check passed on the newer placement as well (the partition
+that registers its sample reset twice), with chains of 168, 167 and 131,
+capture equal at every phase and a ``scan_en`` tree of 24.84 ns.
 
 Since the shift constraints leave the D pins of the scan flip-flops
 untimed, the check also reads each level's routed DEF with its shift SDC
 and proves that every D pin left untimed belongs to a scan flip-flop whose
 SCE follows ``scan_en`` high, that sits on a chain and that only
 ``scan_clk`` clocks, and that every such flip-flop is excepted.
-``SCAN_SHIFT_PATCH`` applies a patch to a copy of the constraints. The
-release run predates this part, and ``runs/shift_d_pins.rst`` gives its
-results and its failure on ``tests/cases/shift_d_every_flip_flop.patch``.
+``SCAN_SHIFT_PATCH`` applies a patch to a copy of the constraints. In run
+33 ``scan_en`` reaches the SCE pins of 1,363 and 3,060 scan flip-flops high
+through 289 and 591 buffers and inverters, and the proof passes at both
+levels::
+
+    check-scan: scan_en: trg_lane: PASS 1363 D pins untimed in shift, every one of a shifting scan flip-flop, and no other
+    check-scan: scan_en: lluta_trg: PASS 3060 D pins untimed in shift, every one of a shifting scan flip-flop, and no other
+
+``runs/shift_d_pins.rst`` gives the part's first results and its failure on
+``tests/cases/shift_d_every_flip_flop.patch``.
 
 Layout targets
 --------------
@@ -357,8 +409,7 @@ cell area is that of the level's own standard cells with a signal pin, as
 ``doc/floorplan.rst`` (section Hold buffers) defines the share. A cell
 counts when its LEF class is CORE and one of its pins is neither POWER nor
 GROUND, so fill, decap and tap cells, the SRAMs and the partitions are left
-out. The figures agree with the flow's own summary after its last stage. The
-layouts change from run to run, so the table gives the last reading.
+out. The figures agree with the flow's own summary after its last stage.
 
 The hold share was once given as 5.34% at the top (18,463 of 345,738 um2 in
 ``runs/route_top.rst``) and as 2.80% by this check. Both are right for the
@@ -377,6 +428,8 @@ partition DEF in which every third cell carries a hold cell's name::
 
     check-targets: FAIL trg_lane hold_share: 5182 hold cells, 70963 of 206642 um2 of cells with signal pins, 34.34% (limit 10%, ...)
 
+Run 33 gives:
+
 .. list-table::
    :header-rows: 1
 
@@ -384,31 +437,53 @@ partition DEF in which every third cell carries a hold cell's name::
      - ``trg_lane``
      - ``lluta_trg``
    * - hold cells under 10% of cell area
-     - 443 cells, 3,250 of 206,642 um2, 1.57%
-     - 881 cells, 12,541 of 337,282 um2, 3.72%
+     - 142 cells, 1,203 of 201,371 um2, 0.60%
+     - 662 cells, 8,862 of 325,213 um2, 2.72%
+   * - the top's hold cells at most 3.3% (release 1.1)
+     -
+     - 2.72%
    * - partition utilization, outline for 52%
-     - 56.0% of the core by cells and banks
+     - 55.4% of the 784.80 x 1,115.10 um core by cells and banks
      -
    * - channels and end gutters at most 30 um
      -
      - 20.16 um each
    * - static IR drop of both levels within 3%
-     - no report with a drop
-     - 0.14% (VDD), 0.13% (VSS)
+     - 0.12%
+     - 0.17%, 0.28% in all
+   * - partition power at most 17.5 mW
+     - 16.15 mW
+     -
+   * - chip power at most 140 mW
+     -
+     - 68.71 mW of the top's own and 4 x 16.15 mW, 133.29 mW in all
 
 Utilization is reported and not judged, because 52% sizes the outline, and
-the floorplan check holds the placed figure to 51 to 55%. The IR drop is
+the floorplan check holds the placed figure to 51% to 56%. The IR drop is
 read from ``build/signoff/<level>.full/report.json`` (``TARGETS_LANE_REPORT``
-and ``TARGETS_TOP_REPORT`` name others). The partition's run there gave no
-drop. Its ``ir`` check first ended in an error, because the netlist that
+and ``TARGETS_TOP_REPORT`` name others), and the check fails until both
+levels give ``ir_drop_pct``. At commit ``49f29e7`` the partition's run gave
+no drop, because its ``ir`` check had ended in an error. The netlist that
 sign-off writes named the tie cell ``tie_split_0`` and its net alike, which
-Yosys refuses, and its next run has not finished. Until both levels give
-``ir_drop_pct``, the check fails.
+Yosys refuses.
 
-It was seen to fail on layouts and reports under ``build/checks/bad/`` and
-``tests/cases/``: every buffer, inverter and delay cell of the partition
-renamed ``hold<n>``, ``u_lane1`` moved 12 um east, and drops of 1.4% and
-1.7%::
+The same reports give the power at the workload, and release 2.0 caps the
+partition at 17.5 mW and the chip at 140 mW. The top's report counts each
+partition at a figure that must equal the partition's own run
+(``power_counted``). The top's own share is its figure less four times
+that count, and the chip's power adds four times the partition's figure to
+it (``power_sum``). A report without ``power_mw`` fails the check, and so
+does a top report that does not give the partitions' figure. The check also
+prints each level's power by group. In run 33::
+
+    check-targets: PASS trg_lane power: 16.15 mW (limit 17.5)
+    check-targets: PASS power_counted: the top counts each partition at 16.15 mW, the partition's run gives 16.15 mW
+    check-targets: PASS power_sum: top's own 68.71 mW + 4 x 16.15 mW = 133.29 mW (limit 140, sign-off's top figure 133.31 mW)
+
+At commit ``49f29e7`` the check was seen to fail on layouts and reports under
+``build/checks/bad/`` and ``tests/cases/``: every buffer, inverter and
+delay cell of the partition renamed ``hold<n>``, ``u_lane1`` moved 12 um
+east, and drops of 1.4% and 1.7%::
 
     awk '/^    - [^ ]+ sg13g2_(buf|dlygate|inv)/ { n++; $2 = "hold9" n } { print }' \
       build/trg_lane/final.def > build/checks/bad/trg_lane_hold_buffers.def
@@ -460,12 +535,10 @@ both the distance and the area. The spare cells themselves are among the
 cells whose distance is measured. A level without spare cells, or a kind
 without a spare, fails. Spare cells have signal pins, so they count in the
 hold share's denominator like any other cell, the unconnected diodes
-included. The top's hold share on the layout below is 2.84% (659 cells,
-9,317 of 328,550 um2), against its target of 3.3%.
+included. The top's hold share on the layout below is 2.72% (662 cells,
+8,862 of 325,213 um2), against its target of 3.3%.
 
-The figures below come from release 1.2's run (run 29,
-``runs/release_1_2.rst``), and equal those of run 27's partition and run
-28's top.
+The figures below come from run 33.
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +550,12 @@ The figures below come from release 1.2's run (run 29,
      - 38 (19 register, 19 gate), as planned
      - 69 (34 register, 35 gate), as planned
    * - farthest cell from a spare
-     - 180.6 um (``and2``), 170.2 to 177.5 um for the other kinds
-     - 184.3 um (``xor2`` and ``buf4``), 178.8 to 184.0 um for the other
+     - 187.9 um (``or2``), 177.8 to 185.3 um for the other kinds
+     - 184.3 um (``xor2`` and ``buf4``), 179.5 to 184.0 um for the other
        kinds
    * - spare area
-     - 399 cells, 4,757 of 202,373 um2, 2.35%
-     - 728 cells, 8,660 of 328,550 um2, 2.64%
+     - 399 cells, 4,757 of 201,371 um2, 2.36%
+     - 728 cells, 8,660 of 325,213 um2, 2.66%
 
 It was seen to fail on a copy of an earlier partition's final DEF
 (``79c0701``) without group 07, a register group, which
@@ -499,7 +572,7 @@ It was seen to fail on a copy of an earlier partition's final DEF
 
 The gate kinds kept their reach, because the removed group held none of
 them. A level whose latest stage precedes the spares fails as well, as the
-top's ``2_pdn`` did::
+top's ``2_pdn`` did at commit ``ad1fb3c``::
 
     check-targets: FAIL lluta_trg spare_groups: no spare cell in the layout
 
@@ -518,18 +591,18 @@ exceptions to each copy, so that the crossings inside the partitions keep
 their bounds, and reads the parasitics once more. A loaded driver other than
 a tie cell without parasitics fails the session.
 
-The partition's ``.full`` run has no netlist or parasitics now, so the rule
-fails::
+A missing netlist or parasitics file fails the rule before any session
+starts. At commit ``49f29e7`` the partition's ``.full`` run had no netlist,
+and the rule gave::
 
     check-flat-timing: missing build/signoff/trg_lane.full/layout/final.v
     check-flat-timing: FAIL the routed netlists and extracted parasitics of both levels' sign-off runs are needed
 
-On the latest runs of both levels it passes in about 80 s, with every
-loaded driver annotated::
+In run 33 it passes on both levels' ``.full`` runs, with every loaded
+driver annotated. The own runs' figures come from each level's
+``report.json``.
 
-    FLAT_TOP_RUN=build/signoff/lluta_trg.full2 FLAT_LANE_RUN=build/signoff/trg_lane.timing make check-flat-timing
-
-.. list-table:: Worst slack in ns, flat and in the top's own sign-off run
+.. list-table:: Worst slack in ns in run 33, flat and in each level's own sign-off run
    :header-rows: 1
 
    * - Mode
@@ -538,42 +611,57 @@ loaded driver annotated::
      - Hold, flat
      - Setup, top alone
      - Hold, top alone
+     - Setup, partition alone
+     - Hold, partition alone
    * - ``func``
      - slow
-     - +0.825
-     - +0.145
-     - +0.825
-     - +0.150
+     - +0.329
+     - +0.131
+     - +0.845
+     - +0.225
+     - +0.181
+     - +0.163
    * - ``func``
      - fast
-     - +2.527
-     - +0.039
-     - +2.677
-     - +0.020
-   * - ``shift``
-     - slow
-     - +3.211
-     - +0.187
-     - +3.211
-     - +0.193
-   * - ``shift``
-     - fast
-     - +5.611
-     - +0.052
-     - +5.611
+     - +2.303
+     - +0.046
+     - +2.359
+     - +0.044
+     - +0.707
      - +0.041
+   * - ``shift``
+     - slow
+     - +2.223
+     - +0.230
+     - +2.223
+     - +0.230
+     - +8.740
+     - +0.173
+   * - ``shift``
+     - fast
+     - +4.697
+     - +0.050
+     - +4.697
+     - +0.068
+     - +9.382
+     - +0.044
 
-The worst setup path lies inside the top (``u_edge_qualifier`` to
-``u_trigger_locator``) and equals the top's own sign-off. At the fast
-corner the worst path runs from the top's lockup latch of chain 5 into the
-first scan flip-flop of ``u_lane0``, a path that ``func`` times as well,
-and is 0.15 ns worse than any inside the top. Hold at the top's ring inputs
-differs by about 20 ps from the top's own run, because the port delays
-count from the mean clock arrival, which in the flat design also counts the
-partitions' registers.
+The worst setup path at the slow corner lies inside the partitions
+(``u_interpolator_b_odd`` to ``g_position[1].u_math_unit``), at +0.329 ns in
+all four copies alike. At the fast corner the worst setup path
+runs from the top's lockup latch of chain 3 into ``u_lane0``
+(``u_interpolator_a_odd``) and is 0.056 ns worse than the top's own run. In
+``shift`` the worst setup paths lie in the top's ``clk_smp`` controller and
+equal the top's own run, and the worst hold at the fast corner lies inside
+``u_lane3``, from ``u_coef_request.hold_data`` into the banks. The worst
+hold paths of ``func`` start at the top's inputs, at ``smp_data`` at the
+slow corner (0.094 ns under the top's own worst) and at the ring inputs at
+the fast corner (2 ps over it). Their port delays count from the mean clock
+arrival, which in the flat design also counts the partitions' registers.
 
-It was seen to fail on a copy of the partition's SPEF without the net of
-one bank's read-data bit, under ``build/checks/bad/``::
+At commit ``49f29e7`` the check was seen to fail on a copy of the
+partition's SPEF without the net of one bank's read-data bit, under
+``build/checks/bad/``::
 
     awk 'BEGIN{skip=0} /^\*D_NET \*401 /{skip=1} {if(!skip) print} skip && /^\*END/{skip=0}' \
       build/signoff/trg_lane.timing/parasitics/slow_1p08V_125C.spef > build/checks/bad/trg_lane_net_dropped.spef
@@ -593,25 +681,6 @@ coefficient address into the banks, a crossing that the partition bounds.
 The delay-line RAMs' write ports drive nothing from their 128 read-data
 outputs, which have no wires and are passed over.
 
-What is not checked
--------------------
-
-* The four-state run covers the RTL, not the netlists, and the edge mode
-  only. Bank entries other than 0 are never read. The gate-level run of the
-  final netlists checks the spare flip-flops alone, without delays, and
-  only from the resets with all other inputs at 0.
-* The spare checks were run on layouts built from commit ``79c0701``, and
-  no sign-off run of these layouts was made, so their IR drop is not
-  judged.
-* The scan simulation has no delays, so it shows the chains' order and the
-  controllers' pulse count, not hold or the clock switch's glitches. It
-  reads the placed netlists, before the clock tree and routing, and one
-  pattern per domain.
-* The ``scan_en`` tree is timed on placement estimates.
-* Flat timing reads the sign-off runs named ``.full`` by default, while
-  runs under other names (``lluta_trg.full2``, ``trg_lane.timing``) were the
-  latest at this reading.
-
 Hold cells by mode
 ------------------
 
@@ -620,11 +689,35 @@ hold they mend, as ``doc/floorplan.rst`` (section Hold buffers) describes.
 For each level it runs four OpenROAD sessions (``func`` and ``shift``, slow
 and fast) on the sign-off run's routed database and parasitics, writes each
 hold cell's worst hold path with its slack and the cell's own delay, and
-binds the cell to the mode with the least slack. It fails when a session
-writes no table, when the sessions list different cells, or when a hold cell
-lies on no timed path in any mode. A table whose first row was made
-untimed in all four sessions (under ``build/checks/bad_hold_modes/``) fails
-it::
+binds the cell to the mode with the least slack, or to both modes when
+their slacks lie within 0.05 ns. It fails when a session writes no table,
+when the sessions list different cells, or when a hold cell lies on no
+timed path in any mode. Run 33 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``trg_lane``
+     - ``lluta_trg``
+   * - ``func``
+     - 38 cells, 276 um2, 22.9%
+     - 549 cells, 7,628 um2, 86.1%
+   * - ``func`` and ``shift``
+     - 89 cells, 818 um2, 68.0%
+     - 105 cells, 1,149 um2, 13.0%
+   * - ``shift``
+     - 15 cells, 109 um2, 9.0%
+     - 8 cells, 85 um2, 1.0%
+   * - untimed
+     - none
+     - none
+   * - all
+     - 142 cells, 1,203 um2
+     - 662 cells, 8,862 um2
+
+At commit ``57a4312`` a table whose first row was made untimed in all four
+sessions (under ``build/checks/bad_hold_modes/``) failed it::
 
     hold-modes: trg_lane: untimed             1 cells         7 um2   0.2%
     hold-modes: FAIL trg_lane: 1 hold cells on no timed path
@@ -637,8 +730,47 @@ functional mode at the slow and fast corners, on the sign-off run's routed
 database and parasitics, and prints the worst setup and hold slack of its
 read paths (through its data outputs) and of its inputs. These are the
 paths beside each scheduled offset in ``doc/clock_offsets.rst``. It fails
-unless every SRAM gives all four slacks at both corners. Pointed at a
-folder without sign-off runs it fails::
+unless every SRAM gives all four slacks at both corners. Run 33 gives, as
+the least over each level's SRAMs (the partition's 4 banks, the top's 4
+delay-line RAMs):
+
+.. list-table:: Least slack in ns of the SRAMs' paths in run 33
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Read setup
+     - Read hold
+     - Input setup
+     - Input hold
+   * - ``trg_lane``
+     - slow
+     - +0.925
+     - +3.973
+     - +4.902
+     - +1.022
+   * - ``trg_lane``
+     - fast
+     - +4.469
+     - +1.369
+     - +6.023
+     - +0.351
+   * - ``lluta_trg``
+     - slow
+     - +1.394
+     - +3.612
+     - +2.931
+     - +0.431
+   * - ``lluta_trg``
+     - fast
+     - +4.597
+     - +1.258
+     - +5.149
+     - +0.129
+
+The least is the input hold of ``u_delay_a.u_low`` at the fast corner.
+``build/checks/offset_paths/`` holds each SRAM's row. At commit
+``57a4312``, pointed at a folder without sign-off runs, it failed::
 
     make report-offset-paths OFFSET_RUNS=/var/cache/lluta/none
     offset-paths: FAIL lluta_trg fast: no complete table, see build/checks/offset_paths/lluta_trg.fast.log
@@ -652,7 +784,43 @@ its hold slack with sign-off's at each of sign-off's 300 worst fast-corner
 endpoints of both modes (``runs/extraction.rst``). It prints the least,
 median and largest difference. It fails when the flow's session does not
 finish, when a sign-off table is missing, or when one of sign-off's
-endpoints is not timed by the flow::
+endpoints is not timed by the flow. Run 33 gives:
+
+.. list-table:: Hold slack of the flow less sign-off's in ns, run 33
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Least
+     - Median
+     - Most
+     - Slack at sign-off's worst endpoint, sign-off and flow
+   * - ``trg_lane``
+     - ``func``
+     - -0.0312
+     - -0.0014
+     - +0.0003
+     - +0.0414 and +0.0414
+   * - ``trg_lane``
+     - ``shift``
+     - -0.0150
+     - 0.0000
+     - +0.0002
+     - +0.0444 and +0.0427
+   * - ``lluta_trg``
+     - ``func``
+     - -0.0003
+     - +0.0005
+     - +0.0013
+     - +0.0443 and +0.0450
+   * - ``lluta_trg``
+     - ``shift``
+     - -0.0210
+     - 0.0000
+     - +0.0015
+     - +0.0682 and +0.0682
+
+At commit ``c00ac0b`` it failed on a missing sign-off run::
 
     make report-hold-gap HOLD_GAP_RUN_trg_lane=/nonexistent
     hold-gap: FAIL no sign-off timing table /nonexistent/timing/func/fast_1p32V_m40C/sta.tsv
@@ -665,12 +833,12 @@ class at every stage, against the synthesized netlist
 (``runs/cell_classes.rst``). It fails on a missing stage or on a cell of no
 class. Every ``spare_*`` cell is of class ``spare``, whatever its master,
 and the report also fails when a level has no spare cell at any stage or
-when the count of spare cells changes after the stage that adds them. The
-partition of commit ``79c0701`` holds 399 spare cells of 4,757 um2 from
-``3_gplace`` on, 2.37% of its 200,950 um2, and the top 728 of 8,660 um2,
-2.65% of its 326,617 um2. With
-``CELL_CLASSES_FAULT=spare`` one spare cell is removed from each routed
-stage, and the report fails::
+when the count of spare cells changes after the stage that adds them. In
+run 33 the partition holds 399 spare cells of 4,757 um2 from ``3_gplace``
+on, 2.36% of its 201,371 um2 at ``7_finish``, and the top 728 of 8,660 um2,
+2.66% of its 325,213 um2. With ``CELL_CLASSES_FAULT=spare`` one spare cell
+is removed from each routed stage, and the report fails, as it did on the
+partition of commit ``340c028``::
 
     make report-cell-classes CELL_CLASSES_FAULT=spare CELL_CLASSES_LEVELS=trg_lane
 
@@ -682,7 +850,33 @@ Equivalence of the final netlists
 
 ``make equiv-lane-final`` and ``make equiv-top-final`` prove the routed
 netlists of both levels equal to their RTL. ``runs/equiv_top.rst`` gives
-the setup, the held pins and the failing runs.
+the setup, the held pins and the failing runs. In run 33 both ended in
+``Verdict: EQUIVALENT (exit 0)``, the partition with ``scan_en`` held at 0
+and the top with ``scan_en``, ``scan_mode`` and ``scan_in`` held at 0 and
+the ``RESET_B`` pins of its 8 lockup latches held at 0.
+
+Top pins against release 1.3
+----------------------------
+
+The 150 MHz grade keeps every top pin of release 1.3 (names, directions,
+layers, shapes and places) and the die area. ``make check-top-pins`` runs
+``scripts/top_pins.py`` on ``build/lluta_trg/final.def``, which make builds
+first if it is out of date. The script writes the die area and every pin
+shape as one line each, with the pin's name, direction and layer, the
+shape's corners at the pin's placed position in DEF units and the
+orientation. It compares these lines with
+``tests/cases/lluta_trg_pins_release_1_3.txt``, which was written with
+``--write`` from the final DEF of release 1.3's release run (run 31,
+commit ``dfc8741``). It prints up to 20 lines found only in the reference
+and 20 found only in the layout, and fails on any difference. A DEF without
+a ``DIEAREA`` or ``PINS`` section, or with a pin that lacks a direction, a
+shape or a place, fails as well. In run 33::
+
+    check-top-pins: build/lluta_trg/final.def: 435 pins, 476 shapes
+    check-top-pins: PASS die area and 476 pin shapes as in tests/cases/lluta_trg_pins_release_1_3.txt
+
+Commit ``9794fa5``, which added the rule, records that it failed on a copy
+of the top's DEF with one pin moved. The lines of that run were not kept.
 
 Testbench against faults of the RTL
 -----------------------------------
@@ -697,7 +891,8 @@ with the runs that failed, and it passes only when every fault fails at
 least one run. A patch that does not apply, a bench that gives fewer than
 its 12 runs (a build error, for example) and a fault on which every run
 passes all fail the check. ``BENCH_FAULTS`` names other patches. The rule is
-not part of ``make own-checks`` and takes about 14 minutes.
+not part of ``make own-checks`` and was not run in run 33. The figures
+below come from commit ``7e818c4``, at which it took about 14 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -753,3 +948,23 @@ a patch whose context no longer matches the RTL::
 
 Note that the rule does not run the tree without a patch. Run ``make bench``
 first, because the faults show nothing while the tree itself fails.
+
+What is not checked
+-------------------
+
+* The four-state run covers the RTL, not the netlists, and the edge mode
+  only. Bank entries other than 0 are never read. The gate-level run of the
+  final netlists checks the spare flip-flops alone, without delays, and
+  only from the resets with all other inputs at 0.
+* The scan simulation has no delays, so it shows the chains' order and the
+  controllers' pulse count, not hold or the clock switch's glitches. It
+  reads the placed netlists, before the clock tree and routing, and one
+  pattern per domain.
+* The ``scan_en`` tree is timed on placement estimates.
+* The failing runs in this record were not repeated on run 33's levels.
+  Each comes from the commit or run named with it, most with ``clk_smp`` at
+  7.5 ns.
+* The power part of ``make check-targets`` has not been run on a report
+  that breaks a cap, and the failing run of ``make check-top-pins`` was not
+  kept with its lines.
+* ``make check-bench-faults`` was not run in run 33.

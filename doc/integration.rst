@@ -9,7 +9,7 @@ partition as a cell of its own. This guide gives what you need to place,
 connect, time and verify the block. The function and the ports' behaviour
 are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 
-The block to place is release 2.0, built from the release 2.0 commit. It
+The block to place is release 2.0, commit ``f926d7c`` (``runs/release_2_0.rst``). It
 is the 150 MHz grade of the block, with ``clk_smp`` at 6.666 ns, and has
 release 1.3's function. The trigger setting ``MODE[5]`` (``width_outside``,
 ``doc/interface.rst``, section Top registers (node 0)) is part of the
@@ -21,7 +21,9 @@ Hand-off views).
 
 Every measured figure here comes from release 2.0's development build
 (run 33 in ``runs/runs.rst``), whose two levels passed sign-off at
-6.666 ns, unless it names another run. Every timing and power figure below
+6.666 ns, unless it names another run. The release run (run 34) built the
+same netlists and final DEFs to the byte and gave the same sign-off
+figures. Every timing and power figure below
 was therefore measured at 150 MHz.
 
 Outline and placement
@@ -443,9 +445,12 @@ A comment above each group gives the mean arrival and the register that
 each number is taken from. The shift files also list the D pins of the scan
 flip-flops in one ``set_false_path``, because they load their scan inputs
 while ``scan_en`` is high. Inputs time within 2 ps of the project's
-constraints. Outputs time up to 0.29 ns pessimistic at the changed top and
-0.21 ns in the partition (run 31), because a plain number
-cannot keep the credit of the clock path that launch and capture share.
+constraints. Outputs time up to 0.33 ns pessimistic at the top and
+0.17 ns in the partition (``make check-views`` in run 34,
+``runs/release_2_0.rst``), because a plain number cannot keep the credit of
+the clock path that launch and capture share. Each timing model is written
+in a session of its own for its corner, so the fast model carries the fast
+corner's clock-to-output delays.
 
 ``make check-views`` reads every view back in a session of its own and
 holds the top's Liberty arcs to the routed top's own timing at the same

@@ -665,6 +665,32 @@ extracted wires.
      - 44.9%
      - 16,972
      - ``release_2_0.rst``
+   * - 34
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_0.rst``
+   * - 34
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_0.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -754,4 +780,10 @@ partition's whole sign-off, the top's whole sign-off with ``--record`` and
 ``make own-checks``, all passing (``release_2_0.rst``). The figures of
 ``doc/clock_offsets.rst`` and ``doc/integration.rst`` come from this run,
 and the change stage's rehearsal ran on its levels (``eco_rehearsal.rst``).
+
+Run 34 is release 2.0's release run: one uninterrupted ``make signoff`` of
+commit ``f926d7c`` in a fresh clone with an empty ``build/``, then the
+release bars, ``make handoff`` and ``make check-views``
+(``release_2_0.rst``). Its synthesized netlists and final DEFs are the same
+to the byte as run 33's.
 

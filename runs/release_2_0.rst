@@ -127,6 +127,23 @@ figures equal those of the whole runs. The release bars leave the kit's
 extra DRC rules out on a design of over 10,000 cells, and the whole runs
 in ``make signoff`` ran them.
 
+Record
+~~~~~~
+
+The rows ``trg_lane`` and ``lluta_trg`` of ``runs/signoff.csv`` were written
+by ``signoff run --record`` in the development build (run 33), and run 34's
+``record`` checks passed against them at both levels. After the hand-off,
+``signoff run --record`` ran once at each level on run 34's build, in
+folders of their own, from 16:09 (partition, 14 min) and 16:23 (top,
+34 min): SIGNOFF PASS with 29 and 30 checks, since a recording run leaves
+``record`` out. They wrote the 15 and 16 figures that run 33 had recorded,
+so ``runs/signoff.csv`` did not change::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS trg_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lluta_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 Hand-off and views
 ~~~~~~~~~~~~~~~~~~
 

@@ -48,11 +48,13 @@
       "tb/cells/sg13g2_mux2_2.v",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+      "rtl/top/trg_depth_pkg.sv",
       "rtl/top/trg_config_pkg.sv",
       "rtl/top/clock_controller.sv",
       "rtl/top/clock_reset.sv",
       "rtl/top/smp_input.sv",
       "rtl/top/valid_history.sv",
+      "rtl/top/delay_ram.sv",
       "rtl/top/delay_line.sv",
       "rtl/top/sample_rotator.sv",
       "rtl/top/window_fanout.sv",

@@ -1,7 +1,6 @@
 rtl/common/lluta_pkg.sv
 rtl/common/sram_1p_256x32.sv
 rtl/common/sram_1p_256x48.sv
-rtl/common/sram_2p_256x32.sv
 rtl/common/clock_gate.sv
 rtl/common/clock_mux.sv
 rtl/common/synchronizer.sv
@@ -15,11 +14,13 @@ rtl/lane/interpolator.sv
 rtl/lane/math_unit.sv
 rtl/lane/threshold_compare.sv
 rtl/lane/trg_lane.sv
+rtl/top/trg_depth_pkg.sv
 rtl/top/trg_config_pkg.sv
 rtl/top/clock_controller.sv
 rtl/top/clock_reset.sv
 rtl/top/smp_input.sv
 rtl/top/valid_history.sv
+rtl/top/delay_ram.sv
 rtl/top/delay_line.sv
 rtl/top/sample_rotator.sv
 rtl/top/window_fanout.sv

@@ -2,6 +2,7 @@
 
 module config_registers
   import lluta_pkg::*;
+  import trg_depth_pkg::*;
   import trg_config_pkg::*;
 (
   input  logic                          clk,
@@ -42,8 +43,8 @@ module config_registers
 
   logic [4:0]                mode;
   logic                      mode_outside;
-  logic [10:0]               delay_a;
-  logic [10:0]               delay_b;
+  logic [DELAY_REGISTER_WIDTH-1:0] delay_a;
+  logic [DELAY_REGISTER_WIDTH-1:0] delay_b;
   logic [15:0]               deskew;
   logic [31:0]               corr_a_low;
   logic [31:0]               corr_a_high;
@@ -111,7 +112,7 @@ module config_registers
   end
 
   assign known_address = |selected || access_address == ADDRESS_STATUS || access_address == ADDRESS_APPLY;
-  assign out_of_range = (selected[REGISTER_DELAY_A] || selected[REGISTER_DELAY_B]) && write_word[7:0] == 8'hff;
+  assign out_of_range = (selected[REGISTER_DELAY_A] || selected[REGISTER_DELAY_B]) && delay_field(write_word[DELAY_REGISTER_WIDTH-1:0]) == DELAY_REFUSED;
   assign error = !known_address || (access_write && (access_address == ADDRESS_STATUS || out_of_range));
   assign apply_write = access_write && access_address == ADDRESS_APPLY;
   assign config_write = access_write && |selected;
@@ -174,21 +175,21 @@ module config_registers
     end
   end
 
-  config_word #(.WIDTH(11), .RESET_VALUE(11'h000)) u_delay_a (
+  config_word #(.WIDTH(DELAY_REGISTER_WIDTH), .RESET_VALUE('0)) u_delay_a (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_DELAY_A]),
-    .write_data (write_word[10:0]),
+    .write_data (write_word[DELAY_REGISTER_WIDTH-1:0]),
     .value      (delay_a)
   );
 
-  config_word #(.WIDTH(11), .RESET_VALUE(11'h000)) u_delay_b (
+  config_word #(.WIDTH(DELAY_REGISTER_WIDTH), .RESET_VALUE('0)) u_delay_b (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (register_write[REGISTER_DELAY_B]),
-    .write_data (write_word[10:0]),
+    .write_data (write_word[DELAY_REGISTER_WIDTH-1:0]),
     .value      (delay_b)
   );
 
@@ -285,9 +286,9 @@ module config_registers
   assign current.qualifier = mode[1];
   assign current.slope = mode[3:2];
   assign current.polarity = mode[4];
-  assign current.delay_a = delay_a[7:0];
+  assign current.delay_a = delay_field(delay_a);
   assign current.rotate_a = delay_a[10:8];
-  assign current.delay_b = delay_b[7:0];
+  assign current.delay_b = delay_field(delay_b);
   assign current.rotate_b = delay_b[10:8];
   assign current.deskew_a = deskew[7:0];
   assign current.deskew_b = deskew[15:8];

@@ -1,6 +1,7 @@
 // Configuration shadow on the sample clock
 
 module config_shadow
+  import trg_depth_pkg::*;
   import trg_config_pkg::*;
 (
   input  logic    clk,
@@ -18,12 +19,12 @@ module config_shadow
   output logic    word_enable
 );
 
-  logic       request_seen;
-  logic       shadow_clk;
-  logic [7:0] delay_max;
-  logic [8:0] blank_count;
-  config_t    shadow_word;
-  logic       shadow_outside;
+  logic                   request_seen;
+  logic                   shadow_clk;
+  logic [DELAY_WIDTH-1:0] delay_max;
+  logic [BLANK_WIDTH-1:0] blank_count;
+  config_t                shadow_word;
+  logic                   shadow_outside;
 
   synchronizer u_request_sync (
     .clk (clk),
@@ -69,7 +70,7 @@ module config_shadow
     if (!rst_n) begin
       acknowledge <= 1'b0;
       loaded <= 1'b0;
-      blank_count <= 9'd0;
+      blank_count <= BLANK_WIDTH'(0);
     end else begin
       if (load) begin
         acknowledge <= 1'b1;
@@ -80,13 +81,13 @@ module config_shadow
         loaded <= 1'b1;
       end
       if (load) begin
-        blank_count <= 9'd16 + 9'(delay_max);
-      end else if (blank_count != 9'd0) begin
-        blank_count <= blank_count - 9'd1;
+        blank_count <= BLANK_WIDTH'(16) + BLANK_WIDTH'(delay_max);
+      end else if (blank_count != BLANK_WIDTH'(0)) begin
+        blank_count <= blank_count - BLANK_WIDTH'(1);
       end
     end
   end
 
-  assign word_enable = loaded && blank_count == 9'd0 && !load;
+  assign word_enable = loaded && blank_count == BLANK_WIDTH'(0) && !load;
 
 endmodule

@@ -1,13 +1,15 @@
 // Channel delay line
 
-module delay_line (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [7:0]  write_pointer,
-  input  logic [63:0] write_data,
-  input  logic [7:0]  delay,
-  output logic [7:0]  read_address,
-  output logic [63:0] read_data
+module delay_line
+  import trg_depth_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [POINTER_WIDTH-1:0] write_pointer,
+  input  logic [63:0]              write_data,
+  input  logic [DELAY_WIDTH-1:0]   delay,
+  output logic [POINTER_WIDTH-1:0] read_address,
+  output logic [63:0]              read_data
 );
 
   logic        enable;
@@ -30,7 +32,7 @@ module delay_line (
   end
 
   // samples 0 to 3
-  sram_2p_256x32 u_low (
+  delay_ram u_low (
     .clk           (clk),
     .write_enable  (enable),
     .write_address (write_pointer),
@@ -41,7 +43,7 @@ module delay_line (
   );
 
   // samples 4 to 7
-  sram_2p_256x32 u_high (
+  delay_ram u_high (
     .clk           (clk),
     .write_enable  (enable),
     .write_address (write_pointer),

@@ -2,14 +2,16 @@
 
 package trg_config_pkg;
 
+  import trg_depth_pkg::*;
+
   typedef struct packed {
     logic        math_mode;
     logic        qualifier;
     logic [1:0]  slope;
     logic        polarity;
-    logic [7:0]  delay_a;
+    logic [DELAY_WIDTH-1:0] delay_a;
     logic [2:0]  rotate_a;
-    logic [7:0]  delay_b;
+    logic [DELAY_WIDTH-1:0] delay_b;
     logic [2:0]  rotate_b;
     logic [7:0]  deskew_a;
     logic [7:0]  deskew_b;

@@ -1,27 +1,29 @@
 // Write pointer and valid history
 
-module valid_history (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       word_valid,
-  input  logic [7:0] read_address_a,
-  input  logic [7:0] read_address_b,
-  output logic [7:0] write_pointer,
-  output logic       history_valid_a,
-  output logic       history_valid_b
+module valid_history
+  import trg_depth_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     word_valid,
+  input  logic [POINTER_WIDTH-1:0] read_address_a,
+  input  logic [POINTER_WIDTH-1:0] read_address_b,
+  output logic [POINTER_WIDTH-1:0] write_pointer,
+  output logic                     history_valid_a,
+  output logic                     history_valid_b
 );
 
-  logic [255:0] history;
-  logic         read_valid_a;
-  logic         read_valid_b;
+  logic [DEPTH-1:0] history;
+  logic             read_valid_a;
+  logic             read_valid_b;
 
   // Advance the pointer every clock. Its reset acts synchronously because
   // the pointer drives the macro addresses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 8'd0;
+      write_pointer <= POINTER_WIDTH'(0);
     end else begin
-      write_pointer <= write_pointer + 8'd1;
+      write_pointer <= write_pointer + POINTER_WIDTH'(1);
     end
   end
 

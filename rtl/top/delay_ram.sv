@@ -1,6 +1,6 @@
-// Two-port 256x32 SRAM wrapper, port A writes and port B reads
+// Delay-line RAM, 256x32 two-port, port A writes and port B reads
 
-module sram_2p_256x32 (
+module delay_ram (
   input  logic        clk,
   input  logic        write_enable,
   input  logic [7:0]  write_address,

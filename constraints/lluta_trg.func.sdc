@@ -4,8 +4,11 @@
 # so read this file again after the clock tree is built.
 source /opt/signoff/sdc.tcl
 
-# Sample clock period at 150 MHz, rounded down
-set smp_period 6.666
+# Sample clock period at 150 MHz, rounded down. The deep-delay top sets
+# its own period before it reads this file.
+if {![info exists smp_period]} {
+    set smp_period 6.666
+}
 
 # Clocks
 # clk_smp and clk_ring pass the clock gate and multiplexer of their clock

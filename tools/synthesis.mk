@@ -3,17 +3,20 @@
 SYNTH := $(BUILD)/synth
 EQUIV := $(BUILD)/equiv
 RTL_FILES := $(shell cat rtl/rtl.f)
-LANE_FILES := $(filter-out rtl/common/sram_2p_256x32.sv rtl/common/clock_mux.sv,\
-	$(filter rtl/common/% rtl/lane/%,$(RTL_FILES)))
+DEEP_RTL_FILES := $(shell cat rtl/rtl_deep.f)
+RTL_INCLUDES := rtl/top/lluta_trg_ports_body.svh
+LANE_FILES := $(filter-out rtl/common/clock_mux.sv,$(filter rtl/common/% rtl/lane/%,$(RTL_FILES)))
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: synth synth-lane synth-top equiv-lane equiv-lane-placed equiv-lane-final equiv-top-final
+.PHONY: synth synth-lane synth-top synth-deep equiv-lane equiv-lane-placed equiv-lane-final equiv-top-final
 
-synth: synth-lane synth-top
+synth: synth-lane synth-top synth-deep
 
 synth-lane: $(SYNTH)/trg_lane/synth.v
 
 synth-top: $(SYNTH)/lluta_trg/synth.v
+
+synth-deep: $(SYNTH)/lluta_trg_deep/synth.v
 
 # Partition
 $(SYNTH)/trg_lane/synth.v: $(LANE_FILES) constraints/trg_lane.func.sdc tools/synth.tcl
@@ -26,10 +29,18 @@ $(SYNTH)/trg_lane/synth.v: $(LANE_FILES) constraints/trg_lane.func.sdc tools/syn
 # read, even where make views-lane has left one in the build: the netlist
 # then depends only on committed files, and a development build synthesizes
 # the same top as a fresh clone.
-$(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) constraints/lluta_trg.func.sdc tools/synth.tcl
+$(SYNTH)/lluta_trg/synth.v: $(RTL_FILES) $(RTL_INCLUDES) constraints/lluta_trg.func.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	set -o pipefail; gatesyn tools/synth.tcl lluta_trg $(@D) constraints/lluta_trg.func.sdc trg_lane \
 		$(THREADS) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# Deep-delay top, from its own file list, as the top
+$(SYNTH)/lluta_trg_deep/synth.v: $(DEEP_RTL_FILES) $(RTL_INCLUDES) constraints/lluta_trg_deep.func.sdc \
+		constraints/lluta_trg.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; gatesyn tools/synth.tcl lluta_trg_deep $(@D) constraints/lluta_trg_deep.func.sdc trg_lane \
+		$(THREADS) $(DEEP_RTL_FILES) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
 # Equivalence of the partition's netlist with its RTL. The checker refuses

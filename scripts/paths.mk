@@ -12,11 +12,14 @@ define unit_paths
 	status=$$?; grep '^flow:' $(BUILD)/$(1)/unit_paths/$(UNIT_STAGE).log; exit $$status
 endef
 
-.PHONY: report-unit-paths report-unit-paths-lane report-unit-paths-top
+.PHONY: report-unit-paths report-unit-paths-lane report-unit-paths-top report-unit-paths-deep
 report-unit-paths-lane: $(BUILD)/trg_lane/$(UNIT_STAGE)/trg_lane.odb
 	$(call unit_paths,trg_lane)
 
 report-unit-paths-top: $(BUILD)/lluta_trg/$(UNIT_STAGE)/lluta_trg.odb
 	$(call unit_paths,lluta_trg)
+
+report-unit-paths-deep: $(BUILD)/lluta_trg_deep/$(UNIT_STAGE)/lluta_trg_deep.odb
+	$(call unit_paths,lluta_trg_deep)
 
 report-unit-paths: report-unit-paths-lane report-unit-paths-top

@@ -36,6 +36,8 @@ set groups(lluta_trg) {
     "configuration registers"               {cells u_config_registers.*}
     "reset synchronized to the partitions"  {pins u_lane*/rst_smp_n}
 }
+# The deep-delay top has the same units and stages
+set groups(lluta_trg_deep) $groups(lluta_trg)
 
 # Data and enable inputs of the cells, or the pins and ports themselves
 proc endpoints {kind patterns} {

@@ -3,6 +3,17 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 set out $::env(UNIT_PATHS_OUT)
 
+# Propagate the clocks once the tree stands
+# The port budgets then count from the tree's mean arrival, as after the
+# clock stage of the flow.
+set source_stage [file tail [file dirname $::env(FLOW_PREVIOUS)]]
+if {[scan $source_stage %d] >= 5} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    progress "clocks propagated in $source_stage"
+}
+
 # Endpoints by unit and pipeline stage, in the order of the data flow
 # Each entry is a label and the cells or pins whose inputs end its paths.
 set groups(trg_lane) {
@@ -91,3 +102,29 @@ foreach {label spec} $groups($level) {
     progress "$label: $slack from $start to $end"
 }
 close $file
+
+# List the level's worst endpoints with their units
+# The unit is the instance name's first part, or the port itself.
+set worst_out [file rootname $out].worst.tsv
+set file [open $worst_out w]
+puts $file "slack\tunit\tstartpoint\tendpoint"
+# Each clock group gives its own 20, and the worst 20 of all are kept.
+set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+    fail "no timed path in the level"
+}
+set paths [lrange [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+}}} $paths] 0 19]
+foreach path $paths {
+    set slack [format %.3f [get_property $path slack]]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set unit [lindex [split $end ./] 0]
+    if {[string match _* $unit]} {
+        set unit "top glue"
+    }
+    puts $file "$slack\t$unit\t$start\t$end"
+}
+close $file
+progress "[llength $paths] worst endpoints in $worst_out"

@@ -6,10 +6,10 @@ before design work, by working concrete cases through it. A second reading
 of the plan later added cases S1 to S5, and the release 1.1 changes (bank
 reads on change, shift-mode timing of the scan flip-flops' data pins and the
 top's hold margin) added P1 to P4. The spare cells and pins of release 1.2,
-the change of release 1.3 and the 150 MHz speed grade of release 2.0 were
-reviewed on their own, and their cases stand in tables of their own after
-the first. Each row gives the failing case, its
-severity, what was changed (or why nothing was), and the testbench run
+the change of release 1.3, the 150 MHz speed grade of release 2.0 and the
+deep-delay top of release 2.1 were reviewed on their own, and their cases
+stand in tables of their own after the first. Each row gives the failing
+case, its severity, what was changed (or why nothing was), and the testbench run
 (``+test=NAME`` of ``tb/lluta_trg_tb.sv``) or flow run that covers it.
 Section names refer to the specification (``doc/plan.rst``) unless another
 document is named.
@@ -499,3 +499,158 @@ division step (about +0.09 ns), the in-word width compare (about
 +0.38 ns) and the flat half-cycle lockup path. The review did not check
 the hold and insertion of the rebuilt trees, scan shift, the clock
 controllers' capture at speed, IR drop or the synchronizers' MTBF.
+
+
+Deep-delay top (release 2.1)
+----------------------------
+
+These rows come from the review of the plan for release 2.1, which adds the
+deep-delay top ``lluta_trg_deep`` beside ``lluta_trg``. The derivative has
+512-word delay lines and runs ``clk_smp`` at 7.5 ns, and it keeps
+``lluta_trg``'s ports, pins, die and partition row and the same partition
+build. The covering runs are release 2.1's (run 35 and later in
+``runs/runs.rst``). Their outcome follows the table as far as it is known
+now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The 512x32 RAM reads in 6.62 ns at the slow corner (datasheet and
+       Liberty), which leaves 0.046 ns of the 6.666 ns period, less than
+       the 225 ps uncertainty, and the 5% derate makes it 6.95 ns. An early
+       RAM clock moves both edges of the RAM's cycle, so no offset helps,
+       and no sign-off check sees a RAM's cycle time.
+     - high
+     - The derivative runs ``clk_smp`` at 7.5 ns, where the derated access
+       with uncertainty (7.18 ns) fits. Two 256-word RAMs for each
+       512-word one would keep 150 MHz, but were left out, because their
+       24 SRAMs as four facing pairs leave about 100 um of the strip.
+     - The derivation of each RAM's access against the period
+       (``doc/floorplan.rst``, section Deep-delay top), and sign-off's
+       timing of ``lluta_trg_deep`` at 7.5 ns in both modes at every
+       corner, with the RAM read paths listed by ``make
+       report-offset-paths``
+   * - H2
+     - A 512x32 RAM written and read in every clock takes 78.3 pJ against
+       59.5 pJ for the 256x32 RAM (typical Liberty). At 150 MHz the four
+       RAMs add 11.3 mW, and release 2.0's 133.31 mW becomes about
+       144.6 mW against the cap of 140 mW.
+     - high
+     - At 133 MHz the RAMs add 10.1 mW to release 2.0's power scaled to
+       about 118.5 mW. With the history and the longer wires the
+       derivative is planned at about 132 mW with its partitions, capped
+       at 140 mW, and its power is listed by group.
+     - Sign-off's ``power`` check on ``lluta_trg_deep`` with the
+       derivative's workload, and ``make check-targets``, which adds the
+       four partitions
+   * - H3
+     - A depth parameter that chooses the RAM wrapper or the history needs
+       a generate branch. The branch opens a scope (``genblk1``) in the base
+       as well and renames its RAM and history instances and nets against
+       release 2.0's DEF.
+     - high
+     - The derivative's variants come from its own file list
+       (``rtl/rtl_deep.f``, with ``rtl/deep/trg_depth_pkg.sv``,
+       ``rtl/deep/delay_ram.sv`` and ``rtl/deep/lluta_trg_deep.sv``) and
+       from the depth package's constants. No generate branch depends on
+       the depth.
+     - Checksums of the base's synthesized netlists and final DEFs against
+       a fresh build of release 2.0 (``runs/release_2_1.rst``)
+   * - H4
+     - The plan gave the 512-bit history 25,000 um2, but its flip-flops
+       alone take 32,514 um2 after scan. With a write enable for each bit,
+       the decoder and the two read multiplexers the history takes about
+       59,000 um2, about 29,700 um2 more than the base's, and a cap of
+       360,000 um2 left about 5,000 um2 for everything else.
+     - medium
+     - The growth is derived cell by cell and derived again from the first
+       synthesis. The top's own cells are planned at 363,000 um2 routed
+       and capped at 375,000 um2.
+     - Cells and area by unit of the first synthesized derivative against
+       the derivation (``make report-unit-areas``, ``doc/floorplan.rst``),
+       and sign-off's ``cell_area_um2`` goal on the routed derivative
+   * - H5
+     - A fallback that reads the RAM over two clocks adds a stage and
+       raises the worst latency from 20.125 to 21.125 clocks, over the
+       limit of 21. Starting the read a clock early instead addresses the
+       word being written at ``D = 0``, and the RAM has no conflict
+       handling.
+     - low
+     - The fallback went with the 150 MHz draft. The derivative keeps the
+       base's pipeline stages, and at 7.5 ns its read needs no second
+       clock.
+     - The derivative's testbench, ``workload`` with the latency measured
+       at ``D = 0`` and ``D = 510``, and ``FIGURE
+       trigger_latency_cycles``
+   * - H6
+     - The blanking after an apply counts 16 + the larger delay. In a
+       9-bit counter it wraps for ``D`` above 495, and words that mix old
+       and new delays leave as valid.
+     - medium
+     - The counter has 10 bits and counts up to 526 clocks at ``D = 510``.
+     - The derivative's testbench, ``apply``, which moves a delay to 510
+       and back with every output word checked against the model
+   * - H7
+     - Release 2.0 locked the testbench, its model and the coefficient
+       data. Release 2.1 gives the model a depth and the testbench defines
+       for the top and the depth, so the lock check would fail on the
+       first edit.
+     - low
+     - For this release the lock holds only the three levels' limits
+       files.
+     - Sign-off's ``lock`` check in CI
+
+The covering runs have given the following so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - ID
+     - Outcome
+     - Run
+   * - H1
+     - At placement the RAM read had +0.044 ns with ideal clocks, before
+       the RAMs' offset, and the clock stage put the RAMs 0.952 ns ahead
+       of the registers at the slow corner. The derivative's timing at
+       every corner and its RAM read paths are in
+       ``runs/release_2_1.rst``.
+     - run 35's ``make report-unit-paths-deep`` and clock stage
+   * - H2
+     - The derivative's power at the workload, by group and with the
+       partitions added, is in ``runs/release_2_1.rst``.
+     - sign-off ``power`` and ``make check-targets`` on the routed
+       derivative
+   * - H3
+     - With the derivative's files in place, ``lluta_trg``'s synthesized
+       netlist and ``trg_lane``'s synthesized netlist and final DEF are the
+       same to the byte as release 2.0's. The comparison of
+       ``lluta_trg``'s final DEF is in ``runs/release_2_1.rst``.
+     - checksums against release 2.0's build
+   * - H4
+     - Synthesis gave the history 28,826 um2 more after scan and the whole
+       top 32,825 um2 more. With 5,000 um2 of repeaters that derives
+       363,038 um2 routed, against the planned 363,000 um2 and the cap of
+       375,000 um2 (``doc/floorplan.rst``, section Deep-delay top). After
+       the clock stage the top held 367,240 um2. The routed cell area is
+       in ``runs/release_2_1.rst``.
+     - run 35's ``make report-unit-areas``, synthesis and clock stage
+   * - H5
+     - The latency at ``D = 0`` and ``D = 510`` is in
+       ``runs/release_2_1.rst``.
+     - the derivative's testbench, ``workload``
+   * - H6
+     - The blanking counter has 10 bits (``BLANK_WIDTH`` in
+       ``rtl/deep/trg_depth_pkg.sv``). The testbench's result is in
+       ``runs/release_2_1.rst``.
+     - the derivative's testbench, ``apply``
+   * - H7
+     - The lock check's result is in ``runs/release_2_1.rst``.
+     - CI's sign-off ``lock``

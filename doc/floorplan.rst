@@ -391,6 +391,44 @@ so the top's distribution takes about 3.3 ns. At the window pins' 4.5 ns
 the partition's path missed the bound by 0.231 ns, and at 3.8 ns it met it
 with +2.521 ns at placement (``runs/speed_grade.rst``).
 
+The deep-delay top (section Deep-delay top) runs ``clk_smp`` at 7.5 ns.
+Its constraints set the period and then read ``lluta_trg``'s, so every
+bound that follows the period grows by 0.834 ns. Its partitions are release
+2.0's build, signed off at 6.666 ns, so their pin budgets stay as they are
+in ns and the whole 0.834 ns falls to the top. The top sets no delay of its
+own on these pins, because it times through the partition's timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Lane (ns)
+     - Top at 7.5 ns (ns)
+   * - partition south inputs (``win_*``, ``cfg_*``)
+     - 1.941, as built
+     - 7.5 - 0.225 - 1.941 = 5.334 (4.5 in ``lluta_trg``)
+   * - partition ``rst_smp_n`` into the in-reset synchronizer
+     - about 0.59, as built
+     - 3.8 + 0.834 = 4.634 for the reset distribution
+   * - partition south outputs (``lane_*``)
+     - 0.941, as built
+     - 7.5 - 0.225 - 0.941 = 6.334 (5.5 in ``lluta_trg``)
+   * - crossings between ``clk_smp`` and ``clk_ring``, asynchronous
+       inputs, ``scan_in`` and ``scan_out`` in ``func``
+     - 6.666, as built
+     - 7.5
+   * - ``smp_*`` inputs, 3.4 ns kept by the chip
+     -
+     - 7.5 - 0.225 - 3.4 = 3.875 to the first registers (3.041 at
+       6.666 ns)
+   * - ``math_*`` and ``trig_*`` outputs, 3.0 ns kept by the chip
+     -
+     - 7.5 - 0.225 - 3.0 = 4.275 from the last registers (3.441 at
+       6.666 ns)
+   * - every port in ``shift``
+     - 10.0 at each side
+     - 10.0 at each side
+
 Hold buffers
 ~~~~~~~~~~~~
 
@@ -735,3 +773,528 @@ The top times the partitions by their placed timing models, which are
 written without the derate because the top derates their arcs again. Its
 figures are estimates until the partitions are routed. The runs that led here are
 in ``runs/``.
+
+Deep-delay top
+--------------
+
+``lluta_trg_deep`` is the top with 512-word delay lines, for delays ``D``
+of up to 510 words. It has ``lluta_trg``'s ports, pins, die, partition row,
+power grid and settings, holds the same routed partition, and runs
+``clk_smp`` at 7.5 ns (133 MHz). Only its delay-line RAMs, their row and the
+period are its own. ``flow/lluta_trg_deep/setup.tcl`` reads
+``flow/lluta_trg/setup.tcl`` and replaces the delay lines, and
+``flow/lluta_trg_deep/floorplan.tcl`` places the row. The measured figures
+below come from run 35, the derivative's synthesis and placement trial at
+7.5 ns, which went on through the clock stage. The routed and signed-off
+figures are in ``runs/release_2_1.rst``.
+
+Period
+~~~~~~
+
+Every 512-word two-port RAM of the kit reads in 6.3 to 6.6 ns at the slow
+corner, against 5.32 ns for the 256-word RAM of ``lluta_trg``. The
+derivative uses ``RM_IHPSG13_2P_512x32_c2_bm_bist``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner (ns)
+     - 256x32 at 6.666 ns
+     - 512x32 at 6.666 ns
+     - 512x32 at 7.5 ns
+   * - access, datasheet and Liberty
+     - 5.32
+     - 6.62
+     - 6.62
+   * - with the 5% late derate
+     - 5.59
+     - 6.95
+     - 6.95
+   * - with 225 ps of setup uncertainty
+     - 5.81
+     - 7.18
+     - 7.18
+   * - left of the period
+     - +0.86
+     - -0.51
+     - +0.32
+
+At 6.666 ns the 512-word RAM would keep 0.046 ns of its own cycle before
+derate and uncertainty. An early clock cannot help there, because it moves
+both edges of the RAM's cycle. No sign-off check would catch the shortfall
+either, since the RAM's Liberty gives no minimum period. Two 256-word RAMs
+in place of each 512-word RAM would keep 150 MHz, but the eight delay-line
+RAMs (24 SRAMs in the block) would have to stand as four facing pairs,
+which leave about 100 um of the strip for the logic. At 7.5 ns the derated
+access with uncertainty fits the period, and the block keeps its 20 SRAMs.
+
+RAM row
+~~~~~~~
+
+Each RAM is 685.49 x 219.77 um (150,650 um2), so the four take 602,600 um2
+against 385,067 um2 for the base's four RAMs of 702.83 x 136.97 um. All
+signal pins are on the RAM's south edge on Metal2. The data pins spread over
+the whole width, and the address and clock pins lie in the middle, from
+about x = 307 to 378 um of the macro. The supply pins ``VDD!``, ``VSS!``
+and ``VDDARRAY!`` run upright on Metal4.
+
+The base's facing pairs no longer fit below the partitions. Even with a
+pin channel of 40 um, half the base's, a pair needs
+20.16 + 2 x 219.77 + 40 = 499.7 um above the south edge, against the
+strip's 490.98 um, before the upper RAM's halo and the 10.08 um band below
+the row are counted. The four RAMs therefore stand in one row on the south
+edge, each mirrored (MX) so that its pins face north into the strip, with
+channel A's pair at the west next to the sample pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Lower left corner (um)
+     - Orientation
+   * - ``u_delay_a.u_low``
+     - 80.16, 20.16
+     - MX
+   * - ``u_delay_a.u_high``
+     - 806.40, 20.16
+     - MX
+   * - ``u_delay_b.u_low``
+     - 1,532.64, 20.16
+     - MX
+   * - ``u_delay_b.u_high``
+     - 2,258.88, 20.16
+     - MX
+
+The first RAM stands where ``lluta_trg``'s channel A pair stands. The flow
+places each further RAM 40.32 um (two flank halos) east of the one before
+and rounds its place up to the 0.48 um site grid, which makes each gap
+40.75 um wide. The row ends at x = 2,944.37. The halos are the base's:
+20 um on the outer (south) edge, 5 um on the pin edge and 20 um at each
+flank. In each gap the flank halos leave 0.75 um, too narrow for a logic
+cell, so no cell stands between the RAMs.
+
+The south pins from x = 1,560 (``clk_ring``, the resets and ``ring_in_*``)
+keep ``lluta_trg``'s places, which now lie below ``u_delay_b.u_low``. Their
+wires cross the RAMs on Metal5 and TopMetal1 to reach the strip above.
+
+Strip
+~~~~~
+
+The top's cells have three regions: the band above the RAMs, the west
+column beside the first RAM and the east end beyond the last one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Area (um2)
+   * - band, from the RAMs' pin-side halo to 10.08 um below the row
+     - 5.28 to 3,276.96
+     - 244.93 to 480.90 (235.97 tall)
+     - 772,018
+   * - west column, from the core edge to the first RAM's halo
+     - 5.28 to 60.16 (54.88 wide)
+     - 7.56 to 244.93
+     - 13,027
+   * - east end, east of the last RAM's halo, below the band
+     - 2,964.37 to 3,276.96 (312.59 wide)
+     - 7.56 to 244.93
+     - 74,200
+   * - free rows in all
+     -
+     -
+     - 859,245
+
+The band's height is 490.98 - 10.08 - (20.16 + 219.77 + 5) = 235.97 um. The
+east end runs the full height of the strip, where it joins the band. The
+sample pins stay at y = 143.22 to 250.74 um on the west edge, as in
+``lluta_trg``, so they face the west column and the band's west end.
+
+The strip is the core's width times the height from the core's south edge
+to the partition row (3,271.68 x 483.42 um), as in section Top level. It
+includes the halos and the band below the row. Its utilization counts the
+delay-line RAMs and the top's own standard cells, without fill, and leaves
+out the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lluta_trg``
+     - ``lluta_trg_deep``
+   * - strip core (um2)
+     - 1,581,596
+     - 1,581,596
+   * - delay-line RAMs (um2)
+     - 385,067
+     - 602,600
+   * - top's own cells at the floorplan, scan included (um2)
+     - 255,746
+     - 290,652
+   * - utilization of the strip at the floorplan
+     - 40.5%
+     - 56.5%
+   * - utilization of the strip after placement
+     - 43.1% (run 33)
+     - 58.9% (run 35)
+   * - free rows for the top's cells (um2)
+     - about 1,078,000
+     - 859,245
+   * - cells over the free rows after placement
+     - about 27.5%
+     - 38.2%
+
+The derivative's cells at the floorplan are run 35's 242,815 um2 from
+synthesis with 3,292 flip-flops swapped for scan flip-flops, as its
+floorplan stage reports them. Most of the rise in utilization is the RAMs'
+217,533 um2 more. The last two rows matter more to routing. In the rows
+left to them the derivative's cells stand about 40% denser than
+``lluta_trg``'s.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The units follow the data from the west to the east. The samples arrive on
+the west edge, and their write data run east along the band to both pairs.
+The read data climb from each RAM's pins into the band to the channel's
+rotator. The window fan-out stays in the middle under the partitions, which
+it feeds alike, and the returning flags and math values are qualified in
+the east half and leave at the east edge. The table gives where most of
+each unit's cells stood in run 35's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Region
+     - x in run 35 (um)
+   * - clock controllers
+     - west column, beside ``clk_smp`` and the scan pins
+     - ``clk_smp`` root at 15.36, 56.7
+   * - ``u_smp_input``
+     - west column and the band's west end, beside the sample pins
+     - 20 to 1,300
+   * - ``u_valid_history``
+     - band, above channel A's first RAM
+     - 310 to 800
+   * - ``u_delay_a``, ``u_delay_b``
+     - lower edge of the band, above each RAM's pins
+     - 130 to 1,430 and 1,430 to 2,880
+   * - ``u_rotator_a``, ``u_rotator_b``
+     - band, above each channel's RAMs
+     - 1,050 to 1,210 and 2,210 to 2,340
+   * - ``u_window_fanout``
+     - upper half of the band, under the partitions' south pins
+     - 910 to 2,440
+   * - ``u_config_registers``, ``u_config_shadow``
+     - middle of the band, beside the window fan-out
+     - 1,180 to 2,420
+   * - ``u_hysteresis``, ``u_edge_qualifier``
+     - east half of the band
+     - 2,130 to 3,090
+   * - ``u_trigger_locator``
+     - east end
+     - 2,680 to 3,200
+   * - ``u_math_output``
+     - east end, beside the east pins
+     - 3,180 to 3,260
+
+Power grid over the row
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is ``lluta_trg``'s, from the same script (section Top power
+grid). TopMetal2 straps 2.2 um wide at a 75.6 um pitch run over the whole
+die and are the top's supply pins. TopMetal1 straps at the same pitch run
+over the strip down to the Metal1 rails, and a pair of TopMetal1 straps runs
+up each channel and gutter. Over the row about nine TopMetal1 straps cross
+each RAM. Each RAM has its own grid of Metal5 straps, 1.8 um wide at a
+10 um pitch, across its Metal4 supply pins and joined to TopMetal1. The
+static IR-drop limit stays 1.5% at each level and 3% in all. The
+derivative's drop is in ``runs/release_2_1.rst``.
+
+Clock
+~~~~~
+
+``clk_smp`` enters at the southwest corner (the south pin at
+x = 10.08 um). Its root, the clock controller's multiplexer, stands in the
+west column beside the first RAM, at (15.36, 56.7) um at the clock stage. As
+in ``lluta_trg`` the RAMs' eight clock pins (``A_CLK`` and ``B_CLK``) are
+taken off the net before the tree is built and hang on a branch from the
+root, scheduled 1.0 ns ahead of the registers. The RAMs stand along the
+south edge next to the root, so the branch leaves at the root itself. That
+is as late as this floorplan allows, and the branch shares only the root
+with the registers' tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Planned (ns)
+     - Run 35, clock stage, slow (ns)
+     - Routed
+   * - ``clk_smp`` registers, mean
+     - at most 4.5
+     - 3.676
+     - see ``runs/release_2_1.rst``
+   * - partitions' ``clk_smp`` pins
+     - 2.5
+     - 1.44 to 1.53
+     - see ``runs/release_2_1.rst``
+   * - RAMs' clock pins, ahead of the registers
+     - 1.0
+     - 0.952 (RAMs at 2.724, on a branch of 5 cells)
+     - see ``runs/release_2_1.rst``
+   * - worst hold slack
+     -
+     - +0.053
+     - see ``runs/release_2_1.rst``
+
+The clock stage times the slow corner on estimated wires. The insertion,
+skew and offset limits are ``lluta_trg``'s (5.1 ns, 0.8 ns and 1.5 ns), and
+``make clock-report-deep`` holds the finished derivative to them.
+
+RAM timing at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Each RAM's read data leave its north pins and are registered in the band
+right above them (``u_delay_a.read_data`` and ``u_delay_b.read_data``). On
+a clock edge shared by RAM and register, the period leaves 7.5 - 7.18 =
+0.32 ns for the wire and the register's setup. The RAMs' early clock gives
+the read 1.0 ns more and covers the RAMs' input hold without buffers, as in
+``lluta_trg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation or source
+     - Slack (ns)
+   * - RAM read, planned
+     - release 2.0's routed read of +1.394 ns with the RAMs 1.05 ns early
+       (``doc/clock_offsets.rst``), plus 0.834 ns of period, less
+       (6.62 - 5.32) x 1.05 = 1.37 ns of derated access
+     - about +0.86
+   * - RAM read, placed
+     - run 35, ideal clocks, before the offset
+     - +0.044
+   * - RAM read with run 35's offset
+     - +0.044 + 0.952, derived and not run
+     - about +1.0
+   * - RAM inputs, placed
+     - run 35, address to ``u_delay_b.u_high``, ideal clocks
+     - +4.102
+   * - RAM inputs with run 35's offset
+     - +4.102 - 0.952, derived and not run
+     - about +3.1
+   * - both, routed at every corner
+     - sign-off and ``make report-offset-paths``
+     - see ``runs/release_2_1.rst``
+
+The write data are the longest wires of the top. They run up to 2.9 mm
+from the west pins to the farthest RAM (``u_delay_b.u_high``), and the path
+keeps about 5 ns of the period for the wire and its repeaters once the
+RAMs' early clock, the uncertainty and the RAM's setup are taken off.
+
+Placed trial
+~~~~~~~~~~~~
+
+Run 35 placed the derivative with WNS +0.044 ns, TNS 0, at 58.9% of the
+strip, with 16,406 cells, 4,166 buffers among them, and 3,318 scan
+flip-flops. ``lluta_trg`` placed at +0.553 ns, 43.1% and 14,209 cells in
+release 2.0. The worst path into each unit, at the slow corner with ideal
+clocks (``make report-unit-paths-deep``), against ``lluta_trg`` at
+6.666 ns (``runs/speed_grade.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``lluta_trg``, 6.666 ns, run 32 (ns)
+     - ``lluta_trg_deep``, 7.5 ns, run 35 (ns)
+   * - delay-line read data, before the offset
+     - +0.553
+     - +0.044
+   * - edge qualifier
+     - +0.605
+     - +0.120
+   * - trigger locator
+     - +0.637
+     - +0.810
+   * - window fan-out
+     - +1.191
+     - +1.071
+   * - valid history
+     - n/r
+     - +2.288
+   * - rotators
+     - +1.733
+     - +2.328
+   * - hysteresis
+     - +1.535
+     - +2.363
+   * - synchronized reset into the partitions
+     - +3.142
+     - +2.403
+   * - configuration shadow
+     - n/r
+     - +3.509
+   * - east outputs
+     - +2.430
+     - +3.583
+   * - ``math_output``
+     - n/r
+     - +4.017
+   * - delay-line write, address to the farthest RAM
+     - n/r
+     - +4.102
+   * - ``smp_input``
+     - +1.306
+     - +2.622
+   * - partition inputs, against the partition's timing model
+     - +4.238
+     - +4.924
+   * - configuration registers
+     - n/r
+     - +6.823
+
+The RAM read is the worst path, and the clock stage gains it the RAMs'
+offset. The edge qualifier, the window fan-out and the synchronized reset
+kept less slack than in ``lluta_trg`` although the period is 0.834 ns
+longer. Their worst paths run far along the band. The qualifier's starts
+at the shadow's acknowledge register at x = 1,626 um and ends at a carried
+compare at x = 2,138 um, and the window fan-out's runs from a shadow
+register at x = 1,184 um to x = 2,237 um. The clock stage ended at WNS
++0.426 ns and hold +0.053 ns.
+
+Cell area
+~~~~~~~~~
+
+Four units depend on the depth. Each was synthesized alone at 7.5 ns with
+the base's and the derivative's depth package (``make report-unit-areas``
+in run 35). The areas below leave out the RAMs, two in each delay line and
+four in the top. The scan swap adds 14.52 um2 for each register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 256 words: cells, registers, um2
+     - 512 words: cells, registers, um2
+     - Growth after scan (um2)
+   * - ``valid_history``
+     - 1,442, 268, 26,014
+     - 2,822, 525, 51,108
+     - 25,094 + 257 x 14.52 = 28,826
+   * - ``delay_line``, each of two
+     - 109, 73, 3,912
+     - 114, 74, 4,006
+     - 2 x (94.3 + 14.52) = 218
+   * - ``config_shadow``
+     - 330, 249, 12,945
+     - 350, 252, 13,241
+     - 295.7 + 3 x 14.52 = 339
+   * - ``config_registers``
+     - 820, 481, 26,840
+     - 825, 485, 27,050
+     - 210.4 + 4 x 14.52 = 269
+   * - four units
+     -
+     -
+     - 29,652 (266 registers)
+   * - rest of the top, no register
+     -
+     -
+     - 3,173
+   * - top from synthesis
+     - 10,111, 3,044, 213,852
+     - 12,156, 3,310, 242,815
+     - 28,963 + 266 x 14.52 = 32,825
+
+The history carries the growth. Its 512 flip-flops alone take 32,514 um2
+after scan, and the write enable of each bit, the 9-to-512 decoder and the
+two 512-to-1 read multiplexers make up the rest. The wider pointers, delay
+fields and blanking counter add 826 um2 in their units. The four units
+account for every added register, and the other 3,173 um2 are logic that
+the flat top's synthesis does not name by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan (um2)
+     - Run 35 (um2)
+   * - valid history
+     - about 30,000
+     - 28,826
+   * - pointers, delay fields, blanking counter and the rest of the top
+     - about 3,000
+     - 3,999
+   * - repeaters of the write data along the row
+     - about 5,000
+     - see ``runs/release_2_1.rst``
+   * - top's own cells, routed (release 2.0's 325,213 plus the growth)
+     - 363,000, capped at 375,000
+     - about 363,000 derived, routed figure in ``runs/release_2_1.rst``
+
+The derivation from synthesis, 325,213 + 32,825 + 5,000 = 363,038 um2,
+meets the plan and leaves about 12,000 um2 under the cap. After the clock
+stage run 35's top held 367,240 um2, 34,054 um2 more than release 2.0's top
+at the same stage (333,186 um2). Release 2.0's top then fell to
+325,213 um2 routed, because the ECO shared the tie cells again. Sign-off's
+``cell_area_um2`` goal holds the routed derivative to 375,000 um2.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan-deep`` reads the placed derivative and holds it to
+the following:
+
+* the four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` RAMs, every one MX
+* the row in the order ``u_delay_a.u_low``, ``u_delay_a.u_high``,
+  ``u_delay_b.u_low``, ``u_delay_b.u_high`` from west to east, each at
+  y = 20.16 um and the first at x = 80.16 um (within 0.25 um), with gaps of
+  40 to 41 um
+* no cell inside a halo, with halos of at least 10 um outside and at the
+  flanks
+* the band 236 um tall (within 1 um) and the east end 314 um wide (within
+  3 um), with every standard cell in the band, the west column or the east
+  end
+* ``lluta_trg``'s die (3,282.24 x 1,641.36 um), pin edges and corner pins,
+  and its four partitions at their places, unrotated, in a row with their
+  gutters and channels
+* the routing and supply layers of the limits, full scan, the eight chains
+  with their clocks and lockup latches, and the ``scan_en`` tree
+
+The check holds no utilization window at the top, as for ``lluta_trg``.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads the partition's routed views, so run ``make
+final-lane`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth-deep``
+     - synthesis from ``rtl/rtl_deep.f`` at 7.5 ns
+   * - ``make place-deep``
+     - ``1_floorplan`` to ``4_place`` in ``build/lluta_trg_deep/``
+   * - ``make check-floorplan-deep``
+     - the floorplan and scan check of the placed derivative
+   * - ``make report-unit-paths-deep``
+     - the worst path into each unit of a stage (``UNIT_STAGE``)
+   * - ``make report-unit-areas``
+     - the depth-dependent units synthesized alone at both depths
+   * - ``make final-deep``
+     - ``5_cts`` to ``7_finish``, the final DEF and the GDS
+   * - ``make clock-report-deep``
+     - insertion, skew and the RAMs' offset at the slow and fast corners
+   * - ``make signoff-deep-full``
+     - the whole sign-off run in ``build/signoff/lluta_trg_deep.full``
+   * - ``make own-checks-deep``
+     - the own checks of the derivative with the base partition

@@ -26,6 +26,11 @@ same netlists and final DEFs to the byte and gave the same sign-off
 figures. Every timing and power figure below
 was therefore measured at 150 MHz.
 
+Release 2.1 adds a second block, ``lluta_trg_deep``, with 512-word delay
+lines and ``clk_smp`` at 7.5 ns, which you can place instead of
+``lluta_trg``. Section Deep-delay top (release 2.1) gives how it differs,
+with figures from its own runs.
+
 Outline and placement
 ---------------------
 
@@ -460,6 +465,167 @@ Over the partition, only TopMetal2 is free, and the top uses it for its
 supply straps. Over ``lluta_trg`` every layer from Metal1 to TopMetal2 is
 taken, so the chip must route nothing across the block. Chip wires reach
 the signal pins on Metal3 (east and west) and Metal4 (south).
+
+Deep-delay top (release 2.1)
+----------------------------
+
+``lluta_trg_deep`` is the block for a chip that needs delays of up to 510
+words. It has ``lluta_trg``'s outline, pins, supply straps and function,
+and it holds four placements of the same partition build, release 2.0's
+``trg_lane``, at the same places. Its delay-line RAMs, the delay range and
+the ``clk_smp`` period differ. The sections above hold for it except where
+this section says otherwise. Figures of run 35 come from the derivative's
+synthesis and placement trial, and the routed and signed-off figures are in
+``runs/release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lluta_trg``
+     - ``lluta_trg_deep``
+   * - delay-line RAMs
+     - four ``RM_IHPSG13_2P_256x32_c2_bm_bist``, two facing pairs in the
+       west half
+     - four ``RM_IHPSG13_2P_512x32_c2_bm_bist``, one row along the south
+       edge from x = 80.16 to 2,944.37 um
+   * - SRAMs in the block, banks included
+     - 20
+     - 20
+   * - delay ``D`` of each channel
+     - 0 to 254
+     - 0 to 510
+   * - ``clk_smp``
+     - 6.666 ns (150 MHz)
+     - 7.5 ns (133 MHz)
+   * - constraints
+     - ``constraints/lluta_trg.func.sdc``, ``.shift.sdc``
+     - ``constraints/lluta_trg_deep.func.sdc``, ``.shift.sdc``
+   * - power at the workload, partitions included
+     - 133.31 mW (run 33)
+     - planned at about 132 mW, capped at 140 mW
+   * - RTL file list
+     - ``rtl/rtl.f``
+     - ``rtl/rtl_deep.f``
+   * - hand-off views
+     - ``build/handoff/lluta_trg/``
+     - ``build/handoff/lluta_trg_deep/``
+
+The die (3,282.24 x 1,641.36 um, R0 only), the pin edges, layers, pitches
+and places, the neighbours and the partition are those of the sections
+Outline and placement and Pins. The south group from x = 1,560 um
+(``clk_ring``, the resets and ``ring_in_*``) keeps its place, which in the
+derivative lies below the RAM row instead of east of it. You connect it as
+for ``lluta_trg``. The eight scan chains and the test procedure are those
+of section Scan. The top's own segments are longer, because the derivative
+has 266 more registers, and the chain lengths are in
+``runs/release_2_1.rst``.
+
+Delay registers
+~~~~~~~~~~~~~~~
+
+``DELAY_A`` and ``DELAY_B`` gain bit 11, which holds ``D[8]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - ``lluta_trg``
+     - ``lluta_trg_deep``
+   * - ``[7:0]``
+     - ``D``
+     - ``D[7:0]``
+   * - ``[10:8]``
+     - ``R``
+     - ``R``
+   * - ``[11]``
+     - unused, reads 0
+     - ``D[8]``
+   * - refused with ``ERROR``
+     - ``D`` above 254
+     - ``D = 511``
+
+A refused write leaves the register as it was. Note that a ``D[7:0]`` of
+255, which ``lluta_trg`` refuses, is a valid delay in the derivative. The
+integer delay ``8 D + R`` reaches 4,087 samples, and the blanking after an
+apply lasts up to 16 + 510 = 526 clocks. ``doc/interface.rst`` (section Top
+registers (node 0)) gives the other registers, which do not change.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+``clk_smp`` runs at 7.5 ns. The derivative's constraints set the period and
+then read ``lluta_trg``'s, so the port budgets in ns are those of section
+Port budgets, and every one-period bound (the resets, the crossings
+between ``clk_smp`` and ``clk_ring``, and ``scan_in`` and ``scan_out`` in
+the functional mode) is 7.5 ns. ``clk_ring`` and ``scan_clk`` do not
+change. The delay-line RAMs are clocked about 1.0 ns early, as in
+``lluta_trg``. Run 35's clock stage put them 0.952 ns ahead of the
+registers at the slow corner. Balance your tree against these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion, slow (ns)
+     - Latest sink, slow (ns)
+     - Mean insertion, fast (ns)
+     - Latest sink, fast (ns)
+   * - ``clk_smp``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+   * - ``clk_ring``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+     - see ``runs/release_2_1.rst``
+
+The partition inside is signed off at 6.666 ns and serves the derivative
+unchanged, with its pin budgets as they are in ns. The derivative's own
+logic gets the whole 0.834 ns of the longer period (``doc/floorplan.rst``,
+section Budgets from the period).
+
+Power
+~~~~~
+
+The supply straps are those of section Power. A 512-word RAM written and
+read in every clock takes 78.3 pJ against 59.5 pJ for the 256-word RAM
+(typical Liberty), so the four RAMs draw 10.1 mW more at 133 MHz. Release
+2.0's 133.31 mW at 150 MHz is about 118.5 mW at 133 MHz. With the larger
+history and the longer wires along the RAM row the derivative is planned
+at about 132 mW with its partitions, and sign-off caps it at 140 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power at the typical corner and 133 MHz, sustained workload,
+       partitions included
+     - see ``runs/release_2_1.rst`` (planned about 132 mW, cap 140 mW)
+   * - power of the top's own cells and delay-line SRAMs
+     - see ``runs/release_2_1.rst``
+   * - current per rail at 1.2 V
+     - see ``runs/release_2_1.rst``
+   * - static IR drop, top level
+     - see ``runs/release_2_1.rst`` (limit 1.5%)
+
+The IR-drop share is that of ``lluta_trg``, 1.5% for each level and 3% in
+all.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also writes ``build/handoff/lluta_trg_deep/``, with the
+same views as for ``lluta_trg`` (section Hand-off views): the GDS, the LEF,
+Liberty and SPEF at the slow, typical and fast corners, the netlist with
+and without supply pins, and stand-alone SDC files for each mode and corner
+at 7.5 ns. ``make handoff-deep`` writes the derivative's views alone. Both
+read the routed databases and never start a layout stage, so run ``make
+final-lane`` and ``make final-deep`` first. The files are named after the
+level, for example ``lluta_trg_deep_slow.lib``.
 
 Not checked at block level
 --------------------------

@@ -2,13 +2,13 @@
 
 # Every view comes from the routed database of its level or from a file that
 # the flow wrote beside it. Their sums stand for them, so that the hand-off
-# never starts a build of either level: run make final-lane and make
-# final-top first. The sessions here run on HANDOFF_THREADS threads.
+# never starts a build of any level: run make final-lane, make final-top and
+# make final-deep first. The sessions here run on HANDOFF_THREADS threads.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_LEVELS := trg_lane lluta_trg
+HANDOFF_LEVELS := trg_lane lluta_trg lluta_trg_deep
 
 # Routed database, netlist, GDS and the flow's parasitics (typical corner)
 # of each level. With HANDOFF_CHANGE=NAME the top's come from the metal-only
@@ -44,12 +44,24 @@ $(BUILD)/lluta_trg/handoff/routed.md5: $(HANDOFF_SDC_lluta_trg_func)
 endif
 HANDOFF_SDC_lluta_trg_shift := constraints/lluta_trg.shift.sdc
 
+# The deep-delay top's views come from its own build and constraints.
+HANDOFF_DB_lluta_trg_deep := $(BUILD)/lluta_trg_deep/7_finish/lluta_trg_deep.odb
+HANDOFF_NETLIST_lluta_trg_deep := $(BUILD)/lluta_trg_deep/7_finish/lluta_trg_deep.v
+HANDOFF_GDS_lluta_trg_deep := $(BUILD)/lluta_trg_deep/final.gds
+HANDOFF_SPEF_lluta_trg_deep := $(BUILD)/lluta_trg_deep/7_finish/lluta_trg_deep.spef
+HANDOFF_SDC_lluta_trg_deep_func := constraints/lluta_trg_deep.func.sdc
+HANDOFF_SDC_lluta_trg_deep_shift := constraints/lluta_trg_deep.shift.sdc
+
 HANDOFF_ROUTED_trg_lane := $(HANDOFF_DB_trg_lane) $(HANDOFF_NETLIST_trg_lane) $(HANDOFF_GDS_trg_lane) \
 	$(TOP_LANE_VIEWS) $(HANDOFF_SPEF_trg_lane)
 HANDOFF_ROUTED_lluta_trg := $(HANDOFF_DB_lluta_trg) $(HANDOFF_NETLIST_lluta_trg) $(HANDOFF_GDS_lluta_trg) \
 	$(HANDOFF_SDC_lluta_trg_func) $(HANDOFF_SPEF_lluta_trg) $(HANDOFF_ROUTED_trg_lane)
+HANDOFF_ROUTED_lluta_trg_deep := $(HANDOFF_DB_lluta_trg_deep) $(HANDOFF_NETLIST_lluta_trg_deep) \
+	$(HANDOFF_GDS_lluta_trg_deep) $(HANDOFF_SDC_lluta_trg_deep_func) $(HANDOFF_SPEF_lluta_trg_deep) \
+	$(HANDOFF_ROUTED_trg_lane)
 HANDOFF_MAKE_trg_lane := final-lane
 HANDOFF_MAKE_lluta_trg := final-top
+HANDOFF_MAKE_lluta_trg_deep := final-deep
 
 # handoff_session LEVEL SCRIPT LOG CORNER MODE
 define handoff_session
@@ -119,17 +131,23 @@ $(HANDOFF)/trg_lane/trg_lane_%.lib: $(BUILD)/trg_lane/handoff/routed.md5
 	@mkdir -p $(dir $@)
 	cp $(LANE_FINAL)/trg_lane_$*.lib $@
 
-# The top's abstract comes with its netlist of supply pins.
+# Each top's abstract comes with its netlist of supply pins.
 $(HANDOFF)/lluta_trg/lluta_trg.lef: $(HANDOFF)/lluta_trg/lluta_trg.pg.v
+$(HANDOFF)/lluta_trg_deep/lluta_trg_deep.lef: $(HANDOFF)/lluta_trg_deep/lluta_trg_deep.pg.v
 
-# One timing model of the top for each corner, from that corner's parasitics
-# and the partitions' models of the same corner
+# One timing model of each top for each corner, from that corner's
+# parasitics and the partitions' models of the same corner
 $(HANDOFF)/lluta_trg/lluta_trg_%.lib: $(HANDOFF)/lluta_trg/lluta_trg_%.spef flow/common/handoff_model.tcl
 	@rm -f $@
 	$(call handoff_session,lluta_trg,flow/common/handoff_model.tcl,model_$*,$*)
 
-.PHONY: handoff handoff-lane handoff-top
+$(HANDOFF)/lluta_trg_deep/lluta_trg_deep_%.lib: $(HANDOFF)/lluta_trg_deep/lluta_trg_deep_%.spef flow/common/handoff_model.tcl
+	@rm -f $@
+	$(call handoff_session,lluta_trg_deep,flow/common/handoff_model.tcl,model_$*,$*)
+
+.PHONY: handoff handoff-lane handoff-top handoff-deep
 handoff-lane: $(HANDOFF_VIEWS_trg_lane)
 handoff-top: $(HANDOFF_VIEWS_lluta_trg)
-handoff: handoff-lane handoff-top
+handoff-deep: $(HANDOFF_VIEWS_lluta_trg_deep)
+handoff: handoff-lane handoff-top handoff-deep
 	@echo "handoff: $(HANDOFF)"

@@ -8,10 +8,10 @@ file mkdir $views
 write_verilog -include_pwr_gnd $views/$design.pg.v
 progress "netlist with supplies $views/$design.pg.v"
 
-# Write the top's abstract
+# Write a top's abstract
 # Every layer that the top uses, its supply layer included, is closed over
 # the whole outline except at the pins, as the partition's is.
-if {$level eq "lluta_trg"} {
+if {$level ne "trg_lane"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     progress "abstract $views/$design.lef"
 }

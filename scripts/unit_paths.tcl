@@ -47,8 +47,11 @@ set groups(lluta_trg) {
     "configuration registers"               {cells u_config_registers.*}
     "reset synchronized to the partitions"  {pins u_lane*/rst_smp_n}
 }
-# The deep-delay top has the same units and stages
-set groups(lluta_trg_deep) $groups(lluta_trg)
+# The deep-delay top has the same units and stages, and its write data
+# runs farthest to the east end of the RAM row
+set groups(lluta_trg_deep) [concat $groups(lluta_trg) {
+    "write data to the farthest RAM"        {pins u_delay_b.u_high.u_macro/A_DIN*}
+}]
 
 # Data and enable inputs of the cells, or the pins and ports themselves
 proc endpoints {kind patterns} {

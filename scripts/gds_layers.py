@@ -1,4 +1,4 @@
-"""Layers that differ between two GDS files of one level."""
+"""Layers that differ between two GDS files of one level, or the shapes of one."""
 
 import argparse
 import sys
@@ -27,13 +27,48 @@ def cell_layers(layout, cell_index):
     return found
 
 
+def count_shapes(path, out):
+    """Shapes on each layer of a GDS file, its cells flattened."""
+    print(f"gds-layers: counting the shapes of {path}")
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    rows = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = 0
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            count += 1
+            shapes.next()
+        if count:
+            rows.append((info.layer, info.datatype, count))
+    rows.sort()
+    with open(out, "w") as report:
+        report.write(f"# {path}, top cell {top.name}\n")
+        report.write(f"{'layer':24} shapes\n")
+        for layer, datatype, count in rows:
+            report.write(f"{layer_name(layer, datatype):24} {count}\n")
+    if not rows:
+        print(f"gds-layers: FAIL no shape in {path}")
+        return 1
+    print(f"gds-layers: {len(rows)} layers, {sum(row[2] for row in rows)} shapes, listed in {out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True)
-    parser.add_argument("--change", required=True)
-    parser.add_argument("--allow", nargs="+", required=True, help="layer names that may differ")
+    parser.add_argument("--shapes", help="count the shapes on each layer of this file and compare nothing")
+    parser.add_argument("--base")
+    parser.add_argument("--change")
+    parser.add_argument("--allow", nargs="+", default=[], help="layer names that may differ")
+    parser.add_argument("--same", action="store_true", help="the two files must hold the same layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.shapes:
+        return count_shapes(args.shapes, args.out)
+    if not args.base or not args.change or not (args.allow or args.same):
+        parser.error("give --shapes, or --base and --change with --allow or --same")
 
     print(f"gds-layers: reading {args.base} and {args.change}")
     base = db.Layout()
@@ -84,6 +119,12 @@ def main():
     print(f"gds-layers: {len(rows)} layers differ, listed in {args.out}")
     for name, count in rows:
         print(f"gds-layers: {name} {count}")
+    if args.same:
+        if same:
+            print("gds-layers: PASS the two files hold the same layout")
+            return 0
+        print("gds-layers: FAIL the two files differ")
+        return 1
     if same:
         print("gds-layers: FAIL the two files are equal, so no change was streamed")
         return 1

@@ -6,6 +6,11 @@ gives what you see at the ports of ``lluta_trg`` and ``trg_lane`` and in the
 configuration registers, in enough detail to verify the block from it. The
 function behind the ports is described in the plan (``doc/plan.rst``).
 
+The derivative top ``lluta_trg_deep`` has the ports and registers of
+``lluta_trg``. Its delay lines hold 512 words instead of 256, which widens
+the range of ``D`` in ``DELAY_A`` and ``DELAY_B``, and its ``clk_smp`` runs
+at 7.5 ns.
+
 Numbers are two's complement where a field is called signed. Bit 0 is the
 least significant bit. ``TAPS`` is the interpolator tap count from the
 package ``lluta_pkg`` (6 in this implementation, chosen at the first
@@ -29,7 +34,8 @@ Top-level ports
      - in
      - 1
      -
-     - 150 MHz sample clock (6.666 ns)
+     - 150 MHz sample clock (6.666 ns), 133 MHz (7.5 ns) in
+       ``lluta_trg_deep``
    * - ``clk_ring``
      - in
      - 1
@@ -339,10 +345,12 @@ of ``width_outside`` is given in the plan, section Resets.
        hits widths inside ``WIDTH``, 1 widths outside it
    * - 0x001
      - ``DELAY_A``
-     - ``[7:0]`` D, ``[10:8]`` R
+     - ``[7:0]`` D[7:0], ``[10:8]`` R, ``[11]`` D[8] in ``lluta_trg_deep``
      - 0
-     - channel A integer delay ``8 * D + R`` samples. A write with D above
-       254 is refused with ``ERROR``
+     - channel A integer delay ``8 * D + R`` samples. D runs from 0 to 254
+       in ``lluta_trg`` and from 0 to 510 in ``lluta_trg_deep``. A write
+       with D above the range (255, or 511) is refused with ``ERROR`` and
+       leaves the register unchanged. In ``lluta_trg`` bit 11 is unused
    * - 0x002
      - ``DELAY_B``
      - as ``DELAY_A``

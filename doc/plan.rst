@@ -11,14 +11,45 @@ sample and sends the 16-bit math waveform out. It runs at 150 MHz in IHP
 SG13G2, with a ``clk_smp`` period of 6.666 ns. Releases 1.0 to 1.3 ran at
 133 MHz (7.5 ns).
 
+Release 2.1 adds the derivative top ``lluta_trg_deep``. It has the ports,
+registers, pipeline and function of ``lluta_trg``, with delay lines twice as
+deep and a slower ``clk_smp``. Where the two tops differ, this document
+names both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Words per line
+     - ``D``
+     - ``D`` refused
+     - ``DELAY_A``, ``DELAY_B`` bit 11
+     - Blanking at most
+     - ``clk_smp``
+   * - ``lluta_trg``
+     - 256
+     - 0 to 254
+     - 255
+     - unused
+     - 270 clocks
+     - 6.666 ns
+   * - ``lluta_trg_deep``
+     - 512
+     - 0 to 510
+     - 511
+     - ``D[8]``
+     - 526 clocks
+     - 7.5 ns
+
 The interpolators have six taps (``TAPS`` in the package ``lluta_pkg``,
 which allows 4 to 6). Six taps brought the partition's count nearest its
 estimate at the first synthesis (``runs/synthesis_first.rst``).
 
-The design has two levels: the top ``lluta_trg`` and four copies
-(``u_lane0`` to ``u_lane3``, west to east) of the hardened partition
-``trg_lane``. Ports and registers are listed in ``doc/interface.rst``. The
-floorplan, clock tree and power grid are derived in ``doc/floorplan.rst``.
+The design has two levels: the top (``lluta_trg`` or ``lluta_trg_deep``)
+and four copies (``u_lane0`` to ``u_lane3``, west to east) of the hardened
+partition ``trg_lane``. Ports and registers are listed in
+``doc/interface.rst``. The floorplan, clock tree and power grid are derived
+in ``doc/floorplan.rst``.
 
 Units
 -----
@@ -34,11 +65,12 @@ Units
      - registers the sample bus at the west edge
    * - top
      - ``valid_history``
-     - write pointer and 256-entry history of ``smp_valid``, read at both
-       channels' delays
+     - write pointer and history of ``smp_valid``, one entry per word of
+       the delay line, read at both channels' delays
    * - top
      - ``delay_line`` (2)
-     - one per channel: two two-port SRAMs holding the last 256 words
+     - one per channel: two two-port SRAMs holding the last 256 words (512
+       in ``lluta_trg_deep``)
    * - top
      - ``sample_rotator`` (2)
      - selects eight consecutive samples from the word read and the one
@@ -90,7 +122,8 @@ Units
      - ring nodes 1 to 4, held coefficient write and its transfer
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only
-through the wrappers ``sram_2p_256x32``, ``sram_1p_256x48`` (or
+through the wrappers ``delay_ram`` (a 256x32 two-port macro, or 512x32 in
+``lluta_trg_deep``), ``sram_1p_256x48`` (or
 ``sram_1p_256x32`` with four taps), ``clock_gate``, ``clock_mux`` and ``synchronizer``. Each SRAM wrapper ties
 the macro's BIST inputs off, its bit mask to all ones and ``A_DLY``
 (and ``B_DLY``) high, as the macro's datasheet requires.
@@ -187,11 +220,13 @@ Delay line and rotator
 ----------------------
 
 Both channels write every clock at the same write pointer, which advances
-by one every clock and wraps at 256. Channel ``c`` reads the word written
-``D_c + 1`` clocks before, so ``D_c`` from 0 to 254 never reads the address
-being written. Samples 0 to 3 of a word are in one macro and samples 4 to 7
-in the other. The valid history holds ``smp_valid`` of each written word and
-is read at both channels' delays.
+by one every clock and wraps at the depth of the line (9-bit pointers in
+``lluta_trg_deep``). Channel ``c`` reads the word written ``D_c + 1``
+clocks before, so no ``D_c`` in the top's range reads the address being
+written, and the configuration registers refuse the next value up. Samples
+0 to 3 of a word are in one macro and samples 4 to 7 in the other. The valid history holds
+``smp_valid`` of each written word, as many entries as the line has words,
+and is read at both channels' delays.
 
 The rotator forms the rotated stream ``x_c`` of channel ``c`` from the
 delayed stream ``d_c`` (sample ``8m + i`` of ``d_c`` is sample ``i`` of
@@ -341,8 +376,9 @@ cycle in which ``trig_valid`` is high, less the programmed delay
 the formula above it is ``19 - floor((j - R - LAG) / 8) - R / 8``. With six
 taps (``LAG = 3``) that is at most 20.25, at ``R = 6`` and ``j = 0``
 (``20 + 1/8`` with four or five taps), against the specification's limit of
-21 clocks of 6.666 ns. No spare register stage is left: a stage added
-anywhere must replace one.
+21 clocks. The figure does not depend on ``D``, and it holds in
+``lluta_trg_deep`` for every ``D`` up to 510. No spare register stage is
+left: a stage added anywhere must replace one.
 
 Output validity
 ---------------
@@ -361,7 +397,8 @@ An output word is valid when all of these hold:
 After each shadow load, every word that is past the hysteresis stage at the
 load, or reaches it within ``16 + max(D_A, D_B)`` cycles after the load, is
 invalid. So no valid word is ever computed with settings from both sides of a
-load.
+load. The blanking counter of ``lluta_trg_deep`` has 10 bits, because a
+9-bit counter would wrap for ``D`` above 495.
 
 Configuration apply
 -------------------
@@ -377,7 +414,7 @@ which crosses back the same way. The transfer is a four-phase handshake.
 From the ``APPLY`` write until the acknowledge has been withdrawn, the node
 refuses configuration writes and further applies with ``BUSY``
 (``STATUS[0]`` is set). Every crossing has a ``set_max_delay`` of one
-``clk_smp`` period (6.666 ns).
+``clk_smp`` period (6.666 ns, or 7.5 ns in ``lluta_trg_deep``).
 
 ``width_outside`` is held three times like every setting, but its ring and
 shadow copies are single flip-flops on the free clock with a load enable,
@@ -540,7 +577,7 @@ Clocks and test
      - Source
      - Domain
    * - ``clk_smp``
-     - 6.666 ns (150 MHz)
+     - 6.666 ns (150 MHz), 7.5 ns (133 MHz) in ``lluta_trg_deep``
      - chip clock generator, southwest corner
      - datapath, SRAMs, coefficient loader, shadow
    * - ``clk_ring``
@@ -552,8 +589,9 @@ Clocks and test
      - tester, southwest corner
      - every register in shift
 
-The period of ``clk_smp`` is rounded down to 6.666 ns in every constraint,
-so that no check is easier than 150 MHz.
+The period of ``clk_smp`` is rounded down to 6.666 ns in every constraint of
+``lluta_trg``, so that no check is easier than 150 MHz. The constraints of
+``lluta_trg_deep`` use 7.5 ns.
 
 Each functional clock passes a clock controller at its root in
 ``clock_reset``, made of a clock gate and a clock multiplexer. With

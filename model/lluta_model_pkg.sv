@@ -1,9 +1,22 @@
 // Lluta-TRG reference model
 
+`ifndef LLUTA_DEPTH
+`define LLUTA_DEPTH 256
+`endif
+
 package lluta_model_pkg;
 
   import lluta_pkg::TAPS;
   import lluta_pkg::LAG;
+
+  // Delay-line depth: 256 words in lluta_trg, 512 in lluta_trg_deep
+  localparam int DEPTH = `LLUTA_DEPTH;
+  localparam int DELAY_MAX = DEPTH - 2;
+  localparam int DELAY_REFUSED = DEPTH - 1;
+  localparam int BLANK_PIPELINE = 16;
+
+  // DELAY_A and DELAY_B carry D[8] in bit 11 when the line holds 512 words
+  localparam bit [31:0] DELAY_MASK = (DEPTH > 256) ? 32'h0000_0FFF : 32'h0000_07FF;
 
   // Register map of node 0
   localparam int REG_MODE = 'h000;
@@ -59,10 +72,28 @@ package lluta_model_pkg;
   function automatic bit [31:0] register_mask(int address);
     case (address)
       REG_MODE: return 32'h0000_003F;
-      REG_DELAY_A, REG_DELAY_B: return 32'h0000_07FF;
+      REG_DELAY_A, REG_DELAY_B: return DELAY_MASK;
       REG_DESKEW: return 32'h0000_FFFF;
       default: return 32'hFFFF_FFFF;
     endcase
+  endfunction
+
+  // Fields of DELAY_A and DELAY_B
+  function automatic int delay_field(bit [31:0] value);
+    if (DEPTH > 256) return int'({value[11], value[7:0]});
+    return int'(value[7:0]);
+  endfunction
+
+  function automatic bit [31:0] delay_word(int d, int r);
+    bit [31:0] value = 0;
+    value[7:0] = 8'(d);
+    value[10:8] = 3'(r);
+    if (DEPTH > 256) value[11] = d[8];
+    return value;
+  endfunction
+
+  function automatic bit delay_refused(bit [31:0] value);
+    return delay_field(value) == DELAY_REFUSED;
   endfunction
 
   function automatic void registers_reset(ref register_file_t regs);
@@ -78,7 +109,7 @@ package lluta_model_pkg;
     s.polarity = regs[REG_MODE][4];
     s.width_outside = regs[REG_MODE][5];
     for (int c = 0; c < 2; c++) begin
-      s.delay[c] = int'(regs[REG_DELAY_A + c][7:0]);
+      s.delay[c] = delay_field(regs[REG_DELAY_A + c]);
       s.rotation[c] = int'(regs[REG_DELAY_A + c][10:8]);
       s.deskew[c] = int'(regs[REG_DESKEW][8*c +: 8]);
       for (int i = 0; i < 4; i++) begin
@@ -119,6 +150,11 @@ package lluta_model_pkg;
 
   function automatic int max_delay(settings_t s);
     return (s.delay[0] > s.delay[1]) ? s.delay[0] : s.delay[1];
+  endfunction
+
+  // Cycles after a shadow load in which words reaching the hysteresis stage are invalid
+  function automatic int blank_cycles(settings_t s);
+    return BLANK_PIPELINE + max_delay(s);
   endfunction
 
   function automatic int saturate(longint value, int low, int high);
@@ -237,7 +273,7 @@ package lluta_model_pkg;
 
   // Input history and coefficient banks
   class lluta_model;
-    localparam int HISTORY = 1024;
+    localparam int HISTORY = 4 * DEPTH;
 
     bit [127:0] word_data[HISTORY];
     longint word_index[HISTORY];

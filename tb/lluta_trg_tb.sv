@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef LLUTA_TOP
+`define LLUTA_TOP lluta_trg
+`endif
+
 module lluta_trg_tb;
 
   import lluta_pkg::*;
@@ -16,7 +20,7 @@ module lluta_trg_tb;
   localparam int COEF_LAND_MAX = 20;
   localparam int BLANK_SLACK = 4;
   localparam int RESET_DROP = 3;
-  localparam int HISTORY = 1024;
+  localparam int HISTORY = 4 * DEPTH;
   localparam int MAX_PRINTED = 40;
 
   localparam bit [1:0] CMD_READ = 2'd0;
@@ -160,7 +164,7 @@ module lluta_trg_tb;
   logic [7:0] scan_in = 0;
   wire [7:0] scan_out;
 
-  lluta_trg dut (.*);
+  `LLUTA_TOP dut (.*);
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -385,6 +389,11 @@ module lluta_trg_tb;
     return (d < 0) ? fallback : d;
   endfunction
 
+  // Last output cycle that a load's blanking holds invalid
+  function automatic longint blank_end(epoch_t e);
+    return e.lo + blank_cycles(e.s) + OUTPUT_STAGE - HYSTERESIS_STAGE - 1;
+  endfunction
+
   // 0 invalid, 1 valid, 2 either
   function automatic int source_state(settings_t s, longint n);
     int result = 1;
@@ -429,7 +438,7 @@ module lluta_trg_tb;
         if (e_next < 0) begin
           invalid = 1;
           blank_only = 0;
-        end else if (x <= epochs[e_next].lo + 20 + epochs[e_next].max_d) begin
+        end else if (x <= blank_end(epochs[e_next])) begin
           invalid = 1;
           blank_only = 0;
         end
@@ -442,7 +451,7 @@ module lluta_trg_tb;
       longint hi = epochs[e].hi;
       int d_new = epochs[e].max_d;
       int d_any = (epochs[e].max_d_old > d_new) ? epochs[e].max_d_old : d_new;
-      if (!epochs[e].optional && x >= hi + 2 && x <= lo + 20 + d_new) invalid = 1;
+      if (!epochs[e].optional && x >= hi + 2 && x <= blank_end(epochs[e])) invalid = 1;
       else if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK) either = 1;
       if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK && n + HYSTERESIS_STAGE <= hi)
         may_count = 1;
@@ -967,7 +976,7 @@ module lluta_trg_tb;
       end else if (in.command == CMD_WRITE) begin
         if (in.address < CONFIG_REGS) begin
           bit bad = (in.address == REG_DELAY_A || in.address == REG_DELAY_B) &&
-                    in.data[7:0] > 254;
+                    delay_refused(in.data[31:0]);
           if (bad) set = status_bit(STATUS_ERROR) | (ab[1] ? status_bit(STATUS_BUSY) : 4'b0);
           else begin
             set = busy_or_ok(ab);
@@ -1290,8 +1299,8 @@ module lluta_trg_tb;
   task automatic configure(ring_data_t mode, int d_a, int r_a, int d_b, int r_b,
                            int upper = 256, int lower = -256);
     write_register(REG_MODE, mode);
-    write_register(REG_DELAY_A, {21'b0, 3'(r_a), 8'(d_a)});
-    write_register(REG_DELAY_B, {21'b0, 3'(r_b), 8'(d_b)});
+    write_register(REG_DELAY_A, delay_word(d_a, r_a));
+    write_register(REG_DELAY_B, delay_word(d_b, r_b));
     write_register(REG_THRESHOLD, {16'(lower), 16'(upper)});
     apply_settings();
   endtask

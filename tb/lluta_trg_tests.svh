@@ -20,6 +20,7 @@
     bit [7:0] hit;
     int position;
     register_file_t r;
+    bit [31:0] mask;
 
     // interpolation and rounding
     for (int t = 0; t < TAPS; t++) samples[t] = 0;
@@ -111,6 +112,19 @@
     decide(s, st, 0, m, 0, hit, position);
     model_expect("pulse of 6 outside", int'(hit), 'b0000_0100);
     model_expect("pulse of 6 outside position", position, 182);
+
+    // delay fields at the line's depth
+    registers_reset(r);
+    mask = register_mask(REG_DELAY_A);
+    model_expect("DELAY bit 11 writable", int'(mask[11]), (DEPTH > 256) ? 1 : 0);
+    model_expect("D with bit 11 set", delay_field(32'h0000_08FE), (DEPTH > 256) ? 510 : 254);
+    model_expect("D 255 refused", int'(delay_refused(32'h0000_00FF)), (DEPTH > 256) ? 0 : 1);
+    model_expect("D 511 refused", int'(delay_refused(32'h0000_0FFF)), 1);
+    r[REG_DELAY_B] = delay_word(DELAY_MAX, 5);
+    s = settings_from(r);
+    model_expect("largest D", s.delay[1], (DEPTH > 256) ? 510 : 254);
+    model_expect("R beside the largest D", s.rotation[1], 5);
+    model_expect("blanking at the largest D", blank_cycles(s), (DEPTH > 256) ? 526 : 270);
   endfunction
 
   // Helpers
@@ -183,7 +197,7 @@
   endtask
 
   task automatic set_delay(int channel, int d, int r);
-    write_register(REG_DELAY_A + channel, {21'b0, 3'(r), 8'(d)});
+    write_register(REG_DELAY_A + channel, delay_word(d, r));
   endtask
 
   task automatic set_thresholds(int upper, int lower);
@@ -228,6 +242,25 @@
     if (seen.status != STATUS_OK || seen.data != ring_data_t'(expected))
       mismatch("MODE", $sformatf("%s: read %h with status %0d, expected %h", when, seen.data,
                                  seen.status, expected));
+  endtask
+
+  task automatic expect_register(int address, bit [31:0] expected, string when);
+    frame_t seen;
+    ring_do(CMD_READ, 0, address, 0, seen);
+    checks++;
+    if (seen.status != STATUS_OK || seen.data != ring_data_t'(expected))
+      mismatch($sformatf("register %h", address), $sformatf(
+               "%s: read %h with status %0d, expected %h", when, seen.data, seen.status,
+               expected));
+  endtask
+
+  task automatic expect_write(int address, bit [31:0] value, bit [1:0] status, string what);
+    frame_t seen;
+    ring_do(CMD_WRITE, 0, address, value, seen);
+    checks++;
+    if (seen.status != status)
+      mismatch($sformatf("register %h", address), $sformatf(
+               "%s: write of %h answered %0d, expected %0d", what, value, seen.status, status));
   endtask
 
   // Hits counted by hand, beside the model
@@ -325,6 +358,24 @@
       measure = 1;
       steady = 1;
       run_traffic(300);
+      steady = 0;
+      measure = 0;
+    end
+
+    // delays of the deep line, measured like the others
+    if (DEPTH > 256) begin
+      phase("difference, D_A 510 R 6 against D_B 509 R 2");
+      configure(32'h0C, 510, 6, 509, 2, 2000, -2000);
+      measure = 1;
+      steady = 1;
+      run_traffic(600);
+      steady = 0;
+      phase("product, D_A 256 R 1 against D_B 255 R 7");
+      measure = 0;
+      configure(32'h0D, 256, 1, 255, 7, 150, -150);
+      measure = 1;
+      steady = 1;
+      run_traffic(400);
       steady = 0;
       measure = 0;
     end
@@ -542,6 +593,52 @@
       apply_settings();
       run_traffic(80);
     end
+
+    if (DEPTH > 256) test_deep_apply();
+    if ($test$plusargs("apply_in_blanking")) test_apply_in_blanking();
+  endtask
+
+  // Applies to and from D 510 in traffic, each word checked through the blanking
+  task automatic test_deep_apply();
+    source = SOURCE_SINE;
+    write_register(REG_MODE, 32'h0C);
+    set_thresholds(2000, -2000);
+    set_delay(1, 1, 0);
+
+    phase("D_A to 510, blanking of 526 clocks");
+    set_delay(0, 510, 3);
+    apply_settings();
+    run_traffic(60);
+    phase("D_A back to 2");
+    set_delay(0, 2, 6);
+    apply_settings();
+    run_traffic(60);
+  endtask
+
+  // A second load inside the first one's blanking. Each load blanks for
+  // 16 + max(D_A, D_B) of its own, so the first load's longer blanking
+  // must hold after the second one has ended. It runs only with
+  // +apply_in_blanking, because both tops restart the blanking at the
+  // second load and fail it.
+  task automatic test_apply_in_blanking();
+    frame_t seen;
+    source = SOURCE_SINE;
+    write_register(REG_MODE, 32'h0C);
+    set_thresholds(2000, -2000);
+    set_delay(0, 1, 0);
+
+    phase($sformatf("D_B to %0d, then D_B to 1 applied within that blanking", DELAY_MAX));
+    set_delay(1, DELAY_MAX, 5);
+    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+    run_traffic(100);
+    expect_write(REG_DELAY_B, delay_word(1, 0), STATUS_OK, "D_B 1 after the apply's handshake");
+    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
+    phase($sformatf("loads in cycles %0d to %0d and %0d to %0d, blanking to cycles %0d and %0d",
+                    epochs[epochs.size() - 2].lo, epochs[epochs.size() - 2].hi, epochs[$].lo,
+                    epochs[$].hi, blank_end(epochs[epochs.size() - 2]), blank_end(epochs[$])));
+    run_traffic(20);
+    wait_settled();
+    run_traffic(60);
   endtask
 
   task automatic test_coef_reset();
@@ -832,6 +929,40 @@
     run_traffic(80);
     configure(32'h0D, 1, 3, 0, 6, 30000, -30000);
     run_traffic(80);
+
+    if (DEPTH > 256) test_deep_delays();
+  endtask
+
+  // D from 255 to 510, D[8] reaching the datapath through bit 11
+  task automatic test_deep_delays();
+    int plan[6][4] = '{'{255, 0, 256, 7}, '{256, 5, 255, 1}, '{510, 7, 383, 0},
+                       '{300, 2, 510, 6}, '{509, 4, 447, 3}, '{510, 0, 510, 0}};
+    set_deskew(0, 0);
+    for (int i = 0; i < 6; i++) begin
+      phase($sformatf("D_A %0d R_A %0d, D_B %0d R_B %0d, %s", plan[i][0], plan[i][1],
+                      plan[i][2], plan[i][3], (i % 2) ? "product" : "difference"));
+      configure((i % 2) ? 32'h1D : 32'h1C, plan[i][0], plan[i][1], plan[i][2], plan[i][3],
+                (i % 2) ? 2000 : 8000, (i % 2) ? -2000 : -8000);
+      run_traffic(50);
+    end
+
+    // an address wider or narrower than nine bits shows within one turn
+    phase("D 510 while the write pointer wraps three times");
+    run_traffic(3 * DEPTH);
+
+    phase("D 511 refused, D_A 510 kept through the next apply");
+    expect_write(REG_DELAY_A, delay_word(DELAY_REFUSED, 2), STATUS_ERROR, "D 511");
+    expect_register(REG_DELAY_A, delay_word(DELAY_MAX, 0), "after D 511 was refused");
+    set_delay(1, 3, 1);
+    apply_settings();
+    run_traffic(60);
+
+    phase("gaps in smp_valid with D_A 510 R 3 and D_B 257 R 0");
+    valid_gap_every = 9;
+    valid_gap_length = 2;
+    configure(32'h0C, 510, 3, 257, 0, 8000, -8000);
+    run_traffic(150);
+    valid_gap_every = 0;
   endtask
 
   task automatic test_pulse();
@@ -1037,7 +1168,25 @@
       ids.push_back(ring_post(CMD_READ, 0, a, 0));
       foreach (ids[i]) ring_wait(ids[i], seen);
     end
-    phase("refusals: D above 254, read-only, unknown, reserved, no node");
+    if (DEPTH > 256) begin
+      phase("D[8] in bit 11 of DELAY_A and DELAY_B, D 511 refused");
+      expect_write(REG_DELAY_A, 32'h0000_0800, STATUS_OK, "D 256");
+      expect_register(REG_DELAY_A, 32'h0000_0800, "after D 256");
+      expect_write(REG_DELAY_B, 32'h0000_0DFE, STATUS_OK, "D 510 R 5");
+      expect_register(REG_DELAY_B, 32'h0000_0DFE, "after D 510 R 5");
+      expect_write(REG_DELAY_A, 32'h0000_08FF, STATUS_ERROR, "D 511");
+      expect_register(REG_DELAY_A, 32'h0000_0800, "after D 511 was refused");
+      expect_write(REG_DELAY_B, 32'hFFFF_FFFF, STATUS_ERROR, "D 511 R 7 with every bit set");
+      expect_register(REG_DELAY_B, 32'h0000_0DFE, "after D 511 R 7 was refused");
+      expect_write(REG_DELAY_A, 32'h0000_00FF, STATUS_OK, "D 255");
+      expect_register(REG_DELAY_A, 32'h0000_00FF, "after D 255");
+      expect_write(REG_DELAY_B, 32'hA5A5_F7FE, STATUS_OK, "D 254 R 7 with bits above 11");
+      expect_register(REG_DELAY_B, 32'h0000_07FE, "after D 254 R 7");
+      expect_write(REG_DELAY_B, 32'h0000_F9FE, STATUS_OK, "D 510 R 1 with bits above 11");
+      expect_register(REG_DELAY_B, 32'h0000_09FE, "after D 510 R 1");
+    end
+    if (DEPTH > 256) phase("D 255 taken, refusals: read-only, unknown, reserved, no node");
+    else phase("refusals: D above 254, read-only, unknown, reserved, no node");
     ring_do(CMD_WRITE, 0, REG_DELAY_A, 32'h0000_00FF, seen);
     ring_do(CMD_WRITE, 0, REG_DELAY_B, 32'h0000_07FF, seen);
     ring_do(CMD_WRITE, 0, REG_STATUS, 32'h0000_0007, seen);

@@ -13,11 +13,19 @@ rm -rf "$out"
 mkdir -p "$out"
 status=0
 for level in ${CELL_CLASSES_LEVELS:-trg_lane lluta_trg}; do
-  case $level in
-    trg_lane) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" ;;
-    lluta_trg) lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-      $build/trg_lane/final/views/trg_lane.lef" ;;
-  esac
+  # Read the level's macros, and the partition's routed view at a top
+  if ! macros=$(tclsh scripts/level_macros.tcl $level); then
+    echo "cell-classes: FAIL no macros for $level"
+    status=1
+    continue
+  fi
+  lefs="$platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef"
+  for macro in $macros; do
+    lefs="$lefs $sram/$macro.lef"
+  done
+  if [ $level != trg_lane ]; then
+    lefs="$lefs $build/trg_lane/final/views/trg_lane.lef"
+  fi
   echo "cell-classes: $level: reading $(echo $stages | wc -w) stages of $build/$level"
 
   # Write each stage's cells, one session a stage

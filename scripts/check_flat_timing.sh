@@ -4,7 +4,8 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${FLAT_OUT:-$root/build/checks/flat_timing}
-top_run=${FLAT_TOP_RUN:-$root/build/signoff/lluta_trg.full}
+top_level=${FLAT_TOP_LEVEL:-lluta_trg}
+top_run=${FLAT_TOP_RUN:-$root/build/signoff/$top_level.full}
 lane_run=${FLAT_LANE_RUN:-$root/build/signoff/trg_lane.full}
 top_netlist=${FLAT_TOP_NETLIST:-$top_run/layout/final.v}
 lane_netlist=${FLAT_LANE_NETLIST:-$lane_run/layout/final.v}
@@ -31,7 +32,7 @@ spef() {
 # EXTRA_SDC_func or EXTRA_SDC_shift, where set, add files after the top's own.
 top_sdc() {
     local mode=$1 extra=EXTRA_SDC_$1
-    echo "$root/constraints/lluta_trg.$mode.sdc ${!extra:-}"
+    echo "$root/constraints/$top_level.$mode.sdc ${!extra:-}"
 }
 
 # Find every input first
@@ -67,7 +68,7 @@ done
 for mode in $modes; do
     for corner in $corners; do
         say "timing $mode at $corner"
-        CHECK_ROOT=$root CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$out CHECK_TOP_SDC="$(top_sdc $mode)" \
+        CHECK_ROOT=$root CHECK_LEVEL=$top_level CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$out CHECK_TOP_SDC="$(top_sdc $mode)" \
             CHECK_TOP_NETLIST=$top_netlist CHECK_LANE_NETLIST=$lane_netlist \
             CHECK_TOP_SPEF=$(spef top $corner) CHECK_LANE_SPEF=$(spef lane $corner) \
             timeout 3600 sta -no_init -no_splash -threads 1 -exit "$root/scripts/check_flat_timing.tcl" \

@@ -1,6 +1,7 @@
 # Flat timing of the top and its partitions
 
 set root $::env(CHECK_ROOT)
+set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set out $::env(CHECK_OUT)
@@ -19,20 +20,21 @@ set corners {
 }
 lassign [dict get $corners $corner] cell_corner sram_corner
 read_liberty $cells/$cell_corner.lib
-foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+source $root/scripts/level_macros.tcl
+foreach macro [concat [level_macros $root trg_lane] [level_macros $root $level]] {
     read_liberty $srams/${macro}_$sram_corner.lib
 }
 
 # Link both netlists into one flat design
 read_verilog $::env(CHECK_LANE_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
-link_design lluta_trg
+link_design $level
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == trg_lane" *] { get_full_name $cell }]]
 if {[llength $lanes] != 4} {
     say "FAIL [llength $lanes] partitions linked, not 4"
     exit 1
 }
-say "linked lluta_trg with [join $lanes { }]"
+say "linked $level with [join $lanes { }]"
 
 # Parasitics of the top, then of each copy of the partition
 proc read_parasitics {} {
@@ -170,7 +172,7 @@ foreach driver [lrange $bare 0 4] {
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set file [open $out/$mode.$corner.rpt w]
-puts $file "Flat timing of lluta_trg, mode $mode, corner $corner\n"
+puts $file "Flat timing of $level, mode $mode, corner $corner\n"
 close $file
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} >> $out/$mode.$corner.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $out/$mode.$corner.rpt

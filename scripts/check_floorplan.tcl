@@ -50,7 +50,28 @@ set targets {
         scan_free {u_clock_reset.u_smp_control.* u_clock_reset.u_ring_control.*}
     }
 }
+
+# The deep-delay top keeps lluta_trg's die, partitions, pins and chains. Its
+# four 512-word RAMs stand in one row on the south edge, mirrored with their
+# pins up, and its logic fills the band above them and both ends of the strip.
+dict set targets lluta_trg_deep [dict merge [dict remove [dict get $targets lluta_trg] pin_channel] {
+    macros {RM_IHPSG13_2P_512x32_c2_bm_bist 4}
+    die {3282.24 1641.36}
+    partition_places {u_lane0 {20.16 490.98} u_lane1 {835.68 490.98} u_lane2 {1651.20 490.98} u_lane3 {2466.72 490.98}}
+    macro_row {
+        order {u_delay_a.u_low u_delay_a.u_high u_delay_b.u_low u_delay_b.u_high}
+        south 20.16
+        west 80.16
+        gap {40.0 41.0}
+    }
+    logic_band {height 236.0 west 80.0 east 314.0}
+}]
 set target [dict get $targets $level]
+
+# A derivative's settings read its base's through FLOW_ROOT
+if {![info exists ::env(FLOW_ROOT)]} {
+    set ::env(FLOW_ROOT) $root
+}
 
 # Read the layout
 puts "check: $level from $def"
@@ -61,7 +82,7 @@ foreach macro $macro_masters {
     read_lef $sram_dir/lef/$macro.lef
 }
 foreach view $block_masters {
-    read_lef $root/build/$view/views/$view.lef
+    read_lef $root/build/$view/$block_views/$view.lef
 }
 read_def $def
 set block [ord::get_db_block]
@@ -163,13 +184,17 @@ foreach inst [$block getInsts] {
 }
 set orientations [lsort -unique [lmap inst $macros {$inst getOrient}]]
 verdict macro_count [expr {[llength $macros] == $macro_count}] "[llength $macros] of $macro_master"
-verdict macro_orientation [expr {[llength $orientations] && [llength [lsearch -all -inline -not -regexp $orientations {^(R0|MX)$}]] == 0}] \
-    "orientations $orientations, upper R0 with pins down and lower MX with pins up"
+if {[dict exists $target macro_row]} {
+    verdict macro_orientation [expr {$orientations eq "MX"}] "orientations $orientations, every RAM MX with its pins up"
+} else {
+    verdict macro_orientation [expr {[llength $orientations] && [llength [lsearch -all -inline -not -regexp $orientations {^(R0|MX)$}]] == 0}] \
+        "orientations $orientations, upper R0 with pins down and lower MX with pins up"
+}
 set unpaired {}
-set channel [dict get $target pin_channel]
+set channel [expr {[dict exists $target pin_channel] ? [dict get $target pin_channel] : ""}]
 set upper 0
 set lower 0
-foreach inst $macros {
+foreach inst [expr {$channel ne "" ? $macros : {}}] {
     if {[$inst getOrient] ne "R0"} {
         incr lower
         continue
@@ -188,8 +213,10 @@ foreach inst $macros {
         lappend unpaired [$inst getName]
     }
 }
-verdict facing_pairs [expr {![llength $unpaired] && $upper == $lower}] \
-    "$upper unflipped macros each face a mirrored one across a $channel um pin channel [join $unpaired {, }]"
+if {$channel ne ""} {
+    verdict facing_pairs [expr {![llength $unpaired] && $upper == $lower}] \
+        "$upper unflipped macros each face a mirrored one across a $channel um pin channel [join $unpaired {, }]"
+}
 
 # Macros in their places
 if {$level eq "trg_lane"} {
@@ -206,6 +233,46 @@ if {$level eq "trg_lane"} {
     }
     verdict bank_column [expr {![llength $offcentre] && $die_height - $top <= 25.0}] \
         [format "centred column from %.1f um above the south edge to %.1f um below the north edge" $bottom [expr {$die_height - $top}]]
+} elseif {[dict exists $target macro_row]} {
+    # Place is held to 0.25 um, since the macro placer moves a RAM onto its
+    # pins' track grid.
+    set row [dict get $target macro_row]
+    lassign [dict get $row gap] least most
+    set misplaced {}
+    set gaps {}
+    set places {}
+    set previous ""
+    foreach wrapper [dict get $row order] {
+        set inst ""
+        foreach candidate $macros {
+            if {[string match $wrapper.* [$candidate getName]]} {
+                set inst $candidate
+            }
+        }
+        if {$inst eq ""} {
+            lappend misplaced "no RAM in $wrapper"
+            continue
+        }
+        set box [$inst getBBox]
+        lappend places [format "%s %.2f %.2f" $wrapper [um [$box xMin]] [um [$box yMin]]]
+        if {![near [um [$box yMin]] [dict get $row south] 0.25]} {
+            lappend misplaced [format "%s at y %.2f, wants %.2f" $wrapper [um [$box yMin]] [dict get $row south]]
+        }
+        if {$previous eq ""} {
+            if {![near [um [$box xMin]] [dict get $row west] 0.25]} {
+                lappend misplaced [format "%s at x %.2f, wants %.2f" $wrapper [um [$box xMin]] [dict get $row west]]
+            }
+        } else {
+            set gap [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}]
+            lappend gaps [format %.2f $gap]
+            if {$gap < $least || $gap > $most} {
+                lappend misplaced [format "%s %.2f um east of the RAM before it, wants %.0f to %.0f" $wrapper $gap $least $most]
+            }
+        }
+        set previous $inst
+    }
+    verdict delay_row [expr {![llength $misplaced]}] \
+        "[join $places {, }] west to east, gaps $gaps um [join $misplaced {; }]"
 } else {
     set outside {}
     foreach inst $macros {
@@ -283,6 +350,64 @@ if {[dict exists $target partitions]} {
     set ok [expr {$ok && [lsort -unique $turns] eq "R0"}]
     verdict partition_row $ok [format "%d partitions, gutters %s, channels %s, north %s um, orientations %s" \
         [llength $parts] [lmap g $ends {format %.2f $g}] [lmap g $inner {format %.2f $g}] [lmap g [lsort -unique $north] {format %.2f $g}] [lsort -unique $turns]]
+}
+
+# Die and partitions where the base has them
+if {[dict exists $target die]} {
+    lassign [dict get $target die] width height
+    verdict die [expr {[near $die_width $width 0.005] && [near $die_height $height 0.005]
+        && [$die xMin] == 0 && [$die yMin] == 0}] \
+        [format "%.2f x %.2f um, wants %.2f x %.2f um" $die_width $die_height $width $height]
+}
+if {[dict exists $target partition_places]} {
+    set moved {}
+    dict for {name place} [dict get $target partition_places] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend moved "no $name"
+            continue
+        }
+        set box [$inst getBBox]
+        lassign $place x y
+        if {![near [um [$box xMin]] $x 0.005] || ![near [um [$box yMin]] $y 0.005] || [$inst getOrient] ne "R0"} {
+            lappend moved [format "%s at %.2f %.2f %s, wants %.2f %.2f R0" $name [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $x $y]
+        }
+    }
+    verdict partition_places [expr {![llength $moved]}] \
+        "[dict size [dict get $target partition_places]] partitions at the base's places [join $moved {; }]"
+}
+
+# Logic in the band above the RAMs and at both ends of the strip
+# The band runs from the RAMs' pin-side halo up to the blockage below the
+# partitions' row, and every standard cell must lie in it or at an end.
+if {[dict exists $target logic_band] && [llength $macros] && [info exists parts] && [llength $parts]} {
+    lassign [dict get $target logic_band] - height - west - east
+    set boxes [lsort -real -index 0 [lmap inst $macros {
+        set box [$inst getBBox]
+        list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    }]]
+    set band_bottom [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $pin_side}]
+    set band_top [expr {[tcl::mathfunc::min {*}[lmap inst $parts {um [[$inst getBBox] yMin]}]] - $lane_halo}]
+    set west_end [expr {[lindex $boxes 0 0] - $flank}]
+    set east_end [expr {[lindex $boxes end 2] + $flank}]
+    set column [expr {[lindex $boxes 0 0] - [um [$die xMin]]}]
+    set strip [expr {[um [$core xMax]] - $east_end}]
+    set stray {}
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set cbox [$cell getBBox]
+        set x1 [um [$cbox xMin]]
+        set y1 [um [$cbox yMin]]
+        set x2 [um [$cbox xMax]]
+        set y2 [um [$cbox yMax]]
+        if {$y2 > $band_top + 0.001 || ($y1 < $band_bottom - 0.001 && $x2 > $west_end + 0.001 && $x1 < $east_end - 0.001)} {
+            lappend stray [$cell getName]
+        }
+    }
+    set band [expr {$band_top - $band_bottom}]
+    verdict logic_band [expr {[near $band $height 1.0] && [near $column $west 1.0] && [near $strip $east 3.0] && ![llength $stray]}] \
+        [format "band %.2f um tall (wants %.0f), west column %.2f um (wants %.0f), east strip %.2f um (wants %.0f), %d cells elsewhere %s" \
+            $band $height $column $west $strip $east [llength $stray] [join [lrange $stray 0 4] {, }]]
 }
 
 # Routing layers against the limits

@@ -16,7 +16,6 @@ SMP_PHASES = [0.0, 1.0, 2.3, 3.333, 4.4, 5.7]
 RING_PHASES = [0.0, 8.3, 17.5, 25.0, 33.3, 41.7]
 MARGIN = 48
 WAIT_CYCLES = 8
-SMP_PERIOD = 6.666
 
 # The reset distribution is loaded inactive, so that capture runs out of
 # reset.
@@ -202,8 +201,9 @@ def capture(folder, chains, threads):
 # Delay of the scan_en tree against the controllers' wait
 # A partition's own tree is added to the top's arrival at its pins.
 def scan_enable_delay(root, folder, arguments):
+    top_level = arguments.top_level
     latest = {}
-    for level in ("trg_lane", "lluta_trg"):
+    for level in ("trg_lane", top_level):
         log = f"{folder}/scan_enable_{level}.log"
         environment = dict(os.environ, CHECK_ROOT=root, CHECK_LEVEL=level, CHECK_TOP_DEF=arguments.top_def,
                            CHECK_LANE_DEF=arguments.lane_def, CHECK_LANE_LEF=arguments.lane_lef)
@@ -219,10 +219,10 @@ def scan_enable_delay(root, folder, arguments):
             progress(f"scan_en tree: FAIL {level} not timed (exit {status}), see {log}")
             return False
     lane = max(value for (level, _), value in latest.items() if level == "trg_lane")
-    top = max(value for (level, kind), value in latest.items() if level == "lluta_trg" and kind != "block")
-    through = latest.get(("lluta_trg", "block"), 0.0) + lane
+    top = max(value for (level, kind), value in latest.items() if level == top_level and kind != "block")
+    through = latest.get((top_level, "block"), 0.0) + lane
     tree = max(top, through)
-    wait = WAIT_CYCLES * SMP_PERIOD
+    wait = WAIT_CYCLES * arguments.smp_period
     verdict = "PASS" if tree < wait else "FAIL"
     progress(f"scan_en tree: {tree:.2f} ns at most (top {top:.2f} ns, through the partitions {through:.2f} ns) "
              f"against the wait of {WAIT_CYCLES} clk_smp cycles, {wait:.1f} ns: {verdict}")
@@ -245,15 +245,17 @@ def shift_untimed(root, folder, arguments):
         progress(f"shift D pins: constraints patched with {arguments.shift_patch}")
         constraints = f"{copy}/constraints"
     passed = True
-    for level, routed in (("trg_lane", arguments.lane_routed_def), ("lluta_trg", arguments.top_routed_def)):
+    for level, routed in (("trg_lane", arguments.lane_routed_def), (arguments.top_level, arguments.top_routed_def)):
         log = f"{folder}/shift_untimed_{level}.log"
-        environment = dict(os.environ, CHECK_ROOT=root, CHECK_LEVEL=level, CHECK_ROUTED_DEF=routed,
-                           CHECK_LANE_LEF=arguments.lane_lef, CHECK_SHIFT_SDC=f"{constraints}/{level}.shift.sdc",
-                           CHECK_OUT=folder)
+        environment = dict(os.environ, CHECK_ROOT=root, CHECK_LEVEL=level, CHECK_ROUTED_DEF=os.path.abspath(routed),
+                           CHECK_LANE_LEF=os.path.abspath(arguments.lane_lef),
+                           CHECK_SHIFT_SDC=os.path.abspath(f"{constraints}/{level}.shift.sdc"), CHECK_OUT=os.path.abspath(folder))
+        # A derivative's constraints read its base's from the working folder
         with open(log, "w") as file:
             status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                      f"{root}/scripts/check_scan_enable.tcl"],
-                                    stdout=file, stderr=subprocess.STDOUT, env=environment, timeout=1200).returncode
+                                    stdout=file, stderr=subprocess.STDOUT, env=environment, timeout=1200,
+                                    cwd=os.path.dirname(constraints)).returncode
         for line in lines_of(log, "scan_en:"):
             progress(line)
         if status or not any(" PASS " in line for line in lines_of(log, "scan_en:")):
@@ -266,6 +268,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--top-level", default="lluta_trg")
+    parser.add_argument("--smp-period", type=float, required=True, help="clk_smp period of the top, ns")
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lane-lef", required=True)
@@ -282,7 +286,8 @@ def main():
             progress(f"FAIL no netlist {path}")
             return 1
     os.makedirs(f"{folder}/trg_lane", exist_ok=True)
-    os.makedirs(f"{folder}/lluta_trg", exist_ok=True)
+    top_level = arguments.top_level
+    os.makedirs(f"{folder}/{top_level}", exist_ok=True)
 
     # Models and chains from the netlists
     liberty = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -292,7 +297,7 @@ def main():
         progress("FAIL cell models")
         return 1
     if subprocess.run([sys.executable, f"{root}/scripts/check_scan_chains.py", "--partition", arguments.lane,
-                       "--top", arguments.top, f"{folder}/chains.json"]).returncode:
+                       "--top", arguments.top, "--top-module", top_level, f"{folder}/chains.json"]).returncode:
         progress("FAIL chains")
         return 1
     with open(f"{folder}/chains.json") as file:
@@ -301,8 +306,10 @@ def main():
     sram = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     lane_sources = [f"{folder}/cells.v", own_gate, f"{sram}/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
                     f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", arguments.lane]
-    top_sources = lane_sources + [f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-                                  f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", arguments.top]
+    macros = subprocess.run(["tclsh", f"{root}/scripts/level_macros.tcl", top_level],
+                            capture_output=True, text=True, check=True).stdout.split()
+    top_sources = lane_sources + [f"{sram}/{macro}.v" for macro in macros] + \
+        [f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", arguments.top]
     bench = f"{root}/tests/scan/scan_tb.sv"
     passed = True
 
@@ -315,16 +322,17 @@ def main():
         passed = False
 
     # Flush the top's chains, then capture at several phases
-    top_folder = f"{folder}/lluta_trg"
-    if build("lluta_trg", top_folder, top_sources + [bench], [], arguments.threads):
-        passed = flush("lluta_trg", top_folder, chains["lluta_trg"], 2) and passed
+    top_folder = f"{folder}/{top_level}"
+    top_defines = [f"-DLLUTA_TOP={top_level}", f"-DLLUTA_SMP_PERIOD={arguments.smp_period}"]
+    if build(top_level, top_folder, top_sources + [bench], top_defines, arguments.threads):
+        passed = flush(top_level, top_folder, chains[top_level], 2) and passed
         try:
-            passed = capture(top_folder, chains["lluta_trg"], arguments.threads) and passed
+            passed = capture(top_folder, chains[top_level], arguments.threads) and passed
         except ValueError as error:
             progress(f"capture: FAIL {error}")
             passed = False
     else:
-        progress(f"lluta_trg: FAIL the model did not build, see {top_folder}/build.log")
+        progress(f"{top_level}: FAIL the model did not build, see {top_folder}/build.log")
         passed = False
 
     passed = scan_enable_delay(root, folder, arguments) and passed

@@ -137,8 +137,8 @@ def partition_chains(path):
 
 
 # Trace every chain of the top through its partitions
-def top_chains(path, lane_chains):
-    netlist = Netlist(path, "lluta_trg")
+def top_chains(path, lane_chains, top):
+    netlist = Netlist(path, top)
     chains = []
     for k in range(CHAINS):
         net = f"scan_in[{k}]"
@@ -184,6 +184,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top")
+    parser.add_argument("--top-module", default="lluta_trg")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -195,13 +196,14 @@ def main():
             flops = sum(1 for cell in chain["cells"] if not cell["lockup"])
             progress(f"trg_lane chain {k}: {flops} flip-flops, {'inverting' if chain['parity'] else 'not inverting'}")
         if arguments.top:
-            top, chains = top_chains(arguments.top, lane_chains)
-            complete = check_coverage(top, chains, "lluta_trg") and complete
-            result["lluta_trg"] = chains
+            level = arguments.top_module
+            top, chains = top_chains(arguments.top, lane_chains, level)
+            complete = check_coverage(top, chains, level) and complete
+            result[level] = chains
             for k, chain in enumerate(chains):
                 flops = sum(1 for cell in chain["cells"] if not cell["lockup"])
                 parts = " + ".join(str(count) for count in chain["segments"])
-                progress(f"lluta_trg chain {k}: {flops} flip-flops ({parts}), {'inverting' if chain['parity'] else 'not inverting'}")
+                progress(f"{level} chain {k}: {flops} flip-flops ({parts}), {'inverting' if chain['parity'] else 'not inverting'}")
     except (ValueError, KeyError) as error:
         print(f"chains: FAIL {error}")
         return 1

@@ -146,13 +146,17 @@ proc through_buffers {net} {
 }
 
 set level $::env(CHECK_LEVEL)
-if {$level eq "trg_lane"} {
-    set lefs [list $sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
-    set libs [list $sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
-} else {
+source $::env(CHECK_ROOT)/scripts/level_macros.tcl
+set lefs {}
+set libs {}
+foreach macro [level_macros $::env(CHECK_ROOT) $level] {
+    lappend lefs $sram/lef/$macro.lef
+    lappend libs $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+if {$level ne "trg_lane"} {
     set views [file dirname $::env(CHECK_LANE_LEF)]
-    set lefs [list $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $::env(CHECK_LANE_LEF)]
-    set libs [list $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $views/trg_lane_slow.lib]
+    lappend lefs $::env(CHECK_LANE_LEF)
+    lappend libs $views/trg_lane_slow.lib
 }
 
 # Untimed data pins in shift, on the routed level

@@ -6,18 +6,19 @@ import glob
 import json
 import os
 import re
+import subprocess
 import sys
 
 import numpy
 
 HOLD_SHARE_LIMIT = 10.0
-# release 1.1 target for the top
-HOLD_SHARE_TARGET = {"lluta_trg": 3.3}
+# release 1.1 target for the top, kept by the deep-delay top of release 2.1
+HOLD_SHARE_TARGET = {"lluta_trg": 3.3, "lluta_trg_deep": 3.3}
 UTILIZATION_AIM = 52.0
 CHANNEL_LIMIT = 30.0
 IR_DROP_LIMIT = 3.0
-# release 2.0 caps at the workload, mW
-POWER_LIMIT = {"trg_lane": 17.5, "lluta_trg": 140.0}
+# release 2.0 and 2.1 caps at the workload, mW
+POWER_LIMIT = {"trg_lane": 17.5, "lluta_trg": 140.0, "lluta_trg_deep": 140.0}
 POWER_GROUPS = ("clock", "sequential", "combinational", "macro", "pad", "internal", "switching", "leakage")
 PARTITIONS = 4
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -33,7 +34,6 @@ SPARE_GROUPS = {
 }
 SPARE_KINDS = ("dff", "inv", "nand2", "nor2", "buf1", "and2", "or2", "xor2", "xnor2", "mux2",
                "aoi21", "oai21", "buf4", "delay", "diode")
-LEVELS = ("trg_lane", "lluta_trg")
 # pins that the flow wires on every spare flip-flop, used or not
 SPARE_WIRED_PINS = {"CLK", "RESET_B", "SCD", "SCE"}
 TIE_MASTER = re.compile(r"^sg13g2_tie(hi|lo)$")
@@ -381,7 +381,7 @@ def check_level(verdicts, root, level, layout, masters, change=None):
             f"by cells and banks, outline sized for {UTILIZATION_AIM:.0f}%")
 
     # Channels and end gutters between the partitions
-    if level == "lluta_trg":
+    if level != "trg_lane":
         lanes = sorted((c for c in components if c["master"] == "trg_lane" and c["place"]), key=lambda c: c["place"][0])
         if len(lanes) != 4:
             verdicts.judge(f"{level} channels", False, f"{len(lanes)} placed partitions, not 4")
@@ -410,11 +410,13 @@ def check_level(verdicts, root, level, layout, masters, change=None):
 
 
 # Worst static IR drop of a level's sign-off run
-def ir_drop(report, shown):
+def ir_drop(report, shown, level):
     if not os.path.exists(report):
         return None, f"no report {shown}"
     with open(report) as file:
         data = json.load(file)
+    if data.get("top") != level:
+        return None, f"{shown}, a run of {data.get('top')}"
     figures = {key: value for key, value in data.get("figures", {}).items() if key.startswith("ir_drop_pct")}
     figures.update({key: value for key, value in data.get("checks", {}).get("ir", {}).get("figures", {}).items()
                     if key.startswith("ir_drop_pct")})
@@ -426,11 +428,13 @@ def ir_drop(report, shown):
 
 
 # Power figures of a level's sign-off run and the partition power it counts
-def power_figures(report, shown):
+def power_figures(report, shown, level):
     if not os.path.exists(report):
         return None, None, f"no report {shown}"
     with open(report) as file:
         data = json.load(file)
+    if data.get("top") != level:
+        return None, None, f"{shown} is a run of {data.get('top')}"
     check = data.get("checks", {}).get("power", {})
     figures = {key: value["value"] if isinstance(value, dict) else value
                for key, value in check.get("figures", {}).items() if key.endswith("_power_mw") or key == "power_mw"}
@@ -444,10 +448,10 @@ def power_figures(report, shown):
     return figures, counted, f"{shown}, verdict {data.get('verdict', '?')}"
 
 
-def check_power(verdicts, root, reports):
+def check_power(verdicts, root, top_level, reports):
     levels = {}
-    for level in LEVELS:
-        figures, counted, source = power_figures(reports[level], os.path.relpath(reports[level], root))
+    for level in ("trg_lane", top_level):
+        figures, counted, source = power_figures(reports[level], os.path.relpath(reports[level], root), level)
         say(f"{level} power: {source}")
         if figures is None:
             verdicts.judge(f"{level} power", False, source)
@@ -456,12 +460,13 @@ def check_power(verdicts, root, reports):
                            if group + "_power_mw" in figures)
         say(f"{level} power by group (mW): {groups}")
         levels[level] = (figures["power_mw"], counted)
-    if len(levels) != len(LEVELS):
+    if len(levels) != 2:
         return
 
     # Add the four partitions to the top's own cells and RAMs
+    limit = POWER_LIMIT[top_level]
     lane, _ = levels["trg_lane"]
-    top, counted = levels["lluta_trg"]
+    top, counted = levels[top_level]
     if counted is None:
         verdicts.judge("power_sum", False, "the top's power check does not say what each partition counts with")
         return
@@ -471,15 +476,19 @@ def check_power(verdicts, root, reports):
                    f"{lane:.2f} mW (limit {POWER_LIMIT['trg_lane']})")
     verdicts.judge("power_counted", abs(counted - lane) < 0.01,
                    f"the top counts each partition at {counted:.2f} mW, the partition's run gives {lane:.2f} mW")
-    verdicts.judge("power_sum", total <= POWER_LIMIT["lluta_trg"],
+    verdicts.judge("power_sum", total <= limit,
                    f"top's own {own:.2f} mW + {PARTITIONS} x {lane:.2f} mW = {total:.2f} mW "
-                   f"(limit {POWER_LIMIT['lluta_trg']:.0f}, sign-off's top figure {top:.2f} mW)")
+                   f"(limit {limit:.0f}, sign-off's top figure {top:.2f} mW)")
 
 
 def main():
+    # The top's options are named after it, so it is read first
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-    for level in LEVELS:
+    parser.add_argument("--top", default="lluta_trg", choices=sorted(set(POWER_LIMIT) - {"trg_lane"}))
+    top = parser.parse_known_args()[0].top
+    levels = ("trg_lane", top)
+    for level in levels:
         parser.add_argument(f"--{level}-def", default="")
         parser.add_argument(f"--{level}-report", default="")
         parser.add_argument(f"--{level}-change", default="", help="change file whose used spares are reported")
@@ -489,13 +498,16 @@ def main():
 
     platform = f"{os.environ['FLOW_HOME']}/platforms/ihp-sg13g2/lef"
     sram = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/lef"
-    lefs = [f"{platform}/sg13g2_stdcell.lef", f"{sram}/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
-            f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+    macros = []
+    for level in levels:
+        macros += subprocess.run(["tclsh", f"{root}/scripts/level_macros.tcl", level],
+                                 capture_output=True, text=True, check=True).stdout.split()
+    lefs = [f"{platform}/sg13g2_stdcell.lef"] + [f"{sram}/{macro}.lef" for macro in macros]
     # the top is laid out on the partition's routed views
     lane_lef = f"{root}/build/trg_lane/final/views/trg_lane.lef"
     masters = read_lef(lefs + ([lane_lef] if os.path.exists(lane_lef) else []))
 
-    for level in LEVELS:
+    for level in levels:
         layout = getattr(arguments, f"{level}_def") or latest_layout(root, level)
         if not layout or not os.path.exists(layout):
             verdicts.judge(f"{level} layout", False, f"no layout {layout or 'under build/' + level}")
@@ -508,19 +520,19 @@ def main():
 
     # Both levels' drops add at the partition's cells
     drops = {}
-    for level in LEVELS:
+    for level in levels:
         report = getattr(arguments, f"{level}_report") or f"{root}/build/signoff/{level}.full/report.json"
-        drops[level], source = ir_drop(report, os.path.relpath(report, root))
+        drops[level], source = ir_drop(report, os.path.relpath(report, root), level)
         say(f"{level} ir drop: {'%.2f%%' % drops[level] if drops[level] is not None else 'none'} from {source}")
     if None in drops.values():
         verdicts.judge("ir_drop_sum", False, "no report with a drop for " + " and ".join(level for level, drop in drops.items() if drop is None))
     else:
         total = sum(drops.values())
         verdicts.judge("ir_drop_sum", total <= IR_DROP_LIMIT,
-                       f"{drops['trg_lane']:.2f}% + {drops['lluta_trg']:.2f}% = {total:.2f}% (limit {IR_DROP_LIMIT:.0f}%)")
+                       f"{drops['trg_lane']:.2f}% + {drops[top]:.2f}% = {total:.2f}% (limit {IR_DROP_LIMIT:.0f}%)")
 
-    check_power(verdicts, root, {level: getattr(arguments, f"{level}_report")
-                                 or f"{root}/build/signoff/{level}.full/report.json" for level in LEVELS})
+    check_power(verdicts, root, top, {level: getattr(arguments, f"{level}_report")
+                                      or f"{root}/build/signoff/{level}.full/report.json" for level in levels})
 
     say("PASS" if not verdicts.failed else f"FAIL {', '.join(verdicts.failed)}")
     return 0 if not verdicts.failed else 1

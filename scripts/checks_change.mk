@@ -53,7 +53,7 @@ four-state-spares-change:
 # The partition's routed netlist goes with the routed top, and the scan_en
 # tree is timed on the routed DEFs.
 check-scan-change:
-	@python3 scripts/check_scan.py --lane $(CHANGE_LANE_NETLIST) --top $(CHANGE_TOP_NETLIST) \
+	@python3 scripts/check_scan.py --lane $(CHANGE_LANE_NETLIST) --top $(CHANGE_TOP_NETLIST) --smp-period $(SMP_PERIOD_lluta_trg) \
 	  --lane-def $(CHANGE_LANE_DEF) --top-def $(CHANGE_TOP_DEF) --lane-lef $(SCAN_LANE_LEF) \
 	  --lane-routed-def $(CHANGE_LANE_DEF) --top-routed-def $(CHANGE_TOP_DEF) \
 	  --out $(CHANGE_CHECKS)/scan --threads $(THREADS)

@@ -15,6 +15,11 @@ proc note {text} {
     puts "clock: $::level $::corner: $text"
 }
 
+# A derivative's settings read its base's through FLOW_ROOT
+if {![info exists ::env(FLOW_ROOT)]} {
+    set ::env(FLOW_ROOT) $root
+}
+
 # Read the level's settings for its macros, blocks and clock controllers
 set level_settings [open $root/flow/$level/setup.tcl]
 eval [read $level_settings]

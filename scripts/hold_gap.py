@@ -2,6 +2,7 @@
 # Hold slack of the flow against sign-off's, endpoint by endpoint
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -52,9 +53,17 @@ def signoff_slacks(table):
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--run", required=True, help="sign-off run folder")
+parser.add_argument("--level", help="level that the run must be of")
 parser.add_argument("--worst", type=int, default=300)
 parser.add_argument("--corner", default="fast_1p32V_m40C")
 args = parser.parse_args()
+
+# Refuse another level's run
+if args.level:
+    report = f"{args.run}/report.json"
+    top = json.load(open(report)).get("top") if os.path.isfile(report) else None
+    if top != args.level:
+        sys.exit(f"hold-gap: FAIL {args.run} is a run of {top or 'no known level'}, not of {args.level}")
 
 flow = flow_slacks(args.log)
 for scene, mode in SCENES.items():

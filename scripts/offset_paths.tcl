@@ -26,12 +26,13 @@ proc worst {side direction pins} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
-# Write each SRAM's read and input slacks
+# Write the read and input slacks of each SRAM of the level's own masters
+set srams [level_macros $root $level]
 set file [open $out w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+    if {![$master isBlock] || [$master getName] ni $srams} continue
     set name [$inst getName]
     set outputs {}
     set inputs {}
@@ -50,4 +51,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr count
 }
 close $file
-say "$count SRAMs written to [file tail $out]"
+say "$count SRAMs of $srams written to [file tail $out]"

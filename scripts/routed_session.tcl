@@ -8,10 +8,11 @@ set corners {
 }
 lassign [dict get $corners $corner] cell_corner sram_corner lane_corner
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+source $root/scripts/level_macros.tcl
+foreach macro [level_macros $root $level] {
     read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
-if {$level eq "lluta_trg"} {
+if {$level ne "trg_lane"} {
     read_liberty $root/build/trg_lane/final/views/trg_lane_$lane_corner.lib
 }
 
@@ -19,6 +20,10 @@ if {$level eq "lluta_trg"} {
 # EXTRA_SDC_func or EXTRA_SDC_shift, where set, add constraint files after
 # the level's own, as a change brings them.
 read_db $run/layout/final.odb
+if {[[ord::get_db_block] getName] ne $level} {
+    say "FAIL $run holds [[ord::get_db_block] getName], not $level"
+    exit 1
+}
 read_spef $run/parasitics/$cell_corner.spef
 set ::clock_tree_built 1
 set_operating_conditions -analysis_type on_chip_variation

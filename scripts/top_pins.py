@@ -2,6 +2,7 @@
 # Top-level pin list and comparison
 
 import argparse
+import os
 import re
 import sys
 
@@ -12,6 +13,8 @@ def progress(text):
 
 # Read the die area and every pin of a DEF as one line each
 def pin_lines(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"check-top-pins: FAIL no layout {path}")
     with open(path) as file:
         text = file.read()
     die = re.search(r"^DIEAREA (.*?) ;", text, re.M)

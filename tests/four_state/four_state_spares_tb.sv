@@ -2,9 +2,14 @@
 
 `timescale 1ns/1ps
 
+// The clk_smp period of the top, lluta_trg's unless defined
+`ifndef LLUTA_SMP_PERIOD
+`define LLUTA_SMP_PERIOD 6.666
+`endif
+
 module four_state_spares_tb;
 
-  localparam real SMP_PERIOD = 6.666;
+  localparam real SMP_PERIOD = `LLUTA_SMP_PERIOD;
   localparam real RING_PERIOD = 50.0;
   localparam int RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 20;

@@ -2,11 +2,19 @@
 
 `timescale 1ns/1ps
 
+// The top and its clk_smp period, lluta_trg's unless defined
+`ifndef LLUTA_TOP
+`define LLUTA_TOP lluta_trg
+`endif
+`ifndef LLUTA_SMP_PERIOD
+`define LLUTA_SMP_PERIOD 6.666
+`endif
+
 module four_state_tb;
 
   import lluta_pkg::*;
 
-  localparam real SMP_PERIOD = 6.666;
+  localparam real SMP_PERIOD = `LLUTA_SMP_PERIOD;
   localparam real RING_PERIOD = 50.0;
 
   // Outputs may be unknown for this many cycles of their own clock after
@@ -51,7 +59,7 @@ module four_state_tb;
   always #(SMP_PERIOD / 2) clk_smp = !clk_smp;
   always #(RING_PERIOD / 2) clk_ring = !clk_ring;
 
-  lluta_trg dut (.*);
+  `LLUTA_TOP dut (.*);
 
   // Checks
   // Each domain's outputs are checked at every falling edge of its clock

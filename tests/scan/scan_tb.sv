@@ -2,10 +2,18 @@
 
 `timescale 1ns/1ps
 
+// The top and its clk_smp period, lluta_trg's unless defined
+`ifndef LLUTA_TOP
+`define LLUTA_TOP lluta_trg
+`endif
+`ifndef LLUTA_SMP_PERIOD
+`define LLUTA_SMP_PERIOD 6.666
+`endif
+
 module scan_tb;
 
   localparam real SHIFT_PERIOD = 40.0;
-  localparam real SMP_PERIOD = 6.666;
+  localparam real SMP_PERIOD = `LLUTA_SMP_PERIOD;
   localparam real RING_PERIOD = 50.0;
   localparam int MAX_CYCLES = 4096;
   localparam int MAX_PRINTED = 10;
@@ -88,7 +96,7 @@ module scan_tb;
   wire [7:0]   trig_hit;
   wire [8:0]   trig_position;
 
-  lluta_trg dut (
+  `LLUTA_TOP dut (
     .clk_smp          (clk_smp),
     .clk_ring         (clk_ring),
     .scan_clk         (scan_clk),

@@ -122,3 +122,26 @@ equiv-top-final: $(SYNTH)/lluta_trg/synth.v $(TOP_FINAL_NETLIST)
 		$(THREADS) > $(TOP_FINAL_JOB)/job.yaml
 	cd $$(realpath $(TOP_FINAL_JOB)) && eqcheck --config job.yaml 2>&1 | tee run.log; \
 		exit $${PIPESTATUS[0]}
+
+# Equivalence of the routed deep-delay top, held as equiv-top-final holds
+# lluta_trg, with its own RTL list, synthesis hints and 512-word RAMs
+DEEP_FINAL_NETLIST ?= $(BUILD)/lluta_trg_deep/7_finish/lluta_trg_deep.v
+DEEP_EQUIV_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+DEEP_FINAL_JOB = $(EQUIV)/lluta_trg_deep_final$(equiv_fault)
+
+.PHONY: equiv-deep-final
+equiv-deep-final: $(SYNTH)/lluta_trg_deep/synth.v $(DEEP_FINAL_NETLIST)
+	rm -rf $(DEEP_FINAL_JOB)
+	mkdir -p $(DEEP_FINAL_JOB)/in
+	gatesyn ref --top lluta_trg_deep --lib $(word 1,$(DEEP_EQUIV_LIBS)) --lib $(word 2,$(DEEP_EQUIV_LIBS)) \
+		--blackbox trg_lane --remove-port scan_out --ignore-assertions -o $(DEEP_FINAL_JOB)/in/ref.v $(DEEP_RTL_FILES)
+	cp -r $(SYNTH)/lluta_trg_deep/stages $(DEEP_FINAL_JOB)/in/
+	tclsh tools/equiv/drop_outputs.tcl $(DEEP_FINAL_NETLIST) scan_out > $(DEEP_FINAL_JOB)/outputs.v
+	tclsh tools/equiv/hold_pins.tcl $(DEEP_FINAL_JOB)/outputs.v 'scan_lockup_*' RESET_B 0 \
+		> $(DEEP_FINAL_JOB)/held.v
+	$(call equiv_netlist,$(DEEP_FINAL_JOB)/held.v,$(DEEP_FINAL_JOB)/in/final.v)
+	tclsh tools/equiv/job.tcl tools/equiv/final_top.yaml lluta_trg_deep final.v "$(DEEP_EQUIV_LIBS)" \
+		$(THREADS) > $(DEEP_FINAL_JOB)/job.yaml
+	cd $$(realpath $(DEEP_FINAL_JOB)) && eqcheck --config job.yaml 2>&1 | tee run.log; \
+		exit $${PIPESTATUS[0]}

@@ -354,6 +354,110 @@ the later tree was not isolated. Run 33's tree, built anew at 6.666 ns,
 puts ``clk_ring`` 0.203 ns behind ``clk_smp``, and its paths were not
 listed with ``make clock-path-top``.
 
+Offsets at the deep-delay top
+-----------------------------
+
+``lluta_trg_deep`` schedules the same single offset as ``lluta_trg``: its
+four 512-word RAMs leave ``clk_smp`` before the tree and hang on a branch
+from the root, planned 1.0 ns ahead of the registers. The RAMs stand in one
+row on the south edge next to the root at the southwest corner, so the
+branch leaves the trunk at the root itself and shares nothing else with the
+registers' tree (``doc/floorplan.rst``, section Deep-delay top). The read
+needs the offset more than in ``lluta_trg``: the 512x32 RAM's access is
+6.56 to 6.72 ns at the slow corner in its Liberty, against 5.32 ns for the
+256x32. The figures come from the derivative's development build (run 35),
+measured as for ``lluta_trg`` with ``make clock-report-deep`` and ``make
+report-offset-paths`` on its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Paths that need it
+     - Planned (ns)
+     - Slow, 1.08 V, 125 C, ``A_CLK`` / ``B_CLK`` (ns)
+     - Fast, 1.32 V, -40 C, ``A_CLK`` / ``B_CLK`` (ns)
+     - Hold beside, fast (ns)
+   * - ``u_delay_a.u_low``
+     - read data to ``u_delay_a.read_data``, and address, write data and
+       enables from the registers in the band above the row
+     - 1.0
+     - 1.133 / 1.133
+     - 0.525 / 0.525
+     - +1.702
+   * - ``u_delay_a.u_high``
+     - the same for the second RAM of channel A
+     - 1.0
+     - 1.146 / 1.145
+     - 0.538 / 0.537
+     - +1.675
+   * - ``u_delay_b.u_low``
+     - the same for channel B, into ``u_delay_b.read_data``
+     - 1.0
+     - 1.140 / 1.140
+     - 0.531 / 0.532
+     - +1.689
+   * - ``u_delay_b.u_high``
+     - the same for the second RAM of channel B, the farthest from the
+       sample pins
+     - 1.0
+     - 1.129 / 1.129
+     - 0.521 / 0.521
+     - +1.699
+
+Each offset is within the limit of 1.5 ns. The paths beside the RAMs have
+this slack, worst of the four RAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow (ns)
+     - Fast (ns)
+   * - RAM read, setup
+     - +0.854
+     - +4.961
+   * - RAM read, hold
+     - +4.856
+     - +1.675
+   * - RAM inputs, setup
+     - +3.051
+     - +5.586
+   * - RAM inputs, hold
+     - +0.759
+     - +0.285
+
+The read at the slow corner keeps +0.854 ns, close to the +0.86 ns that
+the period's derivation expects with 1.05 ns of offset. Without the offset
+it would miss by about 0.28 ns, since the RAMs' clock is 1.13 ns early. The
+RAM inputs would then miss hold at the fast corner by about 0.24 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock of ``lluta_trg_deep``
+     - Registers
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, fast (ns)
+   * - ``clk_smp``
+     - 2,782
+     - 3.869
+     - 0.127
+     - 1.766
+     - 0.160
+   * - ``clk_ring``
+     - 570
+     - 4.017
+     - 0.048
+     - 1.849
+     - 0.125
+
+The partitions' ``clk_smp`` pins arrive at 1.411 to 1.523 ns at the slow
+corner and their registers at 3.572 to 3.672 ns, as in ``lluta_trg``.
+Insertion stays within 5.1 ns and skew within 0.8 ns.
+
 Hold-buffer area
 ----------------
 
@@ -406,8 +510,9 @@ leave fewer cells to count against (``runs/cell_classes.rst``). In shift,
 Measuring the offsets
 ---------------------
 
-Run ``make clock-report-lane`` after ``make final-lane`` and
-``make clock-report-top`` after ``make final-top``. Each reads the finished
+Run ``make clock-report-lane`` after ``make final-lane``, ``make
+clock-report-top`` after ``make final-top`` and ``make clock-report-deep``
+after ``make final-deep``. Each reads the finished
 level with its parasitics in one session for each corner and writes
 ``build/<level>/clock/clock_slow.rpt`` and ``clock_fast.rpt``, with every
 sink's arrival in the ``.tsv`` beside each. The script

@@ -31,6 +31,22 @@ lluta_trg.rehearsal,setup_slack_ns,0.844961
 lluta_trg.rehearsal,synth_cells,10103
 lluta_trg.rehearsal,timed_endpoints,12880
 lluta_trg.rehearsal,wire_length_um,1.91867e+06
+lluta_trg_deep,bench_decisions_per_clock,8
+lluta_trg_deep,bench_trigger_latency_cycles,20.25
+lluta_trg_deep,cell_area_um2,358803
+lluta_trg_deep,core_area_um2,1.55824e+06
+lluta_trg_deep,die_area_um2,5.38734e+06
+lluta_trg_deep,die_aspect,1.99971
+lluta_trg_deep,excepted_endpoints,3847
+lluta_trg_deep,exceptions,22
+lluta_trg_deep,hold_slack_ns,0.072135
+lluta_trg_deep,max_delays_ns,7.5
+lluta_trg_deep,period_ns,7.5
+lluta_trg_deep,power_mw,138.486
+lluta_trg_deep,setup_slack_ns,0.491392
+lluta_trg_deep,synth_cells,12148
+lluta_trg_deep,timed_endpoints,13929
+lluta_trg_deep,wire_length_um,2.08341e+06
 trg_lane,bench_decisions_per_clock,8
 trg_lane,bench_trigger_latency_cycles,20.125
 trg_lane,cell_area_um2,201371

@@ -349,8 +349,15 @@ report-cell-classes:
 # Each patch of BENCH_FAULTS is applied to a copy of the tracked files as the
 # working tree holds them, and the bench must fail on every one. The copies
 # run one after the other to keep within THREADS.
-BENCH_FAULTS_DIR := $(BUILD)/faults
+BENCH_FAULTS_DIR ?= $(BUILD)/faults
 BENCH_FAULTS ?= $(sort $(wildcard tests/cases/width_outside_*.patch))
+BENCH_FAULTS_BENCH ?= bench
+
+# The derivative's faults run its own bench
+.PHONY: check-bench-faults-deep
+check-bench-faults-deep:
+	@$(MAKE) --no-print-directory check-bench-faults BENCH_FAULTS_BENCH=bench-deep \
+	  BENCH_FAULTS="$(sort $(wildcard tests/cases/deep_*.patch))" BENCH_FAULTS_DIR=$(BUILD)/faults_deep
 
 .PHONY: check-bench-faults
 check-bench-faults:
@@ -363,7 +370,7 @@ check-bench-faults:
 	    || { echo "check-bench-faults: $$name FAIL the tree was not copied"; status=1; continue; }; \
 	  patch -s -d $$copy -p1 < $$fault > $$copy.patch.log 2>&1 \
 	    || { echo "check-bench-faults: $$name FAIL the patch does not apply, see $$copy.patch.log"; status=1; continue; }; \
-	  $(MAKE) --no-print-directory -C $$copy bench BUILD=build THREADS=$(THREADS) > $$copy.log 2>&1; \
+	  $(MAKE) --no-print-directory -C $$copy $(BENCH_FAULTS_BENCH) BUILD=build THREADS=$(THREADS) > $$copy.log 2>&1; \
 	  runs=$$(grep -cE '^[a-z_]+ +(pass|FAIL) +[0-9.]+ s' $$copy.log); \
 	  failing=$$(awk '$$2 == "FAIL" {printf " %s", $$1}' $$copy.log); \
 	  if [ $$runs -ne $(words $(BENCH_RUNS)) ]; then \

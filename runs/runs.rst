@@ -691,6 +691,71 @@ extracted wires.
      - 44.9%
      - 16,972
      - ``release_2_0.rst``
+   * - 35
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_1.rst``
+   * - 35
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_1.rst``
+   * - 35
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 4_place
+     - +0.044
+     - 0
+     - -0.476
+     - n/r
+     - n/r
+     - 932
+     - 58.9%
+     - 16,406
+     - ``deep_trial.rst``
+   * - 35
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 5_cts
+     - +0.426
+     - 0
+     - +0.053
+     - n/r
+     - n/r
+     - 970
+     - 61.3%
+     - 20,541
+     - ``deep_trial.rst``
+   * - 35
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 7_finish
+     - +0.491
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 961
+     - 60.8%
+     - 19,356
+     - ``release_2_1.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -787,3 +852,12 @@ release bars, ``make handoff`` and ``make check-views``
 (``release_2_0.rst``). Its synthesized netlists and final DEFs are the same
 to the byte as run 33's.
 
+Run 35 is release 2.1's development build: the partition and
+``lluta_trg`` built again at this head with ``make final-lane final-top``,
+whose synthesized netlists and final DEFs are release 2.0's to the byte,
+and ``lluta_trg_deep`` synthesized, placed, routed and finished on its own
+floorplan at 7.5 ns (``deep_trial.rst``), then signed off with
+``--record`` and run through ``make own-checks-deep``
+(``release_2_1.rst``). The derivative's area and utilization count its
+cells and its four 512x32 RAMs (602,600 um2) over the same strip of
+1,581,596 um2.

@@ -1,0 +1,194 @@
+Release 2.1
+===========
+
+Release 2.1 adds the deep-delay top ``lluta_trg_deep`` beside release 2.0's
+``lluta_trg``. The derivative holds 512 words per channel in four
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, delays by up to 510 words and runs
+``clk_smp`` at 7.5 ns. It has ``lluta_trg``'s ports, top pins, die,
+partition row and partition build. One RTL source serves both tops, and
+``lluta_trg`` and ``trg_lane`` stay release 2.0's to the byte.
+
+Base against release 2.0
+------------------------
+
+Release 2.0 (``f926d7c``) was built once in a fresh clone with an empty
+``build/`` by ``make final-lane final-top``, on 2026-12-21 from 18:41 to
+18:55 UTC. Its checksums are the reference for the base. The development
+build of this head (run 35) built both levels the same way after the RTL
+was split into the shared top, the depth package and the RAM wrapper
+(commit ``94c92c5`` and later).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 2.0, fresh clone (md5)
+     - Run 35
+   * - ``build/synth/trg_lane/synth.v``
+     - ``668c01619c57bde87d660726afe3e75a``
+     - the same
+   * - ``build/synth/lluta_trg/synth.v``
+     - ``b3c24c5c98fa66fbed3267ed110693ee``
+     - the same
+   * - ``build/trg_lane/final.def``
+     - ``8cecea93c8cbecb836f8aa21146ba0b4``
+     - the same
+   * - ``build/lluta_trg/final.def``
+     - ``3e00c901677b253a1e4b87c847628c9d``
+     - the same
+   * - ``build/trg_lane/final.gds``
+     - ``e1ae43739da6e42a7929ee5e71e0ff42``
+     - differs as a file, the same layout
+   * - ``build/lluta_trg/final.gds``
+     - ``d76d0c29ca9d6d00b094dbb802853f5b``
+     - differs as a file, the same layout
+
+Release 2.0's own release run (run 34) gave the same four netlist and DEF
+checksums. The GDS files carry the time they were written, so they are
+compared by their layout: ``scripts/gds_layers.py --same`` finds the same
+layout in both files of each level, and ``--shapes`` counts the same shapes
+on every layer, 10,578,973 shapes on 34 layers in the partition and
+55,554,170 on 38 layers at the top. The top's main layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes in ``lluta_trg``
+   * - Metal1 8/0
+     - 7,782,869
+   * - Metal2 10/0
+     - 4,033,862
+   * - Metal3 30/0
+     - 1,709,690
+   * - Metal4 50/0
+     - 269,896
+   * - Metal5 67/0
+     - 112,115
+   * - TopMetal1 126/0
+     - 19,077
+   * - TopMetal2 134/0
+     - 2,093
+
+No instance or net of the base moved, so no equivalence proof against
+release 2.0 was needed. The generate branch that review case H3 warns of
+was never written: the derivative's depth, RAM wrapper and top come from
+``rtl/rtl_deep.f``.
+
+The derivative
+--------------
+
+The derivative was synthesized, placed, routed and finished in run 35 on
+the partition's routed views (``runs/deep_trial.rst``), then signed off
+with ``--record`` in one run that left out the kit's DRC, and the DRC in a
+run of its own on the same GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lluta_trg`` (release 2.0, run 34)
+     - ``lluta_trg_deep`` (run 35)
+   * - ``clk_smp``
+     - 6.666 ns
+     - 7.5 ns
+   * - words, ``D``
+     - 256, 0 to 254
+     - 512, 0 to 510
+   * - delay-line RAMs
+     - four 256x32, two facing pairs
+     - four 512x32, one row on the south edge
+   * - synthesized cells
+     - 10,111
+     - 12,156 (12,148 as sign-off counts them)
+   * - throughput, latency
+     - 8, 20.125
+     - 8, 20.25
+   * - setup, hold (ns)
+     - +0.845, +0.044
+     - +0.491, +0.072
+   * - flat setup, hold (ns)
+     - +0.329, +0.046
+     - +0.491, +0.057
+   * - RAM offsets, slow (ns)
+     - 1.05
+     - 1.129 to 1.146
+   * - ``clk_smp`` insertion, skew, slow (ns)
+     - 3.97, 0.24
+     - 3.87, 0.13
+   * - ``clk_ring`` insertion, slow (ns)
+     - 4.22
+     - 4.02
+   * - top's cell area (um2)
+     - 325,213
+     - 358,803
+   * - hold-buffer share
+     - 2.72%
+     - 2.68%
+   * - power with the partitions (mW)
+     - 133.31
+     - 138.49
+   * - IR drop, top and in all
+     - 0.17%, 0.28%
+     - 0.17%, 0.28%
+   * - spares, farthest reach and share
+     - 184.3 um, 2.66%
+     - 184.0 um, 1.81%
+   * - wire length (um)
+     - 1,917,960
+     - 2,083,410
+
+The top's own cells and RAMs draw 73.89 mW and the four partitions
+4 x 16.15 mW (``make check-targets``). Power by group at the top, the
+partitions inside ``macro``: clock 6.24, sequential 18.96, combinational
+6.74 and macro 106.54 mW.
+
+Worst paths of the derivative
+-----------------------------
+
+From the sign-off run's reports, worst of every path group, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - ``func``, slow
+     - +0.491
+     - ``u_config_shadow.shadow_word[24]`` to
+       ``u_edge_qualifier.numerator[16]``
+     - +0.241
+     - ``u_ring_control.u_scan_en_sync.stage1`` to ``stage2``
+   * - ``func``, typical
+     - +2.431
+     - ``u_lane0`` to ``u_lane1`` (scan chain)
+     - +0.134
+     - the same as at slow
+   * - ``func``, fast
+     - +2.824
+     - ``scan_lockup_4`` to ``u_lane0``
+     - +0.072
+     - the same as at slow
+   * - ``shift``, slow
+     - +2.893
+     - ``u_smp_control.capture_enable`` to the clock gate
+     - +0.241
+     - ``u_ring_control.u_scan_en_sync.stage1`` to ``stage2``
+   * - ``shift``, typical
+     - +4.586
+     - the same
+     - +0.134
+     - the same
+   * - ``shift``, fast
+     - +5.514
+     - the same
+     - +0.072
+     - the same
+
+The 20 worst setup endpoints at the slow corner in ``func`` are the edge
+qualifier's numerator and carried-width flags (+0.491 to +0.548 ns), the
+asynchronous reset into the history (+2.822 ns recovery) and the blanking
+counter (+3.499 ns). The RAM reads keep +0.854 ns (``doc/clock_offsets.rst``).

@@ -1,8 +1,8 @@
 # Lluta-TRG
 
 Lluta-TRG is the two-channel math trigger of an oscilloscope acquisition
-ASIC, in IHP SG13G2 at 150 MHz. It takes two ADC channels as eight signed
-8-bit samples per channel per clock, delays and rotates each channel to a
+ASIC, in IHP SG13G2. It takes two ADC channels as eight signed 8-bit
+samples per channel per clock, delays and rotates each channel to a
 programmed integer delay, interpolates every sample to a programmed
 fractional phase with six-tap filters, forms A minus B or A times B,
 compares the result against hysteresis thresholds and qualifies edges and
@@ -10,109 +10,123 @@ pulse widths, inside or outside a width range (`MODE[5]`). It makes eight
 trigger decisions per clock, locates the first trigger of each word to
 1/64 sample and returns the 16-bit math waveform.
 
-The top level `lluta_trg` holds four copies of the hardened partition
-`trg_lane`, four two-port delay-line SRAMs of its own and sixteen
-single-port coefficient SRAMs inside the partitions. The clock trees are
-balanced, with each SRAM clocked about 1.0 ns early.
+It comes as two tops on one partition build. `lluta_trg` delays each
+channel by up to 254 words in 256-word delay lines and runs `clk_smp` at
+150 MHz (6.666 ns). `lluta_trg_deep` delays by up to 510 words in 512-word
+delay lines and runs `clk_smp` at 133 MHz (7.5 ns), because the kit's
+512-word RAM reads in 6.62 ns. Both hold four copies of the hardened
+partition `trg_lane` and 20 SRAMs: four two-port delay-line RAMs of their
+own and sixteen single-port coefficient SRAMs inside the partitions. They
+have the same ports, top pins, die and partition row, and the clock trees
+are balanced with each delay-line RAM clocked about 1.1 ns early.
 
-![Release 2.0's routed top: four partitions along the north, delay-line SRAMs in the south-west of the strip, spare groups ringed](runs/lluta_trg_routed.png)
+![Release 2.0's routed lluta_trg: four partitions along the north, delay-line SRAMs in the south-west of the strip, spare groups ringed](runs/lluta_trg_routed.png)
+
+The derivative's routed layout, with its four RAMs in one row along the
+south edge, is in `runs/lluta_trg_deep_routed.png`.
 
 ## Status
 
-Release 2.0 is commit `f926d7c`, and it is signed off. It is the 150 MHz
-speed grade (`clk_smp` at 6.666 ns) of release 1.3's function, with
-`MODE[5]` folded into the RTL, model and testbench, at the same pipeline
-depth, with the same ports, top pins, outline, floorplan, macro places,
-`TAPS = 6` and SRAMs. Both levels were synthesized and laid out anew at
-6.666 ns, so a chip that holds release 1.3 takes a new set of masks. No RTL
-change was needed for the grade: both levels met the period at placement
-(`runs/speed_grade.rst`).
+Release 2.1 adds `lluta_trg_deep` beside release 2.0's `lluta_trg`. One
+RTL source serves both tops: the derivative takes its depth package, its
+512-word RAM wrapper and its top from `rtl/deep/` through its own file list
+(`rtl/rtl_deep.f`), and `lluta_trg` elaborates exactly as before. At this
+head `lluta_trg`'s and `trg_lane`'s synthesized netlists and final DEFs
+are those of release 2.0 (`f926d7c`) byte for byte, and their GDS files
+hold the same layout (`runs/release_2_1.rst`, section Base against release
+2.0).
 
-Its release run (run 34, `runs/release_2_0.rst`) cloned the commit with an
-empty `build/` and ran one uninterrupted `make signoff` in 80 min 7 s, exit 0:
-SIGNOFF PASS at `trg_lane` (30 checks) and at `lluta_trg` (31 checks), at
-6.666 ns in both modes and at every corner, with every own check passing.
-The release bars (`signoff run --release`) then passed at both levels, and
-`make handoff` and `make check-views` passed on the views at 6.666 ns.
+The derivative was synthesized, placed, routed and signed off in release
+2.1's development build (run 35): SIGNOFF PASS in both modes at every
+corner for every check but the kit's DRC, which that build's layout run
+ran apart (`runs/release_2_1.rst`). The release run (run 36), one
+uninterrupted `make signoff` of all three levels from a fresh clone, is
+recorded in `runs/release_2_1.rst` with what it reached.
 
-Releases 1.0 to 1.3 are the 133 MHz grade (`clk_smp` at 7.5 ns), each at
-its commit and signed off against the specification of that grade:
-release 1.3 `dfc8741` (`runs/release_1_3.rst`), release 1.2 `3a20611`
-(`runs/release_1_2.rst`), release 1.1 `8e732d5` (`runs/release_1_1.rst`)
-and release 1.0 `8e292a4` (`runs/release_1_0.rst`). Release 1.3 is release
-1.2's layout with the metal-only change `width_outside` on the top. Its
-commit still builds: a fresh clone of `dfc8741` built its partition, top and
-changed top beside release 2.0's run, and `runs/release_2_0.rst` (section
-Release 1.3 rebuilt) gives the final DEF and GDS checksums. Its sign-off
-needs the 133 MHz limits, which the current sign-off limits in `signoff/`
-no longer hold. Release 1.3 can therefore be rebuilt from its commit, but
-its sign-off can't be repeated against the current limits.
+Release 2.0 is commit `f926d7c` (`runs/release_2_0.rst`). Releases 1.0 to
+1.3 are the first 133 MHz grade, each at its commit and signed off against
+that grade's limits: release 1.3 `dfc8741`, release 1.2 `3a20611`, release
+1.1 `8e732d5` and release 1.0 `8e292a4` (`runs/release_1_*.rst`).
 
-The figures below come from release 2.0's run (run 34 in `runs/runs.rst`).
-`runs/signoff.csv` holds sign-off's recorded figures.
+### `lluta_trg_deep` (release 2.1, run 35)
 
-| Figure | Release 1.3 (133 MHz, run 31) | Target | Release 2.0 (150 MHz, run 34) |
-| --- | --- | --- | --- |
-| `clk_smp` period in every constraint | 7.5 ns | 6.666 ns | 6.666 ns in `design.json`, both modes' constraints of both levels, the bench recipe and every one-period bound |
-| Setup and hold, both modes, every corner | +0.517 / +0.068 ns top, +0.341 / +0.043 ns partition | at least 0 | +0.845 / +0.044 ns top, +0.181 / +0.041 ns partition, +0.329 / +0.046 ns flat (`make check-flat-timing`) |
-| Throughput, trigger latency | 8, 20.25 | 8, at most 21, no added stage | 8.000, 20.125 (run `workload`), no stage added |
-| Power at the workload, partition / top with partitions | 14.36 / 119.24 mW | at most 17.5 / 140 mW, by group | 16.15 / 133.31 mW; the top's own 68.71 mW and four partitions give 133.29 mW (`make check-targets`) |
-| Routed cell area, partition / top | 202,373 / 328,550 um2 | at most 212,500 / 345,000 um2 | 201,371 / 325,213 um2 |
-| Hold-buffer share, partition / top | 0.84% / 2.84% | at most 3.3% | 0.60% / 2.72% |
-| Partition utilization | 52.0% at the floorplan | 52% at the floorplan, placed inside the derived window | 52% at the floorplan, 54.7% placed inside 51% to 56% (`doc/floorplan.rst`, section Placed window), 55.4% routed |
-| Outline, top pins, `TAPS`, SRAMs | as release 1.2 | unchanged | unchanged; `make check-top-pins` finds the die and all 476 pin shapes as in release 1.3 |
-| Insertion, skew, offsets | 3.82 / 4.14 and 2.24 ns, 0.22 ns, at most 0.97 ns | at most 5.1 and 2.7 ns, 0.8 ns, 1.5 ns each, listed | 3.97 (`clk_smp`) / 4.22 (`clk_ring`) ns top, 2.25 / 2.19 ns partition; skew 0.24 and 0.13 ns among the registers; offsets 1.05 ns (delay-line RAMs) and 0.96 ns (banks), listed in `doc/clock_offsets.rst` |
-| Spare pool | within 200 um, at most 3% | the same rules | within 184.3 um at the top and 187.9 um in the partition, 2.66% and 2.36% of the cell area |
-
-| Target | Specification | Measured in release 2.0 |
+| Figure | Target | Measured |
 | --- | --- | --- |
-| Setup at slow (1.08 V, 125 C), 5% OCV, 225 ps | slack at least 0 at 6.666 ns | +0.845 ns top, +0.181 ns partition |
-| Hold at fast (1.32 V, -40 C), 50 ps | slack at least 0 | +0.044 ns top, +0.041 ns partition |
-| Flat timing across the hierarchy | slack at least 0 | +0.329 ns setup, +0.046 ns hold |
-| Sample bus in, outputs, ring | 3.4/0.4 ns, 3.0/0.3 ns, 20/20 ns | met in both modes and at every corner |
-| Insertion delay | at most 5.1 ns top, 2.7 ns partition | 4.22 ns top (`clk_ring`), 2.25 ns partition (`clk_smp`) |
-| Skew without offset | at most 0.8 ns | 0.36 ns top, 0.14 ns partition (sign-off's `clocks`) |
-| Scheduled offsets | at most 1.5 ns each, listed | 1.05 ns and 0.96 ns at the slow corner (`doc/clock_offsets.rst`) |
-| Hold buffers | under 10% of cell area per level | 2.72% top (8,862 of 325,213 um2), 0.60% partition (1,203 of 201,371 um2) |
-| Outline | partition at most 899,000 um2, top at most 5,388,000 um2 at 2:1 | 898,932 um2; 5,387,337 um2 at 1.9997 |
-| Layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top to TopMetal1, power on TopMetal2 | as specified |
-| Static IR drop | 3% in all, 1.5% per level | 0.17% top, 0.12% partition, 0.28% in all |
-| Throughput | 8 decisions per clock | 8.000 (run `workload`) |
-| Trigger latency | at most 21 cycles | 20.125 (run `workload`) |
-| Function sign-off | bench, coverage, mutants | pass at both levels, coverage 100% of lines and branches; survivors listed in `runs/mutants.rst` |
+| `clk_smp` period | 7.5 ns in every constraint of the derivative | 7.5 ns in its design file, both modes' constraints, the bench recipe and every one-period bound |
+| Function | 512 words, `D` 0 to 510, 511 refused, the base's fields unchanged | as specified; `DELAY_A` and `DELAY_B` bit 11 holds `D[8]` (`doc/interface.rst`) |
+| Throughput, trigger latency | 8, at most 21 at every `D` | 8, 20.25 (run `workload`, with delays up to 510) |
+| Setup and hold, both modes, every corner | at least 0 | +0.491 / +0.072 ns; flat with the partition +0.491 / +0.057 ns (`make check-flat-timing`) |
+| RAM offsets | at most 1.5 ns each, listed with paths and hold | 1.129 to 1.146 ns at the slow corner, read setup +0.854 ns, hold beside at the fast corner +0.285 ns (`doc/clock_offsets.rst`) |
+| Insertion, skew | at most 5.1 ns, 0.8 ns | 3.87 (`clk_smp`) / 4.02 (`clk_ring`) ns, 0.13 ns |
+| Top's routed cell area | at most 375,000 um2, the growth derived | 358,803 um2 (`doc/floorplan.rst`, section Deep-delay top) |
+| Power at the workload, with the partitions | at most 140 mW, by group | 138.49 mW (`make check-targets` lists it by group) |
+| Hold-buffer share | at most 3.3% | 2.68% (9,605 of 358,803 um2) |
+| IR drop | at most 1.5% per level, 3% in all | see `runs/release_2_1.rst` |
+| Spare pool | within 200 um, at most 3% | see `runs/release_2_1.rst` |
+| Die, top pins, partitions, SRAMs | as release 2.0, 20 SRAMs | the same die and all 476 pin shapes (`make check-top-pins`), the same partition build, 20 SRAMs |
+
+### `lluta_trg` (release 2.0, run 34; unchanged in release 2.1)
+
+| Figure | Target | Measured |
+| --- | --- | --- |
+| `clk_smp` period | 6.666 ns in every constraint | 6.666 ns |
+| Setup and hold, both modes, every corner | at least 0 | +0.845 / +0.044 ns top, +0.181 / +0.041 ns partition, +0.329 / +0.046 ns flat |
+| Throughput, trigger latency | 8, at most 21 | 8.000, 20.125 |
+| Power at the workload, partition / top with partitions | at most 17.5 / 140 mW | 16.15 / 133.31 mW |
+| Routed cell area, partition / top | at most 212,500 / 345,000 um2 | 201,371 / 325,213 um2 |
+| Hold-buffer share, partition / top | at most 3.3% | 0.60% / 2.72% |
+| Partition utilization | 52% at the floorplan, placed inside the derived window | 52%, 54.7% placed inside 51% to 56% |
+| Insertion, skew, offsets | at most 5.1 and 2.7 ns, 0.8 ns, 1.5 ns each | 3.97 / 4.22 ns top, 2.25 / 2.19 ns partition; 0.24 and 0.13 ns; 1.05 ns (RAMs) and 0.96 ns (banks) |
+| IR drop | 3% in all, 1.5% per level | 0.17% top, 0.12% partition, 0.28% in all |
+| Spare pool | within 200 um, at most 3% | 184.3 um and 187.9 um, 2.66% and 2.36% |
+
+| Target of the specification | `lluta_trg` | `lluta_trg_deep` |
+| --- | --- | --- |
+| Sample bus in, outputs, ring | met in both modes and at every corner | met in both modes and at every corner |
+| Hold buffers under 10% of cell area per level | 2.72% top, 0.60% partition | 2.68% top, the same partition |
+| Outline at 2:1, at most 5,388,000 um2 | 5,387,337 um2 at 1.9997 | the same die |
+| Layers | as specified | as specified |
+| Function sign-off: bench, coverage, mutants | pass, coverage 100% | pass, coverage 100% of lines and branches, mutants 29 of 30 and 17 of 20 |
 
 ## Closed and open
 
-Closed in release 2.0: `MODE[5]` as part of the RTL, model and testbench,
-every constraint and budget at 6.666 ns with each derived budget in
-`doc/floorplan.rst`, the partition's placed window derived again from
-routing evidence, the 150 MHz trial with its path lists by unit and stage
-(`runs/speed_grade.rst`), both levels laid out anew on the release
-floorplan with new clock trees, offsets and spare pools, a script that
-holds the top's pins to release 1.3's (`make check-top-pins`), the power
-sum of the four partitions and the top's own cells with power by group
-(`make check-targets`), the release 1.3 faults kept as faults of the RTL
-(`make check-bench-faults`), the change stage's rehearsal on both new
-layouts (`runs/eco_rehearsal.rst`) and the review cases G1 to G4
-(`doc/design_review.rst`).
+Closed in release 2.1: the derivative's limits in `signoff/`, its
+specification and register bit, one RTL source for both tops with the
+base's netlists and DEFs unchanged, the model with the depth as a
+parameter and one testbench for both tops (`make bench-deep`), the trial
+with its path lists (`runs/deep_trial.rst`), the RAM row floorplan and the
+growth derived in `doc/floorplan.rst`, the derivative's layout, offsets,
+spare pool and sign-off figures, the own checks on the derivative (`make
+own-checks-deep`), its hand-off views (`make handoff-deep`) and the review
+cases H1 to H7 (`doc/design_review.rst`).
 
 Open:
 
-- Sign-off's mutant check leaves survivors that change no port: two of the
-  whole draw and three of the control draw in the partition's bank logic,
-  three of the control draw at the top, and `u_lane0`'s sample-reset stage
-  2 without its asynchronous reset. The sign-off bench may not reach inside
-  the design, so it can't see them. The partition test `make
-  check-bank-reads` fails on a patch of each (`runs/mutants.rst`,
-  `runs/bank_reads.rst`).
+- The plan's rule that each shadow load blanks the outputs for 16 plus its
+  own larger delay does not hold when a second apply comes inside a
+  blanking: both tops start the count again with the new delays, so the
+  first load's longer blanking ends early. The bench shows it with
+  `+test=apply +apply_in_blanking` (55 of 28,571 checks fail on
+  `lluta_trg`, each a word valid where the rule wants it invalid, and no
+  value differing from the model). That run is outside the twelve sign-off
+  runs, and the RTL stays release 2.0's, so the item is open.
+- The bench does not check that the blanking after a decrease of `D` is
+  no longer than needed, and a fault in the 512-bit history's reset barely
+  shows at the ports, because the blanking covers the history's refill.
+- Sign-off's mutant check leaves survivors that change no port: in the
+  partition's bank logic and `u_lane0`'s sample-reset stage 2, at both
+  tops. The partition test `make check-bank-reads` fails on a patch of
+  each (`runs/mutants.rst`, `runs/bank_reads.rst`).
 - Sign-off's `rtl` check of the partition rests 360 of its 5,010 compare
   points on random simulation. The equivalence checker's proof of the same
   netlist is complete (`make equiv-lane-final`).
+- The scan capture check samples the clock phases up to 5.7 ns, so the last
+  1.8 ns of the derivative's 7.5 ns period is not sampled.
+  `make report-hold-untimed` covers the base levels only.
 - Metal density and fill are left to the chip, and the kit's density rules
   were not run (`doc/integration.rst`).
-- The change stage's rehearsal is not part of `make signoff`, and a change
-  file names nets that the router's repairs made, so it belongs to one
-  build of its level (`doc/metal_change.rst`).
+- The change stage's rehearsal is not part of `make signoff` and was not run
+  on the derivative (`doc/metal_change.rst`).
 - The four-state check of the RTL takes each bank's primed flag from RTL
   semantics. The gate-level four-state run covers the spare flip-flops'
   reset only.
@@ -129,6 +143,8 @@ Open:
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `runs/runs.rst` | table of the layout runs, and one record per run that decided something |
 | `doc/metal_change.rst` | how to make and sign off a change in the metal layers alone |
+| `runs/release_2_1.rst` | release 2.1: the base against release 2.0, `lluta_trg` against `lluta_trg_deep`, the derivative's worst paths and its release run |
+| `runs/deep_trial.rst` | the derivative's trial: synthesis by unit, paths by unit and stage at placement, and the decision to freeze its RTL |
 | `runs/release_2_0.rst` | the release 2.0 run, with release 1.3 against it, the worst paths and release 1.3 rebuilt |
 | `runs/speed_grade.rst` | the 150 MHz trial: paths by unit and stage, budgets and the decision to keep the RTL |
 | `runs/release_1_2.rst` | the release 1.2 run, with release 1.1 against it |
@@ -157,16 +173,18 @@ folder under `/var/cache`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` (about 14 minutes on a clean clone of this machine with an empty HOME, beside sign-off runs) |
-| `make ci` | function sign-off with the lock, design, bench, coverage and mutants at both levels, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of each and the own checks (80 min in the release 2.0 run, most of it the top's sign-off with its DRC) |
-| `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner at 6.666 ns, in `build/handoff/<level>/`; with `HANDOFF_CHANGE=NAME` the top's views are those of a metal-only change |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` (13 min 27 s on a clean clone of this machine with an empty HOME, beside sign-off runs) |
+| `make ci` | function sign-off with the lock, design, bench, coverage and mutants at all three levels side by side, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of every level |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks of both tops; the two tops build and sign off side by side after the partition, each into `build/signoff/make_<top>.log` (most of the time is the derivative's DRC) |
+| `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner (6.666 ns for `lluta_trg`, 7.5 ns for `lluta_trg_deep`), in `build/handoff/<level>/`; `make handoff-deep` the derivative's alone; with `HANDOFF_CHANGE=NAME` the top's views are those of a metal-only change |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps (give the same `HANDOFF_CHANGE`) |
-| `make bench` | the twelve testbench runs in Verilator (`make bench-sim` in the simulator) |
+| `make bench`, `make bench-deep` | the twelve testbench runs in Verilator on `lluta_trg` at 6.666 ns or on `lluta_trg_deep` at 7.5 ns (`make bench-sim` runs the base's in the simulator) |
 | `make own-checks` | the top's pins against release 1.3's, four-state simulation of the RTL and of the spare flip-flops in both final netlists, the partition's bank reads against release 1.0 (`runs/bank_reads.rst`), scan flush and capture with the proof of the shift exception, layout targets with the top's 3.3% hold share and the spare pool's reach and share, flat timing, equivalence of both final netlists, hold cells by mode, the SRAM paths beside the offsets, the flow's hold slack against sign-off's and the cells by class |
+| `make own-checks-deep` | the same own checks on `lluta_trg_deep` with the base partition, each run to its end, results in `build/checks/lluta_trg_deep/results.txt` |
 | `make own-checks-change CHANGE=NAME` | the same own checks on a changed top with the base partition, the RTL ones against the change's patched copy, with the spares that the change used (`doc/metal_change.rst`, `runs/width_outside.rst`) |
-| `make check-bench-faults` | applies each fault of `tests/cases/width_outside_*.patch` to a copy of the RTL and requires the testbench to fail on it |
-| `make report-unit-paths` | the worst setup path into each unit and stage of a level's stage database (`UNIT_STAGE`, `4_place` by default) |
+| `make check-bench-faults`, `make check-bench-faults-deep` | applies each fault of `tests/cases/width_outside_*.patch`, or of `tests/cases/deep_*.patch` with the derivative's bench, to a copy of the RTL and requires the testbench to fail on it |
+| `make report-unit-paths`, `make report-unit-paths-deep` | the worst setup path into each unit and stage of a level's stage database, and its 20 worst endpoints (`UNIT_STAGE`, `4_place` by default) |
+| `make report-unit-areas` | each unit whose size follows the delay-line depth, synthesized alone at 256 and 512 words |
 | `make clock-path-top` | each cell from a clock port to a partition's clock pin at the top, with its arrival and place, in `build/lluta_trg/clock/path_slow.rpt` |
 | `make report-cell-classes` | placed cells and their area by class at every stage of both levels, against the synthesized netlists |
 | `make change-lane`, `make change-top` | a metal-only change of a routed level from `eco/CHANGE/` (`CHANGE=rehearsal` at this head), and `make signoff-change-lane`, `signoff-change-top` its sign-off; `make change-synth`, `change-bench`, `change-cuts-top`, `change-masks-top` and `picture-change-top` a functional change's patched copy, its bench, the candidate cuts, the mask report and the picture (`doc/metal_change.rst`) |

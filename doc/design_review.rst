@@ -509,8 +509,7 @@ deep-delay top ``lluta_trg_deep`` beside ``lluta_trg``. The derivative has
 512-word delay lines and runs ``clk_smp`` at 7.5 ns, and it keeps
 ``lluta_trg``'s ports, pins, die and partition row and the same partition
 build. The covering runs are release 2.1's (run 35 and later in
-``runs/runs.rst``). Their outcome follows the table as far as it is known
-now.
+``runs/runs.rst``). Their outcome follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +561,8 @@ now.
        from the depth package's constants. No generate branch depends on
        the depth.
      - Checksums of the base's synthesized netlists and final DEFs against
-       a fresh build of release 2.0 (``runs/release_2_1.rst``)
+       a fresh build of release 2.0 (``runs/release_2_1.rst``, section Base
+       against release 2.0)
    * - H4
      - The plan gave the 512-bit history 25,000 um2, but its flip-flops
        alone take 32,514 um2 after scan. With a write enable for each bit,
@@ -607,7 +607,7 @@ now.
        files.
      - Sign-off's ``lock`` check in CI
 
-The covering runs have given the following so far:
+The covering runs gave the following results:
 
 .. list-table::
    :header-rows: 1
@@ -617,40 +617,58 @@ The covering runs have given the following so far:
      - Outcome
      - Run
    * - H1
-     - At placement the RAM read had +0.044 ns with ideal clocks, before
-       the RAMs' offset, and the clock stage put the RAMs 0.952 ns ahead
-       of the registers at the slow corner. The derivative's timing at
-       every corner and its RAM read paths are in
-       ``runs/release_2_1.rst``.
-     - run 35's ``make report-unit-paths-deep`` and clock stage
+     - The case is met. At placement the RAM read had +0.044 ns with ideal
+       clocks, before the RAMs' offset. Routed, the RAMs lead the registers
+       by 1.13 to 1.15 ns at the slow corner, and the read keeps +0.854 ns
+       of the 7.5 ns period there. Sign-off's timing of the derivative
+       passes in both modes at every corner, with a worst setup slack of
+       +0.491 ns and a worst hold slack of +0.072 ns.
+     - run 35's sign-off, ``make report-offset-paths`` and ``make
+       clock-report-deep``
    * - H2
-     - The derivative's power at the workload, by group and with the
-       partitions added, is in ``runs/release_2_1.rst``.
-     - sign-off ``power`` and ``make check-targets`` on the routed
-       derivative
+     - The case is met. The derivative draws 138.49 mW at the workload with
+       its partitions, against the cap of 140 mW and about 6.5 mW over the
+       plan. ``make check-targets`` adds the top's own 73.89 mW to four
+       partitions at 16.15 mW for 138.47 mW. By group the top gives
+       106.54 mW in macros (the partitions and the delay-line RAMs),
+       18.96 mW sequential, 6.74 mW combinational and 6.24 mW clock.
+     - run 35's sign-off ``power`` and ``make check-targets``
    * - H3
-     - With the derivative's files in place, ``lluta_trg``'s synthesized
-       netlist and ``trg_lane``'s synthesized netlist and final DEF are the
-       same to the byte as release 2.0's. The comparison of
-       ``lluta_trg``'s final DEF is in ``runs/release_2_1.rst``.
-     - checksums against release 2.0's build
+     - The case is met. With the derivative's files in place, the base's
+       synthesized netlists and final DEFs are those of a fresh build of
+       release 2.0 byte for byte, and its GDS files hold the same layout,
+       so no equivalence proof was needed.
+     - run 35, checksums against release 2.0's build
+       (``runs/release_2_1.rst``, section Base against release 2.0)
    * - H4
-     - Synthesis gave the history 28,826 um2 more after scan and the whole
-       top 32,825 um2 more. With 5,000 um2 of repeaters that derives
-       363,038 um2 routed, against the planned 363,000 um2 and the cap of
-       375,000 um2 (``doc/floorplan.rst``, section Deep-delay top). After
-       the clock stage the top held 367,240 um2. The routed cell area is
-       in ``runs/release_2_1.rst``.
-     - run 35's ``make report-unit-areas``, synthesis and clock stage
+     - The case is met. Synthesis gave the history 28,826 um2 more after
+       scan and the whole top 32,825 um2 more, which with 5,000 um2 of
+       repeaters derives 363,038 um2 routed. The routed top holds
+       358,803 um2 of cells, against the planned 363,000 um2 and the cap
+       of 375,000 um2 (``doc/floorplan.rst``, section Deep-delay top).
+       After the clock stage it held 367,240 um2, and the ECO's shared
+       ties brought it down.
+     - run 35's ``make report-unit-areas``, ``make report-cell-classes``
+       and sign-off's ``goals``
    * - H5
-     - The latency at ``D = 0`` and ``D = 510`` is in
-       ``runs/release_2_1.rst``.
-     - the derivative's testbench, ``workload``
+     - The case is met. The trigger latency is 20.25 clocks at every
+       ``D``, under the limit of 21, with 8 decisions per clock. The
+       testbench's ``workload`` covers delays up to 510.
+     - run 35's sign-off ``bench``, ``workload``
    * - H6
-     - The blanking counter has 10 bits (``BLANK_WIDTH`` in
-       ``rtl/deep/trg_depth_pkg.sv``). The testbench's result is in
-       ``runs/release_2_1.rst``.
-     - the derivative's testbench, ``apply``
+     - The case is met. The blanking counter has 10 bits (``BLANK_WIDTH``
+       in ``rtl/deep/trg_depth_pkg.sv``). The testbench's ``apply``, which
+       moves a delay to 510 and back, passes, and it fails on the fault
+       ``deep_blank_nine_bits``, the same counter with 9 bits. A second
+       apply inside a blanking breaks the plan's rule in both tops, which
+       start the count again with the new delays, and the first load's
+       longer blanking ends early. ``+test=apply +apply_in_blanking``, which is
+       not among the twelve sign-off runs, fails on ``lluta_trg`` with 55
+       of 28,571 checks, each a word valid where the plan's rule wants it
+       invalid and none with a value that differs from the model. That
+       case is open.
+     - run 35's sign-off ``bench`` and ``make check-bench-faults-deep``
    * - H7
-     - The lock check's result is in ``runs/release_2_1.rst``.
-     - CI's sign-off ``lock``
+     - The case is met. Sign-off's ``lock`` check passes with the three
+       levels' limits files, in run 35 and in CI.
+     - CI's sign-off ``lock`` and run 35's sign-off

@@ -784,9 +784,10 @@ power grid and settings, holds the same routed partition, and runs
 period are its own. ``flow/lluta_trg_deep/setup.tcl`` reads
 ``flow/lluta_trg/setup.tcl`` and replaces the delay lines, and
 ``flow/lluta_trg_deep/floorplan.tcl`` places the row. The measured figures
-below come from run 35, the derivative's synthesis and placement trial at
-7.5 ns, which went on through the clock stage. The routed and signed-off
-figures are in ``runs/release_2_1.rst``.
+below come from run 35, release 2.1's development build, which synthesized,
+placed, routed and signed off the derivative at 7.5 ns. Its whole record,
+with the worst paths of every mode and corner, is in
+``runs/release_2_1.rst``.
 
 Period
 ~~~~~~
@@ -939,6 +940,9 @@ out the partitions.
    * - utilization of the strip after placement
      - 43.1% (run 33)
      - 58.9% (run 35)
+   * - utilization of the strip, routed
+     - 44.9% (run 35)
+     - 60.8% (run 35)
    * - free rows for the top's cells (um2)
      - about 1,078,000
      - 859,245
@@ -952,6 +956,11 @@ floorplan stage reports them. Most of the rise in utilization is the RAMs'
 217,533 um2 more. The last two rows matter more to routing. In the rows
 left to them the derivative's cells stand about 40% denser than
 ``lluta_trg``'s.
+
+Routed, the derivative's own cells take 358,803 um2 and its RAMs
+602,600 um2, so 961,403 um2 of the 1,581,596 um2 strip, or 60.8%. Its
+cells fill about 42% of the free rows. The router left no marker and no
+antenna violation at that density (run 35).
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1011,8 +1020,10 @@ over the strip down to the Metal1 rails, and a pair of TopMetal1 straps runs
 up each channel and gutter. Over the row about nine TopMetal1 straps cross
 each RAM. Each RAM has its own grid of Metal5 straps, 1.8 um wide at a
 10 um pitch, across its Metal4 supply pins and joined to TopMetal1. The
-static IR-drop limit stays 1.5% at each level and 3% in all. The
-derivative's drop is in ``runs/release_2_1.rst``.
+static IR-drop limit stays 1.5% at each level and 3% in all. Sign-off of
+run 35 found a static drop of 0.17% (1.99 mV) at the derivative's top, as
+in ``lluta_trg``, and with the partition's 0.12% the two levels add up to
+0.28% (``make check-targets``).
 
 Clock
 ~~~~~
@@ -1033,27 +1044,31 @@ with the registers' tree.
    * - Point
      - Planned (ns)
      - Run 35, clock stage, slow (ns)
-     - Routed
+     - Run 35, routed, slow (ns)
    * - ``clk_smp`` registers, mean
      - at most 4.5
      - 3.676
-     - see ``runs/release_2_1.rst``
+     - 3.624 (latest 3.869, skew 0.127)
    * - partitions' ``clk_smp`` pins
      - 2.5
      - 1.44 to 1.53
-     - see ``runs/release_2_1.rst``
+     - 1.411 to 1.523
    * - RAMs' clock pins, ahead of the registers
      - 1.0
      - 0.952 (RAMs at 2.724, on a branch of 5 cells)
-     - see ``runs/release_2_1.rst``
+     - 1.129 to 1.146
    * - worst hold slack
      -
      - +0.053
-     - see ``runs/release_2_1.rst``
+     - +0.241 (+0.072 at the fast corner)
 
-The clock stage times the slow corner on estimated wires. The insertion,
-skew and offset limits are ``lluta_trg``'s (5.1 ns, 0.8 ns and 1.5 ns), and
-``make clock-report-deep`` holds the finished derivative to them.
+The clock stage times the slow corner on estimated wires. The routed
+figures come from ``make clock-report-deep`` on run 35's finished layout,
+and the hold slack from its sign-off. The insertion, skew and offset limits
+are ``lluta_trg``'s (5.1 ns, 0.8 ns and 1.5 ns), and ``make
+clock-report-deep`` holds the finished derivative to them. At the fast
+corner the RAMs lead by 0.521 to 0.538 ns (``doc/clock_offsets.rst``,
+section Offsets at the deep-delay top).
 
 RAM timing at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~
@@ -1088,9 +1103,20 @@ the read 1.0 ns more and covers the RAMs' input hold without buffers, as in
    * - RAM inputs with run 35's offset
      - +4.102 - 0.952, derived and not run
      - about +3.1
-   * - both, routed at every corner
-     - sign-off and ``make report-offset-paths``
-     - see ``runs/release_2_1.rst``
+   * - RAM read, routed
+     - run 35, slow corner, RAMs 1.129 to 1.146 ns early (``make
+       report-offset-paths``)
+     - +0.854
+   * - RAM inputs, routed
+     - run 35, hold at the fast corner, the least of the four RAMs' paths
+       at both corners
+     - +0.285
+
+The routed read kept +0.854 ns, close to the planned +0.86 ns but short of
+the placed estimate of about +1.0 ns, although the routed offset is larger
+than the clock stage's. Sign-off of run 35 passed both modes at every
+corner, and ``doc/clock_offsets.rst`` (section Offsets at the deep-delay
+top) lists all four slacks of each RAM.
 
 The write data are the longest wires of the top. They run up to 2.9 mm
 from the west pins to the farthest RAM (``u_delay_b.u_high``), and the path
@@ -1233,10 +1259,11 @@ the flat top's synthesis does not name by unit.
      - 3,999
    * - repeaters of the write data along the row
      - about 5,000
-     - see ``runs/release_2_1.rst``
+     - 5,603 more repair buffers than ``lluta_trg`` (32,213 against
+       26,610), routed
    * - top's own cells, routed (release 2.0's 325,213 plus the growth)
      - 363,000, capped at 375,000
-     - about 363,000 derived, routed figure in ``runs/release_2_1.rst``
+     - 358,803 routed (363,038 derived)
 
 The derivation from synthesis, 325,213 + 32,825 + 5,000 = 363,038 um2,
 meets the plan and leaves about 12,000 um2 under the cap. After the clock
@@ -1244,6 +1271,75 @@ stage run 35's top held 367,240 um2, 34,054 um2 more than release 2.0's top
 at the same stage (333,186 um2). Release 2.0's top then fell to
 325,213 um2 routed, because the ECO shared the tie cells again. Sign-off's
 ``cell_area_um2`` goal holds the routed derivative to 375,000 um2.
+
+The derivative fell the same way. After routing it held 378,867 um2, and
+the ECO's shared ties brought it to 358,803 um2 at ``7_finish``, 19,356
+cells (``make report-cell-classes`` and sign-off in run 35). That is
+33,590 um2 more than ``lluta_trg``, against the 37,825 um2 derived, and
+4,235 um2 under the derivation and 16,197 um2 under the cap. By class
+against ``lluta_trg`` at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``lluta_trg`` (um2)
+     - ``lluta_trg_deep`` (um2)
+     - Growth (um2)
+   * - registers, after scan
+     - 193,615
+     - 210,325
+     - +16,710
+   * - logic
+     - 61,060
+     - 74,603
+     - +13,543
+   * - repair buffers
+     - 26,610
+     - 32,213
+     - +5,603
+   * - hold cells
+     - 8,862
+     - 9,605
+     - +744
+   * - clock tree and delay cells
+     - 11,725
+     - 12,104
+     - +379
+   * - antenna diodes
+     - 6,009
+     - 6,341
+     - +332
+   * - tie cells
+     - 5,131
+     - 5,305
+     - +174
+   * - lockup latches
+     - 232
+     - 232
+     - 0
+   * - spare cells
+     - 8,660
+     - 6,510
+     - -2,150
+   * - port buffers
+     - 1,765
+     - 1,354
+     - -411
+   * - rebuilt logic
+     - 1,544
+     - 210
+     - -1,334
+   * - top's own cells
+     - 325,213
+     - 358,803
+     - +33,590
+
+Registers and logic grew by 30,253 um2, 2,572 um2 less than synthesis
+gave, mostly because placement took out more of the derivative's
+synthesized buffers (80,685 um2 of logic from synthesis, 74,603 um2
+routed). The spare pool is smaller, because the RAM row leaves fewer free
+rows for its groups to cover (section Spare cells).
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1268,6 +1364,13 @@ the following:
   with their clocks and lockup latches, and the ``scan_en`` tree
 
 The check holds no utilization window at the top, as for ``lluta_trg``.
+In run 35 the placed derivative passed it with gaps of 40.75 um, a band
+235.97 um tall, the west column reaching x = 80.24 um and an east end
+312.51 um wide (``make check-floorplan-placed`` in ``make
+own-checks-deep``). Note that run 35's DEFs place each RAM 0.08 um east of
+its place in section RAM row, the first at x = 80.24 um, so the row ends at
+x = 2,944.45 um. ``runs/own_checks.rst`` (section Deep-delay top) gives the
+bad layouts on which the check failed.
 
 Building the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -474,9 +474,11 @@ words. It has ``lluta_trg``'s outline, pins, supply straps and function,
 and it holds four placements of the same partition build, release 2.0's
 ``trg_lane``, at the same places. Its delay-line RAMs, the delay range and
 the ``clk_smp`` period differ. The sections above hold for it except where
-this section says otherwise. Figures of run 35 come from the derivative's
-synthesis and placement trial, and the routed and signed-off figures are in
-``runs/release_2_1.rst``.
+this section says otherwise. Figures of run 35 come from release 2.1's
+development build, which synthesized, laid out and signed off the
+derivative at 7.5 ns. Its sign-off run passed all 29 checks that it ran,
+in both modes at every corner, and left the kit's DRC to a run of its own
+on the same GDS (``runs/release_2_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +505,7 @@ synthesis and placement trial, and the routed and signed-off figures are in
      - ``constraints/lluta_trg_deep.func.sdc``, ``.shift.sdc``
    * - power at the workload, partitions included
      - 133.31 mW (run 33)
-     - planned at about 132 mW, capped at 140 mW
+     - 138.49 mW (run 35), capped at 140 mW
    * - RTL file list
      - ``rtl/rtl.f``
      - ``rtl/rtl_deep.f``
@@ -518,8 +520,44 @@ Outline and placement and Pins. The south group from x = 1,560 um
 derivative lies below the RAM row instead of east of it. You connect it as
 for ``lluta_trg``. The eight scan chains and the test procedure are those
 of section Scan. The top's own segments are longer, because the derivative
-has 266 more registers, and the chain lengths are in
-``runs/release_2_1.rst``.
+has 266 more registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock domain
+     - Top segment
+     - Each partition
+     - Length
+   * - 0, 2, 4, 6
+     - ``clk_smp``
+     - 395
+     - 176
+     - 1,099
+   * - 3
+     - ``clk_smp``
+     - 394
+     - 176
+     - 1,098
+   * - 1, 5
+     - ``clk_smp``
+     - 394
+     - 175
+     - 1,094
+   * - 7
+     - ``clk_ring``
+     - 556
+     - 133
+     - 1,088
+
+The lengths are those of run 35's ``make check-scan``, which flushed every
+chain in 1,147 cycles.
+
+The derivative's own spare pool has 52 groups (26 gate, 26 register), so
+26 spare flip-flops of its own. Its 546 spare cells take 6,510 um2, 1.81% of
+its cell area, and every placed cell lies within 184.0 um of a spare of
+each kind (``make check-targets`` in run 35).
 
 Delay registers
 ~~~~~~~~~~~~~~~
@@ -551,6 +589,14 @@ integer delay ``8 D + R`` reaches 4,087 samples, and the blanking after an
 apply lasts up to 16 + 510 = 526 clocks. ``doc/interface.rst`` (section Top
 registers (node 0)) gives the other registers, which do not change.
 
+Note that an apply that comes inside the blanking of an earlier one starts
+the count again with the new delays, in both blocks. The earlier load's
+longer blanking then ends early, and some words leave as valid that the
+rule of ``doc/plan.rst`` (section Output validity) would blank, although
+their values match the model. The testbench shows it with ``+test=apply +apply_in_blanking`` (55
+of 28,571 checks fail on ``lluta_trg``), a run outside the twelve of
+sign-off. The case is open.
+
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
@@ -560,8 +606,9 @@ Port budgets, and every one-period bound (the resets, the crossings
 between ``clk_smp`` and ``clk_ring``, and ``scan_in`` and ``scan_out`` in
 the functional mode) is 7.5 ns. ``clk_ring`` and ``scan_clk`` do not
 change. The delay-line RAMs are clocked about 1.0 ns early, as in
-``lluta_trg``. Run 35's clock stage put them 0.952 ns ahead of the
-registers at the slow corner. Balance your tree against these figures:
+``lluta_trg``. In run 35's finished layout they lead the registers by
+1.129 to 1.146 ns at the slow corner and 0.521 to 0.538 ns at the fast
+corner. Balance your tree against these figures:
 
 .. list-table::
    :header-rows: 1
@@ -572,15 +619,34 @@ registers at the slow corner. Balance your tree against these figures:
      - Mean insertion, fast (ns)
      - Latest sink, fast (ns)
    * - ``clk_smp``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
+     - 3.624
+     - 3.869
+     - 1.642
+     - 1.766
    * - ``clk_ring``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
-     - see ``runs/release_2_1.rst``
+     - 3.800
+     - 4.017
+     - 1.742
+     - 1.849
+
+These figures are from ``make clock-report-deep`` on run 35's finished
+derivative, over 2,782 ``clk_smp`` and 570 ``clk_ring`` registers with the
+partitions' registers counted at their own arrival. Skew is 0.127 ns for
+``clk_smp`` and 0.048 ns for ``clk_ring`` at the slow corner.
+
+Sign-off of run 35 met the derivative's timing in both modes at every
+corner, with a worst setup slack of +0.491 ns (``func``, slow corner, from
+``u_config_shadow.shadow_word[24]`` to ``u_edge_qualifier.numerator[16]``)
+and a worst hold slack of +0.072 ns (fast corner, in the ``clk_ring``
+controller's ``scan_en`` synchronizer). Timed flat with the partitions, the
+block keeps +0.491 ns of setup and +0.057 ns of hold (``make
+check-flat-timing``).
+
+In run 35 hold repair inserted 683 cells at the derivative's top
+(9,605 um2, 2.68% of its 358,803 um2 of cells), against the limit of 10%
+and the target of 3.3%. Of their area 81.2% serves ``func``, 17.5% both
+modes and 1.2% ``shift``, and none is left untimed (``make
+report-hold-modes``). Each partition keeps its 142 hold cells (0.60%).
 
 The partition inside is signed off at 6.666 ns and serves the derivative
 unchanged, with its pin budgets as they are in ns. The derivative's own
@@ -604,16 +670,52 @@ at about 132 mW with its partitions, and sign-off caps it at 140 mW.
      - Value
    * - power at the typical corner and 133 MHz, sustained workload,
        partitions included
-     - see ``runs/release_2_1.rst`` (planned about 132 mW, cap 140 mW)
+     - 138.49 mW (planned about 132 mW, cap 140 mW)
    * - power of the top's own cells and delay-line SRAMs
-     - see ``runs/release_2_1.rst``
+     - 73.89 mW
+   * - power of one partition at the same workload
+     - 16.15 mW
    * - current per rail at 1.2 V
-     - see ``runs/release_2_1.rst``
+     - 115 mA
    * - static IR drop, top level
-     - see ``runs/release_2_1.rst`` (limit 1.5%)
+     - 0.17% (1.99 mV, limit 1.5%)
+   * - static IR drop, partition
+     - 0.12% (1.399 mV, limit 1.5%)
+
+The power figures are from sign-off of run 35, and the top's own share from
+``make check-targets``, which adds the four partitions at their own
+16.15 mW each for 138.47 mW. The derivative draws about 6.5 mW more than
+planned and keeps 1.51 mW under the cap. By group the power divides as
+follows, with the partitions inside ``macro``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``lluta_trg_deep``, partitions included (mW)
+     - ``lluta_trg``, run 33 (mW)
+   * - clock
+     - 6.24
+     - 6.74
+   * - sequential
+     - 18.96
+     - 19.83
+   * - combinational
+     - 6.74
+     - 6.31
+   * - macro
+     - 106.54 (the four partitions and the four delay-line RAMs)
+     - 100.43
+
+Besides the partitions' 64.60 mW, the macro group holds 41.94 mW of the
+four delay-line RAMs. ``lluta_trg``'s RAMs take 35.83 mW at 150 MHz, or
+31.85 mW at 133 MHz, so the larger RAMs add 10.09 mW, as derived above. The top's own 73.89 mW are
+63.41 mW of internal and 10.49 mW of switching power, with 0.01 mW of
+leakage.
 
 The IR-drop share is that of ``lluta_trg``, 1.5% for each level and 3% in
-all.
+all. The two levels' drops add up to 0.28% (``make check-targets``), which
+leaves the chip 2.72%, as for ``lluta_trg``.
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

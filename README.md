@@ -61,8 +61,8 @@ that grade's limits: release 1.3 `dfc8741`, release 1.2 `3a20611`, release
 | Top's routed cell area | at most 375,000 um2, the growth derived | 358,803 um2 (`doc/floorplan.rst`, section Deep-delay top) |
 | Power at the workload, with the partitions | at most 140 mW, by group | 138.49 mW (`make check-targets` lists it by group) |
 | Hold-buffer share | at most 3.3% | 2.68% (9,605 of 358,803 um2) |
-| IR drop | at most 1.5% per level, 3% in all | see `runs/release_2_1.rst` |
-| Spare pool | within 200 um, at most 3% | see `runs/release_2_1.rst` |
+| IR drop | at most 1.5% per level, 3% in all | 0.17% at the top, 0.28% with the partition |
+| Spare pool | within 200 um, at most 3% | 52 groups within 184.0 um, 1.81% of the cell area |
 | Die, top pins, partitions, SRAMs | as release 2.0, 20 SRAMs | the same die and all 476 pin shapes (`make check-top-pins`), the same partition build, 20 SRAMs |
 
 ### `lluta_trg` (release 2.0, run 34; unchanged in release 2.1)

@@ -3,7 +3,7 @@
 # Each view is read once in a session of its own: the GDS, the abstract with
 # each timing model, and the netlist with each corner's parasitics and then with
 # each stand-alone SDC, whose port slacks are held to those of the project's
-# constraints. CHECK_VIEWS_FAULT=1 reads a copy of the top's fast
+# constraints. CHECK_VIEWS_FAULT=1 reads a copy of each top's fast
 # model with one clock-to-output arc made later, which must fail. A session
 # that fails or runs out of time fails the check. With HANDOFF_CHANGE=NAME,
 # as given to make handoff, the top's views are held to the change NAME's
@@ -24,7 +24,7 @@ check-views:
 		if [ $$status -ne 0 ]; then grep -v '^views:' $(CHECK_VIEWS)/$$name.log | tail -5; fi; \
 		printf '%s %s\n' $$name $$status >> $(CHECK_VIEWS)/sessions.status; \
 	done < $(CHECK_VIEWS)/sessions.txt
-	@for level in trg_lane lluta_trg; do \
+	@for level in trg_lane lluta_trg lluta_trg_deep; do \
 		echo "check-views: session $${level}_gds"; \
 		timeout $(CHECK_VIEWS_TIMEOUT) klayout -zz -r scripts/check_views_gds.py -rd gds=$(HANDOFF)/$$level/$$level.gds \
 			-rd out=$(CHECK_VIEWS)/$$level/gds.tsv > $(CHECK_VIEWS)/$${level}_gds.log 2>&1; \

@@ -8,12 +8,18 @@ import os
 import re
 import sys
 
-LEVELS = ("trg_lane", "lluta_trg")
+LEVELS = ("trg_lane", "lluta_trg", "lluta_trg_deep")
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
-DESIGNS = {"trg_lane": "designs/trg_lane.json", "lluta_trg": "design.json"}
-SRAMS = {"trg_lane": "RM_IHPSG13_1P_256x48_c2_bm_bist", "lluta_trg": "RM_IHPSG13_2P_256x32_c2_bm_bist"}
+DESIGNS = {"trg_lane": "designs/trg_lane.json", "lluta_trg": "design.json",
+           "lluta_trg_deep": "designs/lluta_trg_deep.json"}
+SRAMS = {"trg_lane": "RM_IHPSG13_1P_256x48_c2_bm_bist", "lluta_trg": "RM_IHPSG13_2P_256x32_c2_bm_bist",
+         "lluta_trg_deep": "RM_IHPSG13_2P_512x32_c2_bm_bist"}
+
+# Hardened blocks inside each level
+BLOCKS = {"trg_lane": [], "lluta_trg": ["trg_lane"], "lluta_trg_deep": ["trg_lane"]}
+MAKE = {"trg_lane": "final-lane", "lluta_trg": "final-top", "lluta_trg_deep": "final-deep"}
 CELL_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 
@@ -79,10 +85,15 @@ def views(handoff, level):
 
 def setting(level, name):
     with open(f"flow/{level}/setup.tcl") as handle:
-        found = re.search(rf"^set {name} (\S+)$", handle.read(), re.MULTILINE)
-    if not found:
-        fail(f"no {name} in flow/{level}/setup.tcl")
-    return found.group(1)
+        text = handle.read()
+    found = re.search(rf"^set {name} (\S+)$", text, re.MULTILINE)
+    if found:
+        return found.group(1)
+    # A derivative's settings read its base's first
+    base = re.search(r"^source \S*flow/(\w+)/setup\.tcl$", text, re.MULTILINE)
+    if base and base.group(1) != level:
+        return setting(base.group(1), name)
+    fail(f"no {name} in flow/{level}/setup.tcl")
 
 
 # Ports of the model's cell, buses whole
@@ -128,12 +139,20 @@ def write_wrapper(path, level, ports):
         handle.write("\n".join(lines))
 
 
+# Text of a constraint file with the files that it reads
+def constraint_text(path):
+    with open(path) as handle:
+        text = handle.read()
+    for source in re.findall(r"^source (constraints/\S+\.sdc)$", text, re.MULTILINE):
+        text += "\n" + constraint_text(source)
+    return text
+
+
 # Clocks, case analysis, transitions, loads and port delays of 0
 def write_probe(path, level):
     with open(DESIGNS[level]) as handle:
         clocks = [(clock["port"], clock["period_ns"]) for clock in json.load(handle)["clocks"]]
-    with open(ROUTED[level]["func"]) as handle:
-        text = handle.read()
+    text = constraint_text(ROUTED[level]["func"])
     held = re.findall(r"^set_case_analysis (\d) \[get_ports (\w+)\]", text, re.MULTILINE)
     cuts = re.findall(r"^\s*(set_false_path -hold -(?:from|to) \[get_ports [^\]]+\])$", text, re.MULTILINE)
     fixed = " ".join([port for port, _ in clocks] + [port for _, port in held])
@@ -190,19 +209,19 @@ def prepare(arguments):
         os.makedirs(out, exist_ok=True)
         write_probe(os.path.join(out, "probe.sdc"), level)
         lefs = [f"{kit}/sg13g2_sram/lef/{SRAMS[level]}.lef"]
-        if level == "lluta_trg":
-            lefs.append(views(arguments.handoff, "trg_lane")["lef"])
+        for block in BLOCKS[level]:
+            lefs.append(views(arguments.handoff, block)["lef"])
         for corner in CORNERS:
             library = files[f"lib_{corner}"]
-            if arguments.fault and level == "lluta_trg" and corner == FAULT_CORNER:
+            if arguments.fault and BLOCKS[level] and corner == FAULT_CORNER:
                 library = os.path.join(out, os.path.basename(library))
                 write_fault(files[f"lib_{corner}"], library)
             folder = os.path.join(out, corner)
             os.makedirs(folder, exist_ok=True)
             libraries = [f"{cells}/sg13g2_stdcell_{CELL_CORNERS[corner]}.lib",
                          f"{kit}/sg13g2_sram/lib/{SRAMS[level]}_{SRAM_CORNERS[corner]}.lib"]
-            if level == "lluta_trg":
-                libraries.append(views(arguments.handoff, "trg_lane")[f"lib_{corner}"])
+            for block in BLOCKS[level]:
+                libraries.append(views(arguments.handoff, block)[f"lib_{corner}"])
             common = {"CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_OUT": folder}
             abstract = dict(common, CHECK_LEF=files["lef"], CHECK_LIB=library)
             routed = dict(common, CHECK_LEFS=":".join(lefs), CHECK_LIBS=":".join(libraries),
@@ -267,7 +286,7 @@ def compare_abstract(verdicts, level, files, out):
     width, height = float(x2) - float(x1), float(y2) - float(y1)
     routed = ROUTED[level]["def"]
     if not os.path.isfile(routed):
-        fail(f"no {routed} to hold the abstract's outline to: make {'final-lane' if level == 'trg_lane' else 'final-top'}")
+        fail(f"no {routed} to hold the abstract's outline to: make {MAKE[level]}")
     with open(routed) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -280,7 +299,7 @@ def compare_abstract(verdicts, level, files, out):
     layout = read_rows(os.path.join(out, "gds.tsv"), 2)
     tops = [row for row in layout if row[0] == "top"]
     cells = {row[1] for row in layout if row[0] == "cell"}
-    inner = [name for name in LEVELS[:LEVELS.index(level)] if name not in cells]
+    inner = [name for name in BLOCKS[level] if name not in cells]
     matched = len(tops) == 1 and tops[0][1] == level and all(
         abs(float(value) - edge) < 0.001 for value, edge in zip(tops[0][2:6], die))
     sums = []

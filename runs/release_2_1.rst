@@ -80,8 +80,19 @@ The derivative
 
 The derivative was synthesized, placed, routed and finished in run 35 on
 the partition's routed views (``runs/deep_trial.rst``), then signed off
-with ``--record`` in one run that left out the kit's DRC, and the DRC in a
-run of its own on the same GDS.
+with ``--record`` in one run that left out the kit's DRC (29 checks
+passed, SIGNOFF PARTIAL). The layout checks and the DRC had run apart
+earlier on the same GDS, before the partition's own sign-off run existed
+in that build. Without it, sign-off reads the partition flat: its LVS
+asked for the partition's signed-off run, and the DRC ran for 9,539 s and
+found 12,288 ``metal1_pin_Offgrid`` markers, all on Metal1 pin shapes
+1 nm off the 5 nm grid in the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the
+partition's 256x48 banks, for example at (3,115.949, 1,515.78) um in
+``u_lane3``. Every other rule of the deck, the extra rules included, found
+nothing. The partition's own run takes those banks as the kit's black
+boxes, and once it has passed, a top takes the partition as a signed-off
+black box, as ``lluta_trg``'s run did in release 2.0. ``make signoff``
+therefore signs off the partition before either top.
 
 .. list-table::
    :header-rows: 1

@@ -203,3 +203,135 @@ The 20 worst setup endpoints at the slow corner in ``func`` are the edge
 qualifier's numerator and carried-width flags (+0.491 to +0.548 ns), the
 asynchronous reset into the history (+2.822 ns recovery) and the blanking
 counter (+3.499 ns). The RAM reads keep +0.854 ns (``doc/clock_offsets.rst``).
+
+Run 36
+------
+
+Release 2.1's release run cloned commit ``2b363f4`` into a fresh folder
+under ``/var/cache`` with an empty ``build/`` and ran one uninterrupted
+``make signoff`` on the Makefile's thread counts (4 for the partition's
+layout, synthesis and simulation, 8 for each top's layout), on 2026-12-21
+at times of day in UTC. After the partition, the two tops built and signed
+off side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Time
+   * - ``make signoff``, whole
+     - 20:59:18
+     - 89 min 13 s, exit 0
+   * - partition synthesis and layout to GDS
+     - 20:59:18
+     - 2 min 34 s
+   * - partition sign-off
+     - 21:01:52
+     - 12 min 26 s
+   * - ``lluta_trg`` synthesis and layout, then its sign-off
+     - 21:14:18
+     - 11 min 2 s, then 41 min 27 s
+   * - ``lluta_trg_deep`` synthesis and layout, then its sign-off
+     - 21:14:18
+     - 6 min 31 s, then 50 min 3 s (DRC 2,999 s)
+   * - ``make own-checks``
+     - 22:10:52
+     - 9 min 34 s
+   * - ``make own-checks-deep``
+     - 22:20:26
+     - 8 min 5 s
+
+The end of each whole run::
+
+    SIGNOFF PASS trg_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lluta_trg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS lluta_trg_deep: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+    PASS  drc          3 of 3 items passed, 2999 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+The lock check had nothing to compare, because the fresh folder had no
+lock folder beside it (``there is no ../shared/lock``). ``signoff lock`` in
+the same clone, once the locked limits stood beside it, gave ``LOCK PASS``
+(0 of 3 locked files missing or changed), as it does in the working tree
+and in CI. Each top's run took the partition as a signed-off black box
+(``passed in build/signoff/trg_lane.full/report.json``).
+
+Every own check passed. The lines that carry figures::
+
+    check-flat-timing: func   slow       0.329      0.131     (lluta_trg)
+    check-flat-timing: shift  fast       4.697      0.050
+    check-targets: PASS power_sum: top's own 68.71 mW + 4 x 16.15 mW = 133.29 mW
+    check-flat-timing: func   slow       0.491      0.241     (lluta_trg_deep)
+    check-flat-timing: shift  fast       5.514      0.057
+    check-targets: PASS power_sum: top's own 73.89 mW + 4 x 16.15 mW = 138.47 mW
+    check-targets: PASS ir_drop_sum: 0.12% + 0.17% = 0.28% (limit 3%)
+    check-top-pins: PASS die area and 476 pin shapes as in tests/cases/lluta_trg_pins_release_1_3.txt
+    hold-modes: lluta_trg_deep: 683 hold cells, 9606 um2
+
+``equiv-lane-final``, ``equiv-top-final`` and ``equiv-deep-final`` ended
+EQUIVALENT. The synthesized netlists and final DEFs of all three levels are
+those of run 35 to the byte, and the base's are release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - md5 in run 36
+   * - ``build/synth/trg_lane/synth.v``
+     - ``668c01619c57bde87d660726afe3e75a``
+   * - ``build/synth/lluta_trg/synth.v``
+     - ``b3c24c5c98fa66fbed3267ed110693ee``
+   * - ``build/synth/lluta_trg_deep/synth.v``
+     - ``c0696c0c92ba07220c0372dc4276402b``
+   * - ``build/trg_lane/final.def``
+     - ``8cecea93c8cbecb836f8aa21146ba0b4``
+   * - ``build/lluta_trg/final.def``
+     - ``3e00c901677b253a1e4b87c847628c9d``
+   * - ``build/lluta_trg_deep/final.def``
+     - ``6b46f966d724eb25b33d1742c8c27905``
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` ran on the same build, each into a folder of its
+own: ``trg_lane`` from 21:31:33, as soon as its whole run had passed, and
+``lluta_trg`` from 22:07:41 to 22:20:11 and ``lluta_trg_deep`` from
+22:28:41 to 22:40:11, all three SIGNOFF PASS with nothing open. The
+derivative's release run came after the locked limits stood beside the
+clone, so its lock check compared them::
+
+    SIGNOFF PASS trg_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS lluta_trg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 685 s
+    SIGNOFF PASS lluta_trg_deep: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars leave the kit's extra DRC rules out on a design of over
+10,000 cells, and the whole runs in ``make signoff`` ran them.
+
+Hand-off
+~~~~~~~~
+
+The clone was then brought to commit ``15e7c7c``, whose changes after
+``2b363f4`` touch documents and the read-back script alone. ``make
+handoff`` (22:28:42 to 22:29:57) wrote the views of all three levels, the
+derivative's stand-alone constraints with ``clk_smp`` at 7.5000 ns in both
+modes at every corner. ``make check-views`` (22:29:57 to 22:32:41) read
+them back and passed all 67 checks, the derivative's among them::
+
+    check-views: PASS lluta_trg_deep:arcs/slow: 840 slacks compared, 0 beyond 20 ps, 0 timed on one side only, largest +18.9 ps
+    check-views: PASS lluta_trg_deep:constraints/slow/func: 402 input and 436 output slacks, 0 off, 0 timed once, outputs up to 267 ps pessimistic
+    check-views: PASS
+
+Record
+~~~~~~
+
+The rows ``lluta_trg_deep`` of ``runs/signoff.csv`` were written by
+``signoff run --record`` in run 35, and run 36's whole run and release bar
+compared every figure with them (``record 18 of 18 items passed``). The
+rows of ``trg_lane`` and ``lluta_trg`` are release 2.0's and held in both
+of their runs.

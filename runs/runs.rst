@@ -756,6 +756,45 @@ extracted wires.
      - 60.8%
      - 19,356
      - ``release_2_1.rst``
+   * - 36
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_1.rst``
+   * - 36
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_1.rst``
+   * - 36
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 7_finish
+     - +0.491
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 961
+     - 60.8%
+     - 19,356
+     - ``release_2_1.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -861,3 +900,9 @@ floorplan at 7.5 ns (``deep_trial.rst``), then signed off with
 (``release_2_1.rst``). The derivative's area and utilization count its
 cells and its four 512x32 RAMs (602,600 um2) over the same strip of
 1,581,596 um2.
+
+Run 36 is release 2.1's release run: one uninterrupted ``make signoff`` of
+commit ``2b363f4`` in a fresh clone with an empty ``build/``, SIGNOFF PASS
+at all three levels with every own check, then the release bars, ``make
+handoff`` and ``make check-views`` (``release_2_1.rst``). Its synthesized
+netlists and final DEFs are run 35's to the byte.

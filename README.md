@@ -27,28 +27,31 @@ south edge, is in `runs/lluta_trg_deep_routed.png`.
 
 ## Status
 
-Release 2.1 adds `lluta_trg_deep` beside release 2.0's `lluta_trg`. One
-RTL source serves both tops: the derivative takes its depth package, its
-512-word RAM wrapper and its top from `rtl/deep/` through its own file list
+Release 2.1 is commit `2b363f4`, and it is signed off at all three levels.
+It adds `lluta_trg_deep` beside release 2.0's `lluta_trg`. One RTL source
+serves both tops: the derivative takes its depth package, its 512-word RAM
+wrapper and its top from `rtl/deep/` through its own file list
 (`rtl/rtl_deep.f`), and `lluta_trg` elaborates exactly as before. At this
 head `lluta_trg`'s and `trg_lane`'s synthesized netlists and final DEFs
 are those of release 2.0 (`f926d7c`) byte for byte, and their GDS files
 hold the same layout (`runs/release_2_1.rst`, section Base against release
 2.0).
 
-The derivative was synthesized, placed, routed and signed off in release
-2.1's development build (run 35): SIGNOFF PASS in both modes at every
-corner for every check but the kit's DRC, which that build's layout run
-ran apart (`runs/release_2_1.rst`). The release run (run 36), one
-uninterrupted `make signoff` of all three levels from a fresh clone, is
-recorded in `runs/release_2_1.rst` with what it reached.
+Its release run (run 36, `runs/release_2_1.rst`) cloned the commit with an
+empty `build/` and ran one uninterrupted `make signoff` in 89 min 13 s,
+exit 0: SIGNOFF PASS at `trg_lane` (29 checks), `lluta_trg` (30) and
+`lluta_trg_deep` (30), with every own check of both tops passing. The
+release bars (`signoff run --release`) then passed at all three levels,
+and `make handoff` and `make check-views` passed on the views of all three,
+the derivative's at 7.5 ns. The commits after `2b363f4` change documents,
+run records and the view read-back script, and no build step.
 
 Release 2.0 is commit `f926d7c` (`runs/release_2_0.rst`). Releases 1.0 to
 1.3 are the first 133 MHz grade, each at its commit and signed off against
 that grade's limits: release 1.3 `dfc8741`, release 1.2 `3a20611`, release
 1.1 `8e732d5` and release 1.0 `8e292a4` (`runs/release_1_*.rst`).
 
-### `lluta_trg_deep` (release 2.1, run 35)
+### `lluta_trg_deep` (release 2.1, runs 35 and 36)
 
 | Figure | Target | Measured |
 | --- | --- | --- |
@@ -65,7 +68,7 @@ that grade's limits: release 1.3 `dfc8741`, release 1.2 `3a20611`, release
 | Spare pool | within 200 um, at most 3% | 52 groups within 184.0 um, 1.81% of the cell area |
 | Die, top pins, partitions, SRAMs | as release 2.0, 20 SRAMs | the same die and all 476 pin shapes (`make check-top-pins`), the same partition build, 20 SRAMs |
 
-### `lluta_trg` (release 2.0, run 34; unchanged in release 2.1)
+### `lluta_trg` (release 2.0, run 34; signed off again in run 36 with the same figures)
 
 | Figure | Target | Measured |
 | --- | --- | --- |
@@ -175,7 +178,7 @@ folder under `/var/cache`.
 | --- | --- |
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` (13 min 27 s on a clean clone of this machine with an empty HOME, beside sign-off runs) |
 | `make ci` | function sign-off with the lock, design, bench, coverage and mutants at all three levels side by side, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of every level |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks of both tops; the two tops build and sign off side by side after the partition, each into `build/signoff/make_<top>.log` (most of the time is the derivative's DRC) |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks of both tops; the two tops build and sign off side by side after the partition, each into `build/signoff/make_<top>.log` (89 min in the release 2.1 run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner (6.666 ns for `lluta_trg`, 7.5 ns for `lluta_trg_deep`), in `build/handoff/<level>/`; `make handoff-deep` the derivative's alone; with `HANDOFF_CHANGE=NAME` the top's views are those of a metal-only change |
 | `make check-views` | reads the hand-off back and holds the top's Liberty to its routed timing within 20 ps (give the same `HANDOFF_CHANGE`) |
 | `make bench`, `make bench-deep` | the twelve testbench runs in Verilator on `lluta_trg` at 6.666 ns or on `lluta_trg_deep` at 7.5 ns (`make bench-sim` runs the base's in the simulator) |

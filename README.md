@@ -176,7 +176,7 @@ folder under `/var/cache`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: installs its packages and runs `make ci` (13 min 27 s on a clean clone of this machine with an empty HOME, beside sign-off runs) |
+| `bash .ci/run` | the test command: installs its packages and runs `make ci` (9 min 57 s on a clean clone of this machine with an empty HOME, 13 min 27 s beside sign-off runs) |
 | `make ci` | function sign-off with the lock, design, bench, coverage and mutants at all three levels side by side, the bank read test and the four-state check, synthesis, partition placement with its equivalence and floorplan checks, early sign-off of every level |
 | `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks of both tops; the two tops build and sign off side by side after the partition, each into `build/signoff/make_<top>.log` (89 min in the release 2.1 run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supply pins, and stand-alone SDC for each mode and corner (6.666 ns for `lluta_trg`, 7.5 ns for `lluta_trg_deep`), in `build/handoff/<level>/`; `make handoff-deep` the derivative's alone; with `HANDOFF_CHANGE=NAME` the top's views are those of a metal-only change |

@@ -253,11 +253,11 @@ The end of each whole run::
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
 
-The lock check had nothing to compare, because the fresh folder had no
-lock folder beside it (``there is no ../shared/lock``). ``signoff lock`` in
-the same clone, once the locked limits stood beside it, gave ``LOCK PASS``
-(0 of 3 locked files missing or changed), as it does in the working tree
-and in CI. Each top's run took the partition as a signed-off black box
+The lock check had nothing to compare in these three runs, because the
+fresh folder had no copy of the locked limits beside it. ``signoff lock`` in
+the same clone, once that copy stood beside it, gave ``LOCK PASS`` (0 of 3
+locked files missing or changed), as it does in the working tree and in
+CI. Each top's run took the partition as a signed-off black box
 (``passed in build/signoff/trg_lane.full/report.json``).
 
 Every own check passed. The lines that carry figures::
@@ -301,8 +301,8 @@ Release bars
 own: ``trg_lane`` from 21:31:33, as soon as its whole run had passed, and
 ``lluta_trg`` from 22:07:41 to 22:20:11 and ``lluta_trg_deep`` from
 22:28:41 to 22:40:11, all three SIGNOFF PASS with nothing open. The
-derivative's release run came after the locked limits stood beside the
-clone, so its lock check compared them::
+derivative's release bar ran once the copy of the locked limits stood
+beside the clone, so its lock check compared them::
 
     SIGNOFF PASS trg_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS lluta_trg: 30 passed; not applicable: lock, frozen, rebuilt, faults

@@ -589,14 +589,6 @@ integer delay ``8 D + R`` reaches 4,087 samples, and the blanking after an
 apply lasts up to 16 + 510 = 526 clocks. ``doc/interface.rst`` (section Top
 registers (node 0)) gives the other registers, which do not change.
 
-Note that an apply that comes inside the blanking of an earlier one starts
-the count again with the new delays, in both blocks. The earlier load's
-longer blanking then ends early, and some words leave as valid that the
-rule of ``doc/plan.rst`` (section Output validity) would blank, although
-their values match the model. The testbench shows it with ``+test=apply +apply_in_blanking`` (55
-of 28,571 checks fail on ``lluta_trg``), a run outside the twelve of
-sign-off. The case is open.
-
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 

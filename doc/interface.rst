@@ -302,12 +302,14 @@ after it enters. Frames may follow each other in successive cycles.
      - done: a write is stored, or ``data`` holds the read value
    * - 2
      - ``BUSY``
-     - refused: the node is frozen, a coefficient write is pending, or its
-       ``clk_smp`` side is in reset; nothing was changed
+     - refused: an apply is pending (node 0), a coefficient write is pending
+       (partitions), or the ``clk_smp`` side is in reset (``APPLY`` and
+       ``COEF`` writes); nothing was changed
    * - 3
      - ``ERROR``
      - refused: reserved command, unknown or read-only address, or a value out
-       of range; nothing was changed
+       of range; nothing was changed. ``ERROR`` takes precedence over
+       ``BUSY``, at node 0 and at the partitions
 
 A node takes a frame only if ``valid`` is high, ``node`` matches and
 ``status`` is 0. It then replaces ``status``, and for a read with status
@@ -446,8 +448,9 @@ Requests that meet
        returns the written value. A coefficient write after another is
        refused with ``BUSY`` because the first is still pending.
    * - Configuration write during an apply
-     - Refused with ``BUSY`` until the apply's acknowledge has returned.
-       Reads are served.
+     - Refused with ``BUSY`` until the acknowledge has been withdrawn (the
+       plan, section Configuration apply, gives the bound). Reads are
+       served.
    * - Apply during an apply
      - Refused with ``BUSY``.
    * - Apply while the sample side is in reset
@@ -466,6 +469,11 @@ Requests that meet
        ``rst_smp_n`` holds the loader in reset, the write is dropped whole. The
        frame's status was already returned, so read the bank back through
        the output to tell.
+   * - ``rst_smp_n`` asserted during an apply
+     - The request is kept on the ``clk_ring`` side. The apply completes
+       after the reset ends, and the shadow loads the applied values (again,
+       if it had loaded them before the reset). The implied apply then loads
+       the current registers.
    * - ``rst_ring_n`` asserted during an apply
      - The transfer register has no reset, so the shadow either loads the
        applied values whole, ``width_outside`` included, or not at all.

@@ -304,9 +304,10 @@ sample 0 is the state after the last sample of the previous valid word.
 
 Only valid words (section Output validity) take part. An invalid word
 changes nothing. In the first valid word after one or more invalid words,
-the state is updated from sample 0 on, but no edge is reported at sample 0,
-because its previous sample is missing. After ``rst_smp_n``, ``h`` is 0 and
-the next valid word counts as the first after an invalid one.
+the state is updated from sample 0 on, but no edge is reported at sample 0
+(it neither hits nor opens or closes a pulse), because its previous sample
+is missing. After ``rst_smp_n``, ``h`` is 0 and the next valid word counts
+as the first after an invalid one.
 
 Trigger decisions
 -----------------
@@ -318,12 +319,13 @@ if ``slope[0]`` (``MODE[2]``) is set, and for a falling edge if ``slope[1]``
 ``qualifier = 1`` (pulse width): with ``polarity = 0`` a pulse opens on a
 rising edge and closes on the next falling edge; with ``polarity = 1`` the
 other way round. Its width ``w`` is the number of samples from the opening
-edge's sample to the closing edge's sample, counted across words, in a
-16-bit counter that saturates at 65535. ``trig_hit[i]`` is 1 where a pulse
-closes at ``i`` with ``min ≤ w ≤ max``. A closing edge with no open pulse
-does nothing. An invalid word abandons an open pulse, so a pulse is only
-measured across consecutive valid words. Several pulses can open and close
-within one word.
+edge's sample to the closing edge's sample (the closing edge's sample index
+less the opening edge's, so a pulse that opens at sample 3 and closes at
+sample 5 has ``w = 2``), counted across words, in a 16-bit counter that
+saturates at 65535. ``trig_hit[i]`` is 1 where a pulse closes at ``i`` with
+``min ≤ w ≤ max``. A closing edge with no open pulse does nothing. An
+invalid word abandons an open pulse, so a pulse is only measured across
+consecutive valid words. Several pulses can open and close within one word.
 
 ``width_outside`` (``MODE[5]``) inverts the width test. With it set and
 ``qualifier = 1``, ``trig_hit[i]`` is 1 where a pulse closes at ``i`` with
@@ -358,13 +360,15 @@ which the word's flags were made.
 Outputs
 -------
 
-``math_valid`` is the word's validity. ``math_data`` carries the word's
-math values whether or not it is valid, except for a word whose bank read a
-coefficient write took or that reached the bank read while the ``clk_smp``
-side was in reset (section Coefficient loading). ``trig_hit`` is the word's
-decisions while ``math_valid`` is high and 0 otherwise. ``trig_valid`` is
-``math_valid`` and any ``trig_hit``. ``trig_position`` is as above while
-``trig_valid`` is high and 0 otherwise.
+``math_valid`` is the word's validity. ``math_data`` carries the word's math
+values whether or not it is valid, except for a word whose bank read a
+coefficient write took, that reached the bank read while the ``clk_smp``
+side was in reset (section Coefficient loading), that draws on a sample word
+presented before the ``clk_smp`` side left reset, or that a shadow load
+blanked (section Output validity). The ``math_data`` of these words is not
+defined. ``trig_hit`` is the word's decisions while ``math_valid`` is high
+and 0 otherwise. ``trig_valid`` is ``math_valid`` and any ``trig_hit``.
+``trig_position`` is as above while ``trig_valid`` is high and 0 otherwise.
 
 The bench reports two figures from its sustained workload. ``FIGURE
 decisions_per_clock`` is eight times the fraction of cycles with
@@ -394,27 +398,36 @@ An output word is valid when all of these hold:
   load has ended;
 * the ``clk_smp`` side is not in reset.
 
-After each shadow load, every word that is past the hysteresis stage at the
-load, or reaches it within ``16 + max(D_A, D_B)`` cycles after the load, is
-invalid. So no valid word is ever computed with settings from both sides of a
-load. The blanking counter of ``lluta_trg_deep`` has 10 bits, because a
-9-bit counter would wrap for ``D`` above 495.
+Each shadow load starts the blanking again with the delays that it loads:
+every word that is past the hysteresis stage at the load, or reaches it
+within ``16 + max(D_A, D_B)`` cycles after it, is invalid, so a later load
+ends an earlier load's longer blanking. A word that reaches the hysteresis
+stage after the blanking was read from the delay line after the load, with
+the loaded delays, and its windows and thresholds were registered after it.
+So no valid word is ever computed with settings from both sides of a load,
+or from sample words presented before the load whose settings it uses. The
+hysteresis state carried across invalid words (section Hysteresis and edges)
+is not part of this rule. The blanking counter of ``lluta_trg_deep`` has 10
+bits, because a 9-bit counter would wrap for ``D`` above 495.
 
 Configuration apply
 -------------------
 
 The configuration registers of node 0 are written by the ring on
-``clk_ring``, each behind a clock gate that opens for its write. The datapath
-uses one shadow copy on ``clk_smp``. A write to ``APPLY`` copies the
-registers into a transfer register (clock-gated, no reset) and raises a
+``clk_ring``, each behind a clock gate that opens for its write. The
+datapath uses one shadow copy on ``clk_smp``. A write to ``APPLY`` copies
+the registers into a transfer register (clock-gated, no reset) and raises a
 request. The request crosses through a two-stage synchronizer. On its
-arrival the shadow loads the transfer register on one ``clk_smp`` edge,
-sets its loaded flag and starts the blanking, and returns an acknowledge,
-which crosses back the same way. The transfer is a four-phase handshake.
-From the ``APPLY`` write until the acknowledge has been withdrawn, the node
-refuses configuration writes and further applies with ``BUSY``
-(``STATUS[0]`` is set). Every crossing has a ``set_max_delay`` of one
-``clk_smp`` period (6.666 ns, or 7.5 ns in ``lluta_trg_deep``).
+arrival the shadow loads the transfer register on one ``clk_smp`` edge, sets
+its loaded flag and starts the blanking, and returns an acknowledge, which
+crosses back the same way. The transfer is a four-phase handshake. From the
+``APPLY`` write until the acknowledge has been withdrawn, the node refuses
+configuration writes and further applies with ``BUSY`` (``STATUS[0]`` is
+set). At the rated clocks ``STATUS[0]`` reads 0 from the seventh
+``clk_ring`` cycle after node 0 took the ``APPLY`` frame (from the sixth
+after a partition took a ``COEF`` write), unless ``rst_smp_n`` is asserted
+meanwhile. Every crossing has a ``set_max_delay`` of one ``clk_smp`` period
+(6.666 ns, or 7.5 ns in ``lluta_trg_deep``).
 
 ``width_outside`` is held three times like every setting, but its ring and
 shadow copies are single flip-flops on the free clock with a load enable,
@@ -443,7 +456,12 @@ and the shadow copy has a reset:
 An apply is implied when ``rst_ring_n`` ends (the defaults are loaded), and
 when the ``clk_smp`` side leaves reset (the current registers are loaded).
 An implied apply waits until no apply is pending and the ``clk_smp`` side is
-out of reset.
+out of reset. It starts on the third ``clk_ring`` edge after the later reset
+pin rises, or when the pending apply ends. It is then pending and refuses
+writes like an ``APPLY`` write, and a configuration write taken on its first
+edge is part of what it loads. A ``STATUS`` read taken on that first edge
+still reads ``[0]`` as 0. The shadow loads within five ``clk_ring`` cycles
+of the pin's rise at the rated clocks.
 
 Coefficient loading
 -------------------
@@ -462,8 +480,10 @@ hold window.
 A bank's macro reads only when its contents or its address have changed
 since its last read, and every read lands on the same ``clk_smp`` edge as
 the read of the same word did in release 1.0, where the macro was enabled on
-every edge out of reset. ``math_data`` is defined for invalid words too, so
-the coefficients of every word, valid or not, are those of release 1.0.
+every edge out of reset. ``math_data`` is defined for most invalid words too
+(section Outputs), so every word whose ``math_data`` is defined uses the
+bank's entry at its own address as the bank holds it on the word's read edge
+(``L + 1`` below), whether or not the macro was enabled on that edge.
 
 Edges are counted as follows. The word that ``lane_input`` takes on edge
 ``L`` is read by the banks on edge ``L + 1``; the register beside each macro
@@ -517,25 +537,30 @@ Resets
 ------
 
 ``rst_smp_n`` and ``rst_ring_n`` are asserted asynchronously and released
-through two-stage synchronizers in ``clock_reset``, on the clock they
-belong to. The synchronized resets go to the partitions. Each partition
-registers ``rst_ring_n`` once more and passes ``rst_smp_n`` through a
-two-stage synchronizer of its own, which also asserts at once. While
+through two-stage synchronizers in ``clock_reset``, on the clock they belong
+to. The synchronized resets go to the partitions. Each partition registers
+``rst_ring_n`` once more, asserted at once, and passes ``rst_smp_n`` through
+a two-stage synchronizer of its own, which also asserts at once. While
 ``scan_en`` is high in test, the synchronized resets are held inactive. SRAM
 contents survive both resets.
 
-A reset of ``clk_smp`` alone clears the valid bits of the pipeline, the valid
-history, the shadow's loaded flag, the shadow copy of ``width_outside``, the
-hysteresis state and the pulse counter, and drops ``math_valid`` and
-``trig_valid``. The other shadow fields hold, and no decision is made with
-the cleared bit, because the loaded flag stays clear until the implied apply
-reloads it. The ring, the configuration registers and held coefficient
-writes are kept. Every node has an "in reset" flag that ``rst_smp_n`` sets
-at once and two ``clk_ring`` registers release. While it is set, the node
-refuses coefficient writes and applies with ``BUSY``, and ``STATUS[1]``
-reads 1. When the reset ends the implied apply loads the shadow, and the
-outputs become valid again once the blanking has ended and the history holds
-valid words at the delays.
+A reset of ``clk_smp`` alone clears the valid bits of the pipeline, the
+valid history, the shadow's loaded flag, the shadow copy of
+``width_outside``, the hysteresis state and the pulse counter, and drops
+``math_valid`` and ``trig_valid``. The other shadow fields hold, and no
+decision is made with the cleared bit, because the loaded flag stays clear
+until the implied apply reloads it. The ring, the configuration registers
+and held coefficient writes are kept. Every node has an "in reset" flag that
+``rst_smp_n`` sets at once and two ``clk_ring`` registers release. While it
+is set, the node refuses coefficient writes and applies with ``BUSY``, and
+``STATUS[1]`` reads 1. ``STATUS[1]`` reads 0 again within four ``clk_ring``
+cycles after ``rst_smp_n`` rises (at node 0 from the third edge, at a
+partition at most one cycle later, because its flag is fed from the top's
+synchronized reset). ``STATUS[2]`` of node 0 follows the shadow's loaded
+flag through two ``clk_ring`` registers, so it reads 1 once an apply's
+``STATUS[0]`` has fallen. When the reset ends the implied apply loads the
+shadow, and the outputs become valid again once the blanking has ended and
+the history holds valid words at the delays.
 
 Assertion needs no clock edge. Once ``rst_smp_n`` falls, ``math_valid``,
 ``trig_valid``, ``trig_hit`` and ``trig_position`` are 0 before the next

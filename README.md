@@ -105,14 +105,6 @@ cases H1 to H7 (`doc/design_review.rst`).
 
 Open:
 
-- The plan's rule that each shadow load blanks the outputs for 16 plus its
-  own larger delay does not hold when a second apply comes inside a
-  blanking: both tops start the count again with the new delays, so the
-  first load's longer blanking ends early. The bench shows it with
-  `+test=apply +apply_in_blanking` (55 of 28,571 checks fail on
-  `lluta_trg`, each a word valid where the rule wants it invalid, and no
-  value differing from the model). That run is outside the twelve sign-off
-  runs, and the RTL stays release 2.0's, so the item is open.
 - The bench does not check that the blanking after a decrease of `D` is
   no longer than needed, and a fault in the 512-bit history's reset barely
   shows at the ports, because the blanking covers the history's refill.

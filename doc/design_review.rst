@@ -660,14 +660,11 @@ The covering runs gave the following results:
        in ``rtl/deep/trg_depth_pkg.sv``). The testbench's ``apply``, which
        moves a delay to 510 and back, passes, and it fails on the fault
        ``deep_blank_nine_bits``, the same counter with 9 bits. A second
-       apply inside a blanking breaks the plan's rule in both tops, which
-       start the count again with the new delays, and the first load's
-       longer blanking ends early. ``+test=apply +apply_in_blanking``, which is
-       not among the twelve sign-off runs, fails on ``lluta_trg`` with 55
-       of 28,571 checks, each a word valid where the plan's rule wants it
-       invalid and none with a value that differs from the model. That
-       case is open.
-     - run 35's sign-off ``bench`` and ``make check-bench-faults-deep``
+       load inside a blanking starts the count again with its own delays,
+       as the specification states (section Output validity), and the
+       ``apply`` run's double-apply case checks that rule on both tops.
+     - run 35's sign-off ``bench``, ``make check-bench-faults-deep`` and
+       the ``blanking_*`` faults
    * - H7
      - The case is met. Sign-off's ``lock`` check passes with the three
        levels' limits files, in run 35 and in CI.

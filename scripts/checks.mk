@@ -350,14 +350,14 @@ report-cell-classes:
 # working tree holds them, and the bench must fail on every one. The copies
 # run one after the other to keep within THREADS.
 BENCH_FAULTS_DIR ?= $(BUILD)/faults
-BENCH_FAULTS ?= $(sort $(wildcard tests/cases/width_outside_*.patch))
+BENCH_FAULTS ?= $(sort $(wildcard tests/cases/width_outside_*.patch tests/cases/blanking_*.patch))
 BENCH_FAULTS_BENCH ?= bench
 
 # The derivative's faults run its own bench
 .PHONY: check-bench-faults-deep
 check-bench-faults-deep:
 	@$(MAKE) --no-print-directory check-bench-faults BENCH_FAULTS_BENCH=bench-deep \
-	  BENCH_FAULTS="$(sort $(wildcard tests/cases/deep_*.patch))" BENCH_FAULTS_DIR=$(BUILD)/faults_deep
+	  BENCH_FAULTS="$(sort $(wildcard tests/cases/deep_*.patch tests/cases/blanking_*.patch))" BENCH_FAULTS_DIR=$(BUILD)/faults_deep
 
 .PHONY: check-bench-faults
 check-bench-faults:

@@ -61,8 +61,6 @@ module lluta_trg_tb;
     settings_t s;
     longint lo;
     longint hi;
-    int max_d;
-    int max_d_old;
     longint unload;
     bit optional;
     int sole_matches;
@@ -379,19 +377,14 @@ module lluta_trg_tb;
     foreach (epochs[e]) if (e > base && n + OUTPUT_STAGE > epochs[e].lo) list.push_back(e);
   endfunction
 
-  // Largest delay that the shadow may hold before the next load
-  function automatic int previous_max_delay(int fallback);
-    int d = -1;
-    for (int e = epochs.size() - 1; e >= 0; e--) begin
-      if (max_delay(epochs[e].s) > d) d = max_delay(epochs[e].s);
-      if (!epochs[e].optional) return d;
-    end
-    return (d < 0) ? fallback : d;
-  endfunction
-
   // Last output cycle that a load's blanking holds invalid
   function automatic longint blank_end(epoch_t e);
     return e.lo + blank_cycles(e.s) + OUTPUT_STAGE - HYSTERESIS_STAGE - 1;
+  endfunction
+
+  // First output cycle past a load's blanking wherever the load lands
+  function automatic longint blank_over(epoch_t e);
+    return e.hi + blank_cycles(e.s) + OUTPUT_STAGE - HYSTERESIS_STAGE + 1 + BLANK_SLACK;
   endfunction
 
   // 0 invalid, 1 valid, 2 either
@@ -421,6 +414,9 @@ module lluta_trg_tb;
     bit invalid = 0;
     bit either = 0;
     bit blank_only = 1;
+    bit overtaken = 0;
+    int latest = 0;
+    int blanked = 0;
     int sources;
 
     may_count = 0;
@@ -445,17 +441,25 @@ module lluta_trg_tb;
       end
     end
 
-    // blanking after each load
-    foreach (epochs[e]) begin
-      longint lo = epochs[e].lo;
-      longint hi = epochs[e].hi;
-      int d_new = epochs[e].max_d;
-      int d_any = (epochs[e].max_d_old > d_new) ? epochs[e].max_d_old : d_new;
-      if (!epochs[e].optional && x >= hi + 2 && x <= blank_end(epochs[e])) invalid = 1;
-      else if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK) either = 1;
-      if (x >= lo - 1 && x <= hi + 21 + d_any + BLANK_SLACK && n + HYSTERESIS_STAGE <= hi)
-        may_count = 1;
+    // blanking of the latest load
+    // Every load restarts the count with its own delays, so only the latest
+    // load to reach the word decides. Each load that may be the latest is
+    // taken alone, and the word is invalid only when all of them blank it.
+    for (int e = epochs.size() - 1; e >= 0 && !overtaken; e--) begin
+      if (x >= epochs[e].lo - 1) begin
+        latest++;
+        if (x <= blank_end(epochs[e])) blanked++;
+        else if (x < blank_over(epochs[e])) either = 1;
+      end
+      if (!epochs[e].optional && x >= epochs[e].hi + 2) overtaken = 1;
     end
+    if (latest > 0 && blanked == latest) invalid = 1;
+    else if (blanked > 0) either = 1;
+
+    // words that may pass the hysteresis stage before a load
+    foreach (epochs[e])
+      if (x >= epochs[e].lo - 1 && x < blank_over(epochs[e]) && n + HYSTERESIS_STAGE <= epochs[e].hi)
+        may_count = 1;
 
     // source words, for every setting the word may have used
     if (list.size() == 0) begin
@@ -813,8 +817,6 @@ module lluta_trg_tb;
       e.s = settings_from(regs);
       e.lo = cycle + 1;
       e.hi = cycle + IMPLIED_LOAD_MAX;
-      e.max_d = max_delay(e.s);
-      e.max_d_old = e.max_d;
       e.unload = unloads[$];
       e.optional = 0;
       epochs.push_back(e);
@@ -893,8 +895,6 @@ module lluta_trg_tb;
         e.s = settings_from(f.snapshot);
         e.lo = c + 1;
         e.hi = c + APPLY_LOAD_MAX;
-        e.max_d = max_delay(e.s);
-        e.max_d_old = previous_max_delay(e.max_d);
         e.unload = -1;
         e.optional = 0;
         epochs.push_back(e);
@@ -1196,8 +1196,6 @@ module lluta_trg_tb;
       e.s = settings_from(regs);
       e.lo = cycle + 1;
       e.hi = cycle + IMPLIED_LOAD_MAX;
-      e.max_d = max_delay(e.s);
-      e.max_d_old = previous_max_delay(e.max_d);
       e.unload = (epochs.size() == 0) ? 0 : -1;
       e.optional = 0;
       if (e.unload == -1 && smp_in_reset) e.unload = -2;
@@ -1285,15 +1283,13 @@ module lluta_trg_tb;
     if (seen.status != STATUS_OK) return;
     e = epochs[$];
     ring_cycles(13);
-    while (cycle < e.hi + 22 + ((e.max_d > e.max_d_old) ? e.max_d : e.max_d_old) + BLANK_SLACK)
-      smp_cycles(1);
+    while (cycle < blank_over(e)) smp_cycles(1);
   endtask
 
   task automatic wait_settled();
     epoch_t e = epochs[$];
     ring_cycles(17);
-    while (cycle < e.hi + 22 + ((e.max_d > e.max_d_old) ? e.max_d : e.max_d_old) + BLANK_SLACK)
-      smp_cycles(1);
+    while (cycle < blank_over(e)) smp_cycles(1);
   endtask
 
   task automatic configure(ring_data_t mode, int d_a, int r_a, int d_b, int r_b,

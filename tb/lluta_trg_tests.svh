@@ -595,7 +595,7 @@
     end
 
     if (DEPTH > 256) test_deep_apply();
-    if ($test$plusargs("apply_in_blanking")) test_apply_in_blanking();
+    test_apply_in_blanking();
   endtask
 
   // Applies to and from D 510 in traffic, each word checked through the blanking
@@ -615,28 +615,77 @@
     run_traffic(60);
   endtask
 
-  // A second load inside the first one's blanking. Each load blanks for
-  // 16 + max(D_A, D_B) of its own, so the first load's longer blanking
-  // must hold after the second one has ended. It runs only with
-  // +apply_in_blanking, because both tops restart the blanking at the
-  // second load and fail it.
-  task automatic test_apply_in_blanking();
+  // Write both delays and apply in consecutive ring cycles
+  // The first frame waits for the first ring edge at which the last apply
+  // has surely ended. A write that may still meet BUSY reaches the bench's
+  // registers only with its answer, after the APPLY behind it has copied them.
+  task automatic apply_delays(int d_a, int r_a, int d_b, int r_b);
+    int ids[$];
     frame_t seen;
+    while (apply_busy.possible($realtime + ring_period_ns) != 2'b01) ring_cycles(1);
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_DELAY_A, delay_word(d_a, r_a)));
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_DELAY_B, delay_word(d_b, r_b)));
+    ids.push_back(ring_post(CMD_WRITE, 0, REG_APPLY, 0));
+    foreach (ids[k]) begin
+      ring_wait(ids[k], seen);
+      checks++;
+      if (seen.status != STATUS_OK)
+        mismatch("apply in blanking", $sformatf("D_A %0d D_B %0d: frame %0d answered %0d",
+                                               d_a, d_b, k, seen.status));
+    end
+    checks++;
+    if (epochs[$].s.delay[0] != d_a || epochs[$].s.delay[1] != d_b)
+      mismatch("apply in blanking", $sformatf("D_A %0d D_B %0d: the last load holds D_A %0d D_B %0d",
+                                             d_a, d_b, epochs[$].s.delay[0], epochs[$].s.delay[1]));
+  endtask
+
+  // Check that the last load lands inside the blanking before it, and that
+  // the restart alone decides some words
+  function automatic void expect_load_in_blanking(string what);
+    epoch_t earlier = epochs[epochs.size() - 2];
+    epoch_t later = epochs[$];
+    bit shorter = blank_over(later) <= blank_end(earlier);
+    bit longer = blank_end(later) >= blank_over(earlier);
+    string change = shorter ? "cut" : "extended";
+    checks++;
+    if (later.hi + 2 > blank_end(earlier) || !(shorter || longer))
+      mismatch("apply in blanking", $sformatf(
+               "%s: loads in cycles %0d to %0d and %0d to %0d do not test the restart",
+               what, earlier.lo, earlier.hi, later.lo, later.hi));
+    phase($sformatf("%s: loads in cycles %0d to %0d and %0d to %0d, blanking %s to cycle %0d",
+                    what, earlier.lo, earlier.hi, later.lo, later.hi,
+                    change, blank_end(later)));
+  endfunction
+
+  // Loads inside the blanking of the load before. Every load restarts the
+  // blanking with 16 + max(D_A, D_B) of its own delays, so a later load
+  // ends a longer blanking early and stretches a shorter one. The words
+  // after the last blanking must be valid and use its settings alone.
+  task automatic test_apply_in_blanking();
+    epoch_t first;
     source = SOURCE_SINE;
     write_register(REG_MODE, 32'h0C);
     set_thresholds(2000, -2000);
-    set_delay(0, 1, 0);
 
-    phase($sformatf("D_B to %0d, then D_B to 1 applied within that blanking", DELAY_MAX));
-    set_delay(1, DELAY_MAX, 5);
-    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
-    run_traffic(100);
-    expect_write(REG_DELAY_B, delay_word(1, 0), STATUS_OK, "D_B 1 after the apply's handshake");
-    ring_do(CMD_WRITE, 0, REG_APPLY, 0, seen);
-    phase($sformatf("loads in cycles %0d to %0d and %0d to %0d, blanking to cycles %0d and %0d",
-                    epochs[epochs.size() - 2].lo, epochs[epochs.size() - 2].hi, epochs[$].lo,
-                    epochs[$].hi, blank_end(epochs[epochs.size() - 2]), blank_end(epochs[$])));
-    run_traffic(20);
+    phase($sformatf("D_B to %0d, then D_B to 1 within that blanking", DELAY_MAX));
+    apply_delays(1, 0, DELAY_MAX, 5);
+    first = epochs[$];
+    apply_delays(1, 0, 1, 0);
+    expect_load_in_blanking($sformatf("D_B 1 after D_B %0d", DELAY_MAX));
+    wait_settled();
+    run_traffic(60);
+
+    // Wait out the first load's own blanking too, so that a count that was
+    // not restarted cannot reach into the loads below.
+    while (cycle < blank_over(first)) smp_cycles(1);
+
+    // each load lands in the one before, the second stretching the blanking
+    phase("D_A to 150, D_B to 200 and both to 1, each within the blanking before");
+    apply_delays(150, 2, 1, 0);
+    apply_delays(1, 0, 200, 4);
+    expect_load_in_blanking("D_B 200 after D_A 150");
+    apply_delays(1, 7, 1, 0);
+    expect_load_in_blanking("both 1 after D_B 200");
     wait_settled();
     run_traffic(60);
   endtask

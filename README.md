@@ -126,6 +126,21 @@ Open:
   semantics. The gate-level four-state run covers the spare flip-flops'
   reset only.
 
+### At this head
+
+Commit `207317b` changes the specification, where requests meet, and the
+testbench. Its `apply` run now checks the restarted blanking after a
+second load on both tops (`runs/own_checks.rst`, section Testbench against
+faults of the RTL). One `make signoff` of `207317b` in a fresh clone with
+an empty `build/` (run 38, 69 min, exit 0) gave SIGNOFF PASS at `trg_lane`
+(30 checks), `lluta_trg` (31) and `lluta_trg_deep` (31), with every own
+check of both tops passing. Its six synthesized netlists and final DEFs
+have run 36's md5 sums. Run 37, on `58c82af` with the earlier bench, gave
+the same results. `bash .ci/run` passed on a clean clone of `207317b` in
+12 min 15 s. The release bars and hand-off were not run again.
+`signoff/lluta_trg_tall.limits.toml` stands with the other limits, but no
+`lluta_trg_tall` level is built yet.
+
 ## Documents
 
 | Document | Contents |

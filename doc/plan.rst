@@ -460,8 +460,8 @@ out of reset. It starts on the third ``clk_ring`` edge after the later reset
 pin rises, or when the pending apply ends. It is then pending and refuses
 writes like an ``APPLY`` write, and a configuration write taken on its first
 edge is part of what it loads. A ``STATUS`` read taken on that first edge
-still reads ``[0]`` as 0. The shadow loads within five ``clk_ring`` cycles
-of the pin's rise at the rated clocks.
+still reads ``[0]`` as 0. When it starts on the third edge, the shadow
+loads within five ``clk_ring`` cycles of the pin's rise at the rated clocks.
 
 Coefficient loading
 -------------------

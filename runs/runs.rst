@@ -795,6 +795,84 @@ extracted wires.
      - 60.8%
      - 19,356
      - ``release_2_1.rst``
+   * - 37
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_1.rst``
+   * - 37
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_1.rst``
+   * - 37
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 7_finish
+     - +0.491
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 961
+     - 60.8%
+     - 19,356
+     - ``release_2_1.rst``
+   * - 38
+     - ``trg_lane``
+     - 150 MHz
+     - 7_finish
+     - +0.184
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 485
+     - 55.4%
+     - 13,523
+     - ``release_2_1.rst``
+   * - 38
+     - ``lluta_trg``
+     - 150 MHz
+     - 7_finish
+     - +0.844
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 710
+     - 44.9%
+     - 16,972
+     - ``release_2_1.rst``
+   * - 38
+     - ``lluta_trg_deep``
+     - 512 words, 133 MHz
+     - 7_finish
+     - +0.491
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 961
+     - 60.8%
+     - 19,356
+     - ``release_2_1.rst``
 
 Run 9 reads partition views written without the 5% derate, which the top
 applies to the views' arcs itself, so that the partitions' own delays are
@@ -906,3 +984,11 @@ commit ``2b363f4`` in a fresh clone with an empty ``build/``, SIGNOFF PASS
 at all three levels with every own check, then the release bars, ``make
 handoff`` and ``make check-views`` (``release_2_1.rst``). Its synthesized
 netlists and final DEFs are run 35's to the byte.
+
+Runs 37 and 38 are each one uninterrupted ``make signoff`` in a fresh clone
+with an empty ``build/``, of ``58c82af`` (81 min) and of ``207317b``
+(69 min, exit 0). Both gave SIGNOFF PASS at ``trg_lane`` (30 checks),
+``lluta_trg`` (31) and ``lluta_trg_deep`` (31), with every own check of
+both tops passing. Their synthesized netlists and final DEFs have run 36's
+md5 sums, so their stage figures are run 36's. The release bars, ``make
+handoff`` and ``make check-views`` were not run in them.

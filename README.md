@@ -108,6 +108,21 @@ Open:
 - The bench does not check that the blanking after a decrease of `D` is
   no longer than needed, and a fault in the 512-bit history's reset barely
   shows at the ports, because the blanking covers the history's refill.
+- The bench has no run with `rst_smp_n` asserted during an apply
+  (`doc/interface.rst`, section Requests that meet). Its window for an
+  implied apply's load ends 48 `clk_smp` cycles after the pin rises (320 ns
+  in `lluta_trg`, 360 ns in `lluta_trg_deep`), six to seven `clk_ring`
+  cycles. An implied apply that waits for such an apply's handshake to end
+  may load later than that, so a run of that case may need the window
+  widened first.
+- The bench's timing windows are wider than the plan's cycle counts. It
+  accepts `STATUS[0]` falling 3.5 to 12.5 `clk_ring` periods after node 0
+  takes an `APPLY` frame, where the plan (section Configuration apply)
+  gives the seventh cycle. It does not check the five-cycle bound on an
+  implied apply that starts on the third edge. It does not check directly
+  that the valid words after a restarted blanking draw only on samples
+  taken after the load: it checks their values against the latest load's
+  settings, and it checks that their source words are valid.
 - Sign-off's mutant check leaves survivors that change no port: in the
   partition's bank logic and `u_lane0`'s sample-reset stage 2, at both
   tops. The partition test `make check-bank-reads` fails on a patch of
@@ -128,7 +143,7 @@ Open:
 
 ### At this head
 
-Commit `207317b` changes the specification, where requests meet, and the
+Commit `207317b` changes the specification where requests meet, and the
 testbench. Its `apply` run now checks the restarted blanking after a
 second load on both tops (`runs/own_checks.rst`, section Testbench against
 faults of the RTL). One `make signoff` of `207317b` in a fresh clone with
@@ -137,7 +152,9 @@ an empty `build/` (run 38, 69 min, exit 0) gave SIGNOFF PASS at `trg_lane`
 check of both tops passing. Its six synthesized netlists and final DEFs
 have run 36's md5 sums. Run 37, on `58c82af` with the earlier bench, gave
 the same results. `bash .ci/run` passed on a clean clone of `207317b` in
-12 min 15 s. The release bars and hand-off were not run again.
+12 min 15 s. The commits after `207317b` change documents and run records
+only, and no sign-off run was made on them. The release bars and hand-off
+were not run again.
 `signoff/lluta_trg_tall.limits.toml` stands with the other limits, but no
 `lluta_trg_tall` level is built yet.
 
